@@ -1,0 +1,461 @@
+Hanoi-PEQ interface
+===================
+
+This page gives what you see at the ports and in the registers of ``peq_top``.
+It is written so that a testbench can be built from it alone. Cycles are
+``clk`` cycles unless a ``pclk`` cycle is named.
+
+Ports
+-----
+
+Sample p of a transmit word sits in bits ``[10p+9:10p]`` and sample p of a
+feedback word in bits ``[12p+11:12p]``. Sample 0 is the earliest of the four.
+All samples are two's complement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 144 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 40 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - APB reset, active low
+   * - ``tx_in_data``
+     - in
+     - 40
+     - clk
+     - Four transmit samples of 10 bits
+   * - ``tx_in_valid``
+     - in
+     - 1
+     - clk
+     - The word on ``tx_in_data`` is valid
+   * - ``fb_in_data``
+     - in
+     - 48
+     - clk
+     - Four feedback samples of 12 bits, one word every clock
+   * - ``tx_out_data``
+     - out
+     - 40
+     - clk
+     - Four filtered samples of 10 bits, to the DAC
+   * - ``tx_out_valid``
+     - out
+     - 1
+     - clk
+     - ``tx_in_valid`` delayed by the filter latency
+   * - ``rp_in_data``
+     - in
+     - 96
+     - clk
+     - Return-path sample bus
+   * - ``rp_in_valid``
+     - in
+     - 1
+     - clk
+     - Return-path valid
+   * - ``rp_out_data``
+     - out
+     - 96
+     - clk
+     - ``rp_in_data`` two cycles later
+   * - ``rp_out_valid``
+     - out
+     - 1
+     - clk
+     - ``rp_in_valid`` two cycles later
+   * - ``psel``, ``penable``, ``pwrite``
+     - in
+     - 1
+     - pclk
+     - APB control
+   * - ``paddr``
+     - in
+     - 12
+     - pclk
+     - Byte address; bits 1:0 are ignored
+   * - ``pwdata``
+     - in
+     - 32
+     - pclk
+     - Write data
+   * - ``prdata``
+     - out
+     - 32
+     - pclk
+     - Read data, valid with ``pready`` on a read
+   * - ``pready``
+     - out
+     - 1
+     - pclk
+     - Transfer complete
+   * - ``pslverr``
+     - out
+     - 1
+     - pclk
+     - Transfer refused, valid with ``pready``
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable; hold at 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - Test mode; hold at 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 9
+     -
+     - Scan chain inputs; chains 0 to 7 on ``clk``, chain 8 on ``pclk``
+   * - ``scan_out``
+     - out
+     - 9
+     -
+     - Scan chain outputs; driven low in the RTL, connected by scan insertion
+
+Every data input is registered at the port, and every output is driven
+straight from a register.
+
+Filter
+------
+
+Output sample y[4m+p] is the sum over k = 0 to TAPS-1 of c[k] x[4m+p-k], where
+x is the transmit sample stream and c is the active coefficient set. A word
+with ``tx_in_valid`` low enters the filter as four zero samples. The sum is
+kept at 21 bits, then ``(sum + 32) >>> 6`` is saturated to [-512, 511].
+
+The latency is exactly 5 cycles on every phase: a word sampled at the port on
+rising edge e appears on ``tx_out_data`` after rising edge e+5, and
+``tx_out_valid`` is ``tx_in_valid`` delayed the same way. The filter runs on
+every clock. ``tx_out_data`` carries the filter output in every cycle, valid
+or not, and is zero while the filter holds only zeros after a core reset.
+
+The coefficient set changes between two output words and never inside one:
+all four phases of a word use one set.
+
+Capture
+-------
+
+Each capture writes 256 consecutive clock words into the fill pair at
+addresses 0 to 255. The transmit word holds the four samples in bits 39:0
+(zeroed when ``tx_in_valid`` was low), the valid bit in bit 40 and zeros in
+bits 47:41. The feedback word holds the four feedback samples. Word n of both
+memories comes from the same clock.
+
+The first captured word is the one sampled at the ports in the cycle in which
+the capture starts, and the capture runs for 256 cycles. It then ends. When a
+capture ends, the pairs swap at once if the read pair is not in use, and
+otherwise in the cycle after its user releases it. The read pair is in use
+while an engine reads it or while ``CTRL.HOLD`` is set.
+
+Each pair has a ready flag. A core reset clears both. A swap sets the flag of
+the pair that becomes the read pair and clears the other.
+
+Delay search
+------------
+
+A search computes R[L], the sum over n = L to 1023 of f[n] s(t[n-L]), for
+L = 0 to 63. Here f and t are the feedback and transmit samples of the read
+pair, numbered n = 4w + p for word w and sample p, and s(t) is 0 when the
+word's valid bit is 0, -1 when t < 0, and +1 otherwise. R is 22 bits signed.
+
+The peak lag is the L with the largest R. Among equal values the smallest L
+wins. A search issues its reads in exactly 2,048 consecutive cycles and writes
+the peak lag into ``DELAY`` and its R into ``PEAK`` exactly 16 cycles after
+its last read, so ``SEARCH_DONE_TIME - SEARCH_START_TIME`` is 2,063.
+
+Coefficient update
+------------------
+
+An update uses ``DELAY`` (D), ``CTRL.GAIN`` (G) and ``CTRL.STEP`` (S) as they
+are when it starts. For each sample n of the read pair, the error is
+
+    e[n] = (t[n-D] << G) - f[n]
+
+which is 13 bits signed. For tap k the gradient is the sum of e[n] t[n-D-k]
+over n = D+k to 1023. Each coefficient w[k] (16 bits signed, 14 fraction bits)
+then becomes
+
+    w[k] = sat16(w[k] + ((g[k] + 2^(S-1)) >>> S))     for S > 0
+    w[k] = sat16(w[k] + g[k])                          for S = 0
+
+and the filter coefficient is c[k] = sat8((w[k] + 128) >>> 8), rounded half
+up to 6 fraction bits. sat16 and sat8 clamp to the signed range.
+
+An update reads for exactly 256 x TAPS cycles, 256 for each tap in turn. The
+new coefficients reach the shadow bank, and the active bank takes them all in
+one clock exactly 32 cycles after the update's last read, unless a capture
+runs then. In that case the active bank loads in the cycle after the capture
+ends. ``UPDATE_DONE_TIME`` is the cycle of that load.
+
+``CMD.LOAD`` takes the current w[k] through the same rounding into the shadow
+bank, and the active bank loads in the cycle after the command executes, or
+after a running capture ends.
+
+Continuous mode
+---------------
+
+Setting ``CTRL.CONT`` starts continuous adaptation with the ``DELAY`` in
+place. A sequencer then orders all captures and updates:
+
+1. It starts a capture into the fill pair. When that capture ends the pairs
+   swap, the first update starts reading the read pair, and a second capture
+   starts into the new fill pair in the same cycle.
+2. In the cycle after the last read of update k, if the fill pair holds a
+   complete capture, the pairs swap and update k+1 starts reading. Otherwise
+   update k+1 starts in the cycle after that capture ends and swaps.
+3. When the active bank has loaded the result of update k and ``CTRL.SETTLE``
+   more cycles have passed, the sequencer starts the next capture into the
+   fill pair.
+
+So one update ends every 256 x TAPS cycles. Update k+1 trains on data that was
+captured while the filter used the result of update k-1. The sequencer's own
+captures are never dropped. Clearing ``CTRL.CONT`` lets the running update
+finish and load, and starts nothing new. Captures already running finish.
+
+Registers
+---------
+
+All registers are 32 bits wide at word addresses. Reserved bits read 0 and
+ignore writes. An access to an unmapped address is refused.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5045_01TT
+     - [31:16] 0x5045, [15:8] version 1, [7:0] TAPS
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0x0020_0000
+     - [0] CONT, [1] HOLD, [5:4] GAIN (0 to 2), [12:8] STEP (0 to 31),
+       [23:16] SETTLE (cycles)
+   * - 0x008
+     - ``CMD``
+     - WO
+     -
+     - [0] TRIGGER, [1] SEARCH, [2] UPDATE, [3] LOAD; exactly one bit set
+   * - 0x00C
+     - ``STATUS``
+     - RO, W1C
+     - 0
+     - [0] CAPTURING, [1] SWAP_PENDING, [2] SEARCHING, [3] UPDATING,
+       [4] LOAD_PENDING, [5] READ_PAIR (0 is A), [6] READ_READY,
+       [8] TRIG_DROPPED (W1C), [9] SEARCH_DONE (W1C), [10] UPDATE_DONE (W1C),
+       [23:16] CAPTURE_COUNT
+   * - 0x010
+     - ``DELAY``
+     - RW
+     - 0
+     - [5:0] D, the alignment lag in samples
+   * - 0x014
+     - ``PEAK``
+     - RO
+     - 0
+     - R at the peak lag of the last search, sign-extended
+   * - 0x018
+     - ``UPDATE_COUNT``
+     - RO
+     - 0
+     - [15:0] updates whose result has loaded, wrapping
+   * - 0x01C
+     - ``MEM_HIGH``
+     - RO
+     - 0
+     - [15:0] bits 47:32 of the capture word last read through a window
+   * - 0x020
+     - ``CYCLE``
+     - RO
+     - 0
+     - Free-running cycle count since the core reset ended
+   * - 0x024
+     - ``SEARCH_START_TIME``
+     - RO
+     - 0
+     - ``CYCLE`` at the first read of the last search
+   * - 0x028
+     - ``SEARCH_DONE_TIME``
+     - RO
+     - 0
+     - ``CYCLE`` at which the last search wrote ``DELAY``
+   * - 0x02C
+     - ``UPDATE_START_TIME``
+     - RO
+     - 0
+     - ``CYCLE`` at the first read of the last update
+   * - 0x030
+     - ``UPDATE_DONE_TIME``
+     - RO
+     - 0
+     - ``CYCLE`` at which the active bank last loaded
+   * - 0x040 + 4k
+     - ``COEF[k]``
+     - RW
+     - k = 0: 0x4000, else 0
+     - [15:0] w[k], read sign-extended; k from 0 to TAPS-1
+   * - 0x080 + 4k
+     - ``ACTIVE[k]``
+     - RO
+     - k = 0: 64, else 0
+     - [7:0] c[k] of the active bank, read sign-extended
+   * - 0x400 + 4n
+     - ``TX_MEM[n]``
+     - RO
+     -
+     - Bits 31:0 of transmit word n of the read pair; bits 47:32 go to
+       ``MEM_HIGH`` in the same access
+   * - 0x800 + 4n
+     - ``FB_MEM[n]``
+     - RO
+     -
+     - The same for feedback word n
+
+``STATUS`` bits: CAPTURING is set while a capture writes. SWAP_PENDING is set
+from the end of a capture until its swap. SEARCHING is set from the search
+command until ``DELAY`` is written. UPDATING is set from the update command
+until the active bank loads. LOAD_PENDING is set while an active-bank load
+waits for a capture to end. A W1C bit that is set by the hardware in the same
+cycle as software clears it stays set.
+
+Commands
+--------
+
+A write to ``CMD`` with one bit set executes that command in the core. A write
+with no bit or several bits set is refused.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Executes when
+     - Otherwise
+   * - TRIGGER
+     - not in continuous mode, and no capture runs or waits for its swap
+     - Refused in continuous mode. While a capture runs or waits, the trigger
+       completes without error, is dropped and sets TRIG_DROPPED. While an
+       active-bank load is pending, the capture starts in the cycle after the
+       load.
+   * - SEARCH
+     - not in continuous mode, the read pair is ready, no capture runs or
+       waits, and no search or update is busy
+     - Refused
+   * - UPDATE
+     - the same as SEARCH
+     - Refused
+   * - LOAD
+     - no update is busy
+     - Refused
+
+Meeting rules
+-------------
+
+Where a request meets an engine or another request on one resource, the
+outcome is fixed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - Meets
+     - Outcome
+   * - Write to ``COEF[k]``
+     - an update from its command to its load
+     - Refused, no effect
+   * - Write to ``DELAY``
+     - a search until it writes ``DELAY``, or an update
+     - Refused, no effect
+   * - Read of ``TX_MEM`` or ``FB_MEM``
+     - a search or an update reading, or a read pair that is not ready
+     - Refused, reads 0
+   * - Write to ``CTRL`` that sets CONT
+     - HOLD set (before or in the same write), a capture running or waiting,
+       or a busy engine
+     - Refused, no effect
+   * - Write to ``CTRL`` that sets HOLD
+     - CONT set
+     - Refused, no effect
+   * - Write to ``CTRL`` with GAIN = 3
+     - always
+     - Refused, no effect
+   * - Trigger
+     - an active-bank load pending
+     - The load goes first, the capture starts in the next cycle
+   * - Active-bank load
+     - a running capture
+     - The load waits for the capture to end
+   * - Capture end
+     - read pair in use
+     - The swap waits until the cycle after the release
+   * - Hardware sets a W1C bit
+     - software clears it in the same cycle
+     - The bit stays set
+
+A refused transfer completes with ``pslverr`` high and has no effect. A
+refused read returns 0. Writes to read-only registers and reads of ``CMD`` are
+refused.
+
+APB transfers
+-------------
+
+The bridge carries each transfer into the core and back. ``pready`` stays low
+until the core has executed the transfer, which takes several ``pclk`` cycles.
+The bridge starts a transfer as soon as it sees ``psel``, even without a setup
+phase. Transfers are executed one at a time in the order the master issues
+them.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Keeps
+   * - ``rst_n`` alone
+     - filter pipeline and valid bits, pass-through valid bits, the active and
+       shadow banks (to c[0] = 64) and w (to w[0] = 0x4000), capture, pair
+       flags, engines, sequencer, every register
+     - the bridge; a transfer in flight completes with ``pslverr``
+   * - ``presetn`` alone
+     - the bridge
+     - the core; a write in flight may or may not take effect, and has no
+       other effect
+
+Each reset is asserted asynchronously and released synchronously inside the
+block. Each must be held low for at least 200 ns (8 ``pclk`` periods). While
+the core is in reset, as the bridge sees it, every transfer completes with
+``pslverr``. A transfer that starts in the first ``pclk`` cycle after
+``presetn`` rises waits with ``pready`` low until the bridge is ready, then
+completes normally.

@@ -1,0 +1,108 @@
+# Hanoi-PEQ pre-equalizer block: limits from its specification
+kind = "block"
+kit = "ihp-sg13g2"
+
+# planned size 32,000 placed cells; ceiling at twice the estimate
+cells = 64000
+
+# corners: the kit's slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# clocks, functional mode
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 6.94
+uncertainty_ns = [0.05, 0.21]
+
+[[timing.clock]]
+name = ["pclk"]
+modes = ["func"]
+period_ns = 25.0
+uncertainty_ns = [0.05, 0.6]
+
+# clocks, scan shift at 25 MHz
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.21]
+
+[[timing.clock]]
+name = ["pclk"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.6]
+
+# port budgets, functional mode
+[[timing.port]]
+name = ["tx_in_*"]
+modes = ["func"]
+input_ns = [0.0, 2.8]
+
+[[timing.port]]
+name = ["fb_in_*"]
+modes = ["func"]
+input_ns = [0.0, 3.1]
+
+[[timing.port]]
+name = ["tx_out_*"]
+modes = ["func"]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = ["rp_in_*"]
+modes = ["func"]
+input_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = ["rp_out_*"]
+modes = ["func"]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = ["psel", "penable", "pwrite", "paddr*", "pwdata*", "prdata*", "pready", "pslverr"]
+modes = ["func"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# port budgets, scan shift
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# drivers and loads in every mode
+[[timing.port]]
+name = ["clk", "pclk"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_2"
+load_ff = 20.0
+
+# throughput and latency, from the bench's FIGURE lines
+[[goal]]
+figure = "bench_fir_samples_per_cycle"
+min = 4.0
+
+[[goal]]
+figure = "bench_fir_latency_cycles"
+max = 8
+
+[[goal]]
+figure = "bench_passthrough_latency_cycles"
+min = 2
+max = 2
+
+[[goal]]
+figure = "bench_lms_cycles_per_tap"
+max = 256
