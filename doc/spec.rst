@@ -1,8 +1,748 @@
 Hanoi-PEQ specification
 =======================
 
-.. Draft: the unit interfaces below are fixed. The rest of this page is
-   completed around them.
+Hanoi-PEQ is the downstream pre-equalizer and tilt compensator of the node
+amplifier chip, built as one hard macro on IHP SG13G2. It filters the transmit
+stream for the DAC with a polyphase FIR, captures transmit and feedback samples
+into SRAM, estimates the loop delay, adapts the filter coefficients by block
+LMS, and carries the return-path bus across the die. The chip places four
+copies, one for each sub-band path, each with its own DAC and feedback ADC at
+576 MS/s. The core clock ``clk`` is that rate divided by four, 144 MHz
+(6.94 ns), so every sample stream moves four samples a clock.
+
+The top module is ``peq_top``, and the block is implemented flat as the
+sign-off level ``peq``. At about 32,000 cells and four macros a flat layout
+takes minutes, and a partition would only add boundary budgets and views. The
+ports, the registers and the outcome wherever requests meet are given in the
+Hanoi-PEQ interface, and this page does not repeat them.
+
+Size parameter
+--------------
+
+The tap count TAPS sizes the design. It is planned at 8, and any value from 6
+to 10 is accepted once trial synthesis has shown the area. You set it as a
+parameter of ``peq_fir`` and ``peq_lms``, and the ``ID`` register reports
+it. Figures on this page are for TAPS = 8 unless they name TAPS.
+
+Data flow
+---------
+
+Transmit words enter on the west edge and pass through the filter to the DAC
+on the east edge. The capture unit writes 256 clock words of transmit and
+feedback input into one SRAM pair while the delay estimator or the LMS reads
+the other pair. The register file starts captures, searches and updates on
+command from APB, and holds their results. The return-path bus crosses the
+die from south to north through two register stages and meets nothing else.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+     - Clock
+   * - ``peq_fir``
+     - polyphase FIR, four samples a clock, TAPS taps
+     - ``clk``
+   * - ``peq_capture``
+     - trigger, 256-word writes, ping-pong pair state
+     - ``clk``
+   * - ``peq_delay_est``
+     - sign-data correlator, lags 0 to 63, 8 lags a pass
+     - ``clk``
+   * - ``peq_lms``
+     - error, four 13 x 10 multiply-accumulates, 16-bit coefficient update,
+       shadow bank
+     - ``clk``
+   * - ``peq_regs``
+     - register file and command decoder
+     - ``clk``
+   * - ``peq_apb_bridge``
+     - APB slave and the request and acknowledge crossing
+     - ``pclk`` and ``clk``
+   * - ``peq_passthrough``
+     - 97 bits through two register stages
+     - ``clk``
+   * - ``peq_sram_256x48``, ``peq_clock_gate``, ``peq_sync``,
+       ``peq_reset_sync``
+     - wrappers of the SRAM macro, the clock gate and the synchronizers
+     -
+
+Every register of the core is in the ``clk`` domain. The ``pclk`` domain holds
+only the APB half of the bridge.
+
+Filter
+------
+
+Output sample y[4m+p] is the sum over k of c[k] x[4m+p-k], for phase p of word
+m. Each phase has its own TAPS multipliers and its own adder tree, so the
+filter forms 4 x TAPS products a clock and takes one word in every cycle.
+
+Widths
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Range
+     - Bits
+   * - Sample x
+     - -512 to 511
+     - 10
+   * - Coefficient c, 6 fraction bits
+     - -128 to 127 (-2.0 to 1.98)
+     - 8
+   * - Product c x
+     - -65,408 to 65,536
+     - 18
+   * - Sum of TAPS products
+     - within 65,536 x TAPS of zero
+     - 21
+   * - Output sample
+     - -512 to 511
+     - 10
+
+The largest product is (-512) x (-128) = 65,536, one more than 17 bits hold,
+so products are 18 bits. A sum of TAPS products stays within 65,536 x TAPS of
+zero. A 21-bit sum holds 1,048,575, which is 15 products at their extreme, so
+21 bits suffice for every TAPS from 6 to 10. Twenty bits would hold 7 taps but
+not 8, since 8 x 65,536 = 524,288 is one more than 524,287.
+
+The output is ``(sum + 32) >>> 6`` saturated to [-512, 511]. The shift removes
+the 6 fraction bits of the coefficients and the added 32 rounds half up, so a
+sum of 96 (1.5 output steps) gives 2 and a sum of -96 gives -1. The rounding
+add cannot overflow, because 655,360 + 32 at TAPS = 10 is still far inside 21
+bits. The reset set, c[0] = 64 with the other coefficients at 0, passes the
+input unchanged.
+
+Pipeline
+~~~~~~~~
+
+The coefficient is the Booth radix-4 multiplier operand, so each product has
+four partial-product rows and each phase sums 4 x TAPS rows (32 at TAPS = 8).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - F0
+     - port register, data zeroed when ``tx_in_valid`` is low
+   * - F1
+     - operand registers x(p,k), which form the delay line
+   * - F2
+     - partial products from digits that the active bank holds pre-encoded,
+       first carry-save levels
+   * - F3
+     - carry-save tree down to two rows, one tree for each phase
+   * - F4
+     - 21-bit carry-propagate add, rounding and saturation
+   * - F5
+     - output port register
+
+A word registered at F0 on edge e leaves F5 on edge e+5. The latency is
+therefore 5 cycles, 3 fewer than the specification's limit of 8, and it is
+the same for all four phases because every phase passes the same six
+registers. The node's group-delay budget and the lag window of the delay
+search both rely on that. The valid bit travels beside the data, and all four
+phases of a word are multiplied in one cycle, so one coefficient set serves a
+whole word.
+
+Fanout
+~~~~~~
+
+No flop in the filter may drive more than 20 loads, counted through buffers
+and inverters. Every sample bit feeds eight taps and every coefficient bit
+feeds four phases, so the loads are spread over register copies.
+
+Operand register x(p,k) holds sample 4m+p-k for phase p and tap k. It loads
+from F0 when p is at least k, and otherwise from a copy that held the same
+sample one word earlier. For example x(3,0), the newest sample of a word, is
+taken a word later by x(0,1), x(1,2), x(2,3) and x(3,4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Driver
+     - Loads
+     - Count
+   * - F0 bit of sample q
+     - copies x(p,k) with p - k = q
+     - 4 - q, at most 4
+   * - Operand bit x(p,k)
+     - two partial-product bits in each of the four rows of its multiplier,
+       and the copies that take its sample a word later
+     - 8 plus at most 4
+   * - Active bank digit
+     - one partial-product row of one multiplier
+     - about 11
+   * - Load strobe
+     - enable pins of the bank's clock gates
+     - at most 20
+
+The active bank is replicated for each phase, 4 x TAPS x 8 = 256 flops at
+TAPS = 8, or 384 when it holds the Booth digits (four digits of 3 bits). Each
+copy feeds the multipliers of one phase. A single bank would put about 44
+loads on every digit.
+
+The active bank loads from the shadow bank in one clock, through
+``peq_clock_gate`` instances whose enable is the load strobe. The strobe then
+drives only the enable pins of the gates rather than a select at each of the
+256 bank flops, and its register is copied where the gates outnumber 20. The
+rest of the filter is not gated.
+
+Pass-through
+------------
+
+The return-path bus and its valid bit, 97 bits, pass through two register
+stages with no logic, so they leave exactly two cycles after they arrive. Only
+the valid bits are reset. Stage 1 sits at the south edge and stage 2 at the
+north edge, so each register faces its own pins. With 3.5 ns of budget outside
+on each side, 6.94 - 3.5 - 0.21 = 3.23 ns remain between a pin and its
+register, and the full period less uncertainty, 6.73 ns, carries each bit
+about 1,100 um up the corridor through repeaters.
+
+Capture and memories
+--------------------
+
+Four ``RM_IHPSG13_1P_256x48_c2_bm_bist`` macros of 596.48 x 118.78 um, each
+with its pins on one long edge, form two pairs. Pair A is TX0 and FB0, and
+pair B is TX1 and FB1. A capture writes one clock word a cycle into addresses
+0 to 255 of both memories of the fill pair, which is 1,024 samples or 1.78 us
+of signal. A transmit word holds the four samples, the valid bit in bit 40 and
+zeros above it. A feedback word holds four 12-bit samples.
+
+Each macro sits behind ``peq_sram_256x48``, which ties ``A_DLY`` high and
+``A_BM`` to all ones, ties off the BIST inputs, and disables the macro while
+``test_mode`` is high. Every macro output is registered by a flop at the macro
+edge with no logic in front of it, so read data appears two cycles after the
+read cycle.
+
+SRAM timing
+~~~~~~~~~~~
+
+The figures below are read from the macro's Liberty models at the slow corner
+(1.08 V, 125 C) and the fast corner (1.32 V, -55 C). Each is the worse of
+rise and fall, for clock slews from 8 ps to 0.11 ns, data slews of 8 ps for
+the holds and 0.11 ns for the setups, and output loads up to 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Slow (ns)
+     - Fast (ns)
+   * - ``A_CLK`` to ``A_DOUT``
+     - 5.26 to 5.32
+     - 1.92 to 1.94
+   * - ``A_DIN`` hold
+     - 1.08 to 1.11
+     - 0.42 to 0.43
+   * - ``A_ADDR`` hold
+     - 0.85 to 0.94
+     - 0.34 to 0.39
+   * - ``A_MEN``, ``A_WEN`` hold
+     - 0.38 to 0.47
+     - 0.18 to 0.23
+   * - ``A_MEN``, ``A_WEN`` setup
+     - 0.45
+     - 0.21
+   * - ``A_DIN`` setup
+     - -0.86
+     - -0.25
+   * - ``A_ADDR`` setup
+     - -0.60
+     - -0.18
+
+The read path binds. From the 6.94 ns period you lose 5.32 ns to the macro,
+0.27 ns to the 5% late derate on it, 0.21 ns to setup uncertainty and about
+0.19 ns to the setup of the edge flop, which leaves 0.95 ns. The short wire to
+the edge flop and the skew between the clock pins of macro and flop take about
+0.15 ns, so about 0.8 ns remains.
+
+The SRAM clock pins are therefore advanced by about 0.8 ns in the tree (useful
+skew). That doubles the read margin and takes 0.8 ns off every input hold
+requirement. At the slow corner ``A_DIN`` then needs 1.09 - 0.80 + 0.05 =
+0.34 ns after the launching edge, against about 0.27 ns of flop
+clock-to-output at a light load, and ``A_ADDR`` needs 0.19 ns, which the flop
+covers alone. At the fast corner the advance shrinks with the cell delays of
+the tree, to roughly 0.36 ns, and ``A_DIN`` needs about 0.12 ns against a
+flop clock-to-output of 0.12 ns. Delay cells cover what is left at either
+corner. They cost the data inputs nothing, since those have 0.86 ns of
+negative setup. Note that the macro's fast model is characterized at -55 C
+and is used with the cells' fast corner at -40 C.
+
+The enables bind on the write side. The period less the 0.80 ns advance, the
+0.21 ns uncertainty, the 0.45 ns setup of ``A_MEN`` and about 0.45 ns of
+launching clock-to-output leaves 5.0 ns, and the 5% derate brings that to
+about 4.8 ns for address, enable and data logic. The read address of the
+engines takes the same path and the same budget.
+
+Delay estimator
+---------------
+
+The estimator correlates each feedback sample with the sign of the transmit
+sample L samples earlier, for lags L from 0 to 63. The sign takes the place
+of a multiplier, as in the adder-only skew detector of Jia-Yi Hu, *Design of
+a Timing Skew Calibration Processer for High-speed Time-interleaved ADCs*
+(master's thesis, 2018, chapter 3). The sum R[L] and the sign function are
+defined in the Hanoi-PEQ interface, section Delay search.
+
+Each clock reads one feedback word and adds or subtracts its four samples into
+8 accumulators, one for each lag of the pass, which makes 32 add or subtract
+operations a clock. The 64 lags take 8 passes of 256 words, so a search reads
+for 8 x 256 = 2,048 consecutive cycles (14.2 us).
+
+A sum has at most 1,024 terms of magnitude at most 2,048, so every R lies in
+[-2,096,128, 2,097,152]. That fits 22 bits signed except for its upper end,
+which needs all 1,024 feedback samples at -2,048 against negative transmit
+samples at lag 0. That single sum is saturated to 2,097,151 in the 22-bit
+result. Lag 0 then still wins, because no other lag can pass
+2,048 x 1,023 = 2,095,104, so the peak lag is exact in every case.
+
+The peak is the largest R, and among equal values the smallest lag. The
+search keeps the best lag so far and replaces it only with a strictly larger
+sum, taking lags in increasing order. The last read's data reaches the edge
+register two cycles after the read and is accumulated in the third, and the
+8 sums of the last pass are then compared with the best of the earlier passes.
+The result is written exactly 16 cycles after the last read, which leaves room
+to pipeline that compare, so the search takes 2,047 + 16 = 2,063 cycles from
+its first read to the write of ``DELAY``. A new search or update is refused
+until then, so one search follows another no sooner than that.
+
+Coefficient update
+------------------
+
+The update is block LMS over one capture. The error, the gradient and the
+coefficient arithmetic are defined in the Hanoi-PEQ interface, section
+Coefficient update, and their widths follow from the sample ranges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Range or format
+     - Bits
+   * - Aligned transmit sample t << G, G up to 2
+     - -2,048 to 2,044
+     - 12
+   * - Error e = (t << G) - f
+     - -4,095 to 4,092
+     - 13
+   * - Product e t
+     - 13 x 10 signed
+     - 23
+   * - Gradient g[k], 1,024 products
+     - 23 + 10
+     - 33
+   * - Coefficient w[k]
+     - 14 fraction bits, -2.0 to just under 2.0
+     - 16
+   * - Filter coefficient c[k]
+     - w[k] rounded half up to 6 fraction bits, saturated
+     - 8
+
+A signed 13 x 10 product needs 23 bits, and 1,024 of them need 10 more, so the
+gradient is 33 bits. Because e never reaches -4,096, every product is within
+4,095 x 512 = 2,096,640 of zero and every gradient is within 2^31 of zero.
+The rounding add of 2^(S-1), at most 2^30, therefore never overflows 33 bits.
+
+The step is 2^-S. The new w[k] is the old one plus g[k] shifted right by S
+with rounding, saturated to 16 bits. The filter coefficient is
+``(w[k] + 128) >>> 8`` saturated to 8 bits, so w[0] = 0x4000 (1.0) gives
+c[0] = 64. Note that c changes only when w crosses a rounding boundary every
+256 steps of w, so a very small step leaves the filter unchanged.
+
+Four multiply-accumulates, one for each phase, take the four samples of one
+word a clock, so each tap needs 256 cycles and an update reads for
+256 x TAPS cycles (2,048 at TAPS = 8). The error of sample n needs
+t[n-D] and the product needs t[n-D-k], so for tap k the engine holds a window
+of k + 4 transmit samples, which is at most ceil((TAPS+3)/4) + 1 transmit
+words around the read address.
+
+The active bank loads exactly 32 cycles after the last read. Those cycles hold
+the last tap's read, error and multiply-accumulate pipeline (about 5 cycles)
+and the step, rounding and saturation of each coefficient in turn (one a
+cycle, at most 10), with the rest as margin. The gradient registers are
+double-buffered, so the next update can start reading in the cycle after the
+last read while this drain runs. In continuous mode one update then ends
+every 256 x TAPS cycles.
+
+Loop delay and step size
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In continuous mode update k+1 trains on data captured while the filter used
+the result of update k-1, because the capture for update k+1 can only start
+once update k-1 has loaded. The update loop therefore has one update of delay.
+For a single mode of the coefficients with loop gain a, the coefficient
+error v follows
+
+::
+
+    v[k+1] = v[k] - a v[k-1]
+
+whose roots solve z^2 - z + a = 0. For a up to 1/4 both roots are real and
+below 1. Above 1/4 they are complex with magnitude sqrt(a). The loop is
+therefore stable only for a < 1, and not for a < 2 as it would be without the
+delay. At a = 1 it rings without decay, with a period of 6 updates. It
+converges fastest at a = 1/4, where the error shrinks by about half every
+update with no overshoot.
+
+The loop gain follows from the arithmetic above. With 1,024 terms, a feedback
+gain h from filter output to feedback sample, and a transmit power lambda in
+LSB squared (the largest eigenvalue of the transmit correlation over the taps
+for a coloured signal), it is
+
+::
+
+    a = h x lambda x 1024 / 2^(S + 14) = h x lambda x 2^-(S + 4)
+
+For example, at h = 2^G and a white transmit signal of 128 LSB rms
+(lambda = 2^14), a = 2^(G + 10 - S). S = G + 10 would be the best choice for
+a loop without delay but sits on the edge of stability here. Choose
+S = G + 12 (a = 1/4), and at least one more for a strongly coloured signal.
+
+Continuous mode
+---------------
+
+In continuous mode one sequencer orders captures, swaps, updates and loads
+by the rules of the Hanoi-PEQ interface, section Continuous mode. The table
+follows them for TAPS = 8, with the default settling time of 32 cycles.
+Cycles count from the first read of update 0, and pair B is the first fill
+pair because a core reset leaves pair A as the read pair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - -256 to -1
+     - capture 0 fills pair B
+   * - 0
+     - pairs swap, update 0 reads pair B, capture 1 starts into pair A
+   * - 255
+     - capture 1 writes its last word and waits for its swap
+   * - 2,047
+     - last read of update 0
+   * - 2,048
+     - pairs swap at the boundary, update 1 reads capture 1
+   * - 2,079
+     - active bank takes the result of update 0 (32 cycles after its last read)
+   * - 2,111
+     - settling time over, capture 2 starts into pair B
+   * - 2,366
+     - capture 2 writes its last word, well before the next boundary
+   * - 4,096
+     - pairs swap, update 2 reads capture 2, taken with the result of
+       update 0
+   * - 4,127
+     - active bank takes the result of update 1
+
+The settling time ``CTRL.SETTLE`` must cover the filter latency and the
+largest lag, 5 + 16 = 21 cycles, so that the first captured feedback word
+already reflects the new coefficients. The default of 32 leaves 11 cycles.
+
+The largest settling time that keeps the cadence follows from the same
+timeline. With P = 256 x TAPS, update k-1 loads at cycle 31 of update k, the
+next capture starts at 31 + SETTLE, writes its last word at 286 + SETTLE and
+ends one cycle later. It must end by cycle P, where update k+1 is due, so
+SETTLE may be at most P - 287. For TAPS = 6 (P = 1,536) that is 1,249 cycles,
+and 1,761 for TAPS = 8. The field is 8 bits wide, so every value you can
+write keeps one update every 256 x TAPS cycles.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in ``func``
+     - Period in ``shift``
+     - Setup uncertainty
+     - Hold uncertainty
+     - Loads
+   * - ``clk``
+     - 6.94 ns
+     - 40 ns
+     - 0.21 ns
+     - 0.05 ns
+     - every core register, the clock gates, the four SRAMs, the core half of
+       the bridge
+   * - ``pclk``
+     - 25 ns
+     - 40 ns
+     - 0.6 ns
+     - 0.05 ns
+     - the APB half of the bridge
+
+The two clocks are asynchronous. Every path between them lies in
+``peq_apb_bridge``, where a four-phase request and acknowledge pair crosses
+through ``peq_sync`` while the address, write data and read data are held
+stable. The held paths keep a maximum-delay bound in the constraints rather
+than a false path, because they must settle before the synchronized request
+is seen.
+
+The ``clk`` tree is rooted near the die centre. The SRAM clock pins are
+advanced by about 0.8 ns, as derived in SRAM timing, and the ``pclk`` tree
+serves the bridge only. Clock gates are ``peq_clock_gate`` around
+``sg13g2_slgcp_1``, with the scan enable on ``scan_en``. The coefficient
+banks, the capture write logic, the estimator, the LMS and the register
+groups are gated.
+
+Resets
+~~~~~~
+
+Both resets are active low, asserted asynchronously and released through
+``peq_reset_sync`` after two edges of their own clock. The bridge sees the
+core reset through a ``peq_sync`` in the ``pclk`` domain. What each reset
+clears and keeps is given in the Hanoi-PEQ interface, section Resets.
+
+A reset must last until the bridge has seen it and the request and
+acknowledge lines have passed their synchronizers, so that no synchronizer
+still holds a request or acknowledge from before the reset when it ends. The
+worst case is a core reset during a transfer that has been forwarded but not
+acknowledged. The minimum adds the three crossings on that path in series,
+each bounded by the first edge of the receiving clock and two stages. Some of
+them act side by side in practice, so the sum is an upper bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Bound
+   * - Core reset into the bridge
+     - 3 ``pclk`` periods, 75 ns
+   * - Request into the core
+     - 3 ``clk`` periods, 20.8 ns
+   * - Acknowledge into the bridge
+     - 3 ``pclk`` periods, 75 ns
+   * - Margin
+     - 1 ``pclk`` period, 25 ns
+   * - Minimum reset length
+     - 195.8 ns, taken as 8 ``pclk`` periods (200 ns)
+
+The two-stage reset synchronizers assert at once and release two edges after
+the reset ends, so they add nothing to the minimum, though they keep each
+domain in reset for two more edges of its own clock. An APB reset alone passes
+fewer crossings, since the request falls at once, and it keeps the same
+minimum so that one figure serves both resets.
+
+Modes and scan
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - ``clk`` and ``pclk``
+     - Use
+   * - ``func``
+     - 0
+     - 0
+     - 6.94 ns and 25 ns
+     - normal operation
+   * - ``shift``
+     - 1
+     - 1
+     - both 40 ns (25 MHz)
+     - scan shift
+
+The design is full scan. There are 9 chains, each in one clock domain: chains
+0 to 7 on ``clk`` and chain 8 on ``pclk``. The flops are swapped for scan
+flops after the floorplan, and the chains are stitched by location after
+global placement, so ``scan_out`` is driven low in the RTL. No chain ends on
+the first stage of a synchronizer. The clock gates pass the clock while
+``scan_en`` is high. In ``test_mode`` the reset synchronizers pass ``rst_n``
+and ``presetn`` straight through, so the tester controls the resets, and the
+SRAMs are disabled.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a rectangle, 3:2 wide, at 53% utilization, where utilization
+counts the standard cells and the SRAMs against the core area. It is sized
+from this estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Arithmetic
+     - Area (mm2)
+   * - Scan flops
+     - 4,200 x 64 um2
+     - 0.269
+   * - Other cells
+     - 28,000 x 11 um2
+     - 0.308
+   * - Clock tree and repair
+     - 15% of the cells
+     - 0.087
+   * - Standard cells
+     -
+     - 0.663
+   * - SRAMs
+     - 4 x 596.48 x 118.78 um
+     - 0.283
+   * - Placed area
+     -
+     - 0.946
+   * - Core at 53%
+     - 0.946 / 0.53
+     - 1.785
+
+A 3:2 rectangle of 1.785 mm2 has sides of sqrt(1.785 x 1.5) = 1.636 mm and
+1.091 mm, which is taken as a core of about 1,640 x 1,095 um.
+
+Trial synthesis replaces these figures. Its cell count, flop count and
+standard-cell area, the TAPS chosen from them, and the core size that follows
+at 53% are entered in this section when it has run, and the outline is then
+fixed at RTL freeze.
+
+Regions
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - South band, full width, about half the height
+     - the filter, flowing west to east, with the four phase strips stacked
+       north to south, each holding its own coefficient banks, and the shadow
+       bank on the north side of the band
+   * - North-west
+     - the SRAM sandwich, with the capture unit, the estimator and the LMS in
+       the channel between its rows
+   * - North-east
+     - the APB bridge and the register file, under the APB pins
+   * - East corridor, full height
+     - the pass-through, with stage 1 at the south edge and stage 2 at the
+       north edge, free of SRAMs and their halos
+
+The SRAMs have their pins on the south edge in their own orientation. TX0 and
+FB0 form the top row in that orientation (R0), pins facing south. TX1 and FB1
+are mirrored below them (MX), pins facing north. Both rows then face one
+logic channel, which pulls the capture and LMS logic between the rows and
+away from the corridor, and the shadow bank lies just south of the sandwich.
+The two macros of a row take 2 x 596.48 = 1,193 um of the width, and the two
+rows 238 um of the height before the channel and halos.
+
+The macros block Metal1 to Metal4, and Metal5 over them carries the grid, so
+no signal can cross a macro. The 97-bit pass-through runs north to south, so
+it needs the vertical layers Metal2 and Metal4, which the macros block. It
+therefore keeps to its own corridor east of the sandwich. Its 97 wires take
+about 47 um of Metal2 and Metal4 tracks at 0.48 um pitch if half the tracks
+stay free for other routing, and the corridor is at least that wide.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - West
+     - ``tx_in_data``, ``tx_in_valid``, ``fb_in_data``, with ``clk`` and
+       ``rst_n`` in the middle
+   * - East
+     - ``tx_out_data``, ``tx_out_valid``
+   * - South
+     - ``rp_in_data``, ``rp_in_valid``
+   * - North
+     - ``rp_out_data``, ``rp_out_valid``, the APB ports with ``pclk`` and
+       ``presetn``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+
+The return-path pins keep the return path's bit order and the same x
+positions on the south and north edges, so every bit runs straight through
+the corridor. That order is written as a pin-order file and delivered with the
+views.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Use
+   * - Metal1
+     - east to west
+     - rails along the rows
+   * - Metal5
+     - east to west
+     - straps over the SRAM rows, which reach the macros' supply pins on
+       Metal4
+   * - TopMetal1
+     - north to south
+     - straps over the whole core, which carry the block's supply pins
+   * - TopMetal2
+     -
+     - the chip's, which joins the TopMetal1 straps from above
+
+Signals stay on Metal1 to Metal5. Static IR drop is held to 3% on each rail,
+measured from the TopMetal1 pins. This is the block's own share, and the
+chip's drop down to those pins adds to it.
+
+Sign-off
+--------
+
+The block is signed off in two modes, ``func`` and ``shift``, each with its
+own SDC. Timing is checked at the slow corner (1.08 V, 125 C) and the fast
+corner (1.32 V, -40 C) with extracted parasitics and 5% OCV. The project's
+sign-off command covers the testbench on RTL and netlists, coverage, mutants,
+equivalence, crossings, timing, port budgets, electrical limits, placement,
+routing, antennas, the power grid, IR drop, DRC and LVS. The testbench prints
+four ``FIGURE`` lines, which are held to these targets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+   * - ``fir_samples_per_cycle``
+     - at least 4
+   * - ``fir_latency_cycles``
+     - at most 8
+   * - ``passthrough_latency_cycles``
+     - exactly 2
+   * - ``lms_cycles_per_tap``
+     - at most 256
+
+The project's own checks cover what the sign-off command does not measure.
+Each fails when it cannot run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Fails when
+   * - Scan shift simulation
+     - a pattern shifted through any of the 9 chains of the final netlist
+       does not come out intact
+   * - Four-state reset simulation
+     - a control output is unknown after reset
+   * - Filter latency by phase
+     - any phase takes other than the latency of the others
+   * - Filter fanout
+     - a filter flop drives more than 20 loads, counted through buffers and
+       inverters
+   * - Floorplan and scan targets
+     - utilization, keep-outs, pin edges, macro orientation, chains or
+       routing layers differ from this page
+   * - Return-path pin order
+     - a return-path bit is out of the written order, or its south and north
+       pins differ in x
+
+The block is flat, so no timing across a hierarchy is needed.
 
 Units
 -----

@@ -1,0 +1,183 @@
+Hanoi-PEQ design review
+=======================
+
+The plan was reviewed before any design work by readers who had no part in
+it and who worked from the requirements and the plan alone. They worked
+concrete cases through it and recomputed its budgets, and each row below is a
+fault shown by a failing case. Rows R10 to R13 come from a second reading of
+the plan, and their outcomes are fixed in the Hanoi-PEQ interface. The last
+column names the bench run or flow run that covers each row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 18 26 7 27 18
+
+   * - Item
+     - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - A pair swap during APB reads of the capture memory mixes two captures
+       and tears a 48-bit word.
+     - Software reads capture 1 through the window while capture 2 fills.
+       Capture 2 ends between the two halves of word 100, the pairs swap at
+       once, and the word holds bits of both captures.
+     - medium
+     - ``CTRL.HOLD`` keeps the read pair in use. A 48-bit word is latched
+       whole when its low half is read, and a capture counter in ``STATUS``
+       tells software which capture it read.
+     - bench run capture read, which reads a whole capture while another
+       ends and checks every word and the counter
+   * - R2
+     - Continuous mode drops its own trigger and never swaps, or misses the
+       update cadence.
+     - TAPS = 8. Update 1 reads pair A to cycle 2,047 while capture 1 into
+       pair B waits for its swap. If update 2 starts at once the swap never
+       happens and its trigger is dropped, so every update trains on one
+       capture and w saturates. If update 2 waits, updates come every 2,056
+       cycles.
+     - high
+     - One sequencer orders the boundary. The pairs swap in the cycle after
+       the last read and the next reads start then. The sequencer's own
+       captures are never dropped.
+     - bench run continuous, over at least three updates against the model,
+       with ``FIGURE lms_cycles_per_tap``
+   * - R3
+     - The last tap's arithmetic cannot finish inside 256 x TAPS cycles, and
+       a search takes 2,048 cycles plus its latency.
+     - The last read is issued at cycle 2,047. Read, edge register, error,
+       product, accumulation, step and rounding put the shadow write near
+       cycle 2,055.
+     - medium
+     - The gradient registers are double-buffered, so the drain overlaps the
+       next update's reads. The result latencies are fixed at 32 cycles for
+       an update and 16 for a search.
+     - bench run continuous, asserting 256 x TAPS cycles between loads, and
+       bench run search, asserting 2,063 cycles from first read to result
+   * - R4
+     - A capture can run across an active-bank load and see two filters.
+     - Manual mode. A capture triggered at update cycle 1,900 runs to 2,155
+       while the active bank changes at about 2,048.
+     - medium
+     - A load waits for a running capture to end, and a capture triggered
+       while a load is pending starts after it. Continuous mode starts each
+       capture a settling time after the load.
+     - bench run meeting, which triggers in every cycle near an update's end
+       and checks that each capture saw one coefficient set
+   * - R5
+     - A search or update can run on a pair that was never written, or on the
+       previous capture.
+     - After reset, software writes the trigger and then the search command.
+       The search runs at once on the unwritten read pair and writes unknown
+       data to D.
+     - medium
+     - Each pair has a ready flag, which a core reset clears and a swap sets.
+       Search and update are refused with ``pslverr`` while the read pair is
+       not ready or a capture runs or waits.
+     - bench run commands, with commands right after reset and right after a
+       trigger, and the four-state run, with ``DELAY`` known after reset
+   * - R6
+     - A core reset leaves a forwarded APB request with no owner.
+     - The bridge raises its request and ``rst_n`` falls 5 ns later. The bus
+       hangs, or the request synchronizer's reset value arms the guard and
+       the write executes after the reset. A short reset may never be seen by
+       the bridge.
+     - high
+     - The bridge completes every unacknowledged transfer with ``pslverr``
+       once it sees the core reset. The core's request synchronizer resets
+       to 1, and the hold registers have no reset. Each reset lasts at least
+       8 ``pclk`` periods (200 ns), as the specification derives.
+     - bench run core reset, with ``rst_n`` at its minimum length in every
+       cycle of an APB write and read, from a random start state, checking
+       the outcome and that no write lands late
+   * - R7
+     - An APB reset during a transfer corrupts it, and the first transfer
+       after ``presetn`` can complete empty or hang.
+     - The core has synchronized a write when ``presetn`` clears the address
+       and data hold registers, so the core writes another value to another
+       address. After ``presetn`` rises, the master's first access meets a
+       bridge still in reset.
+     - high
+     - The hold registers have no reset. ``pready`` resets to 0, and the
+       bridge starts a transfer on ``psel`` alone.
+     - bench run APB reset, with ``presetn`` at its minimum length in every
+       cycle of a transfer and an access in the first cycle after it ends
+   * - R8
+     - The SRAM hold was sized from the address pins, but the data inputs
+       need 1.09 ns at the slow corner.
+     - ``A_DIN`` hold is 1.09 ns slow and 0.42 ns fast. With a clock advance
+       sized from 0.85 ns, the 178 live data-input pins miss hold by about
+       0.24 ns at the slow corner.
+     - medium
+     - The SRAM clock is advanced by about 0.8 ns and delay cells cover the
+       rest. The write side keeps about 4.8 ns.
+     - placed timing run at slow and fast, with hold at the SRAM inputs in
+       its run record
+   * - R9
+     - The cell ceiling lets a netlist far larger than the outline through
+       synthesis.
+     - The limits' ceiling of 64,000 cells admits 96,000 synthesized cells,
+       which cannot fit a 1.8 mm2 core.
+     - medium
+     - None. The ceiling bounds a synthesis count that moves by half with
+       settings alone. Area is held by the outline goal on the die area at
+       RTL freeze and by the utilization check, and trial synthesis sets
+       TAPS from the placed count.
+     - trial synthesis run and every placement run, which record cells, area
+       and utilization
+   * - R10
+     - Continuous mode could run its second update on a pair that was never
+       filled.
+     - TAPS = 8, continuous mode set after reset. Capture 0 fills pair B and
+       update 0 reads it. Nothing writes pair A, so the boundary swap at
+       cycle 2,048 gives update 1 a pair with no capture, and w trains on
+       unknown data.
+     - high
+     - Fixed. The sequencer starts a second capture into the other pair
+       right after the first swap, and a boundary swap needs a complete
+       capture in the fill pair.
+     - bench run continuous, from reset, with the first two updates checked
+       against the model
+   * - R11
+     - Each gradient uses coefficients one update older than the plan
+       stated.
+     - Capture 2 can only start once update 0 has loaded, so update 2 trains
+       on data taken with the result of update 0. With the step chosen for
+       a loop gain of 1, as suits a loop without delay, the coefficients
+       ring with a period of 6 updates, and a larger gain diverges.
+     - high
+     - Fixed in the specification and the model. Update k+1 trains on data
+       taken with the result of update k-1, so the loop is
+       w[k+1] = w[k] - a w[k-1], stable only for a < 1, and the step is
+       derived for that loop.
+     - bench run continuous, against a model that carries the delay
+   * - R12
+     - HOLD in continuous mode could let a new capture overwrite one that
+       awaits its swap.
+     - Continuous mode with HOLD set. At the boundary HOLD keeps the read
+       pair in use, so capture k+1 cannot swap in. After the next load the
+       sequencer starts capture k+2 into the same fill pair and overwrites
+       capture k+1 before any update has read it.
+     - medium
+     - Fixed. HOLD and external triggers are refused in continuous mode, and
+       CONT cannot be set while HOLD is set or a capture runs or waits.
+     - bench run meeting
+   * - R13
+     - An update accepted just after a search could see D change under it.
+     - The search has issued its last read but has not yet written
+       ``DELAY``. An update command in those 16 cycles starts with the old
+       D, and the search then writes a new one. A ``DELAY`` write in the same
+       window is lost.
+     - medium
+     - Fixed. SEARCHING stays set until ``DELAY`` is written, so update
+       commands and ``DELAY`` writes in the drain are refused.
+     - bench run meeting, with an update command and a ``DELAY`` write in
+       every cycle of the drain
+
+Minor note. Register bit x(3,0), the newest sample of a word, feeds four
+operand copies (x(0,1), x(1,2), x(2,3) and x(3,4)) and not two, as the plan
+first said. With the 8 loads of its own multiplier that makes 12, so the
+20-load rule still holds. The plan's wording is corrected, and the filter
+fanout check covers it on the final netlist.
