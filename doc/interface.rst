@@ -165,14 +165,19 @@ addresses 0 to 255. The transmit word holds the four samples in bits 39:0
 bits 47:41. The feedback word holds the four feedback samples. Word n of both
 memories comes from the same clock.
 
-The first captured word is the one sampled at the ports in the cycle in which
-the capture starts, and the capture runs for 256 cycles. It then ends. When a
+A trigger that executes in cycle E writes word 0 in cycle E+1, and word 0 is
+the word that the input port registers hold in that cycle. The capture runs
+for 256 cycles and then ends. When a
 capture ends, the pairs swap at once if the read pair is not in use, and
 otherwise in the cycle after its user releases it. The read pair is in use
 while an engine reads it or while ``CTRL.HOLD`` is set.
 
 Each pair has a ready flag. A core reset clears both. A swap sets the flag of
-the pair that becomes the read pair and clears the other.
+the pair that becomes the read pair and clears the other. After an engine's
+last read in cycle R, the new read pair is in place in cycle R+1. After a
+write that clears HOLD executes in cycle W, it is in place in cycle W+2.
+CAPTURE_COUNT counts swaps modulo 256, so it names the capture now in the
+read pair.
 
 Delay search
 ------------
@@ -181,6 +186,8 @@ A search computes R[L], the sum over n = L to 1023 of f[n] s(t[n-L]), for
 L = 0 to 63. Here f and t are the feedback and transmit samples of the read
 pair, numbered n = 4w + p for word w and sample p, and s(t) is 0 when the
 word's valid bit is 0, -1 when t < 0, and +1 otherwise. R is 22 bits signed.
+The one sum that can exceed that range is R[0] = +2^21 (every feedback sample
+at -2048 against negative transmit samples), and it saturates to 2,097,151.
 
 The peak lag is the L with the largest R. Among equal values the smallest L
 wins. A search issues its reads in exactly 2,048 consecutive cycles and writes
@@ -227,13 +234,14 @@ place. A sequencer then orders all captures and updates:
 2. In the cycle after the last read of update k, if the fill pair holds a
    complete capture, the pairs swap and update k+1 starts reading. Otherwise
    update k+1 starts in the cycle after that capture ends and swaps.
-3. When the active bank has loaded the result of update k and ``CTRL.SETTLE``
-   more cycles have passed, the sequencer starts the next capture into the
-   fill pair.
+3. When the active bank loads the result of update k in cycle L, the next
+   capture into the fill pair writes its first word in cycle L + SETTLE
+   (L + 1 for a SETTLE of 0 or 1).
 
 So one update ends every 256 x TAPS cycles. Update k+1 trains on data that was
 captured while the filter used the result of update k-1. The sequencer's own
-captures are never dropped. Clearing ``CTRL.CONT`` lets the running update
+captures are never dropped. The first capture writes its first word two
+cycles after the ``CTRL`` write that sets CONT executes. Clearing ``CTRL.CONT`` lets the running update
 finish and load, and starts nothing new. Captures already running finish.
 
 Registers
@@ -288,7 +296,8 @@ ignore writes. An access to an unmapped address is refused.
      - ``UPDATE_COUNT``
      - RO
      - 0
-     - [15:0] updates whose result has loaded, wrapping
+     - [15:0] updates whose result has loaded, wrapping (LOAD does not
+       count)
    * - 0x01C
      - ``MEM_HIGH``
      - RO
@@ -318,7 +327,8 @@ ignore writes. An access to an unmapped address is refused.
      - ``UPDATE_DONE_TIME``
      - RO
      - 0
-     - ``CYCLE`` at which the active bank last loaded
+     - ``CYCLE`` at which the active bank last loaded, from an update or
+       from LOAD
    * - 0x040 + 4k
      - ``COEF[k]``
      - RW
@@ -374,7 +384,7 @@ with no bit or several bits set is refused.
      - the same as SEARCH
      - Refused
    * - LOAD
-     - no update is busy
+     - not in continuous mode, and no update is busy
      - Refused
 
 Meeting rules
@@ -390,15 +400,15 @@ outcome is fixed:
      - Meets
      - Outcome
    * - Write to ``COEF[k]``
-     - an update from its command to its load
+     - an update from its command to its load, or CONT set
      - Refused, no effect
    * - Write to ``DELAY``
-     - a search until it writes ``DELAY``, or an update
+     - a search until it writes ``DELAY``, an update, or CONT set
      - Refused, no effect
    * - Read of ``TX_MEM`` or ``FB_MEM``
      - a search or an update reading, or a read pair that is not ready
      - Refused, reads 0
-   * - Write to ``CTRL`` that sets CONT
+   * - Write to ``CTRL`` that changes CONT from 0 to 1
      - HOLD set (before or in the same write), a capture running or waiting,
        or a busy engine
      - Refused, no effect

@@ -897,7 +897,8 @@ cycles after the ``rd_last`` cycle), ``result_lag[5:0]`` and
      - in
      - 1
      - one-cycle pulse; the first read is in the next cycle. Allowed while
-       the previous update drains, never while it reads
+       the previous update drains and in its ``rd_last`` cycle, never earlier
+       while it reads
    * - ``delay``, ``gain``, ``step``
      - in
      - 6, 2, 5

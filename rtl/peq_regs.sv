@@ -165,7 +165,7 @@ module peq_regs #(
             4'b0001: command_refused = cont;
             4'b0010: command_refused = ~engine_free;
             4'b0100: command_refused = ~engine_free;
-            default: command_refused = updating;
+            default: command_refused = cont | updating;
         endcase
     end
 
@@ -186,8 +186,10 @@ module peq_regs #(
     assign command_accepted = is_cmd & command_single & ~command_refused;
     assign ctrl_accepted = is_ctrl & ~ctrl_refused;
     assign window_read = read_request & (is_tx_memory | is_fb_memory);
-    assign delay_accepted = is_delay & ~searching & ~updating;
-    assign coef_accepted = is_coef & ~updating;
+    // Continuous mode owns DELAY and the weights, so software writes to them
+    // are refused there; this also keeps them out of the first update's start.
+    assign delay_accepted = is_delay & ~cont & ~searching & ~updating;
+    assign coef_accepted = is_coef & ~cont & ~updating;
 
     always_comb begin
         if (req_write) begin
