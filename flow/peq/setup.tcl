@@ -1,0 +1,62 @@
+# Hanoi-PEQ block settings
+
+set design peq_top
+set threads 6
+
+# Kit views
+# The views come from the flow platform of the kit, which sign-off reads too, so that the vias
+# and cells of the database are those of its technology LEF.
+set kit $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $kit/lef/sg13g2_tech.lef
+set cell_lef $kit/lef/sg13g2_stdcell.lef
+set sram_master RM_IHPSG13_1P_256x48_c2_bm_bist
+set sram_lef $kit/lef/$sram_master.lef
+set cell_lib(slow) $kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib(fast) $kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set sram_lib(slow) $kit/lib/${sram_master}_slow_1p08V_125C.lib
+set sram_lib(fast) $kit/lib/${sram_master}_fast_1p32V_m55C.lib
+set wire_values $kit/setRC.tcl
+
+# Cells that no step may choose
+# The clock gates stay where the RTL instantiates them, and the second flop drive and the latches are not used.
+set dont_use_cells {
+    sg13g2_lgcp_1
+    sg13g2_slgcp_1
+    sg13g2_sighold
+    sg13g2_dfrbp_2
+    sg13g2_dlhq_1
+    sg13g2_dlhr_1
+    sg13g2_dlhrq_1
+    sg13g2_dllr_1
+    sg13g2_dllrq_1
+    sg13g2_ebufn_*
+    sg13g2_einvn_*
+}
+
+# Cells that synthesis alone may not choose
+# Scan flops come in by swap after the floorplan, and delay cells only for hold repair.
+set synthesis_dont_use_cells {
+    sg13g2_sdfrbp*
+    sg13g2_dlygate*
+}
+
+# Scan twins of the synthesized flops
+set scan_twin {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+}
+
+# Layers
+set signal_layers Metal2-Metal5
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set site CoreSite
+
+# Utilization and outline
+set target_utilization 0.53
+set aspect_ratio 1.5
+set growth_allowance 0.20
+
+# Placement
+set placement_density 0.62
