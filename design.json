@@ -1,0 +1,94 @@
+{
+  "top": "peq_top",
+  "files": [
+    "rtl/peq_apb_bridge.sv",
+    "rtl/peq_apb_bridge_apb.sv",
+    "rtl/peq_apb_bridge_core.sv",
+    "rtl/peq_capture.sv",
+    "rtl/peq_clock_gate.sv",
+    "rtl/peq_delay_est.sv",
+    "rtl/peq_delay_est_peak.sv",
+    "rtl/peq_fir.sv",
+    "rtl/peq_fir_bank.sv",
+    "rtl/peq_fir_booth.sv",
+    "rtl/peq_fir_csa.sv",
+    "rtl/peq_fir_csa_levels.sv",
+    "rtl/peq_fir_encode.sv",
+    "rtl/peq_fir_phase.sv",
+    "rtl/peq_fir_tree.sv",
+    "rtl/peq_lms.sv",
+    "rtl/peq_lms_gradient.sv",
+    "rtl/peq_passthrough.sv",
+    "rtl/peq_regs.sv",
+    "rtl/peq_reset_sync.sv",
+    "rtl/peq_sequencer.sv",
+    "rtl/peq_sram_256x48.sv",
+    "rtl/peq_sync.sv",
+    "rtl/peq_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 6.94,
+      "target_ns": 6.94
+    },
+    {
+      "port": "pclk",
+      "period_ns": 25.0,
+      "target_ns": 25.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "peq_tb",
+    "files": [
+      "model/peq_model_pkg.sv",
+      "tb/peq_apb_master.sv",
+      "tb/peq_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=manual +seed=2",
+      "+test=resets +seed=3",
+      "+test=meeting +seed=4",
+      "+test=sweep +seed=6",
+      "+test=extremes +seed=5"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/peq_model_pkg.sv",
+  "macros": [
+    "RM_IHPSG13_1P_256x48_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/peq/setup.tcl",
+    "sdc": [
+      "constraints/peq_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

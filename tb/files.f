@@ -1,0 +1,3 @@
+model/peq_model_pkg.sv
+tb/peq_apb_master.sv
+tb/peq_tb.sv
