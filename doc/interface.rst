@@ -373,9 +373,10 @@ with no bit or several bits set is refused.
    * - TRIGGER
      - not in continuous mode, and no capture runs or waits for its swap
      - Refused in continuous mode. While a capture runs or waits, the trigger
-       completes without error, is dropped and sets TRIG_DROPPED. While an
-       active-bank load is pending, the capture starts in the cycle after the
-       load.
+       completes without error, is dropped and sets TRIG_DROPPED. Between an
+       update's last read and the load of its result, and while a load waits
+       for a capture, the trigger is held and its capture starts in the cycle
+       after the load. A second trigger while one is held is dropped.
    * - SEARCH
      - not in continuous mode, the read pair is ready, no capture runs or
        waits, and no search or update is busy
@@ -419,7 +420,8 @@ outcome is fixed:
      - always
      - Refused, no effect
    * - Trigger
-     - an active-bank load pending
+     - an update's result between its last read and its load, or a load
+       waiting for a capture
      - The load goes first, the capture starts in the next cycle
    * - Active-bank load
      - a running capture

@@ -64,6 +64,7 @@ module peq_capture (
     logic [1:0] window_fb_select;
     logic [7:0] write_address;
     logic       capture_request;
+    logic       trigger_request;
     logic       search_reading;
     logic       update_reading;
 
@@ -86,16 +87,21 @@ module peq_capture (
 
     // Start a capture once the fill pair is free
     // A load that is due while the last word is written goes first, and the
-    // capture then starts one cycle later.
+    // capture then starts one cycle later. A trigger that comes while an
+    // update's result drains towards its load is held until the cycle after
+    // the load, so the load keeps its fixed distance from the last read.
     logic trigger_accepted;
+    logic trigger_ready;
+    logic draining;
     logic fill_free;
     logic capture_start;
     logic capturing_next;
 
-    assign capture_busy = capturing | swap_pending | capture_request;
+    assign capture_busy = capturing | swap_pending | capture_request | trigger_request;
     assign trigger_accepted = trigger_command & ~capture_busy;
+    assign trigger_ready = ~draining & ~load_due;
     assign fill_free = ~(capturing & ~capture_last) & ~(capture_done & ~swap);
-    assign capture_start = (trigger_accepted | sequencer_trigger | capture_request) & fill_free & ~(load_due & capturing);
+    assign capture_start = (((trigger_accepted | trigger_request) & trigger_ready) | sequencer_trigger | capture_request) & fill_free & ~(load_due & capturing);
     assign capturing_next = capture_start | (capturing & ~capture_last);
 
     // Track the pair state
@@ -107,6 +113,8 @@ module peq_capture (
             read_ready <= 1'b0;
             swap_pending <= 1'b0;
             capture_request <= 1'b0;
+            trigger_request <= 1'b0;
+            draining <= 1'b0;
             capture_count <= 8'd0;
             write_address <= 8'd0;
             capture_last <= 1'b0;
@@ -115,6 +123,8 @@ module peq_capture (
             read_ready <= read_ready | swap;
             swap_pending <= capture_done & ~swap;
             capture_request <= (sequencer_trigger | capture_request) & ~capture_start;
+            trigger_request <= (trigger_accepted | trigger_request) & ~capture_start;
+            draining <= update_rd_last | (draining & ~(load_due & ~capturing));
             capture_count <= capture_count + {7'd0, swap};
             write_address <= write_address + {7'd0, capturing};
             capture_last <= capturing & (write_address == 8'd254);
