@@ -1,6 +1,8 @@
 # Hanoi-PEQ build
 
 include tools/flow.mk
+include tools/sim.mk
+include tools/checks.mk
 
 BUILD := build/flow
 STAMPS := $(BUILD)/stamps
@@ -11,7 +13,8 @@ SETTINGS := flow/peq/setup.tcl flow/lib/open.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
 PICTURE := openroad -exit
 export PEQ_BUILD := $(BUILD)
 
-.PHONY: all synth floorplan place timing checks check-constraints check-floorplan check-fanout picture ci-flow clean FORCE
+.PHONY: all synth floorplan place timing cts grt route eco final gds views timing-final checks check-constraints \
+	check-floorplan check-fanout check-clocks picture ci-flow signoff clean FORCE
 
 all: place timing checks picture
 
@@ -19,6 +22,12 @@ synth: $(BUILD)/1_synth/peq_top.v
 floorplan: $(BUILD)/2_2_power.odb
 place: $(BUILD)/3_3_detail.odb
 timing: $(BUILD)/reports/3_3_detail_func.summary $(BUILD)/reports/3_3_detail_shift.summary
+cts: $(BUILD)/4_1_cts.odb
+grt: $(BUILD)/5_1_grt.odb
+route: $(BUILD)/5_2_route.odb
+eco: $(BUILD)/6_final.odb
+final: eco gds timing-final $(BUILD)/6_final.png
+gds: $(BUILD)/6_final.gds
 picture: $(BUILD)/peq_top.png
 
 # Stamp a stage's inputs
@@ -66,7 +75,7 @@ $(BUILD)/2_2_power.odb: $(STAMPS)/power | $(BUILD)/2_1_floorplan.odb
 
 # Scan chains after a first placement
 $(STAMPS)/scan: $(STAMPS)/power FORCE
-	$(call stamp,$< flow/peq/scan.tcl flow/lib/scan.tcl $(SETTINGS) $(SDC))
+	$(call stamp,$< flow/peq/scan.tcl flow/lib/scan.tcl flow/lib/sides.tcl $(SETTINGS) $(SDC))
 
 $(BUILD)/3_1_scan.odb: $(STAMPS)/scan | $(BUILD)/2_2_power.odb
 	$(call run,3_1_scan,$(RUN_LAYOUT) flow/peq/scan.tcl)
@@ -74,7 +83,7 @@ $(BUILD)/3_1_scan.odb: $(STAMPS)/scan | $(BUILD)/2_2_power.odb
 
 # Global and detailed placement
 $(STAMPS)/place: $(STAMPS)/scan FORCE
-	$(call stamp,$< flow/peq/place.tcl $(SETTINGS) $(SDC))
+	$(call stamp,$< flow/peq/place.tcl flow/lib/sides.tcl $(SETTINGS) $(SDC))
 
 $(BUILD)/3_2_global.odb $(BUILD)/3_3_detail.odb &: $(STAMPS)/place | $(BUILD)/3_1_scan.odb
 	$(call run,3_place,$(RUN_LAYOUT) flow/peq/place.tcl)
@@ -86,6 +95,88 @@ $(STAMPS)/timing: $(STAMPS)/place FORCE
 $(BUILD)/reports/3_3_detail_%.summary: $(STAMPS)/timing | $(BUILD)/3_3_detail.odb
 	$(call run,3_3_detail_$*_timing,env REPORT_STAGE=3_3_detail.odb REPORT_MODE=$* $(RUN_LAYOUT) flow/lib/report.tcl)
 	@grep -h '^Design\|^Timing' $(LOGS)/3_3_detail_$*_timing.log
+
+# Clock tree, with setup and hold repair in both modes at both corners
+$(STAMPS)/clock: $(STAMPS)/place FORCE
+	$(call stamp,$< flow/peq/clock.tcl flow/lib/hold.tcl $(SETTINGS) $(SDC))
+
+$(BUILD)/4_1_cts.odb: $(STAMPS)/clock | $(BUILD)/3_3_detail.odb
+	$(call run,4_1_cts,$(RUN_LAYOUT) flow/peq/clock.tcl)
+	@grep -h '^Clock:' $(LOGS)/4_1_cts.log
+
+# Global routing, repair on the routes and antenna diodes
+$(STAMPS)/grt: $(STAMPS)/clock FORCE
+	$(call stamp,$< flow/peq/global_route.tcl flow/lib/hold.tcl $(SETTINGS) $(SDC))
+
+$(BUILD)/5_1_grt.odb: $(STAMPS)/grt | $(BUILD)/4_1_cts.odb
+	$(call run,5_1_grt,$(RUN_LAYOUT) flow/peq/global_route.tcl)
+	@grep -h '^Global route:\|GRT-0096\|overflow' $(LOGS)/5_1_grt.log | tail -n 4
+
+# Detailed routing and fill
+$(STAMPS)/route: $(STAMPS)/grt FORCE
+	$(call stamp,$< flow/peq/route.tcl $(SETTINGS) $(SDC))
+
+$(BUILD)/5_2_route.odb: $(STAMPS)/route | $(BUILD)/5_1_grt.odb
+	$(call run,5_2_route,$(RUN_LAYOUT) flow/peq/route.tcl)
+	@grep -h '^Route:\|ANT-000[12]' $(LOGS)/5_2_route.log
+
+# Routed ECO on the last violations
+# Sign-off's parasitics serve when they were extracted from this routed design, which the ECO
+# finds out itself. Its stamp takes sign-off's report, so that it looks again after each run.
+SIGNOFF_OUT ?= build/signoff/peq
+export SIGNOFF_OUT
+
+$(STAMPS)/eco: $(STAMPS)/route FORCE
+	$(call stamp,$< flow/peq/eco.tcl flow/lib/parasitics.tcl flow/lib/hold.tcl $(SETTINGS) $(SDC) $(wildcard $(SIGNOFF_OUT)/report.json))
+
+$(BUILD)/6_final.odb $(BUILD)/6_final.def &: $(STAMPS)/eco | $(BUILD)/5_2_route.odb
+	$(call run,6_1_eco,$(RUN_LAYOUT) flow/peq/eco.tcl)
+	@grep -h '^ECO:' $(LOGS)/6_1_eco.log
+
+# Timing of the final layout in every mode and corner
+$(STAMPS)/timing-final: $(STAMPS)/eco FORCE
+	$(call stamp,$< flow/lib/report_final.tcl flow/lib/parasitics.tcl $(SETTINGS) $(SDC))
+
+timing-final: $(BUILD)/reports/6_final.summary
+
+$(BUILD)/reports/6_final.summary: $(STAMPS)/timing-final | $(BUILD)/6_final.odb
+	$(call run,6_final_timing,env REPORT_STAGE=6_final.odb $(RUN_LAYOUT) flow/lib/report_final.tcl)
+	@grep -h '^Design\|^Timing' $(LOGS)/6_final_timing.log
+
+# GDS of the final layout, merged with the cells' and memories' own layouts
+KIT := $(FLOW_HOME)/platforms/ihp-sg13g2
+STREAM := klayout -zz -r flow/lib/stream.py -rd lyt=$(KIT)/sg13g2.lyt \
+	-rd lefs="$(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef" \
+	-rd cells="$(KIT)/gds/sg13g2_stdcell.gds $(KIT)/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds"
+
+$(STAMPS)/gds: $(STAMPS)/eco FORCE
+	$(call stamp,$< flow/lib/stream.py)
+
+$(BUILD)/6_final.gds: $(STAMPS)/gds | $(BUILD)/6_final.def
+	$(call run,6_gds,$(STREAM) -rd def_file=$(BUILD)/6_final.def -rd gds_file=$@)
+	@grep -h '^stream:' $(LOGS)/6_gds.log
+
+# Hand-off views
+# The Liberty views are written one corner a session, from constraints without the driving
+# cells, which would else enter every arc of the model.
+VIEWS := $(BUILD)/views
+VIEW_FILES := $(VIEWS)/peq_top.lef $(VIEWS)/peq_top.v $(VIEWS)/peq_top_func.sdc $(VIEWS)/peq_top_shift.sdc \
+	$(foreach corner,slow fast,$(VIEWS)/peq_top_$(corner).lib $(VIEWS)/peq_top_$(corner).spef)
+
+views: $(VIEW_FILES)
+
+$(STAMPS)/views: $(STAMPS)/eco FORCE
+	$(call stamp,$< flow/lib/views.tcl flow/lib/parasitics.tcl $(SETTINGS) $(SDC))
+
+$(VIEWS)/constraints/peq_func.sdc $(VIEWS)/constraints/peq_shift.sdc &: $(SDC)
+	@mkdir -p $(@D)
+	@for mode in func shift; do grep -v 'set_driving_cell' constraints/peq_$$mode.sdc > $(@D)/peq_$$mode.sdc; done
+
+$(VIEWS)/peq_top.lef $(VIEWS)/peq_top.v $(VIEWS)/peq_top_func.sdc $(VIEWS)/peq_top_shift.sdc &: $(STAMPS)/views | $(BUILD)/6_final.odb
+	$(call run,views,env VIEW_KIND=layout $(RUN_LAYOUT) flow/lib/views.tcl)
+
+$(VIEWS)/peq_top_%.lib $(VIEWS)/peq_top_%.spef &: $(STAMPS)/views $(VIEWS)/constraints/peq_func.sdc | $(BUILD)/6_final.odb
+	$(call run,views_$*,env VIEW_KIND=timing VIEW_CORNER=$* $(RUN_LAYOUT) flow/lib/views.tcl)
 
 # Project checks on the placed design
 CHECK_STAGE ?= 3_3_detail.odb
@@ -102,6 +193,19 @@ check-floorplan: $(BUILD)/$(CHECK_STAGE)
 	$(call run,check_floorplan,env CHECK_STAGE=$(CHECK_STAGE) $(RUN_LAYOUT) scripts/check_floorplan.tcl)
 	@grep -h '^check_floorplan' $(LOGS)/check_floorplan.log
 
+# Clock tree of the final layout in every mode at the three corners
+check-clocks: $(BUILD)/6_final.odb
+	@for mode in func shift; do \
+	  for corner in slow typ fast; do \
+	    log=$(LOGS)/check_clocks_$${mode}_$${corner}.log; \
+	    echo "check_clocks: $$mode at $$corner"; \
+	    env CHECK_STAGE=6_final.odb CHECK_MODE=$$mode CHECK_CORNER=$$corner $(RUN_LAYOUT) scripts/check_clocks.tcl > $$log 2>&1; \
+	    status=$$?; \
+	    grep -h '^check_clocks' $$log; \
+	    if [ $$status -ne 0 ]; then tail -n 5 $$log; echo "check_clocks: FAIL in $$mode at $$corner, see $$log"; exit 1; fi; \
+	  done; \
+	done
+
 check-fanout: $(BUILD)/$(CHECK_STAGE)
 	$(call run,check_fanout,env CHECK_STAGE=$(CHECK_STAGE) $(RUN_LAYOUT) scripts/check_fanout.tcl)
 	@grep -h '^check_fanout' $(LOGS)/check_fanout.log
@@ -111,14 +215,56 @@ check-fanout: $(BUILD)/$(CHECK_STAGE)
 # placement, on which halos and the grid's connections can be judged.
 ci-flow: checks
 
-# Layout picture
+# Layout pictures of the placement and of the final layout
 $(STAMPS)/picture: $(STAMPS)/place FORCE
 	$(call stamp,$< flow/lib/picture.tcl flow/peq/setup.tcl)
 
 $(BUILD)/peq_top.png: $(STAMPS)/picture | $(BUILD)/3_3_detail.odb
 	$(call run,picture,env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/3_3_detail.def PICTURE_PNG=$@ $(PICTURE) flow/lib/picture.tcl)
 
+$(STAMPS)/picture-final: $(STAMPS)/eco FORCE
+	$(call stamp,$< flow/lib/picture.tcl flow/peq/setup.tcl)
+
+$(BUILD)/6_final.png: $(STAMPS)/picture-final | $(BUILD)/6_final.def
+	$(call run,picture_final,env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/6_final.def PICTURE_PNG=$@ $(PICTURE) flow/lib/picture.tcl)
+
+# Sign-off of the final layout and the project's own checks
+# Every stage runs again where its inputs changed, so that a clean checkout builds the whole
+# flow first. All checks run, and the target fails if any of them failed.
+signoff: final views
+	@status=0; \
+	signoff run signoff/peq.toml --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory check-clocks || status=1; \
+	$(MAKE) --no-print-directory netlist-checks SCAN_NETLIST=$(CHECKS_BUILD)/netlists/6_final.v \
+	  EQCHECK_LAYOUT=$(BUILD)/6_final.odb || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: FAIL"; exit 1; fi; \
+	echo "signoff: every check passed"
+
 clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# Continuous integration
+# Each step runs even when an earlier one fails, and the last line counts them.
+CI_OUT := build/ci
+CI_STEPS := ci-bench ci-flow eqcheck ci-early
+
+.PHONY: ci ci-bench ci-early
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-bench:
+	signoff run signoff/peq.toml --only lock,design,bench,mutants --out $(CI_OUT)/bench
+
+ci-early: $(BUILD)/3_3_detail.odb
+	signoff run signoff/peq.toml --early $(BUILD)/3_3_detail.def --out $(CI_OUT)/early
