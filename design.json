@@ -68,7 +68,8 @@
       "+test=resets +seed=3",
       "+test=meeting +seed=4",
       "+test=sweep +seed=6",
-      "+test=extremes +seed=5"
+      "+test=extremes +seed=5",
+      "+test=resets +seed=7 +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },
   "spec": "doc/spec.rst",

@@ -110,26 +110,26 @@ package peq_model_pkg;
     endfunction
 
     // Cross-correlation over lags 0 to 63
-    // R is kept exact here. The register holds 22 bits, and the one value that does
-    // not fit (every term at +2048) is flagged through overflow.
+    // R saturates to 22 bits, which only R[0] with every term at +2048 can
+    // exceed. Such a sum is flagged through saturated.
     static task delay_search(input capture_t tx, input capture_t fb, output int lag,
                                 output longint peak, output correlation_t correlation,
-                                output bit overflow);
+                                output bit saturated);
       int sign [CAPTURE_SAMPLES];
       int feedback [CAPTURE_SAMPLES];
       for (int n = 0; n < CAPTURE_SAMPLES; n++) begin
         sign[n] = correlation_sign(tx[n / 4], n % 4);
         feedback[n] = fb_sample(fb[n / 4], n % 4);
       end
-      overflow = 0;
+      saturated = 0;
       for (int l = 0; l < LAGS; l++) begin
         longint sum;
         sum = 0;
         for (int n = l; n < CAPTURE_SAMPLES; n++) begin
           sum += feedback[n] * sign[n - l];
         end
-        correlation[l] = sum;
-        if (sum != saturate(sum, 22)) overflow = 1;
+        correlation[l] = saturate(sum, 22);
+        if (sum != correlation[l]) saturated = 1;
       end
       lag = 0;
       peak = correlation[0];

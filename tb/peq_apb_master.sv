@@ -12,6 +12,7 @@ module peq_apb_master (
   input  logic        request_write,
   input  logic [11:0] request_address,
   input  logic [31:0] request_data,
+  input  logic        request_keep,
   output logic        response,
   output logic [31:0] response_data,
   output logic        response_error,
@@ -64,7 +65,8 @@ module peq_apb_master (
   end
 
   // Run one transfer
-  // A low presetn ends it at the next edge, as a master in reset would.
+  // A low presetn ends it at the next edge, as a master in reset would,
+  // unless the bench asks for a master that stays out of that reset.
   task automatic transfer();
     int waited;
     response_aborted = 1'b0;
@@ -86,14 +88,14 @@ module peq_apb_master (
 
     // Access phase
     @(posedge pclk);
-    if (!presetn) begin
+    if (!presetn && !request_keep) begin
       response_aborted = 1'b1;
     end else begin
       #(DRIVE_DELAY);
       penable = 1'b1;
       forever begin
         @(posedge pclk);
-        if (!presetn) begin
+        if (!presetn && !request_keep) begin
           response_aborted = 1'b1;
           break;
         end

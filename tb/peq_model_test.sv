@@ -31,7 +31,7 @@ module peq_model_test;
     int samples [4];
     int lag;
     longint peak;
-    bit overflow;
+    bit saturated;
 
     // Filter: identity, delays and word order
     $display("model: filter");
@@ -102,7 +102,7 @@ module peq_model_test;
       tx[w] = peq_model::capture_tx_word(40'b0, 1'b0);
       fb[w] = '0;
     end
-    peq_model::delay_search(tx, fb, lag, peak, correlation, overflow);
+    peq_model::delay_search(tx, fb, lag, peak, correlation, saturated);
     expect_value("empty lag", lag, 0);
     expect_value("empty peak", peak, 0);
     samples = '{1000, 0, 0, 0};
@@ -111,7 +111,7 @@ module peq_model_test;
     for (int w = 100; w < 126; w++) tx[w] = peq_model::capture_tx_word(peq_model::pack_tx(samples), 1'b1);
     samples = '{-7, -7, -7, 9};
     tx[123] = peq_model::capture_tx_word(peq_model::pack_tx(samples), 1'b1);
-    peq_model::delay_search(tx, fb, lag, peak, correlation, overflow);
+    peq_model::delay_search(tx, fb, lag, peak, correlation, saturated);
     expect_value("impulse lag", lag, 5);
     expect_value("impulse peak", peak, 1000);
     expect_value("impulse R[63]", correlation[63], -1000);
@@ -120,25 +120,28 @@ module peq_model_test;
     tx[110] = peq_model::capture_tx_word(peq_model::pack_tx(samples), 1'b0);
     samples = '{-7, -7, -7, -7};
     tx[123] = peq_model::capture_tx_word(peq_model::pack_tx(samples), 1'b1);
-    peq_model::delay_search(tx, fb, lag, peak, correlation, overflow);
+    peq_model::delay_search(tx, fb, lag, peak, correlation, saturated);
     expect_value("invalid word lag", lag, 57);
     expect_value("invalid word peak", peak, 0);
 
     // A zero sample in a valid word counts +1
     samples = '{-7, -7, 0, -7};
     tx[124] = peq_model::capture_tx_word(peq_model::pack_tx(samples), 1'b1);
-    peq_model::delay_search(tx, fb, lag, peak, correlation, overflow);
+    peq_model::delay_search(tx, fb, lag, peak, correlation, saturated);
     expect_value("zero sample lag", lag, 2);
 
-    // The one sum that does not fit 22 bits
+    // The one sum that does not fit 22 bits saturates
     for (int w = 0; w < CAPTURE_WORDS; w++) begin
       samples = '{-1, -1, -1, -1};
       tx[w] = peq_model::capture_tx_word(peq_model::pack_tx(samples), 1'b1);
       samples = '{-2048, -2048, -2048, -2048};
       fb[w] = peq_model::pack_fb(samples);
     end
-    peq_model::delay_search(tx, fb, lag, peak, correlation, overflow);
-    expect_value("overflow flag", overflow, 1);
+    peq_model::delay_search(tx, fb, lag, peak, correlation, saturated);
+    expect_value("saturated flag", saturated, 1);
+    expect_value("saturated lag", lag, 0);
+    expect_value("saturated peak", peak, 2097151);
+    expect_value("R[1] next to the saturated sum", correlation[1], 1023 * 2048);
 
     // Update on one transmit sample
     $display("model: update");

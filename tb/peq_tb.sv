@@ -127,6 +127,7 @@ module peq_tb;
   logic apb_request_write = 1'b0;
   logic [11:0] apb_request_address = '0;
   logic [31:0] apb_request_data = '0;
+  logic apb_request_keep = 1'b0;
   logic apb_response;
   logic [31:0] apb_response_data;
   logic apb_response_error;
@@ -145,6 +146,7 @@ module peq_tb;
     .request_write(apb_request_write),
     .request_address(apb_request_address),
     .request_data(apb_request_data),
+    .request_keep(apb_request_keep),
     .response(apb_response),
     .response_data(apb_response_data),
     .response_error(apb_response_error),
@@ -270,7 +272,6 @@ module peq_tb;
   logic [47:0] plan_fb [PLAN_SIZE];
   bit rp_marker_armed = 0;
   longint rp_marker_edge = 0;
-  longint quiet_until = 0;
   int output_history [8];
   logic [39:0] next_tx_data;
   logic next_tx_valid;
@@ -313,9 +314,17 @@ module peq_tb;
     logic valid;
     logic [47:0] feedback;
     logic [95:0] return_data;
-    bit quiet;
+    bit near_reset;
+    bit offer;
     next = e + 1;
-    quiet = !rst_n || next <= quiet_until;
+
+    // Offer valid words through a core reset and in the edges after it, so
+    // that the bench sees which of them the core takes. In test mode the
+    // release reaches the flops through a multiplexer alone, which a simulator
+    // may settle only at the next clock edge, so the word offered at that edge
+    // is left invalid.
+    near_reset = reset_seen && (!rst_n || next <= reset_rise_edge + 4);
+    offer = near_reset && (rst_n || !test_mode);
 
     for (int p = 0; p < 4; p++) samples[p] = stimulus_range(-512, 511);
     data = peq_model::pack_tx(samples);
@@ -338,7 +347,7 @@ module peq_tb;
       end
       default: valid = 1'b0;
     endcase
-    if (quiet) valid = 1'b0;
+    if (near_reset && tx_mode == TX_RANDOM) valid = offer;
 
     feedback = loopback_word();
     case (fb_mode)
@@ -365,7 +374,7 @@ module peq_tb;
     next_tx_valid = valid;
     next_fb_data = feedback;
     next_rp_data = return_data;
-    next_rp_valid = !quiet && stimulus_range(0, 3) != 0;
+    next_rp_valid = near_reset ? offer : stimulus_range(0, 3) != 0;
   endfunction
 
   // Records, indexed by the edge at which a port sampled or the bench observed
@@ -397,6 +406,11 @@ module peq_tb;
   longint saturated_low = 0;
   bit reset_seen = 0;
   longint reset_rise_edge = 0;
+
+  // The reset synchronizer keeps the core in reset for two clk edges after
+  // rst_n rises, or for none in test mode, so the first word it takes is
+  // sampled at this edge
+  longint accept_edge = 0;
 
   // Switch timing against UPDATE_DONE_TIME, in edges
   longint switch_offset_low = -1000000;
@@ -481,10 +495,10 @@ module peq_tb;
     e = cycle + 1;
     index = slot(e);
     record_tx[index] = tx_in_data;
-    record_valid[index] = tx_in_valid && rst_n;
+    record_valid[index] = tx_in_valid && rst_n && e >= accept_edge;
     record_fb[index] = fb_in_data;
     record_rp[index] = rp_in_data;
-    record_rp_valid[index] = rp_in_valid && rst_n;
+    record_rp_valid[index] = rp_in_valid && rst_n && e >= accept_edge;
     if (reset_seen) begin
       check_filter(e);
       check_passthrough(e);
@@ -509,8 +523,24 @@ module peq_tb;
   end
 
   always @(posedge rst_n) begin
-    quiet_until = cycle + 8;
     reset_rise_edge = cycle;
+    accept_edge = cycle + (test_mode ? 1 : 3);
+  end
+
+  // Check that the bridge completes nothing while it is in reset, which lasts
+  // while presetn is low and for two pclk edges after it rises
+  int bridge_edges = 1000;
+
+  always @(posedge pclk) begin : bridge_monitor
+    if (presetn === 1'b0) begin
+      if (pready !== 1'b0) peq_report::fail("pready is high while presetn is low");
+      bridge_edges = 0;
+    end else begin
+      if (bridge_edges < 2 && !test_mode && pready !== 1'b0) begin
+        peq_report::fail($sformatf("pready is high at pclk edge %0d after presetn rose", bridge_edges + 1));
+      end
+      if (bridge_edges < 1000) bridge_edges++;
+    end
   end
 
   // Test steps
@@ -594,10 +624,10 @@ module peq_tb;
     endfunction
 
     // Model results on the capture that starts at an edge
-    static task model_search(longint start, output int lag, output longint peak, output bit overflow);
+    static task model_search(longint start, output int lag, output longint peak, output bit saturated);
       correlation_t correlation;
       peq_model::delay_search(recorded_tx_capture(start), recorded_fb_capture(start), lag, peak,
-                              correlation, overflow);
+                              correlation, saturated);
     endtask
 
     static task model_update(longint start, int delay, int gain, int step, inout coef_set_t weight);
@@ -708,6 +738,11 @@ module peq_tb;
       return $sformatf("address %h", address);
     endfunction
 
+    static function string transfer_kind(bit write);
+      if (write) return "write";
+      return "read";
+    endfunction
+
     static task apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                            output logic [31:0] read_data, output bit error);
       wait (apb_request === 1'b0 && apb_response === 1'b0);
@@ -723,7 +758,7 @@ module peq_tb;
       last_aborted = apb_aborted;
       apb_request = 1'b0;
       wait (apb_response === 1'b0);
-      if (apb_timed_out) fail($sformatf("APB %s of %s hangs", write ? "write" : "read", register_name(address)));
+      if (apb_timed_out) fail($sformatf("APB %s of %s hangs", transfer_kind(write), register_name(address)));
       if (apb_unknown) fail($sformatf("APB response to %s is unknown", register_name(address)));
     endtask
 
@@ -982,9 +1017,9 @@ module peq_tb;
       logic [31:0] begin_time;
       logic [31:0] done_time;
       longint peak;
-      bit overflow;
-      model_search(start, lag, peak, overflow);
-      if (overflow) fail($sformatf("%s: the data overflows R, a case the register cannot hold", what));
+      bit saturated;
+      model_search(start, lag, peak, saturated);
+      if (saturated) $display("peq: %s: R[0] saturates", what);
       command(CMD_SEARCH);
       read_status(status);
       if (!status[SEARCHING]) fail($sformatf("%s: SEARCHING is clear right after the command, STATUS %h", what, status));
@@ -1433,18 +1468,63 @@ module peq_tb;
       if (!error && data[31:8] !== 24'h5045_01) fail($sformatf("%s: the first access read ID as %h", what, data));
     endtask
 
-    // rst_n falls a given number of clk edges into a transfer
-    static task core_reset_in_transfer(bit write, int offset, inout int refused, inout int completed);
+    // Put the core into a random state ahead of a reset. Settings and weights
+    // change, and a capture, a search or an update may still run, with a
+    // dropped trigger or a window read behind it.
+    static task random_start_state();
+      int choice;
+      choice = test_range(0, 4);
+      write_register(CTRL, control_word(0, choice == 0 ? test_range(0, 1) : 0, test_range(0, 2),
+                                        test_range(0, 31), test_range(0, 255)));
+      write_register(DELAY, 32'(test_range(1, 63)));
+      write_register(COEF + 12'(4 * test_range(0, taps - 1)), 32'(test_range(-32768, 32767)));
+      if (choice == 0) return;
+      command(CMD_TRIGGER);
+      if (choice == 1) begin
+        command(CMD_TRIGGER);
+        return;
+      end
+      wait_edges(300);
+      case (choice)
+        2: command(CMD_SEARCH);
+        3: command(CMD_UPDATE);
+        default: begin
+          logic [31:0] data;
+          read_register(FB_MEM + 12'(4 * test_range(0, 255)), data);
+          command(CMD_TRIGGER);
+        end
+      endcase
+    endtask
+
+    // Check that CYCLE counts from the end of the last core reset
+    static task expect_cycle_since_reset(string what);
+      logic [31:0] value;
+      read_register(CYCLE, value);
+      if (longint'(value) > cycle - reset_rise_edge || longint'(value) + 8 < apb_start - reset_rise_edge) begin
+        fail($sformatf("%s: CYCLE is %0d, %0d to %0d edges after rst_n rose", what, value,
+                       apb_start - reset_rise_edge, cycle - reset_rise_edge));
+      end
+    endtask
+
+    // rst_n, alone or with presetn, falls a given number of clk edges into a
+    // transfer, with the core in a random state
+    static task core_reset_in_transfer(bit bridge, bit write, int offset, inout int refused,
+                                       inout int completed, inout int aborted);
       logic [31:0] data;
       bit error;
       bit done;
       longint psel_edge;
       string what;
-      what = $sformatf("rst_n %0d edges into a %s", offset, write ? "write" : "read");
+      what = $sformatf("%s %0d edges into a %s", bridge ? string'("both resets") : string'("rst_n"),
+                       offset, transfer_kind(write));
+      random_start_state();
+
+      // Leave the last read data nonzero, which a refused read must not return
+      if (!write) read_register(ID, data);
       done = 0;
       fork
         begin
-          apb_access(write, write ? DELAY : ID, 32'h0000_002A, data, error);
+          apb_access(write, write ? CTRL : ID, control_word(0, 0, 1, 5, 42), data, error);
           done = 1;
         end
         begin
@@ -1453,20 +1533,44 @@ module peq_tb;
           psel_edge = cycle;
           while (cycle < psel_edge + offset) @(posedge clk);
           #(clk_period * 0.3);
-          pulse_reset(1, 0, RESET_LENGTH);
-          if (!done) begin
+          pulse_reset(1, bridge, RESET_LENGTH);
+          if (!done && !bridge) begin
             repeat (3) @(posedge pclk);
             if (!done) fail($sformatf("%s: the transfer is still open after the reset", what));
           end
         end
       join
-      if (error) refused++;
+      if (last_aborted) aborted++;
+      else if (error) refused++;
       else completed++;
-      if (!write && error && data !== '0) fail($sformatf("%s: the refused read returned %h", what, data));
-      if (!write && !error && data[31:8] !== 24'h5045_01) fail($sformatf("%s: the read of ID returned %h", what, data));
+      if (!bridge && last_aborted) fail($sformatf("%s: the master saw presetn low", what));
+      if (!write && !last_aborted && error && data !== '0) fail($sformatf("%s: the refused read returned %h", what, data));
+      if (!write && !last_aborted && !error && data[31:8] !== 24'h5045_01) fail($sformatf("%s: the read of ID returned %h", what, data));
       first_access(1, what);
       settle_after_reset();
-      expect_register(DELAY, 32'h0, $sformatf("%s, no late write", what));
+      expect_cycle_since_reset(what);
+      expect_reset_values($sformatf("%s, no late write", what));
+    endtask
+
+    // A transfer that starts while the bridge sees the core in reset is refused
+    static task transfer_in_core_reset(bit write);
+      logic [31:0] data;
+      bit error;
+      string what;
+      what = $sformatf("%s started inside rst_n", transfer_kind(write));
+      fork
+        pulse_reset(1, 0, 2.0 * RESET_LENGTH);
+        begin
+          wait (rst_n === 1'b0);
+          #(RESET_LENGTH * 0.75);
+          apb_access(write, write ? CTRL : ID, control_word(0, 0, 2, 3, 99), data, error);
+          if (!error) fail($sformatf("%s: the transfer was not refused", what));
+          if (!write && data !== '0) fail($sformatf("%s: the refused read returned %h", what, data));
+          if (rst_n !== 1'b0) fail($sformatf("%s: the transfer ended after rst_n rose", what));
+        end
+      join
+      settle_after_reset();
+      expect_register(CTRL, CTRL_RESET, what);
     endtask
 
     // presetn falls a given number of clk edges into a transfer
@@ -1478,7 +1582,7 @@ module peq_tb;
       bit aborted;
       longint psel_edge;
       string what;
-      what = $sformatf("presetn %0d edges into a %s", offset, write ? "write" : "read");
+      what = $sformatf("presetn %0d edges into a %s", offset, transfer_kind(write));
       old_value = 32'(test_range(-30000, 30000));
       new_value = 32'(test_range(-30000, 30000));
       write_register(COEF + 12'h4, old_value);
@@ -1507,17 +1611,52 @@ module peq_tb;
       expect_register(DELAY, 32'h0000_0011, $sformatf("%s, no other effect", what));
     endtask
 
+    // A master outside the APB reset starts a transfer while presetn is low.
+    // The bridge must leave it waiting until its reset ends and then complete it.
+    static task transfer_across_presetn(bit write, real start_delay);
+      logic [31:0] data;
+      logic [31:0] written;
+      bit error;
+      real rise_time;
+      longint rise_edge;
+      string what;
+      what = $sformatf("%s started %0.1f ns into presetn", transfer_kind(write), start_delay);
+      written = 32'(test_range(-30000, 30000));
+      apb_request_keep = 1'b1;
+      fork
+        pulse_reset(0, 1, RESET_LENGTH);
+        begin
+          wait (presetn === 1'b0);
+          #(start_delay);
+          apb_access(write, write ? COEF + 12'h8 : ID, written, data, error);
+        end
+        begin
+          @(posedge presetn);
+          rise_time = $realtime;
+          rise_edge = cycle;
+        end
+      join
+      apb_request_keep = 1'b0;
+      if (error) fail($sformatf("%s: the transfer was refused", what));
+      if (apb_end <= rise_edge) fail($sformatf("%s: the transfer ended at edge %0d, inside the reset", what, apb_end));
+      if (!write && data[31:8] !== 24'h5045_01) fail($sformatf("%s: the read of ID returned %h", what, data));
+      if (write) expect_register(COEF + 12'h8, written, what);
+      $display("peq: resets: %s completed %0.1f ns after presetn rose", what, $realtime - rise_time);
+    endtask
+
     static task test_resets();
       logic [31:0] status;
       logic [31:0] value;
       longint start;
       longint peak;
-      bit overflow;
+      bit saturated;
       int lag;
       int refused;
       int completed;
+      int aborted;
       int cut;
       int landed;
+      coef_set_t weight;
 
       read_identity();
       start_traffic(80);
@@ -1534,8 +1673,7 @@ module peq_tb;
       pulse_reset(1, 0, RESET_LENGTH);
       first_access(1, "rst_n alone");
       settle_after_reset();
-      read_register(CYCLE, value);
-      if (value > 200) fail($sformatf("CYCLE is %0d soon after the reset", value));
+      expect_cycle_since_reset("after rst_n");
       expect_reset_values("after rst_n");
       wait_edges(SEARCH_READS + 100);
       expect_register(DELAY, 32'h0, "no search result after rst_n");
@@ -1544,6 +1682,8 @@ module peq_tb;
       write_refused(CMD, CMD_SEARCH, "search after rst_n");
       write_refused(CMD, CMD_UPDATE, "update after rst_n");
       read_refused(TX_MEM, "capture memory after rst_n");
+      transfer_in_core_reset(0);
+      transfer_in_core_reset(1);
 
       // APB reset alone while a search runs
       $display("peq: resets: presetn during a search");
@@ -1560,14 +1700,21 @@ module peq_tb;
           first_access(0, "presetn alone");
         end
       join
-      model_search(start, lag, peak, overflow);
+      model_search(start, lag, peak, saturated);
       wait_status_clear(32'h1 << SEARCHING, 3000, "search across presetn", status);
       expect_register(DELAY, 32'(lag), "search across presetn");
       expect_register(CTRL, control_word(0, 0, 1, 5, 50), "CTRL across presetn");
       expect_register(COEF + 12'h8, 32'h0000_0123, "COEF across presetn");
 
-      // Both together, then overlapping
-      $display("peq: resets: both together");
+      // A transfer that a master outside the APB reset holds across it
+      transfer_across_presetn(0, 20.0);
+      transfer_across_presetn(1, 150.0);
+
+      // Both together after an update, so that every register holds a value of its own
+      $display("peq: resets: both together after an update");
+      read_weights(weight);
+      write_register(CTRL, control_word(0, 0, 1, 9, 50));
+      run_update(start, lag, 1, 9, weight, "update before both resets");
       fork
         pulse_reset(1, 1, RESET_LENGTH);
         begin
@@ -1588,18 +1735,46 @@ module peq_tb;
       settle_after_reset();
       expect_reset_values("after overlapping resets");
 
+      // Both resets in test mode, where the synchronizers pass them straight through
+      $display("peq: resets: both together in test mode");
+      test_mode = 1'b1;
+      wait_edges(8);
+      fork
+        pulse_reset(1, 1, RESET_LENGTH);
+        begin
+          @(posedge presetn);
+          first_access(1, "both resets in test mode");
+        end
+      join
+      settle_after_reset();
+      expect_reset_values("after both resets in test mode");
+      test_mode = 1'b0;
+      wait_edges(8);
+
       // rst_n in every cycle of a write and of a read
       read_register(ID, value);
-      $display("peq: resets: a transfer spans %0d clk edges from psel to its end; rst_n is swept over %0d",
+      $display("peq: resets: a transfer spans %0d clk edges from psel to its end; resets are swept over %0d",
                apb_end - apb_start, RESET_SWEEP);
       if (apb_end - apb_start >= RESET_SWEEP) fail("resets: the sweep does not cover a whole transfer");
       refused = 0;
       completed = 0;
+      aborted = 0;
       for (int offset = 0; offset < RESET_SWEEP; offset++) begin
-        core_reset_in_transfer(1, offset, refused, completed);
-        core_reset_in_transfer(0, offset, refused, completed);
+        core_reset_in_transfer(0, 1, offset, refused, completed, aborted);
+        core_reset_in_transfer(0, 0, offset, refused, completed, aborted);
       end
       $display("peq: resets: the rst_n sweep gave %0d refused and %0d completed transfers", refused, completed);
+
+      // Both resets in every cycle of a write and of a read
+      refused = 0;
+      completed = 0;
+      aborted = 0;
+      for (int offset = 0; offset < RESET_SWEEP; offset++) begin
+        core_reset_in_transfer(1, 1, offset, refused, completed, aborted);
+        core_reset_in_transfer(1, 0, offset, refused, completed, aborted);
+      end
+      $display("peq: resets: the sweep of both resets gave %0d refused, %0d completed and %0d cut transfers",
+               refused, completed, aborted);
 
       // presetn in every cycle of a write and of a read
       $display("peq: resets: presetn swept across transfers");
@@ -1623,7 +1798,7 @@ module peq_tb;
       longint start;
       longint issued;
       longint peak;
-      bit overflow;
+      bit saturated;
       int lag;
       coef_set_t weight;
       logic [11:0] unmapped [12];
@@ -1738,7 +1913,7 @@ module peq_tb;
       read_refused(FB_MEM + 12'h20, "capture memory during a search");
       write_register(COEF + 12'h4, 32'h0000_0100);
       write_register(COEF + 12'h4, 32'h0);
-      model_search(start, lag, peak, overflow);
+      model_search(start, lag, peak, saturated);
       wait_status_clear(32'h1 << SEARCHING, 3000, "meeting search", status);
       expect_register(DELAY, 32'(lag), "search with refused requests");
       write_register(STATUS, DONE_BITS);
@@ -1756,7 +1931,11 @@ module peq_tb;
       write_refused(DELAY, 32'h3, "DELAY during an update");
       write_refused(CTRL, control | 32'h1, "CONT during an update");
       read_refused(TX_MEM, "capture memory during an update");
+
+      // Change GAIN and STEP during the update, which keeps those it started with
+      write_register(CTRL, control_word(0, 0, 2, 19, 77));
       wait_status_clear(32'h1 << UPDATING, 256 * taps + 1000, "meeting update", status);
+      write_register(CTRL, control);
       expect_weights(weight, "update with refused requests");
       expect_register(DELAY, 32'(lag), "update with refused requests");
       begin
@@ -1770,8 +1949,45 @@ module peq_tb;
       end
       write_register(STATUS, DONE_BITS);
 
+      meeting_load_during_capture();
       meeting_hold_read();
       meeting_search_drain();
+    endtask
+
+    // CMD.LOAD while a capture runs waits for the capture to end, and it is not an update
+    static task meeting_load_during_capture();
+      logic [31:0] status;
+      logic [31:0] trigger_time;
+      logic [31:0] count;
+      logic [31:0] done_time;
+      logic [31:0] active;
+      coef_set_t weight;
+      coef_set_t next_set;
+      longint low;
+      longint high;
+      $display("peq: meeting: CMD.LOAD while a capture runs");
+      read_weights(weight);
+      weight[1] = weight[1] >= 0 ? weight[1] - 16'sh2000 : weight[1] + 16'sh2000;
+      write_register(COEF + 12'h4, 32'(weight[1]));
+      next_set = peq_model::round_coefficients(weight, taps);
+      read_register(UPDATE_COUNT, count);
+      read_register(CYCLE, trigger_time);
+      arm_switch();
+      command(CMD_TRIGGER);
+      command(CMD_LOAD);
+      read_status(status);
+      if (!status[CAPTURING] || !status[LOAD_PENDING]) fail($sformatf("load during a capture: STATUS %h, expected CAPTURING and LOAD_PENDING", status));
+      read_register(ACTIVE + 12'h4, active);
+      if (active !== 32'(current_set[1])) fail($sformatf("load during a capture: ACTIVE[1] is %h before the capture ends, the old set has %0d", active, current_set[1]));
+      wait_idle(1000, "load during a capture");
+      expect_active(next_set, "load during a capture");
+      read_register(UPDATE_DONE_TIME, done_time);
+      if (done_time < trigger_time + 257 || done_time > trigger_time + 320) fail($sformatf("load during a capture: the load came at cycle %0d, the trigger was written after cycle %0d", done_time, trigger_time));
+      expect_register(UPDATE_COUNT, count, "CMD.LOAD after a capture is not an update");
+      wait_edges(16);
+      resolve_switch(next_set, "load during a capture", low, high);
+      note_switch(low, high, done_time, "load during a capture");
+      write_register(STATUS, DONE_BITS);
     endtask
 
     // A whole capture read under HOLD while the next capture ends
@@ -1823,7 +2039,7 @@ module peq_tb;
       longint issued;
       longint aim;
       longint peak;
-      bit overflow;
+      bit saturated;
       bit error;
       bit is_update;
       int lag;
@@ -1831,7 +2047,7 @@ module peq_tb;
       trigger_capture("drain capture", start);
       for (int attempt = 0; attempt < 6; attempt++) begin
         is_update = attempt >= 3;
-        model_search(start, lag, peak, overflow);
+        model_search(start, lag, peak, saturated);
         read_register(UPDATE_COUNT, count);
         command(CMD_SEARCH);
         issued = apb_start;
@@ -2061,6 +2277,23 @@ module peq_tb;
       while (cycle < plan_start + plan_length) @(posedge clk);
     endtask
 
+    // A search on constant words, with negative transmit samples
+    static task constant_search(int fb_value, int want, string what);
+      int samples [4];
+      longint start;
+      int lag;
+      for (int p = 0; p < 4; p++) samples[p] = -1 - 100 * p;
+      tx_constant = peq_model::pack_tx(samples);
+      for (int p = 0; p < 4; p++) samples[p] = fb_value;
+      fb_constant = peq_model::pack_fb(samples);
+      tx_mode = TX_CONSTANT;
+      fb_mode = FB_CONSTANT;
+      wait_edges(20);
+      trigger_capture(what, start);
+      run_search(start, what, lag);
+      if (lag != want) fail($sformatf("%s: the model gives lag %0d, the data was built for %0d", what, lag, want));
+    endtask
+
     // A capture of constant words, then an update on it
     static task extreme_update(int tx_value, int fb_value, int delay, int gain, int step,
                                inout coef_set_t weight, input string what);
@@ -2117,6 +2350,11 @@ module peq_tb;
       extreme_search(64'h0, 22, 1500, 22, "zero sign from an invalid word");
       extreme_search(64'h1E0, -1, -2048, 0, "negative feedback impulse");
 
+      // Every term of R[0] at +2048, the one sum that saturates, then every
+      // R negative, where the one nearest zero is at the last lag
+      constant_search(-2048, 0, "saturated R[0]");
+      constant_search(1000, 63, "negative R at every lag");
+
       // Update extremes
       $display("peq: extremes: updates");
       weight = peq_model::default_weights();
@@ -2124,6 +2362,7 @@ module peq_tb;
       extreme_update(-512, 2047, 0, 2, 31, weight, "STEP 31 on full-scale data");
       extreme_update(-512, 2047, 0, 2, 0, weight, "STEP 0, weights saturate high");
       extreme_update(511, 2047, 63, 0, 0, weight, "GAIN 0, weights saturate low");
+      extreme_update(3, 5, 2, 1, 0, weight, "STEP 0 on small data");
       start_traffic(90);
       tx_amplitude = 512;
       wait_edges(20);
@@ -2187,7 +2426,7 @@ module peq_tb;
     case (name)
       "workload": limit = 60000;
       "manual": limit = 60000;
-      "resets": limit = 80000;
+      "resets": limit = 400000;
       "meeting": limit = 150000;
       "sweep": limit = 250000;
       "extremes": limit = 100000;
