@@ -83,8 +83,9 @@ set_output_delay {*}$core 0.0 $core_scan_out
 set_output_delay {*}$apb 0.0 [get_ports {scan_out[8]}]
 # Scan data only reaches the first flop of each chain here, so half a core period bounds it.
 set_max_delay 3.47 -from [get_ports {scan_in[*]}]
-# The last flop of each chain reaches its scan_out within half a core period.
-set_max_delay 3.47 -to [get_ports {scan_out[*]}]
+# The last flop of each chain reaches its scan_out within half a core period. The bound leaves
+# out the clock tree, since its latency is no part of the wire to the pin.
+set_max_delay -ignore_clock_latency 3.47 -to [get_ports {scan_out[*]}]
 
 # Resets
 # Both resets are asynchronous. Each reaches only its synchronizer here, so it arrives at the

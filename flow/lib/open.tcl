@@ -13,9 +13,14 @@ read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
 
-# Read the slow corner
-read_liberty $cell_lib(slow)
-read_liberty $sram_lib(slow)
+# Read the timing views of each corner, the slow one unless the stage names more
+if {![info exists corners]} {
+    set corners slow
+}
+foreach corner $corners {
+    read_liberty $cell_lib($corner)
+    read_liberty $sram_lib($corner)
+}
 
 # Read the design
 if {[string match *.v $stage_input]} {
@@ -25,16 +30,51 @@ if {[string match *.v $stage_input]} {
     read_db $build/$stage_input
 }
 
-# Read the constraints of the mode, functional unless the stage names another
-# Every warning stops the stage, so that a constraint that matches nothing is found at once.
+# Read the constraints of each mode, functional unless the stage names others
+# With several modes or corners, each pair is a scene named mode_corner. Every warning stops
+# the stage, so that a constraint that matches nothing is found at once. The one exception is
+# the note that a mode has several scenes, which every command without a scene prints then.
 if {![info exists sdc_mode]} {
     set sdc_mode func
 }
-with_output_to_variable sdc_messages {read_sdc constraints/peq_$sdc_mode.sdc}
-puts -nonewline $sdc_messages
-if {[regexp {\[(WARNING|ERROR) [A-Z]+-[0-9]+\][^\n]*} $sdc_messages line]} {
-    error "constraints: $line"
+if {![info exists modes]} {
+    set modes [list $sdc_mode]
 }
+set scenes {}
+if {[llength $modes] * [llength $corners] > 1} {
+    foreach mode $modes {
+        set_mode $mode
+    }
+    foreach mode $modes {
+        foreach corner $corners {
+            set libraries [list [file rootname [file tail $cell_lib($corner)]] [file rootname [file tail $sram_lib($corner)]]]
+            define_scene ${mode}_$corner -mode $mode -liberty $libraries
+            lappend scenes ${mode}_$corner
+        }
+    }
+}
+
+# Read or reread the constraints of every mode
+if {![info exists constraint_folder]} {
+    set constraint_folder constraints
+}
+proc read_constraints {} {
+    global modes scenes constraint_folder
+    foreach mode $modes {
+        if {[llength $scenes]} {
+            with_output_to_variable messages {read_sdc -mode $mode $constraint_folder/peq_$mode.sdc}
+        } else {
+            with_output_to_variable messages {read_sdc $constraint_folder/peq_$mode.sdc}
+        }
+        puts -nonewline $messages
+        foreach line [split $messages \n] {
+            if {[regexp {\[(WARNING|ERROR) ([A-Z]+-[0-9]+)\]} $line -> level code] && $code ne "STA-1556"} {
+                error "constraints of $mode: $line"
+            }
+        }
+    }
+}
+read_constraints
 
 # Read the wire values
 source $wire_values

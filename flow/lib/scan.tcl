@@ -138,17 +138,20 @@ proc synchronizer_stages {domain_of reset_ports} {
 }
 
 # Order flops along rows of bands, turning at each end
-proc serpentine {flops band_height} {
+# A zone command, if given, names the zone of each flop, and the zones are ordered one after
+# the other, so that a chain passes from one zone to the next only once.
+proc serpentine {flops band_height {zone_of ""}} {
     set keyed {}
     foreach inst $flops {
         lassign [$inst getLocation] x y
         set band [expr {int($y / $band_height)}]
         set along [expr {$band % 2 ? -$x : $x}]
-        lappend keyed [list $band $along $inst]
+        set zone [expr {$zone_of eq "" ? "" : [$zone_of $inst]}]
+        lappend keyed [list $zone $band $along $inst]
     }
     set ordered {}
-    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-        lappend ordered [lindex $item 2]
+    foreach item [lsort -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {
+        lappend ordered [lindex $item 3]
     }
     return $ordered
 }
@@ -156,13 +159,13 @@ proc serpentine {flops band_height} {
 # Stitch the chains of one clock domain by location
 # The flops are taken in serpentine order, each first stage with its second stage right
 # behind it, and cut into chains of near equal length between the given scan ports.
-proc stitch_scan_chains {flops stages band_height inputs outputs} {
+proc stitch_scan_chains {flops stages band_height inputs outputs {zone_of ""}} {
     set block [ord::get_db_block]
 
     # Keep each first stage together with its second stage
     set seconds [dict values $stages]
     set units {}
-    foreach inst [serpentine $flops $band_height] {
+    foreach inst [serpentine $flops $band_height $zone_of] {
         if {$inst in $seconds} {
             continue
         }

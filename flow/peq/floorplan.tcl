@@ -9,7 +9,7 @@ set units [$block getDbUnitsPerMicron]
 # Sum the cell area as it will stand after the scan swap
 # The engines that work on the memories, and the memories' edge registers, are counted apart
 # to size the channel.
-set engine_pattern {^(u_capture|u_delay_est|u_lms|u_sram_(tx|fb)[01])\.}
+set engine_pattern {^(u_capture|u_delay_est|u_lms|u_sequencer|u_sram_(tx|fb)[01])\.}
 set cell_area 0.0
 set macro_area 0.0
 set engine_area 0.0
@@ -103,19 +103,23 @@ set macro_height [expr {[$macro_master getHeight] / double($units)}]
 # Size the channel between the memory rows
 # Capture, estimator and LMS sit between the pin edges of the two rows at the channel density.
 set halo 10.0
+set west_passage 40.0
+set middle_passage 40.0
 set channel_density 0.6
 set minimum_channel 80.0
-set sandwich_width [expr {2.0 * $macro_width + $halo}]
+set sandwich_width [expr {2.0 * $macro_width + $middle_passage}]
 set channel [expr {max($minimum_channel, $engine_area * (1.0 + $growth_allowance) / $channel_density / $sandwich_width + 2.0 * $halo)}]
 puts [format "Floorplan: engine cells %.0f um2, channel %.1f um" $engine_area $channel]
 
 # Place the memory sandwich in the north-west
 # The top row faces its pins south and the bottom row, mirrored, faces them north, so both
-# pin edges open onto the channel.
+# pin edges open onto the channel. The memories block the vertical layers Metal2 and Metal4, so
+# the sandwich leaves a passage at its west end and another between the two memories of each
+# row, through which wires from the channel reach the filter band.
 set top_y [row_floor [expr {$core_y1 - $macro_height}]]
 set bottom_y [row_floor [expr {$top_y - $channel - $macro_height}]]
-set west_x $core_x0
-set east_x [expr {$west_x + $macro_width + $halo}]
+set west_x [expr {$core_x0 + $west_passage}]
+set east_x [expr {$west_x + $macro_width + $middle_passage}]
 place_macro -macro_name [$memory(tx0) getName] -location [list $west_x $top_y] -orientation R0 -exact
 place_macro -macro_name [$memory(fb0) getName] -location [list $east_x $top_y] -orientation R0 -exact
 place_macro -macro_name [$memory(tx1) getName] -location [list $west_x $bottom_y] -orientation MX -exact
@@ -128,6 +132,14 @@ foreach inst $macros {
 set sandwich_x1 [expr {$east_x + $macro_width}]
 set channel_y0 [expr {$bottom_y + $macro_height}]
 set channel_y1 $top_y
+
+# Keep the passages free of cells, so that their tracks serve the wires that pass
+foreach y [list $bottom_y $top_y] {
+    set y0 [expr {round(($y - $halo) * $units)}]
+    set y1 [expr {round(($y + $macro_height + $halo) * $units)}]
+    odb::dbBlockage_create $block [expr {round($core_x0 * $units)}] $y0 [expr {round($west_x * $units)}] $y1
+    odb::dbBlockage_create $block [expr {round(($west_x + $macro_width) * $units)}] $y0 [expr {round($east_x * $units)}] $y1
+}
 
 # Cut the rows under the memories and their halos
 cut_rows -halo_width_x $halo -halo_width_y $halo
@@ -311,7 +323,36 @@ foreach role {tx0 fb0 tx1 fb1} {
         set y1 [expr {$y0 + 2 * $row_height}]
     }
     fence read_$role [list $x0 $y0 $x1 $y1] $readers
+    if {[$inst getOrient] eq "R0"} {
+        set channel_y1 $y0
+    } else {
+        set channel_y0 $y1
+    }
 }
+
+# Hold the engines in the channel during global placement
+# The memory rows block Metal1 to Metal4, so a wire from the channel to the filter band has to
+# run round a row's end. The placer does not see that and spreads the engines into the band
+# unless they are fenced. The fence lies between the read strips and is dropped after global
+# placement, so that the clock tree and the repairs can place their buffers anywhere.
+set channel_cells {}
+foreach inst [$block getInsts] {
+    if {[regexp $engine_pattern [$inst getName]] && [$inst getGroup] eq "NULL"} {
+        lappend channel_cells $inst
+    }
+}
+fence channel [list $core_x0 $channel_y0 $sandwich_x1 $channel_y1] $channel_cells
+
+# Hold the register file and the bridge under the APB pins the same way
+# They talk to the engines across the channel's open east end, and would else settle in the
+# filter band, on the far side of the lower memory row.
+set register_cells {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(u_regs|u_apb_bridge)\.} [$inst getName]] && [$inst getGroup] eq "NULL"} {
+        lappend register_cells $inst
+    }
+}
+fence registers [list [expr {$sandwich_x1 + $halo}] $channel_y0 [expr {$corridor_x0 - $corridor_margin}] $core_y1] $register_cells
 
 write_db $build/2_1_floorplan.odb
 write_def $build/2_1_floorplan.def

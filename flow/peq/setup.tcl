@@ -1,7 +1,7 @@
 # Hanoi-PEQ block settings
 
 set design peq_top
-set threads 6
+set threads 8
 
 # Kit views
 # The views come from the flow platform of the kit, which sign-off reads too, so that the vias
@@ -13,9 +13,17 @@ set sram_master RM_IHPSG13_1P_256x48_c2_bm_bist
 set sram_lef $kit/lef/$sram_master.lef
 set cell_lib(slow) $kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set cell_lib(fast) $kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-set sram_lib(slow) $kit/lib/${sram_master}_slow_1p08V_125C.lib
-set sram_lib(fast) $kit/lib/${sram_master}_fast_1p32V_m55C.lib
+set cell_lib(typ) $kit/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 set wire_values $kit/setRC.tcl
+
+# Memory timing views
+# These come from the kit's own memory folder, because the platform's copies give the read
+# data's capacitance limit in farads where the unit is pF. The fast view is characterized
+# at -55 C and stands beside the cells' fast corner at -40 C.
+set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set sram_lib(slow) $sram_views/${sram_master}_slow_1p08V_125C.lib
+set sram_lib(fast) $sram_views/${sram_master}_fast_1p32V_m55C.lib
+set sram_lib(typ) $sram_views/${sram_master}_typ_1p20V_25C.lib
 
 # Cells that no step may choose
 # The clock gates stay where the RTL instantiates them, and the second flop drive and the latches are not used.
@@ -54,9 +62,11 @@ set pin_layer_vertical Metal2
 set site CoreSite
 
 # Utilization and outline
+# The clock tree, the repairs and the memory branch added 23% to the placed cells, so the
+# floorplan leaves 24% for them and the final layout lands at the target.
 set target_utilization 0.53
 set aspect_ratio 1.5
-set growth_allowance 0.20
+set growth_allowance 0.24
 
 # Placement
 set placement_density 0.62

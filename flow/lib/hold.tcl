@@ -1,0 +1,44 @@
+# Hold margin at the memory inputs
+
+# Pad the memory inputs that meet hold by less than the margin
+# The memories' fast view reads their hold needs at -55 C, where the cells are timed at
+# -40 C, so their inputs keep a margin that the rest of the design does without. Each
+# input short of it gets a delay cell just outside the halo, and the pass repeats for inputs
+# that one cell did not cover. Returns the count of delay cells.
+proc pad_memory_hold {margin} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set count 0
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set padded 0
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} {
+                continue
+            }
+            set box [$inst getBBox]
+            set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+            foreach iterm [$inst getITerms] {
+                set name [[$iterm getMTerm] getName]
+                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || $name eq "A_CLK"} {
+                    continue
+                }
+                set pin [get_pins [$inst getName]/$name]
+                set slack [get_property $pin slack_min]
+                if {$slack eq "" || $slack >= $margin} {
+                    continue
+                }
+                lassign [$iterm getAvgXY] found x y
+                set y [expr {$y < $middle ? $y - 15.0 * $units : $y + 15.0 * $units}]
+                insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin \
+                    -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+                    -buffer_name memory_hold -net_name memory_hold
+                incr padded
+            }
+        }
+        incr count $padded
+        if {$padded == 0} {
+            break
+        }
+    }
+    return $count
+}

@@ -1,0 +1,34 @@
+# Hand-off views of the final layout
+
+set stage_input 6_final.odb
+set ::clock_tree_built 1
+set kind $::env(VIEW_KIND)
+if {$kind eq "timing"} {
+    set corners [list $::env(VIEW_CORNER)]
+    set constraint_folder $::env(PEQ_BUILD)/views/constraints
+} else {
+    set modes {func shift}
+}
+source flow/lib/open.tcl
+source flow/lib/parasitics.tcl
+set views $build/views
+file mkdir $views
+
+# Write the Liberty model and the parasitics of one corner
+# Each corner has a session of its own, since a model written with several corners loaded
+# takes the slow corner's clock-to-output.
+if {$kind eq "timing"} {
+    read_parasitics "" $build/parasitics/views
+    file copy -force $build/parasitics/views/$corners.spef $views/peq_top_$corners.spef
+    write_timing_model -library_name peq_top_$corners -cell_name $design $views/peq_top_$corners.lib
+    puts "Views: wrote the $corners Liberty model and parasitics"
+    exit
+}
+
+# Write the abstract, the netlist and the constraints of each mode
+write_abstract_lef -bloat_occupied_layers $views/peq_top.lef
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $views/peq_top.v
+foreach mode $modes {
+    write_sdc -mode $mode $views/peq_top_$mode.sdc
+}
+puts "Views: wrote the abstract, the netlist and the constraints of [join $modes { and }]"

@@ -1,0 +1,174 @@
+# Hanoi-PEQ routed ECO
+
+set stage_input 5_2_route.odb
+set corners {slow fast}
+set modes {func shift}
+set ::clock_tree_built 1
+source flow/lib/open.tcl
+source flow/lib/parasitics.tcl
+source flow/lib/hold.tcl
+set block [ord::get_db_block]
+set detailed_route_options {}
+if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/route.tcl]} {
+    source $::env(FLOW_HOOKS)/route.tcl
+}
+
+# Read sign-off's parasitics if they were extracted from this routed design
+# Sign-off records the checksum of the DEF that it read. It read this design's own DEF when
+# the last ECO found nothing to change and passed it on unchanged.
+set signoff_folder build/signoff/peq
+if {[info exists ::env(SIGNOFF_OUT)]} {
+    set signoff_folder $::env(SIGNOFF_OUT)
+}
+set parasitics ""
+if {[file exists $signoff_folder/report.json]} {
+    set file [open $signoff_folder/report.json]
+    set report [read $file]
+    close $file
+    set routed [lindex [exec sha256sum $build/5_2_route.def] 0]
+    if {[string first "\"$routed\"" $report] >= 0} {
+        set parasitics $build/parasitics/signoff
+        file mkdir $parasitics
+        foreach corner $corners {
+            set found [glob -nocomplain $signoff_folder/parasitics/${corner}_*.spef]
+            if {[llength $found] != 1} {
+                error "eco: sign-off read this design, but its $corner parasitics are missing"
+            }
+            file copy -force [lindex $found 0] $parasitics/$corner.spef
+        }
+    }
+}
+if {$parasitics eq ""} {
+    puts "ECO: extracting the routed design"
+} else {
+    puts "ECO: reading sign-off's parasitics from $signoff_folder"
+}
+read_parasitics $parasitics
+
+# Count what is left to repair
+proc findings {} {
+    list [worst_slack -max] [worst_slack -min] [sta::max_slew_violation_count] \
+        [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]
+}
+lassign [findings] setup hold slews loads fanouts
+puts [format "ECO: before, setup WNS %.3f ns, TNS %.2f ns, hold WNS %.3f ns, %d slew, %d capacitance and %d fanout violations" \
+    $setup [total_negative_slack -max] $hold $slews $loads $fanouts]
+
+# Pass the routed design on unchanged when nothing fails
+if {$setup >= 0.0 && $hold >= 0.0 && $slews + $loads + $fanouts == 0} {
+    puts "ECO: nothing to repair, the routed design is final"
+    file copy -force $build/5_2_route.odb $build/6_final.odb
+    file copy -force $build/5_2_route.def $build/6_final.def
+    exit
+}
+
+# Note each net's pins and where they stand
+proc net_outline {net} {
+    set outline {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend outline [$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]
+    }
+    return $outline
+}
+
+# Score a result, setup and hold misses first
+proc score {setup hold slews loads fanouts} {
+    expr {min($setup, 0.0) + min($hold, 0.0) - 0.01 * ($slews + $loads + $fanouts)}
+}
+set best [score $setup $hold $slews $loads $fanouts]
+
+# Repair in rounds on freshly extracted wires
+# Only new and resized cells may move, so the fillers go and every other cell is locked. The
+# setup repair aims 50 ps past zero, since the rerouted nets come out a little longer. Each
+# round that betters the result is written out at once, and a round that does not ends the
+# repair, so that the final files hold the best round.
+for {set round 1} {$round <= 3} {incr round} {
+    set before {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            dict set before [$net getName] [net_outline $net]
+        }
+    }
+    remove_fillers
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            lappend locked $inst
+        }
+    }
+
+    # Repair what fails
+    global_route -start_incremental
+    if {$slews + $loads + $fanouts > 0} {
+        repair_design
+    }
+    if {$setup < 0.0} {
+        repair_timing -setup -setup_margin 0.05
+    }
+    if {$hold < 0.0} {
+        repair_timing -hold -hold_margin 0.02
+    }
+    pad_memory_hold 0.05
+    foreach inst $locked {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+
+    # Take the wires off every net whose pins changed or moved
+    set touched 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set name [$net getName]
+        if {![dict exists $before $name] || [dict get $before $name] ne [net_outline $net]} {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            incr touched
+        }
+    }
+    puts "ECO: round $round, $touched nets changed"
+    global_route -end_incremental
+
+    # Route the changed nets and fill again
+    detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 {*}$detailed_route_options \
+        -output_drc $build/reports/eco_drc.rpt -verbose 1
+    puts "ECO: round $round, [detailed_route_num_drvs] violations left by the router"
+    check_antennas -report_file $build/reports/eco_antenna.rpt
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+
+    # Time the result on fresh wires
+    read_parasitics
+    lassign [findings] setup hold slews loads fanouts
+    puts [format "ECO: after round %d, setup WNS %.3f ns, TNS %.2f ns, hold WNS %.3f ns, %d slew, %d capacitance and %d fanout violations" \
+        $round $setup [total_negative_slack -max] $hold $slews $loads $fanouts]
+    set result [score $setup $hold $slews $loads $fanouts]
+    if {$result <= $best} {
+        if {$round == 1} {
+            puts "ECO: round 1 gained nothing, the routed design is final"
+            file copy -force $build/5_2_route.odb $build/6_final.odb
+            file copy -force $build/5_2_route.def $build/6_final.def
+        } else {
+            puts "ECO: round $round gained nothing, the files keep round [expr {$round - 1}]"
+        }
+        break
+    }
+    set best $result
+    check_placement -report_file_name $build/reports/eco_placement.rpt
+    write_db $build/6_final.odb
+    write_def $build/6_final.def
+    if {$result >= 0.0} {
+        break
+    }
+}

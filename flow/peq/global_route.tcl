@@ -1,0 +1,42 @@
+# Hanoi-PEQ global routing
+
+set stage_input 4_1_cts.odb
+set corners {slow fast}
+set modes {func shift}
+set ::clock_tree_built 1
+source flow/lib/open.tcl
+source flow/lib/hold.tcl
+
+# Leave room on the lower layers
+# Metal2 and Metal3 carry the pin access, so global routing keeps more of them free for the
+# detailed router. Larger shares sent the wires from the channel on long detours round the
+# memories. Signals stay on Metal2 to Metal5.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.30
+set_global_routing_layer_adjustment Metal3 0.30
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# Route
+global_route -congestion_report_file $build/reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+puts [format "Global route: before repair, setup WNS %.3f ns, hold WNS %.3f ns" [worst_slack -max] [worst_slack -min]]
+
+# Repair on the routes
+# The setup margin covers the extracted wires, which read slower than these estimates.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.15
+repair_timing -hold -hold_margin 0.02
+puts "Global route: [pad_memory_hold 0.10] delay cells at the memory inputs"
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+puts [format "Global route: after repair, setup WNS %.3f ns, TNS %.2f ns, hold WNS %.3f ns" \
+    [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+
+check_placement -report_file_name $build/reports/global_route_placement.rpt
+global_connect
+
+write_db $build/5_1_grt.odb
+write_def $build/5_1_grt.def
