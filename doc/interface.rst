@@ -296,8 +296,8 @@ ignore writes. An access to an unmapped address is refused.
      - ``UPDATE_COUNT``
      - RO
      - 0
-     - [15:0] updates whose result has loaded, wrapping (LOAD does not
-       count)
+     - [15:0] updates whose result has loaded, wrapping (LOAD counts
+       neither here nor in UPDATE_DONE)
    * - 0x01C
      - ``MEM_HIGH``
      - RO
@@ -465,9 +465,14 @@ Resets
      - the core; a write in flight may or may not take effect, and has no
        other effect
 
-Each reset is asserted asynchronously and released synchronously inside the
-block. Each must be held low for at least 200 ns (8 ``pclk`` periods). While
+Each reset is asserted asynchronously inside the block and released on the
+second edge of its own clock after the port rises. In test mode the reset
+ports reach the flops directly. Data words at the first two ``clk`` edges
+after ``rst_n`` rises are dropped, and the word at the third edge enters the
+filter and the pass-through. Each must be held low for at least 200 ns (8 ``pclk`` periods). While
 the core is in reset, as the bridge sees it, every transfer completes with
-``pslverr``. A transfer that starts in the first ``pclk`` cycle after
-``presetn`` rises waits with ``pready`` low until the bridge is ready, then
-completes normally.
+``pslverr``. ``pready`` stays low while ``presetn`` is low and for two ``pclk`` edges
+after it rises. A transfer that starts during ``presetn``, or in the first
+``pclk`` cycle after it, waits with ``pready`` low until the bridge is ready,
+then completes normally. A transfer cut by a core reset completes with
+``pslverr`` and reads 0.

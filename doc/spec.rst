@@ -19,10 +19,33 @@ Hanoi-PEQ interface, and this page does not repeat them.
 Size parameter
 --------------
 
-The tap count TAPS sizes the design. It is planned at 8, and any value from 6
-to 10 is accepted once trial synthesis has shown the area. You set it as a
-parameter of ``peq_fir`` and ``peq_lms``, and the ``ID`` register reports
-it. Figures on this page are for TAPS = 8 unless they name TAPS.
+The tap count TAPS sizes the design. It was planned at 8, and any value from
+6 to 10 is accepted once trial synthesis has shown the area. The design uses
+TAPS = 7, chosen from the trial placement in the table below, because it lies
+nearest the planned 32,000 placed cells once the clock tree and hold repair
+are added. You set it as the parameter of ``peq_top``, which passes it to
+``peq_fir`` and ``peq_lms``, and the ``ID`` register reports it. Derivations
+on this page work an example at TAPS = 8, the planned value, unless they name
+another TAPS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - TAPS
+     - Placed cells
+   * - 6
+     - 29,398
+   * - 7
+     - 30,927
+   * - 8
+     - 33,184
+   * - 9
+     - 35,366
+   * - 10
+     - 37,141
+
+These counts come from the trial placement of the first floorplan, before
+the clock tree (runs record "Trial size").
 
 Data flow
 ---------
