@@ -233,7 +233,7 @@ $(BUILD)/6_final.png: $(STAMPS)/picture-final | $(BUILD)/6_final.def
 # flow first. All checks run, and the target fails if any of them failed.
 signoff: final views
 	@status=0; \
-	signoff run signoff/peq.toml --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/peq.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory check-clocks || status=1; \
 	$(MAKE) --no-print-directory netlist-checks SCAN_NETLIST=$(CHECKS_BUILD)/netlists/6_final.v \
@@ -264,7 +264,7 @@ ci:
 	test $$failed -eq 0
 
 ci-bench:
-	signoff run signoff/peq.toml --only lock,design,bench,mutants --out $(CI_OUT)/bench
+	signoff run signoff/peq.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/bench
 
 ci-early: $(BUILD)/3_3_detail.odb
 	signoff run signoff/peq.toml --early $(BUILD)/3_3_detail.def --out $(CI_OUT)/early

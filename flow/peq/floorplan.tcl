@@ -55,6 +55,17 @@ set die_height [expr {$core_height + 2.0 * $margin_y}]
 set sites [expr {int(round(($ratio * $die_height - 2.0 * $margin_x) / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2.0 * $margin_x}]
+
+# Keep the frozen outline
+# The derivation above still runs, so that a netlist which would want another outline shows it.
+puts [format "Floorplan: the netlist asks for %d rows of %d sites, the frozen outline has %d of %d" \
+    $rows $sites $frozen_rows $frozen_sites]
+set rows $frozen_rows
+set sites $frozen_sites
+set core_height [expr {$rows * $row_height}]
+set die_height [expr {$core_height + 2.0 * $margin_y}]
+set core_width [expr {$sites * $site_width}]
+set die_width [expr {$core_width + 2.0 * $margin_x}]
 puts [format "Floorplan: cells %.0f um2 (with scan), planned %.0f um2 with %.0f%% growth and %.0f um2 of macros" \
     $cell_area $planned_area [expr {100.0 * $growth_allowance}] $macro_area]
 puts [format "Floorplan: core %.2f x %.2f um (%d rows of %d sites), die %.2f x %.2f um, ratio %.4f" \

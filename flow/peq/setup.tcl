@@ -68,5 +68,11 @@ set target_utilization 0.53
 set aspect_ratio 1.5
 set growth_allowance 0.24
 
+# Outline fixed at RTL freeze
+# The core is 266 rows of 3171 sites (die 1542.24 x 1028.16 um), the outline that the frozen
+# netlist gave at the target utilization.
+set frozen_rows 266
+set frozen_sites 3171
+
 # Placement
 set placement_density 0.62
