@@ -623,10 +623,14 @@ from this estimate.
 A 3:2 rectangle of 1.785 mm2 has sides of sqrt(1.785 x 1.5) = 1.636 mm and
 1.091 mm, which is taken as a core of about 1,640 x 1,095 um.
 
-Trial synthesis replaces these figures. Its cell count, flop count and
-standard-cell area, the TAPS chosen from them, and the core size that follows
-at 53% are entered in this section when it has run, and the outline is then
-fixed at RTL freeze.
+Trial synthesis replaced these figures. At TAPS = 7 the netlist has 25,604
+cells and 3,218 flops, 420,734 um2 with scan flops. The clock tree, the
+repairs and the memory clock branch then added about 23% of the cell area,
+not 15%, so the floorplan sizes the core for the netlist's area grown by 24%
+plus the SRAMs, at 53%. That gave a core of 266 rows of 3,171 sites
+(1,522.08 x 1,005.48 um) inside a die of 1,542.24 x 1,028.16 um
+(1,585,669 um2, ratio 1.5000), which was fixed at RTL freeze. The final
+layout fills it to 52.5% (runs record "Sign-off runs").
 
 Regions
 ~~~~~~~
@@ -663,6 +667,15 @@ it needs the vertical layers Metal2 and Metal4, which the macros block. It
 therefore keeps to its own corridor east of the sandwich. Its 97 wires take
 about 47 um of Metal2 and Metal4 tracks at 0.48 um pitch if half the tracks
 stay free for other routing, and the corridor is at least that wide.
+
+The lower SRAM row also cuts the logic south of it from the channel. In the
+first routed floorplan 478 nets crossed it and global routing overflowed, so
+the sandwich stands 40 um off the west core edge and leaves 40 um between the
+two macros of each row. These passages are kept free of cells by placement
+blockages, large nets (the core reset, ``scan_en`` and a few enables) get one
+buffer tree on each side of the row, and each scan chain takes the cells
+south of the row before it crosses. About 150 nets cross the row now (runs
+record "Global route: the memory sandwich").
 
 Pins
 ~~~~

@@ -1,0 +1,131 @@
+Runs
+====
+
+Each row is a run that decided something. Setup and TNS are at the slow
+corner in functional mode, hold is the worst over corners and modes, and the
+area is the standard-cell area. Figures marked "flow" are the flow's own
+reading, which is about 0.25 to 0.85 ns more pessimistic on setup than
+sign-off. Records of the runs are the other pages in this folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - Trial, TAPS 8
+     - detailed placement
+     - +0.198 (flow)
+     - 0
+     - -0.569 (before the tree)
+     - not routed
+     - not run
+     - 500,110
+     - placement-memory-read, trial-size
+   * - 1, TAPS 8
+     - global route
+     - -23.260 (flow)
+     - -2,719.45
+     - -3.104
+     - 6,123 gcell edges
+     - not run
+     - not recorded
+     - sandwich-congestion
+   * - 2, TAPS 7
+     - global route (trial)
+     - -13.25 (flow)
+     - not recorded
+     - not recorded
+     - 15% of the die
+     - not run
+     - not recorded
+     - sandwich-congestion
+   * - 3
+     - global route (trial)
+     - -3.83 (flow)
+     - -65.3
+     - not recorded
+     - 9% of the die
+     - not run
+     - not recorded
+     - sandwich-congestion
+   * - 4
+     - global route
+     - -3.495 (flow)
+     - -121.57
+     - -0.829
+     - 3% of the die
+     - not run
+     - not recorded
+     - sandwich-congestion
+   * - 5
+     - global route (trial)
+     - -2.75 (flow)
+     - not recorded
+     - not recorded
+     - 14% of the die
+     - not run
+     - not recorded
+     - sandwich-congestion
+   * - 6
+     - global route
+     - +0.177 (flow)
+     - 0
+     - +0.094
+     - 1,447 edges over the adjusted capacity, 0 over the raw one
+     - not run
+     - not recorded
+     - sandwich-congestion
+   * - 7
+     - GDS
+     - +0.004 (flow)
+     - 0
+     - +0.027
+     - 0
+     - 0 router violations
+     - not recorded
+     - first-route
+   * - 8
+     - GDS
+     - +0.051 (flow)
+     - 0
+     - +0.025
+     - 0
+     - 0 router violations
+     - 518,174
+     - first-route
+   * - Sign-off 1, on run 8
+     - whole sign-off
+     - +0.301
+     - 0
+     - +0.067
+     - 0
+     - 0 markers
+     - 518,174
+     - signoff
+   * - 9
+     - GDS
+     - -0.017 (flow)
+     - -0.02 (flow)
+     - +0.017 (flow)
+     - 0
+     - 0 router violations
+     - 520,693
+     - first-route
+   * - Sign-off 2, on run 9
+     - whole sign-off
+     - +0.844
+     - 0
+     - +0.063
+     - 0
+     - 0 markers
+     - 520,693
+     - signoff
+
+``peq_final.png`` is the final layout of run 9, written by ``make final``.

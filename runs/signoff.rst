@@ -1,0 +1,104 @@
+Sign-off runs
+=============
+
+Sign-off run 1 read the layout of run 8 and took 37 minutes on 8 threads.
+Every layout and timing check passed, and three checks failed:
+
+::
+
+    FAIL  structure    5 of 6 items passed
+            fail unread_input: 10 unread inputs not listed under [[allow]] what = "unread_input":
+            paddr[0], paddr[1], pwdata[24], pwdata[25], pwdata[26] and 5 more
+    FAIL  crossings    1 of 2 items passed
+            fail unlisted/func: 4097 crossings with no [[crossing]] entry
+    ERROR record       0 of 1 items passed
+            error run: runs/signoff.csv has no row for peq: run once with --record, and commit it
+
+The unread inputs are the two byte-address bits, which the interface ignores,
+and ``pwdata`` above bit 23, where no writable field lies. They are listed
+with that reason. The crossings were listed by scheme: the bridge's request,
+acknowledge and armed flag as synchronizers, the two reset ports and the
+core's running flag as resets, and the held address, write data, read data
+and error as data qualified by those synchronizers. With the entries in
+place, structure and crossings passed on the same netlist
+(``--only structure,crossings``, 7 of 7 and 8 of 8 items).
+
+Sign-off run 2 read the layout of run 9 and took 46 minutes. Every check
+passed but record:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 9 s
+    PASS  structure    7 of 7 items passed, 22 s
+    PASS  bench        11 of 11 items passed, 29 s
+    PASS  crossings    8 of 8 items passed, 68 s
+    PASS  placement    3 of 3 items passed, 76 s
+    PASS  grid         7 of 7 items passed, 93 s
+    PASS  equiv        6 of 6 items passed, 109 s
+    PASS  coverage     3 of 3 items passed, 129 s
+    PASS  antenna      1 of 1 items passed, 130 s
+    PASS  macros       7 of 7 items passed, 135 s
+    PASS  parasitics   3 of 3 items passed, 192 s
+    PASS  electrical   19 of 19 items passed, 193 s
+    PASS  corners      12 of 12 items passed, 193 s
+    PASS  slack        39 of 39 items passed, 194 s
+    PASS  power        4 of 4 items passed, 304 s
+    PASS  rtl          7 of 7 items passed, 374 s
+    PASS  exceptions   3 of 3 items passed, 400 s
+    PASS  clocks       16 of 16 items passed, 400 s
+    PASS  constrained  19 of 19 items passed, 400 s
+    PASS  sdc          21 of 21 items passed, 401 s
+    PASS  routing      6 of 6 items passed, 431 s
+    PASS  gatesim      14 of 14 items passed, 466 s
+    PASS  ir           2 of 2 items passed, 475 s
+    PASS  mutants      2 of 2 items passed, 592 s
+    PASS  lvs          10 of 10 items passed, 694 s
+    PASS  drc          3 of 3 items passed, 1895 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    ERROR record       0 of 1 items passed, 0 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 1
+     - Run 2
+   * - Setup slack, func slow (ns)
+     - +0.301
+     - +0.844
+   * - Hold slack, fast (ns)
+     - +0.067
+     - +0.063
+   * - Clock latency (ns)
+     - 3.72
+     - 2.98
+   * - Clock skew (ns)
+     - 0.324
+     - 0.246
+   * - Port skew (ns)
+     - 0.122
+     - 0.099
+   * - Clock-pin slew at typical (ps)
+     - 61
+     - 112.8
+   * - Utilization (%)
+     - 53.56
+     - 52.54
+   * - Power (mW)
+     - 46.5
+     - 46.7
+   * - DRC markers
+     - 0
+     - 0
+
+Density rules were not checked (``[decks] density`` is not set), and the
+SRAM macros are black boxes to DRC and LVS. The static IR drop was computed
+with ideal supplies on every TopMetal1 pin shape of the block (0.67 mV,
+0.056%), so it covers the block's own grid only, and the chip's drop above
+the pins adds to it.
