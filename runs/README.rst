@@ -127,5 +127,14 @@ sign-off. Records of the runs are the other pages in this folder.
      - 0 markers
      - 520,693
      - signoff
+   * - Sign-off 3, clean checkout
+     - whole sign-off, recorded
+     - +0.844
+     - 0
+     - +0.063
+     - 0
+     - 0 markers
+     - 520,693
+     - signoff
 
 ``peq_final.png`` is the final layout of run 9, written by ``make final``.

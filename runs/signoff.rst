@@ -102,3 +102,53 @@ SRAM macros are black boxes to DRC and LVS. The static IR drop was computed
 with ideal supplies on every TopMetal1 pin shape of the block (0.67 mV,
 0.056%), so it covers the block's own grid only, and the chip's drop above
 the pins adds to it.
+
+Sign-off run 3 was made from a clean checkout of commit 2b3e5d7 (the frozen
+RTL and outline) by ``make signoff SIGNOFF_ARGS=--record``. The flow rebuilt
+every stage and gave the same final DEF as run 9, and sign-off gave the same
+figures as run 2. It wrote ``runs/signoff.csv``:
+
+::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 9 s
+    PASS  placement    3 of 3 items passed, 28 s
+    PASS  bench        11 of 11 items passed, 29 s
+    PASS  structure    7 of 7 items passed, 30 s
+    PASS  grid         7 of 7 items passed, 72 s
+    PASS  antenna      1 of 1 items passed, 88 s
+    PASS  crossings    8 of 8 items passed, 104 s
+    PASS  macros       7 of 7 items passed, 123 s
+    PASS  equiv        6 of 6 items passed, 131 s
+    PASS  parasitics   3 of 3 items passed, 149 s
+    PASS  electrical   19 of 19 items passed, 150 s
+    PASS  slack        39 of 39 items passed, 152 s
+    PASS  corners      12 of 12 items passed, 152 s
+    PASS  coverage     3 of 3 items passed, 162 s
+    PASS  mutants      2 of 2 items passed, 240 s
+    PASS  gatesim      14 of 14 items passed, 248 s
+    PASS  power        4 of 4 items passed, 299 s
+    PASS  constrained  19 of 19 items passed, 321 s
+    PASS  clocks       16 of 16 items passed, 324 s
+    PASS  exceptions   3 of 3 items passed, 325 s
+    PASS  sdc          21 of 21 items passed, 326 s
+    PASS  ir           2 of 2 items passed, 426 s
+    PASS  rtl          7 of 7 items passed, 452 s
+    PASS  routing      6 of 6 items passed, 514 s
+    PASS  lvs          10 of 10 items passed, 645 s
+    PASS  drc          3 of 3 items passed, 1753 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS peq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The project's checks in the same ``make signoff`` all passed: the floorplan
+and scan check (77 of 77 items), the filter fanout check, the clock check at
+every corner and mode, the scan shift through all 9 chains of the final
+netlist (8 of 392 or 393 flops on clk, 78 on pclk, 2,045 bits each, 0 wrong),
+the four-state reset run, and equivalence of the final netlist with the RTL.
+The command ended with ``signoff: every check passed``.

@@ -10,44 +10,46 @@ reaches it over APB. The chip places four copies, one per sub-band path.
 
 ![Final layout](runs/peq_final.png)
 
-The final layout is 1542.24 x 1028.16 um with 34,771 placed cells. Sign-off
-run 2 gave every check but `record`, which needs the committed figures of a
-recorded run (see Status).
+The final layout is 1542.24 x 1028.16 um with 34,771 placed cells. A clean
+checkout rebuilt by `make signoff` gives SIGNOFF PASS, and every project
+check passes (sign-off run 3, commit 2b3e5d7).
 
 ## Targets and results
 
-Figures come from sign-off run 2 on the layout of flow run 9 (RTL at commit
-7041305, flow at commit 6010aa3), from the project's own checks on that layout,
-and from the bench. The records are in [runs/](runs/README.rst).
+Figures come from sign-off run 3, made from a clean checkout of commit
+2b3e5d7 (RTL as of commit 7041305), from the project's own checks in that
+same `make signoff`, and from the bench. Run 2 on the same layout gave the
+same figures. The records are in [runs/](runs/README.rst).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at slow, func | 6.94 ns, slack >= 0 | +0.844 ns | sign-off run 2 |
-| Hold at fast, every mode | slack >= 0 | +0.063 ns | sign-off run 2 |
-| Scan shift at 25 MHz, setup at slow | slack >= 0 | +2.392 ns | sign-off run 2 |
-| APB clock 40 MHz | met | met (slack check) | sign-off run 2 |
-| Port budgets | 2.8, 3.1, 3.5, 3.5, 3.5, 10 ns | met (sdc, slack) | sign-off run 2 |
+| Core clock, setup at slow, func | 6.94 ns, slack >= 0 | +0.844 ns | sign-off run 3 |
+| Hold at fast, every mode | slack >= 0 | +0.063 ns | sign-off run 3 |
+| Scan shift at 25 MHz, setup at slow | slack >= 0 | +2.392 ns | sign-off run 3 |
+| APB clock 40 MHz | met | met (slack check) | sign-off run 3 |
+| Port budgets | 2.8, 3.1, 3.5, 3.5, 3.5, 10 ns | met (sdc, slack) | sign-off run 3 |
 | Filter throughput | 4 samples a clock | 4.000 | bench run workload |
 | Filter latency | at most 8, same on every phase | 5 on every phase | bench run workload |
 | Pass-through latency | exactly 2 | 2 | bench run workload |
 | LMS cycles per tap | 256 | 256 | bench run workload |
 | Filter fanout | at most 20 loads a flop | 17 | `make check-fanout` on the final layout |
-| Outline | 3:2 rectangle, 53% utilization | 1542.24 x 1028.16 um (1.5000), 52.5% | sign-off run 2 |
+| Outline | 3:2 rectangle, 53% utilization | 1542.24 x 1028.16 um (1.5000), 52.5% | sign-off run 3 |
 | Pin edges, macro orientation, chains, layers | as planned | 77 of 77 items | `make check-floorplan` |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 used | sign-off run 2 (routing) |
-| Static IR drop | 3% per rail | 0.056% with ideal supplies at the block pins | sign-off run 2 |
-| Size | about 32,000 placed cells | 34,771 (TAPS 7) | sign-off run 2 |
-| DRC, LVS, antennas | clean | 0 markers, 10 of 10, 0 | sign-off run 2 |
-| Coverage | 90% lines and branches | 100% and 100% | sign-off run 2 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | sign-off run 2 |
-| Power (workload, typical) | recorded | 46.7 mW | sign-off run 2 |
+| Static IR drop | 3% per rail | 0.056% with ideal supplies at the block pins | sign-off run 3 |
+| Size | about 32,000 placed cells | 34,771 (TAPS 7) | sign-off run 3 |
+| DRC, LVS, antennas | clean | 0 markers, 10 of 10, 0 | sign-off run 3 |
+| Coverage | 90% lines and branches | 100% and 100% | sign-off run 3 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | sign-off run 3 |
+| Power (workload, typical) | recorded | 46.7 mW | sign-off run 3 |
 
 ## Status
 
-Sign-off run 2 passed 29 checks and failed only `record`, because
-`runs/signoff.csv` did not exist yet. A run from a clean checkout with
-`make signoff SIGNOFF_ARGS=--record` writes it. Until that file is committed
-the design is not signed off.
+The design is signed off: sign-off run 3 gave SIGNOFF PASS (29 checks
+passed, none failed, `signoff/pending` empty), and the project's scripts in
+`make signoff` passed: scan shift through all 9 chains, the four-state reset
+run, filter fanout, floorplan and scan targets, clocks, and equivalence of the
+final netlist. `runs/signoff.csv` holds the recorded figures.
 
 Known limits of what was measured:
 
