@@ -13,12 +13,12 @@ CHECK_CELL_MODELS := $(CHECKS_BUILD)/cells/sg13g2_stdcell.v tb/cells/sg13g2_slgc
 # Netlist of the scan shift check and layout of the equivalence check
 # Point SCAN_NETLIST at the flow's final netlist once the flow writes one.
 SCAN_NETLIST ?= $(CHECKS_BUILD)/netlists/3_3_detail.v
-EQCHECK_LAYOUT ?= $(BUILD)/3_2_global.odb
+EQUIVALENCE_LAYOUT ?= $(BUILD)/3_2_global.odb
 XCHECK_RTL ?= rtl
 
-.PHONY: netlist-checks scan-shift xcheck eqcheck
+.PHONY: netlist-checks scan-shift xcheck equivalence
 
-netlist-checks: scan-shift xcheck eqcheck
+netlist-checks: scan-shift xcheck equivalence
 
 # A run passes when the simulator exits 0 and the last line of its own is the pass line
 define check_verdict
@@ -81,11 +81,11 @@ xcheck: $$(wildcard $$(XCHECK_RTL)/*.sv) tests/xcheck/peq_xcheck_tb.sv
 # Equivalence of the placed netlist and the RTL
 # The checker refuses a path through a link and inputs in its own folder, so it runs in
 # the real folder with its inputs one level below.
-eqcheck: $$(EQCHECK_LAYOUT) $$(RTL) scripts/write_netlist.tcl tools/eqcheck.yaml
+equivalence: $$(EQUIVALENCE_LAYOUT) $$(RTL) scripts/write_netlist.tcl tools/eqcheck.yaml
 	@rm -rf $(CHECKS_BUILD)/eqcheck
 	@mkdir -p $(CHECKS_BUILD)/eqcheck/inputs
-	@echo "eqcheck: writing the netlist of $(EQCHECK_LAYOUT) without scan outputs"
-	@env NETLIST_LAYOUT=$(EQCHECK_LAYOUT) NETLIST_FILE=$(CHECKS_BUILD)/eqcheck/inputs/netlist.v NETLIST_DROP='scan_out*' \
+	@echo "eqcheck: writing the netlist of $(EQUIVALENCE_LAYOUT) without scan outputs"
+	@env NETLIST_LAYOUT=$(EQUIVALENCE_LAYOUT) NETLIST_FILE=$(CHECKS_BUILD)/eqcheck/inputs/netlist.v NETLIST_DROP='scan_out*' \
 	  $(RUN_LAYOUT) -threads $(CHECKS_THREADS) scripts/write_netlist.tcl > $(CHECKS_BUILD)/eqcheck/netlist.log 2>&1 \
 	  || { tail -n 20 $(CHECKS_BUILD)/eqcheck/netlist.log; echo "eqcheck: FAIL, no netlist"; exit 1; }
 	@echo "eqcheck: writing the reference of $(words $(RTL)) RTL files"

@@ -27,9 +27,9 @@ else \
 fi
 endef
 
-.PHONY: bench bench-verilator bench-poppy bench-random model-test
+.PHONY: bench bench-verilator bench-four-state bench-random model-test
 
-bench: model-test bench-verilator bench-poppy
+bench: model-test bench-verilator bench-four-state
 
 model-test: model/peq_model_pkg.sv tb/peq_model_test.sv
 	@mkdir -p $(SIM_BUILD)/model
@@ -61,7 +61,7 @@ bench-verilator: $(SIM_VERILATOR)
 	  ( $(call sim_verdict,$$log,verilator $$run) ) || status=1; \
 	done; exit $$status
 
-bench-poppy: $(SIM_FILES) tb/files.f
+bench-four-state: $(SIM_FILES) tb/files.f
 	@mkdir -p $(SIM_BUILD)/poppy
 	@status=0; \
 	for entry in $(SIM_RUNS); do \
