@@ -237,7 +237,7 @@ signoff: final views
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory check-clocks || status=1; \
 	$(MAKE) --no-print-directory netlist-checks SCAN_NETLIST=$(CHECKS_BUILD)/netlists/6_final.v \
-	  EQCHECK_LAYOUT=$(BUILD)/6_final.odb || status=1; \
+	  EQUIVALENCE_LAYOUT=$(BUILD)/6_final.odb || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL"; exit 1; fi; \
 	echo "signoff: every check passed"
 
@@ -249,7 +249,7 @@ FORCE:
 # Continuous integration
 # Each step runs even when an earlier one fails, and the last line counts them.
 CI_OUT := build/ci
-CI_STEPS := ci-bench ci-flow eqcheck ci-early
+CI_STEPS := ci-bench ci-flow equivalence ci-early
 
 .PHONY: ci ci-bench ci-early
 

@@ -83,7 +83,7 @@ the synthesis, place-and-route, simulation and equivalence tools that
 | `make final` | clock tree, routing, ECO, GDS and final timing |
 | `make views` | LEF, Liberty at slow and fast, netlist, SPEF and SDC |
 | `make signoff` | rebuilds every stage that changed, then runs sign-off and the project's checks |
-| `make bench-verilator`, `make bench-poppy` | the testbench runs |
+| `make bench-verilator`, `make bench-four-state` | the testbench runs |
 | `make netlist-checks` | scan shift through every chain, the four-state reset run and equivalence |
 
 Build outputs go to `build/`, which is never committed. A stage runs again
