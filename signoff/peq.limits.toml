@@ -106,3 +106,8 @@ max = 2
 [[goal]]
 figure = "bench_lms_cycles_per_tap"
 max = 256
+
+# outline fixed at RTL freeze: 3:2 rectangle at 53% utilization, 1542.24 x 1028.16 um
+[[goal]]
+figure = "die_area_um2"
+max = 1585670

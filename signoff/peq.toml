@@ -59,8 +59,3 @@ reason = "read data and error are held in clk from the acknowledge until the req
 scheme = "qualified"
 from = ["u_apb_bridge.u_apb.hold_addr", "u_apb_bridge.u_apb.hold_wdata", "u_apb_bridge.u_apb.hold_write"]
 reason = "address, write data and direction are held in pclk from the request until the acknowledge, and the core acts on them only after the synchronized request"
-
-# Outline fixed at RTL freeze: 1542.24 x 1028.16 um
-[[goal]]
-figure = "die_area_um2"
-max = 1585670
