@@ -1,5 +1,34 @@
 # Extracted parasitics by corner
 
+# Give each cut layer its resistance from the technology LEF
+# The kit's wire values for placement estimates set the vias to a tenth of the LEF's resistance
+# per cut, and extraction takes whatever the database holds, so the LEF's figures are put back
+# before extracting.
+proc restore_cut_resistance {} {
+    global tech_lef
+    set file [open $tech_lef]
+    set layer ""
+    set restored 0
+    foreach line [split [read $file] \n] {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+            set layer $name
+            set cut 0
+        } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+            [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+            incr restored
+        } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+            set layer ""
+        }
+    }
+    close $file
+    if {$restored == 0} {
+        error "parasitics: no cut resistance found in $tech_lef"
+    }
+    puts "Parasitics: $restored cut layers take their resistance from the technology LEF"
+}
+
 # Extract the routed wires once and read them into every scene
 # The kit's rules give nominal wires. The slow corner takes 12% more capacitance and the
 # fast one 12% less, which is the spread of the kit's extraction around nominal. A folder of
@@ -10,6 +39,7 @@ proc read_parasitics {{folder ""} {keep ""}} {
     set spread {slow 1.12 typ 1.0 fast 0.88}
     file mkdir $build/parasitics
     if {$folder eq ""} {
+        restore_cut_resistance
         define_process_corner -ext_model_index 0 nominal
         extract_parasitics -ext_model_file $kit/IHP_rcx_patterns.rules
         set nominal $build/parasitics/[pid].spef
