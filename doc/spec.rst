@@ -283,22 +283,27 @@ The read path binds. From the 6.94 ns period you lose 5.32 ns to the macro,
 the edge flop and the skew between the clock pins of macro and flop take about
 0.15 ns, so about 0.8 ns remains.
 
-The SRAM clock pins are therefore advanced by about 0.8 ns in the tree (useful
-skew). That doubles the read margin and takes 0.8 ns off every input hold
-requirement. At the slow corner ``A_DIN`` then needs 1.09 - 0.80 + 0.05 =
-0.34 ns after the launching edge, against about 0.27 ns of flop
-clock-to-output at a light load, and ``A_ADDR`` needs 0.19 ns, which the flop
-covers alone. At the fast corner the advance shrinks with the cell delays of
-the tree, to roughly 0.36 ns, and ``A_DIN`` needs about 0.12 ns against a
-flop clock-to-output of 0.12 ns. Delay cells cover what is left at either
-corner. They cost the data inputs nothing, since those have 0.86 ns of
-negative setup. Note that the macro's fast model is characterized at -55 C
-and is used with the cells' fast corner at -40 C.
+The SRAM clock pins are therefore advanced in the tree (useful skew), which
+adds the advance to the read margin and takes it off every input hold
+requirement. The memory branch bounds the advance. Its clock runs from the
+``clk`` pin on the west edge to the middle of the channel and fans out to the
+four macros, which takes three buffer stages and about 0.70 ns at the slow
+corner, while the register tree takes about 1.29 ns (see Clock tree budget).
+The advance is therefore set to 0.55 ns at the slow corner, with no delay cells
+in the branch. At the slow corner ``A_DIN`` then needs 1.09 - 0.55 + 0.05 =
+0.59 ns after the launching edge, against about 0.27 ns of flop
+clock-to-output at a light load, and ``A_ADDR`` needs 0.35 ns. At the fast
+corner the advance shrinks with the cell delays of the tree, to about
+0.27 ns, and ``A_DIN`` needs about 0.20 ns against a flop clock-to-output of
+0.12 ns. Delay cells at the macro inputs cover what is left at either corner.
+They cost the data inputs nothing, since those have 0.86 ns of negative setup.
+Note that the macro's fast model is characterized at -55 C and is used with
+the cells' fast corner at -40 C.
 
-The enables bind on the write side. The period less the 0.80 ns advance, the
+The enables bind on the write side. The period less the 0.55 ns advance, the
 0.21 ns uncertainty, the 0.45 ns setup of ``A_MEN`` and about 0.45 ns of
-launching clock-to-output leaves 5.0 ns, and the 5% derate brings that to
-about 4.8 ns for address, enable and data logic. The read address of the
+launching clock-to-output leaves 5.3 ns, and the 5% derate brings that to
+about 5.0 ns for address, enable and data logic. The read address of the
 engines takes the same path and the same budget.
 
 Delay estimator
@@ -507,11 +512,72 @@ than a false path, because they must settle before the synchronized request
 is seen.
 
 The ``clk`` tree is rooted near the die centre. The SRAM clock pins are
-advanced by about 0.8 ns, as derived in SRAM timing, and the ``pclk`` tree
-serves the bridge only. Clock gates are ``peq_clock_gate`` around
+advanced by 0.55 ns, as derived in SRAM timing, and the ``pclk`` tree serves
+the bridge only. Clock gates are ``peq_clock_gate`` around
 ``sg13g2_slgcp_1``, with the scan enable on ``scan_en``. The coefficient
 banks, the capture write logic, the estimator, the LMS and the register
 groups are gated.
+
+Clock tree budget
+~~~~~~~~~~~~~~~~~
+
+The chip balances the four copies of the block and their neighbours against
+the ``clk`` insertion delay that the block's Liberty model carries, and the
+5% derate acts on every part of the tree that launch and capture do not
+share. The tree is therefore kept as short as the die and the sink count
+allow, and its budget is derived from them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Figure
+   * - ``clk`` sinks
+     - 3,120 flops and 20 clock gates, and the four SRAMs on a branch of
+       their own
+   * - Leaf buffers, at most 8 loads each (the kit's fanout limit)
+     - at least 3,140 / 8 = 393
+   * - Branching levels above the leaves at fanout 8
+     - 393, 50, 7, 1, so three levels, plus the leaves and the root buffer
+   * - Longest way from the pin to a register
+     - from the middle of the west edge to a corner of the east corridor,
+       1,532 + 503 = 2,035 um
+   * - Delay of one stage at the slow corner
+     - 0.15 to 0.20 ns, for a buffer that drives 8 loads or 300 to 400 um of
+       clock wire
+
+The five levels of the tree span the 2 mm from the pin to the far corners
+only if the upper levels' wires are repeated once or twice, so a register
+sees six or seven stages, 1.1 to 1.3 ns at the slow corner. The budget is a
+mean insertion delay of at most 1.4 ns at the slow corner (20% of the
+period) and a skew between registers of at most 0.25 ns, which the routed
+wires set more than the cells. A path whose launch and capture part at the
+root then loses 2 x 5% of 1.3 ns, 0.13 ns, to the derate.
+
+The tree builder is given the buffer list, the root buffer and the cluster
+size only. A fixed buffer distance of 150 um made it place a repeater every
+150 um on each branch and pad every other branch to match, which gave a tree
+22 to 25 levels deep with a mean insertion delay of 3.0 ns. The routed tree
+has 5 to 6 levels. Its figures are in the runs record "Clock tree".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, routed, ``func``
+     - Slow corner
+     - Fast corner
+   * - Mean insertion delay of the registers
+     - 1.29 ns
+     - 0.58 ns
+   * - Skew between registers
+     - 0.22 ns
+     - 0.15 ns
+   * - Spread of the port registers
+     - 0.17 ns
+     - 0.11 ns
+   * - SRAM clock advance
+     - 0.57 to 0.59 ns
+     - 0.27 to 0.29 ns
 
 Resets
 ~~~~~~

@@ -20,9 +20,11 @@ foreach inst [$block getInsts] {
 }
 
 # Build the clk and pclk trees
-# Clusters of 8 keep every clock net within the kit's fanout limit.
+# Clusters of 8 keep every clock net within the kit's fanout limit. The buffer distance is
+# left to the tree builder, because a fixed 150 um put a repeater every 150 um on each branch
+# and padded every other branch to match, which made the tree 22 to 25 levels deep.
 clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
-    -sink_clustering_size 8 -distance_between_buffers 150
+    -sink_clustering_size 8
 report_cts -out_file $build/reports/4_1_cts.rpt
 
 # Report where the clk tree branches first
@@ -85,7 +87,7 @@ estimate_parasitics -placement
 # memory pins. Delay cells go in ahead of the channel buffer, the longest first, and one that
 # overshoots the aim by more than 50 ps is taken out again. The aim is derived in the
 # specification's SRAM timing.
-set advance_aim 0.80
+set advance_aim 0.55
 proc mean_arrival {pins} {
     set sum 0.0
     foreach pin $pins {
