@@ -58,18 +58,12 @@ set_output_delay {*}$apb -max 10.0 $apb_out
 set_output_delay {*}$apb -min 0.0 $apb_out
 
 # Resets
-# Both resets are asynchronous. The test bypass takes each to every register of its domain, and
-# the tester moves it only between shift edges, so half a shift period bounds it.
+# A flop held in reset cannot shift, so the tester keeps both resets released for the whole of
+# shift mode and asserts them only with the clocks stopped. Holding them inactive here leaves
+# the test bypass to every flop's reset pin untimed in this mode, where it never switches.
+set_case_analysis 1 [get_ports {rst_n presetn}]
 set_input_delay {*}$core 0.0 [get_ports rst_n]
 set_input_delay {*}$apb 0.0 [get_ports presetn]
-# rst_n is asynchronous, so a bound replaces its timing to clk.
-set_max_delay -ignore_clock_latency 20.0 -from [get_ports rst_n]
-# The flops take rst_n at any time, so it has no hold check.
-set_false_path -hold -from [get_ports rst_n]
-# presetn is asynchronous, so a bound replaces its timing to pclk.
-set_max_delay -ignore_clock_latency 20.0 -from [get_ports presetn]
-# The bridge flops take presetn at any time, so it has no hold check.
-set_false_path -hold -from [get_ports presetn]
 
 # Crossings between pclk and clk
 # Each chain holds one clock domain, so the only paths between the clocks are the functional crossings, bounded as in functional mode.
