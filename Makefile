@@ -14,7 +14,7 @@ PICTURE := openroad -exit
 export PEQ_BUILD := $(BUILD)
 
 .PHONY: all synth floorplan place timing cts grt route eco final gds views timing-final checks check-constraints \
-	check-floorplan check-fanout check-clocks picture ci-flow signoff clean FORCE
+	check-floorplan check-fanout check-clocks report-regions picture ci-flow signoff clean FORCE
 
 all: place timing checks picture
 
@@ -209,6 +209,11 @@ check-clocks: $(BUILD)/6_final.odb
 check-fanout: $(BUILD)/$(CHECK_STAGE)
 	$(call run,check_fanout,env CHECK_STAGE=$(CHECK_STAGE) $(RUN_LAYOUT) scripts/check_fanout.tcl)
 	@grep -h '^check_fanout' $(LOGS)/check_fanout.log
+
+# Standard-cell area by floorplan region
+report-regions: $(BUILD)/$(CHECK_STAGE)
+	$(call run,report_regions,env CHECK_STAGE=$(CHECK_STAGE) $(RUN_LAYOUT) scripts/report_regions.tcl)
+	@grep -h '^report_regions' $(LOGS)/report_regions.log
 
 # Flow check for every landing
 # The placement stage legalizes right after global placement, and the checks read the legal

@@ -1,0 +1,227 @@
+# Cell area by floorplan region
+
+set stage_input $::env(CHECK_STAGE)
+puts "report_regions: reading $stage_input"
+source flow/lib/open.tcl
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+# Stop with a FAIL line
+proc fail {text} {
+    puts "report_regions: FAIL $text"
+    error "report_regions: $text"
+}
+
+# Convert database units to microns
+proc um {value} {
+    global units
+    expr {$value / double($units)}
+}
+
+# Find the four memories by name
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+foreach inst $macros {
+    foreach role {tx0 fb0 tx1 fb1} {
+        if {[regexp -nocase "(^|\[_./\])${role}(\[_./\]|\$)" [$inst getName]]} {
+            set memory($role) $inst
+        }
+    }
+}
+foreach role {tx0 fb0 tx1 fb1} {
+    if {![info exists memory($role)]} {
+        fail "no memory instance named like $role among [llength $macros] macros, so the sandwich can't be found"
+    }
+    if {[$memory($role) getHalo] eq "NULL"} {
+        fail "[$memory($role) getName] has no halo"
+    }
+}
+
+# Bound the sandwich by its memories and their halos
+# The lower row is the mirrored one, and the filter band ends at the south edge of its halo.
+set sandwich_x1 {}
+set band_y1 {}
+foreach role {tx0 fb0 tx1 fb1} {
+    set box [$memory($role) getBBox]
+    set halo [$memory($role) getHalo]
+    lappend sandwich_x1 [expr {[$box xMax] + [$halo xMax]}]
+    if {[$memory($role) getOrient] eq "MX"} {
+        lappend band_y1 [expr {[$box yMin] - [$halo yMin]}]
+    }
+}
+if {[llength $band_y1] == 0} {
+    fail "no memory is mirrored (MX), so the lower row and the band's north edge can't be found"
+}
+set sandwich_x1 [tcl::mathfunc::max {*}$sandwich_x1]
+set band_y1 [tcl::mathfunc::min {*}$band_y1]
+
+# Find the corridor from the return-path pins
+# The corridor begins the floorplan's margin of 10 um west of the first return-path pin,
+# which is where the pass-through fences begin.
+set corridor_margin [expr {round(10.0 * $units)}]
+set pin_x {}
+foreach bterm [$block getBTerms] {
+    if {![regexp {^rp_(in|out)_} [$bterm getName]]} {
+        continue
+    }
+    set shape [$bterm getBBox]
+    if {[$shape xMin] >= [$shape xMax]} {
+        fail "return-path pin [$bterm getName] has no shape"
+    }
+    lappend pin_x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+}
+if {[llength $pin_x] == 0} {
+    fail "no return-path pin (rp_in_*, rp_out_*), so the corridor can't be found"
+}
+set corridor_x0 [expr {[tcl::mathfunc::min {*}$pin_x] - $corridor_margin}]
+
+# Lay out the regions
+# The four boxes tile the core, so a cell counted in two of them shows in the totals, and a cell
+# outside the core is counted as rest.
+set core [$block getCoreArea]
+set regions [list \
+    south_band    [list [$core xMin] [$core yMin] $corridor_x0 $band_y1] \
+    north_west    [list [$core xMin] $band_y1 $sandwich_x1 [$core yMax]] \
+    north_east    [list $sandwich_x1 $band_y1 $corridor_x0 [$core yMax]] \
+    east_corridor [list $corridor_x0 [$core yMin] [$core xMax] [$core yMax]]]
+foreach {region box} $regions {
+    lassign $box x0 y0 x1 y1
+    puts [format "report_regions: %-13s box (%.2f %.2f) (%.2f %.2f) um" $region [um $x0] [um $y0] [um $x1] [um $y1]]
+    if {$x0 >= $x1 || $y0 >= $y1} {
+        fail "$region is empty, so the floorplan does not match its plan"
+    }
+}
+
+# Check that the memories lie in the north-west region and in no other
+foreach role {tx0 fb0 tx1 fb1} {
+    set box [$memory($role) getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach {region region_box} $regions {
+        lassign $region_box x0 y0 x1 y1
+        set inside [expr {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1}]
+        if {$inside != ($region eq "north_west")} {
+            fail "[$memory($role) getName] [expr {$inside ? "lies in" : "lies outside"}] $region"
+        }
+    }
+}
+
+# Units by instance name
+# The first pattern that matches decides, so the clock tree takes the clock gates out of
+# their units. Cells that the layout tool added or renamed count as other.
+set unit_patterns {
+    clock       {^(clkbuf|memory_clock)|\.u_cell$}
+    filter      {^u_fir\.}
+    capture     {^(u_capture|u_sequencer|u_sram_(tx|fb)[01])\.}
+    estimator   {^u_delay_est\.}
+    lms         {^u_lms\.}
+    registers   {^(u_regs|u_apb_bridge|u_core_reset|u_apb_reset)\.}
+    passthrough {^u_passthrough\.}
+}
+
+# Sum the cell area of each region and unit
+# Fill cells (class CORE SPACER, sg13g2_fill and sg13g2_decap) and tap cells (CORE WELLTAP,
+# of which the kit has none) are left out. A cell counts where its centre lies.
+set total 0.0
+set excluded_count 0
+set excluded_area 0.0
+set tap_area 0.0
+set unplaced 0
+set unit_area {}
+foreach {region box} [concat $regions rest {{}}] {
+    set area($region) 0.0
+    foreach unit [concat [dict keys $unit_patterns] other] {
+        dict set unit_area $region $unit 0.0
+    }
+}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        continue
+    }
+    set cell_area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+        incr excluded_count
+        set excluded_area [expr {$excluded_area + $cell_area}]
+        if {[$master getType] eq "CORE_WELLTAP"} {
+            set tap_area [expr {$tap_area + $cell_area}]
+        }
+        continue
+    }
+    if {![$inst isPlaced]} {
+        incr unplaced
+        continue
+    }
+    set total [expr {$total + $cell_area}]
+    set unit other
+    foreach {name pattern} $unit_patterns {
+        if {[regexp $pattern [$inst getName]]} {
+            set unit $name
+            break
+        }
+    }
+    set cell_box [$inst getBBox]
+    set x [expr {([$cell_box xMin] + [$cell_box xMax]) / 2}]
+    set y [expr {([$cell_box yMin] + [$cell_box yMax]) / 2}]
+    set homes {}
+    foreach {region box} $regions {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+            lappend homes $region
+        }
+    }
+    if {[llength $homes] == 0} {
+        set homes rest
+    }
+    foreach region $homes {
+        set area($region) [expr {$area($region) + $cell_area}]
+        dict set unit_area $region $unit [expr {[dict get $unit_area $region $unit] + $cell_area}]
+    }
+}
+if {$unplaced > 0} {
+    fail "$unplaced standard cells are not placed"
+}
+if {$total <= 0.0} {
+    fail "the database holds no standard cells"
+}
+
+# Print one line per region, its units largest first
+set region_sum 0.0
+foreach {region box} [concat $regions rest {{}}] {
+    set region_sum [expr {$region_sum + $area($region)}]
+    set parts {}
+    foreach {unit unit_um2} [lsort -real -decreasing -stride 2 -index 1 [dict get $unit_area $region]] {
+        if {$unit_um2 > 0.0} {
+            lappend parts [format "%s %.0f" $unit $unit_um2]
+        }
+    }
+    if {[llength $parts] == 0} {
+        set parts none
+    }
+    puts [format "report_regions: %-13s %9.1f um2 %5.1f%% %s" $region $area($region) \
+        [expr {100.0 * $area($region) / $total}] [join $parts ", "]]
+}
+
+# Hold the regions to the cell total and to the layout tool's own design area
+# The tool's design area counts every instance but the fill cells, so the memories and any
+# tap cells are taken off it.
+set macro_area 0.0
+foreach inst $macros {
+    set macro_area [expr {$macro_area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
+}
+set tool_area [expr {[rsz::design_area] * 1e12 - $macro_area - $tap_area}]
+puts [format "report_regions: total %.1f um2 in the regions, %.1f um2 of standard cells, %.1f um2 by the tool's design area" \
+    $region_sum $total $tool_area]
+puts [format "report_regions: left out %d fill and tap cells of %.1f um2, of which %.1f um2 are tap cells" \
+    $excluded_count $excluded_area $tap_area]
+if {abs($region_sum - $total) > 0.01} {
+    fail [format "the regions hold %.1f um2 but the cells cover %.1f um2, so regions overlap" $region_sum $total]
+}
+if {abs($tool_area - $total) > 0.01} {
+    fail [format "the cells cover %.1f um2 but the tool counts %.1f um2" $total $tool_area]
+}
+puts "report_regions: the regions account for every standard cell"
