@@ -14,7 +14,7 @@ PICTURE := openroad -exit
 export PEQ_BUILD := $(BUILD)
 
 .PHONY: all synth floorplan place timing cts grt route eco final gds views timing-final checks check-constraints \
-	check-floorplan check-fanout check-clocks report-regions picture ci-flow signoff clean FORCE
+	check-floorplan check-fanout check-clocks report-regions report-paths report-exceptions picture ci-flow signoff clean FORCE
 
 all: place timing checks picture
 
@@ -121,13 +121,10 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/route | $(BUILD)/5_1_grt.odb
 	@grep -h '^Route:\|ANT-000[12]' $(LOGS)/5_2_route.log
 
 # Routed ECO on the last violations
-# Sign-off's parasitics serve when they were extracted from this routed design, which the ECO
-# finds out itself. Its stamp takes sign-off's report, so that it looks again after each run.
 SIGNOFF_OUT ?= build/signoff/peq
-export SIGNOFF_OUT
 
 $(STAMPS)/eco: $(STAMPS)/route FORCE
-	$(call stamp,$< flow/peq/eco.tcl flow/lib/parasitics.tcl flow/lib/hold.tcl $(SETTINGS) $(SDC) $(wildcard $(SIGNOFF_OUT)/report.json))
+	$(call stamp,$< flow/peq/eco.tcl flow/lib/parasitics.tcl flow/lib/hold.tcl $(SETTINGS) $(SDC))
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def &: $(STAMPS)/eco | $(BUILD)/5_2_route.odb
 	$(call run,6_1_eco,$(RUN_LAYOUT) flow/peq/eco.tcl)
@@ -214,6 +211,34 @@ check-fanout: $(BUILD)/$(CHECK_STAGE)
 report-regions: $(BUILD)/$(CHECK_STAGE)
 	$(call run,report_regions,env CHECK_STAGE=$(CHECK_STAGE) $(RUN_LAYOUT) scripts/report_regions.tcl)
 	@grep -h '^report_regions' $(LOGS)/report_regions.log
+
+# Path record of the final layout
+# Each mode and corner gets a session of its own, since with several corners loaded some clock
+# latencies mix them. Late checks are read at the slow corner and early ones at the fast corner.
+PATHS := $(BUILD)/reports/paths
+
+report-paths: $(BUILD)/6_final.odb
+	@mkdir -p $(LOGS) $(PATHS)
+	@rm -f $(PATHS)/6_final.summary
+	@for pair in func_slow shift_slow func_fast shift_fast; do \
+	  mode=$${pair%_*}; corner=$${pair#*_}; \
+	  log=$(LOGS)/report_paths_$$pair.log; \
+	  echo "report_paths: $$mode at $$corner"; \
+	  env REPORT_STAGE=6_final.odb REPORT_MODE=$$mode REPORT_CORNER=$$corner $(RUN_LAYOUT) scripts/report_paths.tcl > $$log 2>&1 \
+	    || { tail -n 5 $$log; echo "report_paths: FAIL in $$mode at $$corner, see $$log"; exit 1; }; \
+	done
+	@cat $(PATHS)/6_final.summary
+
+# Exceptions of each mode on the final layout
+report-exceptions: $(BUILD)/6_final.odb
+	@mkdir -p $(LOGS)
+	@for mode in func shift; do \
+	  log=$(LOGS)/report_exceptions_$$mode.log; \
+	  echo "report_exceptions: $$mode"; \
+	  env REPORT_STAGE=6_final.odb REPORT_MODE=$$mode REPORT_CORNER=slow $(RUN_LAYOUT) scripts/report_exceptions.tcl > $$log 2>&1 \
+	    || { tail -n 5 $$log; echo "report_exceptions: FAIL in $$mode, see $$log"; exit 1; }; \
+	  grep -h '^report_exceptions: line\|^Timed' $$log; \
+	done
 
 # Flow check for every landing
 # The placement stage legalizes right after global placement, and the checks read the legal

@@ -14,37 +14,10 @@ if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/route.tcl
     source $::env(FLOW_HOOKS)/route.tcl
 }
 
-# Read sign-off's parasitics if they were extracted from this routed design
-# Sign-off records the checksum of the DEF that it read. It read this design's own DEF when
-# the last ECO found nothing to change and passed it on unchanged.
-set signoff_folder build/signoff/peq
-if {[info exists ::env(SIGNOFF_OUT)]} {
-    set signoff_folder $::env(SIGNOFF_OUT)
-}
-set parasitics ""
-if {[file exists $signoff_folder/report.json]} {
-    set file [open $signoff_folder/report.json]
-    set report [read $file]
-    close $file
-    set routed [lindex [exec sha256sum $build/5_2_route.def] 0]
-    if {[string first "\"$routed\"" $report] >= 0} {
-        set parasitics $build/parasitics/signoff
-        file mkdir $parasitics
-        foreach corner $corners {
-            set found [glob -nocomplain $signoff_folder/parasitics/${corner}_*.spef]
-            if {[llength $found] != 1} {
-                error "eco: sign-off read this design, but its $corner parasitics are missing"
-            }
-            file copy -force [lindex $found 0] $parasitics/$corner.spef
-        }
-    }
-}
-if {$parasitics eq ""} {
-    puts "ECO: extracting the routed design"
-} else {
-    puts "ECO: reading sign-off's parasitics from $signoff_folder"
-}
-read_parasitics $parasitics
+# Extract the routed design
+# The extraction and the plain timing read within 65 ps of sign-off on every scene (runs record
+# "Flow and sign-off timing"), so the ECO judges its rounds on its own extraction.
+read_parasitics
 
 # Count what is left to repair
 proc findings {} {
