@@ -696,7 +696,7 @@ not 15%, so the floorplan sizes the core for the netlist's area grown by 24%
 plus the SRAMs, at 53%. That gave a core of 266 rows of 3,171 sites
 (1,522.08 x 1,005.48 um) inside a die of 1,542.24 x 1,028.16 um
 (1,585,669 um2, ratio 1.5000), which was fixed at RTL freeze. The final
-layout fills it to 52.5% (runs record "Sign-off runs").
+layout fills it to 51.8% (runs record "Sign-off runs").
 
 Regions
 ~~~~~~~
@@ -718,6 +718,46 @@ Regions
    * - East corridor, full height
      - the pass-through, with stage 1 at the south edge and stage 2 at the
        north edge, free of SRAMs and their halos
+
+The placed cells fall into the regions as below. ``make report-regions``
+reads the final database, takes each region's box from the macros, their
+halos and the return-path pins, and counts a cell where its centre lies.
+Cells that the layout tool added (port, repair and hold buffers) count as
+other, and the clock tree counts apart. The figures are from flow run 11.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Cell area (um2)
+     - Share
+     - Largest parts (um2)
+   * - South band
+     - 176,403
+     - 34.6%
+     - filter 156,813, other 15,722, clock tree 3,741
+   * - North-west, the sandwich and its channel
+     - 260,539
+     - 51.1%
+     - LMS 90,689, other 68,327, estimator 66,311, capture 28,825, clock
+       tree 5,768
+   * - North-east
+     - 55,350
+     - 10.9%
+     - register file and bridge 34,797, filter 10,986, other 7,160
+   * - East corridor
+     - 17,781
+     - 3.5%
+     - pass-through 12,325, other 4,418
+   * - Total
+     - 510,073
+     -
+     -
+
+The filter does not fill the south band. It gathers in the band's east two
+thirds, between its input registers and the transmit-out pins on the east
+edge, and about 11,000 um2 of it stands east of FB1 in the north-east box.
+The west third of the band, under TX1, holds no cells.
 
 The SRAMs have their pins on the south edge in their own orientation. TX0 and
 FB0 form the top row in that orientation (R0), pins facing south. TX1 and FB1
