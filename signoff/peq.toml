@@ -59,3 +59,19 @@ reason = "read data and error are held in clk from the acknowledge until the req
 scheme = "qualified"
 from = ["u_apb_bridge.u_apb.hold_addr", "u_apb_bridge.u_apb.hold_wdata", "u_apb_bridge.u_apb.hold_write"]
 reason = "address, write data and direction are held in pclk from the request until the acknowledge, and the core acts on them only after the synchronized request"
+
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/flow/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/flow/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/flow/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/pin_order.cfg"
+built = "build/flow/views/pin_order.cfg"

@@ -2,6 +2,7 @@
 
 set stage_input 6_final.odb
 set ::clock_tree_built 1
+set plain_timing 1
 set kind $::env(VIEW_KIND)
 if {$kind eq "timing"} {
     set corners [list $::env(VIEW_CORNER)]
@@ -16,7 +17,8 @@ file mkdir $views
 
 # Write the Liberty model and the parasitics of one corner
 # Each corner has a session of its own, since a model written with several corners loaded
-# takes the slow corner's clock-to-output.
+# takes the slow corner's clock-to-output. The model holds no derate, so the chip's own
+# derates act on its arcs.
 if {$kind eq "timing"} {
     read_parasitics "" $build/parasitics/views
     file copy -force $build/parasitics/views/$corners.spef $views/peq_top_$corners.spef
@@ -25,9 +27,16 @@ if {$kind eq "timing"} {
     exit
 }
 
-# Write the abstract, the netlist and the constraints of each mode
+# Write the abstract and the netlist
 write_abstract_lef -bloat_occupied_layers $views/peq_top.lef
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $views/peq_top.v
+
+# Write the constraints of each mode
+# The port budgets count from the register nearest the mean clock arrival, which the
+# constraints pick as they are read. They are read again over the extracted wires, so that
+# the pick is that of the routed design and not of its bare cells.
+read_parasitics
+read_constraints
 foreach mode $modes {
     write_sdc -mode $mode $views/peq_top_$mode.sdc
 }
