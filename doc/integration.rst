@@ -6,15 +6,83 @@ pre-equalizes the transmit stream of one sub-band path for its DAC and adapts
 itself from that path's feedback ADC. The chip places four instances, one for
 each sub-band path. Every instance has its own ports and nothing in common
 with the others, so the four can take their clocks and resets from common
-sources or from separate ones. Each instance also carries the
-return-path bus across its die area through two register stages. Tie
-``rp_in_data`` and ``rp_in_valid`` low on an instance whose pass-through is
-not used.
-
-The outline is a 3:2 rectangle. You will find the die size in the LEF
-(``SIZE``) and in the README's table of results, once layout has fixed it.
-The behaviour at the ports and the register map are given in the Hanoi-PEQ
+sources or from separate ones. Each instance also carries the return-path bus
+across its die area through two register stages. Tie ``rp_in_data`` and
+``rp_in_valid`` low on an instance whose pass-through is not used. The
+behaviour at the ports and the register map are given in the Hanoi-PEQ
 interface.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 1,542.24 x 1,028.16 um (1,585,669 um2), origin at the lower-left corner
+   * - Core
+     - 1,522.08 x 1,005.48 um at (10.08, 11.34) um, 266 rows of 3,171 sites
+   * - Routing inside the block
+     - Metal1 to Metal5 for signals, TopMetal1 for the supply straps
+   * - Free for the chip
+     - TopMetal2 over the whole block
+
+The views are drawn in R0, with the SRAMs in the north-west. You can place an
+instance in R0, MX, MY or R180. A rotation by 90 degrees turns the TopMetal1
+supply straps east to west, and your TopMetal2 straps over that instance must
+then run north to south.
+
+Pins
+----
+
+Signal pins sit on the die edge. Pins on the west and east edges are Metal3
+shapes of 0.72 x 0.20 um, and pins on the north and south edges are Metal2
+shapes of 0.20 x 0.72 um. Their exact places are in the LEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Span (um)
+     - Pitch (um)
+   * - West
+     - ``tx_in_data[39:0]``, ``tx_in_valid``
+     - y 400.68 to 501.48
+     - 2.52
+   * - West
+     - ``rst_n``, ``clk``
+     - y 511.56 and 514.08
+     - 2.52
+   * - West
+     - ``fb_in_data[47:0]``
+     - y 661.50 to 779.94
+     - 2.52
+   * - East
+     - ``tx_out_data[39:0]``, ``tx_out_valid``
+     - y 163.80 to 264.60
+     - 2.52
+   * - South
+     - ``rp_in_valid``, ``rp_in_data[95:0]``
+     - x 1,435.20 to 1,527.36
+     - 0.96
+   * - North
+     - ``rp_out_valid``, ``rp_out_data[95:0]``
+     - x 1,435.20 to 1,527.36
+     - 0.96
+   * - North
+     - ``scan_en``, ``test_mode``, ``scan_in[8:0]``, ``scan_out[8:0]``,
+       ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``,
+       ``paddr[11:0]``, ``pwdata[31:0]``, ``prdata[31:0]``, ``pready``,
+       ``pslverr``
+     - x 1,303.20 to 1,401.12
+     - 0.96
+
+The return-path pins follow the return path's own bit order, and each bit has
+the same x on the south and north edges, so you can route the bus straight
+through the block on Metal2. The order is delivered as the pin-order file.
 
 Clocks and resets
 -----------------
@@ -45,25 +113,52 @@ period of margin. Either reset can be asserted alone. A core reset alone
 completes any APB transfer in flight with ``pslverr``, and an APB reset alone
 leaves the core running.
 
-Every data port is timed to ``clk`` at the block boundary, so the chip hands
-the transmit, feedback and return-path words over in the ``clk`` domain.
+The Liberty models carry the clock insertion delay of each tree as its
+clock-tree path arcs. The figures below are for an ideal clock edge at the
+pin. The minimum on ``clk`` is that of the SRAM clock pins, which the block
+clocks early on purpose, and the maximum is that of the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow, minimum
+     - Slow, maximum
+     - Fast, minimum
+     - Fast, maximum
+   * - ``clk``
+     - 0.57 ns
+     - 1.28 ns
+     - 0.26 ns
+     - 0.62 ns
+   * - ``pclk``
+     - 0.37 ns
+     - 0.38 ns
+     - 0.17 ns
+     - 0.17 ns
+
+Balance the ``clk`` pin of each instance as a sink with the maximum figure,
+so that the block's registers are clocked together with the chip's. The
+block's own registers spread over 0.22 ns at slow and 0.15 ns at fast around
+their mean of 1.29 ns and 0.58 ns (runs record "Clock tree").
 
 Port timing
 -----------
 
-The budget is the part of the clock period that the chip may use outside the
-block. It is counted from the mean clock arrival at the block's port
-registers, and the Liberty models include the block's clock insertion delay,
-so you can time the ports against the ``clk`` and ``pclk`` pins directly. The
-block is timed with every port except the clocks driven like
-``sg13g2_buf_2`` and loaded with 20 fF.
+Every data port is timed to ``clk`` at the block boundary, so the chip hands
+the transmit, feedback and return-path words over in the ``clk`` domain. The
+budget is the part of the clock period that the chip may use outside the
+block. It is counted from the mean clock arrival at the block's registers,
+so it holds once you balance the ``clk`` pin as above. The block is timed
+with every port except the clocks driven like ``sg13g2_buf_2`` and loaded with
+20 fF.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Direction
-     - Budget outside (ns)
+     - Budget outside in ``func`` (ns)
      - Left inside (ns)
    * - ``tx_in_data``, ``tx_in_valid``
      - in
@@ -92,80 +187,21 @@ block is timed with every port except the clocks driven like
 
 The inside figure is the period less the budget and the setup uncertainty
 (0.21 ns on ``clk``, 0.6 ns on ``pclk``). Every data input is registered at
-the port, and every output comes straight from a register. In scan shift
-every port has 10 ns of its 40 ns period outside the block.
+the port, and every output comes straight from a register. The minimum input
+delay is 0 on every port. In ``shift`` every port has 10 ns of its 40 ns
+period outside the block.
+
+The Liberty models hold no on-chip variation derate. Your derates act on
+their delay arcs, but not on their setup and hold arcs, which lose the 5% of
+the block's own tree that the block's sign-off applies. Leave that margin at
+the port registers, about 0.06 ns at slow.
 
 The filter output ``tx_out_data`` follows ``tx_in_data`` by exactly 5 cycles
 on all four phases, and ``rp_out_data`` follows ``rp_in_data`` by exactly 2
 cycles.
 
-Pins
+Scan
 ----
-
-.. list-table::
-   :header-rows: 1
-
-   * - Edge
-     - Pins
-   * - West
-     - ``tx_in_data``, ``tx_in_valid``, ``fb_in_data``, ``clk``, ``rst_n``
-   * - East
-     - ``tx_out_data``, ``tx_out_valid``
-   * - South
-     - ``rp_in_data``, ``rp_in_valid``
-   * - North
-     - ``rp_out_data``, ``rp_out_valid``, APB, ``pclk``, ``presetn``,
-       ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-
-Signal pins are on Metal1 to Metal5, and their coordinates are in the LEF.
-The return-path pins follow the return path's own bit order, and each bit has
-the same x position on the south and north edges, so you can route the bus
-straight through the block. That order is delivered as the pin-order file,
-which lists the 97 bits in order along both edges.
-
-Power
------
-
-The block has one supply pair, ``VDD`` and ``VSS``, and the SRAMs' array
-supply is joined to ``VDD`` inside it. The supply pins are the TopMetal1
-straps, which run north to south over the whole core. Join them from
-TopMetal2, which the block leaves free for the chip, with vias where your
-straps cross them.
-
-The block holds its own static IR drop to 3% of the supply on each rail,
-measured from its TopMetal1 pins. Your grid's drop down to those pins adds to
-it, so the chip's share of the budget must allow for the 3%.
-
-Hand-off views
---------------
-
-The repository's Makefile builds every view from a clean checkout.
-
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - Contents
-   * - GDS
-     - the full layout, with the four SRAM macros merged
-   * - LEF
-     - the abstract, with size, pins, the TopMetal1 supply pins and
-       obstructions on Metal1 to Metal5
-   * - Liberty, slow
-     - timing at 1.08 V and 125 C
-   * - Liberty, fast
-     - timing at 1.32 V and -40 C, with the SRAMs at their -55 C model
-   * - Netlist
-     - the final Verilog netlist, with scan
-   * - SPEF
-     - parasitics of the final layout
-   * - SDC
-     - the constraints of ``func`` and ``shift``
-   * - Pin order
-     - the return-path bit order on the south and north edges
-
-Modes
------
 
 .. list-table::
    :header-rows: 1
@@ -173,19 +209,142 @@ Modes
    * - Mode
      - ``scan_en``
      - ``test_mode``
+     - ``rst_n``, ``presetn``
      - Clocks
    * - ``func``
      - 0
      - 0
+     - free
      - ``clk`` 6.94 ns, ``pclk`` 25 ns
    * - ``shift``
      - 1
      - 1
+     - held high
      - both 40 ns (25 MHz)
 
 Hold ``scan_en`` and ``test_mode`` low in functional operation. The block is
-full scan with 9 chains, chains 0 to 7 on ``clk`` and chain 8 on ``pclk``,
-entered on ``scan_in[8:0]`` and leaving on ``scan_out[8:0]``. The chain
-lengths are in the final netlist. While ``test_mode`` is high the reset
-synchronizers pass ``rst_n`` and ``presetn`` straight through, so the tester
-controls both resets, and the SRAMs are disabled.
+full scan with 9 chains. Each chain is in one clock domain, enters on
+``scan_in[N]`` and leaves on ``scan_out[N]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length
+   * - 0, 2, 4, 6
+     - ``clk``
+     - 393 flops each
+   * - 1, 3, 5, 7
+     - ``clk``
+     - 392 flops each
+   * - 8
+     - ``pclk``
+     - 78 flops
+
+While ``test_mode`` is high the reset synchronizers pass ``rst_n`` and
+``presetn`` straight through to every flop, and the SRAMs are disabled. A flop
+held in reset cannot shift, so keep both resets high for the whole of shift
+and assert them only with the clocks stopped. The ``shift`` constraints hold
+them inactive, and the reset paths through the test bypass are not timed.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS`` at 1.2 V, and the SRAMs'
+array supply is joined to ``VDD`` inside it. The supply pins are TopMetal1
+straps 6 um wide that run north to south over the whole core, ``VDD`` and
+``VSS`` alternating, each net at a pitch of 40 um. Join them from TopMetal2
+straps that run east to west, with TopVia2 arrays where your straps cross
+them.
+
+The block's static IR drop is 0.04% on ``VDD`` and 0.07% on ``VSS``
+(sign-off, 44 mW at the typical corner). The analysis holds every TopMetal1
+strap at the ideal supply along its whole length, so it covers only the
+block's grid below its pins. A strap carries about 1 mA, so a TopMetal2 strap
+crossing every 100 um adds under 0.01 mV along it, and even a strap fed from
+one end only adds 1.7 mV (0.14%). Of the specification's 3% on each rail, the
+block takes 0.5%, which leaves 2.5% for the chip's grid from the bumps down to
+the TopMetal1 pins.
+
+Physical checks
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What ran
+     - What the chip must do
+   * - DRC
+     - the kit's main and extra rules on the block's GDS, 0 markers
+     - run density with the chip's fill, since the block has no metal fill
+   * - Density
+     - not run
+     - fill Metal1 to TopMetal2 and Activ and GatPoly over the block to the
+       kit's density rules
+   * - SRAMs
+     - black boxes in DRC and LVS, with their pins and the spacing to their
+       metal checked
+     - nothing more, the macros are the kit's own
+   * - LVS
+     - every pin of every instance against the final netlist, 10 of 10
+     - check the chip's connections to the block's pins
+   * - Antennas
+     - sign-off's antenna check on every net, 0 violations
+     - keep the chip's nets into the block's inputs within the antenna
+       rules, since the LEF abstract carries no antenna figures
+
+Hand-off views
+--------------
+
+``make views`` builds every view from a clean checkout into
+``build/flow/views`` and ``build/flow``. The small text views are also
+committed in ``views/``, each with a first line that says so, and sign-off
+compares them with a rebuild. ``make check-views`` reads every view back as
+an integrator would.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Contents
+   * - GDS
+     - ``build/flow/6_final.gds``
+     - the full layout, with the four SRAM macros merged
+   * - LEF
+     - ``views/peq_top.lef``
+     - the abstract, with the size, the signal pins, the TopMetal1 supply
+       pins and obstructions on Metal1 to TopMetal1
+   * - Liberty, slow
+     - ``views/peq_top_slow.lib``
+     - timing at 1.08 V and 125 C
+   * - Liberty, fast
+     - ``views/peq_top_fast.lib``
+     - timing at 1.32 V and -40 C, with the SRAMs at their -55 C model
+   * - Netlist
+     - ``build/flow/views/peq_top.v``
+     - the final Verilog netlist, with scan and without fill
+   * - SPEF
+     - ``build/flow/views/peq_top_slow.spef``, ``..._fast.spef``
+     - parasitics of the final layout at each corner
+   * - SDC
+     - ``views/peq_top_func.sdc``, ``views/peq_top_shift.sdc``
+     - the constraints of each mode as the block was signed off
+   * - Pin order
+     - ``views/pin_order.cfg``
+     - the return-path bit order on the south and north edges
+
+The Liberty models serve both modes. A shift-mode model was written and
+compared with the functional one: the scan and data port arcs agree within
+1.5%, and the hold arcs are equal, so no separate model is delivered.
+
+Known limits of release 1.0
+---------------------------
+
+- The SRAMs' fast Liberty model is characterized at -55 C, and it is used
+  with the cells' fast corner at -40 C.
+- The Liberty models hold no derate, as above.
+- The static IR figure assumes an ideal supply along every TopMetal1 strap.
+- The block has no metal fill and its density was not checked.
