@@ -4,8 +4,10 @@ Runs
 Each row is a run that decided something. Setup and TNS are at the slow
 corner in functional mode, hold is the worst over corners and modes, and the
 area is the standard-cell area. Figures marked "flow" are the flow's own
-reading, which is about 0.25 to 0.85 ns more pessimistic on setup than
-sign-off. Records of the runs are the other pages in this folder.
+reading. Up to run 9 the flow timed under the layout tool's sign-off aim and
+read 0.25 to 0.85 ns more pessimistic on setup than sign-off. From run 10 it
+reads plain timing and lies within 65 ps of sign-off (record "Flow and
+sign-off timing"). Records of the runs are the other pages in this folder.
 
 .. list-table::
    :header-rows: 1
@@ -137,4 +139,32 @@ sign-off. Records of the runs are the other pages in this folder.
      - 520,693
      - signoff
 
-``peq_final.png`` is the final layout of run 9, written by ``make final``.
+   * - 10
+     - GDS
+     - +0.868 (flow)
+     - 0
+     - +0.065 (flow)
+     - 0
+     - 0 router violations
+     - 510,073
+     - clock-tree, timing-correlation
+   * - 11, rerun of 10 at commit 9f1a754
+     - GDS
+     - +0.868 (flow)
+     - 0
+     - +0.065 (flow)
+     - 0
+     - 0 router violations
+     - 510,073
+     - worst-paths, exceptions
+   * - Sign-off 4, on run 11
+     - whole sign-off
+     - +0.863
+     - 0
+     - +0.059
+     - 0
+     - 0 markers
+     - 510,070
+     - signoff
+
+``peq_final.png`` is the final layout of run 11, written by ``make final``.

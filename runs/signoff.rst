@@ -152,3 +152,78 @@ every corner and mode, the scan shift through all 9 chains of the final
 netlist (8 of 392 or 393 flops on clk, 78 on pclk, 2,045 bits each, 0 wrong),
 the four-state reset run, and equivalence of the final netlist with the RTL.
 The command ended with ``signoff: every check passed``.
+
+Sign-off run 4 read the layout of flow run 11, with the shorter clock tree,
+plain timing in the judging stages and the resets held in shift. It was run
+on the working build, not a clean checkout, and without ``--record``, so only
+``record`` failed, because the figures had moved from run 3's:
+
+::
+
+    PASS  drc          3 of 3 items passed, 1469 s
+    PASS  goals        6 of 6 items passed, 0 s
+    FAIL  record       13 of 19 items passed, 0 s
+            fail cell_area_um2: 5.1007e+05, recorded as 5.2069e+05 (within 1.04e+04)
+            fail excepted_endpoints: 1462, recorded as 6816 (within 0.02)
+            fail exceptions: 19, recorded as 22 (within 0.02)
+            fail max_delays_ns: 15.41, recorded as 35.41 (within 0.708)
+            fail power_mw: 44.053, recorded as 46.672 (within 0.933)
+            fail timed_endpoints: 16093, recorded as 18770 (within 375)
+    SIGNOFF FAIL peq (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 3
+     - Run 4
+   * - Setup slack, func slow (ns)
+     - +0.844
+     - +0.863
+   * - Setup slack, shift slow (ns)
+     - +2.392
+     - +2.260
+   * - Hold slack, fast (ns)
+     - +0.063
+     - +0.059
+   * - Recovery slack, slow (ns)
+     - +2.168
+     - +1.613
+   * - Clock latency, slow (ns)
+     - 2.98
+     - 1.28
+   * - Clock skew, slow (ns)
+     - 0.246
+     - 0.218
+   * - Port skew, slow (ns)
+     - 0.099
+     - 0.095
+   * - Clock-pin slew at typical (ps)
+     - 112.8
+     - 84.6
+   * - Placed cells
+     - 34,771
+     - 34,209
+   * - Utilization (%)
+     - 52.54
+     - 51.85
+   * - Power, workload at typical (mW)
+     - 46.7
+     - 44.1
+   * - Clock network power (mW)
+     - not recorded
+     - 5.4
+   * - Timed and excepted endpoints
+     - 18,770 and 6,816
+     - 16,093 and 1,462
+   * - Static IR drop, VDD and VSS
+     - 0.056%
+     - 0.037% and 0.070%
+   * - DRC markers, main and extra rules
+     - 0
+     - 0
+
+Recovery slack fell from +2.17 to +1.61 ns. The core reset leaves its
+synchronizer through a chain of repair buffers, which run 11 built 20 stages
+deep to the filter's operand registers (record "Worst paths of the final
+layout").
