@@ -111,8 +111,9 @@ column names the bench run or flow run that covers each row.
        sized from 0.85 ns, the 178 live data-input pins miss hold by about
        0.24 ns at the slow corner.
      - medium
-     - The SRAM clock is advanced by about 0.8 ns and delay cells cover the
-       rest. The write side keeps about 4.8 ns.
+     - The SRAM clock is advanced by 0.55 ns, what the memory branch reaches
+       from the west pin beside the shorter register tree, and delay cells at
+       the macro inputs cover the rest. The write side keeps about 5.0 ns.
      - placed timing run at slow and fast, with hold at the SRAM inputs in
        its run record
    * - R9

@@ -255,15 +255,17 @@ The block has one supply pair, ``VDD`` and ``VSS`` at 1.2 V, and the SRAMs'
 array supply is joined to ``VDD`` inside it. The supply pins are TopMetal1
 straps 6 um wide that run north to south over the whole core, ``VDD`` and
 ``VSS`` alternating, each net at a pitch of 40 um. Join them from TopMetal2
-straps that run east to west, with TopVia2 arrays where your straps cross
-them.
+straps that run east to west, at a pitch of 100 um or less for each net, with
+a full TopVia2 array wherever your strap of a net crosses a block strap of the
+same net.
 
 The block's static IR drop is 0.04% on ``VDD`` and 0.07% on ``VSS``
 (sign-off, 44 mW at the typical corner). The analysis holds every TopMetal1
 strap at the ideal supply along its whole length, so it covers only the
-block's grid below its pins. A strap carries about 1 mA, so a TopMetal2 strap
-crossing every 100 um adds under 0.01 mV along it, and even a strap fed from
-one end only adds 1.7 mV (0.14%). Of the specification's 3% on each rail, the
+block's grid below its pins, and it stands for a TopMetal2 grid at that
+pitch. A block strap carries about 1 mA, so with a TopMetal2 strap crossing
+it every 100 um the drop along it stays under 0.01 mV, and even a strap fed
+from one end only would add 1.7 mV (0.14%). Of the specification's 3% on each rail, the
 block takes 0.5%, which leaves 2.5% for the chip's grid from the bumps down to
 the TopMetal1 pins.
 

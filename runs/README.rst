@@ -167,4 +167,14 @@ sign-off timing"). Records of the runs are the other pages in this folder.
      - 510,070
      - signoff
 
+   * - Sign-off 5, clean checkout of bcffded
+     - whole sign-off, recorded
+     - +0.863
+     - 0
+     - +0.059
+     - 0
+     - 0 markers
+     - 510,073
+     - signoff
+
 ``peq_final.png`` is the final layout of run 11, written by ``make final``.

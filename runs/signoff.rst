@@ -227,3 +227,60 @@ Recovery slack fell from +2.17 to +1.61 ns. The core reset leaves its
 synchronizer through a chain of repair buffers, which run 11 built 20 stages
 deep to the filter's operand registers (record "Worst paths of the final
 layout").
+
+Sign-off run 5 was made from a clean checkout of commit bcffded. A first
+``make signoff SIGNOFF_ARGS="--release --record"`` rebuilt every stage, gave
+the same final DEF as flow run 11 and views equal to the committed ones, and
+passed every project check, but sign-off refused the two options together
+(``SIGNOFF ERROR: CI and releases compare figures with the record; write it
+in a run of your own``). ``make signoff SIGNOFF_ARGS=--record`` in the same
+checkout then rebuilt nothing and gave:
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      6 of 6 items passed, 1 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 6 s
+    PASS  placement    3 of 3 items passed, 25 s
+    PASS  structure    7 of 7 items passed, 25 s
+    PASS  bench        11 of 11 items passed, 28 s
+    PASS  grid         7 of 7 items passed, 48 s
+    PASS  antenna      1 of 1 items passed, 66 s
+    PASS  crossings    8 of 8 items passed, 70 s
+    PASS  macros       7 of 7 items passed, 82 s
+    PASS  electrical   19 of 19 items passed, 97 s
+    PASS  parasitics   3 of 3 items passed, 97 s
+    PASS  slack        36 of 36 items passed, 102 s
+    PASS  corners      12 of 12 items passed, 104 s
+    PASS  equiv        6 of 6 items passed, 104 s
+    PASS  coverage     3 of 3 items passed, 117 s
+    PASS  gatesim      14 of 14 items passed, 186 s
+    PASS  mutants      2 of 2 items passed, 195 s
+    PASS  clocks       16 of 16 items passed, 244 s
+    PASS  constrained  19 of 19 items passed, 244 s
+    PASS  exceptions   3 of 3 items passed, 245 s
+    PASS  power        4 of 4 items passed, 246 s
+    PASS  sdc          21 of 21 items passed, 246 s
+    PASS  ir           2 of 2 items passed, 359 s
+    PASS  rtl          7 of 7 items passed, 396 s
+    PASS  routing      6 of 6 items passed, 401 s
+    PASS  lvs          10 of 10 items passed, 592 s
+    PASS  drc          3 of 3 items passed, 1623 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS peq: 30 passed; not applicable: frozen, levels, faults, record
+
+Its figures equal run 4's, and it wrote ``runs/signoff.csv``. The project's
+checks in the same command all passed: the floorplan and scan check (77 of
+77 items), the filter fanout check (19 loads at most on the placed layout,
+limit 20), the clock check at every corner and mode, the read-back of the
+views, the scan shift through all 9 chains of the final netlist (393 or 392
+flops on ``clk``, 78 on ``pclk``, 2,045 bits each, 0 wrong), the four-state
+reset run, and equivalence of the final netlist with the RTL. The command
+ended with ``signoff: every check passed``. The release run under
+``--release`` follows from a clean checkout of the commit that records this
+run.
