@@ -4,11 +4,14 @@ Hanoi-PEQ release notes
 Release 1.0
 -----------
 
-Release 1.0 is the first hand-off of Hanoi-PEQ to chip integration. Its
-design files are those of commit bcffded. A clean checkout of that commit,
-rebuilt and judged by ``make signoff SIGNOFF_ARGS=--record`` (sign-off run 5),
-gave SIGNOFF PASS, and every project check in the same command passed. The
-release commit adds the run records and these notes.
+Release 1.0 is the first hand-off of Hanoi-PEQ to chip integration. It is
+commit 9b574a4. A clean checkout of that commit, rebuilt and judged by ``make
+signoff SIGNOFF_ARGS=--release`` (sign-off run 6), gave SIGNOFF PASS under the
+release bars, and every project check in the same command passed. Its design
+files are those of commit bcffded, whose clean-checkout ``make signoff
+SIGNOFF_ARGS=--record`` (sign-off run 5) gave SIGNOFF PASS with the figures
+below and wrote ``runs/signoff.csv``. The two runs built the same final
+layout.
 
 The release contains:
 
@@ -77,6 +80,9 @@ follows, each with its record in ``runs/``.
 What was not run or is estimated
 --------------------------------
 
+- The release run checks the kit's main DRC rules only, as sign-off does for
+  a release over 10,000 cells. The extra rules passed on the same layout in
+  sign-off runs 4 and 5.
 - The kit's density rules were not run, and the block has no metal fill.
 - The SRAM macros are black boxes in DRC and LVS.
 - The static IR drop holds every TopMetal1 strap at an ideal supply, so the

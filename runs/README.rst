@@ -177,4 +177,14 @@ sign-off timing"). Records of the runs are the other pages in this folder.
      - 510,073
      - signoff
 
+   * - Sign-off 6, clean checkout of 9b574a4, release 1.0
+     - whole sign-off under the release bars
+     - +0.863
+     - 0
+     - +0.059
+     - 0
+     - 0 markers (main rules)
+     - 510,073
+     - signoff
+
 ``peq_final.png`` is the final layout of run 11, written by ``make final``.

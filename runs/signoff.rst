@@ -284,3 +284,55 @@ reset run, and equivalence of the final netlist with the RTL. The command
 ended with ``signoff: every check passed``. The release run under
 ``--release`` follows from a clean checkout of the commit that records this
 run.
+
+Sign-off run 6 is the release run. It was made from a clean checkout of
+commit 9b574a4, the commit that records run 5, by ``make signoff
+SIGNOFF_ARGS=--release``. The flow rebuilt every stage and gave the same
+final DEF as runs 4 and 5, sign-off applied the release bars, and every
+figure matched ``runs/signoff.csv``:
+
+::
+
+    signoff 1.6d: peq (block, ihp-sg13g2); logs in build/signoff/peq
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      6 of 6 items passed, 4 s
+    PASS  design       14 of 14 items passed, 5 s
+    PASS  size         2 of 2 items passed, 12 s
+    PASS  bench        11 of 11 items passed, 34 s
+    PASS  placement    3 of 3 items passed, 39 s
+    PASS  structure    7 of 7 items passed, 57 s
+    PASS  grid         7 of 7 items passed, 68 s
+    PASS  antenna      1 of 1 items passed, 96 s
+    PASS  coverage     3 of 3 items passed, 102 s
+    PASS  crossings    8 of 8 items passed, 108 s
+    PASS  macros       7 of 7 items passed, 123 s
+    PASS  parasitics   3 of 3 items passed, 130 s
+    PASS  electrical   19 of 19 items passed, 132 s
+    PASS  slack        36 of 36 items passed, 133 s
+    PASS  corners      12 of 12 items passed, 133 s
+    PASS  equiv        6 of 6 items passed, 134 s
+    PASS  mutants      2 of 2 items passed, 194 s
+    PASS  gatesim      14 of 14 items passed, 257 s
+    PASS  constrained  19 of 19 items passed, 271 s
+    PASS  clocks       16 of 16 items passed, 272 s
+    PASS  exceptions   3 of 3 items passed, 273 s
+    PASS  power        4 of 4 items passed, 274 s
+    PASS  sdc          21 of 21 items passed, 274 s
+    PASS  ir           2 of 2 items passed, 427 s
+    PASS  rtl          7 of 7 items passed, 434 s
+    PASS  routing      6 of 6 items passed, 494 s
+    PASS  lvs          10 of 10 items passed, 653 s
+    PASS  drc          3 of 3 items passed, 715 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS peq: 31 passed; not applicable: frozen, levels, faults
+
+Under ``--release`` sign-off leaves the kit's extra DRC rules out on a design
+of over 10,000 cells (``note: the kit's extra rules were not run: this is a
+release of over 10,000 cells``). Runs 4 and 5 ran them on the same layout
+with 0 markers. The project's checks in the same command all passed, with
+the same results as in run 5, and the command ended with ``signoff: every
+check passed``.

@@ -10,20 +10,23 @@ reaches it over APB. The chip places four copies, one per sub-band path.
 
 ![Final layout, each unit in its own colour](runs/peq_final.png)
 
-This is release 1.0. The layout is 1542.24 x 1028.16 um with 34,209 placed
-cells and four SRAMs. A clean checkout of commit bcffded, rebuilt and judged
-by `make signoff SIGNOFF_ARGS=--record` (sign-off run 5), gave SIGNOFF PASS,
-and every project check in the same command passed. The release commit adds
-only the run records and these notes to it. The [release
-notes](doc/release_notes.rst) list what 1.0 contains and what changed since
-the RTL freeze, and the [integration notes](doc/integration.rst) tell a chip
-team how to place it.
+This is release 1.0, commit 9b574a4. The layout is 1542.24 x 1028.16 um
+with 34,209 placed cells and four SRAMs. A clean checkout of that commit,
+rebuilt and judged by `make signoff SIGNOFF_ARGS=--release` (sign-off run 6),
+gave SIGNOFF PASS under the release bars, and every project check in the same
+command passed. Its design files are those of commit bcffded, whose
+clean-checkout `make signoff SIGNOFF_ARGS=--record` (sign-off run 5) wrote
+`runs/signoff.csv`. Later commits change only records and notes. The
+[release notes](doc/release_notes.rst) list what 1.0 contains and what
+changed since the RTL freeze, and the [integration notes](doc/integration.rst)
+tell a chip team how to place it.
 
 ## Targets and results
 
 Every figure is from sign-off run 5, the clean-checkout `make signoff` of
 commit bcffded, from the project's checks in that same command, or from the
-bench runs that sign-off makes. The records are in [runs/](runs/README.rst).
+bench runs that sign-off makes. Sign-off run 6, the release run of commit
+9b574a4, rebuilt the same final layout and matched every recorded figure. The records are in [runs/](runs/README.rst).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -51,8 +54,8 @@ bench runs that sign-off makes. The records are in [runs/](runs/README.rst).
 
 ## Status
 
-Closed: the layout signs off at every target, with `signoff/pending` empty
-and no `tb/pending`. The flow's final timing reads
+Closed: the layout signs off at every target under the release bars, with
+`signoff/pending` empty and no `tb/pending`. The flow's final timing reads
 within 65 ps of sign-off. The views are committed in `views/`, and sign-off
 proves them equal to a rebuild.
 
@@ -61,8 +64,10 @@ Open, and written down in the records:
 - The IR figure holds every TopMetal1 strap at an ideal supply, so it shows
   the block's own grid only. The chip's drop down to the pins adds to it, and
   the integration notes give its share of the 3%.
-- Density rules were not run, the block has no metal fill, and the SRAMs are
-  black boxes to DRC and LVS.
+- The release run checks the kit's main DRC rules only, as sign-off does for
+  a release over 10,000 cells. The extra rules passed on the same layout in
+  sign-off runs 4 and 5. Density rules were not run, the block has no metal
+  fill, and the SRAMs are black boxes to DRC and LVS.
 - The memory's fast Liberty model is at -55 C and is used beside the cells'
   -40 C corner, and the block's own Liberty models hold no derate.
 - Clock skew at slow is 0.218 ns, within the 0.25 ns budget, and is set by the
