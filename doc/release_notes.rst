@@ -67,7 +67,7 @@ follows, each with its record in ``runs/``.
   the SRAM clock advance is derived anew at 0.55 ns (record "Clock tree").
 - The ECO, the final timing, the clock check and the views read plain timing,
   and the extraction takes the technology LEF's via resistance. The flow's
-  final timing now lies within 65 ps of sign-off's (record "Flow and sign-off
+  final timing now lies within 76 ps of sign-off's (record "Flow and sign-off
   timing").
 - The shift constraints hold both resets inactive, in place of four
   exceptions that covered 2,677 reset pins (record "Timing exceptions by

@@ -6,7 +6,7 @@ corner in functional mode, hold is the worst over corners and modes, and the
 area is the standard-cell area. Figures marked "flow" are the flow's own
 reading. Up to run 9 the flow timed under the layout tool's sign-off aim and
 read 0.25 to 0.85 ns more pessimistic on setup than sign-off. From run 10 it
-reads plain timing and lies within 65 ps of sign-off (record "Flow and
+reads plain timing and lies within 76 ps of sign-off (record "Flow and
 sign-off timing"). Records of the runs are the other pages in this folder.
 
 .. list-table::

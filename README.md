@@ -26,7 +26,8 @@ tell a chip team how to place it.
 Every figure is from sign-off run 5, the clean-checkout `make signoff` of
 commit bcffded, from the project's checks in that same command, or from the
 bench runs that sign-off makes. Sign-off run 6, the release run of commit
-9b574a4, rebuilt the same final layout and matched every recorded figure. The records are in [runs/](runs/README.rst).
+9b574a4, rebuilt the same final layout and matched every recorded figure.
+The records are in [runs/](runs/README.rst).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -56,8 +57,8 @@ bench runs that sign-off makes. Sign-off run 6, the release run of commit
 
 Closed: the layout signs off at every target under the release bars, with
 `signoff/pending` empty and no `tb/pending`. The flow's final timing reads
-within 65 ps of sign-off. The views are committed in `views/`, and sign-off
-proves them equal to a rebuild.
+within 76 ps of sign-off on every scene. The views are committed in
+`views/`, and sign-off proves them equal to a rebuild.
 
 Open, and written down in the records:
 
