@@ -111,3 +111,13 @@ max = 256
 [[goal]]
 figure = "die_area_um2"
 max = 1585670
+
+# release 1.1, area and power recovery at the 1.0 outline: 1.0 had 510,073 um2 of cells
+# and 44.05 mW on the workload at the typical corner
+[[goal]]
+figure = "cell_area_um2"
+max = 485000
+
+[[goal]]
+figure = "power_mw"
+max = 42.0
