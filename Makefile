@@ -14,7 +14,7 @@ PICTURE := openroad -exit
 export PEQ_BUILD := $(BUILD)
 
 .PHONY: all synth floorplan place timing cts grt route eco final gds views timing-final checks check-constraints \
-	check-floorplan check-fanout check-clocks report-regions report-paths report-exceptions views-commit check-views picture ci-flow signoff clean FORCE
+	check-floorplan check-fanout check-clocks report-regions report-added report-power-split report-paths report-exceptions views-commit check-views check-pins picture ci-flow signoff clean FORCE
 
 all: place timing checks picture
 
@@ -83,7 +83,7 @@ $(BUILD)/3_1_scan.odb: $(STAMPS)/scan | $(BUILD)/2_2_power.odb
 
 # Global and detailed placement
 $(STAMPS)/place: $(STAMPS)/scan FORCE
-	$(call stamp,$< flow/peq/place.tcl flow/lib/sides.tcl $(SETTINGS) $(SDC))
+	$(call stamp,$< flow/peq/place.tcl flow/lib/sides.tcl flow/lib/fanout_tree.tcl $(SETTINGS) $(SDC))
 
 $(BUILD)/3_2_global.odb $(BUILD)/3_3_detail.odb &: $(STAMPS)/place | $(BUILD)/3_1_scan.odb
 	$(call run,3_place,$(RUN_LAYOUT) flow/peq/place.tcl)
@@ -208,6 +208,14 @@ check-views: $(VIEW_FILES) $(BUILD)/6_final.gds
 	grep -h '^check_views:' $(LOGS)/check_views.log; \
 	if [ $$status -ne 0 ]; then echo "check-views: FAIL, see $(LOGS)/check_views.log"; exit 1; fi
 
+# Compare the pins with those of release 1.0
+# A later release must stay a drop-in replacement, so its abstract keeps every pin's name,
+# direction, layer and shape. Commit 9b574a4 is release 1.0 (tag v1.0).
+RELEASED_LEF := 9b574a4:views/peq_top.lef
+
+check-pins: $(VIEWS)/peq_top.lef
+	python3 scripts/check_pins.py $< $(RELEASED_LEF)
+
 # Project checks on the placed design
 CHECK_STAGE ?= 3_3_detail.odb
 
@@ -244,6 +252,18 @@ check-fanout: $(BUILD)/$(CHECK_STAGE)
 report-regions: $(BUILD)/$(CHECK_STAGE)
 	$(call run,report_regions,env CHECK_STAGE=$(CHECK_STAGE) $(RUN_LAYOUT) scripts/report_regions.tcl)
 	@grep -h '^report_regions' $(LOGS)/report_regions.log
+
+# Cells added by layout, by class, unit and root net
+report-added: $(BUILD)/6_final.odb
+	$(call run,report_added,env REPORT_STAGE=6_final.odb $(RUN_LAYOUT) scripts/report_added.tcl)
+	@grep -h '^report_added: total' $(LOGS)/report_added.log
+
+# Workload power by group and unit, from sign-off's table of instances
+# The class list is written again first, so that it always matches the final layout.
+report-power-split: report-added
+	$(call run,report_power_split,python3 scripts/report_power_split.py $(SIGNOFF_OUT)/power/instances.tsv \
+	  $(BUILD)/reports/added_cells.tsv $(BUILD)/reports/power_split.rpt)
+	@grep -h '^report_power_split: total' $(LOGS)/report_power_split.log
 
 # Path record of the final layout
 # Each mode and corner gets a session of its own, since with several corners loaded some clock
@@ -300,6 +320,7 @@ signoff: final views
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory check-clocks || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
+	$(MAKE) --no-print-directory check-pins || status=1; \
 	$(MAKE) --no-print-directory netlist-checks SCAN_NETLIST=$(CHECKS_BUILD)/netlists/6_final.v \
 	  EQUIVALENCE_LAYOUT=$(BUILD)/6_final.odb || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL"; exit 1; fi; \

@@ -9,7 +9,6 @@ puts "check_clocks: reading $stage_input with the $sdc_mode constraints at the $
 if {[info exists ::env(CHECK_CONSTRAINTS)]} {
     set constraint_folder $::env(CHECK_CONSTRAINTS)
 }
-set plain_timing 1
 source flow/lib/open.tcl
 source flow/lib/parasitics.tcl
 set block [ord::get_db_block]

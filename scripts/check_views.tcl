@@ -277,7 +277,6 @@ if {[info exists ::env(CHECK_VIEWS_PART)]} {
             set stage_input 6_final.odb
             set corners [list $corner]
             set ::clock_tree_built 1
-            set plain_timing 1
             source flow/lib/open.tcl
             set_thread_count $check_threads
             source flow/lib/parasitics.tcl

@@ -15,7 +15,6 @@ set stage_input $::env(REPORT_STAGE)
 set sdc_mode $::env(REPORT_MODE)
 set corners [list $::env(REPORT_CORNER)]
 set ::clock_tree_built 1
-set plain_timing 1
 set constraint_folder constraints
 if {[info exists ::env(REPORT_CONSTRAINTS)] && $::env(REPORT_CONSTRAINTS) ne ""} {
     set constraint_folder $::env(REPORT_CONSTRAINTS)

@@ -42,3 +42,43 @@ proc pad_memory_hold {margin} {
     }
     return $count
 }
+
+# Pad the input-port paths that meet hold by less than the margin
+# Sign-off counts each port delay from a register near the mean clock arrival, and its choice
+# can sit up to 16 ps earlier than the flow's (runs record "Flow and sign-off timing"). Port
+# paths therefore keep a wider margin than hold repair gives the rest. Each register input
+# short of it gets a delay cell, and the pass repeats for inputs that one cell did not cover.
+# Returns the count of delay cells.
+proc port_hold_ends {margin} {
+    set ends {}
+    foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -group_path_count 2000 \
+            -endpoint_path_count 1 -slack_max $margin] {
+        dict set ends [get_full_name [get_property $path endpoint]] [get_property $path endpoint]
+    }
+    return $ends
+}
+
+proc pad_port_hold {margin} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set count 0
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set padded 0
+        dict for {name pin} [port_hold_ends $margin] {
+            set iterm [$block findITerm $name]
+            if {$iterm eq "NULL"} {
+                error "port hold: no pin $name in the database"
+            }
+            lassign [$iterm getAvgXY] found x y
+            insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin \
+                -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+                -buffer_name port_hold -net_name port_hold
+            incr padded
+        }
+        incr count $padded
+        if {$padded == 0} {
+            break
+        }
+    }
+    return $count
+}

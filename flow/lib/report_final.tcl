@@ -4,7 +4,6 @@ set stage_input $::env(REPORT_STAGE)
 set corners {slow fast}
 set modes {func shift}
 set ::clock_tree_built 1
-set plain_timing 1
 source flow/lib/open.tcl
 source flow/lib/parasitics.tcl
 set name [file rootname $stage_input]

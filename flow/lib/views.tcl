@@ -2,7 +2,6 @@
 
 set stage_input 6_final.odb
 set ::clock_tree_built 1
-set plain_timing 1
 set kind $::env(VIEW_KIND)
 if {$kind eq "timing"} {
     set corners [list $::env(VIEW_CORNER)]

@@ -4,7 +4,6 @@ set stage_input 5_2_route.odb
 set corners {slow fast}
 set modes {func shift}
 set ::clock_tree_built 1
-set plain_timing 1
 source flow/lib/open.tcl
 source flow/lib/parasitics.tcl
 source flow/lib/hold.tcl
@@ -15,24 +14,33 @@ if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/route.tcl
 }
 
 # Extract the routed design
-# The extraction and the plain timing read within 65 ps of sign-off on every scene (runs record
+# The extraction and the plain timing read within 76 ps of sign-off on every scene (runs record
 # "Flow and sign-off timing"), so the ECO judges its rounds on its own extraction.
 read_parasitics
 
 # Count what is left to repair
 proc findings {} {
     list [worst_slack -max] [worst_slack -min] [sta::max_slew_violation_count] \
-        [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]
+        [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count] [dict size [port_hold_ends 0.05]]
 }
-lassign [findings] setup hold slews loads fanouts
-puts [format "ECO: before, setup WNS %.3f ns, TNS %.2f ns, hold WNS %.3f ns, %d slew, %d capacitance and %d fanout violations" \
-    $setup [total_negative_slack -max] $hold $slews $loads $fanouts]
+lassign [findings] setup hold slews loads fanouts ports
+puts [format "ECO: before, setup WNS %.3f ns, TNS %.2f ns, hold WNS %.3f ns, %d slew, %d capacitance and %d fanout violations, %d port registers under the hold margin" \
+    $setup [total_negative_slack -max] $hold $slews $loads $fanouts $ports]
+
+# Copy the routed design as the final one
+# The copies take the current time, since make would else find them older than their stamp.
+proc keep_routed {} {
+    global build
+    foreach kind {odb def} {
+        file copy -force $build/5_2_route.$kind $build/6_final.$kind
+        file mtime $build/6_final.$kind [clock seconds]
+    }
+}
 
 # Pass the routed design on unchanged when nothing fails
-if {$setup >= 0.0 && $hold >= 0.0 && $slews + $loads + $fanouts == 0} {
+if {$setup >= 0.0 && $hold >= 0.0 && $slews + $loads + $fanouts + $ports == 0} {
     puts "ECO: nothing to repair, the routed design is final"
-    file copy -force $build/5_2_route.odb $build/6_final.odb
-    file copy -force $build/5_2_route.def $build/6_final.def
+    keep_routed
     exit
 }
 
@@ -47,10 +55,10 @@ proc net_outline {net} {
 }
 
 # Score a result, setup and hold misses first
-proc score {setup hold slews loads fanouts} {
-    expr {min($setup, 0.0) + min($hold, 0.0) - 0.01 * ($slews + $loads + $fanouts)}
+proc score {setup hold slews loads fanouts ports} {
+    expr {min($setup, 0.0) + min($hold, 0.0) - 0.01 * ($slews + $loads + $fanouts + $ports)}
 }
-set best [score $setup $hold $slews $loads $fanouts]
+set best [score $setup $hold $slews $loads $fanouts $ports]
 
 # Repair in rounds on freshly extracted wires
 # Only new and resized cells may move, so the fillers go and every other cell is locked. The
@@ -84,6 +92,7 @@ for {set round 1} {$round <= 3} {incr round} {
         repair_timing -hold -hold_margin 0.02
     }
     pad_memory_hold 0.05
+    pad_port_hold 0.05
     foreach inst $locked {
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
@@ -95,6 +104,8 @@ for {set round 1} {$round <= 3} {incr round} {
             $inst setPlacementStatus PLACED
         }
     }
+    filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
 
     # Take the wires off every net whose pins changed or moved
     set touched 0
@@ -119,20 +130,17 @@ for {set round 1} {$round <= 3} {incr round} {
         -output_drc $build/reports/eco_drc.rpt -verbose 1
     puts "ECO: round $round, [detailed_route_num_drvs] violations left by the router"
     check_antennas -report_file $build/reports/eco_antenna.rpt
-    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-    global_connect
 
     # Time the result on fresh wires
     read_parasitics
-    lassign [findings] setup hold slews loads fanouts
-    puts [format "ECO: after round %d, setup WNS %.3f ns, TNS %.2f ns, hold WNS %.3f ns, %d slew, %d capacitance and %d fanout violations" \
-        $round $setup [total_negative_slack -max] $hold $slews $loads $fanouts]
-    set result [score $setup $hold $slews $loads $fanouts]
+    lassign [findings] setup hold slews loads fanouts ports
+    puts [format "ECO: after round %d, setup WNS %.3f ns, TNS %.2f ns, hold WNS %.3f ns, %d slew, %d capacitance and %d fanout violations, %d port registers under the hold margin" \
+        $round $setup [total_negative_slack -max] $hold $slews $loads $fanouts $ports]
+    set result [score $setup $hold $slews $loads $fanouts $ports]
     if {$result <= $best} {
         if {$round == 1} {
             puts "ECO: round 1 gained nothing, the routed design is final"
-            file copy -force $build/5_2_route.odb $build/6_final.odb
-            file copy -force $build/5_2_route.def $build/6_final.def
+            keep_routed
         } else {
             puts "ECO: round $round gained nothing, the files keep round [expr {$round - 1}]"
         }

@@ -90,6 +90,26 @@ foreach net $roots {
         [$net getName] [dict get $counts north] [dict get $counts south]]
 }
 
+# Build the reset trees
+# Each reset synchronizer drives its registers through its test bypass mux. Repair would
+# buffer that net into chains up to 20 buffers deep, so it gets a balanced tree of its own,
+# which later repair leaves alone.
+source flow/lib/fanout_tree.tcl
+foreach {synchronizer prefix} {u_core_reset core_reset_tree u_apb_reset apb_reset_tree} {
+    set second [lsearch -all -inline -glob [lmap inst [[ord::get_db_block] getInsts] { $inst getName }] $synchronizer.second*]
+    if {[llength $second] != 1} {
+        error "place: no single second stage in $synchronizer"
+    }
+    set flop [[ord::get_db_block] findInst [lindex $second 0]]
+    set bypass [lmap iterm [[[$flop findITerm Q] getNet] getITerms] {
+        expr {[$iterm isInputSignal] && [string match sg13g2_mux2_* [[[$iterm getInst] getMaster] getName]] ? [$iterm getInst] : [continue]}
+    }]
+    if {[llength $bypass] != 1} {
+        error "place: $synchronizer.second does not drive a single bypass mux"
+    }
+    build_fanout_tree [[[lindex $bypass 0] findITerm X] getNet] $prefix
+}
+
 # Repair slew, load and fanout
 # The test nets are held by case analysis in functional mode, so they are named to get their trees too.
 estimate_parasitics -placement
