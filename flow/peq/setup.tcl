@@ -62,8 +62,9 @@ set pin_layer_vertical Metal2
 set site CoreSite
 
 # Utilization and outline
-# The clock tree, the repairs and the memory branch added 23% to the placed cells, so the
-# floorplan leaves 24% for them and the final layout lands at the target.
+# These sized the outline at the RTL freeze, when the clock tree, the repairs and the memory
+# branch added 23% to the placed cells. The outline is frozen since, and the final layout now
+# lands below the target utilization.
 set target_utilization 0.53
 set aspect_ratio 1.5
 set growth_allowance 0.24
@@ -75,4 +76,7 @@ set frozen_rows 266
 set frozen_sites 3171
 
 # Placement
-set placement_density 0.62
+# Repair under plain timing adds about 4% to the placed area, so global placement packs the
+# cells to 75% where they stand, which shortens the wires and their switching power. At 85%
+# global routing overflowed near the channel.
+set placement_density 0.75
