@@ -43,12 +43,16 @@ proc pad_memory_hold {margin} {
     return $count
 }
 
-# Pad the input-port paths that meet hold by less than the margin
+# Hold margin at the input-port registers
 # Sign-off counts each port delay from a register near the mean clock arrival, and its choice
-# can sit up to 16 ps earlier than the flow's (runs record "Flow and sign-off timing"). Port
-# paths therefore keep a wider margin than hold repair gives the rest. Each register input
-# short of it gets a delay cell, and the pass repeats for inputs that one cell did not cover.
-# Returns the count of delay cells.
+# sat 16 ps earlier than the flow's in release 1.0 and 20 ps earlier in the first layout of
+# 1.1, where a 50 ps margin left 31 ps in sign-off. Port paths therefore keep 70 ps, and the
+# rest of the design the 20 ps of hold repair.
+set port_hold_margin 0.07
+
+# Pad the input-port paths that meet hold by less than the margin
+# Each register input short of it gets a delay cell, and the pass repeats for inputs that one
+# cell did not cover. Returns the count of delay cells.
 proc port_hold_ends {margin} {
     set ends {}
     foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -group_path_count 2000 \

@@ -21,7 +21,7 @@ read_parasitics
 # Count what is left to repair
 proc findings {} {
     list [worst_slack -max] [worst_slack -min] [sta::max_slew_violation_count] \
-        [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count] [dict size [port_hold_ends 0.05]]
+        [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count] [dict size [port_hold_ends $::port_hold_margin]]
 }
 lassign [findings] setup hold slews loads fanouts ports
 puts [format "ECO: before, setup WNS %.3f ns, TNS %.2f ns, hold WNS %.3f ns, %d slew, %d capacitance and %d fanout violations, %d port registers under the hold margin" \
@@ -92,7 +92,7 @@ for {set round 1} {$round <= 3} {incr round} {
         repair_timing -hold -hold_margin 0.02
     }
     pad_memory_hold 0.05
-    pad_port_hold 0.05
+    pad_port_hold $port_hold_margin
     foreach inst $locked {
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED

@@ -30,7 +30,7 @@ repair_timing -setup -setup_margin 0.15
 repair_timing -recover_power 100 -setup_margin 0.35
 repair_timing -hold -hold_margin 0.02
 puts "Global route: [pad_memory_hold 0.10] delay cells at the memory inputs"
-puts "Global route: [pad_port_hold 0.05] delay cells at the input-port registers"
+puts "Global route: [pad_port_hold $port_hold_margin] delay cells at the input-port registers"
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
