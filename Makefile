@@ -14,7 +14,7 @@ PICTURE := openroad -exit
 export PEQ_BUILD := $(BUILD)
 
 .PHONY: all synth floorplan place timing cts grt route eco final gds views timing-final checks check-constraints \
-	check-floorplan check-fanout check-clocks report-regions report-added report-power-split report-paths report-exceptions views-commit check-views check-pins picture ci-flow signoff clean FORCE
+	check-floorplan check-fanout check-clocks report-regions report-added report-power-split report-decap report-paths report-exceptions views-commit check-views check-pins picture ci-flow signoff clean FORCE
 
 all: place timing checks picture
 
@@ -264,6 +264,10 @@ report-power-split: report-added
 	$(call run,report_power_split,python3 scripts/report_power_split.py $(SIGNOFF_OUT)/power/instances.tsv \
 	  $(BUILD)/reports/added_cells.tsv $(BUILD)/reports/power_split.rpt)
 	@grep -h '^report_power_split: total' $(LOGS)/report_power_split.log
+
+# Decoupling capacitance of the final layout
+report-decap: $(BUILD)/6_final.def
+	scripts/decap_capacitance.sh
 
 # Path record of the final layout
 # Each mode and corner gets a session of its own, since with several corners loaded some clock
