@@ -114,8 +114,8 @@ completes any APB transfer in flight with ``pslverr``, and an APB reset alone
 leaves the core running.
 
 The Liberty models carry the clock insertion delay of each tree as its
-clock-tree path arcs. The figures below are for an ideal clock edge at the
-pin. The minimum on ``clk`` is that of the SRAM clock pins, which the block
+clock-tree path arcs. The figures below are the rising edge at the smallest
+input slew of the tables. The minimum on ``clk`` is that of the SRAM clock pins, which the block
 clocks early on purpose, and the maximum is that of the registers.
 
 .. list-table::
@@ -127,20 +127,21 @@ clocks early on purpose, and the maximum is that of the registers.
      - Fast, minimum
      - Fast, maximum
    * - ``clk``
-     - 0.57 ns
-     - 1.28 ns
-     - 0.26 ns
-     - 0.62 ns
+     - 0.55 ns
+     - 1.30 ns
+     - 0.25 ns
+     - 0.60 ns
    * - ``pclk``
-     - 0.37 ns
+     - 0.36 ns
      - 0.38 ns
-     - 0.17 ns
+     - 0.16 ns
      - 0.17 ns
 
 Balance the ``clk`` pin of each instance as a sink with the maximum figure,
 so that the block's registers are clocked together with the chip's. The
-block's own registers spread over 0.22 ns at slow and 0.15 ns at fast around
-their mean of 1.29 ns and 0.58 ns (runs record "Clock tree").
+block's own registers spread over 0.13 ns at slow and 0.07 ns at fast around
+their mean of 1.37 ns and 0.60 ns (the clock check in sign-off run 8's
+``make signoff``).
 
 Port timing
 -----------
@@ -259,8 +260,8 @@ straps that run east to west, at a pitch of 100 um or less for each net, with
 a full TopVia2 array wherever your strap of a net crosses a block strap of the
 same net.
 
-The block's static IR drop is 0.04% on ``VDD`` and 0.07% on ``VSS``
-(sign-off, 44 mW at the typical corner). The analysis holds every TopMetal1
+The block's static IR drop is 0.06% on ``VDD`` and 0.10% on ``VSS``
+(sign-off run 8, 41.7 mW at the typical corner). The analysis holds every TopMetal1
 strap at the ideal supply along its whole length, so it covers only the
 block's grid below its pins, and it stands for a TopMetal2 grid at that
 pitch. A block strap carries about 1 mA, so with a TopMetal2 strap crossing
@@ -268,6 +269,19 @@ it every 100 um the drop along it stays under 0.01 mV, and even a strap fed
 from one end only would add 1.7 mV (0.14%). Of the specification's 3% on each rail, the
 block takes 0.5%, which leaves 2.5% for the chip's grid from the bumps down to
 the TopMetal1 pins.
+
+Decoupling
+~~~~~~~~~~
+
+The block fills its empty row space with the kit's decoupling cells, 52,473
+``sg13g2_decap_8`` and 3,509 ``sg13g2_decap_4``, which hold 1.92 nF between
+``VDD`` and ``VSS`` at 1.2 V (``make report-decap``, typical models at
+25 C). The workload switches about 200 pF a clock (41.7 mW at 1.2 V and
+144 MHz), so the block's own decoupling is about ten times its
+switched charge. It is spread evenly under the grid and cannot be moved or
+added to. Put the chip's own decoupling on the supply between the bumps and
+the block's TopMetal1 pins, sized by your own supply-noise analysis of the
+four instances and the package.
 
 Physical checks
 ---------------
@@ -304,7 +318,11 @@ Hand-off views
 ``build/flow/views`` and ``build/flow``. The small text views are also
 committed in ``views/``, each with a first line that says so, and sign-off
 compares them with a rebuild. ``make check-views`` reads every view back as
-an integrator would.
+an integrator would. Release 1.1 is a drop-in replacement for 1.0: ``make
+check-pins`` finds the outline and every pin's name, direction, layer and
+shape in its LEF equal to those of 1.0. The Liberty arcs, the clock
+insertion delay above and the obstructions differ, so rerun your timing on
+the new views.
 
 .. list-table::
    :header-rows: 1
@@ -342,7 +360,7 @@ The Liberty models serve both modes. A shift-mode model was written and
 compared with the functional one: the scan and data port arcs agree within
 1.5%, and the hold arcs are equal, so no separate model is delivered.
 
-Known limits of release 1.0
+Known limits of release 1.1
 ---------------------------
 
 - The SRAMs' fast Liberty model is characterized at -55 C, and it is used

@@ -1,6 +1,94 @@
 Hanoi-PEQ release notes
 =======================
 
+Release 1.1
+-----------
+
+Release 1.1 is a drop-in replacement for release 1.0. The RTL, the outline,
+the pins and the constraints are those of 1.0, and ``make check-pins`` finds
+every pin's name, direction, layer and shape in the abstract equal to 1.0's.
+The implementation takes out the cells that sign-off does not need: the
+cell area falls by 10% and the workload's power by 5.4%.
+
+Its design files are those of commit 66ceaab, whose clean-checkout ``make
+signoff SIGNOFF_ARGS=--record`` (sign-off run 8) gave SIGNOFF PASS, with
+every project check passing, and wrote ``runs/signoff.csv``. The release
+commit is tagged v1.1, and its clean-checkout ``make signoff
+SIGNOFF_ARGS=--release`` is sign-off run 9 (record "Sign-off runs").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 (run 5)
+     - 1.1 (run 8)
+   * - Placed cells and cell area
+     - 34,209 and 510,073 um2
+     - 29,330 and 459,446 um2
+   * - Utilization at the fixed outline
+     - 51.8%
+     - 48.5%
+   * - Power, workload at typical
+     - 44.1 mW
+     - 41.7 mW
+   * - Setup slack, func and shift at slow
+     - +0.863 and +2.260 ns
+     - +0.272 and +0.920 ns
+   * - Hold slack, fast, both modes
+     - +0.059 ns
+     - +0.048 ns
+   * - Clock insertion delay at slow, skew
+     - 1.28 ns, 0.218 ns
+     - 1.35 ns, 0.134 ns
+   * - Routed wire length
+     - 2.55 m
+     - 2.23 m
+   * - Static IR drop, VDD and VSS
+     - 0.037% and 0.070%
+     - 0.060% and 0.101%
+   * - DRC, LVS, antennas
+     - 0 markers, 10 of 10, 0
+     - 0 markers, 10 of 10, 0
+
+What changed, each with its record in ``runs/``:
+
+- Every layout stage reads plain timing, with estimates that follow the
+  kit's extraction rules. Release 1.0 repaired placement, the clock tree and
+  global routing under the layout tool's sign-off aim, whose crosstalk term
+  had repair add buffers that no limit asks for. The added cells fell from
+  10,986 (108,612 um2) to 5,374 (50,649 um2) (records "Cells added by layout"
+  and "Release 1.1 area and power recovery").
+- Global placement packs to 75% density, which cuts the routed wire by 13%.
+  Guides that spread the filter over the south band made the wires and the
+  power worse (record "Filter placement").
+- Each reset synchronizer drives a balanced buffer tree, 5 levels for the
+  2,632 core reset pins, where repair had built chains up to 20 buffers deep.
+- Input-port registers keep a 70 ps hold margin in the flow, which covers
+  the 20 to 22 ps by which sign-off reads port hold lower.
+- Decoupling cells fill the empty row space before detailed routing, 1.92 nF
+  between VDD and VSS, and the main and extra DRC rules pass with them.
+- New reports and checks: ``make report-added``, ``make
+  report-power-split``, ``make report-decap`` and ``make check-pins``.
+
+Equivalence is shown by three checks on two netlists. Sign-off's ``rtl``
+check compares the synthesized netlist with the RTL. It is a full proof
+except for 270 of 10,698 compare points in the delay estimator's
+accumulators, which rest on 20,000 random cycles. Sign-off's ``equiv`` check
+proves the final netlist equal to the synthesized one, register by register,
+in full. The project's own ``make equivalence`` proves the final netlist
+equal to the RTL and ends with a certificate that the equivalence checker's
+proof checker accepted, with the scan enable and test mode held at 0, the
+SRAMs compared at their pins and glitches on clocks and resets not looked
+for. All three passed in sign-off run 8.
+
+What stays open: the density rules were not run and the block has no metal
+fill, the SRAMs are black boxes in DRC and LVS, the SRAMs' fast model is at
+-55 C, the block's Liberty models hold no derate, and three mutant survivors
+cannot be reached, as in 1.0. The SRAM clock advance is 0.65 ns at slow,
+above the specification's 0.55 ns aim, because the register tree is 0.07 ns
+later and one delay cell in the memory branch overshoots the aim. A clock gate on the 192 SRAM read registers
+would save an estimated 0.8 mW but needs an RTL change.
+
 Release 1.0
 -----------
 
@@ -91,6 +179,9 @@ What was not run or is estimated
   activity from a simulation without cell delays, so glitch power is left out.
 - The SRAMs' fast Liberty model is at -55 C beside the cells' -40 C corner.
 - The Liberty models of the block hold no derate.
-- Equivalence is a full proof except for 270 of 10,698 compare points in the
-  delay estimator's accumulators, which rest on 20,000 random cycles.
+- Sign-off's comparison of the synthesized netlist with the RTL is a full
+  proof except for 270 of 10,698 compare points in the delay estimator's
+  accumulators, which rest on 20,000 random cycles. The final netlist is
+  proved equal to the synthesized one by sign-off and to the RTL by the
+  project's own check, with a checked certificate.
 - Three mutants survive that no legal stimulus reaches (record "Bench, coverage and mutants").

@@ -290,7 +290,10 @@ requirement. The memory branch bounds the advance. Its clock runs from the
 four macros, which takes three buffer stages and about 0.70 ns at the slow
 corner, while the register tree takes about 1.29 ns (see Clock tree budget).
 The advance is therefore set to 0.55 ns at the slow corner, with no delay cells
-in the branch. At the slow corner ``A_DIN`` then needs 1.09 - 0.55 + 0.05 =
+in the branch. In release 1.1 the register tree takes 1.37 ns and the advance
+comes out at 0.65 to 0.66 ns. Each delay cell that the clock stage tried in the
+branch took the advance more than 50 ps below the aim, so the branch keeps
+none, and the enables give 0.10 ns of their budget to the larger advance. At the slow corner ``A_DIN`` then needs 1.09 - 0.55 + 0.05 =
 0.59 ns after the launching edge, against about 0.27 ns of flop
 clock-to-output at a light load, and ``A_ADDR`` needs 0.35 ns. At the fast
 corner the advance shrinks with the cell delays of the tree, to about
@@ -558,7 +561,10 @@ The tree builder is given the buffer list, the root buffer and the cluster
 size only. A fixed buffer distance of 150 um made it place a repeater every
 150 um on each branch and pad every other branch to match, which gave a tree
 22 to 25 levels deep with a mean insertion delay of 3.0 ns. The routed tree
-has 5 to 6 levels. Its figures are in the runs record "Clock tree".
+has 5 to 6 levels. The figures of release 1.0 are in the runs record "Clock
+tree". Release 1.1 builds the tree on estimates that follow the extraction
+rules, which sized its buffers for the longer wires. Its routed figures,
+from the project's clock check in sign-off run 8's ``make signoff``:
 
 .. list-table::
    :header-rows: 1
@@ -567,17 +573,17 @@ has 5 to 6 levels. Its figures are in the runs record "Clock tree".
      - Slow corner
      - Fast corner
    * - Mean insertion delay of the registers
-     - 1.29 ns
-     - 0.58 ns
+     - 1.37 ns
+     - 0.60 ns
    * - Skew between registers
-     - 0.22 ns
-     - 0.15 ns
+     - 0.13 ns
+     - 0.07 ns
    * - Spread of the port registers
-     - 0.17 ns
-     - 0.11 ns
+     - 0.12 ns
+     - 0.06 ns
    * - SRAM clock advance
-     - 0.57 to 0.59 ns
-     - 0.27 to 0.29 ns
+     - 0.65 to 0.66 ns
+     - 0.30 to 0.31 ns
 
 Resets
 ~~~~~~
@@ -723,7 +729,8 @@ The placed cells fall into the regions as below. ``make report-regions``
 reads the final database, takes each region's box from the macros, their
 halos and the return-path pins, and counts a cell where its centre lies.
 Cells that the layout tool added (port, repair and hold buffers) count as
-other, and the clock tree counts apart. The figures are from flow run 11.
+other, and the clock tree counts apart. The figures are from the final layout
+of release 1.1 (commit 66ceaab).
 
 .. list-table::
    :header-rows: 1
@@ -733,31 +740,34 @@ other, and the clock tree counts apart. The figures are from flow run 11.
      - Share
      - Largest parts (um2)
    * - South band
-     - 176,403
-     - 34.6%
-     - filter 156,813, other 15,722, clock tree 3,741
+     - 177,993
+     - 38.7%
+     - filter 163,363, other 10,834, clock tree 3,788
    * - North-west, the sandwich and its channel
-     - 260,539
-     - 51.1%
-     - LMS 90,689, other 68,327, estimator 66,311, capture 28,825, clock
-       tree 5,768
+     - 221,711
+     - 48.3%
+     - LMS 92,778, estimator 72,843, capture 28,785, other 21,648, clock
+       tree 5,166
    * - North-east
-     - 55,350
-     - 10.9%
-     - register file and bridge 34,797, filter 10,986, other 7,160
+     - 44,422
+     - 9.7%
+     - register file and bridge 34,802, filter 4,460, other 3,168, clock
+       tree 1,992
    * - East corridor
-     - 17,781
-     - 3.5%
-     - pass-through 12,325, other 4,418
+     - 15,321
+     - 3.3%
+     - pass-through 12,320, other 2,707
    * - Total
-     - 510,073
+     - 459,446
      -
      -
 
 The filter does not fill the south band. It gathers in the band's east two
 thirds, between its input registers and the transmit-out pins on the east
-edge, and about 11,000 um2 of it stands east of FB1 in the north-east box.
-The west third of the band, under TX1, holds no cells.
+edge, and about 4,500 um2 of it stands east of FB1 in the north-east box.
+The west third of the band, under TX1, holds no cells. The runs record
+"Filter placement" gives the pulls that put it there, and guides that spread
+it over the band lengthened its wires and raised the power.
 
 The SRAMs have their pins on the south edge in their own orientation. TX0 and
 FB0 form the top row in that orientation (R0), pins facing south. TX1 and FB1

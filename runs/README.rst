@@ -6,8 +6,9 @@ corner in functional mode, hold is the worst over corners and modes, and the
 area is the standard-cell area. Figures marked "flow" are the flow's own
 reading. Up to run 9 the flow timed under the layout tool's sign-off aim and
 read 0.25 to 0.85 ns more pessimistic on setup than sign-off. From run 10 it
-reads plain timing and lies within 76 ps of sign-off (record "Flow and
-sign-off timing"). Records of the runs are the other pages in this folder.
+reads plain timing at the ECO and after, and lies within 76 ps of sign-off
+(record "Flow and sign-off timing"). From run 12 every stage reads plain
+timing (record "Release 1.1 area and power recovery"). Records of the runs are the other pages in this folder.
 
 .. list-table::
    :header-rows: 1
@@ -187,4 +188,71 @@ sign-off timing"). Records of the runs are the other pages in this folder.
      - 510,073
      - signoff
 
-``peq_final.png`` is the final layout of run 11, written by ``make final``.
+   * - 12, plain timing in every stage, wire values alone
+     - GDS
+     - +0.152 (flow)
+     - 0
+     - +0.041 (flow)
+     - 0
+     - 0 router violations
+     - 462,610
+     - release-1.1
+   * - 13, estimates from the extraction rules
+     - GDS
+     - +0.679 (flow)
+     - 0
+     - +0.036 (flow)
+     - 0
+     - 0 router violations
+     - 461,213
+     - release-1.1
+   * - 14, reset trees, port margin 50 ps, decaps, commit 1a7cd7a
+     - GDS
+     - +0.202 (flow)
+     - 0
+     - +0.051 (flow)
+     - 0
+     - 0 router violations
+     - 460,729
+     - release-1.1, filter-placement
+   * - 15, density 0.75, commit 42d9597
+     - GDS
+     - +0.124 (flow)
+     - 0
+     - +0.051 (flow)
+     - 0
+     - 0 router violations
+     - 458,546
+     - release-1.1
+   * - Sign-off 7, clean checkout of 42d9597
+     - whole sign-off, recorded
+     - +0.228
+     - 0
+     - +0.031
+     - 0
+     - 0 markers
+     - 458,546
+     - signoff, release-1.1
+   * - 16, port margin 70 ps, commit 66ceaab
+     - GDS
+     - +0.166 (flow)
+     - 0
+     - +0.070 (flow)
+     - 0
+     - 0 router violations
+     - 459,446
+     - release-1.1
+   * - Sign-off 8, clean checkout of 66ceaab, release 1.1
+     - whole sign-off, recorded
+     - +0.272
+     - 0
+     - +0.048
+     - 0
+     - 0 markers
+     - 459,446
+     - signoff, release-1.1
+
+In runs 12 to 16 global routing left about 500 gcell edges over its
+adjusted capacity, all with free tracks, and none over the real one. Each
+routed with 0 violations. ``peq_final.png`` is the final layout of run
+16, written by ``make final``.

@@ -336,3 +336,110 @@ release of over 10,000 cells``). Runs 4 and 5 ran them on the same layout
 with 0 markers. The project's checks in the same command all passed, with
 the same results as in run 5, and the command ended with ``signoff: every
 check passed``.
+
+Release 1.1
+-----------
+
+Sign-off run 7 recorded the first layout of release 1.1. It was made from
+a clean checkout of commit 42d9597 by ``make signoff SIGNOFF_ARGS=--record`` and took 36 minutes:
+
+::
+
+    signoff 1.6d: peq (block, ihp-sg13g2); logs in build/signoff/peq
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  rebuilt      6 of 6 items passed, 2 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 9 s
+    PASS  structure    7 of 7 items passed, 33 s
+    PASS  placement    3 of 3 items passed, 34 s
+    PASS  bench        11 of 11 items passed, 35 s
+    PASS  antenna      1 of 1 items passed, 68 s
+    PASS  crossings    8 of 8 items passed, 72 s
+    PASS  grid         7 of 7 items passed, 81 s
+    PASS  parasitics   3 of 3 items passed, 84 s
+    PASS  electrical   19 of 19 items passed, 85 s
+    PASS  corners      12 of 12 items passed, 85 s
+    PASS  slack        36 of 36 items passed, 86 s
+    PASS  equiv        6 of 6 items passed, 88 s
+    PASS  macros       7 of 7 items passed, 94 s
+    PASS  coverage     3 of 3 items passed, 124 s
+    PASS  gatesim      14 of 14 items passed, 212 s
+    PASS  exceptions   3 of 3 items passed, 214 s
+    PASS  clocks       16 of 16 items passed, 214 s
+    PASS  mutants      2 of 2 items passed, 214 s
+    PASS  constrained  19 of 19 items passed, 214 s
+    PASS  sdc          21 of 21 items passed, 218 s
+    PASS  power        4 of 4 items passed, 307 s
+    PASS  rtl          7 of 7 items passed, 402 s
+    PASS  ir           2 of 2 items passed, 517 s
+    PASS  lvs          10 of 10 items passed, 691 s
+    PASS  routing      6 of 6 items passed, 1495 s
+    PASS  drc          3 of 3 items passed, 1944 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        8 of 8 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS peq: 30 passed; not applicable: frozen, levels, faults, record
+
+Its figures were cell area 458,546 um2, power 41.60 mW, setup slack
++0.228 ns, hold slack +0.031 ns and routed wire 2.228 m, and both goals of
+release 1.1 passed (``goals`` 8 of 8). The routing check took 1,495 s
+against 401 s in run 5, because the router's checker now reads the 56,000
+decoupling cells, and the drc check with the extra rules took 1,944 s. The
+project's checks in the same command all passed, with ``check_pins: PASS``
+against release 1.0's abstract, and the command ended with ``signoff: every
+check passed``. Its hold slack sat on an input port, 20 ps below the flow's
+reading, so the port margin was widened from 50 to 70 ps.
+
+Sign-off run 8 records release 1.1 as released. It was made from a clean
+checkout of commit 66ceaab by ``make signoff SIGNOFF_ARGS=--record`` and
+took 28 minutes:
+
+::
+
+    signoff 1.6d: peq (block, ihp-sg13g2); logs in build/signoff/peq
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  rebuilt      6 of 6 items passed, 3 s
+    PASS  design       14 of 14 items passed, 4 s
+    PASS  size         2 of 2 items passed, 10 s
+    PASS  placement    3 of 3 items passed, 29 s
+    PASS  structure    7 of 7 items passed, 30 s
+    PASS  bench        11 of 11 items passed, 36 s
+    PASS  antenna      1 of 1 items passed, 70 s
+    PASS  crossings    8 of 8 items passed, 79 s
+    PASS  grid         7 of 7 items passed, 87 s
+    PASS  parasitics   3 of 3 items passed, 98 s
+    PASS  electrical   19 of 19 items passed, 100 s
+    PASS  slack        36 of 36 items passed, 102 s
+    PASS  corners      12 of 12 items passed, 102 s
+    PASS  equiv        6 of 6 items passed, 102 s
+    PASS  macros       7 of 7 items passed, 108 s
+    PASS  coverage     3 of 3 items passed, 129 s
+    PASS  gatesim      14 of 14 items passed, 215 s
+    PASS  clocks       16 of 16 items passed, 216 s
+    PASS  constrained  19 of 19 items passed, 217 s
+    PASS  exceptions   3 of 3 items passed, 217 s
+    PASS  sdc          21 of 21 items passed, 219 s
+    PASS  mutants      2 of 2 items passed, 257 s
+    PASS  power        4 of 4 items passed, 265 s
+    PASS  rtl          7 of 7 items passed, 352 s
+    PASS  ir           2 of 2 items passed, 428 s
+    PASS  lvs          10 of 10 items passed, 561 s
+    PASS  routing      6 of 6 items passed, 1120 s
+    PASS  drc          3 of 3 items passed, 1506 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        8 of 8 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS peq: 30 passed; not applicable: frozen, levels, faults, record
+
+``runs/signoff.csv`` holds its figures: cell area 459,446 um2, power
+41.68 mW, setup slack +0.272 ns, hold slack +0.048 ns and routed wire
+2.228 m. Both goals pass. The project's checks in the same command all
+passed: the floorplan and scan check (77 of 77), the filter fanout (19 loads
+at most), the clock check at every corner and mode, the read-back of the
+views, ``check_pins: PASS``, the scan shift through all 9 chains (0 wrong
+bits), the four-state reset run and equivalence of the final netlist with
+the RTL. The command ended with ``signoff: every check passed``.

@@ -156,6 +156,11 @@ synchronizer stage for each region, would cut the recovery path to about six
 stages. In shift mode the resets are held inactive, so the tree has no
 recovery or removal check there.
 
+Release 1.1 builds that tree at placement: 5 balanced levels from the bypass
+mux behind ``u_core_reset.second``, where the flow reads the worst recovery
+at +4.33 ns and removal at +0.61 ns (record "Release 1.1 area and power
+recovery").
+
 Crossing bounds
 ---------------
 

@@ -10,55 +10,72 @@ reaches it over APB. The chip places four copies, one per sub-band path.
 
 ![Final layout, each unit in its own colour](runs/peq_final.png)
 
-This is release 1.0, commit 9b574a4. The layout is 1542.24 x 1028.16 um
-with 34,209 placed cells and four SRAMs. A clean checkout of that commit,
-rebuilt and judged by `make signoff SIGNOFF_ARGS=--release` (sign-off run 6),
-gave SIGNOFF PASS under the release bars, and every project check in the same
-command passed. Its design files are those of commit bcffded, whose
-clean-checkout `make signoff SIGNOFF_ARGS=--record` (sign-off run 5) wrote
-`runs/signoff.csv`. Later commits change only records and notes. The
-[release notes](doc/release_notes.rst) list what 1.0 contains and what
-changed since the RTL freeze, and the [integration notes](doc/integration.rst)
-tell a chip team how to place it.
+This is release 1.1, a drop-in replacement for release 1.0 with the same
+function, outline and pins, and 10% less cell area and 5% less power. The
+layout is 1542.24 x 1028.16 um with 29,330 placed cells and four SRAMs. Its
+design files are those of commit 66ceaab, whose clean-checkout `make signoff
+SIGNOFF_ARGS=--record` (sign-off run 8) gave SIGNOFF PASS with every project
+check passing and wrote `runs/signoff.csv`. The release commit is tagged
+v1.1, and its clean-checkout `make signoff SIGNOFF_ARGS=--release` is
+sign-off run 9. Release 1.0 is commit 9b574a4 (tag v1.0), and it still
+rebuilds its own final layout byte for byte. The
+[release notes](doc/release_notes.rst) list what changed and why, and the
+[integration notes](doc/integration.rst) tell a chip team how to place the
+block.
 
 ## Targets and results
 
-Every figure is from sign-off run 5, the clean-checkout `make signoff` of
-commit bcffded, from the project's checks in that same command, or from the
-bench runs that sign-off makes. Sign-off run 6, the release run of commit
-9b574a4, rebuilt the same final layout and matched every recorded figure.
-The records are in [runs/](runs/README.rst).
+Every figure is from sign-off run 8, the clean-checkout `make signoff` of
+commit 66ceaab, from the project's checks in that same command, or from the
+bench runs that sign-off makes. The records are in [runs/](runs/README.rst),
+and the record "Release 1.1 area and power recovery" compares 1.1 with 1.0.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at slow, func | 6.94 ns, slack >= 0 | +0.863 ns | sign-off run 5 |
-| Hold at fast, every mode | slack >= 0 | +0.059 ns | sign-off run 5 |
-| Scan shift at 25 MHz, setup at slow | slack >= 0 | +2.260 ns | sign-off run 5 |
-| APB clock 40 MHz | met | met (slack check) | sign-off run 5 |
-| Port budgets | 2.8, 3.1, 3.5, 3.5, 3.5, 10 ns | met (sdc, slack), port-register skew 0.095 ns | sign-off run 5 |
-| Clock insertion delay | the specification's budget, 1.4 ns at slow | 1.28 ns mean, skew 0.218 ns | sign-off run 5 |
-| Filter throughput | 4 samples a clock | 4.000 | bench run workload in sign-off run 5 |
-| Filter latency | at most 8, same on every phase | 5 on every phase | bench run workload in sign-off run 5 |
-| Pass-through latency | exactly 2 | 2 | bench run workload in sign-off run 5 |
-| LMS cycles per tap | 256 | 256 | bench run workload in sign-off run 5 |
-| Filter fanout | at most 20 loads a flop, counted through buffers | 19 on the placed layout | `make check-fanout` in run 5's `make signoff` |
-| Outline | 3:2 rectangle, 53% utilization, fixed at RTL freeze | 1542.24 x 1028.16 um (1.5000), 51.8% | sign-off run 5 |
-| Pin edges, macro orientation, chains, layers | as planned | 77 of 77 items | `make check-floorplan` in run 5's `make signoff` |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 used | sign-off run 5 (routing) |
-| Static IR drop | 3% per rail | 0.037% VDD, 0.070% VSS, ideal supply on every TopMetal1 strap | sign-off run 5 |
-| Size | about 32,000 placed cells | 34,209 (TAPS 7) | sign-off run 5 |
-| DRC, LVS, antennas | clean | 0 markers (main and extra rules), 10 of 10, 0 | sign-off run 5 |
-| Coverage | 90% lines and branches | 100% and 100% | sign-off run 5 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | sign-off run 5 |
-| Power (workload, typical) | recorded | 44.1 mW | sign-off run 5 |
-| Hand-off views | LEF, GDS, Liberty, netlist, SPEF, SDC read back | pass, clock-to-output within 1.8% of flat timing | `make check-views` in run 5's `make signoff` |
+| Cell area | at most 485,000 um2 (1.1 goal) | 459,446 um2 (1.0: 510,073) | sign-off run 8 (placement, goals) |
+| Power, workload at typical | at most 42.0 mW (1.1 goal) | 41.68 mW (1.0: 44.05) | sign-off run 8 (power, goals) |
+| Core clock, setup at slow, func | 6.94 ns, slack >= 0 | +0.272 ns | sign-off run 8 |
+| Hold at fast, every mode | slack >= 0 | +0.048 ns | sign-off run 8 |
+| Scan shift at 25 MHz, setup at slow | slack >= 0 | +0.920 ns | sign-off run 8 |
+| APB clock 40 MHz | met | met (slack check) | sign-off run 8 |
+| Port budgets | 2.8, 3.1, 3.5, 3.5, 3.5, 10 ns | met (sdc, slack), port-register skew 0.062 ns | sign-off run 8 |
+| Clock insertion delay | the specification's budget, 1.4 ns at slow | 1.35 ns mean, skew 0.134 ns | sign-off run 8 |
+| Filter throughput | 4 samples a clock | 4.000 | bench run workload in sign-off run 8 |
+| Filter latency | at most 8, same on every phase | 5 on every phase | bench run workload in sign-off run 8 |
+| Pass-through latency | exactly 2 | 2 | bench run workload in sign-off run 8 |
+| LMS cycles per tap | 256 | 256 | bench run workload in sign-off run 8 |
+| Filter fanout | at most 20 loads a flop, counted through buffers | 19 on the placed layout | `make check-fanout` in run 8's `make signoff` |
+| Outline | 3:2 rectangle, 53% utilization, fixed at RTL freeze | 1542.24 x 1028.16 um (1.5000), 48.5% | sign-off run 8 |
+| Pins | identical to release 1.0 | 431 pins, 507 shapes equal | `make check-pins` in run 8's `make signoff` |
+| Pin edges, macro orientation, chains, layers | as planned | 77 of 77 items | `make check-floorplan` in run 8's `make signoff` |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 used | sign-off run 8 (routing) |
+| Static IR drop | 3% per rail | 0.060% VDD, 0.101% VSS, ideal supply on every TopMetal1 strap | sign-off run 8 |
+| Size | about 32,000 placed cells | 29,330 (TAPS 7) | sign-off run 8 |
+| DRC, LVS, antennas | clean | 0 markers (main and extra rules), 10 of 10, 0 | sign-off run 8 |
+| Coverage | 90% lines and branches | 100% and 100% | sign-off run 8 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | sign-off run 8 |
+| Hand-off views | LEF, GDS, Liberty, netlist, SPEF, SDC read back | pass, clock-to-output within 2.3% of flat timing | `make check-views` in run 8's `make signoff` |
+
+Utilization fell with the cell area and lies below the specification's 53%
+target at the fixed outline. The block's empty row space holds decoupling
+cells, 1.92 nF in all.
+
+Equivalence rests on three checks. Sign-off's `rtl` check compares the
+synthesized netlist with the RTL, by proof except for 270 of 10,698 compare
+points in the delay estimator's accumulators, which rest on 20,000 random
+cycles. Sign-off's `equiv` check proves the final netlist equal to the
+synthesized one in full. The project's `make equivalence` proves the final
+netlist equal to the RTL with a checked certificate, with the scan enable and
+test mode held at 0.
 
 ## Status
 
-Closed: the layout signs off at every target under the release bars, with
-`signoff/pending` empty and no `tb/pending`. The flow's final timing reads
-within 76 ps of sign-off on every scene. The views are committed in
-`views/`, and sign-off proves them equal to a rebuild.
+Closed: the layout signs off at every target of release 1.0 and at both
+goals of release 1.1, with `signoff/pending` empty and no `tb/pending`. The
+flow reads plain timing in every stage. Its final timing lies within 0.11 ns
+of sign-off's, on the pessimistic side for setup, and the input-port hold
+margin covers the 22 ps by which sign-off reads port hold lower. The views
+are committed in `views/`, and sign-off proves them equal to a rebuild.
 
 Open, and written down in the records:
 
@@ -67,12 +84,14 @@ Open, and written down in the records:
   the integration notes give its share of the 3%.
 - The release run checks the kit's main DRC rules only, as sign-off does for
   a release over 10,000 cells. The extra rules passed on the same layout in
-  sign-off runs 4 and 5. Density rules were not run, the block has no metal
-  fill, and the SRAMs are black boxes to DRC and LVS.
+  sign-off run 8. Density rules were not run, the block has no metal fill,
+  and the SRAMs are black boxes to DRC and LVS.
 - The memory's fast Liberty model is at -55 C and is used beside the cells'
   -40 C corner, and the block's own Liberty models hold no derate.
-- Clock skew at slow is 0.218 ns, within the 0.25 ns budget, and is set by the
-  routed wires. A tree repair after global routing was not tried.
+- The SRAM clock advance is 0.65 ns at slow, above the 0.55 ns aim, because
+  one delay cell in the memory branch overshoots the aim.
+- The 192 SRAM read registers take the macro output every clock. A clock gate
+  on them would save an estimated 0.8 mW, but it needs an RTL change.
 - Three mutant survivors that no bench can reach are listed in
   [runs/bench.rst](runs/bench.rst).
 
@@ -96,6 +115,8 @@ the synthesis, place-and-route, simulation and equivalence tools that
 | `make views-commit` | copies the committed views into `views/` after a layout change |
 | `make check-views` | reads every view back as an integrator would |
 | `make report-paths`, `make report-exceptions`, `make report-regions` | the worst paths, the exceptions by mode, and the cell area by region |
+| `make report-added`, `make report-power-split`, `make report-decap` | the cells that layout added by class, unit and root net, the workload power by group and unit, and the decoupling capacitance |
+| `make check-pins` | compares the abstract's pins with release 1.0's |
 | `make signoff` | rebuilds every stage that changed, then runs sign-off and the project's checks |
 | `make bench-verilator`, `make bench-four-state` | the testbench runs |
 | `make netlist-checks` | scan shift through every chain, the four-state reset run and equivalence |
