@@ -13,8 +13,10 @@ cell area falls by 10% and the workload's power by 5.4%.
 Its design files are those of commit 66ceaab, whose clean-checkout ``make
 signoff SIGNOFF_ARGS=--record`` (sign-off run 8) gave SIGNOFF PASS, with
 every project check passing, and wrote ``runs/signoff.csv``. The release
-commit is tagged v1.1, and its clean-checkout ``make signoff
-SIGNOFF_ARGS=--release`` is sign-off run 9 (record "Sign-off runs").
+commit is 5a6b8cd (tag v1.1). Its clean-checkout ``make signoff
+SIGNOFF_ARGS=--release`` (sign-off run 9) gave SIGNOFF PASS under the
+release bars, every project check in the same command passed, and the
+layout was that of run 8 (record "Sign-off runs").
 
 .. list-table::
    :header-rows: 1

@@ -251,6 +251,15 @@ timing (record "Release 1.1 area and power recovery"). Records of the runs are t
      - 0 markers
      - 459,446
      - signoff, release-1.1
+   * - Sign-off 9, clean checkout of 5a6b8cd, release 1.1
+     - whole sign-off under the release bars
+     - +0.272
+     - 0
+     - +0.048
+     - 0
+     - 0 markers (main rules)
+     - 459,446
+     - signoff
 
 In runs 12 to 16 global routing left about 500 gcell edges over its
 adjusted capacity, all with free tracks, and none over the real one. Each

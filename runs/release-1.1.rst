@@ -46,6 +46,11 @@ Changes
   ECO.
 - Decoupling cells fill the empty row space before detailed routing.
 
+Taking the 1,469 ``rebuffer`` and ``load_slew`` buffers of placement and the
+clock stage out before global-route repair was tried on commit 5a6b8cd.
+Repair put 753 buffers back, and the result was 209 um2 and 0.04 mW smaller
+(sign-off's power check with ``--only``), so the flow does not do it.
+
 The record "Filter placement" tried two guides that spread the filter over
 the south band. Both lengthened the filter's own wires and raised the power,
 so the filter is placed freely.

@@ -443,3 +443,56 @@ at most), the clock check at every corner and mode, the read-back of the
 views, ``check_pins: PASS``, the scan shift through all 9 chains (0 wrong
 bits), the four-state reset run and equivalence of the final netlist with
 the RTL. The command ended with ``signoff: every check passed``.
+
+Sign-off run 9 is the release run of 1.1. It was made from a clean checkout
+of commit 5a6b8cd (tag v1.1), the commit that records run 8, by ``make
+signoff SIGNOFF_ARGS=--release`` and took 22 minutes. The flow rebuilt every
+stage into the same final DEF as run 8 (MD5 11aa0a46f655c6dfd128c15a98451430),
+sign-off applied the release bars, and every figure matched
+``runs/signoff.csv``:
+
+::
+
+    signoff 1.6d: peq (block, ihp-sg13g2); logs in build/signoff/peq
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  rebuilt      6 of 6 items passed, 2 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 6 s
+    PASS  placement    3 of 3 items passed, 22 s
+    PASS  structure    7 of 7 items passed, 25 s
+    PASS  bench        11 of 11 items passed, 25 s
+    PASS  antenna      1 of 1 items passed, 51 s
+    PASS  crossings    8 of 8 items passed, 58 s
+    PASS  grid         7 of 7 items passed, 60 s
+    PASS  parasitics   3 of 3 items passed, 72 s
+    PASS  electrical   19 of 19 items passed, 73 s
+    PASS  slack        36 of 36 items passed, 74 s
+    PASS  corners      12 of 12 items passed, 75 s
+    PASS  equiv        6 of 6 items passed, 81 s
+    PASS  macros       7 of 7 items passed, 81 s
+    PASS  coverage     3 of 3 items passed, 114 s
+    PASS  clocks       16 of 16 items passed, 186 s
+    PASS  constrained  19 of 19 items passed, 186 s
+    PASS  exceptions   3 of 3 items passed, 187 s
+    PASS  sdc          21 of 21 items passed, 188 s
+    PASS  gatesim      14 of 14 items passed, 198 s
+    PASS  mutants      2 of 2 items passed, 233 s
+    PASS  power        4 of 4 items passed, 242 s
+    PASS  rtl          7 of 7 items passed, 312 s
+    PASS  ir           2 of 2 items passed, 394 s
+    PASS  lvs          10 of 10 items passed, 526 s
+    PASS  drc          3 of 3 items passed, 646 s
+    PASS  routing      6 of 6 items passed, 1160 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        8 of 8 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS peq: 31 passed; not applicable: frozen, levels, faults
+
+Under ``--release`` sign-off leaves the kit's extra DRC rules out, as in run
+6. Run 8 ran them on the same layout with 0 markers. The project's checks in
+the same command all passed, ``check_pins: PASS`` among them, and the
+command ended with ``signoff: every check passed``. ``make ci`` from a fresh
+clone of the same commit with an empty HOME printed ``ci: 4 passed, 0
+failed`` in 3 minutes.

@@ -15,9 +15,11 @@ function, outline and pins, and 10% less cell area and 5% less power. The
 layout is 1542.24 x 1028.16 um with 29,330 placed cells and four SRAMs. Its
 design files are those of commit 66ceaab, whose clean-checkout `make signoff
 SIGNOFF_ARGS=--record` (sign-off run 8) gave SIGNOFF PASS with every project
-check passing and wrote `runs/signoff.csv`. The release commit is tagged
-v1.1, and its clean-checkout `make signoff SIGNOFF_ARGS=--release` is
-sign-off run 9. Release 1.0 is commit 9b574a4 (tag v1.0), and it still
+check passing and wrote `runs/signoff.csv`. The release commit is 5a6b8cd
+(tag v1.1), and its clean-checkout `make signoff SIGNOFF_ARGS=--release`
+(sign-off run 9) gave SIGNOFF PASS under the release bars, with every project
+check passing and every recorded figure matched. Later commits change only
+records and notes. Release 1.0 is commit 9b574a4 (tag v1.0), and it still
 rebuilds its own final layout byte for byte. The
 [release notes](doc/release_notes.rst) list what changed and why, and the
 [integration notes](doc/integration.rst) tell a chip team how to place the
