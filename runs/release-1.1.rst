@@ -212,6 +212,13 @@ The static IR drop rose from 0.070% to 0.100% on VSS. Its worst point is an
 output buffer at the east edge (``output362``, 1.2 mV), which drives a longer
 wire now that no repair buffer stands behind it.
 
+Release 1.0
+-----------
+
+Tag v1.0 still builds as it did. A clean checkout of commit 9b574a4, rebuilt
+by ``make final`` with the same tools, gave the final DEF of sign-off runs 5
+and 6 (MD5 e00bf8c11c95478682039dc75779da40) in 3.7 minutes.
+
 What was not run
 ----------------
 
