@@ -89,7 +89,7 @@ fill, the SRAMs are black boxes in DRC and LVS, the SRAMs' fast model is at
 cannot be reached, as in 1.0. The SRAM clock advance is 0.65 ns at slow,
 above the specification's 0.55 ns aim, because the register tree is 0.07 ns
 later and one delay cell in the memory branch overshoots the aim. A clock gate on the 192 SRAM read registers
-would save an estimated 0.8 mW but needs an RTL change.
+would save at most about 0.6 mW but needs an RTL change.
 
 Release 1.0
 -----------

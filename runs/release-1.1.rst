@@ -195,8 +195,10 @@ Power of the SRAMs is access energy. Each macro takes 38 to 55 pJ a read or
 write and 0.3 pJ a clock when idle, and the capture and engines enable a
 macro only in the cycles that read or write it, so nothing is left to gate
 there. The SRAM read registers (192 flops) take the macro output every clock.
-A clock gate on them would save an estimated 0.8 mW, but it needs an RTL
-change, which no failing figure asks for.
+A clock gate on them would save at most about 0.6 mW: the flop's clock pin
+takes 0.021 pJ a clock in the typical Liberty when its data does not change,
+3.1 uW at 144 MHz, and the gate must still pass the clocks after each read.
+It needs an RTL change, which no failing figure asks for.
 
 The hold slack at the ports was +0.051 ns in the flow and +0.031 ns in
 sign-off on the first 1.1 layout (run 7, ``rp_in_data[18]``). The two timers

@@ -93,7 +93,7 @@ Open, and written down in the records:
 - The SRAM clock advance is 0.65 ns at slow, above the 0.55 ns aim, because
   one delay cell in the memory branch overshoots the aim.
 - The 192 SRAM read registers take the macro output every clock. A clock gate
-  on them would save an estimated 0.8 mW, but it needs an RTL change.
+  on them would save at most about 0.6 mW, but it needs an RTL change.
 - Three mutant survivors that no bench can reach are listed in
   [runs/bench.rst](runs/bench.rst).
 
