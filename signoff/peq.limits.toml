@@ -112,12 +112,13 @@ max = 256
 figure = "die_area_um2"
 max = 1585670
 
-# release 1.1, area and power recovery at the 1.0 outline: 1.0 had 510,073 um2 of cells
-# and 44.05 mW on the workload at the typical corner
+# release 2.0, the planned 8-tap filter at the fixed outline: no more cell area and power than
+# release 1.0 held at 7 taps (510,073 um2, 44.05 mW on the workload at the typical corner);
+# release 1.1 held 459,446 um2 and 41.68 mW at 7 taps
 [[goal]]
 figure = "cell_area_um2"
-max = 485000
+max = 500000
 
 [[goal]]
 figure = "power_mw"
-max = 42.0
+max = 44.0
