@@ -1,7 +1,7 @@
 // Pre-equalizer top
 
 module peq_top #(
-    parameter int TAPS = 7
+    parameter int TAPS = 8
 ) (
     input  logic        clk,
     input  logic        rst_n,

@@ -120,7 +120,9 @@ set channel_density 0.6
 set minimum_channel 80.0
 set sandwich_width [expr {2.0 * $macro_width + $middle_passage}]
 set channel [expr {max($minimum_channel, $engine_area * (1.0 + $growth_allowance) / $channel_density / $sandwich_width + 2.0 * $halo)}]
-puts [format "Floorplan: engine cells %.0f um2, channel %.1f um" $engine_area $channel]
+puts [format "Floorplan: engine cells %.0f um2 ask for a channel of %.1f um, the frozen channel is %.1f um" \
+    $engine_area $channel $frozen_channel]
+set channel $frozen_channel
 
 # Place the memory sandwich in the north-west
 # The top row faces its pins south and the bottom row, mirrored, faces them north, so both

@@ -75,6 +75,12 @@ set growth_allowance 0.24
 set frozen_rows 266
 set frozen_sites 3171
 
+# Channel fixed at release 1.0
+# The channel between the memory rows places the rows and, through them, the west-edge pins. It
+# is held at the 349.8 um that the 7-tap netlist gave, so that a netlist with more taps keeps the
+# pins where release 1.0 put them.
+set frozen_channel 349.8
+
 # Placement
 # Repair under plain timing adds about 4% to the placed area, so global placement packs the
 # cells to 75% where they stand, which shortens the wires and their switching power. At 85%
