@@ -141,6 +141,26 @@ if {$sdc_mode eq "func"} {
     }
 }
 
+# Find the memory paths
+# The memory clock pins run ahead of the registers' (the memory branch's advance), which adds to
+# the read paths and takes from the paths into the macros, so both are recorded in func.
+if {$sdc_mode eq "func"} {
+    set macros {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros [get_cells [$inst getName]]
+        }
+    }
+    if {![llength $macros]} {
+        fail "no macro in $stage_input"
+    }
+    set macro_inputs [get_pins -of_objects $macros -filter "direction == input"]
+    set role [expr {$side eq "max" ? "setup" : "hold"}]
+    puts "report_paths: finding the worst $role paths into and out of [llength $macros] macros"
+    lappend groups "memory inputs, $role" [worst_paths 3 $role -to $macro_inputs -group_path_count 1000000]
+    lappend groups "memory read, $role" [worst_paths 3 $role -from $macros -group_path_count 1000000]
+}
+
 # Find the crossing bounds in the constraints
 # Each set_max_delay is evaluated with its options captured, and those from one clock to the
 # other are the bounds.

@@ -138,6 +138,13 @@ foreach {region box} [concat $regions rest {{}}] {
         dict set unit_area $region $unit 0.0
     }
 }
+lassign [dict get $regions south_band] band_x0 - band_x1 -
+foreach third {0 1 2} {
+    set band_filter($third) 0.0
+}
+foreach phase {0 1 2 3} {
+    set phase_cells($phase) {}
+}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
@@ -181,6 +188,13 @@ foreach inst [$block getInsts] {
         set area($region) [expr {$area($region) + $cell_area}]
         dict set unit_area $region $unit [expr {[dict get $unit_area $region $unit] + $cell_area}]
     }
+    if {$unit eq "filter" && "south_band" in $homes} {
+        set third [expr {min(2, int(3.0 * ($x - $band_x0) / ($band_x1 - $band_x0)))}]
+        set band_filter($third) [expr {$band_filter($third) + $cell_area}]
+    }
+    if {[regexp {^u_fir\.phases\\?\[([0-3])\\?\]\.} [$inst getName] -> phase]} {
+        lappend phase_cells($phase) [list [um $x] [um $y] $cell_area]
+    }
 }
 if {$unplaced > 0} {
     fail "$unplaced standard cells are not placed"
@@ -204,6 +218,50 @@ foreach {region box} [concat $regions rest {{}}] {
     }
     puts [format "report_regions: %-13s %9.1f um2 %5.1f%% %s" $region $area($region) \
         [expr {100.0 * $area($region) / $total}] [join $parts ", "]]
+}
+
+# Split the filter's share of the south band into thirds, west to east
+puts [format "report_regions: filter in the south band by thirds of its width, west %.0f, middle %.0f, east %.0f um2" \
+    $band_filter(0) $band_filter(1) $band_filter(2)]
+
+# Give each filter phase its centre and the spans that hold the middle 80% of its area
+# Stacked phase strips would show as disjoint y spans, and intermixed phases as shared ones.
+proc middle_span {cells index} {
+    set total 0.0
+    foreach cell $cells {
+        set total [expr {$total + [lindex $cell 2]}]
+    }
+    set sum 0.0
+    set low {}
+    set high {}
+    foreach cell [lsort -real -index $index $cells] {
+        set sum [expr {$sum + [lindex $cell 2]}]
+        if {$low eq "" && $sum >= 0.1 * $total} {
+            set low [lindex $cell $index]
+        }
+        if {$high eq "" && $sum >= 0.9 * $total} {
+            set high [lindex $cell $index]
+        }
+    }
+    list $low $high
+}
+foreach phase {0 1 2 3} {
+    if {[llength $phase_cells($phase)] == 0} {
+        fail "no filter cell of phase $phase (u_fir.phases\[$phase\]) is placed"
+    }
+    set sum_area 0.0
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach cell $phase_cells($phase) {
+        lassign $cell x y cell_area
+        set sum_area [expr {$sum_area + $cell_area}]
+        set sum_x [expr {$sum_x + $x * $cell_area}]
+        set sum_y [expr {$sum_y + $y * $cell_area}]
+    }
+    lassign [middle_span $phase_cells($phase) 0] x_low x_high
+    lassign [middle_span $phase_cells($phase) 1] y_low y_high
+    puts [format "report_regions: filter phase %d  %8.0f um2, centre (%.0f %.0f) um, middle 80%% in x %.0f to %.0f and y %.0f to %.0f um" \
+        $phase $sum_area [expr {$sum_x / $sum_area}] [expr {$sum_y / $sum_area}] $x_low $x_high $y_low $y_high]
 }
 
 # Hold the regions to the cell total and to the layout tool's own design area

@@ -87,3 +87,30 @@ foreach unit [lsort [dict keys $worst]] {
     }
     report_checks -path_delay max -to $pins -fields {fanout capacitance slew} >> $build/reports/$name.units.rpt
 }
+
+# Give the worst late path into each filter stage
+# The adder trees of the four phases are the filter's deepest logic, so each pipeline stage is
+# listed even when it has more than 1 ns to spare.
+set stages {
+    F1 {u_fir.operand*}
+    banks {u_fir.phases*u_bank.*}
+    F2 {u_fir.phases*u_tree.cut_rows*}
+    F3 {u_fir.phases*u_tree.last_rows*}
+    F4 {u_fir.phases*u_phase.result*}
+    F5 {u_fir.out_*}
+}
+set filter_file [open $build/reports/$name.filter.rpt w]
+puts $filter_file [format "%-6s %6s %8s  %s" stage ends worst "startpoint -> endpoint"]
+foreach {stage pattern} $stages {
+    set ends [get_pins -quiet "$pattern/D"]
+    if {[llength $ends] == 0} {
+        close $filter_file
+        error "report: no filter flop matches $pattern"
+    }
+    set path [find_timing_paths -path_delay max -to $ends -group_path_count 1]
+    set line [format "%-6s %6d %8.3f  %s -> %s" $stage [llength $ends] [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    puts $filter_file $line
+    puts "Filter $name: $line"
+}
+close $filter_file
