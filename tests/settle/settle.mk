@@ -1,0 +1,38 @@
+# Settling-time bench in Verilator
+
+PDK_ROOT ?= /opt/pdk
+SETTLE_BUILD ?= build/settle
+SETTLE_THREADS ?= 3
+SETTLE_RTL_DIR ?= rtl
+SETTLE_TIMEOUT ?= 120
+
+SETTLE_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+SETTLE_RTL := $(sort $(wildcard $(SETTLE_RTL_DIR)/*_pkg.sv)) \
+              $(filter-out %_pkg.sv,$(sort $(wildcard $(SETTLE_RTL_DIR)/*.sv)))
+SETTLE_FILES := $(SETTLE_RTL) $(SETTLE_SRAM_MODELS) tb/cells/sg13g2_slgcp_1.v tb/peq_apb_master.sv \
+                tests/settle/peq_settle_tb.sv
+SETTLE_BINARY := $(SETTLE_BUILD)/verilator/Vpeq_settle_tb
+SETTLE_LOG := $(SETTLE_BUILD)/run.log
+
+.PHONY: bench-settle
+
+$(SETTLE_BINARY): $(SETTLE_FILES) tests/settle/settle.mk
+	@test -n "$(SETTLE_RTL)" || { echo "bench-settle: FAIL, no RTL in $(SETTLE_RTL_DIR)"; exit 1; }
+	@mkdir -p $(SETTLE_BUILD)/verilator
+	@echo "bench-settle: building $(SETTLE_BINARY)"
+	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --x-initial unique --x-assign unique +define+FUNCTIONAL --top-module peq_settle_tb -j $(SETTLE_THREADS) \
+	  --Mdir $(SETTLE_BUILD)/verilator $(SETTLE_FILES) > $(SETTLE_BUILD)/build.log 2>&1 \
+	  || { tail -n 30 $(SETTLE_BUILD)/build.log; echo "bench-settle: FAIL, no build"; exit 1; }
+
+# The simulator's own closing lines start with "- " and are left out of the verdict
+bench-settle: $(SETTLE_BINARY)
+	@rm -f $(SETTLE_LOG)
+	@start=$$(date +%s.%N); \
+	timeout $(SETTLE_TIMEOUT) $(SETTLE_BINARY) 2>&1 | tee $(SETTLE_LOG) | grep -v '^- '; \
+	echo "bench-settle took $$(echo "$$(date +%s.%N) - $$start" | bc) s"; \
+	if grep -q 'BENCH FAIL' $(SETTLE_LOG) || [ "$$(grep -v '^- ' $(SETTLE_LOG) | grep -v '^\s*$$' | tail -n 1)" != "BENCH PASS" ]; then \
+	  echo "bench-settle: FAIL (see $(SETTLE_LOG))"; exit 1; \
+	fi; \
+	echo "bench-settle: pass"
