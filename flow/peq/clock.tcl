@@ -146,7 +146,7 @@ set register_latency [mean_arrival $register_pins]
 set advance [expr {$register_latency - [mean_arrival [get_pins $pin_names]]}]
 puts [format "Clock: register latency %.3f ns, memory advance %.3f ns before delay cells" $register_latency $advance]
 set delay_count 0
-foreach cell {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2} {
+foreach cell {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1} {
     while {$advance > $advance_aim + 0.05} {
         incr delay_count
         set inst [insert_buffer -buffer_cell $cell -load_pins $channel_input \
@@ -154,6 +154,7 @@ foreach cell {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg1
             -buffer_name memory_clock_delay -net_name memory_clock_delay]
         spread_branch [linsert [lreverse [concat [lrange $memory_buffers 6 end] [list $inst]]] 0 [lindex $memory_buffers 1]]
         set trial [expr {[mean_arrival $register_pins] - [mean_arrival [get_pins $pin_names]]}]
+        puts [format "Clock: a %s in the memory branch gives an advance of %.3f ns" $cell $trial]
         if {$trial < $advance_aim - 0.05} {
             remove_repeater $inst
             break
@@ -164,6 +165,52 @@ foreach cell {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg1
     }
 }
 spread_branch [linsert [lreverse [lrange $memory_buffers 6 end]] 0 [lindex $memory_buffers 1]]
+set advance [expr {[mean_arrival $register_pins] - [mean_arrival [get_pins $pin_names]]}]
+
+# Trim the advance by the drive of the branch buffers
+# Any cell added to the branch moves the advance by 0.15 ns or more, since a delay cell spread
+# along it drives a long wire and a buffer at the channel buffer's input has a large load. A
+# weaker port, channel or leaf buffer takes less, and the change that brings the advance
+# nearest the aim is kept.
+set trims [list \
+    [list [lindex $memory_buffers 1] sg13g2_buf_4] \
+    [list [lindex $memory_buffers 0] sg13g2_buf_8] \
+    [list [lrange $memory_buffers 2 5] sg13g2_buf_4]]
+set best_advance $advance
+set best_trim {}
+foreach trim $trims {
+    lassign $trim instances cell
+    if {$advance <= $advance_aim + 0.025} {
+        break
+    }
+    set masters {}
+    foreach inst $instances {
+        set inst [[ord::get_db_block] findInst [$inst getName]]
+        lappend masters [[$inst getMaster] getName]
+        $inst swapMaster [[ord::get_db] findMaster $cell]
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    set trial [expr {[mean_arrival $register_pins] - [mean_arrival [get_pins $pin_names]]}]
+    puts [format "Clock: %s as %s gives an advance of %.3f ns" [[lindex $instances 0] getName] $cell $trial]
+    foreach inst $instances master $masters {
+        [[ord::get_db_block] findInst [$inst getName]] swapMaster [[ord::get_db] findMaster $master]
+    }
+    if {abs($trial - $advance_aim) < abs($best_advance - $advance_aim)} {
+        set best_advance $trial
+        set best_trim $trim
+    }
+}
+if {[llength $best_trim]} {
+    lassign $best_trim instances cell
+    foreach inst $instances {
+        [[ord::get_db_block] findInst [$inst getName]] swapMaster [[ord::get_db] findMaster $cell]
+    }
+    puts "Clock: [[lindex $instances 0] getName] and its like trimmed to $cell"
+}
+detailed_placement
+estimate_parasitics -placement
+
 set advance [expr {[mean_arrival $register_pins] - [mean_arrival [get_pins $pin_names]]}]
 puts [format "Clock: memory advance %.3f ns at the slow corner with [expr {[llength $memory_buffers] - 6}] delay cells, aim %.2f ns" $advance $advance_aim]
 foreach inst $memory_buffers {
