@@ -43,6 +43,24 @@ puts [format "Clock: clk tree branches first at %s (%.0f, %.0f) um, die centre (
     [$inst getName] [expr {$x / double($units)}] [expr {$y / double($units)}] \
     [expr {([$die xMin] + [$die xMax]) / 2.0 / $units}] [expr {([$die yMin] + [$die yMax]) / 2.0 / $units}]]
 
+# Move the root to the mouth of the middle passage
+# The builder roots the tree inside the memory channel, so the branches to the filter band
+# detour round the lower memory row and arrive 0.1 ns late once routed. From the mouth of the
+# passage between the lower memories every first branch runs straight.
+set lower_row {}
+foreach macro [$block getInsts] {
+    if {[[$macro getMaster] isBlock]} {
+        lappend lower_row [list [[$macro getBBox] yMin] [[$macro getBBox] xMin] [[$macro getBBox] xMax] [[$macro getBBox] yMax]]
+    }
+}
+set lower_row [lrange [lsort -integer -index 1 [lrange [lsort -integer -index 0 $lower_row] 0 1]] 0 1]
+set root_x [expr {([lindex $lower_row 0 2] + [lindex $lower_row 1 1]) / 2}]
+set root_y [expr {[lindex $lower_row 0 3] + round(10.0 * $units)}]
+$inst setLocation $root_x $root_y
+detailed_placement
+lassign [$inst getLocation] x y
+puts [format "Clock: clk root moved to (%.0f, %.0f) um" [expr {$x / double($units)}] [expr {$y / double($units)}]]
+
 # Hang the memories on a branch of their own
 # The branch starts at the clk port, runs to the middle of the channel between the memory rows
 # and ends in one buffer beside each memory clock pin.
