@@ -260,8 +260,63 @@ timing (record "Release 1.1 area and power recovery"). Records of the runs are t
      - 0 markers (main rules)
      - 459,446
      - signoff
+   * - 17, TAPS 8 with the 1.1 flow (trial)
+     - GDS
+     - +0.215 (flow)
+     - 0
+     - +0.061 (flow)
+     - 0
+     - 0 router violations
+     - 487,199
+     - trial-size, release-2.0
+   * - 18, channel held, commit 8948eb8
+     - GDS
+     - +0.219 (flow)
+     - 0
+     - +0.070 (flow)
+     - 0
+     - 0 router violations
+     - 486,399
+     - release-2.0
+   * - 19, memory branch trimmed, commit 81a5bd0
+     - GDS
+     - +0.212 (flow)
+     - 0
+     - +0.061 (flow)
+     - 0
+     - 0 router violations
+     - 486,003
+     - release-2.0
+   * - Sign-off 10, clean checkout of 81a5bd0
+     - whole sign-off, recorded
+     - +0.300
+     - 0
+     - +0.061
+     - 0
+     - 0 markers
+     - 486,003
+     - signoff, release-2.0
+   * - 20, clock root moved, commit 82cc6c5
+     - GDS
+     - +0.132 (flow)
+     - 0
+     - +0.068 (flow)
+     - 0
+     - 0 router violations
+     - 485,615
+     - release-2.0
+   * - Sign-off 11, clean checkout of 82cc6c5, release 2.0
+     - whole sign-off, recorded
+     - +0.211
+     - 0
+     - +0.067
+     - 0
+     - 0 markers
+     - 485,615
+     - signoff, release-2.0
 
 In runs 12 to 16 global routing left about 500 gcell edges over its
 adjusted capacity, all with free tracks, and none over the real one. Each
-routed with 0 violations. ``peq_final.png`` is the final layout of run
-16, written by ``make final``.
+routed with 0 violations. Run 20 left 913 such edges and routed with 0
+violations too. ``peq_final.png`` is the final layout of run 20, written by
+``make final``.

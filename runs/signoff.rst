@@ -496,3 +496,69 @@ the same command all passed, ``check_pins: PASS`` among them, and the
 command ended with ``signoff: every check passed``. ``make ci`` from a fresh
 clone of the same commit with an empty HOME printed ``ci: 4 passed, 0
 failed`` in 3 minutes.
+
+Release 2.0
+-----------
+
+Sign-off run 10 was a clean-checkout ``make signoff SIGNOFF_ARGS=--record``
+of commit 81a5bd0, the first TAPS 8 layout with the trimmed memory branch.
+It gave SIGNOFF PASS with 30 checks passed and every project check passing,
+with setup +0.300 ns, hold +0.061 ns and 43.38 mW, and took 30 minutes. Its
+clock tree read a mean insertion of 1.37 ns and a skew of 0.234 ns, close to
+the 1.4 ns and 0.25 ns budgets, so the root of the tree was moved (record
+"Release 2.0 at eight taps") and the run was not kept as the release's record.
+
+Sign-off run 11 is the record of release 2.0. It was made from a clean
+checkout of commit 82cc6c5 by ``make signoff SIGNOFF_ARGS=--record`` and
+took 30 minutes. The flow built the final DEF with MD5
+6d6689560bf7c85f23024dee8b958313, that of the working build.
+
+::
+
+    signoff 1.6d: peq (block, ihp-sg13g2); logs in build/signoff/peq
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  rebuilt      6 of 6 items passed, 2 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 7 s
+    PASS  bench        11 of 11 items passed, 29 s
+    PASS  placement    3 of 3 items passed, 33 s
+    PASS  structure    7 of 7 items passed, 35 s
+    PASS  antenna      1 of 1 items passed, 61 s
+    PASS  grid         7 of 7 items passed, 75 s
+    PASS  crossings    8 of 8 items passed, 78 s
+    PASS  parasitics   3 of 3 items passed, 87 s
+    PASS  electrical   19 of 19 items passed, 88 s
+    PASS  corners      12 of 12 items passed, 90 s
+    PASS  slack        36 of 36 items passed, 92 s
+    PASS  equiv        6 of 6 items passed, 95 s
+    PASS  macros       7 of 7 items passed, 103 s
+    PASS  coverage     3 of 3 items passed, 140 s
+    PASS  clocks       16 of 16 items passed, 208 s
+    PASS  constrained  19 of 19 items passed, 208 s
+    PASS  exceptions   3 of 3 items passed, 209 s
+    PASS  sdc          21 of 21 items passed, 210 s
+    PASS  gatesim      14 of 14 items passed, 224 s
+    PASS  mutants      2 of 2 items passed, 262 s
+    PASS  power        4 of 4 items passed, 278 s
+    PASS  rtl          7 of 7 items passed, 346 s
+    PASS  ir           2 of 2 items passed, 430 s
+    PASS  lvs          10 of 10 items passed, 559 s
+    PASS  routing      6 of 6 items passed, 1080 s
+    PASS  drc          3 of 3 items passed, 1568 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        8 of 8 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS peq: 30 passed; not applicable: frozen, levels, faults, record
+
+``runs/signoff.csv`` holds its figures: cell area 485,615 um2, power
+43.31 mW, setup slack +0.211 ns, hold slack +0.067 ns and routed wire
+2.454 m. Both goals pass, cell area
+against 500,000 um2 and power against 44.0 mW. The project's checks in the
+same command all passed: the floorplan and scan check (77 of 77), the filter
+fanout (19 loads at most), the clock check at every corner and mode, the
+read-back of the views, ``check_pins: PASS``, the scan shift through all 9
+chains (0 wrong bits), the four-state reset run, which read ``ID`` as
+0x50450108, and equivalence of the final netlist with the RTL. The command
+ended with ``signoff: every check passed``.
