@@ -6,7 +6,8 @@ it and who worked from the requirements and the plan alone. They worked
 concrete cases through it and recomputed its budgets, and each row below is a
 fault shown by a failing case. Rows R10 to R13 come from a second reading of
 the plan, and their outcomes are fixed in the Hanoi-PEQ interface. The last
-column names the bench run or flow run that covers each row.
+column names the bench run or flow run that covers each row. Rows R14 to R16
+were added for release 2.0, which raised TAPS from 7 to 8.
 
 .. list-table::
    :header-rows: 1
@@ -176,6 +177,37 @@ column names the bench run or flow run that covers each row.
        commands and ``DELAY`` writes in the drain are refused.
      - bench run meeting, with an update command and a ``DELAY`` write in
        every cycle of the drain
+   * - R14
+     - The filter fanout at TAPS = 8 could pass the limit of 20 loads,
+       since every sample bit feeds eight taps.
+     - The worst flop at TAPS = 7 drove 19 loads. An added tap that put its
+       loads on existing flops would take it over 20.
+     - medium
+     - None needed. The operand copies and the per-phase banks give each tap
+       flops of its own, so no existing flop gains a load. The worst flop
+       still drives 19 (a phase-0 bank digit).
+     - flow run 20 and sign-off run 11, ``make check-fanout`` on the final
+       layout
+   * - R15
+     - The update period must follow TAPS, 2,048 cycles at TAPS = 8.
+     - Continuous mode at TAPS = 8 with the default settings. A sequencer
+       that kept the 7-tap window would load every 1,792 cycles and skip
+       the last tap.
+     - high
+     - None needed. The LMS and the sequencer take TAPS as a parameter.
+     - bench run workload at TAPS = 8, which asserts 256 x TAPS cycles
+       between loads (``FIGURE lms_cycles_per_tap`` 256), and the settling
+       bench (``FIGURE update_period_cycles`` 2048)
+   * - R16
+     - Every ``CTRL.SETTLE`` value must keep the cadence at TAPS = 8, whose
+       limit is P - 287 = 1,761 cycles.
+     - SETTLE = 255, the largest value of the field, in continuous mode. The
+       capture after each load must start 255 cycles after it and end well
+       before the next boundary.
+     - medium
+     - None needed, since 255 lies far below 1,761.
+     - settling bench (``make bench-settle``) at SETTLE 0, 1, 2, 21, 32 and
+       255, which asserts the period and the capture start for each
 
 Minor note. Register bit x(3,0), the newest sample of a word, feeds four
 operand copies (x(0,1), x(1,2), x(2,3) and x(3,4)) and not two, as the plan

@@ -127,21 +127,22 @@ clocks early on purpose, and the maximum is that of the registers.
      - Fast, minimum
      - Fast, maximum
    * - ``clk``
-     - 0.55 ns
-     - 1.30 ns
+     - 0.57 ns
+     - 1.26 ns
      - 0.25 ns
-     - 0.60 ns
+     - 0.59 ns
    * - ``pclk``
-     - 0.36 ns
-     - 0.38 ns
+     - 0.33 ns
+     - 0.34 ns
+     - 0.15 ns
      - 0.16 ns
-     - 0.17 ns
 
 Balance the ``clk`` pin of each instance as a sink with the maximum figure,
 so that the block's registers are clocked together with the chip's. The
-block's own registers spread over 0.13 ns at slow and 0.07 ns at fast around
-their mean of 1.37 ns and 0.60 ns (the clock check in sign-off run 8's
-``make signoff``).
+block's own registers spread over 0.20 ns at slow and 0.12 ns at fast around
+their mean of 1.25 ns and 0.54 ns (the clock check in sign-off run 11's
+``make signoff``). Release 1.1 had 1.30 ns at the slow maximum and 0.55 ns at
+the slow minimum, so rebalance the ``clk`` pins when you move to 2.0.
 
 Port timing
 -----------
@@ -192,10 +193,21 @@ the port, and every output comes straight from a register. The minimum input
 delay is 0 on every port. In ``shift`` every port has 10 ns of its 40 ns
 period outside the block.
 
-The Liberty models hold no on-chip variation derate. Your derates act on
-their delay arcs, but not on their setup and hold arcs, which lose the 5% of
-the block's own tree that the block's sign-off applies. Leave that margin at
-the port registers, about 0.06 ns at slow.
+The block was signed off with an on-chip variation derate of 5% on cell and
+net delays (0.95 early, 1.05 late) and with clock uncertainty of 0.21 ns for
+setup and 0.05 ns for hold on ``clk``, and 0.6 ns and 0.05 ns on ``pclk``.
+The Liberty models hold neither. Their arcs are the nominal delays of each
+corner over the extracted wires (slow with 12% more wire capacitance, fast
+with 12% less), and the port budgets above already leave the block's
+uncertainty inside it. Apply your own derate and uncertainty to the block as
+to any cell, and at least the block's 5%, because the chip's derate then acts
+on the model's delay arcs as the block's acted on its paths. It does not act
+on the setup and hold arcs, which lose the 5% of the block's own tree. Leave
+that margin at the port registers, about 0.06 ns at slow. ``make
+check-views`` compares the models' clock-to-output on ``tx_out_data`` and
+``rp_out_data`` with flat timing of the final layout, both read with the
+block's 5% derate, and fails beyond 5%. For release 2.0 they agree within
++1.2% at slow and +1.8% at fast (sign-off run 11's ``make signoff``).
 
 The filter output ``tx_out_data`` follows ``tx_in_data`` by exactly 5 cycles
 on all four phases, and ``rp_out_data`` follows ``rp_in_data`` by exactly 2
@@ -233,12 +245,12 @@ full scan with 9 chains. Each chain is in one clock domain, enters on
    * - Chains
      - Clock
      - Length
-   * - 0, 2, 4, 6
+   * - 1, 5
      - ``clk``
-     - 393 flops each
-   * - 1, 3, 5, 7
+     - 413 flops each
+   * - 0, 2, 3, 4, 6, 7
      - ``clk``
-     - 392 flops each
+     - 412 flops each
    * - 8
      - ``pclk``
      - 78 flops
@@ -260,8 +272,15 @@ straps that run east to west, at a pitch of 100 um or less for each net, with
 a full TopVia2 array wherever your strap of a net crosses a block strap of the
 same net.
 
-The block's static IR drop is 0.06% on ``VDD`` and 0.10% on ``VSS``
-(sign-off run 8, 41.7 mW at the typical corner). The analysis holds every TopMetal1
+The workload of the testbench, continuous adaptation with the filter taking
+a word every clock, draws 43.3 mW at the typical corner (sign-off run 11):
+10.5 mW in the SRAMs, 19.1 mW in the registers, 5.3 mW in the clock tree and
+8.4 mW in the logic and the cells added by layout. By unit the filter takes
+11.6 mW and the LMS 7.6 mW, and the eighth tap of release 2.0 added 1.6 mW to
+release 1.1's 41.7 mW (runs record "Release 2.0 at eight taps").
+
+The block's static IR drop is 0.04% on ``VDD`` and 0.10% on ``VSS``
+(sign-off run 11, at the workload's power). The analysis holds every TopMetal1
 strap at the ideal supply along its whole length, so it covers only the
 block's grid below its pins, and it stands for a TopMetal2 grid at that
 pitch. A block strap carries about 1 mA, so with a TopMetal2 strap crossing
@@ -273,11 +292,11 @@ the TopMetal1 pins.
 Decoupling
 ~~~~~~~~~~
 
-The block fills its empty row space with the kit's decoupling cells, 52,473
-``sg13g2_decap_8`` and 3,509 ``sg13g2_decap_4``, which hold 1.92 nF between
+The block fills its empty row space with the kit's decoupling cells, 50,270
+``sg13g2_decap_8`` and 3,589 ``sg13g2_decap_4``, which hold 1.85 nF between
 ``VDD`` and ``VSS`` at 1.2 V (``make report-decap``, typical models at
-25 C). The workload switches about 200 pF a clock (41.7 mW at 1.2 V and
-144 MHz), so the block's own decoupling is about ten times its
+25 C). The workload switches about 210 pF a clock (43.3 mW at 1.2 V and
+144 MHz), so the block's own decoupling is about nine times its
 switched charge. It is spread evenly under the grid and cannot be moved or
 added to. Put the chip's own decoupling on the supply between the bumps and
 the block's TopMetal1 pins, sized by your own supply-noise analysis of the
@@ -318,9 +337,9 @@ Hand-off views
 ``build/flow/views`` and ``build/flow``. The small text views are also
 committed in ``views/``, each with a first line that says so, and sign-off
 compares them with a rebuild. ``make check-views`` reads every view back as
-an integrator would. Release 1.1 is a drop-in replacement for 1.0: ``make
-check-pins`` finds the outline and every pin's name, direction, layer and
-shape in its LEF equal to those of 1.0. The Liberty arcs, the clock
+an integrator would. Releases 1.1 and 2.0 are drop-in replacements for 1.0:
+``make check-pins`` finds the outline and every pin's name, direction, layer
+and shape in their LEF equal to those of 1.0. The Liberty arcs, the clock
 insertion delay above and the obstructions differ, so rerun your timing on
 the new views.
 
@@ -360,7 +379,7 @@ The Liberty models serve both modes. A shift-mode model was written and
 compared with the functional one: the scan and data port arcs agree within
 1.5%, and the hold arcs are equal, so no separate model is delivered.
 
-Known limits of release 1.1
+Known limits of release 2.0
 ---------------------------
 
 - The SRAMs' fast Liberty model is characterized at -55 C, and it is used

@@ -358,6 +358,50 @@ until the active bank loads. LOAD_PENDING is set while an active-bank load
 waits for a capture to end. A W1C bit that is set by the hardware in the same
 cycle as software clears it stays set.
 
+Tap count
+~~~~~~~~~
+
+Release 2.0 of the block is built with TAPS = 8, where releases 1.0 and 1.1
+used TAPS = 7. Read TAPS from ``ID`` and derive the rest from it. The
+register map is otherwise unchanged, so the version field of ``ID`` stays 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - TAPS = 7 (releases 1.0, 1.1)
+     - TAPS = 8 (release 2.0)
+   * - ``ID``
+     - 0x5045_0107
+     - 0x5045_0108
+   * - ``COEF[k]``
+     - 0x040 to 0x058
+     - 0x040 to 0x05C
+   * - ``ACTIVE[k]``
+     - 0x080 to 0x098
+     - 0x080 to 0x09C
+   * - Update, from first read to the next update's first read in
+       continuous mode
+     - 1,792 cycles
+     - 2,048 cycles
+   * - Largest ``CTRL.SETTLE`` that keeps that cadence (P - 287)
+     - 1,505 cycles
+     - 1,761 cycles
+   * - Search, from first read to the ``DELAY`` write
+     - 2,063 cycles
+     - 2,063 cycles
+
+``COEF[7]`` and ``ACTIVE[7]`` are refused at TAPS = 7 and read and write
+normally at TAPS = 8, with a reset value of 0. Addresses for k = 8 and 9 stay
+unmapped. An update reads tap k in cycles 256k to 256k + 255 of its window,
+so the update boundary, where the pairs swap and the next update starts,
+comes every 2,048 cycles instead of every 1,792. The active bank still loads
+32 cycles after the last read, all eight coefficients in one clock, and the
+next capture still starts ``CTRL.SETTLE`` cycles after that load. Every value
+that the 8-bit field holds keeps one update every 2,048 cycles. A
+``CTRL.SETTLE`` below 21 lets the first captured words reflect the previous
+coefficients, as at any TAPS.
+
 Commands
 --------
 

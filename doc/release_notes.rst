@@ -1,6 +1,101 @@
 Hanoi-PEQ release notes
 =======================
 
+Release 2.0
+-----------
+
+Release 2.0 builds the filter with eight taps, the value that the
+specification planned, where releases 1.0 and 1.1 had seven. Release 1.1 no
+longer adds the repair buffers that the first trial counted, so at seven
+taps its layout lay 8.3% below the planned 32,000 placed cells. Eight taps
+bring it to 31,061 cells, 2.9% below the plan, and nine could not lie nearer
+(runs record "Trial size").
+
+For software, ``ID`` reads 0x5045_0108 and its version field stays 1, since
+the register map is unchanged. ``COEF[7]`` and ``ACTIVE[7]`` at 0x05C and
+0x09C now read and write, where 1.1 refused them. An update reads 256
+cycles a tap, so in continuous mode the active bank loads every 2,048 cycles
+instead of every 1,792, and the largest settling time that keeps that
+cadence rises to 1,761 cycles, beyond every value of the 8-bit field. The
+filter latency stays 5 cycles on every phase, and a search still takes
+2,063 cycles. The Hanoi-PEQ interface, section Tap count, lists the values.
+
+For the chip, 2.0 is a drop-in replacement for 1.1. The outline, the pins,
+the clocks, the modes, the port budgets and the supply straps are those of
+1.0, and ``make check-pins`` finds every pin of the abstract equal to 1.0's.
+The Liberty arcs, the clock insertion delay and the power differ, so rerun
+your timing and power on the new views and rebalance the ``clk`` pins to the
+new insertion delay (Hanoi-PEQ integration, Clocks and resets).
+
+Its design files are those of commit 82cc6c5, whose clean-checkout ``make
+signoff SIGNOFF_ARGS=--record`` (sign-off run 11) gave SIGNOFF PASS, with
+every project check passing, and wrote ``runs/signoff.csv``. The release
+commit carries the tag v2.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 (run 8)
+     - 2.0 (run 11)
+   * - Taps
+     - 7
+     - 8
+   * - Placed cells and cell area
+     - 29,330 and 459,446 um2
+     - 31,061 and 485,615 um2
+   * - Utilization at the fixed outline
+     - 48.5%
+     - 50.2%
+   * - Power, workload at typical
+     - 41.7 mW
+     - 43.3 mW
+   * - Setup slack, func and shift at slow
+     - +0.272 and +0.920 ns
+     - +0.211 and +0.922 ns
+   * - Hold slack, fast, both modes
+     - +0.048 ns
+     - +0.067 ns
+   * - Clock insertion delay at slow, skew
+     - 1.35 ns, 0.134 ns
+     - 1.24 ns, 0.200 ns
+   * - SRAM clock advance at slow
+     - 0.65 to 0.66 ns
+     - 0.55 to 0.56 ns
+   * - Routed wire length
+     - 2.23 m
+     - 2.45 m
+   * - Static IR drop, VDD and VSS
+     - 0.060% and 0.101%
+     - 0.042% and 0.098%
+   * - DRC, LVS, antennas
+     - 0 markers, 10 of 10, 0
+     - 0 markers, 10 of 10, 0
+
+What changed besides TAPS, each with its record in ``runs/``:
+
+- The channel between the memory rows is held at release 1.0's width, so
+  the larger LMS does not move the west-edge pins.
+- The clock stage trims the memory clock advance by the drive of the branch
+  buffers, which brings it onto the 0.55 ns aim.
+- The clock stage roots the ``clk`` tree between the lower memories, so the
+  branches to the filter no longer run round a memory row.
+- A settling-time testbench runs in CI, and the reports give the filter's
+  stage slacks at placement, the memory paths and the filter's position.
+
+The worst filter flop still drives 19 loads, and the eighth tap costs 1.6 mW
+of the workload's power (record "Release 2.0 at eight taps"). Sign-off's ``rtl`` check
+rests 270 of 11,172 compare points on random cycles, all in the delay
+estimator's accumulators, and ``make equivalence`` proves the final netlist
+equal to the RTL in full, as for 1.1.
+
+What stays open: the density rules were not run and the block has no metal
+fill, the SRAMs are black boxes in DRC and LVS, the SRAMs' fast model is at
+-55 C, the Liberty models hold no derate, and three mutant survivors cannot
+be reached. Setup in ``func`` is 61 ps lower than 1.1's, and the clock skew,
+within its budget, is 66 ps higher. A clock gate on the 192 SRAM read
+registers would save at most about 0.6 mW but needs an RTL change.
+
 Release 1.1
 -----------
 

@@ -20,32 +20,33 @@ Size parameter
 --------------
 
 The tap count TAPS sizes the design. It was planned at 8, and any value from
-6 to 10 is accepted once trial synthesis has shown the area. The design uses
-TAPS = 7, chosen from the trial placement in the table below, because it lies
-nearest the planned 32,000 placed cells once the clock tree and hold repair
-are added. You set it as the parameter of ``peq_top``, which passes it to
-``peq_fir`` and ``peq_lms``, and the ``ID`` register reports it. Derivations
-on this page work an example at TAPS = 8, the planned value, unless they name
-another TAPS.
+6 to 10 is accepted once a trial has shown the area. The design uses TAPS = 8,
+because it lies nearest the planned 32,000 placed cells in the final layout.
+You set it as the parameter of ``peq_top``, which passes it to ``peq_fir`` and
+``peq_lms``, and the ``ID`` register reports it. Derivations on this page work
+an example at TAPS = 8 unless they name another TAPS.
 
 .. list-table::
    :header-rows: 1
 
    * - TAPS
-     - Placed cells
-   * - 6
-     - 29,398
+     - Placed cells, final layout
+     - Difference from 32,000
    * - 7
-     - 30,927
+     - 29,330
+     - -2,670
    * - 8
-     - 33,184
-   * - 9
-     - 35,366
-   * - 10
-     - 37,141
+     - 31,182
+     - -818
 
-These counts come from the trial placement of the first floorplan, before
-the clock tree (runs record "Trial size").
+Both layouts were built by the same flow, and the runs record "Trial size"
+gives their area, power and slack. TAPS 9 could only lie nearer if TAPS 8
+fell more than half a tap's cells (about 1,100) short of the plan, so it was
+not built. Releases 1.0 and 1.1 used TAPS = 7, which the first trial chose
+from counts at placement, when the flow still added about 4,700 repair
+buffers. The released layout holds 31,061 placed cells, because its floorplan
+keeps the memory channel of release 1.0 (see Outline) and its clock tree is
+rooted differently.
 
 Data flow
 ---------
@@ -166,7 +167,14 @@ four partial-product rows and each phase sums 4 x TAPS rows (32 at TAPS = 8).
 A word registered at F0 on edge e leaves F5 on edge e+5. The latency is
 therefore 5 cycles, 3 fewer than the specification's limit of 8, and it is
 the same for all four phases because every phase passes the same six
-registers. The node's group-delay budget and the lag window of the delay
+registers. Five is the shortest pipeline in which each stage fits the period
+at the slow corner with margin. At TAPS = 8 a phase sums 33 rows (the 32
+partial-product rows and the offset row), which take six carry-save levels
+down to four rows in F2 and two more in F3, and the 21-bit add with rounding
+and saturation fills F4. At placement of the released layout the worst path
+into F2 has 1.60 ns to spare and the worst into F4 1.08 ns (``make timing``,
+report ``3_3_detail_func.filter.rpt``), so no stage needs splitting. The
+testbench measures 5 cycles on each phase at TAPS = 8. The node's group-delay budget and the lag window of the delay
 search both rely on that. The valid bit travels beside the data, and all four
 phases of a word are multiplied in one cycle, so one coefficient set serves a
 whole word.
@@ -197,8 +205,9 @@ taken a word later by x(0,1), x(1,2), x(2,3) and x(3,4).
        and the copies that take its sample a word later
      - 8 plus at most 4
    * - Active bank digit
-     - one partial-product row of one multiplier
-     - about 11
+     - one partial-product row of one multiplier, and for phase 0 the
+       ``ACTIVE`` read-back
+     - about 15, 19 for phase 0
    * - Load strobe
      - enable pins of the bank's clock gates
      - at most 20
@@ -207,6 +216,13 @@ The active bank is replicated for each phase, 4 x TAPS x 8 = 256 flops at
 TAPS = 8, or 384 when it holds the Booth digits (four digits of 3 bits). Each
 copy feeds the multipliers of one phase. A single bank would put about 44
 loads on every digit.
+
+The loads of a flop do not grow with TAPS, because a further tap adds operand
+copies and bank digits rather than loads on the existing ones. At TAPS = 8,
+``make check-fanout`` reads at most 19 loads on the final layout, on digits
+of the phase-0 bank: 15 partial-product inputs, 3 inputs of the ``ACTIVE``
+read-back and the scan data input of the next flop on the chain. TAPS = 7
+gave the same 19 on the same kind of flop.
 
 The active bank loads from the shadow bank in one clock, through
 ``peq_clock_gate`` instances whose enable is the load strobe. The strobe then
@@ -289,11 +305,44 @@ requirement. The memory branch bounds the advance. Its clock runs from the
 ``clk`` pin on the west edge to the middle of the channel and fans out to the
 four macros, which takes three buffer stages and about 0.70 ns at the slow
 corner, while the register tree takes about 1.29 ns (see Clock tree budget).
-The advance is therefore set to 0.55 ns at the slow corner, with no delay cells
-in the branch. In release 1.1 the register tree takes 1.37 ns and the advance
-comes out at 0.65 to 0.66 ns. Each delay cell that the clock stage tried in the
-branch took the advance more than 50 ps below the aim, so the branch keeps
-none, and the enables give 0.10 ns of their budget to the larger advance. At the slow corner ``A_DIN`` then needs 1.09 - 0.55 + 0.05 =
+The advance is therefore set to 0.55 ns at the slow corner. Every delay cell
+that the clock stage can add to the branch moves the advance by 0.15 ns or
+more, since a delay cell spread along the branch drives a long wire and a
+buffer at the channel buffer's input drives a large load. The stage
+therefore trims the advance by the drive of the branch buffers instead, and
+keeps the change that brings it nearest the aim. In release 2.0,
+``sg13g2_buf_4`` leaf buffers beside the four macros in place of
+``sg13g2_buf_8`` give 0.56 ns at the clock stage, and the routed layout reads
+0.55 to 0.56 ns at the slow corner and 0.24 to 0.26 ns at the fast one.
+Release 1.1 kept the buffers at full drive and read 0.65 to 0.66 ns. The
+paths that the advance moves keep this slack on the released layout (``make
+report-paths``, run 20):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Check, corner
+     - Worst slack
+     - Endpoint
+   * - Into the macros
+     - setup, slow
+     - +0.734 ns
+     - ``u_sram_tx0.u_macro/A_MEN``
+   * - Macro to read register
+     - setup, slow
+     - +0.513 ns
+     - ``u_sram_tx1.rdata[0]``
+   * - Into the macros
+     - hold, fast
+     - +0.086 ns
+     - ``u_sram_fb1.u_macro/A_DIN[1]``
+   * - Macro to read register
+     - hold, fast
+     - +1.493 ns
+     - ``u_sram_fb0.rdata[43]``
+
+At the aim, ``A_DIN`` needs 1.09 - 0.55 + 0.05 =
 0.59 ns after the launching edge, against about 0.27 ns of flop
 clock-to-output at a light load, and ``A_ADDR`` needs 0.35 ns. At the fast
 corner the advance shrinks with the cell delays of the tree, to about
@@ -514,7 +563,10 @@ stable. The held paths keep a maximum-delay bound in the constraints rather
 than a false path, because they must settle before the synchronized request
 is seen.
 
-The ``clk`` tree is rooted near the die centre. The SRAM clock pins are
+The ``clk`` tree is rooted at the mouth of the passage between the lower
+SRAMs, about 110 um west of the die centre, from where its first branches
+reach the channel, the filter band and the east side without passing round a
+macro. The SRAM clock pins are
 advanced by 0.55 ns, as derived in SRAM timing, and the ``pclk`` tree serves
 the bridge only. Clock gates are ``peq_clock_gate`` around
 ``sg13g2_slgcp_1``, with the scan enable on ``scan_en``. The coefficient
@@ -536,12 +588,12 @@ allow, and its budget is derived from them.
    * - Quantity
      - Figure
    * - ``clk`` sinks
-     - 3,120 flops and 20 clock gates, and the four SRAMs on a branch of
-       their own
+     - 3,278 flops and 20 clock gates at TAPS = 8, and the four SRAMs on a
+       branch of their own
    * - Leaf buffers, at most 8 loads each (the kit's fanout limit)
-     - at least 3,140 / 8 = 393
+     - at least 3,298 / 8 = 413
    * - Branching levels above the leaves at fanout 8
-     - 393, 50, 7, 1, so three levels, plus the leaves and the root buffer
+     - 413, 52, 7, 1, so three levels, plus the leaves and the root buffer
    * - Longest way from the pin to a register
      - from the middle of the west edge to a corner of the east corridor,
        1,532 + 503 = 2,035 um
@@ -563,8 +615,13 @@ size only. A fixed buffer distance of 150 um made it place a repeater every
 22 to 25 levels deep with a mean insertion delay of 3.0 ns. The routed tree
 has 5 to 6 levels. The figures of release 1.0 are in the runs record "Clock
 tree". Release 1.1 builds the tree on estimates that follow the extraction
-rules, which sized its buffers for the longer wires. Its routed figures,
-from the project's clock check in sign-off run 8's ``make signoff``:
+rules, which sized its buffers for the longer wires. At TAPS = 8 the tree
+builder put the root inside the memory channel, and the branches to the
+filter band, which ran round the lower memory row, arrived 0.1 to 0.15 ns
+after the others once routed. The clock stage therefore moves the root to
+the passage between the lower memories. The routed figures below are from
+the project's clock check (``make check-clocks``) on the final layout of
+release 2.0, run 20, with those of release 1.1 (sign-off run 8) in brackets.
 
 .. list-table::
    :header-rows: 1
@@ -573,17 +630,22 @@ from the project's clock check in sign-off run 8's ``make signoff``:
      - Slow corner
      - Fast corner
    * - Mean insertion delay of the registers
-     - 1.37 ns
-     - 0.60 ns
+     - 1.25 ns (1.37 ns)
+     - 0.54 ns (0.60 ns)
    * - Skew between registers
-     - 0.13 ns
-     - 0.07 ns
+     - 0.20 ns (0.13 ns)
+     - 0.12 ns (0.07 ns)
    * - Spread of the port registers
-     - 0.12 ns
-     - 0.06 ns
+     - 0.19 ns (0.12 ns)
+     - 0.12 ns (0.06 ns)
    * - SRAM clock advance
-     - 0.65 to 0.66 ns
-     - 0.30 to 0.31 ns
+     - 0.55 to 0.56 ns (0.65 to 0.66 ns)
+     - 0.24 to 0.26 ns (0.30 to 0.31 ns)
+
+The skew of release 2.0 lies within the 0.25 ns budget but above that of
+release 1.1. With the root moved, the balance has turned over: by unit mean,
+the filter's registers are now clocked first and the register file's in the
+north-east last, about 0.1 ns apart at the slow corner.
 
 Resets
 ~~~~~~
@@ -701,8 +763,15 @@ repairs and the memory clock branch then added about 23% of the cell area,
 not 15%, so the floorplan sizes the core for the netlist's area grown by 24%
 plus the SRAMs, at 53%. That gave a core of 266 rows of 3,171 sites
 (1,522.08 x 1,005.48 um) inside a die of 1,542.24 x 1,028.16 um
-(1,585,669 um2, ratio 1.5000), which was fixed at RTL freeze. The final
-layout fills it to 51.8% (runs record "Sign-off runs").
+(1,585,669 um2, ratio 1.5000), which was fixed at RTL freeze. The channel
+between the memory rows was sized in the same way, from the area of the
+capture unit, the estimator and the LMS, to 349.8 um, and it is fixed too,
+because the rows place the west-edge pins. At TAPS = 8 the netlist has
+27,350 cells and 3,376 flops, 446,841 um2 with scan flops, and would ask for
+a core of 271 rows of 3,230 sites and a channel of 357.0 um. Release 2.0
+keeps the outline and channel of release 1.0, so the pins are unchanged, and
+its final layout fills the core to 50.2%, below the 53% target (runs record
+"Release 2.0 at eight taps").
 
 Regions
 ~~~~~~~
@@ -712,10 +781,10 @@ Regions
 
    * - Region
      - Contents
-   * - South band, full width, about half the height
-     - the filter, flowing west to east, with the four phase strips stacked
-       north to south, each holding its own coefficient banks, and the shadow
-       bank on the north side of the band
+   * - South band, full width, about 40% of the height
+     - the filter in the band's middle and east thirds, its four phases side
+       by side from phase 3 in the west to phase 0 in the north-east, each
+       with its own coefficient banks, and the west third under TX1 empty
    * - North-west
      - the SRAM sandwich, with the capture unit, the estimator and the LMS in
        the channel between its rows
@@ -730,7 +799,7 @@ reads the final database, takes each region's box from the macros, their
 halos and the return-path pins, and counts a cell where its centre lies.
 Cells that the layout tool added (port, repair and hold buffers) count as
 other, and the clock tree counts apart. The figures are from the final layout
-of release 1.1 (commit 66ceaab).
+of release 2.0 (run 20).
 
 .. list-table::
    :header-rows: 1
@@ -740,34 +809,79 @@ of release 1.1 (commit 66ceaab).
      - Share
      - Largest parts (um2)
    * - South band
-     - 177,993
-     - 38.7%
-     - filter 163,363, other 10,834, clock tree 3,788
+     - 203,554
+     - 41.9%
+     - filter 187,594, other 11,852, clock tree 4,108
    * - North-west, the sandwich and its channel
-     - 221,711
-     - 48.3%
-     - LMS 92,778, estimator 72,843, capture 28,785, other 21,648, clock
-       tree 5,166
+     - 226,617
+     - 46.7%
+     - LMS 95,657, estimator 73,249, capture 28,793, other 22,941, clock
+       tree 5,331
    * - North-east
-     - 44,422
-     - 9.7%
-     - register file and bridge 34,802, filter 4,460, other 3,168, clock
-       tree 1,992
+     - 40,775
+     - 8.4%
+     - register file and bridge 34,468, other 3,201, clock tree 1,981,
+       filter 1,119
    * - East corridor
-     - 15,321
-     - 3.3%
-     - pass-through 12,320, other 2,707
+     - 14,669
+     - 3.0%
+     - pass-through 12,320, other 2,123
    * - Total
-     - 459,446
+     - 485,615
      -
      -
 
-The filter does not fill the south band. It gathers in the band's east two
-thirds, between its input registers and the transmit-out pins on the east
-edge, and about 4,500 um2 of it stands east of FB1 in the north-east box.
-The west third of the band, under TX1, holds no cells. The runs record
-"Filter placement" gives the pulls that put it there, and guides that spread
-it over the band lengthened its wires and raised the power.
+The report also splits the filter's share of the band into thirds of its
+width and gives the spread of each phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Filter part
+     - Cell area (um2)
+     - Middle 80% of its area, x (um)
+     - Middle 80% of its area, y (um)
+   * - West third of the band
+     - 0
+     -
+     -
+   * - Middle third
+     - 83,802
+     -
+     -
+   * - East third
+     - 103,793
+     -
+     -
+   * - Phase 3
+     - 40,483
+     - 655 to 825
+     - 112 to 342
+   * - Phase 2
+     - 40,601
+     - 841 to 1,012
+     - 43 to 270
+   * - Phase 1
+     - 40,390
+     - 1,031 to 1,266
+     - 77 to 240
+   * - Phase 0
+     - 40,505
+     - 1,050 to 1,330
+     - 255 to 406
+
+The plan stacked four phase strips across the full width of the band. The
+layout instead places the phases side by side in the band's middle and east
+thirds, and this page describes that layout. Each phase is a block of its own
+with almost no wires to the others, so the placer packs it at the placement
+density around its own operand copies and banks. The filter's external nets
+then pull the whole filter east and north, towards its output pins on the
+east edge, the shadow bank in the LMS and the register read-back, and only 41
+transmit inputs pull west (runs record "Filter placement"). A fence that
+spread the filter over the full band lengthened its wires and raised the
+workload power from 42.17 to 44.1 mW, so the plan's band was given up. The
+west third of the band under TX1 holds no cells, which leaves its tracks to
+the nets that run round the west end of the sandwich.
 
 The SRAMs have their pins on the south edge in their own orientation. TX0 and
 FB0 form the top row in that orientation (R0), pins facing south. TX1 and FB1
