@@ -30,7 +30,10 @@ new insertion delay (Hanoi-PEQ integration, Clocks and resets).
 Its design files are those of commit 82cc6c5, whose clean-checkout ``make
 signoff SIGNOFF_ARGS=--record`` (sign-off run 11) gave SIGNOFF PASS, with
 every project check passing, and wrote ``runs/signoff.csv``. The release
-commit carries the tag v2.0.
+commit is d85e08e (tag v2.0). Its clean-checkout ``make signoff
+SIGNOFF_ARGS=--release`` (sign-off run 12) gave SIGNOFF PASS under the
+release bars, every project check in the same command passed, and the
+layout was that of run 11 (record "Sign-off runs").
 
 .. list-table::
    :header-rows: 1

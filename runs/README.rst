@@ -314,6 +314,15 @@ timing (record "Release 1.1 area and power recovery"). Records of the runs are t
      - 0 markers
      - 485,615
      - signoff, release-2.0
+   * - Sign-off 12, clean checkout of d85e08e, release 2.0
+     - whole sign-off under the release bars
+     - +0.211
+     - 0
+     - +0.067
+     - 0
+     - 0 markers (main rules)
+     - 485,615
+     - signoff
 
 In runs 12 to 16 global routing left about 500 gcell edges over its
 adjusted capacity, all with free tracks, and none over the real one. Each

@@ -562,3 +562,58 @@ read-back of the views, ``check_pins: PASS``, the scan shift through all 9
 chains (0 wrong bits), the four-state reset run, which read ``ID`` as
 0x50450108, and equivalence of the final netlist with the RTL. The command
 ended with ``signoff: every check passed``.
+
+Sign-off run 12 is the release run of 2.0. It was made from a clean checkout
+of commit d85e08e (tag v2.0), the commit that records run 11, by ``make
+signoff SIGNOFF_ARGS=--release`` and took 25 minutes. The flow rebuilt every
+stage into the same final DEF as run 11 (MD5
+6d6689560bf7c85f23024dee8b958313), sign-off applied the release bars, and
+every figure matched ``runs/signoff.csv``:
+
+::
+
+    signoff 1.6d: peq (block, ihp-sg13g2); logs in build/signoff/peq
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  rebuilt      6 of 6 items passed, 2 s
+    PASS  design       14 of 14 items passed, 4 s
+    PASS  size         2 of 2 items passed, 9 s
+    PASS  placement    3 of 3 items passed, 31 s
+    PASS  structure    7 of 7 items passed, 32 s
+    PASS  bench        11 of 11 items passed, 36 s
+    PASS  antenna      1 of 1 items passed, 74 s
+    PASS  crossings    8 of 8 items passed, 82 s
+    PASS  grid         7 of 7 items passed, 85 s
+    PASS  macros       7 of 7 items passed, 104 s
+    PASS  equiv        6 of 6 items passed, 107 s
+    PASS  parasitics   3 of 3 items passed, 108 s
+    PASS  electrical   19 of 19 items passed, 109 s
+    PASS  slack        36 of 36 items passed, 110 s
+    PASS  corners      12 of 12 items passed, 111 s
+    PASS  coverage     3 of 3 items passed, 124 s
+    PASS  gatesim      14 of 14 items passed, 242 s
+    PASS  constrained  19 of 19 items passed, 243 s
+    PASS  clocks       16 of 16 items passed, 243 s
+    PASS  exceptions   3 of 3 items passed, 244 s
+    PASS  sdc          21 of 21 items passed, 245 s
+    PASS  mutants      2 of 2 items passed, 313 s
+    PASS  power        4 of 4 items passed, 324 s
+    PASS  rtl          7 of 7 items passed, 433 s
+    PASS  ir           2 of 2 items passed, 549 s
+    PASS  lvs          10 of 10 items passed, 725 s
+    PASS  drc          3 of 3 items passed, 858 s
+    PASS  routing      6 of 6 items passed, 1264 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        8 of 8 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS peq: 31 passed; not applicable: frozen, levels, faults
+
+Under ``--release`` sign-off ran the kit's main DRC rules (590), where run 11
+ran the main and extra rules (862) on the same layout, both with 0 markers.
+The project's checks in the same command all passed, ``check_pins: PASS``
+among them, and the command ended with ``signoff: every check passed``.
+``make ci`` from a fresh clone of the same commit with an empty HOME printed
+``ci: 5 passed, 0 failed`` in 4.6 minutes, while run 12 shared the machine. A
+clean checkout of tag v1.1 (commit 5a6b8cd) rebuilt its final DEF byte for
+byte with ``make final`` (MD5 11aa0a46f655c6dfd128c15a98451430).
