@@ -211,7 +211,7 @@ check-views: $(VIEW_FILES) $(BUILD)/6_final.gds
 
 # Compare the pins with those of release 1.0
 # A later release must stay a drop-in replacement, so its abstract keeps every pin's name,
-# direction, layer and shape. Commit 9b574a4 is release 1.0 (tag v1.0).
+# direction, layer and shape. Commit 9b574a4 is release 1.0.
 RELEASED_LEF := 9b574a4:views/peq_top.lef
 
 check-pins: $(VIEWS)/peq_top.lef

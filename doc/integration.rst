@@ -337,9 +337,10 @@ Hand-off views
 ``build/flow/views`` and ``build/flow``. The small text views are also
 committed in ``views/``, each with a first line that says so, and sign-off
 compares them with a rebuild. ``make check-views`` reads every view back as
-an integrator would. Releases 1.1 and 2.0 are drop-in replacements for 1.0:
-``make check-pins`` finds the outline and every pin's name, direction, layer
-and shape in their LEF equal to those of 1.0. The Liberty arcs, the clock
+an integrator would. Releases 1.1 (commit 5a6b8cd) and 2.0 (commit d85e08e)
+are drop-in replacements for release 1.0 (commit 9b574a4): ``make
+check-pins`` finds the outline and every pin's name, direction, layer and
+shape in their LEF equal to those of 1.0. The Liberty arcs, the clock
 insertion delay above and the obstructions differ, so rerun your timing on
 the new views.
 

@@ -1,6 +1,39 @@
 Hanoi-PEQ release notes
 =======================
 
+Each release of Hanoi-PEQ is named by its commit on the ``main`` branch. The
+design commit holds the design files that the record run (``make signoff
+SIGNOFF_ARGS=--record``) judged from a clean checkout. The release commit
+follows with that run's record and the release notes, and the release run
+(``SIGNOFF_ARGS=--release``) rebuilt it from a clean checkout and judged it
+under the release bars. Both runs of each release built the same final DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Design commit
+     - Release commit
+     - Sign-off runs
+   * - 2.0
+     - 82cc6c5
+     - d85e08e
+     - run 11 (``--record``), SIGNOFF PASS with 30 checks passed, and
+       run 12 (``--release``), SIGNOFF PASS with 31 checks passed and every
+       recorded figure matched
+   * - 1.1
+     - 66ceaab
+     - 5a6b8cd
+     - run 8 (``--record``), SIGNOFF PASS with 30 checks passed, and
+       run 9 (``--release``), SIGNOFF PASS with 31 checks passed and every
+       recorded figure matched
+   * - 1.0
+     - bcffded
+     - 9b574a4
+     - run 5 (``--record``), SIGNOFF PASS with 30 checks passed, and
+       run 6 (``--release``), SIGNOFF PASS with 31 checks passed and every
+       recorded figure matched
+
 Release 2.0
 -----------
 
@@ -30,7 +63,7 @@ new insertion delay (Hanoi-PEQ integration, Clocks and resets).
 Its design files are those of commit 82cc6c5, whose clean-checkout ``make
 signoff SIGNOFF_ARGS=--record`` (sign-off run 11) gave SIGNOFF PASS, with
 every project check passing, and wrote ``runs/signoff.csv``. The release
-commit is d85e08e (tag v2.0). Its clean-checkout ``make signoff
+commit is d85e08e. Its clean-checkout ``make signoff
 SIGNOFF_ARGS=--release`` (sign-off run 12) gave SIGNOFF PASS under the
 release bars, every project check in the same command passed, and the
 layout was that of run 11 (record "Sign-off runs").
@@ -111,7 +144,7 @@ cell area falls by 10% and the workload's power by 5.4%.
 Its design files are those of commit 66ceaab, whose clean-checkout ``make
 signoff SIGNOFF_ARGS=--record`` (sign-off run 8) gave SIGNOFF PASS, with
 every project check passing, and wrote ``runs/signoff.csv``. The release
-commit is 5a6b8cd (tag v1.1). Its clean-checkout ``make signoff
+commit is 5a6b8cd. Its clean-checkout ``make signoff
 SIGNOFF_ARGS=--release`` (sign-off run 9) gave SIGNOFF PASS under the
 release bars, every project check in the same command passed, and the
 layout was that of run 8 (record "Sign-off runs").

@@ -42,11 +42,12 @@ an example at TAPS = 8 unless they name another TAPS.
 Both layouts were built by the same flow, and the runs record "Trial size"
 gives their area, power and slack. TAPS 9 could only lie nearer if TAPS 8
 fell more than half a tap's cells (about 1,100) short of the plan, so it was
-not built. Releases 1.0 and 1.1 used TAPS = 7, which the first trial chose
-from counts at placement, when the flow still added about 4,700 repair
-buffers. The released layout holds 31,061 placed cells, because its floorplan
-keeps the memory channel of release 1.0 (see Outline) and its clock tree is
-rooted differently.
+not built. Releases 1.0 (commit 9b574a4) and 1.1 (commit 5a6b8cd) used
+TAPS = 7, which the first trial chose from counts at placement, when the flow
+still added about 4,700 repair buffers. The layout of release 2.0 (commit
+d85e08e) holds 31,061 placed cells, because its floorplan keeps the memory
+channel of release 1.0 (see Outline) and its clock tree is rooted
+differently.
 
 Data flow
 ---------

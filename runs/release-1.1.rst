@@ -217,7 +217,7 @@ wire now that no repair buffer stands behind it.
 Release 1.0
 -----------
 
-Tag v1.0 still builds as it did. A clean checkout of commit 9b574a4, rebuilt
+Release 1.0 still builds as it did. A clean checkout of commit 9b574a4, rebuilt
 by ``make final`` with the same tools, gave the final DEF of sign-off runs 5
 and 6 (MD5 e00bf8c11c95478682039dc75779da40) in 3.7 minutes.
 

@@ -445,7 +445,7 @@ bits), the four-state reset run and equivalence of the final netlist with
 the RTL. The command ended with ``signoff: every check passed``.
 
 Sign-off run 9 is the release run of 1.1. It was made from a clean checkout
-of commit 5a6b8cd (tag v1.1), the commit that records run 8, by ``make
+of commit 5a6b8cd, the commit that records run 8, by ``make
 signoff SIGNOFF_ARGS=--release`` and took 22 minutes. The flow rebuilt every
 stage into the same final DEF as run 8 (MD5 11aa0a46f655c6dfd128c15a98451430),
 sign-off applied the release bars, and every figure matched
@@ -564,7 +564,7 @@ chains (0 wrong bits), the four-state reset run, which read ``ID`` as
 ended with ``signoff: every check passed``.
 
 Sign-off run 12 is the release run of 2.0. It was made from a clean checkout
-of commit d85e08e (tag v2.0), the commit that records run 11, by ``make
+of commit d85e08e, the commit that records run 11, by ``make
 signoff SIGNOFF_ARGS=--release`` and took 25 minutes. The flow rebuilt every
 stage into the same final DEF as run 11 (MD5
 6d6689560bf7c85f23024dee8b958313), sign-off applied the release bars, and
@@ -615,5 +615,5 @@ The project's checks in the same command all passed, ``check_pins: PASS``
 among them, and the command ended with ``signoff: every check passed``.
 ``make ci`` from a fresh clone of the same commit with an empty HOME printed
 ``ci: 5 passed, 0 failed`` in 4.6 minutes, while run 12 shared the machine. A
-clean checkout of tag v1.1 (commit 5a6b8cd) rebuilt its final DEF byte for
-byte with ``make final`` (MD5 11aa0a46f655c6dfd128c15a98451430).
+clean checkout of commit 5a6b8cd (release 1.1) rebuilt its final DEF byte
+for byte with ``make final`` (MD5 11aa0a46f655c6dfd128c15a98451430).

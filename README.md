@@ -17,12 +17,12 @@ and port budgets. The layout is 1542.24 x 1028.16 um with 31,061 placed cells
 and four SRAMs. Its design files are those of commit 82cc6c5, whose
 clean-checkout `make signoff SIGNOFF_ARGS=--record` (sign-off run 11) gave
 SIGNOFF PASS with every project check passing and wrote `runs/signoff.csv`.
-The release commit is d85e08e (tag v2.0), and its clean-checkout `make
-signoff SIGNOFF_ARGS=--release` (sign-off run 12) gave SIGNOFF PASS under the
-release bars, with every project check passing and every recorded figure
-matched. Later commits change only records and notes. Release 1.1 is commit 5a6b8cd (tag
-v1.1) and release 1.0 commit 9b574a4 (tag v1.0), and each still rebuilds its
-own final layout byte for byte. The [release notes](doc/release_notes.rst)
+The release commit is d85e08e, and its clean-checkout `make signoff
+SIGNOFF_ARGS=--release` (sign-off run 12) gave SIGNOFF PASS under the release
+bars, with every project check passing and every recorded figure matched.
+Later commits change only records and notes. Release 1.1 is commit 5a6b8cd
+and release 1.0 commit 9b574a4, and each still rebuilds its own final layout
+byte for byte. The [release notes](doc/release_notes.rst)
 list what changed and why, the [interface](doc/interface.rst) gives what
 software sees at eight taps, and the [integration notes](doc/integration.rst)
 tell a chip team how to place the block.
