@@ -339,7 +339,7 @@ FORCE:
 # Continuous integration
 # Each step runs even when an earlier one fails, and the last line counts them.
 CI_OUT := build/ci
-CI_STEPS := ci-bench bench-settle ci-flow equivalence ci-early
+CI_STEPS := ci-bench bench-settle bench-settle-fault ci-flow equivalence ci-early
 
 .PHONY: ci ci-bench ci-early
 

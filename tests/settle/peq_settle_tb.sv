@@ -11,6 +11,7 @@ module peq_settle_tb;
   localparam int LOAD_DELAY = 32;
   localparam int LAST_STOP = 3;
   localparam int ERROR_LIMIT = 20;
+  localparam int ACCESS_EDGES = 100;
 
   // Smallest value for correct training, default and largest, then 0 and 1,
   // which both start the capture in the cycle after the load, and 2, the
@@ -23,6 +24,7 @@ module peq_settle_tb;
   localparam logic [11:0] CTRL = 12'h004;
   localparam logic [11:0] STATUS = 12'h00C;
   localparam logic [11:0] UPDATE_COUNT = 12'h018;
+  localparam logic [11:0] MEM_HIGH = 12'h01C;
   localparam logic [11:0] UPDATE_START_TIME = 12'h02C;
   localparam logic [11:0] UPDATE_DONE_TIME = 12'h030;
   localparam logic [11:0] TX_MEM = 12'h400;
@@ -106,6 +108,32 @@ module peq_settle_tb;
     fb_in_data <= 48'(edge_count + 2);
   end
 
+  // Expect the driven words as the capture memories keep them
+  function automatic logic [47:0] tx_stimulus(longint stamp);
+    return {7'd0, 1'b1, 40'(stamp)};
+  endfunction
+
+  function automatic logic [47:0] fb_stimulus(longint stamp);
+    return 48'(stamp);
+  endfunction
+
+  // Note the edge that releases the core reset
+  // The core leaves reset on the second clk edge after rst_n rises, and CYCLE
+  // reads 0 in the cycle that this edge starts. While CYCLE reads c the port
+  // registers therefore hold the word stamped release_edge + c, which places
+  // every capture without the offset measured on capture 1.
+  longint release_edge = 0;
+  int edges_after_reset = 2;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      edges_after_reset <= 0;
+    end else if (edges_after_reset < 2) begin
+      edges_after_reset <= edges_after_reset + 1;
+      if (edges_after_reset == 1) release_edge <= edge_count + 1;
+    end
+  end
+
   // APB master
   logic apb_request = 1'b0;
   logic apb_request_write = 1'b0;
@@ -181,6 +209,31 @@ module peq_settle_tb;
     if (errors >= ERROR_LIMIT) finish_run();
   endfunction
 
+  // Check the release edge at the filter output
+  // The reset coefficients pass every word unchanged, so word release_edge
+  // leaves as zeros and the next word leaves five edges after it enters.
+  int release_checks = 0;
+
+  always @(posedge clk) begin
+    if (release_edge > 0 && edge_count == release_edge + 5) begin
+      release_checks <= release_checks + 1;
+      if (tx_out_valid !== 1'b0 || tx_out_data !== '0) begin
+        fail($sformatf("filter output %h, valid %b, after edge %0d, where word %0d leaves as zeros",
+                       tx_out_data, tx_out_valid, edge_count, release_edge));
+      end
+    end
+    if (release_edge > 0 && edge_count == release_edge + 6) begin
+      release_checks <= release_checks + 1;
+      if (tx_out_valid !== 1'b1 || tx_out_data !== 40'(release_edge + 1)) begin
+        fail($sformatf("filter output %h, valid %b, after edge %0d, not the first word %0d after the reset",
+                       tx_out_data, tx_out_valid, edge_count, release_edge + 1));
+      end else begin
+        note($sformatf("core reset released on edge %0d, word %0d is the first to leave the filter",
+                       release_edge, release_edge + 1));
+      end
+    end
+  end
+
   // Stop a run that hangs, with a limit that grows once TAPS is known
   longint edge_limit = 20000;
 
@@ -241,6 +294,7 @@ module peq_settle_tb;
   longint stamp_offset = 0;
   longint period_seen = 0;
   int intervals = 0;
+  int placed = 0;
 
   // Keep the value farthest from its target, the first one on a tie
   function automatic longint farther(longint value, longint kept, longint target, bit first);
@@ -276,6 +330,57 @@ module peq_settle_tb;
     note($sformatf("ID %h, TAPS %0d, one update every %0d cycles", id, taps, period));
   endtask
 
+  // Place the capture in the read pair among the stimulus words
+  // Word 0 of the transmit memory names the stimulus word that began the
+  // capture, and every later word of both memories must follow it in order.
+  task automatic place_capture(input int settle, input int capture, input longint cycle);
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [47:0] tx_word;
+    logic [47:0] fb_word;
+    longint first;
+    longint expected;
+    int wrong;
+
+    if (release_edge <= 0) begin
+      fail($sformatf("SETTLE %0d: capture %0d cannot be placed, the reset release was not seen", settle, capture));
+      return;
+    end
+
+    // Read every word of both memories, with the time-out moved past the reads
+    edge_limit += longint'(CAPTURE_WORDS) * 4 * ACCESS_EDGES;
+    first = 0;
+    wrong = 0;
+    for (int n = 0; n < CAPTURE_WORDS && !finished; n++) begin
+      read_register(TX_MEM + 12'(4 * n), low);
+      read_register(MEM_HIGH, high);
+      tx_word = {high[15:0], low};
+      read_register(FB_MEM + 12'(4 * n), low);
+      read_register(MEM_HIGH, high);
+      fb_word = {high[15:0], low};
+      if (n == 0) first = longint'(tx_word[39:0]);
+      if (tx_word !== tx_stimulus(first + n) || fb_word !== fb_stimulus(first + n)) begin
+        if (wrong == 0) begin
+          fail($sformatf("SETTLE %0d: capture %0d word %0d holds TX %h and FB %h, not stimulus word %0d",
+                         settle, capture, n, tx_word, fb_word, first + n));
+        end
+        wrong++;
+      end
+    end
+    if (finished) return;
+    if (wrong > 1) fail($sformatf("SETTLE %0d: capture %0d has %0d words out of order", settle, capture, wrong));
+
+    // Compare the first word with the reset rule
+    expected = release_edge + cycle;
+    placed++;
+    note($sformatf("SETTLE %0d: capture %0d holds stimulus words %0d to %0d, cycle %0d gives word %0d",
+                   settle, capture, first, first + CAPTURE_WORDS - 1, cycle, expected));
+    if (first != expected) begin
+      fail($sformatf("SETTLE %0d: capture %0d begins on stimulus word %0d, %0d from word %0d of cycle %0d",
+                     settle, capture, first, first - expected, expected, cycle));
+    end
+  endtask
+
   // Run the sequencer until the capture after load `stop` has ended, then
   // clear CONT. The running update finishes and loads, and that capture swaps
   // in as the read pair, where it can be read.
@@ -285,7 +390,9 @@ module peq_settle_tb;
   // the capture wrote it. UPDATE_START_TIME and UPDATE_DONE_TIME are CYCLE
   // values taken in the core, so the APB latency enters neither. Capture 1
   // writes its first word in the cycle of the first read of update 0, which
-  // ties edge numbers to CYCLE, and the run with stop -1 keeps it.
+  // ties edge numbers to CYCLE, and the run with stop -1 keeps it. Each
+  // capture is then placed again from the reset release, because a fault that
+  // moves every capture alike also moves that tie.
   task automatic run_continuous(input int settle, input int stop, inout longint delay_seen,
                                 inout int delays);
     logic [31:0] control;
@@ -405,6 +512,7 @@ module peq_settle_tb;
       end else if (offset != stamp_offset) begin
         fail($sformatf("SETTLE %0d: capture 1 starts %0d cycles from the first read of update 0", settle, offset - stamp_offset));
       end
+      place_capture(settle, 1, longint'(last_start));
     end else begin
       longint start;
       longint delay;
@@ -419,6 +527,7 @@ module peq_settle_tb;
       if (delay != expected) begin
         fail($sformatf("SETTLE %0d: capture %0d starts %0d cycles after load %0d, not %0d", settle, stop + 2, delay, stop, expected));
       end
+      place_capture(settle, stop + 2, load_time[stop] + expected);
     end
   endtask
 
@@ -471,6 +580,9 @@ module peq_settle_tb;
       if (!finished) begin
         if (intervals == 0) fail("no load interval was measured");
         else $display("FIGURE update_period_cycles %0d", period_seen);
+        if (release_checks != 2) fail("the filter output after the reset release was not checked");
+        if (placed != SETTLE_COUNT * (LAST_STOP + 2)) fail($sformatf("%0d captures placed from the reset release", placed));
+        else note($sformatf("%0d captures placed from the reset release on edge %0d", placed, release_edge));
       end
     end
     finish_run();

@@ -36,3 +36,25 @@ bench-settle: $(SETTLE_BINARY)
 	  echo "bench-settle: FAIL (see $(SETTLE_LOG))"; exit 1; \
 	fi; \
 	echo "bench-settle: pass"
+
+# Run the bench on an RTL copy with every capture one cycle late
+# The timeline registers move with the captures, so only the readback of the stimulus words can
+# see this fault. The target passes when the bench fails on the start word.
+SETTLE_FAULT := tests/faults/capture_start_late.patch
+SETTLE_FAULT_BUILD := $(SETTLE_BUILD)-fault
+
+.PHONY: bench-settle-fault
+
+bench-settle-fault:
+	@rm -rf $(SETTLE_FAULT_BUILD) && mkdir -p $(SETTLE_FAULT_BUILD)
+	@cp -r rtl $(SETTLE_FAULT_BUILD)/rtl
+	@patch -s -d $(SETTLE_FAULT_BUILD) -p1 < $(SETTLE_FAULT) || { echo "bench-settle-fault: FAIL, the patch does not apply"; exit 1; }
+	@echo "bench-settle-fault: running the bench on $(SETTLE_FAULT)"
+	@status=0; $(MAKE) --no-print-directory bench-settle SETTLE_RTL_DIR=$(SETTLE_FAULT_BUILD)/rtl \
+	  SETTLE_BUILD=$(SETTLE_FAULT_BUILD)/build > $(SETTLE_FAULT_BUILD)/run.log 2>&1 || status=$$?; \
+	grep -h 'begins on stimulus word' $(SETTLE_FAULT_BUILD)/run.log | head -n 2; \
+	if [ $$status -eq 0 ]; then echo "bench-settle-fault: FAIL, the bench passed on the fault"; exit 1; fi; \
+	if ! grep -q 'BENCH FAIL .*begins on stimulus word' $(SETTLE_FAULT_BUILD)/run.log; then \
+	  tail -n 5 $(SETTLE_FAULT_BUILD)/run.log; echo "bench-settle-fault: FAIL, the bench stopped without a start-word miss"; exit 1; \
+	fi; \
+	echo "bench-settle-fault: pass, the start-word check caught the fault"
