@@ -28,7 +28,7 @@ set known_units {
     u_fir u_lms u_delay_est u_capture u_sequencer u_sram_tx0 u_sram_tx1 u_sram_fb0 u_sram_fb1
     u_regs u_apb_bridge u_passthrough u_core_reset u_apb_reset
 }
-set unit_order [concat $known_units top clock no_load]
+set unit_order [concat $known_units top spare clock no_load]
 
 # Classes of added cells, with the step that adds them
 set added_classes {
@@ -51,6 +51,7 @@ set added_classes {
     clock_tree   {clock tree}
 }
 set synthesized_classes {register clock_gate logic}
+set spare_classes {spare}
 set repair_prefix {^(load_slew|remap|rebuffer|fanout|hold|max_cap|max_length|input|output)[0-9]+$}
 
 # Readable name without the escapes of the database
@@ -113,6 +114,9 @@ proc classify {inst} {
             fail "memory $name has no known unit prefix"
         }
         return [list macro $unit]
+    }
+    if {[string match spare_* $name]} {
+        return {spare spare}
     }
     if {[string match clkbuf_* $name]} {
         return {clock_tree clock}
@@ -357,7 +361,9 @@ foreach inst [array names added] {
 puts "report_added: [dict size $group_members] root nets"
 
 # Sum cells and area by class and by unit
-foreach class [concat $synthesized_classes [dict keys $added_classes]] {
+# The spare groups are neither synthesized nor added by repair, so they count as a class and a
+# unit of their own.
+foreach class [concat $synthesized_classes $spare_classes [dict keys $added_classes]] {
     set class_cells($class) 0
     set class_area($class) 0.0
 }
@@ -378,7 +384,7 @@ foreach inst [array names inst_class] {
     if {$unit ni $unit_order} {
         fail "unit $unit of [plain [$inst getName]] is not known"
     }
-    set side [expr {[info exists added($inst)] ? "added" : "synthesized"}]
+    set side [expr {[info exists added($inst)] || $class in $spare_classes ? "added" : "synthesized"}]
     set area $inst_area($inst)
     incr class_cells($class)
     set class_area($class) [expr {$class_area($class) + $area}]
@@ -479,8 +485,8 @@ puts $out "Cells by class"
 puts $out "Area is the cell's LEF area. Fill, decap, tap and antenna cells and the memories are not in the total."
 puts $out ""
 puts $out [format "%-14s %-12s %7s %7s %12s %7s" class "added by" cells "cells%" "area um2" "area%"]
-foreach class [concat $synthesized_classes [dict keys $added_classes]] {
-    set origin [expr {$class in $synthesized_classes ? "synthesis" : [dict get $added_classes $class]}]
+foreach class [concat $synthesized_classes $spare_classes [dict keys $added_classes]] {
+    set origin [expr {$class in $synthesized_classes ? "synthesis" : ($class in $spare_classes ? "spare cells" : [dict get $added_classes $class])}]
     puts $out [format "%-14s %-12s %7d %6.1f%% %12.1f %6.1f%%" $class $origin $class_cells($class) \
         [expr {100.0 * $class_cells($class) / $total_cells}] $class_area($class) [expr {100.0 * $class_area($class) / $total_area}]]
 }
@@ -492,9 +498,17 @@ foreach class $synthesized_classes {
 }
 puts $out [format "%-14s %-12s %7d %6.1f%% %12.1f %6.1f%%" synthesized "" $synthesized_cells \
     [expr {100.0 * $synthesized_cells / $total_cells}] $synthesized_area [expr {100.0 * $synthesized_area / $total_area}]]
+set spare_cells 0
+set spare_area 0.0
+foreach class $spare_classes {
+    incr spare_cells $class_cells($class)
+    set spare_area [expr {$spare_area + $class_area($class)}]
+}
+puts $out [format "%-14s %-12s %7d %6.1f%% %12.1f %6.1f%%" spare "" $spare_cells \
+    [expr {100.0 * $spare_cells / $total_cells}] $spare_area [expr {100.0 * $spare_area / $total_area}]]
+set layout_area [expr {$total_area - $synthesized_area - $spare_area}]
 puts $out [format "%-14s %-12s %7d %6.1f%% %12.1f %6.1f%%" added "" $added_count \
-    [expr {100.0 * $added_count / $total_cells}] [expr {$total_area - $synthesized_area}] \
-    [expr {100.0 * ($total_area - $synthesized_area) / $total_area}]]
+    [expr {100.0 * $added_count / $total_cells}] $layout_area [expr {100.0 * $layout_area / $total_area}]]
 puts $out [format "%-14s %-12s %7d %7s %12.1f" total "" $total_cells "" $total_area]
 puts $out [format "%-14s %-12s %7d %7s %12.1f" fill "" $fill_count "" $fill_area]
 puts $out [format "%-14s %-12s %7d %7s %12.1f" memories "" $macro_count "" $macro_area]
@@ -502,8 +516,8 @@ puts $out ""
 
 puts $out "Cells by unit"
 puts $out "An added cell counts in the unit of most of its synthesized loads, else in that of its root driver, and a"
-puts $out "clock buffer in the clock. Top holds the top module's own cells, and no_load the added cells that"
-puts $out "have neither a synthesized load nor a synthesized root."
+puts $out "clock buffer in the clock. Top holds the top module's own cells, spare the spare groups, and no_load"
+puts $out "the added cells that have neither a synthesized load nor a synthesized root."
 puts $out ""
 puts $out [format "%-14s %11s %12s %7s %12s %7s %12s %7s" unit synthesized "um2" added "um2" total "um2" "added%"]
 foreach unit $unit_order {
@@ -517,7 +531,7 @@ foreach unit $unit_order {
         $cells $area [expr {100.0 * $unit_area($unit,added) / $area}]]
 }
 puts $out [format "%-14s %11d %12.1f %7d %12.1f %7d %12.1f %6.1f%%" total $synthesized_cells $synthesized_area \
-    $added_count [expr {$total_area - $synthesized_area}] $total_cells $total_area \
+    [expr {$added_count + $spare_cells}] [expr {$total_area - $synthesized_area}] $total_cells $total_area \
     [expr {100.0 * ($total_area - $synthesized_area) / $total_area}]]
 puts $out ""
 
@@ -584,5 +598,5 @@ foreach row [lsort -index 0 $rows] {
 }
 close $out
 puts "report_added: wrote $table_file"
-puts [format "report_added: total %d placed cells of %.1f um2, %d added (%.1f%%) of %.1f um2" $total_cells $total_area \
-    $added_count [expr {100.0 * $added_count / $total_cells}] [expr {$total_area - $synthesized_area}]]
+puts [format "report_added: total %d placed cells of %.1f um2, %d added (%.1f%%) of %.1f um2, %d spare of %.1f um2" \
+    $total_cells $total_area $added_count [expr {100.0 * $added_count / $total_cells}] $layout_area $spare_cells $spare_area]

@@ -14,6 +14,7 @@ NAMED_GROUPS = [
     ("clock network", CLOCK_CLASSES),
     ("registers", ["register"]),
     ("combinational logic", ["logic"]),
+    ("spare cells", ["spare"]),
 ]
 ADDED_ORDER = ["load_slew", "remap", "rebuffer", "fanout", "hold", "max_cap", "max_length", "tie",
                "input", "output", "input_named", "split_tree", "memory_hold"]
@@ -122,7 +123,7 @@ def main():
 
     # Order the groups
     added_classes = [name for name in ADDED_ORDER if name in groups]
-    known = set(ADDED_ORDER) | set(CLOCK_CLASSES) | {"register", "logic", "macro", "fill"}
+    known = set(ADDED_ORDER) | set(CLOCK_CLASSES) | {"register", "logic", "spare", "macro", "fill"}
     added_classes += sorted(name for name in groups if name not in known)
     empty = {"cells": 0, **{part: 0.0 for part in PARTS}}
     group_rows = []

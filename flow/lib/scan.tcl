@@ -54,6 +54,22 @@ proc scan_flops {} {
     return $flops
 }
 
+# Sort the scan flops by the clock that reaches them
+# The clock gates pass their clock, so the flops behind them count with it.
+proc scan_domains {clocks} {
+    set block [ord::get_db_block]
+    set domain_of {}
+    foreach clock $clocks {
+        foreach cell [all_registers -clock $clock -edge_triggered -cells] {
+            set inst [$block findInst [get_full_name $cell]]
+            if {[$inst findITerm SCD] ne "NULL"} {
+                dict set domain_of $inst $clock
+            }
+        }
+    }
+    return $domain_of
+}
+
 # Give an output pin a net, making one if it has none
 proc output_net {iterm} {
     set net [$iterm getNet]

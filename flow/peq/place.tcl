@@ -36,6 +36,108 @@ foreach name {channel registers} {
     odb::dbRegion_destroy $region
 }
 
+# Insert the spare groups
+# The groups go where the registers stand after global placement, so that every register has
+# a group within reach. Their spare flops join the clk chains ahead of the nearest chain flop.
+source flow/lib/scan.tcl
+source flow/lib/spares.tcl
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set points {}
+foreach inst [scan_flops] {
+    set box [$inst getBBox]
+    lappend points [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+}
+set centres [spare_centres $points $spare_reach $spare_pitches]
+puts [format "Place: %d spare groups keep every register within %.1f um at global placement" \
+    [expr {[llength $centres] / 2}] [spare_reach $points $centres]]
+
+# Keep the groups off the memories and their halos
+set core [$block getCoreArea]
+set keep_outs {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        set margin [expr {$spare_clearance * $units}]
+        lappend keep_outs [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+}
+set placed {}
+foreach {x y} $centres {
+    set x [expr {min(max($x * $units, [$core xMin] + $spare_clearance * $units), [$core xMax] - $spare_clearance * $units)}]
+    set y [expr {min(max($y * $units, [$core yMin] + $spare_clearance * $units), [$core yMax] - $spare_clearance * $units)}]
+    foreach box $keep_outs {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+                [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+            lassign [lindex [lsort -real -index 0 $moves] 0] - x y
+        }
+    }
+    lappend placed [expr {$x / $units}] [expr {$y / $units}]
+}
+
+# Find the chain flops that a spare may stand ahead of
+# A synchronizer's second stage must follow its first stage straight, and the pclk chain
+# stays as it is.
+set domain_of [scan_domains {clk pclk}]
+set seconds [dict values [synchronizer_stages $domain_of {rst_n presetn}]]
+set followers {}
+dict for {inst domain} $domain_of {
+    if {$domain eq "clk" && $inst ni $seconds} {
+        lassign [$inst getLocation] x y
+        lappend followers [list $inst [expr {$x / double($units)}] [expr {$y / double($units)}]]
+    }
+}
+
+# Count the registers that each group serves
+set served {}
+foreach {index distance} [spare_nearest $points $placed] {
+    dict incr served $index
+}
+
+# Make each group and splice its flops
+set clock_net [[$block findBTerm clk] getNet]
+set manifest [open $build/reports/spares_inserted.tsv w]
+puts $manifest "group\tname\tmaster\tx_um\ty_um\tregisters"
+set group 0
+foreach {x y} $placed {
+    set registers [expr {[dict exists $served $group] ? [dict get $served $group] : 0}]
+    set flop_count [expr {$registers >= $spare_second_flop ? 2 : 1}]
+    set nearest [lindex [lsort -real -index 1 [lmap entry $followers {
+        list [lindex $entry 0] [expr {hypot([lindex $entry 1] - $x, [lindex $entry 2] - $y)}]
+    }]] 0 0]
+    set enable_net [[$nearest findITerm SCE] getNet]
+    set flops [insert_spare_group $group $x $y $flop_count $spare_flop $spare_gate $spare_logic \
+        $clock_net $enable_net $spare_tie_loads]
+    foreach flop $flops {
+        splice_spare_flop $flop $nearest
+    }
+    set members [lmap inst [$block getInsts] {
+        expr {[string match [format "spare_%02d_*" $group] [$inst getName]] ? $inst : [continue]}
+    }]
+    foreach inst $members {
+        puts $manifest [format "%d\t%s\t%s\t%.2f\t%.2f\t%d" $group [$inst getName] [[$inst getMaster] getName] $x $y $registers]
+    }
+
+    # Let a group that stands in a fence stay there
+    # A fence is closed to other cells, so a group outside its group would be legalized out of it.
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            if {$x * $units >= [$box xMin] && $x * $units < [$box xMax] && $y * $units >= [$box yMin] && $y * $units < [$box yMax]} {
+                foreach inst $members {
+                    [lindex [$region getGroups] 0] addInst $inst
+                }
+                puts "Place: spare group $group joins the fence [$region getName]"
+            }
+        }
+    }
+    incr group
+}
+close $manifest
+puts "Place: $group spare groups inserted, listed in $build/reports/spares_inserted.tsv"
+
 # Part the large trees at the lower memory row
 # Placement buffers a large net without regard to the memories, and its branches then cross
 # the lower row many times over. A tree with loads on both sides of the row is rebuilt with
@@ -53,7 +155,7 @@ proc tree_loads {net} {
         if {[[$iterm getMTerm] getName] in {CLK A_CLK}} {
             return {}
         }
-        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
             set below [tree_loads [[$inst findITerm X] getNet]]
             if {$below eq {}} {
                 return {}

@@ -10,16 +10,7 @@ set block [ord::get_db_block]
 global_placement -density $placement_density
 
 # Sort the scan flops by clock domain
-# The clock gates pass clk, so the flops behind them count with clk.
-set domain_of {}
-foreach clock {clk pclk} {
-    foreach cell [all_registers -clock $clock -edge_triggered -cells] {
-        set inst [$block findInst [get_full_name $cell]]
-        if {[$inst findITerm SCD] ne "NULL"} {
-            dict set domain_of $inst $clock
-        }
-    }
-}
+set domain_of [scan_domains {clk pclk}]
 set flops [scan_flops]
 if {[dict size $domain_of] != [llength $flops]} {
     error "scan: [llength $flops] scan flops, but only [dict size $domain_of] of them are clocked by clk or pclk"

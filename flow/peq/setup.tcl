@@ -86,3 +86,27 @@ set frozen_channel 349.8
 # cells to 75% where they stand, which shortens the wires and their switching power. At 85%
 # global routing overflowed near the channel.
 set placement_density 0.75
+
+# Spare cells
+# Each group holds a scan flop, a second one where it serves 100 registers or more, a clock gate
+# of the design's own type for its flops, and the gates that small fixes take most. Groups are
+# placed so that every register lies within 95 um of one at global placement, and a tie cell
+# takes at most the kit's fanout limit of 8 inputs. The specification's spare cells give the
+# reasons.
+set spare_flop sg13g2_sdfrbpq_1
+set spare_gate sg13g2_slgcp_1
+set spare_logic {
+    sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a22oi_1 sg13g2_a21oi_1 sg13g2_o21ai_1
+    sg13g2_xnor2_1 sg13g2_mux2_1 sg13g2_buf_4
+}
+set spare_second_flop 100
+set spare_reach 95.0
+set spare_pitches {200 190 180 170 160}
+set spare_clearance 15.0
+set spare_tie_loads 8
+
+# Spare gates join the built clk tree on a branch within this reach, with room under the fanout
+# limit, whose arrival plus the gate's own delay at the slow corner lies nearest the registers'
+# mean latency.
+set spare_branch_reach 60.0
+set spare_gate_delay 0.15
