@@ -114,6 +114,7 @@ foreach role {tx0 fb0 tx1 fb1} {
 # The first pattern that matches decides, so the clock tree takes the clock gates out of
 # their units. Cells that the layout tool added or renamed count as other.
 set unit_patterns {
+    spare       {^spare_}
     clock       {^(clkbuf|memory_clock)|\.u_cell$}
     filter      {^u_fir\.}
     capture     {^(u_capture|u_sequencer|u_sram_(tx|fb)[01])\.}

@@ -19,17 +19,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Take the spare clock gates off the clock
-# A spare gate is a sink of its own far from the registers' clusters, so the tree builder would
-# reach each with a branch of its own. They join leaves of the built tree instead.
-set spare_gates {}
-foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]] && [$inst findITerm GCLK] ne "NULL"} {
-        lappend spare_gates $inst
-        [$inst findITerm CLK] disconnect
-    }
-}
-
 # Build the clk and pclk trees
 # Clusters of 8 keep every clock net within the kit's fanout limit. The buffer distance is
 # left to the tree builder, because a fixed 150 um put a repeater every 150 um on each branch
@@ -245,79 +234,6 @@ puts [format "Clock: memory advance %.3f ns at the slow corner with [expr {[llen
 foreach inst $memory_buffers {
     set_dont_touch [get_cells [$inst getName]]
 }
-
-# Hang each spare clock gate on a nearby branch of the clk tree
-# The branch must have room under the fanout limit of 8, and it is within reach where one of its
-# pins is. Of the branches within reach, the one whose
-# arrival plus the gate's delay lies nearest the registers' mean latency is taken, so that the
-# spare flops stay within the skew of the registers, and the nearest one where none is in reach.
-set register_latency [mean_arrival $register_pins]
-set spare_loads {}
-set branches {}
-foreach net [$block getNets] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
-        continue
-    }
-    set loads [llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]
-    set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
-    set points {}
-    foreach iterm [$net getITerms] {
-        lassign [[$iterm getInst] getLocation] x y
-        lappend points [expr {$x / double($units)}] [expr {$y / double($units)}]
-    }
-    lappend branches [list $net $loads $arrival $points]
-}
-foreach gate $spare_gates {
-    lassign [$gate getLocation] x y
-    set x [expr {$x / double($units)}]
-    set y [expr {$y / double($units)}]
-    set best {}
-    set best_cost Inf
-    set nearest {}
-    set nearest_distance Inf
-    foreach branch $branches {
-        lassign $branch net loads arrival points
-        if {[dict exists $spare_loads $net]} {
-            incr loads [dict get $spare_loads $net]
-        }
-        if {$loads >= 8} {
-            continue
-        }
-        set distance Inf
-        foreach {px py} $points {
-            set distance [expr {min($distance, hypot($px - $x, $py - $y))}]
-        }
-        if {$distance < $nearest_distance} {
-            set nearest $net
-            set nearest_distance $distance
-        }
-        set cost [expr {abs($arrival + $spare_gate_delay - $register_latency)}]
-        if {$distance <= $spare_branch_reach && $cost < $best_cost} {
-            set best $net
-            set best_cost $cost
-        }
-    }
-    if {$best eq {}} {
-        set best $nearest
-    }
-    [$gate findITerm CLK] connect $best
-    dict incr spare_loads $best
-    if {$best eq $nearest && $nearest_distance > $spare_branch_reach} {
-        puts [format "Clock: %s joins the nearest branch with room, %.0f um away" [$gate getName] $nearest_distance]
-    }
-}
-estimate_parasitics -placement
-set spare_arrivals {}
-foreach gate $spare_gates {
-    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend spare_arrivals [get_property [get_pins [[$iterm getInst] getName]/CLK] arrival_max_rise]
-        }
-    }
-}
-puts [format "Clock: %d spare gates on the clk tree, their flops at %.3f to %.3f ns against a register mean of %.3f ns" \
-    [llength $spare_gates] [tcl::mathfunc::min {*}$spare_arrivals] [tcl::mathfunc::max {*}$spare_arrivals] $register_latency]
 
 # Buffer the test nets
 # scan_en and test_mode are constant in each mode, so they are named to get their trees.

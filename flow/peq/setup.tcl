@@ -104,9 +104,3 @@ set spare_reach 95.0
 set spare_pitches {200 190 180 170 160}
 set spare_clearance 15.0
 set spare_tie_loads 8
-
-# Spare gates join the built clk tree on a branch within this reach, with room under the fanout
-# limit, whose arrival plus the gate's own delay at the slow corner lies nearest the registers'
-# mean latency.
-set spare_branch_reach 60.0
-set spare_gate_delay 0.15
