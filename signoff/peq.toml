@@ -75,3 +75,7 @@ built = "build/flow/views/*.sdc"
 [[rebuilt]]
 committed = "views/pin_order.cfg"
 built = "build/flow/views/pin_order.cfg"
+
+[[rebuilt]]
+committed = "views/peq_top_spares.txt"
+built = "build/flow/views/peq_top_spares.txt"

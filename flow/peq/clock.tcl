@@ -61,6 +61,57 @@ detailed_placement
 lassign [$inst getLocation] x y
 puts [format "Clock: clk root moved to (%.0f, %.0f) um" [expr {$x / double($units)}] [expr {$y / double($units)}]]
 
+# Keep each first branch on its own side of the lower row
+# The builder can hang a load below the lower memory row on a first branch that starts in the
+# channel above it. That wire then runs round the end of the row and slows every other load of
+# the branch, so such a load moves to the nearest first branch on its own side.
+set row_bottom [lindex $lower_row 0 0]
+set gainers {}
+set firsts {}
+foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    set first [$iterm getInst]
+    if {[$iterm isInputSignal] && [$first findITerm X] ne "NULL"} {
+        lappend firsts $first
+    }
+}
+foreach first $firsts {
+    set first_y [lindex [$first getLocation] 1]
+    foreach iterm [[[$first findITerm X] getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        if {($load_y < $row_bottom) == ($first_y < $row_bottom)} {
+            continue
+        }
+        set nearest ""
+        foreach other $firsts {
+            lassign [$other getLocation] other_x other_y
+            set distance [expr {abs($other_x - $load_x) + abs($other_y - $load_y)}]
+            if {($other_y < $row_bottom) == ($load_y < $row_bottom) && ($nearest eq "" || $distance < $best)} {
+                set nearest $other
+                set best $distance
+            }
+        }
+        if {$nearest ne ""} {
+            $iterm disconnect
+            $iterm connect [[$nearest findITerm X] getNet]
+            puts "Clock: [[$iterm getInst] getName] moved from [$first getName] to [$nearest getName]"
+            lappend gainers $nearest
+        }
+    }
+}
+
+# Give a first branch that gained loads the strongest clock buffer
+# The builder sized it for the loads it had, and a branch with more loads would else run late.
+foreach first [lsort -unique $gainers] {
+    if {[[$first getMaster] getName] ne "sg13g2_buf_16"} {
+        puts "Clock: [$first getName] sized up from [[$first getMaster] getName] to sg13g2_buf_16"
+        $first swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+    }
+}
+detailed_placement
+
 # Hang the memories on a branch of their own
 # The branch starts at the clk port, runs to the middle of the channel between the memory rows
 # and ends in one buffer beside each memory clock pin.

@@ -27,7 +27,12 @@ puts [format "Global route: before repair, setup WNS %.3f ns, hold WNS %.3f ns" 
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.15
-repair_timing -recover_power 100 -setup_margin 0.35
+
+# Recover power down to half a nanosecond of slack
+# These estimates carry the nominal wire capacitance, and the slow corner's extraction adds 12%
+# to it. On the estimator's accumulate paths that cost 0.16 ns on average from here to the final
+# layout, and up to 0.27 ns where recovery left a sg13g2_buf_1 or sg13g2_inv_1 on a long net.
+repair_timing -recover_power 100 -setup_margin 0.5
 repair_timing -hold -hold_margin 0.02
 puts "Global route: [pad_memory_hold 0.10] delay cells at the memory inputs"
 puts "Global route: [pad_port_hold $port_hold_margin] delay cells at the input-port registers"
