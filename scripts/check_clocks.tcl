@@ -87,15 +87,11 @@ proc tree_pins {port} {
 }
 
 # Midway between the early and late arrival of a rising clock edge
-# A pin whose clock the mode holds constant has no finite arrival, and gives an empty time.
 proc latency {pin} {
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
     if {$early eq "" || $late eq ""} {
         error "check_clocks: no clock arrives at [get_full_name $pin]"
-    }
-    if {abs($early) == Inf || abs($late) == Inf} {
-        return ""
     }
     expr {($early + $late) / 2.0}
 }
@@ -117,7 +113,6 @@ foreach {clock port} {clk clk pclk pclk} {
 
     # Sort the sinks into registers and memories
     set register_times {}
-    set held_spares 0
     set port_times {}
     set memory_times {}
     foreach iterm $sinks {
@@ -127,15 +122,6 @@ foreach {clock port} {clk clk pclk pclk} {
             dict set memory_times [$inst getName] [latency $pin]
         } elseif {[$inst findITerm GCLK] eq "NULL" && [[$inst getMaster] isSequential]} {
             set time [latency $pin]
-
-            # Skip the spare flops that their tied-off gates hold in this mode
-            if {$time eq ""} {
-                if {![string match spare_* [$inst getName]]} {
-                    error "check_clocks: the clock at [get_full_name $pin] is held constant in $name"
-                }
-                incr held_spares
-                continue
-            }
             lappend register_times $time
             set cell_name [get_full_name [get_cells -of_objects $pin]]
             if {[dict exists $port_registers $cell_name]} {
@@ -148,9 +134,6 @@ foreach {clock port} {clk clk pclk pclk} {
     }
 
     # Print insertion delay and skew
-    if {$held_spares > 0} {
-        puts "check_clocks: $name $clock: $held_spares spare flops are not clocked in this mode"
-    }
     set mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
     puts [format "check_clocks: %s %s: %d registers, insertion delay %.3f ns mean, %.3f to %.3f ns, skew %.3f ns" \
         $name $clock [llength $register_times] $mean [tcl::mathfunc::min {*}$register_times] \

@@ -176,14 +176,13 @@ proc spare_connect {inst pin net} {
 }
 
 # Insert one spare group at a place
-# The cells are laid in rows around the place and legalized later. Every logic input is tied
-# to a tie cell of the group, no tie cell takes more than tie_loads inputs, the flops are
-# clocked by the group's clock gate, and every output is left open but the flops' and the
-# gate's. Returns the group's flops.
-proc insert_spare_group {group x y flop_count flop_master gate_master logic clock_net enable_net tie_loads} {
+# The cells are laid in rows around the place and legalized later. Every input, the flops'
+# clocks included, is tied to a tie cell of the group, no tie cell takes more than tie_loads
+# inputs, and every output is left open. Returns the group's flops.
+proc insert_spare_group {group x y flop_count flop_master logic tie_loads} {
     set block [ord::get_db_block]
     set prefix [format "spare_%02d" $group]
-    set masters [concat [lrepeat $flop_count $flop_master] [list $gate_master] $logic]
+    set masters [concat [lrepeat $flop_count $flop_master] $logic]
     set width 0.0
     foreach master $masters {
         set width [expr {$width + [[[ord::get_db] findMaster $master] getWidth] / double([$block getDbUnitsPerMicron])}]
@@ -206,24 +205,13 @@ proc insert_spare_group {group x y flop_count flop_master gate_master logic cloc
         }
     }
     set flops [lrange $cells 0 [expr {$flop_count - 1}]]
-    set gate [lindex $cells $flop_count]
-    set gates [lrange $cells [expr {$flop_count + 1}] end]
-
-    # Clock the flops through the group's gate
-    set gated [odb::dbNet_create $block ${prefix}_clock]
-    spare_connect $gate CLK $clock_net
-    spare_connect $gate SCE $enable_net
-    spare_connect $gate GCLK $gated
-    foreach flop $flops {
-        spare_connect $flop CLK $gated
-        spare_connect $flop SCE $enable_net
-    }
+    set gates [lrange $cells $flop_count end]
 
     # Sort the tied inputs by the level they need
-    set low [list [list $gate GATE]]
+    set low {}
     set high {}
     foreach flop $flops {
-        lappend low [list $flop D]
+        lappend low [list $flop CLK] [list $flop D] [list $flop SCD] [list $flop SCE]
         lappend high [list $flop RESET_B]
     }
     set free {}
@@ -273,23 +261,9 @@ proc insert_spare_group {group x y flop_count flop_master gate_master logic cloc
         set_dont_touch [get_nets [$net getName]]
     }
 
-    # Keep the gates and tie cells as they are
-    # The flops and the clock gate stay free, since the tree builder must reconnect their clocks.
-    foreach inst [concat $gates $ties] {
+    # Keep every spare as it is
+    foreach inst [concat $flops $gates $ties] {
         set_dont_touch [get_cells [$inst getName]]
     }
     return $flops
-}
-
-# Splice a spare flop into the scan chain ahead of a chain flop
-# The chain flop's scan data goes to the spare, and the spare's output takes its place.
-proc splice_spare_flop {spare follower} {
-    set block [ord::get_db_block]
-    set scan_data [$follower findITerm SCD]
-    set net [$scan_data getNet]
-    $scan_data disconnect
-    spare_connect $spare SCD $net
-    set output [odb::dbNet_create $block [$spare getName]_scan_out]
-    spare_connect $spare Q $output
-    $scan_data connect $output
 }

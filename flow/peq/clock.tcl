@@ -110,6 +110,81 @@ foreach first [lsort -unique $gainers] {
         $first swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
     }
 }
+
+# Keep each lower branch on its own side of the lower row too
+# A leaf below the row can still take a register of a read strip above it, whose wire then
+# runs round the end of the row and breaks the clock slew limit. Such a load moves to the
+# nearest leaf of the same clock source on its own side that has room under the fanout limit
+# of 8. The source is the first cell upstream that is not a tree buffer. Only leaves, whose
+# loads are registers and clock gates, give or take loads, so that every load keeps its depth
+# in the tree and no branch can feed itself.
+set row_middle [expr {([lindex $lower_row 0 0] + [lindex $lower_row 0 3]) / 2}]
+set row_east [tcl::mathfunc::max [lindex $lower_row 0 2] [lindex $lower_row 1 2]]
+proc row_side {inst} {
+    global row_middle row_east
+    set box [$inst getBBox]
+    expr {([$box yMin] + [$box yMax]) / 2 < $row_middle && ([$box xMin] + [$box xMax]) / 2 < $row_east ? "south" : "north"}
+}
+proc clock_source {inst} {
+    while {[string match clkbuf_* [$inst getName]]} {
+        set driver [[[$inst findITerm A] getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            return port
+        }
+        set inst [$driver getInst]
+    }
+    $inst getName
+}
+set branches {}
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+        continue
+    }
+    set leaf 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]} {
+            set leaf 0
+        }
+    }
+    if {$leaf} {
+        set buffer [$driver getInst]
+        lappend branches [list $net $buffer [clock_source $buffer] [row_side $buffer]]
+    }
+}
+set moved 0
+foreach branch $branches {
+    lassign $branch net buffer source side
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [string match clkbuf_* [[$iterm getInst] getName]] || [row_side [$iterm getInst]] eq $side} {
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        set nearest ""
+        foreach other $branches {
+            lassign $other other_net other_buffer other_source other_side
+            if {$other_source ne $source || $other_side eq $side} {
+                continue
+            }
+            set loads [llength [lmap pin [$other_net getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }]]
+            if {$loads >= 8} {
+                continue
+            }
+            lassign [$other_buffer getLocation] other_x other_y
+            set distance [expr {abs($other_x - $load_x) + abs($other_y - $load_y)}]
+            if {$nearest eq "" || $distance < $best} {
+                set nearest $other_net
+                set best $distance
+            }
+        }
+        if {$nearest ne ""} {
+            $iterm disconnect
+            $iterm connect $nearest
+            incr moved
+        }
+    }
+}
+puts "Clock: $moved loads moved to a branch on their own side of the lower memory row"
 detailed_placement
 
 # Hang the memories on a branch of their own

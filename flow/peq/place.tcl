@@ -38,7 +38,7 @@ foreach name {channel registers} {
 
 # Insert the spare groups
 # The groups go where the registers stand after global placement, so that every register has
-# a group within reach. Their spare flops join the clk chains ahead of the nearest chain flop.
+# a group within reach.
 source flow/lib/scan.tcl
 source flow/lib/spares.tcl
 set block [ord::get_db_block]
@@ -78,42 +78,20 @@ foreach {x y} $centres {
     lappend placed [expr {$x / $units}] [expr {$y / $units}]
 }
 
-# Find the chain flops that a spare may stand ahead of
-# A synchronizer's second stage must follow its first stage straight, and the pclk chain
-# stays as it is.
-set domain_of [scan_domains {clk pclk}]
-set seconds [dict values [synchronizer_stages $domain_of {rst_n presetn}]]
-set followers {}
-dict for {inst domain} $domain_of {
-    if {$domain eq "clk" && $inst ni $seconds} {
-        lassign [$inst getLocation] x y
-        lappend followers [list $inst [expr {$x / double($units)}] [expr {$y / double($units)}]]
-    }
-}
-
 # Count the registers that each group serves
 set served {}
 foreach {index distance} [spare_nearest $points $placed] {
     dict incr served $index
 }
 
-# Make each group and splice its flops
-set clock_net [[$block findBTerm clk] getNet]
+# Make each group
 set manifest [open $build/reports/spares_inserted.tsv w]
 puts $manifest "group\tname\tmaster\tx_um\ty_um\tregisters"
 set group 0
 foreach {x y} $placed {
     set registers [expr {[dict exists $served $group] ? [dict get $served $group] : 0}]
     set flop_count [expr {$registers >= $spare_second_flop ? 2 : 1}]
-    set nearest [lindex [lsort -real -index 1 [lmap entry $followers {
-        list [lindex $entry 0] [expr {hypot([lindex $entry 1] - $x, [lindex $entry 2] - $y)}]
-    }]] 0 0]
-    set enable_net [[$nearest findITerm SCE] getNet]
-    set flops [insert_spare_group $group $x $y $flop_count $spare_flop $spare_gate $spare_logic \
-        $clock_net $enable_net $spare_tie_loads]
-    foreach flop $flops {
-        splice_spare_flop $flop $nearest
-    }
+    insert_spare_group $group $x $y $flop_count $spare_flop $spare_logic $spare_tie_loads
     set members [lmap inst [$block getInsts] {
         expr {[string match [format "spare_%02d_*" $group] [$inst getName]] ? $inst : [continue]}
     }]

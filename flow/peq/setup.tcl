@@ -88,13 +88,11 @@ set frozen_channel 349.8
 set placement_density 0.75
 
 # Spare cells
-# Each group holds a scan flop, a second one where it serves 100 registers or more, a clock gate
-# of the design's own type for its flops, and the gates that small fixes take most. Groups are
-# placed so that every register lies within 95 um of one at global placement, and a tie cell
-# takes at most the kit's fanout limit of 8 inputs. The specification's spare cells give the
-# reasons.
+# Each group holds a scan flop, a second one where it serves 100 registers or more, and the
+# gates that small fixes take most, every input tied. Groups are placed so that every
+# register lies within 95 um of one at global placement, and a tie cell takes at most the
+# kit's fanout limit of 8 inputs. The specification's spare cells give the reasons.
 set spare_flop sg13g2_sdfrbpq_1
-set spare_gate sg13g2_slgcp_1
 set spare_logic {
     sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a22oi_1 sg13g2_a21oi_1 sg13g2_o21ai_1
     sg13g2_xnor2_1 sg13g2_mux2_1 sg13g2_buf_4
