@@ -111,80 +111,64 @@ foreach first [lsort -unique $gainers] {
     }
 }
 
-# Keep each lower branch on its own side of the lower row too
-# A leaf below the row can still take a register of a read strip above it, whose wire then
-# runs round the end of the row and breaks the clock slew limit. Such a load moves to the
-# nearest leaf of the same clock source on its own side that has room under the fanout limit
-# of 8. The source is the first cell upstream that is not a tree buffer. Only leaves, whose
-# loads are registers and clock gates, give or take loads, so that every load keeps its depth
-# in the tree and no branch can feed itself.
-set row_middle [expr {([lindex $lower_row 0 0] + [lindex $lower_row 0 3]) / 2}]
+# Give the far side of a leaf across the lower row a buffer of its own
+# A leaf below the row can still clock registers of a read strip above it, whose wire then
+# runs round the end of the row and breaks the clock slew limit. Those registers get a buffer
+# beside them on the leaf, so that the long wire drives one input.
+set row_bottom [tcl::mathfunc::min [lindex $lower_row 0 0] [lindex $lower_row 1 0]]
+set row_top [tcl::mathfunc::max [lindex $lower_row 0 3] [lindex $lower_row 1 3]]
+set row_west [tcl::mathfunc::min [lindex $lower_row 0 1] [lindex $lower_row 1 1]]
 set row_east [tcl::mathfunc::max [lindex $lower_row 0 2] [lindex $lower_row 1 2]]
 proc row_side {inst} {
-    global row_middle row_east
-    set box [$inst getBBox]
-    expr {([$box yMin] + [$box yMax]) / 2 < $row_middle && ([$box xMin] + [$box xMax]) / 2 < $row_east ? "south" : "north"}
-}
-proc clock_source {inst} {
-    while {[string match clkbuf_* [$inst getName]]} {
-        set driver [[[$inst findITerm A] getNet] getFirstOutput]
-        if {$driver eq "NULL"} {
-            return port
-        }
-        set inst [$driver getInst]
+    global row_bottom row_top row_west row_east
+    lassign [$inst getLocation] x y
+    if {$x < $row_west || $x > $row_east} {
+        return beside
     }
-    $inst getName
+    expr {$y < $row_bottom ? "south" : ($y > $row_top ? "north" : "inside")}
 }
-set branches {}
+set far_leaves {}
 foreach net [$block getNets] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
         continue
     }
+    set side [row_side [$driver getInst]]
+    set far {}
+    if {$side ni {south north}} {
+        continue
+    }
     set leaf 1
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]} {
-            set leaf 0
-        }
-    }
-    if {$leaf} {
-        set buffer [$driver getInst]
-        lappend branches [list $net $buffer [clock_source $buffer] [row_side $buffer]]
-    }
-}
-set moved 0
-foreach branch $branches {
-    lassign $branch net buffer source side
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] || [string match clkbuf_* [[$iterm getInst] getName]] || [row_side [$iterm getInst]] eq $side} {
+        if {![$iterm isInputSignal]} {
             continue
         }
-        lassign [[$iterm getInst] getLocation] load_x load_y
-        set nearest ""
-        foreach other $branches {
-            lassign $other other_net other_buffer other_source other_side
-            if {$other_source ne $source || $other_side eq $side} {
-                continue
-            }
-            set loads [llength [lmap pin [$other_net getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }]]
-            if {$loads >= 8} {
-                continue
-            }
-            lassign [$other_buffer getLocation] other_x other_y
-            set distance [expr {abs($other_x - $load_x) + abs($other_y - $load_y)}]
-            if {$nearest eq "" || $distance < $best} {
-                set nearest $other_net
-                set best $distance
-            }
-        }
-        if {$nearest ne ""} {
-            $iterm disconnect
-            $iterm connect $nearest
-            incr moved
+        set load [$iterm getInst]
+        if {![[$load getMaster] isSequential] || [$load findITerm GCLK] ne "NULL"} {
+            set leaf 0
+        } elseif {[row_side $load] in {south north} && [row_side $load] ne $side} {
+            lappend far $iterm
         }
     }
+    if {$leaf && [llength $far]} {
+        lappend far_leaves [list [[$driver getInst] getName] $far]
+    }
 }
-puts "Clock: $moved loads moved to a branch on their own side of the lower memory row"
+foreach entry $far_leaves {
+    lassign $entry leaf far
+    set x 0.0
+    set y 0.0
+    set pins {}
+    foreach iterm $far {
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        set x [expr {$x + $load_x / double($units) / [llength $far]}]
+        set y [expr {$y + $load_y / double($units) / [llength $far]}]
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $pins] -location [list $x $y] \
+        -buffer_name clkbuf_row_$leaf -net_name clknet_row_$leaf
+    puts [format "Clock: %d loads of %s across the lower memory row get a buffer at (%.0f, %.0f) um" [llength $far] $leaf $x $y]
+}
 detailed_placement
 
 # Hang the memories on a branch of their own
