@@ -347,15 +347,25 @@ foreach clock {clk pclk} {
         }
     }
 }
+# Collect the scan flops
+# The spare flops stay off the chains with their scan pins tied, and make report-spares checks
+# them, so they are counted apart.
 set scan_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] ne "NULL"} {
+    if {[$inst findITerm SCD] eq "NULL"} {
+        continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_flops
+    } else {
         lappend scan_flops $inst
     }
 }
+puts "check_floorplan: $spare_flops spare flops left off the chains"
 set flops_total 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isSequential] && [$inst findITerm D] ne "NULL"} {
+    if {[[$inst getMaster] isSequential] && [$inst findITerm D] ne "NULL" && ![string match spare_* [$inst getName]]} {
         incr flops_total
     }
 }

@@ -91,12 +91,20 @@ proc clock_port {iterm} {
 }
 
 # Collect the scan flops
+# The spare flops stay off the chains with their scan pins tied, so they are counted apart.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] ne "NULL"} {
+    if {[$inst findITerm SCD] eq "NULL"} {
+        continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_flops
+    } else {
         incr scan_flops
     }
 }
+puts "scan_chains: $spare_flops spare flops left off the chains"
 set scan_in [$block findBTerm "scan_in\[0\]"]
 if {$scan_flops == 0 || $scan_in eq "NULL"} {
     error "scan_chains: $netlist has $scan_flops scan flops and [expr {$scan_in eq "NULL" ? "no" : "a"}] scan_in port"
