@@ -7,7 +7,8 @@ concrete cases through it and recomputed its budgets, and each row below is a
 fault shown by a failing case. Rows R10 to R13 come from a second reading of
 the plan, and their outcomes are fixed in the Hanoi-PEQ interface. The last
 column names the bench run or flow run that covers each row. Rows R14 to R16
-were added for release 2.0, which raised TAPS from 7 to 8.
+were added for release 2.0, which raised TAPS from 7 to 8, and rows R17 to
+R21 for release 2.1, which added spare cells.
 
 .. list-table::
    :header-rows: 1
@@ -208,6 +209,61 @@ were added for release 2.0, which raised TAPS from 7 to 8.
      - None needed, since 255 lies far below 1,761.
      - settling bench (``make bench-settle``) at SETTLE 0, 1, 2, 21, 32 and
        255, which asserts the period and the capture start for each
+   * - R17
+     - The layout had no spare cells, so any fix after the base layers are
+       fixed needed new base layers for all four instances.
+     - A one-gate fix in the register file after tape-out. With no placed,
+       powered spare within reach, it cannot be made in metal.
+     - high
+     - 40 spare groups among the registers, each with a spare scan flop
+       (two in dense groups), nine gates and tie cells, 577 cells in all.
+       Every register lies within 97.5 um of a spare flop.
+     - ``make report-spares`` in sign-off run 14's ``make signoff``, which
+       fails on a removed, resized, untied or loaded spare; ``make
+       report-spares-fault`` saw it fail on each
+   * - R18
+     - A spare flop kept in the clock tree and the chains must not cost
+       timing checks or power.
+     - Spare flops behind tied-off clock gates on the chains left the next
+       scan inputs untimed (sign-off run 13), and off the chains the gates
+       took the workload to 44.22 mW, over the goal (flow run 29).
+     - medium
+     - The spare flops' clocks are tied low, so they are in neither the tree
+       nor the chains. A fix connects CLK to a nearby leaf in metal.
+     - sign-off run 14 (constrained, clocks, power) and ``make
+       report-spares``
+   * - R19
+     - Setup in ``func`` fell from +0.272 ns (1.1) to +0.211 ns (2.0) on the
+       delay estimator's accumulate.
+     - Power recovery after global route judges on nominal wire
+       capacitance and took a fanout buffer on the feedback bus down to
+       ``sg13g2_buf_1`` on a 539 um net, 0.4 ns slower once extracted.
+     - medium
+     - Recovery stops at 0.5 ns of slack, which raised sign-off's setup
+       slack from +0.230 to +0.305 ns on the same spare layout.
+     - flow runs 19, 20 and 26 (record "Release 2.1"), sign-off run 14
+   * - R20
+     - Clock skew rose from 0.134 ns (1.1) to 0.200 ns (2.0), with the
+       register file about 0.1 ns late.
+     - The register file's first branch also carried a load below the lower
+       memory row, whose wire ran round the end of FB1.
+     - medium
+     - The clock stage moves such loads to a first branch on their own side
+       and sizes a branch that gained loads up, 0.159 ns in run 28. Leaves
+       that reach read registers across the row now add a buffer stage,
+       and the final skew is 0.27 ns, over budget (open).
+     - flow runs 27, 28 and 35, ``make check-clocks`` and sign-off run 14
+   * - R21
+     - The settling bench anchored its capture times on the timeline, so a
+       fault that moved every capture the same way against ``CYCLE``
+       passed.
+     - The sequencer's capture start one cycle late. The 2.0 bench passed
+       it at every SETTLE value.
+     - medium
+     - The bench reads each capture back and checks its first word against
+       the stimulus word that the reset rule gives.
+     - ``make bench-settle-fault`` in CI, which plants that fault and
+       passes only when the bench fails on the start word
 
 Minor note. Register bit x(3,0), the newest sample of a word, feeds four
 operand copies (x(0,1), x(1,2), x(2,3) and x(3,4)) and not two, as the plan

@@ -127,22 +127,22 @@ clocks early on purpose, and the maximum is that of the registers.
      - Fast, minimum
      - Fast, maximum
    * - ``clk``
-     - 0.57 ns
-     - 1.26 ns
-     - 0.25 ns
-     - 0.59 ns
+     - 0.54 ns
+     - 1.30 ns
+     - 0.24 ns
+     - 0.60 ns
    * - ``pclk``
      - 0.33 ns
-     - 0.34 ns
+     - 0.33 ns
      - 0.15 ns
-     - 0.16 ns
+     - 0.15 ns
 
 Balance the ``clk`` pin of each instance as a sink with the maximum figure,
 so that the block's registers are clocked together with the chip's. The
-block's own registers spread over 0.20 ns at slow and 0.12 ns at fast around
-their mean of 1.25 ns and 0.54 ns (the clock check in sign-off run 11's
-``make signoff``). Release 1.1 had 1.30 ns at the slow maximum and 0.55 ns at
-the slow minimum, so rebalance the ``clk`` pins when you move to 2.0.
+block's own registers spread over 0.27 ns at slow and 0.13 ns at fast around
+their mean of 1.22 ns and 0.53 ns (the clock check in sign-off run 14's
+``make signoff``). Release 2.0 had 1.26 ns at the slow maximum and 0.57 ns at
+the slow minimum, so rebalance the ``clk`` pins when you move to 2.1.
 
 Port timing
 -----------
@@ -206,8 +206,8 @@ on the setup and hold arcs, which lose the 5% of the block's own tree. Leave
 that margin at the port registers, about 0.06 ns at slow. ``make
 check-views`` compares the models' clock-to-output on ``tx_out_data`` and
 ``rp_out_data`` with flat timing of the final layout, both read with the
-block's 5% derate, and fails beyond 5%. For release 2.0 they agree within
-+1.2% at slow and +1.8% at fast (sign-off run 11's ``make signoff``).
+block's 5% derate, and fails beyond 5%. For release 2.1 they agree within
++1.3% at slow and +1.8% at fast (sign-off run 14's ``make signoff``).
 
 The filter output ``tx_out_data`` follows ``tx_in_data`` by exactly 5 cycles
 on all four phases, and ``rp_out_data`` follows ``rp_in_data`` by exactly 2
@@ -255,6 +255,9 @@ full scan with 9 chains. Each chain is in one clock domain, enters on
      - ``pclk``
      - 78 flops
 
+The chains are those of release 2.0. The spare flops are not on them (see
+Spare cells and metal-only changes).
+
 While ``test_mode`` is high the reset synchronizers pass ``rst_n`` and
 ``presetn`` straight through to every flop, and the SRAMs are disabled. A flop
 held in reset cannot shift, so keep both resets high for the whole of shift
@@ -273,14 +276,14 @@ a full TopVia2 array wherever your strap of a net crosses a block strap of the
 same net.
 
 The workload of the testbench, continuous adaptation with the filter taking
-a word every clock, draws 43.3 mW at the typical corner (sign-off run 11):
-10.5 mW in the SRAMs, 19.1 mW in the registers, 5.3 mW in the clock tree and
-8.4 mW in the logic and the cells added by layout. By unit the filter takes
-11.6 mW and the LMS 7.6 mW, and the eighth tap of release 2.0 added 1.6 mW to
-release 1.1's 41.7 mW (runs record "Release 2.0 at eight taps").
+a word every clock, draws 43.7 mW at the typical corner (sign-off run 14):
+10.5 mW in the SRAMs, 19.0 mW in the registers, 5.5 mW in the clock tree and
+8.6 mW in the logic and the cells added by layout. The spare cells draw only
+their leakage. By unit the filter takes 11.6 mW and the LMS 7.6 mW (runs
+record "Release 2.1").
 
 The block's static IR drop is 0.04% on ``VDD`` and 0.10% on ``VSS``
-(sign-off run 11, at the workload's power). The analysis holds every TopMetal1
+(sign-off run 14, at the workload's power). The analysis holds every TopMetal1
 strap at the ideal supply along its whole length, so it covers only the
 block's grid below its pins, and it stands for a TopMetal2 grid at that
 pitch. A block strap carries about 1 mA, so with a TopMetal2 strap crossing
@@ -292,10 +295,10 @@ the TopMetal1 pins.
 Decoupling
 ~~~~~~~~~~
 
-The block fills its empty row space with the kit's decoupling cells, 50,270
-``sg13g2_decap_8`` and 3,589 ``sg13g2_decap_4``, which hold 1.85 nF between
+The block fills its empty row space with the kit's decoupling cells, 49,545
+``sg13g2_decap_8`` and 3,487 ``sg13g2_decap_4``, which hold 1.82 nF between
 ``VDD`` and ``VSS`` at 1.2 V (``make report-decap``, typical models at
-25 C). The workload switches about 210 pF a clock (43.3 mW at 1.2 V and
+25 C). The workload switches about 210 pF a clock (43.7 mW at 1.2 V and
 144 MHz), so the block's own decoupling is about nine times its
 switched charge. It is spread evenly under the grid and cannot be moved or
 added to. Put the chip's own decoupling on the supply between the bumps and
@@ -337,8 +340,8 @@ Hand-off views
 ``build/flow/views`` and ``build/flow``. The small text views are also
 committed in ``views/``, each with a first line that says so, and sign-off
 compares them with a rebuild. ``make check-views`` reads every view back as
-an integrator would. Releases 1.1 (commit 5a6b8cd) and 2.0 (commit d85e08e)
-are drop-in replacements for release 1.0 (commit 9b574a4): ``make
+an integrator would. Releases 1.1 (commit 5a6b8cd), 2.0 (commit d85e08e) and
+2.1 are drop-in replacements for release 1.0 (commit 9b574a4): ``make
 check-pins`` finds the outline and every pin's name, direction, layer and
 shape in their LEF equal to those of 1.0. The Liberty arcs, the clock
 insertion delay above and the obstructions differ, so rerun your timing on
@@ -375,12 +378,56 @@ the new views.
    * - Pin order
      - ``views/pin_order.cfg``
      - the return-path bit order on the south and north edges
+   * - Spare list
+     - ``views/peq_top_spares.txt``
+     - every spare cell with its group, region, place and orientation
 
 The Liberty models serve both modes. A shift-mode model was written and
 compared with the functional one: the scan and data port arcs agree within
 1.5%, and the hold arcs are equal, so no separate model is delivered.
 
-Known limits of release 2.0
+Spare cells and metal-only changes
+----------------------------------
+
+The layout holds 40 spare groups for fixes made in metal alone, placed among
+the registers so that every register lies within 97.5 um of a spare flop
+(Hanoi-PEQ specification, Spare cells). ``views/peq_top_spares.txt``
+lists every spare cell with its group, region, place and orientation, and
+``make report-spares`` writes it again from the final layout and checks that
+every spare is whole, held and unloaded.
+
+Every input of a spare is tied to a tie cell of its group, the spare flops'
+clocks included, so the spares are neither in the clock tree nor on the
+scan chains and draw no clock power. To use a spare flop, move its CLK to
+the nearest leaf of the ``clk`` tree that has fewer than 8 loads, connect D
+and Q, and connect RESET_B to the nearest leaf of the core reset tree if the
+register must reset. Check the new register's clock arrival against its
+paths, since the leaf was balanced without it. To scan it as well, connect
+SCE to a nearby ``scan_en`` net and route the nearest chain link through its
+SCD and Q. To use a spare gate, move its inputs from the group's tie cells to
+the new nets. An input that a fix leaves on a tie cell stays held.
+
+A metal-only change keeps the base layers of every instance on the chip. It
+may change the wiring on Metal1 to Metal5 and the vias between them, where
+it reconnects pins of cells that are already placed. It must not add, remove,
+resize, move or turn any cell, fill and decoupling cells included, must not
+touch the SRAMs, and must leave the TopMetal1 supply straps, the pins and the
+outline as they are. Its start is the final DEF of release 2.1, which a clean
+checkout of the design commit, 3aefab8, rebuilds byte for byte (MD5
+d039937d754565f3314a2774fa02b8ab). Sign-off compares the changed layout with that start when
+the configuration names it under ``[frozen]``, with ``start`` set to the
+start DEF and ``keep`` set to ``base_layers``, ``pins``, ``pin_order`` and
+``outline``, and ``layers`` set to ``TopMetal1``. That check fails on any
+cell that is not the same master at the same place and orientation, on any
+changed pin shape, pin order or outline, and on any change to the supply
+straps. DRC, LVS, timing, power and the project's own checks must then pass
+as for a release. No metal-only change has been made on this block yet. The
+comparison was tried on an earlier spare layout (flow run 28) against two
+altered copies of its final DEF (runs record "Release 2.1"): with the wiring
+of one spare net removed from the start it passed, and with one spare
+inverter moved by a site in the start it failed on ``base_layers``.
+
+Known limits of release 2.1
 ---------------------------
 
 - The SRAMs' fast Liberty model is characterized at -55 C, and it is used
@@ -388,3 +435,7 @@ Known limits of release 2.0
 - The Liberty models hold no derate, as above.
 - The static IR figure assumes an ideal supply along every TopMetal1 strap.
 - The block has no metal fill and its density was not checked.
+- The spare flops' clock and reset are tied. A fix that needs a register must
+  reach a ``clk`` leaf and, to reset, a leaf of the core reset tree in metal.
+- The ``clk`` skew is 0.27 ns at slow, 0.02 ns over the specification's
+  budget, from seven read-strip registers one buffer stage late.

@@ -15,6 +15,13 @@ under the release bars. Both runs of each release built the same final DEF.
      - Design commit
      - Release commit
      - Sign-off runs
+   * - 2.1
+     - 3aefab8
+     - the commit that adds this row
+     - run 14 (``--record``), SIGNOFF PASS with 30 checks passed (the
+       project's check-constraints and scan-shift then failed on the spare
+       flops, fixed in the release commit), and run 15 (``--release``), in
+       the record "Sign-off runs"
    * - 2.0
      - 82cc6c5
      - d85e08e
@@ -33,6 +40,79 @@ under the release bars. Both runs of each release built the same final DEF.
      - run 5 (``--record``), SIGNOFF PASS with 30 checks passed, and
        run 6 (``--release``), SIGNOFF PASS with 31 checks passed and every
        recorded figure matched
+
+Release 2.1
+-----------
+
+Release 2.1 adds spare cells to the layout of release 2.0, so that a late
+fix can be made in metal alone, without new base layers for the four
+instances on the chip. The RTL, the function, the outline, the pins, the
+clocks, the modes and the port budgets are those of 2.0. The layout holds 40
+spare groups among the registers, with 57 spare scan flops and 360 logic
+gates, 577 cells in all and 1.7% of the cell area, and every register lies
+within 97.5 um of a spare flop. Every spare input is tied, the flops' clocks
+included, so the spares draw no clock power. The list of spare cells is
+``views/peq_top_spares.txt``, and the Hanoi-PEQ integration, section Spare
+cells and metal-only changes, gives how to use them and what a metal-only
+change may touch.
+
+For software nothing changes. ``ID`` reads 0x5045_0108 as in 2.0, and the
+register map, the latencies and the update cadence are those of 2.0.
+
+For the chip, 2.1 is a drop-in replacement for 2.0 with the same pins
+(``make check-pins`` finds every pin equal to 1.0's) and the same scan
+chains. The LEF, the Liberty models and the GDS are rebuilt. The clock
+insertion delay and the power differ slightly, so rerun your timing and
+power on the new views.
+
+Power recovery after global route stops at 0.5 ns of slack, since it had
+taken a fanout buffer on the delay estimator's feedback bus down to the
+smallest size on a long net, and the clock stage keeps each first branch of
+the ``clk`` tree on its own side of the lower memory row (runs record
+"Release 2.1"). The ``clk`` skew is 0.27 ns at slow, 0.02 ns over the
+specification's budget, because seven read-strip registers that a leaf
+reaches across the memory row sit one buffer stage later.
+
+The final DEF of the design commit, 3aefab8, is the start of any later
+metal-only change. A clean checkout of that commit rebuilds it byte for
+byte, and its MD5 is d039937d754565f3314a2774fa02b8ab.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 2.0 (run 11)
+     - 2.1 (run 14)
+   * - Placed cells, of which spare
+     - 31,061, none
+     - 31,837, 577
+   * - Cell area, of which spare
+     - 485,615 um2
+     - 496,516 um2, 8,628 um2
+   * - Utilization at the fixed outline
+     - 50.2%
+     - 51.0%
+   * - Power, workload at typical
+     - 43.3 mW
+     - 43.7 mW
+   * - Setup slack, func and shift at slow
+     - +0.211 and +0.922 ns
+     - +0.172 and +0.782 ns
+   * - Hold slack, fast, both modes
+     - +0.067 ns
+     - +0.072 ns
+   * - Clock insertion delay at slow, skew
+     - 1.25 ns, 0.20 ns
+     - 1.22 ns, 0.27 ns
+   * - SRAM clock advance at slow
+     - 0.55 to 0.56 ns
+     - 0.56 to 0.57 ns
+   * - Static IR drop, VDD and VSS
+     - 0.042% and 0.098%
+     - 0.041% and 0.101%
+   * - DRC, LVS, antennas
+     - 0 markers, 10 of 10, 0
+     - 0 markers (main and extra rules), 10 of 10, 0
 
 Release 2.0
 -----------

@@ -44,10 +44,11 @@ gives their area, power and slack. TAPS 9 could only lie nearer if TAPS 8
 fell more than half a tap's cells (about 1,100) short of the plan, so it was
 not built. Releases 1.0 (commit 9b574a4) and 1.1 (commit 5a6b8cd) used
 TAPS = 7, which the first trial chose from counts at placement, when the flow
-still added about 4,700 repair buffers. The layout of release 2.0 (commit
-d85e08e) holds 31,061 placed cells, because its floorplan keeps the memory
-channel of release 1.0 (see Outline) and its clock tree is rooted
-differently.
+still added about 4,700 repair buffers. The layout of release 2.0 (design
+commit 82cc6c5) holds 31,061 placed cells, because its floorplan keeps the
+memory channel of release 1.0 (see Outline) and its clock tree is rooted
+differently. Release 2.1 (design commit 3aefab8) adds 577 spare cells (see
+Spare cells) and holds 31,837.
 
 Data flow
 ---------
@@ -311,13 +312,13 @@ that the clock stage can add to the branch moves the advance by 0.15 ns or
 more, since a delay cell spread along the branch drives a long wire and a
 buffer at the channel buffer's input drives a large load. The stage
 therefore trims the advance by the drive of the branch buffers instead, and
-keeps the change that brings it nearest the aim. In release 2.0,
-``sg13g2_buf_4`` leaf buffers beside the four macros in place of
-``sg13g2_buf_8`` give 0.56 ns at the clock stage, and the routed layout reads
-0.55 to 0.56 ns at the slow corner and 0.24 to 0.26 ns at the fast one.
-Release 1.1 kept the buffers at full drive and read 0.65 to 0.66 ns. The
-paths that the advance moves keep this slack on the released layout (``make
-report-paths``, run 20):
+keeps the change that brings it nearest the aim. In release 2.1 the branch
+at full drive gives 0.56 ns at the clock stage, so no buffer is trimmed, and
+the routed layout reads 0.56 to 0.57 ns at the slow corner and 0.26 to
+0.27 ns at the fast one. Release 2.0 trimmed the leaf buffers to
+``sg13g2_buf_4`` and read 0.55 to 0.56 ns, and release 1.1 read 0.65 to
+0.66 ns. The paths that the advance moves keep this slack on the released
+layout (``make report-paths``, run 35):
 
 .. list-table::
    :header-rows: 1
@@ -328,20 +329,20 @@ report-paths``, run 20):
      - Endpoint
    * - Into the macros
      - setup, slow
-     - +0.734 ns
+     - +0.824 ns
      - ``u_sram_tx0.u_macro/A_MEN``
    * - Macro to read register
      - setup, slow
-     - +0.513 ns
-     - ``u_sram_tx1.rdata[0]``
+     - +0.987 ns
+     - ``u_sram_tx0.rdata[0]``
    * - Into the macros
      - hold, fast
-     - +0.086 ns
-     - ``u_sram_fb1.u_macro/A_DIN[1]``
+     - +0.116 ns
+     - ``u_sram_fb1.u_macro/A_DIN[9]``
    * - Macro to read register
      - hold, fast
-     - +1.493 ns
-     - ``u_sram_fb0.rdata[43]``
+     - +1.454 ns
+     - ``u_sram_fb1.rdata[15]``
 
 At the aim, ``A_DIN`` needs 1.09 - 0.55 + 0.05 =
 0.59 ns after the launching edge, against about 0.27 ns of flop
@@ -620,9 +621,19 @@ rules, which sized its buffers for the longer wires. At TAPS = 8 the tree
 builder put the root inside the memory channel, and the branches to the
 filter band, which ran round the lower memory row, arrived 0.1 to 0.15 ns
 after the others once routed. The clock stage therefore moves the root to
-the passage between the lower memories. The routed figures below are from
-the project's clock check (``make check-clocks``) on the final layout of
-release 2.0, run 20, with those of release 1.1 (sign-off run 8) in brackets.
+the passage between the lower memories. The builder can also hang a load
+below the lower row on a first branch that starts in the channel, whose wire
+then runs round the end of the row. In release 2.0 that was the filter's
+phase-0 bank gate on the register file's branch, which made the register
+file about 0.1 ns late. The clock stage therefore moves any such load to the
+nearest first branch on its own side of the row and gives a branch that
+gained loads the strongest clock buffer. A leaf below the row can likewise
+clock registers of a read strip above it, whose wire round the end of the
+row broke the 150 ps clock slew limit at typical (171 ps, run 30). Those
+registers get a ``sg13g2_buf_4`` beside them on their leaf (runs record
+"Release 2.1"). The routed figures below are from the project's clock check
+(``make check-clocks``) on the final layout of release 2.1, run 35, with
+those of release 2.0 (run 20) in brackets.
 
 .. list-table::
    :header-rows: 1
@@ -631,22 +642,23 @@ release 2.0, run 20, with those of release 1.1 (sign-off run 8) in brackets.
      - Slow corner
      - Fast corner
    * - Mean insertion delay of the registers
-     - 1.25 ns (1.37 ns)
-     - 0.54 ns (0.60 ns)
+     - 1.22 ns (1.25 ns)
+     - 0.53 ns (0.54 ns)
    * - Skew between registers
-     - 0.20 ns (0.13 ns)
-     - 0.12 ns (0.07 ns)
+     - 0.27 ns (0.20 ns)
+     - 0.13 ns (0.12 ns)
    * - Spread of the port registers
-     - 0.19 ns (0.12 ns)
-     - 0.12 ns (0.06 ns)
+     - 0.22 ns (0.19 ns)
+     - 0.10 ns (0.12 ns)
    * - SRAM clock advance
-     - 0.55 to 0.56 ns (0.65 to 0.66 ns)
-     - 0.24 to 0.26 ns (0.30 to 0.31 ns)
+     - 0.56 to 0.57 ns (0.55 to 0.56 ns)
+     - 0.26 to 0.27 ns (0.24 to 0.26 ns)
 
-The skew of release 2.0 lies within the 0.25 ns budget but above that of
-release 1.1. With the root moved, the balance has turned over: by unit mean,
-the filter's registers are now clocked first and the register file's in the
-north-east last, about 0.1 ns apart at the slow corner.
+The skew of release 2.1 lies 0.02 ns over the 0.25 ns budget at the slow
+corner. Every register arrives between 1.14 and 1.28 ns but the seven behind
+the new read-strip buffers, which arrive at 1.37 to 1.41 ns, one buffer
+stage later. Hanging those buffers one level higher in the tree would take
+the stage back out, and was not built.
 
 Resets
 ~~~~~~
@@ -799,8 +811,8 @@ The placed cells fall into the regions as below. ``make report-regions``
 reads the final database, takes each region's box from the macros, their
 halos and the return-path pins, and counts a cell where its centre lies.
 Cells that the layout tool added (port, repair and hold buffers) count as
-other, and the clock tree counts apart. The figures are from the final layout
-of release 2.0 (run 20).
+other, and the clock tree and the spare cells count apart. The figures are
+from the final layout of release 2.1 (flow run 35).
 
 .. list-table::
    :header-rows: 1
@@ -810,25 +822,25 @@ of release 2.0 (run 20).
      - Share
      - Largest parts (um2)
    * - South band
-     - 203,554
-     - 41.9%
-     - filter 187,594, other 11,852, clock tree 4,108
+     - 205,953
+     - 41.5%
+     - filter 187,458, other 11,951, clock tree 3,522, spares 3,021
    * - North-west, the sandwich and its channel
-     - 226,617
-     - 46.7%
-     - LMS 95,657, estimator 73,249, capture 28,793, other 22,941, clock
-       tree 5,331
+     - 232,290
+     - 46.8%
+     - LMS 95,809, estimator 72,320, capture 28,798, other 24,836, clock
+       tree 5,692, spares 4,220
    * - North-east
-     - 40,775
+     - 41,851
      - 8.4%
-     - register file and bridge 34,468, other 3,201, clock tree 1,981,
-       filter 1,119
+     - register file and bridge 34,468, other 3,268, clock tree 2,043,
+       filter 1,121, spares 945
    * - East corridor
-     - 14,669
-     - 3.0%
-     - pass-through 12,320, other 2,123
+     - 16,422
+     - 3.3%
+     - pass-through 12,320, other 3,333, spares 441, clock tree 328
    * - Total
-     - 485,615
+     - 496,516
      -
      -
 
@@ -847,28 +859,28 @@ width and gives the spread of each phase.
      -
      -
    * - Middle third
-     - 83,802
+     - 83,769
      -
      -
    * - East third
-     - 103,793
+     - 103,689
      -
      -
    * - Phase 3
-     - 40,483
-     - 655 to 825
+     - 40,497
+     - 654 to 826
      - 112 to 342
    * - Phase 2
      - 40,601
-     - 841 to 1,012
+     - 843 to 1,012
      - 43 to 270
    * - Phase 1
-     - 40,390
+     - 40,379
      - 1,031 to 1,266
      - 77 to 240
    * - Phase 0
-     - 40,505
-     - 1,050 to 1,330
+     - 40,358
+     - 1,049 to 1,330
      - 255 to 406
 
 The plan stacked four phase strips across the full width of the band. The
@@ -907,6 +919,95 @@ blockages, large nets (the core reset, ``scan_en`` and a few enables) get one
 buffer tree on each side of the row, and each scan chain takes the cells
 south of the row before it crosses. About 150 nets cross the row now (runs
 record "Global route: the memory sandwich").
+
+Spare cells
+~~~~~~~~~~~
+
+Once the base layers of the block are fixed, a late fix can only be made in
+metal, by wiring up cells that already stand in the layout. The layout
+therefore holds 40 spare groups, placed among the registers that a fix is
+most likely to touch. Each group holds the cells below. The logic gates are
+the functions that the synthesized netlist uses most (a22oi 3,216 times,
+xnor2 2,727, nand2 2,620, inv 2,575, o21ai 2,554, nor2 2,171, a21oi 1,920)
+together with a multiplexer and a buffer for a wider fix. The flop is the
+design's own scan flop with asynchronous reset, so that a fix can add a
+register that resets and scans like the others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In each group
+     - Inputs held by
+   * - ``sg13g2_sdfrbpq_1``
+     - 1, or 2 where the group serves 100 registers or more
+     - CLK, D, SCD and SCE tied low, RESET_B tied high
+   * - ``sg13g2_inv_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``,
+       ``sg13g2_a22oi_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``,
+       ``sg13g2_xnor2_1``, ``sg13g2_mux2_1``, ``sg13g2_buf_4``
+     - 1 of each
+     - tie cells
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 4, at most 8 inputs each
+     - none
+
+Every output but the tie cells' is left open. The placement stage inserts
+the groups after global placement, where the registers stand, and legalizes
+them with the rest. The group places come from hexagonal lattices of 160 to
+200 um pitch, each place moved to the middle of the smallest circle round its
+nearest registers. The lattice with the fewest places that keeps every
+register within 95 um is taken, and a place is dropped where the others
+still reach every register. A group whose place falls in a fence (the
+pass-through strips and the SRAM read strips) joins the fence, since a fence
+is closed to other cells. Every spare is marked so that no later step
+resizes, removes or rewires it.
+
+The spare flops' clocks are tied low, so they are neither in the clock tree
+nor on the scan chains, and they draw no clock power. Two other schemes were
+built first (runs record "Release 2.1"). Spare flops clocked through a spare
+clock gate with GATE tied low and SCE on ``scan_en``, and spliced into the
+``clk`` chains, left the 40 scan inputs that followed a spare flop untimed in
+functional mode, where the gate holds the clock, and sign-off failed them
+(sign-off run 13). Taken off the chains, the gated flops passed, but the 40
+gates' clock pins and the tree's branches to them brought the workload to
+44.22 mW, over the 44.0 mW goal (run 29). Tied, they read 43.66 mW
+(run 35). A fix that needs a register
+therefore connects CLK to the nearest leaf of the ``clk`` tree with room
+under the fanout limit of 8, D and Q to its logic, and, for a reset,
+RESET_B to the nearest leaf of the core reset tree. To scan it too, it
+connects SCE to a nearby ``scan_en`` net and moves the nearest chain link
+through SCD and Q. All of these are metal changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow run 35)
+     - Value
+   * - Groups, and spare flops
+     - 40, and 57
+   * - Groups in the memory channel, the filter band and the register and
+       pass-through column
+     - 19, 15 and 6
+   * - Spare cells, and their share of the placed cells
+     - 577, 1.8%
+   * - Spare cell area, and its share of the cell area
+     - 8,628 um2, 1.7%
+   * - Largest distance from a register to its nearest spare flop
+     - 97.5 um
+   * - Largest distance from a register to its nearest gate group
+     - 96.6 um
+   * - Power of the spare cells on the workload
+     - 0.1 uW, their leakage
+
+The count follows from the 95 um reach and the layout's register spread.
+The cell-area goal leaves room for about 14,000 um2 over release 2.0, and a
+second flop in the 17 groups that serve 100 registers or more keeps the
+spares under 2% of the cell area. ``make report-spares`` reads the final
+layout, gives the spares by type and region and these distances, and fails
+if a spare was removed or resized, if an input is not held as the table
+gives, or if an output other than a tie cell's drives anything. It writes
+``views/peq_top_spares.txt``, the list of every spare cell with its group,
+region, place and orientation.
 
 Pins
 ~~~~
@@ -1008,6 +1109,10 @@ Each fails when it cannot run.
    * - Return-path pin order
      - a return-path bit is out of the written order, or its south and north
        pins differ in x
+   * - Spare cells
+     - a spare cell was removed or resized, an input is not held as Spare
+       cells gives, or an output drives anything but its chain or its
+       group's flops
 
 The block is flat, so no timing across a hierarchy is needed.
 

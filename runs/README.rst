@@ -323,9 +323,153 @@ timing (record "Release 1.1 area and power recovery"). Records of the runs are t
      - 0 markers (main rules)
      - 485,615
      - signoff
+   * - 21, 40 spare groups
+     - GDS
+     - +0.270 (flow)
+     - 0
+     - +0.071 (flow)
+     - not recorded
+     - 0 router violations
+     - 495,870
+     - release-2.1
+   * - 22, spare groups join fences, commit 76cabf0
+     - GDS
+     - +0.131 (flow), +0.230 (sign-off, partial)
+     - 0
+     - +0.070 (flow)
+     - not recorded
+     - 0 router violations
+     - 495,340
+     - release-2.1
+   * - 23, spare gates on built branches (trial)
+     - GDS
+     - +0.070 (flow), +0.159 (sign-off, partial)
+     - 0
+     - +0.070 (flow)
+     - not recorded
+     - 0 router violations
+     - 496,209
+     - release-2.1
+   * - 24, the same, reach to a branch's pins, commit 349ad61
+     - GDS
+     - +0.333 (flow), +0.401 (sign-off, partial)
+     - 0
+     - +0.072 (flow)
+     - not recorded
+     - 0 router violations
+     - 497,715
+     - release-2.1
+   * - 25, spare gates on ungated branches (trial)
+     - GDS
+     - +0.106 (flow)
+     - 0
+     - +0.070 (flow)
+     - not recorded
+     - 0 router violations
+     - 495,651
+     - release-2.1
+   * - 26, run 22 with recovery to 0.5 ns (trial)
+     - GDS
+     - +0.224 (flow), +0.305 (sign-off, partial)
+     - 0
+     - +0.070 (flow)
+     - not recorded
+     - 0 router violations
+     - 495,571
+     - release-2.1
+   * - 27, run 26 with the row rule (trial)
+     - GDS
+     - +0.499 (flow), +0.566 (sign-off, partial)
+     - 0
+     - +0.084 (flow)
+     - not recorded
+     - 0 router violations
+     - 497,938
+     - release-2.1
+   * - 28, row rule with size-up, commit 8fa5f21
+     - GDS
+     - +0.248 (flow), +0.326 (sign-off, partial)
+     - 0
+     - +0.071 (flow)
+     - not recorded
+     - 0 router violations
+     - 496,238
+     - release-2.1
+   * - Sign-off 13, clean checkout of 8fa5f21
+     - whole sign-off, recorded
+     - +0.326
+     - 0
+     - +0.069
+     - 0
+     - not read
+     - 496,238
+     - release-2.1, failed constrained
+   * - 29, spare flops off the chains (trial)
+     - GDS
+     - +0.031 (flow), +0.126 (sign-off, partial)
+     - 0
+     - +0.059 (flow)
+     - not recorded
+     - 0 router violations
+     - 498,247
+     - release-2.1, 44.22 mW
+   * - 30, spare clocks tied (trial)
+     - GDS
+     - +0.257 (flow), +0.323 (sign-off, partial)
+     - 0
+     - +0.070 (flow)
+     - not recorded
+     - 0 router violations
+     - 497,860
+     - release-2.1, clock slew
+   * - 31, leaf moves with tree buffers (trial)
+     - GDS
+     - +0.200 (flow)
+     - 0
+     - +0.071 (flow)
+     - not recorded
+     - 0 router violations
+     - 493,676
+     - release-2.1, loops
+   * - 32, leaf moves to any branch (trial)
+     - GDS
+     - +0.264 (flow), +0.335 (sign-off, partial)
+     - 0
+     - +0.045 (flow)
+     - not recorded
+     - 0 router violations
+     - 496,191
+     - release-2.1, port skew
+   * - 33, leaf moves with gates, commit 7d91534
+     - GDS
+     - +0.156 (flow), +0.174 (sign-off, partial)
+     - 0
+     - +0.024 (flow)
+     - not recorded
+     - 0 router violations
+     - 498,105
+     - release-2.1, skew
+   * - 34, leaf moves between register leaves (trial)
+     - GDS
+     - +0.361 (flow), +0.454 (sign-off, partial)
+     - 0
+     - +0.071 (flow)
+     - not recorded
+     - 0 router violations
+     - 496,273
+     - release-2.1, clock slew
+   * - 35, buffer beside the far registers, commit 3aefab8
+     - GDS
+     - +0.091 (flow)
+     - 0
+     - +0.071 (flow)
+     - not recorded
+     - 0 router violations
+     - 496,516
+     - release-2.1
 
 In runs 12 to 16 global routing left about 500 gcell edges over its
 adjusted capacity, all with free tracks, and none over the real one. Each
 routed with 0 violations. Run 20 left 913 such edges and routed with 0
-violations too. ``peq_final.png`` is the final layout of run 20, written by
+violations too. ``peq_final.png`` is the final layout of run 35, written by
 ``make final``.

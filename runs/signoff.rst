@@ -617,3 +617,46 @@ among them, and the command ended with ``signoff: every check passed``.
 ``ci: 5 passed, 0 failed`` in 4.6 minutes, while run 12 shared the machine. A
 clean checkout of commit 5a6b8cd (release 1.1) rebuilt its final DEF byte
 for byte with ``make final`` (MD5 11aa0a46f655c6dfd128c15a98451430).
+
+Sign-off run 13 is the first record run of 2.1. It was made from a clean
+checkout of commit 8fa5f21 by ``make signoff SIGNOFF_ARGS=--record``. It
+gave ``SIGNOFF FAIL peq (not signed off): 29 passed; failed: constrained``:
+the spare flops then sat on the scan chains behind clock gates tied off in
+functional mode, and 40 scan inputs after them were untimed in both modes
+(record "Release 2.1"). DRC ran 862 rules with 0 markers. The layout was
+changed, and the run records nothing.
+
+Sign-off run 14 is the record run of 2.1. It was made from a clean checkout
+of commit 3aefab8 by ``make signoff SIGNOFF_ARGS=--record`` and took 41
+minutes. The flow rebuilt every stage into the final DEF of flow run 35 (MD5
+d039937d754565f3314a2774fa02b8ab), and sign-off gave:
+
+::
+
+    PASS  rebuilt      7 of 7 items passed, 3 s
+    PASS  constrained  19 of 19 items passed, 258 s
+    PASS  clocks       16 of 16 items passed, 258 s
+    PASS  power        4 of 4 items passed, 344 s
+    PASS  routing      6 of 6 items passed, 1462 s
+    PASS  drc          3 of 3 items passed, 2034 s
+    PASS  goals        8 of 8 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS peq: 30 passed; not applicable: frozen, levels, faults, record
+
+Setup was +0.172 ns in ``func`` and +0.782 ns in ``shift`` at slow, hold
++0.072 ns at fast, power 43.66 mW and cell area 496,516 um2. The project's
+checks in the same command then failed twice, and the command ended with
+``signoff: FAIL``. ``check-constraints`` stopped on ``Warning: There are 57
+unclocked register/latch pins``, the spare flops' tied clocks, and
+``scan-shift`` on ``scan_chains: the chains pass 3376 of 3433 scan flops``,
+since the spare flops are off the chains. Both checks now count spare flops
+apart, a spare clock only where a tie-low cell drives it, and still fail on
+any other unclocked register or any scan flop off the chains. On the same
+layout they then passed (57 tied clock pins, 9 chains passing all 3,376
+scan flops). ``make check-floorplan``, which the failure had left out, failed
+there in the same way on three items (every flop a scan flop, every scan
+flop on a chain, ``scan_en`` at every enable, 3,376 of 3,433) and now counts
+spare flops apart too, with 77 of 77 items passing. ``check-fanout`` (17
+loads at most), ``xcheck`` and ``equivalence`` passed on that layout. The checks that ran in run 14 passed: the clock check at every corner
+and mode, the views (clock-to-output within +1.3% and +1.8% of flat timing),
+``check_pins: PASS`` and ``report_spares: pass``.

@@ -10,60 +10,60 @@ reaches it over APB. The chip places four copies, one per sub-band path.
 
 ![Final layout, each unit in its own colour](runs/peq_final.png)
 
-This is release 2.0, which builds the filter with the eight taps that the
-specification planned, where releases 1.0 and 1.1 had seven. For the chip it
-is a drop-in replacement for 1.1, with the same outline, pins, clocks, modes
-and port budgets. The layout is 1542.24 x 1028.16 um with 31,061 placed cells
-and four SRAMs. Its design files are those of commit 82cc6c5, whose
-clean-checkout `make signoff SIGNOFF_ARGS=--record` (sign-off run 11) gave
-SIGNOFF PASS with every project check passing and wrote `runs/signoff.csv`.
-The release commit is d85e08e, and its clean-checkout `make signoff
-SIGNOFF_ARGS=--release` (sign-off run 12) gave SIGNOFF PASS under the release
-bars, with every project check passing and every recorded figure matched.
-Later commits change only records and notes. Release 1.1 is commit 5a6b8cd
-and release 1.0 commit 9b574a4, and each still rebuilds its own final layout
-byte for byte. The [release notes](doc/release_notes.rst)
-list what changed and why, the [interface](doc/interface.rst) gives what
-software sees at eight taps, and the [integration notes](doc/integration.rst)
-tell a chip team how to place the block.
+This is release 2.1, which adds 40 groups of spare cells to the layout of
+release 2.0, so that a late fix can be made in metal alone. For the chip it
+is a drop-in replacement for 2.0, with the same outline, pins, clocks, modes,
+port budgets and scan chains. The layout is 1542.24 x 1028.16 um with 31,837
+placed cells, of which 577 are spares, and four SRAMs. Its design files are
+those of commit 3aefab8, whose clean-checkout `make signoff
+SIGNOFF_ARGS=--record` (sign-off run 14) gave SIGNOFF PASS with 30 checks passed; its `make signoff` then failed two of the project's own checks, which did not yet know the spare flops (fixed in the release commit) and wrote
+`runs/signoff.csv`. Its final DEF (MD5 d039937d754565f3314a2774fa02b8ab) is
+the start of any later metal-only change. Release 2.0 is design commit
+82cc6c5 with release commit d85e08e, release 1.1 commit 5a6b8cd and release
+1.0 commit 9b574a4; the [release notes](doc/release_notes.rst) list each
+release with its commits and runs, and what changed and why. The
+[interface](doc/interface.rst) gives what software sees, and the
+[integration notes](doc/integration.rst) tell a chip team how to place the
+block and how to use the spares.
 
 ## Targets and results
 
-Every figure is from sign-off run 11, the clean-checkout `make signoff` of
-commit 82cc6c5, from the project's checks in that same command, or from the
+Every figure is from sign-off run 14, the clean-checkout `make signoff` of
+commit 3aefab8, from the project's checks in that same command, or from the
 bench runs that sign-off makes. The records are in [runs/](runs/README.rst),
-and the record "Release 2.0 at eight taps" compares 2.0 with 1.1.
+and the record "Release 2.1" compares 2.1 with 2.0.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Cell area | at most 500,000 um2 (2.0 goal) | 485,615 um2 (1.1: 459,446) | sign-off run 11 (placement, goals) |
-| Power, workload at typical | at most 44.0 mW (2.0 goal) | 43.31 mW (1.1: 41.68) | sign-off run 11 (power, goals) |
-| Core clock, setup at slow, func | 6.94 ns, slack >= 0 | +0.211 ns | sign-off run 11 |
-| Hold at fast, every mode | slack >= 0 | +0.067 ns | sign-off run 11 |
-| Scan shift at 25 MHz, setup at slow | slack >= 0 | +0.922 ns | sign-off run 11 |
-| APB clock 40 MHz | met | met (slack check) | sign-off run 11 |
-| Port budgets | 2.8, 3.1, 3.5, 3.5, 3.5, 10 ns | met (sdc, slack), port-register skew 0.110 ns | sign-off run 11 |
-| Clock insertion delay | the specification's budget, 1.4 ns at slow, skew 0.25 ns | 1.24 ns mean, skew 0.200 ns | sign-off run 11 |
-| SRAM clock advance | 0.55 ns at slow | 0.55 to 0.56 ns | `make check-clocks` in run 11's `make signoff` |
-| Filter throughput | 4 samples a clock | 4.000 | bench run workload in sign-off run 11 |
-| Filter latency | at most 8, same on every phase | 5 on every phase | bench run workload in sign-off run 11 |
-| Pass-through latency | exactly 2 | 2 | bench run workload in sign-off run 11 |
-| LMS cycles per tap | 256 | 256, 2,048 an update | bench run workload in sign-off run 11, `make bench-settle` |
-| Filter fanout | at most 20 loads a flop, counted through buffers | 19 on the final layout | `make check-fanout` in run 11's `make signoff` |
-| Outline | 3:2 rectangle, 53% utilization, fixed at RTL freeze | 1542.24 x 1028.16 um (1.5000), 50.2% | sign-off run 11 |
-| Pins | identical to release 1.0 | 431 pins, 507 shapes equal | `make check-pins` in run 11's `make signoff` |
-| Pin edges, macro orientation, chains, layers | as planned | 77 of 77 items | `make check-floorplan` in run 11's `make signoff` |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 used | sign-off run 11 (routing) |
-| Static IR drop | 3% per rail | 0.042% VDD, 0.098% VSS, ideal supply on every TopMetal1 strap | sign-off run 11 |
-| Size | about 32,000 placed cells | 31,061 (TAPS 8) | sign-off run 11, record "Trial size" |
-| DRC, LVS, antennas | clean | 0 markers (main and extra rules), 10 of 10, 0 | sign-off run 11 |
-| Coverage | 90% lines and branches | 100% and 100% | sign-off run 11 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | sign-off run 11 |
-| Hand-off views | LEF, GDS, Liberty, netlist, SPEF, SDC read back | pass, clock-to-output within 1.8% of flat timing | `make check-views` in run 11's `make signoff` |
+| Cell area | at most 500,000 um2 (2.0 goal) | 496,516 um2, 8,628 of them spares (2.0: 485,615) | sign-off run 14 (placement, goals) |
+| Power, workload at typical | at most 44.0 mW (2.0 goal) | 43.66 mW (2.0: 43.31) | sign-off run 14 (power, goals) |
+| Core clock, setup at slow, func | 6.94 ns, slack >= 0 | +0.172 ns | sign-off run 14 |
+| Hold at fast, every mode | slack >= 0 | +0.072 ns | sign-off run 14 |
+| Scan shift at 25 MHz, setup at slow | slack >= 0 | +0.782 ns | sign-off run 14 |
+| APB clock 40 MHz | met | met (slack check) | sign-off run 14 |
+| Port budgets | 2.8, 3.1, 3.5, 3.5, 3.5, 10 ns | met (sdc, slack), port-register skew 0.186 ns | sign-off run 14 |
+| Clock insertion delay | the specification's budget, 1.4 ns at slow, skew 0.25 ns | 1.22 ns mean; skew 0.27 ns, missed (see Status) | `make check-clocks` in run 14's `make signoff` |
+| SRAM clock advance | 0.55 ns at slow | 0.56 to 0.57 ns | `make check-clocks` in run 14's `make signoff` |
+| Filter throughput | 4 samples a clock | 4.000 | bench run workload in sign-off run 14 |
+| Filter latency | at most 8, same on every phase | 5 on every phase | bench run workload in sign-off run 14 |
+| Pass-through latency | exactly 2 | 2 | bench run workload in sign-off run 14 |
+| LMS cycles per tap | 256 | 256, 2,048 an update | bench run workload in sign-off run 14, `make bench-settle` |
+| Filter fanout | at most 20 loads a flop, counted through buffers | 19 on the final layout | `make check-fanout` in run 14's `make signoff` |
+| Outline | 3:2 rectangle, 53% utilization, fixed at RTL freeze | 1542.24 x 1028.16 um (1.5000), 51.0% | sign-off run 14 |
+| Pins | identical to release 1.0 | 431 pins, 507 shapes equal | `make check-pins` in run 14's `make signoff` |
+| Pin edges, macro orientation, chains, layers | as planned | 77 of 77 items | `make check-floorplan` in run 14's `make signoff` |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 used | sign-off run 14 (routing) |
+| Static IR drop | 3% per rail | 0.041% VDD, 0.101% VSS, ideal supply on every TopMetal1 strap | sign-off run 14 |
+| Size | about 32,000 placed cells | 31,837 with 577 spares (TAPS 8) | sign-off run 14, record "Trial size" |
+| DRC, LVS, antennas | clean | 0 markers (main and extra rules), 10 of 10, 0 | sign-off run 14 |
+| Coverage | 90% lines and branches | 100% and 100% | sign-off run 14 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | sign-off run 14 |
+| Hand-off views | LEF, GDS, Liberty, netlist, SPEF, SDC read back | pass, clock-to-output within 1.8% of flat timing | `make check-views` in run 14's `make signoff` |
+| Spare cells | every register near a spare flop, spares whole, tied and unloaded | 40 groups, 577 cells, every register within 97.5 um of a spare flop, pass | `make report-spares` in run 14's `make signoff` |
 
 Utilization lies below the specification's 53% target at the fixed outline,
 which was sized for seven taps with more repair. The block's empty row space
-holds decoupling cells, 1.85 nF in all.
+holds decoupling cells, 1.82 nF in all.
 
 Equivalence rests on three checks. Sign-off's `rtl` check compares the
 synthesized netlist with the RTL, by proof except for 270 of 11,172 compare
@@ -76,41 +76,46 @@ test mode held at 0.
 ## Status
 
 Closed: the layout signs off at every target of releases 1.0 and 1.1 and at
-both goals of release 2.0, with `signoff/pending` empty and no `tb/pending`.
-TAPS is 8, set by the rule of the record "Trial size". The views are
-committed in `views/`, and sign-off proves them equal to a rebuild.
+both goals of release 2.0 but the clock skew below, with `signoff/pending`
+empty and no `tb/pending`. Release 2.1 adds the spare population, the spare
+report and list, the settling bench's check against the stimulus words, and
+the two timing fixes of the record "Release 2.1". The views are committed in
+`views/`, and sign-off proves them equal to a rebuild.
 
 Open, and written down in the records:
 
-- Setup in `func`, +0.211 ns, is 61 ps below release 1.1's. The path is the
-  delay estimator's accumulate, and the loss came with the move of the clock
-  root, which brought the insertion delay from 1.37 to 1.24 ns.
-- The clock skew, 0.200 ns, is within the 0.25 ns budget but 66 ps above
-  release 1.1's. The register file is clocked about 0.1 ns after the filter.
-- The power margin is 0.69 mW against the 44.0 mW goal.
+- The `clk` skew is 0.27 ns at slow, over the specification's 0.25 ns budget,
+  which sign-off does not judge. Seven read-strip registers that a leaf
+  reaches across the lower memory row get a buffer of their own and arrive
+  one stage late. Hanging those buffers one level higher was not built.
+- The power margin is 0.34 mW and the cell-area margin 3,484 um2.
+- No metal-only change was made, so the spares were not used in a fix. The
+  spare flops' clocks are tied, so a fix that uses one also reaches a clock
+  leaf in metal.
 - The IR figure holds every TopMetal1 strap at an ideal supply, so it shows
   the block's own grid only. The chip's drop down to the pins adds to it, and
   the integration notes give its share of the 3%.
 - Density rules were not run, the block has no metal fill, and the SRAMs are
   black boxes to DRC and LVS. A release run checks the kit's main DRC rules
-  only, as sign-off does for a release over 10,000 cells; run 11 ran the
-  extra rules too, with 0 markers.
+  only, as sign-off does for a release over 10,000 cells.
 - The memory's fast Liberty model is at -55 C and is used beside the cells'
   -40 C corner, and the block's own Liberty models hold no derate, which the
   integration notes tell the chip to apply.
 - The 192 SRAM read registers take the macro output every clock. A clock gate
   on them would save at most about 0.6 mW, but it needs an RTL change.
 - Three mutant survivors that no bench can reach are listed in
-  [runs/bench.rst](runs/bench.rst). The settling testbench anchors its
-  capture times on the specification's timeline and checks one capture a
-  run (record "Release 2.0 at eight taps").
+  [runs/bench.rst](runs/bench.rst). The settling testbench now places every
+  capture among the stimulus words, but still takes the start cycles from the
+  timeline registers (record "Release 2.1").
+- The global router's detour over the delay estimator, a second loss on its
+  accumulate in release 2.0, was found but not mended.
 
 The RTL is frozen at commit 7041305, and the outline at 266 rows of 3171
 sites (die 1542.24 x 1028.16 um, 1,585,669 um2) since commit 2b3e5d7. Later
 RTL changes need a reason from a report, a review or a failing test.
 Release 2.0 changed only TAPS, from 7 to 8 (commit 8948eb8), for the reason
 in the record "Trial size", and holds the memory channel of release 1.0 with
-the outline.
+the outline. Release 2.1 changes no RTL.
 
 ## Using the repository
 
@@ -121,7 +126,7 @@ the synthesis, place-and-route, simulation and equivalence tools that
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, mutants and coverage in sign-off, the settling-time bench, the flow through placement with its checks, equivalence of the placed netlist, and the early sign-off of the placed design |
+| `make ci` | the test command: bench, mutants and coverage in sign-off, the settling-time bench and its planted fault, the flow through placement with its checks, equivalence of the placed netlist, and the early sign-off of the placed design |
 | `make place` | synthesis, floorplan, power grid, scan and placement |
 | `make final` | clock tree, routing, ECO, GDS and final timing |
 | `make views` | LEF, Liberty at slow and fast, netlist, SPEF, SDC and the pin order |
@@ -130,9 +135,10 @@ the synthesis, place-and-route, simulation and equivalence tools that
 | `make report-paths`, `make report-exceptions`, `make report-regions` | the worst paths, the exceptions by mode, and the cell area by region |
 | `make report-added`, `make report-power-split`, `make report-decap` | the cells that layout added by class, unit and root net, the workload power by group and unit, and the decoupling capacitance |
 | `make check-pins` | compares the abstract's pins with release 1.0's |
+| `make report-spares`, `make report-spares-fault` | the spare cells of the final layout and their list, and the report run on a layout with planted faults |
 | `make signoff` | rebuilds every stage that changed, then runs sign-off and the project's checks |
 | `make bench-verilator`, `make bench-four-state` | the testbench runs |
-| `make bench-settle` | the settling-time testbench in continuous mode |
+| `make bench-settle`, `make bench-settle-fault` | the settling-time testbench in continuous mode, and the same bench on an RTL copy with every capture one cycle late, which it must fail |
 | `make netlist-checks` | scan shift through every chain, the four-state reset run and equivalence |
 
 Build outputs go to `build/`, which is never committed. A stage runs again
@@ -142,7 +148,7 @@ when the content of its inputs changes.
 |---|---|
 | `rtl/` | the RTL, one module per file |
 | `model/`, `tb/` | the reference model and the testbench |
-| `tests/` | the scan shift, reset and settling-time benches |
+| `tests/` | the scan shift, reset and settling-time benches, and the planted faults that the project checks must catch |
 | `constraints/` | the SDC of each mode |
 | `flow/` | the flow library and the block's stage scripts, with the return-path pin order |
 | `scripts/` | the project's checks |
