@@ -17,11 +17,12 @@ under the release bars. Both runs of each release built the same final DEF.
      - Sign-off runs
    * - 2.1
      - 3aefab8
-     - the commit that adds this row
+     - 8fef920
      - run 14 (``--record``), SIGNOFF PASS with 30 checks passed (the
        project's check-constraints and scan-shift then failed on the spare
-       flops, fixed in the release commit), and run 15 (``--release``), in
-       the record "Sign-off runs"
+       flops, fixed in the release commit), and run 15 (``--release``),
+       SIGNOFF PASS with 31 checks passed, every recorded figure matched
+       and every project check passing
    * - 2.0
      - 82cc6c5
      - d85e08e

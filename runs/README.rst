@@ -467,6 +467,24 @@ timing (record "Release 1.1 area and power recovery"). Records of the runs are t
      - 0 router violations
      - 496,516
      - release-2.1
+   * - Sign-off 14, clean checkout of 3aefab8, release 2.1
+     - whole sign-off, recorded
+     - +0.172
+     - 0
+     - +0.072
+     - 0
+     - 0 markers
+     - 496,516
+     - signoff, release-2.1
+   * - Sign-off 15, clean checkout of 8fef920, release 2.1
+     - whole sign-off under the release bars
+     - +0.172
+     - 0
+     - +0.072
+     - 0
+     - 0 markers (main rules)
+     - 496,516
+     - signoff
 
 In runs 12 to 16 global routing left about 500 gcell edges over its
 adjusted capacity, all with free tracks, and none over the real one. Each

@@ -660,3 +660,18 @@ spare flops apart too, with 77 of 77 items passing. ``check-fanout`` (17
 loads at most), ``xcheck`` and ``equivalence`` passed on that layout. The checks that ran in run 14 passed: the clock check at every corner
 and mode, the views (clock-to-output within +1.3% and +1.8% of flat timing),
 ``check_pins: PASS`` and ``report_spares: pass``.
+
+Sign-off run 15 is the release run of 2.1. It was made from a clean checkout
+of commit 8fef920, which records run 14 and holds the fixed project checks,
+by ``make signoff SIGNOFF_ARGS=--release`` and took 26 minutes. The flow
+rebuilt the final DEF of run 14 byte for byte (MD5
+d039937d754565f3314a2774fa02b8ab), and sign-off gave ``PASS  record 19 of
+19 items passed`` and ``SIGNOFF PASS peq: 31 passed; not applicable: frozen,
+levels, faults``. Every project check in the same command passed: 57 tied
+spare clock pins and no other finding in check-constraints, 77 of 77
+floorplan items, filter fanout within 20, the clock check at every corner
+and mode, the views, ``check_pins: PASS``, ``report_spares: pass``, 9 chains
+passing all 3,376 scan flops, the four-state reset run and equivalence. The
+command ended with ``signoff: every check passed``. ``make ci`` from a fresh
+clone of the same commit with an empty HOME printed ``ci: 6 passed, 0
+failed`` in 4.7 minutes, while run 15 shared the machine.

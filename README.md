@@ -17,8 +17,11 @@ port budgets and scan chains. The layout is 1542.24 x 1028.16 um with 31,837
 placed cells, of which 577 are spares, and four SRAMs. Its design files are
 those of commit 3aefab8, whose clean-checkout `make signoff
 SIGNOFF_ARGS=--record` (sign-off run 14) gave SIGNOFF PASS with 30 checks passed; its `make signoff` then failed two of the project's own checks, which did not yet know the spare flops (fixed in the release commit) and wrote
-`runs/signoff.csv`. Its final DEF (MD5 d039937d754565f3314a2774fa02b8ab) is
-the start of any later metal-only change. Release 2.0 is design commit
+`runs/signoff.csv`. The release commit is 8fef920, and its clean-checkout
+`make signoff SIGNOFF_ARGS=--release` (sign-off run 15) gave SIGNOFF PASS
+under the release bars with record 19 of 19, every project check passing,
+and the same final DEF (MD5 d039937d754565f3314a2774fa02b8ab), which is the
+start of any later metal-only change. Later commits change only records. Release 2.0 is design commit
 82cc6c5 with release commit d85e08e, release 1.1 commit 5a6b8cd and release
 1.0 commit 9b574a4; the [release notes](doc/release_notes.rst) list each
 release with its commits and runs, and what changed and why. The
