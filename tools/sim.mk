@@ -13,7 +13,7 @@ SIM_BENCH_FILES := $(shell cat tb/files.f)
 SIM_FILES := $(SIM_RTL) $(SIM_SRAM_MODELS) $(SIM_CELL_MODELS) $(SIM_BENCH_FILES)
 
 # Runs as test:seed; the clock period is added last, as sign-off does
-SIM_RUNS ?= workload:1 manual:2 resets:3 meeting:4 sweep:6 extremes:5
+SIM_RUNS ?= workload:1 manual:2 resets:3 meeting:4 sweep:6 extremes:5 clip:8
 SIM_PERIOD ?= +period_ns=6.94
 
 SIM_VERILATOR := $(SIM_BUILD)/verilator/Vpeq_tb
