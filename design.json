@@ -69,6 +69,7 @@
       "+test=meeting +seed=4",
       "+test=sweep +seed=6",
       "+test=extremes +seed=5",
+      "+test=clip +seed=8",
       "+test=resets +seed=7 +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },

@@ -30,8 +30,8 @@ R21 for release 2.1, which added spare cells.
      - ``CTRL.HOLD`` keeps the read pair in use. A 48-bit word is latched
        whole when its low half is read, and a capture counter in ``STATUS``
        tells software which capture it read.
-     - bench run capture read, which reads a whole capture while another
-       ends and checks every word and the counter
+     - bench run meeting, which reads a whole capture under HOLD while
+       another ends and checks every word and the counter
    * - R2
      - Continuous mode drops its own trigger and never swaps, or misses the
        update cadence.
@@ -44,7 +44,7 @@ R21 for release 2.1, which added spare cells.
      - One sequencer orders the boundary. The pairs swap in the cycle after
        the last read and the next reads start then. The sequencer's own
        captures are never dropped.
-     - bench run continuous, over at least three updates against the model,
+     - bench run workload, over at least three updates against the model,
        with ``FIGURE lms_cycles_per_tap``
    * - R3
      - The last tap's arithmetic cannot finish inside 256 x TAPS cycles, and
@@ -56,8 +56,9 @@ R21 for release 2.1, which added spare cells.
      - The gradient registers are double-buffered, so the drain overlaps the
        next update's reads. The result latencies are fixed at 32 cycles for
        an update and 16 for a search.
-     - bench run continuous, asserting 256 x TAPS cycles between loads, and
-       bench run search, asserting 2,063 cycles from first read to result
+     - bench run workload, asserting 256 x TAPS cycles between loads, and
+       the searches of runs manual, meeting and extremes, asserting 2,063
+       cycles from first read to result
    * - R4
      - A capture can run across an active-bank load and see two filters.
      - Manual mode. A capture triggered at update cycle 1,900 runs to 2,155
@@ -66,7 +67,7 @@ R21 for release 2.1, which added spare cells.
      - A load waits for a running capture to end, and a capture triggered
        while a load is pending starts after it. Continuous mode starts each
        capture a settling time after the load.
-     - bench run meeting, which triggers in every cycle near an update's end
+     - bench run sweep, which triggers in every cycle near an update's end
        and checks that each capture saw one coefficient set
    * - R5
      - A search or update can run on a pair that was never written, or on the
@@ -78,7 +79,7 @@ R21 for release 2.1, which added spare cells.
      - Each pair has a ready flag, which a core reset clears and a swap sets.
        Search and update are refused with ``pslverr`` while the read pair is
        not ready or a capture runs or waits.
-     - bench run commands, with commands right after reset and right after a
+     - bench run meeting, with commands right after reset and right after a
        trigger, and the four-state run, with ``DELAY`` known after reset
    * - R6
      - A core reset leaves a forwarded APB request with no owner.
@@ -91,7 +92,7 @@ R21 for release 2.1, which added spare cells.
        once it sees the core reset. The core's request synchronizer resets
        to 1, and the hold registers have no reset. Each reset lasts at least
        8 ``pclk`` periods (200 ns), as the specification derives.
-     - bench run core reset, with ``rst_n`` at its minimum length in every
+     - bench run resets, with ``rst_n`` at its minimum length in every
        cycle of an APB write and read, from a random start state, checking
        the outcome and that no write lands late
    * - R7
@@ -104,7 +105,7 @@ R21 for release 2.1, which added spare cells.
      - high
      - The hold registers have no reset. ``pready`` resets to 0, and the
        bridge starts a transfer on ``psel`` alone.
-     - bench run APB reset, with ``presetn`` at its minimum length in every
+     - bench run resets, with ``presetn`` at its minimum length in every
        cycle of a transfer and an access in the first cycle after it ends
    * - R8
      - The SRAM hold was sized from the address pins, but the data inputs
@@ -141,7 +142,7 @@ R21 for release 2.1, which added spare cells.
      - Fixed. The sequencer starts a second capture into the other pair
        right after the first swap, and a boundary swap needs a complete
        capture in the fill pair.
-     - bench run continuous, from reset, with the first two updates checked
+     - bench run workload, from reset, with the first two updates checked
        against the model
    * - R11
      - Each gradient uses coefficients one update older than the plan
@@ -155,7 +156,7 @@ R21 for release 2.1, which added spare cells.
        taken with the result of update k-1, so the loop is
        w[k+1] = w[k] - a w[k-1], stable only for a < 1, and the step is
        derived for that loop.
-     - bench run continuous, against a model that carries the delay
+     - bench run workload, against a model that carries the delay
    * - R12
      - HOLD in continuous mode could let a new capture overwrite one that
        awaits its swap.
@@ -166,7 +167,7 @@ R21 for release 2.1, which added spare cells.
      - medium
      - Fixed. HOLD and external triggers are refused in continuous mode, and
        CONT cannot be set while HOLD is set or a capture runs or waits.
-     - bench run meeting
+     - bench runs meeting and workload
    * - R13
      - An update accepted just after a search could see D change under it.
      - The search has issued its last read but has not yet written

@@ -261,8 +261,8 @@ ignore writes. An access to an unmapped address is refused.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5045_01TT
-     - [31:16] 0x5045, [15:8] version 1, [7:0] TAPS
+     - 0x5045_02TT
+     - [31:16] 0x5045, [15:8] version 2, [7:0] TAPS
    * - 0x004
      - ``CTRL``
      - RW
@@ -281,7 +281,7 @@ ignore writes. An access to an unmapped address is refused.
      - [0] CAPTURING, [1] SWAP_PENDING, [2] SEARCHING, [3] UPDATING,
        [4] LOAD_PENDING, [5] READ_PAIR (0 is A), [6] READ_READY,
        [8] TRIG_DROPPED (W1C), [9] SEARCH_DONE (W1C), [10] UPDATE_DONE (W1C),
-       [23:16] CAPTURE_COUNT
+       [11] CLIPPED (W1C), [23:16] CAPTURE_COUNT
    * - 0x010
      - ``DELAY``
      - RW
@@ -358,12 +358,35 @@ until the active bank loads. LOAD_PENDING is set while an active-bank load
 waits for a capture to end. A W1C bit that is set by the hardware in the same
 cycle as software clears it stays set.
 
+CLIPPED is set when the filter delivers a valid output word in which at
+least one of the four samples was saturated, that is, its rounded sum lay
+outside -512 to 511 and the sample was replaced by 511 or -512. A sample
+that rounds to exactly 511 or -512 needs no saturation and does not set it,
+and neither does a word that is not valid (``tx_out_valid`` low). The bit
+stays set until software writes 1 to bit 11 of ``STATUS``, and a core reset
+clears it. The W1C rule above holds for it.
+
+The filter sets CLIPPED while it rounds the word, one ``clk`` cycle before
+the word reaches the output register. If a clipped word is on
+``tx_out_data`` from ``clk`` edge n (``tx_out_valid`` high from that edge),
+CLIPPED is 1 from edge n - 1. A ``STATUS`` read whose transfer starts (its
+setup phase, ``psel`` high) after edge n - 1 returns CLIPPED = 1. A read whose
+transfer completes (``pready`` high) at or before edge n - 1 returns the bit
+as it was before that word. A read in between may return either, since the
+core executes the read some cycles after the transfer starts (APB transfers).
+
+Software tells a block with CLIPPED from one without by the version field
+of ``ID``: version 2 (release 2.2 on) has it, and version 1 (releases 1.0 to
+2.1) reads bit 11 of ``STATUS`` as 0 and ignores writes to it.
+
 Tap count
 ~~~~~~~~~
 
 Release 2.0 of the block is built with TAPS = 8, where releases 1.0 and 1.1
 used TAPS = 7. Read TAPS from ``ID`` and derive the rest from it. The
-register map is otherwise unchanged, so the version field of ``ID`` stays 1.
+register map is otherwise unchanged, so the version field of ``ID`` stays 1
+in releases 2.0 and 2.1. Release 2.2 adds ``STATUS.CLIPPED`` and reads
+version 2 (0x5045_0208).
 
 .. list-table::
    :header-rows: 1

@@ -78,24 +78,42 @@ package peq_model_pkg;
       return weight;
     endfunction
 
-    // Filter one word
+    // Round one output sample, before saturation
     // history[0] is the newest word, already zeroed where its valid bit was low.
     // Output y[4m+p] takes x[4m+p-k], which reaches back at most three words.
+    static function longint rounded_sample(word_history_t history, coef_set_t coef, int taps, int p);
+      longint sum;
+      sum = 0;
+      for (int k = 0; k < taps; k++) begin
+        int position;
+        int back;
+        position = p - k;
+        back = (position >= 0) ? 0 : (3 - position) / 4;
+        sum += longint'(tx_sample({8'b0, history[back]}, position + 4 * back)) * coef[k];
+      end
+      return (sum + 32) >>> 6;
+    endfunction
+
+    // Filter one word
     static function logic [39:0] filter_word(word_history_t history, coef_set_t coef, int taps);
       logic [39:0] result;
       for (int p = 0; p < 4; p++) begin
-        longint sum;
-        sum = 0;
-        for (int k = 0; k < taps; k++) begin
-          int position;
-          int back;
-          position = p - k;
-          back = (position >= 0) ? 0 : (3 - position) / 4;
-          sum += longint'(tx_sample({8'b0, history[back]}, position + 4 * back)) * coef[k];
-        end
-        result[10 * p +: 10] = 10'(saturate((sum + 32) >>> 6, 10));
+        result[10 * p +: 10] = 10'(saturate(rounded_sample(history, coef, taps, p), 10));
       end
       return result;
+    endfunction
+
+    // Mark the samples of a word that saturate
+    // A sample that rounds to exactly 511 or -512 is not saturated. A valid
+    // word with any bit set here sets STATUS.CLIPPED.
+    static function logic [3:0] clipped_samples(word_history_t history, coef_set_t coef, int taps);
+      logic [3:0] clipped;
+      longint rounded;
+      for (int p = 0; p < 4; p++) begin
+        rounded = rounded_sample(history, coef, taps, p);
+        clipped[p] = rounded != saturate(rounded, 10);
+      end
+      return clipped;
     endfunction
 
     // Capture words

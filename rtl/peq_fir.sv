@@ -10,6 +10,7 @@ module peq_fir #(
     input  logic               in_valid,
     output logic [39:0]        out_data,
     output logic               out_valid,
+    output logic               clip,
     input  logic [8*TAPS-1:0]  shadow_coef,
     input  logic               coef_load,
     output logic [8*TAPS-1:0]  active_coef
@@ -31,6 +32,7 @@ module peq_fir #(
     logic [TAPS-1:0][3:0]            bank_select_two [4];
     logic [COUNT_WIDTH-1:0]          bank_count [4];
     logic [3:0][9:0]                 phase_result;
+    logic [3:0]                      phase_clipping;
 
     // Register the port, zeroing invalid words (F0)
     always_ff @(posedge clk or negedge rst_n) begin
@@ -116,9 +118,14 @@ module peq_fir #(
             .select_one(bank_select_one[phase]),
             .select_two(bank_select_two[phase]),
             .negative_count(bank_count[phase]),
-            .result(phase_result[phase])
+            .result(phase_result[phase]),
+            .clipping(phase_clipping[phase])
         );
     end
+
+    // Flag a valid word with a saturated sample while it is rounded (F4), one
+    // cycle before the word reaches the output register
+    assign clip = stage_valid[2] & (|phase_clipping);
 
     // Register the output (F5)
     always_ff @(posedge clk or negedge rst_n) begin

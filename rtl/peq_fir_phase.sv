@@ -10,7 +10,8 @@ module peq_fir_phase #(
     input  logic [TAPS-1:0][3:0]       select_one,
     input  logic [TAPS-1:0][3:0]       select_two,
     input  logic [$clog2(TAPS+1)-1:0]  negative_count,
-    output logic [9:0]                 result
+    output logic [9:0]                 result,
+    output logic                       clipping
 );
 
     localparam int WIDTH = 21;
@@ -93,8 +94,12 @@ module peq_fir_phase #(
     assign total = sum_row + carry_row;
     assign rounded = 15'(total >> 6);
 
+    // The rounded sum lies outside -512 to 511 exactly when its top bits
+    // disagree, and only then is the sample saturated.
+    assign clipping = rounded[14:9] != {6{rounded[9]}};
+
     always_comb begin
-        if (rounded[14:9] == {6{rounded[9]}}) begin
+        if (!clipping) begin
             saturated = rounded[9:0];
         end else if (rounded[14]) begin
             saturated = 10'h200;

@@ -52,10 +52,12 @@ module peq_regs #(
     input  logic [16*TAPS-1:0]  weights,
     input  logic [8*TAPS-1:0]   active_coef,
     input  logic [47:0]         tx_rdata,
-    input  logic [47:0]         fb_rdata
+    input  logic [47:0]         fb_rdata,
+    input  logic                fir_clip
 );
 
-    localparam logic [7:0] VERSION = 8'h01;
+    // Version 2 adds STATUS.CLIPPED
+    localparam logic [7:0] VERSION = 8'h02;
 
     // Decode the word address
     logic [9:0] word;
@@ -87,6 +89,7 @@ module peq_regs #(
     logic        trig_dropped_flag;
     logic        search_done_flag;
     logic        update_done_flag;
+    logic        clipped_flag;
     logic [21:0] peak;
     logic [15:0] update_count;
     logic [15:0] mem_high;
@@ -103,7 +106,7 @@ module peq_regs #(
     logic [31:0] read_value;
     logic        register_readable;
 
-    assign status = {8'd0, capture_count, 5'd0, update_done_flag, search_done_flag, trig_dropped_flag,
+    assign status = {8'd0, capture_count, 4'd0, clipped_flag, update_done_flag, search_done_flag, trig_dropped_flag,
                      1'b0, read_ready, read_pair, load_pending, updating, searching, swap_pending, capturing};
     always_comb begin
         coef_value = 16'd0;
@@ -254,7 +257,7 @@ module peq_regs #(
         end
     end
 
-    // Write the delay and keep the search state
+    // Write the delay and keep the search state and the STATUS flags
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             delay <= 6'd0;
@@ -262,6 +265,7 @@ module peq_regs #(
             trig_dropped_flag <= 1'b0;
             search_done_flag <= 1'b0;
             update_done_flag <= 1'b0;
+            clipped_flag <= 1'b0;
         end else begin
             if (search_result_valid) begin
                 delay <= search_lag;
@@ -272,6 +276,7 @@ module peq_regs #(
             trig_dropped_flag <= (trigger_command & capture_busy) | (trig_dropped_flag & ~(write_request & is_status & req_wdata[8]));
             search_done_flag <= search_result_valid | (search_done_flag & ~(write_request & is_status & req_wdata[9]));
             update_done_flag <= update_loaded | (update_done_flag & ~(write_request & is_status & req_wdata[10]));
+            clipped_flag <= fir_clip | (clipped_flag & ~(write_request & is_status & req_wdata[11]));
         end
     end
 

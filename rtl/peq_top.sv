@@ -130,6 +130,7 @@ module peq_top #(
     logic [8*TAPS-1:0]   active_coef;
     logic [47:0]         tx_rdata;
     logic [47:0]         fb_rdata;
+    logic                fir_clip;
 
     peq_regs #(
         .TAPS (TAPS)
@@ -179,7 +180,8 @@ module peq_top #(
         .weights             (weights),
         .active_coef         (active_coef),
         .tx_rdata            (tx_rdata),
-        .fb_rdata            (fb_rdata)
+        .fb_rdata            (fb_rdata),
+        .fir_clip            (fir_clip)
     );
 
     // Order captures, updates and loads
@@ -374,6 +376,7 @@ module peq_top #(
         .in_valid    (tx_in_valid),
         .out_data    (tx_out_data),
         .out_valid   (tx_out_valid),
+        .clip        (fir_clip),
         .shadow_coef (shadow_coef),
         .coef_load   (coef_load),
         .active_coef (active_coef)

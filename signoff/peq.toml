@@ -79,3 +79,57 @@ built = "build/flow/views/pin_order.cfg"
 [[rebuilt]]
 committed = "views/peq_top_spares.txt"
 built = "build/flow/views/peq_top_spares.txt"
+
+# Planted faults in the STATUS.CLIPPED logic of release 2.2, which the bench must fail
+
+[[fault]]
+patch = "tests/faults/clipped_clear_dropped.patch"
+fails = "bench:run/test=clip,seed=8"
+
+[[fault]]
+patch = "tests/faults/clipped_clear_wins.patch"
+fails = "bench:run/test=clip,seed=8"
+
+[[fault]]
+patch = "tests/faults/clipped_clear_bit10.patch"
+fails = "bench:run/test=clip,seed=8"
+
+[[fault]]
+patch = "tests/faults/clipped_no_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/clipped_read_zero.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/version_one.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/clipped_unqualified.patch"
+fails = "bench:run/test=clip,seed=8"
+
+[[fault]]
+patch = "tests/faults/clipped_valid_next.patch"
+fails = "bench:run/test=clip,seed=8"
+
+[[fault]]
+patch = "tests/faults/clipped_valid_previous.patch"
+fails = "bench:run/test=clip,seed=8"
+
+[[fault]]
+patch = "tests/faults/clipped_phase0_only.patch"
+fails = "bench:run/test=clip,seed=8"
+
+[[fault]]
+patch = "tests/faults/clipped_late.patch"
+fails = "bench:run/test=clip,seed=8"
+
+[[fault]]
+patch = "tests/faults/clipped_at_511.patch"
+fails = "bench:run/test=clip,seed=8"
+
+[[fault]]
+patch = "tests/faults/clipped_at_minus_512.patch"
+fails = "bench:run/test=clip,seed=8"

@@ -79,6 +79,52 @@ module peq_model_test;
     y = peq_model::filter_word(history, coef, 10);
     expect_value("saturate high", output_sample(y, 3), 511);
 
+    // Saturation marks at the edges of the range, with c[0] = 127 and c[1] = 1
+    $display("model: saturation marks");
+    coef = '{default: 0};
+    coef[0] = 127;
+    coef[1] = 1;
+    for (int j = 0; j < 4; j++) history[j] = '0;
+    samples = '{33, 257, 0, 0};
+    history[0] = peq_model::pack_tx(samples);
+    y = peq_model::filter_word(history, coef, 8);
+    expect_value("rounds to 511", output_sample(y, 1), 511);
+    expect_value("no mark at 511", peq_model::clipped_samples(history, coef, 8), 0);
+    samples = '{97, 257, 0, 0};
+    history[0] = peq_model::pack_tx(samples);
+    y = peq_model::filter_word(history, coef, 8);
+    expect_value("rounds to 512", output_sample(y, 1), 511);
+    expect_value("mark at 512", peq_model::clipped_samples(history, coef, 8), 4'b0010);
+    samples = '{-34, -258, 0, 0};
+    history[0] = peq_model::pack_tx(samples);
+    y = peq_model::filter_word(history, coef, 8);
+    expect_value("rounds to -512", output_sample(y, 1), -512);
+    expect_value("no mark at -512", peq_model::clipped_samples(history, coef, 8), 0);
+    samples = '{-35, -258, 0, 0};
+    history[0] = peq_model::pack_tx(samples);
+    y = peq_model::filter_word(history, coef, 8);
+    expect_value("rounds to -513", output_sample(y, 1), -512);
+    expect_value("mark at -513", peq_model::clipped_samples(history, coef, 8), 4'b0010);
+    samples = '{0, 0, 0, 33};
+    history[1] = peq_model::pack_tx(samples);
+    samples = '{257, 0, 0, 0};
+    history[0] = peq_model::pack_tx(samples);
+    expect_value("phase 0 from the word before", peq_model::clipped_samples(history, coef, 8), 0);
+    samples = '{0, 0, 0, 97};
+    history[1] = peq_model::pack_tx(samples);
+    expect_value("phase 0 over from the word before", peq_model::clipped_samples(history, coef, 8), 4'b0001);
+
+    // A zeroed word still saturates on the word before it
+    coef = '{default: 0};
+    coef[4] = 127;
+    samples = '{300, -300, 300, -300};
+    history[1] = peq_model::pack_tx(samples);
+    history[0] = '0;
+    y = peq_model::filter_word(history, coef, 8);
+    expect_value("zeroed word, phase 0", output_sample(y, 0), 511);
+    expect_value("zeroed word, phase 1", output_sample(y, 1), -512);
+    expect_value("zeroed word marks", peq_model::clipped_samples(history, coef, 8), 4'b1111);
+
     // Coefficient rounding and the step
     $display("model: rounding");
     expect_value("c of 0x4000", peq_model::round_coefficient(16'h4000), 64);

@@ -19,6 +19,10 @@ module peq_tb;
   localparam int OUTPUT_DELAY = FIR_LATENCY + 1;
   localparam int PASS_DELAY = 2;
 
+  // A clipped word sampled at edge e sets CLIPPED at edge e+4, the edge before
+  // it reaches tx_out_data
+  localparam int SET_DELAY = FIR_LATENCY - 1;
+
   // Engine timing
   localparam int SEARCH_READS = 2048;
   localparam int SEARCH_DONE_DELAY = 16;
@@ -43,6 +47,7 @@ module peq_tb;
   localparam logic [11:0] TX_MEM = 12'h400;
   localparam logic [11:0] FB_MEM = 12'h800;
 
+  localparam logic [23:0] ID_HIGH = 24'h5045_02;
   localparam logic [31:0] CTRL_RESET = 32'h0020_0000;
   localparam logic [31:0] CMD_TRIGGER = 32'h1;
   localparam logic [31:0] CMD_SEARCH = 32'h2;
@@ -60,6 +65,7 @@ module peq_tb;
   localparam int TRIG_DROPPED = 8;
   localparam int SEARCH_DONE = 9;
   localparam int UPDATE_DONE = 10;
+  localparam int CLIPPED = 11;
   localparam logic [31:0] BUSY_BITS = (32'h1 << CAPTURING) | (32'h1 << SWAP_PENDING) | (32'h1 << SEARCHING) |
                                       (32'h1 << UPDATING) | (32'h1 << LOAD_PENDING);
   localparam logic [31:0] DONE_BITS = (32'h1 << TRIG_DROPPED) | (32'h1 << SEARCH_DONE) | (32'h1 << UPDATE_DONE);
@@ -425,16 +431,27 @@ module peq_tb;
     return word <= flush_edge && word + delay > flush_edge;
   endfunction
 
-  function automatic logic [39:0] expected_word(longint word, coef_set_t set);
-    word_history_t history;
-    if (flushed(word, OUTPUT_DELAY)) return '0;
+  function automatic void word_history(longint word, output word_history_t history);
     for (int back = 0; back < 4; back++) begin
       longint source;
       source = word - back;
       if (source < 1 || (word > flush_edge && source <= flush_edge)) history[back] = '0;
       else history[back] = record_valid[slot(source)] ? record_tx[slot(source)] : '0;
     end
+  endfunction
+
+  function automatic logic [39:0] expected_word(longint word, coef_set_t set);
+    word_history_t history;
+    if (flushed(word, OUTPUT_DELAY)) return '0;
+    word_history(word, history);
     return peq_model::filter_word(history, set, taps);
+  endfunction
+
+  function automatic logic [3:0] expected_clipped(longint word, coef_set_t set);
+    word_history_t history;
+    if (flushed(word, OUTPUT_DELAY)) return '0;
+    word_history(word, history);
+    return peq_model::clipped_samples(history, set, taps);
   endfunction
 
   function automatic logic expected_valid(longint word);
@@ -487,6 +504,127 @@ module peq_tb;
     end
   endfunction
 
+  // CLIPPED
+
+  // A clipped valid word on tx_out_data from edge n sets CLIPPED at edge n - 1,
+  // and the monitor sees that word one edge later, so it records set edge e - 2
+  // at edge e. A set is sure, or only possible where the bench cannot tell:
+  // during a switch to a set that it does not know yet, and for the two words
+  // that a core reset cuts off at the port. The arrays hold running totals up
+  // to each set edge.
+  longint clip_sure_total = 0;
+  longint clip_possible_total = 0;
+  longint clip_sure_upto [RECORD_SIZE];
+  longint clip_possible_upto [RECORD_SIZE];
+  longint clip_newest = -1;
+  bit switch_set_known = 0;
+  coef_set_t switch_set;
+
+  // The last clear. It executes after edge clear_low and at or before edge
+  // clear_high + 1, so a set at or before clear_low is gone, one after
+  // clear_high stays (a set in the cycle of the clear wins), and one in between
+  // may go either way.
+  longint clear_low = 0;
+  longint clear_high = 0;
+
+  // STATUS reads wait until every set edge up to their end is recorded
+  localparam int PENDING_READS = 4;
+  int pending_reads = 0;
+  longint pending_start [PENDING_READS];
+  longint pending_end [PENDING_READS];
+  longint pending_low [PENDING_READS];
+  longint pending_high [PENDING_READS];
+  logic [31:0] pending_value [PENDING_READS];
+  longint clip_reads = 0;
+  longint clip_reads_one = 0;
+  longint clip_reads_zero = 0;
+
+  function automatic void record_clip(longint e);
+    longint word;
+    bit sure;
+    bit possible;
+    word = e - OUTPUT_DELAY;
+    sure = 0;
+    possible = 0;
+    if (reset_seen && (e == flush_edge + 1 || e == flush_edge + 2)) begin
+      possible = word >= 1 && record_valid[slot(word)];
+    end else if (expected_valid(word)) begin
+      sure = |expected_clipped(word, current_set);
+      if (check_mode != CHECK_FIXED && (!switch_set_known || sure != |expected_clipped(word, switch_set))) begin
+        possible = 1;
+        sure = 0;
+      end
+    end
+    if (e - 2 < 0) return;
+    if (sure) clip_sure_total++;
+    if (sure || possible) clip_possible_total++;
+    clip_sure_upto[slot(e - 2)] = clip_sure_total;
+    clip_possible_upto[slot(e - 2)] = clip_possible_total;
+    clip_newest = e - 2;
+  endfunction
+
+  // Running total up to a set edge, or -1 once the record has lost it
+  function automatic longint clip_total(bit sure, longint set_edge);
+    if (set_edge < 0) return 0;
+    if (set_edge > clip_newest || set_edge <= clip_newest - RECORD_SIZE + 16) return -1;
+    return sure ? clip_sure_upto[slot(set_edge)] : clip_possible_upto[slot(set_edge)];
+  endfunction
+
+  function automatic longint first_sure_set(longint after, longint through);
+    for (longint set_edge = after + 1; set_edge <= through; set_edge++) begin
+      if (clip_total(1, set_edge) > clip_total(1, set_edge - 1)) return set_edge;
+    end
+    return -1;
+  endfunction
+
+  // A read that starts after a sure set must return 1, and one that ends at
+  // or before every possible set must return 0
+  function automatic void check_clip_read(int index);
+    longint start;
+    longint finish;
+    longint low_total;
+    bit must;
+    bit may;
+    start = pending_start[index];
+    finish = pending_end[index];
+    must = 0;
+    may = 1;
+    if (start > pending_high[index] && clip_total(1, pending_high[index]) >= 0) begin
+      must = clip_total(1, start) > clip_total(1, pending_high[index]);
+    end
+    low_total = clip_total(0, pending_low[index]);
+    if (low_total >= 0) may = clip_total(0, finish) > low_total;
+    clip_reads++;
+    if (must) clip_reads_one++;
+    if (!may) clip_reads_zero++;
+    if (must && pending_value[index][CLIPPED] !== 1'b1) begin
+      peq_report::fail($sformatf("a STATUS read from edge %0d to %0d returned %h, but a clipped word set CLIPPED at edge %0d, after the clear that ended at edge %0d",
+                                 start, finish, pending_value[index], first_sure_set(pending_high[index], start), pending_high[index]));
+    end
+    if (!may && pending_value[index][CLIPPED] !== 1'b0) begin
+      peq_report::fail($sformatf("a STATUS read from edge %0d to %0d returned %h, but no valid word clipped between the clear after edge %0d and the end of the read",
+                                 start, finish, pending_value[index], pending_low[index]));
+    end
+  endfunction
+
+  function automatic void check_clip_reads(longint e);
+    int kept;
+    kept = 0;
+    for (int i = 0; i < pending_reads; i++) begin
+      if (pending_end[i] <= e - 2) begin
+        check_clip_read(i);
+      end else begin
+        pending_start[kept] = pending_start[i];
+        pending_end[kept] = pending_end[i];
+        pending_low[kept] = pending_low[i];
+        pending_high[kept] = pending_high[i];
+        pending_value[kept] = pending_value[i];
+        kept++;
+      end
+    end
+    pending_reads = kept;
+  endfunction
+
   // Monitor and driver
 
   always @(posedge clk) begin : monitor
@@ -499,6 +637,8 @@ module peq_tb;
     record_fb[index] = fb_in_data;
     record_rp[index] = rp_in_data;
     record_rp_valid[index] = rp_in_valid && rst_n && e >= accept_edge;
+    record_clip(e);
+    check_clip_reads(e);
     if (reset_seen) begin
       check_filter(e);
       check_passthrough(e);
@@ -519,6 +659,9 @@ module peq_tb;
     flush_edge = cycle;
     current_set = peq_model::default_coefficients();
     check_mode = CHECK_FIXED;
+    switch_set_known = 0;
+    clear_low = cycle;
+    clear_high = cycle;
     reset_seen = 1;
   end
 
@@ -554,6 +697,20 @@ module peq_tb;
   longint apb_end = 0;
   bit last_aborted = 0;
   logic [31:0] status_seen = '0;
+
+  // Transfer slots: pclk edges that a transfer spans and that pass before a
+  // slot, plan words kept ahead of one, and phase band and clearance in ns
+  localparam int SLOT_EDGES = 9;
+  localparam int SLOT_SETTLE = 4;
+  localparam int SLOT_PLAN = 1200;
+  localparam real SLOT_BAND = 0.1;
+  localparam real SLOT_MARGIN = 0.3;
+
+  int background_amplitude = 512;
+  int background_percent = 0;
+  int clip_timing_checks = 0;
+  longint clear_window_edges = 0;
+  longint case_edge = 0;
 
   // The test steps live in a class of static methods, so that a simulator
   // builds each step once instead of expanding it at every call.
@@ -646,10 +803,18 @@ module peq_tb;
       end
     endfunction
 
+    // The same for a set that the model has given, which lets the CLIPPED
+    // check keep the words that clip alike under both sets
+    static function void arm_switch_to(coef_set_t set);
+      arm_switch();
+      switch_set = set;
+      switch_set_known = 1;
+    endfunction
+
     // Check every word since the switch was armed against the old and the new set.
     // Each word must match one of them, with no old word after a new one, and the
     // switch must be done by the last word seen.
-    static task resolve_switch(coef_set_t next_set, string what, output longint low,
+    static task resolve_switch(coef_set_t new_set, string what, output longint low,
                                output longint high);
       longint last_old;
       longint first_new;
@@ -668,7 +833,7 @@ module peq_tb;
         bit new_match;
         seen = record_out[slot(word + OUTPUT_DELAY)];
         old_word = expected_word(word, current_set);
-        new_word = expected_word(word, next_set);
+        new_word = expected_word(word, new_set);
         old_match = seen === old_word;
         new_match = seen === new_word;
         if (!old_match && !new_match) begin
@@ -692,8 +857,9 @@ module peq_tb;
       end
       low = last_old + 1;
       high = (first_new >= 0) ? first_new : until_word + 1;
-      current_set = next_set;
+      current_set = new_set;
       check_mode = CHECK_FIXED;
+      switch_set_known = 0;
     endtask
 
     // Compare a switch with the load's time stamp
@@ -743,9 +909,37 @@ module peq_tb;
       return "read";
     endfunction
 
+    // Queue a STATUS read for the CLIPPED check, or note a write that clears it.
+    // A write that presetn cut may or may not have taken effect.
+    static function void note_status(bit write, logic [31:0] data, logic [31:0] read_data, bit error,
+                                     longint low, longint high);
+      if (error || apb_timed_out || apb_unknown) return;
+      if (write) begin
+        if (!data[CLIPPED]) return;
+        if (!last_aborted) clear_low = apb_start;
+        if (apb_end > clear_high) clear_high = apb_end;
+        return;
+      end
+      if (last_aborted) return;
+      if (pending_reads >= PENDING_READS) begin
+        fail("too many STATUS reads wait for the CLIPPED check");
+        return;
+      end
+      pending_start[pending_reads] = apb_start;
+      pending_end[pending_reads] = apb_end;
+      pending_low[pending_reads] = low;
+      pending_high[pending_reads] = high;
+      pending_value[pending_reads] = read_data;
+      pending_reads++;
+    endfunction
+
     static task apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                            output logic [31:0] read_data, output bit error);
+      longint low;
+      longint high;
       wait (apb_request === 1'b0 && apb_response === 1'b0);
+      low = clear_low;
+      high = clear_high;
       apb_request_write = write;
       apb_request_address = address;
       apb_request_data = data;
@@ -760,6 +954,7 @@ module peq_tb;
       wait (apb_response === 1'b0);
       if (apb_timed_out) fail($sformatf("APB %s of %s hangs", transfer_kind(write), register_name(address)));
       if (apb_unknown) fail($sformatf("APB response to %s is unknown", register_name(address)));
+      if (address == STATUS) note_status(write, data, read_data, error, low, high);
     endtask
 
     static task write_register(logic [11:0] address, logic [31:0] data);
@@ -844,7 +1039,7 @@ module peq_tb;
     static task read_identity();
       logic [31:0] id;
       read_register(ID, id);
-      if (id[31:8] !== 24'h5045_01) fail($sformatf("ID is %h", id));
+      if (id[31:8] !== ID_HIGH) fail($sformatf("ID is %h, expected version 2 (%h)", id, ID_HIGH));
       taps = int'(id[7:0]);
       if (taps < 6 || taps > MAX_TAPS) begin
         fail($sformatf("TAPS %0d is outside 6 to 10", taps));
@@ -1052,7 +1247,7 @@ module peq_tb;
       model_update(start, delay, gain, step, weight);
       next_set = peq_model::round_coefficients(weight, taps);
       read_register(UPDATE_COUNT, count_before);
-      arm_switch();
+      arm_switch_to(next_set);
       command(CMD_UPDATE);
       read_status(status);
       if (!status[UPDATING]) fail($sformatf("%s: UPDATING is clear right after the command, STATUS %h", what, status));
@@ -1083,7 +1278,7 @@ module peq_tb;
       write_weights(weight);
       expect_weights(weight, what);
       next_set = peq_model::round_coefficients(weight, taps);
-      arm_switch();
+      arm_switch_to(next_set);
       command(CMD_LOAD);
       expect_active(next_set, what);
       wait_edges(24);
@@ -1465,7 +1660,7 @@ module peq_tb;
       apb_access(1'b0, ID, '0, data, error);
       if (error && !core_was_reset) fail($sformatf("%s: the first access after the reset was refused", what));
       if (error && data !== '0) fail($sformatf("%s: the refused first access returned %h", what, data));
-      if (!error && data[31:8] !== 24'h5045_01) fail($sformatf("%s: the first access read ID as %h", what, data));
+      if (!error && data[31:8] !== ID_HIGH) fail($sformatf("%s: the first access read ID as %h", what, data));
     endtask
 
     // Put the core into a random state ahead of a reset. Settings and weights
@@ -1545,7 +1740,7 @@ module peq_tb;
       else completed++;
       if (!bridge && last_aborted) fail($sformatf("%s: the master saw presetn low", what));
       if (!write && !last_aborted && error && data !== '0) fail($sformatf("%s: the refused read returned %h", what, data));
-      if (!write && !last_aborted && !error && data[31:8] !== 24'h5045_01) fail($sformatf("%s: the read of ID returned %h", what, data));
+      if (!write && !last_aborted && !error && data[31:8] !== ID_HIGH) fail($sformatf("%s: the read of ID returned %h", what, data));
       first_access(1, what);
       settle_after_reset();
       expect_cycle_since_reset(what);
@@ -1601,7 +1796,7 @@ module peq_tb;
         end
       join
       if (!aborted && error) fail($sformatf("%s: the transfer was refused", what));
-      if (!aborted && !write && data[31:8] !== 24'h5045_01) fail($sformatf("%s: the read of ID returned %h", what, data));
+      if (!aborted && !write && data[31:8] !== ID_HIGH) fail($sformatf("%s: the read of ID returned %h", what, data));
       first_access(0, what);
       read_register(COEF + 12'h4, data);
       if (data !== old_value && !(write && data === new_value)) fail($sformatf("%s: COEF[1] is %h, neither %h nor %h", what, data, old_value, new_value));
@@ -1639,7 +1834,7 @@ module peq_tb;
       apb_request_keep = 1'b0;
       if (error) fail($sformatf("%s: the transfer was refused", what));
       if (apb_end <= rise_edge) fail($sformatf("%s: the transfer ended at edge %0d, inside the reset", what, apb_end));
-      if (!write && data[31:8] !== 24'h5045_01) fail($sformatf("%s: the read of ID returned %h", what, data));
+      if (!write && data[31:8] !== ID_HIGH) fail($sformatf("%s: the read of ID returned %h", what, data));
       if (write) expect_register(COEF + 12'h8, written, what);
       $display("peq: resets: %s completed %0.1f ns after presetn rose", what, $realtime - rise_time);
     endtask
@@ -1922,7 +2117,7 @@ module peq_tb;
       $display("peq: meeting: requests during an update");
       weight = peq_model::default_weights();
       model_update(start, lag, 1, 6, weight);
-      arm_switch();
+      arm_switch_to(peq_model::round_coefficients(weight, taps));
       command(CMD_UPDATE);
       write_refused(CMD, CMD_UPDATE, "update during an update");
       write_refused(CMD, CMD_SEARCH, "search during an update");
@@ -1972,7 +2167,7 @@ module peq_tb;
       next_set = peq_model::round_coefficients(weight, taps);
       read_register(UPDATE_COUNT, count);
       read_register(CYCLE, trigger_time);
-      arm_switch();
+      arm_switch_to(next_set);
       command(CMD_TRIGGER);
       command(CMD_LOAD);
       read_status(status);
@@ -2136,7 +2331,7 @@ module peq_tb;
         what = $sformatf("trigger %0d edges from the load", offsets[i]);
         model_update(start, delay, 1, 11, weight);
         next_set = peq_model::round_coefficients(weight, taps);
-        arm_switch();
+        arm_switch_to(next_set);
         command(CMD_UPDATE);
         issued = apb_start;
         aim = issued + 256 * taps - 1 + LOAD_DELAY + offsets[i];
@@ -2375,6 +2570,458 @@ module peq_tb;
     endtask
 
 
+    // Test: STATUS.CLIPPED
+
+    // Transfer slots
+    // A transfer starts at the first pclk edge after its request. The bench picks
+    // that edge by its phase against clk, so it knows in advance the clk edge
+    // count that the master records there (apb_start). Two transfers whose pclk
+    // edges keep the same order against the clk edges cross the bridge alike.
+
+    static function real clk_phase(real when);
+      real offset;
+      offset = when - clk_start;
+      return offset - $floor(offset / clk_period) * clk_period;
+    endfunction
+
+    static function real phase_distance(real a, real b);
+      real distance;
+      distance = a - b;
+      distance = distance - $floor(distance / clk_period) * clk_period;
+      if (distance > clk_period / 2.0) distance = clk_period - distance;
+      return distance;
+    endfunction
+
+    // Closest approach of the pclk edges of a transfer to a clk edge
+    static function real phase_margin(real phase);
+      real margin;
+      real distance;
+      margin = clk_period;
+      for (int k = 0; k < SLOT_EDGES; k++) begin
+        distance = phase_distance(phase + k * PCLK_PERIOD, 0.0);
+        if (distance < margin) margin = distance;
+      end
+      return margin;
+    endfunction
+
+    static function real quiet_phase();
+      real best;
+      real best_margin;
+      real phase;
+      real margin;
+      best = 0.0;
+      best_margin = -1.0;
+      for (int i = 0; i < 500; i++) begin
+        phase = clk_period * i / 500.0;
+        margin = phase_margin(phase);
+        if (margin > best_margin) begin
+          best = phase;
+          best_margin = margin;
+        end
+      end
+      return best;
+    endfunction
+
+    static function real random_phase();
+      real phase;
+      phase = clk_period * test_range(0, 999) / 1000.0;
+      while (phase_margin(phase) < SLOT_MARGIN) phase = clk_period * test_range(0, 999) / 1000.0;
+      return phase;
+    endfunction
+
+    // Wait for a pclk edge from which the edge ahead periods on has the phase,
+    // or any phase clear of clk edges when phase is negative. The pclk edges
+    // before it let the last transfer's handshake return to rest.
+    static task wait_slot(real phase, int ahead, output longint start);
+      real when;
+      repeat (SLOT_SETTLE) @(posedge pclk);
+      forever begin
+        @(posedge pclk);
+        when = $realtime + ahead * PCLK_PERIOD;
+        if (phase < 0.0 && phase_distance(clk_phase(when), 0.0) >= SLOT_MARGIN) break;
+        if (phase >= 0.0 && phase_distance(clk_phase(when), phase) <= SLOT_BAND) break;
+      end
+      start = longint'($floor((when - clk_start) / clk_period)) + 1;
+    endtask
+
+    static task slot_access(int ahead, longint start, bit write, logic [11:0] address, logic [31:0] data,
+                            output logic [31:0] read_data, input string what);
+      bit error;
+      repeat (ahead - 1) @(posedge pclk);
+      #(2.0);
+      apb_access(write, address, data, read_data, error);
+      if (error) fail($sformatf("%s: the %s of %s was refused", what, transfer_kind(write), register_name(address)));
+      if (apb_start != start) fail($sformatf("%s: the transfer started at edge %0d, not at its slot's edge %0d", what, apb_start, start));
+    endtask
+
+    // Planned input
+    // Between the words that a test places, the plan holds words of random data.
+    // The invalid ones enter the filter as zeros.
+
+    static task plan_background(int amplitude, int percent);
+      int samples [4];
+      for (int i = 0; i < PLAN_SIZE; i++) begin
+        for (int p = 0; p < 4; p++) samples[p] = test_range(-amplitude, amplitude - 1);
+        plan_tx[i] = peq_model::pack_tx(samples);
+        plan_valid[i] = test_range(0, 99) < percent;
+        for (int p = 0; p < 4; p++) samples[p] = test_range(-2048, 2047);
+        plan_fb[i] = peq_model::pack_fb(samples);
+      end
+      plan_start = cycle + 3;
+      plan_length = PLAN_SIZE;
+      background_amplitude = amplitude;
+      background_percent = percent;
+      tx_mode = TX_PLAN;
+      fb_mode = FB_PLAN;
+    endtask
+
+    // Plan afresh when the plan would run out within the given edges
+    static task keep_plan(int edges);
+      if (cycle + edges + 8 >= plan_start + plan_length) plan_background(background_amplitude, background_percent);
+    endtask
+
+    static function void place_word(longint word_edge, logic [39:0] data, logic valid, string what);
+      if (word_edge < cycle + 2 || word_edge < plan_start || word_edge >= plan_start + plan_length) begin
+        fail($sformatf("%s: the word for edge %0d cannot be placed at edge %0d", what, word_edge, cycle));
+        return;
+      end
+      plan_tx[word_edge - plan_start] = data;
+      plan_valid[word_edge - plan_start] = valid;
+    endfunction
+
+    // Saturation marks of the planned word at an edge, under the active set
+    static function logic [3:0] planned_marks(longint word_edge);
+      word_history_t history;
+      for (int back = 0; back < 4; back++) begin
+        longint index;
+        index = word_edge - back - plan_start;
+        history[back] = (index >= 0 && index < plan_length && plan_valid[index]) ? plan_tx[index] : '0;
+      end
+      return peq_model::clipped_samples(history, current_set, taps);
+    endfunction
+
+    static function logic [39:0] word_of(int s0, int s1, int s2, int s3);
+      int samples [4];
+      samples[0] = s0;
+      samples[1] = s1;
+      samples[2] = s2;
+      samples[3] = s3;
+      return peq_model::pack_tx(samples);
+    endfunction
+
+    static function coef_set_t coefficient_weights(int c0, int c1, int c4);
+      coef_set_t weight;
+      for (int k = 0; k < MAX_TAPS; k++) weight[k] = 0;
+      weight[0] = c0 * 256;
+      weight[1] = c1 * 256;
+      weight[4] = c4 * 256;
+      return weight;
+    endfunction
+
+    static task expect_clipped(bit want, string what);
+      logic [31:0] status;
+      read_status(status);
+      if (status[CLIPPED] !== want) fail($sformatf("%s: CLIPPED is %b, expected %b (STATUS %h)", what, status[CLIPPED], want, status));
+    endtask
+
+    static task clear_clipped(string what);
+      write_register(STATUS, 32'h1 << CLIPPED);
+      expect_clipped(0, $sformatf("%s, after the clear", what));
+    endtask
+
+    // Place a clipping word so that it sets CLIPPED at the given edge
+    static function void place_clip(longint set_edge, string what);
+      place_word(set_edge - SET_DELAY, word_of(300, -300, 300, -300), 1'b1, what);
+      if (planned_marks(set_edge - SET_DELAY) == 0) fail($sformatf("%s: the placed word does not clip under the active set", what));
+    endfunction
+
+    static task set_clipped(string what);
+      longint set_edge;
+      keep_plan(64);
+      set_edge = cycle + 2 + SET_DELAY;
+      place_clip(set_edge, what);
+      while (cycle <= set_edge) @(posedge clk);
+      expect_clipped(1, what);
+    endtask
+
+    // Three words from edge e - 1 to e + 1 between background words, and CLIPPED
+    // after them. The model must mark the middle word as given, and CLIPPED must
+    // be want.
+    static task clip_case(logic [39:0] first, bit first_valid, logic [39:0] middle, bit middle_valid,
+                          logic [39:0] last, bit last_valid, logic [3:0] marks, bit want, string what);
+      longint word_edge;
+      bit any;
+      keep_plan(64);
+      word_edge = cycle + 8;
+      case_edge = word_edge;
+      place_word(word_edge - 1, first, first_valid, what);
+      place_word(word_edge, middle, middle_valid, what);
+      place_word(word_edge + 1, last, last_valid, what);
+      any = 0;
+      if (first_valid && planned_marks(word_edge - 1) != 0) any = 1;
+      if (middle_valid && planned_marks(word_edge) != 0) any = 1;
+      if (last_valid && planned_marks(word_edge + 1) != 0) any = 1;
+      if (planned_marks(word_edge) !== marks) fail($sformatf("%s: the model marks %b in the middle word, the words were built for %b", what, planned_marks(word_edge), marks));
+      if (any != want) fail($sformatf("%s: the model gives CLIPPED %b, the words were built for %b", what, any, want));
+      while (cycle <= word_edge + 1 + SET_DELAY) @(posedge clk);
+      expect_clipped(want, what);
+      if (want) clear_clipped(what);
+    endtask
+
+    // One phase at a time, with c[0] = 127 and c[1] = 1, so that sample p gives
+    // (127 x[p] + x[p-1] + 32) >>> 6. Sample p-1 of phase 0 is sample 3 of the
+    // word before, which is then valid.
+    static task clip_phases();
+      int value [6];
+      int previous [6];
+      bit clips [6];
+      string name [6];
+      value = '{300, 257, 257, -258, -258, -300};
+      previous = '{0, 33, 97, -34, -35, 0};
+      clips = '{1, 0, 1, 0, 1, 1};
+      name = '{"high", "exactly 511", "512", "exactly -512", "-513", "low"};
+      for (int p = 0; p < 4; p++) begin
+        for (int i = 0; i < 6; i++) begin
+          int samples [4];
+          logic [39:0] first;
+          for (int j = 0; j < 4; j++) samples[j] = 0;
+          samples[p] = value[i];
+          if (p > 0) samples[p - 1] = previous[i];
+          first = word_of(0, 0, 0, previous[i]);
+          clip_case(first, p == 0, peq_model::pack_tx(samples), 1'b1, word_of(511, -512, 511, -512), 1'b0,
+                    clips[i] ? 4'(1 << p) : 4'b0, clips[i], $sformatf("phase %0d %s", p, name[i]));
+        end
+      end
+    endtask
+
+    // A read that starts after the set edge returns 1, and one that ends before it 0
+    static task clip_read_timing(real phase, string what);
+      logic [31:0] value;
+      longint start;
+      longint set_edge;
+      longint length;
+      clear_clipped(what);
+      wait_slot(phase, 3, start);
+      slot_access(3, start, 0, STATUS, '0, value, what);
+      length = apb_end - apb_start;
+
+      // Set at the last clk edge before the read starts
+      keep_plan(SLOT_PLAN);
+      wait_slot(phase, 3, start);
+      set_edge = start;
+      place_clip(set_edge, what);
+      slot_access(3, start, 0, STATUS, '0, value, what);
+      if (value[CLIPPED] !== 1'b1) fail($sformatf("%s: a read from edge %0d missed the set at edge %0d", what, apb_start, set_edge));
+      clear_clipped(what);
+
+      // Set at the first clk edge after the read ends
+      keep_plan(SLOT_PLAN);
+      wait_slot(phase, 3, start);
+      set_edge = start + length + 1;
+      place_clip(set_edge, what);
+      slot_access(3, start, 0, STATUS, '0, value, what);
+      if (apb_end != start + length) fail($sformatf("%s: the read took %0d edges, the one before %0d", what, apb_end - apb_start, length));
+      if (value[CLIPPED] !== 1'b0) fail($sformatf("%s: a read that ended at edge %0d saw the set at edge %0d", what, apb_end, set_edge));
+      while (cycle <= set_edge) @(posedge clk);
+      expect_clipped(1, $sformatf("%s, after the set", what));
+      $display("peq: clip: %s at %0.3f ns: a read of %0d edges sees a set at its start edge and misses one at its end edge + 1", what, phase, length);
+      clip_timing_checks++;
+    endtask
+
+    // A clear and a set in the same cycle
+    // The core executes a trigger in the cycle before its capture's first word,
+    // which the bench finds at the ports. A STATUS write from a slot of the same
+    // phase executes in the same relative cycle, and a set edge there meets the
+    // clear.
+    static task clip_same_cycle();
+      logic [31:0] status;
+      logic [31:0] unused;
+      longint start;
+      longint first;
+      longint set_edge;
+      int lag [2];
+      int offsets [7];
+      real phase;
+      phase = quiet_phase();
+      $display("peq: clip: slots at %0.3f ns after a clk edge keep %0.3f ns from every clk edge", phase, phase_margin(phase));
+      plan_background(100, 100);
+      for (int i = 0; i < 2; i++) begin
+        read_status(status);
+        keep_plan(SLOT_PLAN + 300);
+        wait_slot(phase, 3, start);
+        slot_access(3, start, 1, CMD, CMD_TRIGGER, unused, "trigger in a slot");
+        wait_new_capture(status[23:16], "trigger in a slot", status);
+        locate_capture(start, "trigger in a slot", first);
+        lag[i] = int'(first - start);
+      end
+      if (lag[0] != lag[1]) fail($sformatf("same cycle: two triggers in slots of one phase captured from %0d and %0d edges after the slot", lag[0], lag[1]));
+      $display("peq: clip: a write in the slot executes in the cycle that ends at slot edge + %0d", lag[0]);
+
+      offsets = '{-2, -1, 0, 1, 2, -1, 0};
+      plan_background(100, 0);
+      for (int i = 0; i < 7; i++) begin
+        string what;
+        what = $sformatf("set %0d cycles from the clear", offsets[i]);
+        keep_plan(SLOT_PLAN);
+        wait_slot(phase, 3, start);
+        set_edge = start + lag[0] + offsets[i];
+        place_clip(set_edge, what);
+        slot_access(3, start, 1, STATUS, 32'h1 << CLIPPED, unused, what);
+        while (cycle <= set_edge + 1) @(posedge clk);
+        expect_clipped(offsets[i] >= 0, what);
+      end
+    endtask
+
+    // Sets across the clear's whole transfer, from slots of random phase. A set
+    // at or before the start edge is cleared, and one after the end edge stays.
+    static task clip_clear_window();
+      logic [31:0] unused;
+      logic [31:0] status;
+      longint start;
+      longint clear_end;
+      longint set_edge;
+      int cleared_latest;
+      int kept_earliest;
+      cleared_latest = -100;
+      kept_earliest = 100;
+      clear_window_edges = 0;
+      for (int offset = -2; offset <= 22; offset++) begin
+        string what;
+        what = $sformatf("set at the clear's start edge + %0d", offset);
+        keep_plan(SLOT_PLAN);
+        wait_slot(-1.0, 3, start);
+        set_edge = start + offset;
+        place_clip(set_edge, what);
+        slot_access(3, start, 1, STATUS, 32'h1 << CLIPPED, unused, what);
+        clear_end = apb_end;
+        while (cycle <= set_edge + 1) @(posedge clk);
+        read_status(status);
+        if (set_edge <= start && status[CLIPPED]) fail($sformatf("%s: the clear from edge %0d missed the set at edge %0d", what, start, set_edge));
+        if (set_edge > clear_end && !status[CLIPPED]) fail($sformatf("%s: the clear that ended at edge %0d removed the set at edge %0d", what, clear_end, set_edge));
+        if (status[CLIPPED] && offset < kept_earliest) kept_earliest = offset;
+        if (!status[CLIPPED] && offset > cleared_latest) cleared_latest = offset;
+        if (clear_end - start > clear_window_edges) clear_window_edges = clear_end - start;
+        if (status[CLIPPED]) write_register(STATUS, 32'h1 << CLIPPED);
+      end
+      $display("peq: clip: clears of up to %0d edges from random slots removed sets up to their start edge + %0d and kept sets from + %0d",
+               clear_window_edges, cleared_latest, kept_earliest);
+    endtask
+
+    static task test_clip();
+      logic [31:0] status;
+      longint reads_one;
+      longint reads_zero;
+      coef_set_t weight;
+      int chosen;
+
+      read_identity();
+      read_status(status);
+      if (status !== 32'h0) fail($sformatf("clip: STATUS is %h after reset", status));
+      plan_background(512, 0);
+
+      // Full-scale words through the default set need no saturation
+      $display("peq: clip: full-scale words through c[0] = 64");
+      clip_case(word_of(511, -512, 511, -512), 1'b1, word_of(-512, 511, 511, -512), 1'b1,
+                word_of(511, 511, -512, -512), 1'b1, 4'b0, 1'b0, "full scale at c[0] = 64");
+
+      // Each phase alone, high and low, at and past the ends of the range
+      $display("peq: clip: each phase alone");
+      load_weights(coefficient_weights(127, 1, 0), "c[0] = 127, c[1] = 1");
+      clip_phases();
+      clip_case(word_of(0, 0, 0, 0), 1'b0, word_of(300, 300, -300, -300), 1'b1, word_of(0, 0, 0, 0), 1'b0,
+                4'b1111, 1'b1, "four phases");
+
+      // W1C, with other bits written alongside
+      $display("peq: clip: W1C");
+      set_clipped("W1C");
+      write_register(STATUS, DONE_BITS);
+      expect_clipped(1, "write of the other W1C bits");
+      write_register(STATUS, ~(32'h1 << CLIPPED));
+      expect_clipped(1, "write of every bit but CLIPPED");
+      write_register(STATUS, 32'h1 << CLIPPED);
+      expect_clipped(0, "write of CLIPPED");
+      set_clipped("W1C of all bits");
+      write_register(STATUS, 32'hFFFF_FFFF);
+      expect_clipped(0, "write of all bits");
+      write_register(STATUS, 32'hFFFF_FFFF);
+      expect_clipped(0, "write of all bits, nothing set");
+
+      // Read timing against the set edge
+      $display("peq: clip: read timing");
+      clip_read_timing(quiet_phase(), "quiet slot");
+      for (int i = 0; i < 5; i++) clip_read_timing(random_phase(), $sformatf("random slot %0d", i));
+
+      // Set and clear in one cycle, and across the clear's transfer
+      $display("peq: clip: set and clear together");
+      clip_same_cycle();
+      clip_clear_window();
+
+      // Resets
+      $display("peq: clip: resets");
+      set_clipped("before presetn");
+      pulse_reset(0, 1, RESET_LENGTH);
+      settle_after_reset();
+      expect_clipped(1, "after presetn alone");
+      pulse_reset(1, 0, RESET_LENGTH);
+      settle_after_reset();
+      expect_register(STATUS, 32'h0, "after rst_n");
+      expect_active(peq_model::default_coefficients(), "after rst_n");
+      load_weights(coefficient_weights(127, 1, 0), "c[0] = 127, c[1] = 1 after rst_n");
+      set_clipped("after rst_n");
+      clear_clipped("after rst_n");
+
+      // An invalid word whose sum saturates, with c[4] = 127 taking the word before
+      $display("peq: clip: invalid words");
+      plan_background(512, 0);
+      load_weights(coefficient_weights(0, 0, 127), "c[4] = 127");
+      clip_case(word_of(300, -300, 300, -300), 1'b1, word_of(511, -512, 100, -100), 1'b0,
+                word_of(0, 0, 0, 0), 1'b1, 4'b1111, 1'b0, "invalid word between valid ones");
+      if (record_out[slot(case_edge + OUTPUT_DELAY)] !== word_of(511, -512, 511, -512) || record_valid[slot(case_edge)] !== 1'b0) begin
+        fail($sformatf("clip: the invalid word's output is %h, the model saturates it to %h", record_out[slot(case_edge + OUTPUT_DELAY)], word_of(511, -512, 511, -512)));
+      end
+      clip_case(word_of(300, -300, 300, -300), 1'b1, word_of(0, 0, 0, 0), 1'b1,
+                word_of(0, 0, 0, 0), 1'b1, 4'b1111, 1'b1, "the same words all valid");
+      clip_case(word_of(300, -300, 300, -300), 1'b1, word_of(-512, -512, -512, -512), 1'b0,
+                word_of(0, 0, 0, 0), 1'b0, 4'b1111, 1'b0, "invalid word before an invalid one");
+      clip_case(word_of(-300, 300, -300, 300), 1'b0, word_of(0, 0, 0, 0), 1'b1,
+                word_of(0, 0, 0, 0), 1'b0, 4'b0, 1'b0, "valid word after an invalid large one");
+
+      // Random traffic, sets and STATUS accesses, checked against the model
+      $display("peq: clip: random traffic");
+      reads_one = clip_reads_one;
+      reads_zero = clip_reads_zero;
+      for (int round = 0; round < 6; round++) begin
+        for (int k = 0; k < MAX_TAPS; k++) weight[k] = 0;
+        for (int k = 0; k < taps; k++) weight[k] = test_range(-40, 40) * 256;
+        chosen = test_range(0, taps - 1);
+        weight[chosen] = test_range(64, 127) * 256;
+        if (test_range(0, 1) == 1) weight[chosen] = -weight[chosen];
+        tx_mode = TX_RANDOM;
+        fb_mode = FB_RANDOM;
+        tx_amplitude = test_range(128, 512);
+        tx_extremes = test_range(0, 3) == 0;
+        valid_percent = test_range(40, 100);
+        load_weights(weight, $sformatf("random set %0d", round));
+        for (int step = 0; step < 16; step++) begin
+          int choice;
+          choice = test_range(0, 9);
+          if (choice < 5) read_status(status);
+          else if (choice < 7) write_register(STATUS, 32'h1 << CLIPPED);
+          else if (choice == 7) write_register(STATUS, 32'(test_random()) & ~(32'h1 << CLIPPED));
+          else if (choice == 8) write_register(STATUS, 32'(test_random()));
+          else begin
+            tx_mode = test_range(0, 1) ? TX_RANDOM : TX_QUIET;
+            wait_edges(test_range(1, 80));
+          end
+        end
+      end
+      wait_edges(4);
+      $display("peq: clip: random traffic gave %0d STATUS reads that had to show CLIPPED and %0d that had to show it clear",
+               clip_reads_one - reads_one, clip_reads_zero - reads_zero);
+      if (clip_reads_one == reads_one || clip_reads_zero == reads_zero) fail("clip: random traffic did not reach both values of CLIPPED");
+      if (clip_timing_checks < 6) fail("clip: the read timing was not checked in every slot");
+    endtask
+
     static task run(string name);
       initial_reset();
       $display("peq: clk %0.3f ns from %0.3f ns, pclk %0.1f ns from %0.3f ns", clk_period,
@@ -2386,8 +3033,12 @@ module peq_tb;
         "meeting": test_meeting();
         "sweep": test_sweep();
         "extremes": test_extremes();
+        "clip": test_clip();
         default: fail($sformatf("unknown test %s", name));
       endcase
+      wait_edges(4);
+      $display("peq: %0d STATUS reads were checked for CLIPPED, %0d had to show it set and %0d clear",
+               clip_reads, clip_reads_one, clip_reads_zero);
       if (switch_events > 0) begin
         $display("peq: %0d loads switch the filter output at UPDATE_DONE_TIME + %0d..%0d words",
                  switch_events, switch_offset_low, switch_offset_high);
@@ -2430,6 +3081,7 @@ module peq_tb;
       "meeting": limit = 150000;
       "sweep": limit = 250000;
       "extremes": limit = 100000;
+      "clip": limit = 80000;
       default: limit = 1000;
     endcase
     wait (cycle >= limit);

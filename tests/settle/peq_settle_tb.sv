@@ -315,7 +315,7 @@ module peq_settle_tb;
       finish_run();
       return;
     end
-    if ($isunknown(id) || id[31:8] !== 24'h5045_01) begin
+    if ($isunknown(id) || id[31:8] !== 24'h5045_02) begin
       fail($sformatf("ID reads %h", id));
       finish_run();
       return;
