@@ -348,15 +348,26 @@ foreach clock {clk pclk} {
     }
 }
 # Collect the scan flops
-# The spare flops stay off the chains with their scan pins tied, and make report-spares checks
-# them, so they are counted apart.
+# A spare flop whose clock is still tied stays off the chains with its scan pins tied, and
+# make report-spares checks it, so it is counted apart. A spare flop that a metal-only change
+# put to use is a scan flop like any other.
+proc tied_spare {inst} {
+    if {![string match spare_* [$inst getName]]} {
+        return 0
+    }
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [[$clock getNet] getFirstOutput] eq "NULL"} {
+        return 0
+    }
+    string match sg13g2_tie* [[[[[$clock getNet] getFirstOutput] getInst] getMaster] getName]
+}
 set scan_flops {}
 set spare_flops 0
 foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] eq "NULL"} {
         continue
     }
-    if {[string match spare_* [$inst getName]]} {
+    if {[tied_spare $inst]} {
         incr spare_flops
     } else {
         lappend scan_flops $inst
@@ -365,7 +376,7 @@ foreach inst [$block getInsts] {
 puts "check_floorplan: $spare_flops spare flops left off the chains"
 set flops_total 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isSequential] && [$inst findITerm D] ne "NULL" && ![string match spare_* [$inst getName]]} {
+    if {[[$inst getMaster] isSequential] && [$inst findITerm D] ne "NULL" && ![tied_spare $inst]} {
         incr flops_total
     }
 }

@@ -91,14 +91,25 @@ proc clock_port {iterm} {
 }
 
 # Collect the scan flops
-# The spare flops stay off the chains with their scan pins tied, so they are counted apart.
+# A spare flop whose clock is still tied stays off the chains with its scan pins tied, so it is
+# counted apart. A spare flop that a metal-only change put to use is a scan flop like any other.
+proc tied_spare {inst} {
+    if {![string match spare_* [$inst getName]]} {
+        return 0
+    }
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [[$clock getNet] getFirstOutput] eq "NULL"} {
+        return 0
+    }
+    string match sg13g2_tie* [[[[[$clock getNet] getFirstOutput] getInst] getMaster] getName]
+}
 set scan_flops 0
 set spare_flops 0
 foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] eq "NULL"} {
         continue
     }
-    if {[string match spare_* [$inst getName]]} {
+    if {[tied_spare $inst]} {
         incr spare_flops
     } else {
         incr scan_flops
