@@ -7,8 +7,9 @@ concrete cases through it and recomputed its budgets, and each row below is a
 fault shown by a failing case. Rows R10 to R13 come from a second reading of
 the plan, and their outcomes are fixed in the Hanoi-PEQ interface. The last
 column names the bench run or flow run that covers each row. Rows R14 to R16
-were added for release 2.0, which raised TAPS from 7 to 8, and rows R17 to
-R21 for release 2.1, which added spare cells.
+were added for release 2.0, which raised TAPS from 7 to 8, rows R17 to R21
+for release 2.1, which added spare cells, and rows R22 to R28 for release
+2.2, which adds a clip flag in metal.
 
 .. list-table::
    :header-rows: 1
@@ -265,6 +266,90 @@ R21 for release 2.1, which added spare cells.
        the stimulus word that the reset rule gives.
      - ``make bench-settle-fault`` in CI, which plants that fault and
        passes only when the bench fails on the start word
+   * - R22
+     - Software cannot see that the filter clipped. The output saturates to
+       10 bits and the LMS can raise the coefficients' gain above 1, so a
+       coefficient set that drives the DAC into clipping stays invisible
+       until the chip's spectrum shows it.
+     - An LMS update with a large step takes c[0] toward +2. Every phase
+       then saturates on loud input, and no register shows it.
+     - high
+     - ``STATUS`` bit 11, CLIPPED, W1C: set when a valid output word held a
+       saturated sample. The RTL adds one register and a few gates behind
+       the filter's own saturation compare (runs record "Release 2.2").
+     - bench run clip: each phase alone at both signs, words at exactly 511
+       and -512, invalid words whose sum saturates, W1C, set and clear in
+       one cycle, resets and read timing; 13 planted faults in sign-off's
+       faults check
+   * - R23
+     - Software must tell a block with CLIPPED from one without.
+     - A driver written for 2.2 reads bit 11 of a 2.1 block, where it is
+       reserved, and takes 0 as no clipping.
+     - medium
+     - ``ID`` reads version 2 (0x5045_0208), where releases 1.0 to 2.1 read
+       1.
+     - every bench run checks ``ID``; planted fault version_one fails all
+       eight
+   * - R24
+     - The change must be made in metal alone, on the layout of release
+       2.1, since the four instances' base layers are fixed.
+     - A rerun of the flow on the new RTL would move every cell and need a
+       full mask set.
+     - high
+     - The change wires 24 spares by hand on the 2.1 final DEF, laid out
+       again from the committed 2.1 netlist and checked by its MD5
+       (d039937d754565f3314a2774fa02b8ab). It changes Metal1 to Metal4 and
+       Via1 to Via3 only.
+     - ``make base``; sign-off's frozen check (no cell added, removed,
+       resized or moved; Via4 and above unchanged) and equiv against the
+       synthesized 2.2 RTL in sign-off run 16
+   * - R25
+     - A used spare flop must be a register like the others: clocked,
+       reset and scanned.
+     - The flag on a tied clock never sets; off the chains it is neither
+       tested nor timed in shift mode.
+     - high
+     - The flag takes a spare buffer as its own leaf on the ungated branch
+       above its chain neighbour's leaf, whose leaves all drive 8 inputs,
+       the nearest core reset leaf with room, and the chain link ahead of
+       ``u_fir.out_data[27]``, so chain 0 grows to 413 flops.
+     - sign-off run 16 (clocks, electrical, constrained), the
+       locked scan bench on the final netlist (``make netlist-checks``)
+   * - R26
+     - The spare report must tell used spares from spares left.
+     - A used spare is connected by design, and the 2.1 report would fail
+       it. A spare connected by mistake, or a used spare wired otherwise
+       than intended, must still fail.
+     - medium
+     - ``make report-spares`` reads the committed list of used spares and
+       checks each used spare's pins against it, and every other spare as
+       before.
+     - ``make report-spares-fault``, which plants a used spare's input on
+       another net and an unlisted spare taken into use, and passes only
+       when the report fails on each
+   * - R27
+     - Sign-off of 2.1 fell from +0.454 ns (run 34) to +0.172 ns (run 35)
+       when read-strip registers got a buffer stage of their own.
+     - The worst paths might launch or capture at the five late registers.
+     - low
+     - They do not: the five keep more than 1.3 ns of setup slack, and the
+       worst paths run from the capture unit to the read data. The skew
+       over budget does come from them, and the specification gives the fix
+       for the next base change (leaves built per side of the lower memory
+       row).
+     - timing of the 2.1 final layout with sign-off's parasitics (runs
+       record "Release 2.2")
+   * - R28
+     - A tapped net must keep its wiring, so that the change touches only
+       the masks it must.
+     - The router, given a net with a new pin, redrew whole nets on Metal4
+       and Metal5 (flow runs 36 to 39), changing nine masks.
+     - medium
+     - Every untouched net is held as special wiring, and each tapped net
+       gets a branch from a Metal2 or Metal3 segment of its own wiring,
+       joined to its base entry.
+     - flow run 40; sign-off's frozen check holds Via4 to TopMetal2 equal
+       to the start
 
 Minor note. Register bit x(3,0), the newest sample of a word, feeds four
 operand copies (x(0,1), x(1,2), x(2,3) and x(3,4)) and not two, as the plan

@@ -140,9 +140,10 @@ clocks early on purpose, and the maximum is that of the registers.
 Balance the ``clk`` pin of each instance as a sink with the maximum figure,
 so that the block's registers are clocked together with the chip's. The
 block's own registers spread over 0.27 ns at slow and 0.13 ns at fast around
-their mean of 1.22 ns and 0.53 ns (the clock check in sign-off run 14's
+their mean of 1.22 ns and 0.53 ns (the clock check in sign-off run 16's
 ``make signoff``). Release 2.0 had 1.26 ns at the slow maximum and 0.57 ns at
-the slow minimum, so rebalance the ``clk`` pins when you move to 2.1.
+the slow minimum, so rebalance the ``clk`` pins when you move from 2.0. The
+figures of 2.2 lie within 5 ps of those of 2.1.
 
 Port timing
 -----------
@@ -207,7 +208,7 @@ that margin at the port registers, about 0.06 ns at slow. ``make
 check-views`` compares the models' clock-to-output on ``tx_out_data`` and
 ``rp_out_data`` with flat timing of the final layout, both read with the
 block's 5% derate, and fails beyond 5%. For release 2.1 they agree within
-+1.3% at slow and +1.8% at fast (sign-off run 14's ``make signoff``).
++1.3% at slow and +1.8% at fast (sign-off run 16's ``make signoff``).
 
 The filter output ``tx_out_data`` follows ``tx_in_data`` by exactly 5 cycles
 on all four phases, and ``rp_out_data`` follows ``rp_in_data`` by exactly 2
@@ -245,18 +246,20 @@ full scan with 9 chains. Each chain is in one clock domain, enters on
    * - Chains
      - Clock
      - Length
-   * - 1, 5
+   * - 0, 1, 5
      - ``clk``
      - 413 flops each
-   * - 0, 2, 3, 4, 6, 7
+   * - 2, 3, 4, 6, 7
      - ``clk``
      - 412 flops each
    * - 8
      - ``pclk``
      - 78 flops
 
-The chains are those of release 2.0. The spare flops are not on them (see
-Spare cells and metal-only changes).
+The chains are those of release 2.0, but for the clip flag of release 2.2,
+a spare flop that chain 0 passes through ahead of ``u_fir.out_data[27]``,
+so chain 0 grew from 412 to 413 flops. The spare flops left are not on the
+chains (see Spare cells and metal-only changes).
 
 While ``test_mode`` is high the reset synchronizers pass ``rst_n`` and
 ``presetn`` straight through to every flop, and the SRAMs are disabled. A flop
@@ -276,14 +279,14 @@ a full TopVia2 array wherever your strap of a net crosses a block strap of the
 same net.
 
 The workload of the testbench, continuous adaptation with the filter taking
-a word every clock, draws 43.7 mW at the typical corner (sign-off run 14):
+a word every clock, draws 43.7 mW at the typical corner (sign-off run 16):
 10.5 mW in the SRAMs, 19.0 mW in the registers, 5.5 mW in the clock tree and
-8.6 mW in the logic and the cells added by layout. The spare cells draw only
-their leakage. By unit the filter takes 11.6 mW and the LMS 7.6 mW (runs
-record "Release 2.1").
+8.6 mW in the logic and the cells added by layout. The spare cells left draw
+only their leakage, and the 24 used for the clip flag 0.013 mW. By unit the
+filter takes 11.6 mW and the LMS 7.6 mW (runs record "Release 2.2").
 
 The block's static IR drop is 0.04% on ``VDD`` and 0.10% on ``VSS``
-(sign-off run 14, at the workload's power). The analysis holds every TopMetal1
+(sign-off run 16, at the workload's power). The analysis holds every TopMetal1
 strap at the ideal supply along its whole length, so it covers only the
 block's grid below its pins, and it stands for a TopMetal2 grid at that
 pitch. A block strap carries about 1 mA, so with a TopMetal2 strap crossing
@@ -390,44 +393,55 @@ Spare cells and metal-only changes
 ----------------------------------
 
 The layout holds 40 spare groups for fixes made in metal alone, placed among
-the registers so that every register lies within 97.5 um of a spare flop
-(Hanoi-PEQ specification, Spare cells). ``views/peq_top_spares.txt``
-lists every spare cell with its group, region, place and orientation, and
-``make report-spares`` writes it again from the final layout and checks that
-every spare is whole, held and unloaded.
+the registers (Hanoi-PEQ specification, Spare cells). Release 2.2 used 24 of
+the 577 spare cells for the clip flag, and 553 are left.
+``views/peq_top_spares.txt`` lists every spare left with its group, region,
+place and orientation, and ``views/peq_top_eco.tsv`` lists every used spare
+with the function it took and the net on each of its pins. ``make
+report-spares`` writes the first again from the final layout, checks every
+used spare against the second, and checks that every other spare is whole,
+held and unloaded. With the only flop of group 4 used, the largest distance
+from a register to its nearest spare flop left is 148.3 um, against 97.5 um
+in release 2.1, for registers of filter phase 1. Every register still lies
+within 96.6 um of a gate group.
 
-Every input of a spare is tied to a tie cell of its group, the spare flops'
-clocks included, so the spares are neither in the clock tree nor on the
-scan chains and draw no clock power. To use a spare flop, move its CLK to
-the nearest leaf of the ``clk`` tree that has fewer than 8 loads, connect D
-and Q, and connect RESET_B to the nearest leaf of the core reset tree if the
-register must reset. Check the new register's clock arrival against its
-paths, since the leaf was balanced without it. To scan it as well, connect
-SCE to a nearby ``scan_en`` net and route the nearest chain link through its
-SCD and Q. To use a spare gate, move its inputs from the group's tie cells to
-the new nets. An input that a fix leaves on a tie cell stays held.
+Every input of a spare left is tied to a tie cell of its group, the spare
+flops' clocks included, so those spares are neither in the clock tree nor on
+the scan chains and draw no clock power. To use a spare flop, drive its CLK
+from a leaf of the ``clk`` tree with fewer than 8 loads, or, where the
+leaves near it are full, from a spare buffer on the branch above them, as
+release 2.2 did. Connect D and Q, and connect RESET_B to the nearest leaf of
+the core reset tree with fewer than 8 loads if the register must reset.
+Check the new register's clock arrival against its paths, since the leaf was
+balanced without it. To scan it as well, connect SCE to a nearby ``scan_en``
+net and route the nearest chain link through its SCD and Q. To use a spare
+gate, move its inputs from the group's tie cells to the new nets. An input
+that a fix leaves on a tie cell stays held.
 
 A metal-only change keeps the base layers of every instance on the chip. It
 may change the wiring on Metal1 to Metal5 and the vias between them, where
 it reconnects pins of cells that are already placed. It must not add, remove,
 resize, move or turn any cell, fill and decoupling cells included, must not
 touch the SRAMs, and must leave the TopMetal1 supply straps, the pins and the
-outline as they are. Its start is the final DEF of release 2.1, which a clean
-checkout of the design commit, 3aefab8, rebuilds byte for byte (MD5
-d039937d754565f3314a2774fa02b8ab). Sign-off compares the changed layout with that start when
-the configuration names it under ``[frozen]``, with ``start`` set to the
-start DEF and ``keep`` set to ``base_layers``, ``pins``, ``pin_order`` and
-``outline``, and ``layers`` set to ``TopMetal1``. That check fails on any
-cell that is not the same master at the same place and orientation, on any
-changed pin shape, pin order or outline, and on any change to the supply
-straps. DRC, LVS, timing, power and the project's own checks must then pass
-as for a release. No metal-only change has been made on this block yet. The
-comparison was tried on an earlier spare layout (flow run 28) against two
-altered copies of its final DEF (runs record "Release 2.1"): with the wiring
-of one spare net removed from the start it passed, and with one spare
-inverter moved by a site in the start it failed on ``base_layers``.
+outline as they are.
 
-Known limits of release 2.1
+Release 2.2 is such a change on the final DEF of release 2.1 (MD5
+d039937d754565f3314a2774fa02b8ab), which ``make base`` lays out again from
+the committed 2.1 netlist and checks. It changes the masks Metal1, Via1,
+Metal2, Via2, Metal3, Via3 and Metal4. Via4, Metal5, TopVia1, TopMetal1 and
+the layers above are those of release 2.1, and sign-off's ``[frozen]`` check
+holds them to it, together with every cell, pin, the pin order and the
+outline. The change rerouted 70 nets, 24 of them new, and left every other
+net's wiring as it was. The specification's section Metal-only changes gives
+the method, and the runs record "Release 2.2" the spares used and why.
+
+The next metal-only change starts from the final DEF of release 2.2, which
+a clean checkout of its design commit, 2b44e81, rebuilds byte for byte
+(MD5 b185f22fa89e1d705d5cd8fc1200ab1b). Build it with ``make eco`` and name it as ``start`` under
+``[frozen]``. Take the spares from ``views/peq_top_spares.txt``, and add the
+used ones to the list of used spares.
+
+Known limits of release 2.2
 ---------------------------
 
 - The SRAMs' fast Liberty model is characterized at -55 C, and it is used
@@ -435,7 +449,9 @@ Known limits of release 2.1
 - The Liberty models hold no derate, as above.
 - The static IR figure assumes an ideal supply along every TopMetal1 strap.
 - The block has no metal fill and its density was not checked.
-- The spare flops' clock and reset are tied. A fix that needs a register must
-  reach a ``clk`` leaf and, to reset, a leaf of the core reset tree in metal.
+- The spare flops left have their clock and reset tied. A fix that needs a
+  register must reach a ``clk`` leaf or branch and, to reset, a leaf of the
+  core reset tree in metal.
 - The ``clk`` skew is 0.27 ns at slow, 0.02 ns over the specification's
-  budget, from seven read-strip registers one buffer stage late.
+  budget, from five read-strip registers one buffer stage late. A metal-only
+  change cannot move the buffers that cause it.

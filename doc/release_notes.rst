@@ -15,6 +15,11 @@ under the release bars. Both runs of each release built the same final DEF.
      - Design commit
      - Release commit
      - Sign-off runs
+   * - 2.2
+     - 2b44e81
+     - the commit that adds this row
+     - run 16 (``--record``), SIGNOFF PASS with 32 checks passed and every
+       project check passing
    * - 2.1
      - 3aefab8
      - 8fef920
@@ -41,6 +46,70 @@ under the release bars. Both runs of each release built the same final DEF.
      - run 5 (``--record``), SIGNOFF PASS with 30 checks passed, and
        run 6 (``--release``), SIGNOFF PASS with 31 checks passed and every
        recorded figure matched
+
+Release 2.2
+-----------
+
+Release 2.2 lets software see that the filter clipped. The filter saturates
+each output sample to 10 bits, and an LMS update can take the coefficients
+above unity gain, so the DAC input can clip without any sign in the
+registers. The change is made in metal alone on the layout of release 2.1,
+with 24 of its spare cells, so the base layers of the four instances on the
+chip stay as they are.
+
+For software, ``STATUS`` bit 11 is CLIPPED, a W1C flag that a valid output
+word with a saturated sample sets. A sample that rounds to exactly 511 or
+-512 does not set it, a core reset clears it, and a set wins over a clear in
+the same cycle. ``ID`` reads 0x5045_0208, version 2, so software tells a
+block with the flag from releases 1.0 to 2.1, which read version 1 and bit 11
+as 0. The Hanoi-PEQ interface, section Registers, gives when a ``STATUS``
+read sees the flag after the clipped word leaves ``tx_out_data``. Nothing
+else changes.
+
+For the chip, 2.2 is a drop-in replacement for 2.1 with the same outline,
+pins (``make check-pins`` finds every pin equal to 1.0's), cells and
+supply straps. The masks that differ are Metal1, Via1, Metal2, Via2, Metal3,
+Via3 and Metal4, and Via4 and every layer above are those of 2.1. Scan chain
+0 passes through the flag and grows from 412 to 413 flops. The LEF, the
+Liberty models and the GDS are rebuilt, and the clock and port figures lie
+within a few picoseconds of 2.1's.
+
+The start of the change is the 2.1 final DEF, laid out again by ``make
+base`` from the committed 2.1 netlist and checked by its MD5. The final DEF
+of 2.2 has the MD5 b185f22fa89e1d705d5cd8fc1200ab1b, and it is the start of
+the next metal-only change. The Hanoi-PEQ integration, section Spare cells
+and metal-only changes, gives the spares left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 2.1 (run 14)
+     - 2.2 (run 16)
+   * - Placed cells, cell area
+     - 31,837, 496,516 um2
+     - 31,837, 496,516 um2
+   * - Spare cells used and left
+     - 0 and 577
+     - 24 and 553
+   * - Power, workload at typical
+     - 43.66 mW
+     - 43.68 mW
+   * - Setup slack, func and shift at slow
+     - +0.172 and +0.782 ns
+     - +0.172 and +0.779 ns
+   * - Hold slack, fast, both modes
+     - +0.072 ns
+     - +0.072 ns
+   * - Clock insertion delay at slow, skew
+     - 1.22 ns, 0.27 ns
+     - 1.22 ns, 0.27 ns (0.265 against 0.269)
+   * - Static IR drop, VDD and VSS
+     - 0.041% and 0.101%
+     - 0.041% and 0.101%
+   * - DRC, LVS, antennas
+     - 0 markers (main and extra rules), 10 of 10, 0
+     - 0 markers (main and extra rules), 10 of 10, 0
 
 Release 2.1
 -----------

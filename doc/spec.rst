@@ -48,7 +48,9 @@ still added about 4,700 repair buffers. The layout of release 2.0 (design
 commit 82cc6c5) holds 31,061 placed cells, because its floorplan keeps the
 memory channel of release 1.0 (see Outline) and its clock tree is rooted
 differently. Release 2.1 (design commit 3aefab8) adds 577 spare cells (see
-Spare cells) and holds 31,837.
+Spare cells) and holds 31,837. Release 2.2 adds the clip flag in metal on the
+2.1 layout with 24 of those spares (see Metal-only changes), so its cell count
+is that of 2.1.
 
 Data flow
 ---------
@@ -655,10 +657,21 @@ those of release 2.0 (run 20) in brackets.
      - 0.26 to 0.27 ns (0.24 to 0.26 ns)
 
 The skew of release 2.1 lies 0.02 ns over the 0.25 ns budget at the slow
-corner. Every register arrives between 1.14 and 1.28 ns but the seven behind
-the new read-strip buffers, which arrive at 1.37 to 1.41 ns, one buffer
-stage later. Hanging those buffers one level higher in the tree would take
-the stage back out, and was not built.
+corner. Every register arrives between 1.14 and 1.28 ns but the five behind
+the three read-strip buffers of the final layout, which arrive at 1.37 to
+1.41 ns, one buffer stage later. Their own paths keep more than 1 ns of
+slack, and the worst paths of 2.1 do not touch them (runs record "Release
+2.2"). Release 2.2 keeps the tree of 2.1, since a metal-only change cannot
+move its buffers, and adds one leaf buffer for the clip flag: the skew reads
+0.265 ns against 0.269 ns in 2.1.
+
+The fix at the cause belongs to the next change of the base layers. The tree
+builder clusters leaves by distance alone, so a leaf can gather registers on
+both sides of the lower memory row and reach round its end. Before the tree
+is built, the clock stage should split the sinks by side of the lower row and
+build each side's leaves from its own sinks, and only then join the branches.
+No leaf then crosses the row, no read-strip buffer is needed, and the skew
+returns to the 0.20 ns of release 2.0.
 
 Resets
 ~~~~~~
@@ -1005,9 +1018,64 @@ second flop in the 17 groups that serve 100 registers or more keeps the
 spares under 2% of the cell area. ``make report-spares`` reads the final
 layout, gives the spares by type and region and these distances, and fails
 if a spare was removed or resized, if an input is not held as the table
-gives, or if an output other than a tie cell's drives anything. It writes
-``views/peq_top_spares.txt``, the list of every spare cell with its group,
-region, place and orientation.
+gives, or if an output other than a tie cell's drives anything. A spare that
+a metal-only change used is judged instead against the change's list of used
+spares, ``views/peq_top_eco.tsv``, and fails if any of its pins is connected
+otherwise. The report writes ``views/peq_top_spares.txt``, the list of the
+spare cells left, with their group, region, place and orientation.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+Release 2.2 is the first change made in metal alone. It adds ``STATUS``
+bit 11 (CLIPPED) and version 2 in ``ID``, and keeps every cell, fill cell,
+SRAM, supply strap, pin and the outline of release 2.1. The RTL carries the
+change as usual, and the layout gets it from spare cells wired by hand in
+``flow/peq/metal_eco.tcl``. Equivalence proves the wired netlist equal to the
+synthesized RTL.
+
+The start of the change is the final layout of release 2.1, and it must be
+built again from committed files whenever the change is. Once the RTL has
+moved on, synthesis no longer gives the 2.1 netlist, so ``base/peq_top.v``
+holds that netlist as a generated file, written by synthesis from the RTL of
+the 2.1 design commit (3aefab8). ``make base`` lays it out with the
+unchanged layout stages in ``build/base`` and fails unless the final DEF has
+the MD5 of 2.1 (d039937d754565f3314a2774fa02b8ab). A committed netlist keeps
+the base independent of the synthesis tool's version and of the git history,
+which a shallow checkout lacks, and it is what a chip team keeps of a
+taped-out block. The layout stages are deterministic at a fixed thread
+count, so the MD5 check is exact. The design commit of 2.1 still builds the
+same DEF from its own checkout.
+
+``make eco`` then runs the change on the rebuilt base:
+
+- Queries in the base find the nets to tap: each phase's saturation, the
+  valid flag of the word being rounded, the write strobe of ``STATUS``, the
+  read path of bits 8, 9 and 11 and the decode of ``ID``. Each query checks
+  the cell kinds that the change was mapped on and stops if they differ.
+- Spares are taken from the group nearest the nets they join. A net longer
+  than about 150 um on a path with little slack is driven by a group's
+  buffer, and no tapped net may exceed the kit's fanout limit of 8 inputs.
+- The spare flop becomes a register of the core. Its clock comes from a spare
+  buffer on the ungated ``clk`` branch above its scan neighbour's leaf, since
+  the leaves near it already drive 8 inputs. Its reset comes from the nearest
+  leaf of the core reset tree with room. It takes its neighbour's scan
+  enable, and the chain link into that neighbour passes through it.
+- Only the nets whose pins changed are routed. Every other net is held as
+  special wiring, which the router cannot move. A tapped net keeps its
+  wiring and gets a branch from a Metal2 or Metal3 segment of it (Metal4
+  where it has none). A net that lost a pin is routed whole. Routing stops at
+  Metal4, so Via4 and the layers above stay as they were.
+- The changed nets are spliced into the base DEF, whose other net entries
+  stay byte for byte, and the final database is read back from that DEF.
+
+Sign-off's ``[frozen]`` check compares the final layout with the rebuilt base
+and fails on any cell added, removed, resized, moved or turned, any changed
+pin, pin order or outline, and any change on Via4 and above. Release 2.2
+changes the masks Metal1 to Metal4 and Via1 to Via3 (runs record "Release
+2.2"). The next metal-only change starts from the final DEF of 2.2, built
+from its design commit, and the spares left are those of
+``views/peq_top_spares.txt``.
 
 Pins
 ~~~~
@@ -1112,7 +1180,11 @@ Each fails when it cannot run.
    * - Spare cells
      - a spare cell was removed or resized, an input is not held as Spare
        cells gives, or an output drives anything but its chain or its
-       group's flops
+       group's flops; a used spare is connected otherwise than the
+       change's list of used spares gives
+   * - Base of the metal-only change
+     - the base layout, laid out again from ``base/peq_top.v``, differs from
+       the 2.1 final DEF
 
 The block is flat, so no timing across a hierarchy is needed.
 

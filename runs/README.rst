@@ -486,8 +486,64 @@ timing (record "Release 1.1 area and power recovery"). Records of the runs are t
      - 496,516
      - signoff
 
+   * - 36, metal-only change, nets routed whole on Metal2 and Metal3 (trial)
+     - metal ECO on the rebuilt 2.1 layout
+     - -0.288 (flow)
+     - -0.29
+     - +0.071 (flow)
+     - not run
+     - 0 router violations
+     - 496,516
+     - release-2.2
+   * - 37, tapped nets kept by the router, Metal2 to Metal5 (trial)
+     - metal ECO
+     - -0.165 (flow)
+     - -0.18
+     - +0.069 (flow)
+     - not run
+     - 0 router violations
+     - 496,516
+     - release-2.2
+   * - 38, taps and leaves under the fanout limit (trial)
+     - metal ECO
+     - +0.030 (flow)
+     - 0
+     - +0.069 (flow)
+     - not run
+     - 0 router violations
+     - 496,516
+     - release-2.2
+   * - 39, phases 2 and 3 buffered to the flag (trial)
+     - metal ECO, sign-off layout checks
+     - +0.091 (flow), +0.171 (sign-off, partial)
+     - 0
+     - +0.069 (flow), +0.072 (sign-off)
+     - not run
+     - 0 markers
+     - 496,516
+     - release-2.2
+   * - 40, branches from held wiring, commit 2b44e81
+     - metal ECO
+     - +0.091 (flow)
+     - 0
+     - +0.069 (flow)
+     - not run
+     - 0 router violations
+     - 496,516
+     - release-2.2
+   * - Sign-off 16, clean checkout of 2b44e81, release 2.2
+     - whole sign-off, recorded
+     - +0.172
+     - 0
+     - +0.072
+     - 0
+     - 0 markers
+     - 496,516
+     - signoff, release-2.2
+
 In runs 12 to 16 global routing left about 500 gcell edges over its
 adjusted capacity, all with free tracks, and none over the real one. Each
 routed with 0 violations. Run 20 left 913 such edges and routed with 0
-violations too. ``peq_final.png`` is the final layout of run 35, written by
-``make final``.
+violations too. Runs 36 to 40 route only the nets of the metal-only change,
+so they have no global-route overflow of their own. ``peq_final.png`` is the
+final layout of run 40, written by ``make final``.

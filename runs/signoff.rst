@@ -675,3 +675,21 @@ passing all 3,376 scan flops, the four-state reset run and equivalence. The
 command ended with ``signoff: every check passed``. ``make ci`` from a fresh
 clone of the same commit with an empty HOME printed ``ci: 6 passed, 0
 failed`` in 4.7 minutes, while run 15 shared the machine.
+
+Sign-off run 16 is the record run of 2.2. It was made from a clean checkout
+of commit 2b44e81 by ``make signoff SIGNOFF_ARGS=--record`` and took 48
+minutes. ``make base`` laid out the committed 2.1 netlist again and found
+the 2.1 MD5 (d039937d754565f3314a2774fa02b8ab), and the metal-only change
+gave the final DEF the MD5 b185f22fa89e1d705d5cd8fc1200ab1b. Sign-off gave
+``PASS  frozen  10 of 10 items passed`` (0 cells added, removed, resized or
+moved, 70 nets rerouted), ``PASS  faults  13 of 13 items passed`` for the
+planted faults in the clip logic, and ``SIGNOFF PASS peq: 32 passed; not
+applicable: levels, record``, and it wrote ``runs/signoff.csv``. Every project
+check in the same command passed: 56 tied spare clock pins and no other
+finding in check-constraints, 77 of 77 floorplan items, filter fanout 19,
+the clock check at every corner and mode, the views, ``check_pins: PASS``,
+``report_spares: pass`` with the 24 used spares connected as listed, 9 chains
+passing all 3,377 scan flops, the four-state reset run and equivalence. The
+command ended with ``signoff: every check passed``. ``make ci`` from a fresh
+clone of the same commit with an empty HOME printed ``ci: 6 passed, 0
+failed`` in 6 minutes, while run 16 shared the machine.
