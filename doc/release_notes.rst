@@ -17,9 +17,11 @@ under the release bars. Both runs of each release built the same final DEF.
      - Sign-off runs
    * - 2.2
      - 2b44e81
-     - the commit that adds this row
+     - d5a1a94
      - run 16 (``--record``), SIGNOFF PASS with 32 checks passed and every
-       project check passing
+       project check passing, and run 17 (``--release``), SIGNOFF PASS with
+       33 checks passed, every recorded figure matched and every project
+       check passing
    * - 2.1
      - 3aefab8
      - 8fef920

@@ -540,6 +540,15 @@ timing (record "Release 1.1 area and power recovery"). Records of the runs are t
      - 0 markers
      - 496,516
      - signoff, release-2.2
+   * - Sign-off 17, clean checkout of d5a1a94, release 2.2
+     - whole sign-off under the release bars
+     - +0.172
+     - 0
+     - +0.072
+     - 0
+     - 0 markers (main rules)
+     - 496,516
+     - signoff
 
 In runs 12 to 16 global routing left about 500 gcell edges over its
 adjusted capacity, all with free tracks, and none over the real one. Each

@@ -693,3 +693,16 @@ passing all 3,377 scan flops, the four-state reset run and equivalence. The
 command ended with ``signoff: every check passed``. ``make ci`` from a fresh
 clone of the same commit with an empty HOME printed ``ci: 6 passed, 0
 failed`` in 6 minutes, while run 16 shared the machine.
+
+Sign-off run 17 is the release run of 2.2. It was made from a clean checkout
+of commit d5a1a94, which records run 16 and holds the release documents, by
+``make signoff SIGNOFF_ARGS=--release`` and took 30 minutes. The base matched
+the 2.1 MD5 again, the change rebuilt the final DEF of run 16 byte for byte
+(MD5 b185f22fa89e1d705d5cd8fc1200ab1b), and sign-off gave ``PASS  frozen  10
+of 10 items passed``, ``PASS  record 19 of 19 items passed`` and ``SIGNOFF
+PASS peq: 33 passed; not applicable: levels``. Every project check in the same
+command passed, among them 77 of 77 floorplan items, ``check_pins: PASS``,
+``report_spares: pass`` and 9 chains passing all 3,377 scan flops, and the
+command ended with ``signoff: every check passed``. ``make ci`` from a fresh
+clone of the same commit with an empty HOME printed ``ci: 6 passed, 0
+failed`` in 5 minutes.

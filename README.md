@@ -21,8 +21,10 @@ commit 2b44e81, whose clean-checkout `make signoff SIGNOFF_ARGS=--record`
 passing, and wrote `runs/signoff.csv`. That run rebuilt the 2.1 layout from the
 committed 2.1 netlist with its MD5 (d039937d754565f3314a2774fa02b8ab) and gave
 the 2.2 final DEF the MD5 b185f22fa89e1d705d5cd8fc1200ab1b, the start of any
-later metal-only change. The release commit follows with the records and
-documents. Release 2.1 is design commit 3aefab8 with release commit 8fef920,
+later metal-only change. The release commit is d5a1a94, and its clean-checkout
+`make signoff SIGNOFF_ARGS=--release` (sign-off run 17) gave SIGNOFF PASS under
+the release bars with record 19 of 19, every project check passing, and the
+same final DEF. Later commits change only records. Release 2.1 is design commit 3aefab8 with release commit 8fef920,
 release 2.0 design commit 82cc6c5 with release commit d85e08e, release 1.1
 commit 5a6b8cd and release 1.0 commit 9b574a4; the
 [release notes](doc/release_notes.rst) list each release with its commits and
