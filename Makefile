@@ -15,7 +15,7 @@ PICTURE := openroad -exit
 export PEQ_BUILD := $(BUILD)
 
 .PHONY: all base synth floorplan place timing cts grt route eco final gds views timing-final checks check-constraints \
-	check-floorplan check-fanout check-clocks report-regions report-added report-power-split report-spares report-spares-fault report-decap report-paths report-exceptions views-commit check-views check-pins picture ci-flow signoff clean FORCE
+	check-floorplan check-fanout check-clocks check-clocks-fault report-regions report-added report-power-split report-spares report-spares-fault report-decap report-paths report-exceptions views-commit check-views check-pins picture ci-flow signoff clean FORCE
 
 all: place timing checks picture
 
@@ -310,6 +310,20 @@ check-clocks: $(BUILD)/6_final.odb
 	  done; \
 	done
 
+# Run the clock check with a skew budget far below the skew of the tree
+# The target passes when the check fails on the skew of clk in func at the slow corner.
+FAULT_SKEW_BUDGET := 0.05
+
+check-clocks-fault: $(BUILD)/6_final.odb
+	@mkdir -p $(LOGS)
+	@status=0; env CLOCK_SKEW_BUDGET=$(FAULT_SKEW_BUDGET) CHECK_STAGE=6_final.odb CHECK_MODE=func CHECK_CORNER=slow \
+	  $(RUN_LAYOUT) scripts/check_clocks.tcl > $(LOGS)/check_clocks_bad.log 2>&1 || status=$$?; \
+	grep -h '^check_clocks: FAIL' $(LOGS)/check_clocks_bad.log; \
+	if [ $$status -eq 0 ]; then echo "check-clocks-fault: FAIL, the check passed a skew budget of $(FAULT_SKEW_BUDGET) ns"; exit 1; fi; \
+	grep -q '^check_clocks: FAIL func slow clk: skew between registers [0-9.]* ns, budget' $(LOGS)/check_clocks_bad.log \
+	  || { echo "check-clocks-fault: FAIL, no failure on the skew, see $(LOGS)/check_clocks_bad.log"; exit 1; }; \
+	echo "check-clocks-fault: pass, the check failed on the skew"
+
 check-fanout: $(BUILD)/$(CHECK_STAGE)
 	$(call run,check_fanout,env CHECK_STAGE=$(CHECK_STAGE) $(RUN_LAYOUT) scripts/check_fanout.tcl)
 	@grep -h '^check_fanout' $(LOGS)/check_fanout.log
@@ -427,12 +441,14 @@ ci-early: $(BUILD)/3_3_detail.odb
 
 # Run the spare report on a layout with planted faults
 # The copy has an unused spare resized, one removed, an unused buffer driving an untied input,
-# a used spare's input on another net than the change's list says, and an unused spare taken
-# into use without being listed. The target passes when the report fails on each of them.
+# a used spare's input on another net than the list of used spares says, and an unused spare
+# taken into use without being listed. Where the change's list names no spare, the fault script
+# first takes a spare into use itself. The report reads the copy's own list, and the target
+# passes when the report fails on each of the faults.
 report-spares-fault: $(BUILD)/6_final.odb
 	$(call run,spares_bad,env SPARE_ECO_LIST=$(SPARE_ECO_LIST) $(RUN_LAYOUT) tests/faults/spares_bad.tcl)
 	@status=0; env REPORT_STAGE=bad/spares_bad.odb SPARE_LIST=$(BUILD)/bad/spares.txt SPARE_MANIFEST=$(SPARE_MANIFEST) \
-	  SPARE_ECO_LIST=$(SPARE_ECO_LIST) $(RUN_LAYOUT) scripts/report_spares.tcl > $(LOGS)/report_spares_bad.log 2>&1 || status=$$?; \
+	  SPARE_ECO_LIST=$(BUILD)/bad/spares_used.tsv $(RUN_LAYOUT) scripts/report_spares.tcl > $(LOGS)/report_spares_bad.log 2>&1 || status=$$?; \
 	grep -h '^report_spares: FAIL' $(LOGS)/report_spares_bad.log; \
 	if [ $$status -eq 0 ]; then echo "report-spares-fault: FAIL, the report passed the bad layout"; exit 1; fi; \
 	for text in 'was resized' 'was removed' 'is not tied' 'drives spare_' 'but the list of used spares names' 'is not listed as used'; do \

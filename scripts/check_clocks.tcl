@@ -6,6 +6,30 @@ set corners [list $::env(CHECK_CORNER)]
 set ::clock_tree_built 1
 set name "$sdc_mode $corners"
 puts "check_clocks: reading $stage_input with the $sdc_mode constraints at the $corners corner"
+
+# Read a budget, which a fault run can replace from the environment
+proc budget {variable value} {
+    if {![info exists ::env($variable)] || $::env($variable) eq ""} {
+        return $value
+    }
+    if {![string is double -strict $::env($variable)]} {
+        error "check_clocks: $variable is not a number: $::env($variable)"
+    }
+    puts "check_clocks: $variable set to $::env($variable) from the environment"
+    return $::env($variable)
+}
+
+# Mean insertion delay and skew of the clk registers at the slow corner, from the specification's Clock tree budget
+set insertion_budget [budget CLOCK_INSERTION_BUDGET 1.4]
+set skew_budget [budget CLOCK_SKEW_BUDGET 0.25]
+
+# Share of the period by which a port register may miss the register mean, sign-off's rule with macros (Sign-off)
+set port_share [budget CLOCK_PORT_SHARE 0.03]
+
+# SRAM clock advance on the register mean at the slow corner, from the specification's SRAM timing
+set advance_aim [budget CLOCK_ADVANCE_AIM 0.55]
+set advance_tolerance [budget CLOCK_ADVANCE_TOLERANCE 0.05]
+
 if {[info exists ::env(CHECK_CONSTRAINTS)]} {
     set constraint_folder $::env(CHECK_CONSTRAINTS)
 }
@@ -86,12 +110,36 @@ proc tree_pins {port} {
     list $pins $sinks
 }
 
+# Stop on a figure that can't be measured
+proc stop {text} {
+    puts "check_clocks: FAIL $text"
+    error "check_clocks: $text"
+}
+
+# Print a figure against its budget, or against a band when a floor is given
+proc judge {label figure value budget {floor ""}} {
+    global failures
+    if {$floor eq ""} {
+        set passed [expr {$value <= $budget}]
+        set limit [format "budget %.3f ns" $budget]
+    } else {
+        set passed [expr {$value >= $floor && $value <= $budget}]
+        set limit [format "band %.3f to %.3f ns" $floor $budget]
+    }
+    if {$passed} {
+        puts [format "check_clocks: %s: %s %.3f ns, %s, pass" $label $figure $value $limit]
+    } else {
+        puts [format "check_clocks: FAIL %s: %s %.3f ns, %s" $label $figure $value $limit]
+        incr failures
+    }
+}
+
 # Midway between the early and late arrival of a rising clock edge
 proc latency {pin} {
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
     if {$early eq "" || $late eq ""} {
-        error "check_clocks: no clock arrives at [get_full_name $pin]"
+        stop "no clock arrives at [get_full_name $pin]"
     }
     expr {($early + $late) / 2.0}
 }
@@ -107,7 +155,16 @@ foreach pin [get_pins -quiet [get_fanin -flat -startpoints_only -to [all_outputs
 }
 puts "check_clocks: [dict size $port_registers] registers lie on port paths"
 
+# Count the memories, each of which the clk tree must reach
+set memories 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        incr memories
+    }
+}
+
 set over 0
+set failures 0
 foreach {clock port} {clk clk pclk pclk} {
     lassign [tree_pins $port] pins sinks
 
@@ -130,15 +187,27 @@ foreach {clock port} {clk clk pclk pclk} {
         }
     }
     if {[llength $register_times] == 0} {
-        error "check_clocks: the $clock tree reaches no register"
+        stop "the $clock tree reaches no register in $name"
     }
 
     # Print insertion delay and skew
     set mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
+    set skew [expr {[tcl::mathfunc::max {*}$register_times] - [tcl::mathfunc::min {*}$register_times]}]
     puts [format "check_clocks: %s %s: %d registers, insertion delay %.3f ns mean, %.3f to %.3f ns, skew %.3f ns" \
         $name $clock [llength $register_times] $mean [tcl::mathfunc::min {*}$register_times] \
-        [tcl::mathfunc::max {*}$register_times] [expr {[tcl::mathfunc::max {*}$register_times] - [tcl::mathfunc::min {*}$register_times]}]]
-    if {[dict size $port_times]} {
+        [tcl::mathfunc::max {*}$register_times] $skew]
+
+    # Judge insertion delay and skew where the budget applies
+    if {$clock eq "clk" && $sdc_mode eq "func" && $corners eq "slow"} {
+        judge "$name $clock" "mean insertion delay" $mean $insertion_budget
+        judge "$name $clock" "skew between registers" $skew $skew_budget
+    }
+
+    # Judge the port register farthest from the mean
+    if {[dict size $port_times] == 0} {
+        puts "check_clocks: FAIL $name $clock: no register on a port path, so the port registers can't be judged"
+        incr failures
+    } else {
         set times [dict values $port_times]
         set farthest 0.0
         dict for {register time} $port_times {
@@ -150,10 +219,28 @@ foreach {clock port} {clk clk pclk pclk} {
         puts [format "check_clocks: %s %s: %d port registers, %.3f to %.3f ns, skew %.3f ns, farthest %.3f ns from the mean (%s)" \
             $name $clock [dict size $port_times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
             [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] $farthest $worst]
+        set period [get_property [get_clocks $clock] period]
+        if {![string is double -strict $period] || $period <= 0} {
+            stop "no period for $clock in $name"
+        }
+        judge "$name $clock" "port register farthest from the mean" $farthest [expr {$port_share * $period}]
     }
+
+    # Print and judge the memory clock advance
+    # Only the clk tree reaches the memories, and the advance is budgeted in func at the slow corner.
     dict for {memory time} $memory_times {
         puts [format "check_clocks: %s %s: memory %s clock at %.3f ns, %.3f ns ahead of the register mean" \
             $name $clock $memory $time [expr {$mean - $time}]]
+    }
+    if {$clock eq "clk" && $sdc_mode eq "func" && $corners eq "slow"} {
+        if {[dict size $memory_times] != $memories} {
+            puts "check_clocks: FAIL $name $clock: the tree reaches [dict size $memory_times] of the $memories memory clock pins"
+            incr failures
+        }
+        dict for {memory time} $memory_times {
+            judge "$name $clock" "advance of $memory" [expr {$mean - $time}] \
+                [expr {$advance_aim + $advance_tolerance}] [expr {$advance_aim - $advance_tolerance}]
+        }
     }
 
     # Read the slew at every pin of the tree
@@ -191,7 +278,11 @@ foreach {clock port} {clk clk pclk pclk} {
         $name $clock [llength $pins] $worst_slew $worst_pin $worst_sink_slew $worst_sink $limit]
 }
 
+# Fail on any slew or figure over its limit
 if {$over > 0} {
-    error "check_clocks: $over clock tree pins are over their slew limit in $name"
+    puts "check_clocks: FAIL $over clock tree pins are over their slew limit in $name"
+}
+if {$over > 0 || $failures > 0} {
+    error "check_clocks: $name fails, see the lines marked FAIL"
 }
 puts "check_clocks: $name done"

@@ -59,7 +59,8 @@ if {[dict size $inserted] == 0} {
 puts "report_spares: [dict size $inserted] spares inserted in [llength [lsort -unique [dict values $group_of]]] groups"
 
 # Read the list of spares that metal-only changes use
-# A line gives one pin of a used spare and its net. Without a list no spare is used.
+# A line gives one pin of a used spare and its net. Without a list, or with a list of its header
+# alone, no spare is used.
 set used {}
 set used_file ""
 if {[info exists ::env(SPARE_ECO_LIST)] && $::env(SPARE_ECO_LIST) ne ""} {
@@ -112,9 +113,10 @@ if {$used_file ne ""} {
     }
     close $handle
     if {[dict size $used] == 0} {
-        stop "$used_file lists no used spare"
+        puts "report_spares: $used_file names no used spare, so every spare must be unused"
+    } else {
+        puts "report_spares: [dict size $used] spares used, listed in $used_file"
     }
-    puts "report_spares: [dict size $used] spares used, listed in $used_file"
 } else {
     puts "report_spares: no list of used spares, so every spare must be unused"
 }

@@ -9,17 +9,16 @@ if {![info exists ::env(SPARE_ECO_LIST)] || ![file exists $::env(SPARE_ECO_LIST)
     error "spares_bad: SPARE_ECO_LIST must name the list of used spares"
 }
 set used {}
+set lines {}
 set handle [open $::env(SPARE_ECO_LIST)]
 while {[gets $handle line] >= 0} {
+    lappend lines $line
     if {![string match #* $line]} {
         lassign [split $line \t] group spare master function pin net
         dict set used $spare $pin $net
     }
 }
 close $handle
-if {[dict size $used] == 0} {
-    error "spares_bad: $::env(SPARE_ECO_LIST) lists no used spare"
-}
 puts "spares_bad: [dict size $used] used spares read from $::env(SPARE_ECO_LIST)"
 
 # Find the first unused spare of a master
@@ -64,14 +63,43 @@ set net [odb::dbNet_create $block spares_bad_load]
 [$oai findITerm B1] connect $net
 puts "spares_bad: [$buffer getName] drives [$oai getName]/B1"
 
-# Pick a design net, the output of the first register
+# Pick two design nets, the outputs of the first two registers
+set design_nets {}
 foreach inst [$block getInsts] {
     if {![string match spare_* [$inst getName]] && [$inst findITerm SCD] ne "NULL" && [[$inst findITerm Q] getNet] ne "NULL"} {
-        set design_net [[$inst findITerm Q] getNet]
-        break
+        lappend design_nets [[$inst findITerm Q] getNet]
+        if {[llength $design_nets] == 2} {
+            break
+        }
     }
 }
+lassign $design_nets design_net other_net
 $design_net setDoNotTouch 0
+$other_net setDoNotTouch 0
+
+# Take an inverter into use and list it, as a change would, when the list names no spare
+# The fault on a used spare's input needs a used spare, and a release without a change has none.
+if {[dict size $used] == 0} {
+    set taken [first_spare sg13g2_inv_1]
+    free_spare $taken
+    set output [odb::dbNet_create $block spares_bad_used]
+    [$taken findITerm A] disconnect
+    [$taken findITerm A] connect $other_net
+    [$taken findITerm Y] connect $output
+    set group [scan [$taken getName] spare_%d_]
+    foreach {pin net} [list A [$other_net getName] Y [$output getName]] {
+        lappend lines [join [list $group [$taken getName] sg13g2_inv_1 "planted use" $pin $net] \t]
+        dict set used [$taken getName] $pin $net
+    }
+    puts "spares_bad: [$taken getName] taken into use from [$other_net getName] to [$output getName] and listed"
+}
+
+# Write the list of used spares of the copy
+file mkdir $build/bad
+set out [open $build/bad/spares_used.tsv w]
+puts $out [join $lines \n]
+close $out
+puts "spares_bad: wrote the list of used spares of the copy to $build/bad/spares_used.tsv"
 
 # Move an input of a used spare to another net than its list gives
 set moved ""
@@ -104,5 +132,4 @@ set tied [[$inverter findITerm A] getNet]
 [$inverter findITerm A] connect $design_net
 puts "spares_bad: [$inverter getName]/A moved from [$tied getName] to [$design_net getName], though it is not listed as used"
 
-file mkdir $build/bad
 write_db $build/bad/spares_bad.odb
