@@ -355,8 +355,10 @@ ignore writes. An access to an unmapped address is refused.
 from the end of a capture until its swap. SEARCHING is set from the search
 command until ``DELAY`` is written. UPDATING is set from the update command
 until the active bank loads. LOAD_PENDING is set while an active-bank load
-waits for a capture to end. A W1C bit that is set by the hardware in the same
-cycle as software clears it stays set.
+waits for a capture to end. A write that clears a W1C bit acts on the edge
+that ends its execute cycle (edge r + 3 under APB transfers). If the hardware
+sets the bit on that same edge, the bit stays set. A set on an earlier edge is
+cleared.
 
 CLIPPED is set when the filter delivers a valid output word in which at
 least one of the four samples was saturated, that is, its rounded sum lay
@@ -372,8 +374,8 @@ the word reaches the output register. If a clipped word is on
 CLIPPED is 1 from edge n - 1. A ``STATUS`` read whose transfer starts (its
 setup phase, ``psel`` high) after edge n - 1 returns CLIPPED = 1. A read whose
 transfer completes (``pready`` high) at or before edge n - 1 returns the bit
-as it was before that word. A read in between may return either, since the
-core executes the read some cycles after the transfer starts (APB transfers).
+as it was before that word. A read in between returns CLIPPED = 1 exactly
+when edge n - 1 is at or before edge r + 2 of the read (APB transfers).
 
 Software tells a block with CLIPPED from one without by the version field
 of ``ID``: version 2 (release 2.2 on) has it, and version 1 (releases 1.0 to
@@ -507,11 +509,60 @@ refused.
 APB transfers
 -------------
 
-The bridge carries each transfer into the core and back. ``pready`` stays low
-until the core has executed the transfer, which takes several ``pclk`` cycles.
-The bridge starts a transfer as soon as it sees ``psel``, even without a setup
-phase. Transfers are executed one at a time in the order the master issues
-them.
+The bridge carries each transfer into the core and back, and the core
+executes transfers one at a time in the order the master issues them. The
+bridge starts a transfer on the first ``pclk`` edge at which it samples
+``psel`` high while it is idle, called the start edge below. This is normally
+the edge that ends the setup phase, but the bridge needs no setup phase and
+starts in the access phase as well. It is idle again from the second ``pclk``
+edge after the previous transfer completes, so a setup phase that follows a
+completion with no idle cycle starts one edge later, in its access phase.
+
+The request crosses into ``clk`` through a two-stage synchronizer. Every
+``clk`` event of a transfer then lies a fixed number of edges after edge r,
+the first ``clk`` edge after the start edge. The core executes every
+transfer, whatever its address, in the cycle from edge r + 2 to edge r + 3,
+called its execute cycle. Where this page says that a write or command
+executes in cycle E, E is this cycle. The register file decides from the state
+in the execute cycle whether it refuses the transfer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - r
+     - The first synchronizer stage takes the request
+   * - r + 2
+     - The request reaches the register file, and the execute cycle begins
+   * - r + 3
+     - A written register holds its new value, and a command has executed. A
+       read has taken the value that the register held in the execute cycle,
+       which includes every update up to edge r + 2 and none from edge r + 3.
+   * - r + 4
+     - The response is held for the bridge, and the acknowledge rises
+   * - third ``pclk`` edge after edge r + 4
+     - ``pready`` rises
+
+A read of ``TX_MEM`` or ``FB_MEM`` is answered by the capture unit, which
+decides in the cycle from edge r + 3 to r + 4 whether the read pair is free
+and reads the memory on edge r + 5. Its acknowledge rises on edge r + 8, or on
+edge r + 6 when the read is refused.
+
+At 144 MHz and 40 MHz, edge r + 3 falls 20.8 to 27.8 ns after the start edge.
+A write therefore takes effect between 4.2 ns before and 2.8 ns after the
+``pclk`` edge that follows the start edge. ``pready`` is high from the fourth
+``pclk`` edge after the start edge (the fifth for a capture-memory read that
+is not refused), and the transfer completes on the edge after that. A transfer
+that starts at the end of its setup phase thus has four wait states, or five
+for such a read.
+
+These counts hold in simulation, where a synchronizer takes a new input on the
+first edge after it changes. In silicon a synchronizer can take one edge more
+when its input changes close to its clock edge. Edge r can then be the second
+``clk`` edge after the start edge, which moves the write to as late as 34.7 ns
+after the start edge, and ``pready`` can rise one ``pclk`` edge later. The
+order of the events and the ``clk`` edges counted from edge r stay the same.
 
 Resets
 ------
