@@ -2,6 +2,8 @@
 
 module peq_sram_256x48 (
     input  logic        clk,
+    input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        test_mode,
     input  logic        enable,
     input  logic        write,
@@ -12,6 +14,8 @@ module peq_sram_256x48 (
 
     logic        memory_enable;
     logic        read;
+    logic        read_done;
+    logic        read_clk;
     logic [47:0] macro_data;
 
     // Keep the macro idle during scan test
@@ -38,8 +42,27 @@ module peq_sram_256x48 (
         .A_BIST_BM(48'd0)
     );
 
+    // Flag the cycle after a read
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_done <= 1'b0;
+        end else begin
+            read_done <= memory_enable & read;
+        end
+    end
+
     // Register the read data at the macro edge
-    always_ff @(posedge clk) begin
+    // The register loads only in the cycle after a read and keeps its old word
+    // otherwise. The capture unit passes a word on only two cycles after its
+    // read, so no unit takes the stale word.
+    peq_clock_gate u_read_gate (
+        .clk       (clk),
+        .enable    (read_done),
+        .scan_en   (scan_en),
+        .gated_clk (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
         rdata <= macro_data;
     end
 

@@ -279,6 +279,8 @@ module peq_top #(
     // Place the capture memories
     peq_sram_256x48 u_sram_tx0 (
         .clk       (clk),
+        .rst_n     (core_rst_n),
+        .scan_en   (scan_en),
         .test_mode (test_mode),
         .enable    (tx_enable[0]),
         .write     (memory_write[0]),
@@ -289,6 +291,8 @@ module peq_top #(
 
     peq_sram_256x48 u_sram_fb0 (
         .clk       (clk),
+        .rst_n     (core_rst_n),
+        .scan_en   (scan_en),
         .test_mode (test_mode),
         .enable    (fb_enable[0]),
         .write     (memory_write[0]),
@@ -299,6 +303,8 @@ module peq_top #(
 
     peq_sram_256x48 u_sram_tx1 (
         .clk       (clk),
+        .rst_n     (core_rst_n),
+        .scan_en   (scan_en),
         .test_mode (test_mode),
         .enable    (tx_enable[1]),
         .write     (memory_write[1]),
@@ -309,6 +315,8 @@ module peq_top #(
 
     peq_sram_256x48 u_sram_fb1 (
         .clk       (clk),
+        .rst_n     (core_rst_n),
+        .scan_en   (scan_en),
         .test_mode (test_mode),
         .enable    (fb_enable[1]),
         .write     (memory_write[1]),
