@@ -343,6 +343,67 @@ foreach role {tx0 fb0 tx1 fb1} {
     }
 }
 
+# Give the glue cells of the top level a unit
+# Synthesis leaves some logic outside every unit, the read select of the memory pairs among it.
+# A cell outside the channel's group may not stand in the channel, so these cells settled south
+# of the lower memory row, and their wires ran round its ends. Each takes the unit of more than
+# half of its neighbours, over a few passes since glue cells also drive one another, and is
+# left free otherwise, as is the gate that zeroes a transmit sample for both the filter and the
+# capture. Nets of more than 16 pins, such as the clock, reset and scan enable, cast no vote.
+proc unit_of {name} {
+    if {[regexp {^(u_[a-z_]+[0-9]*)\.} $name -> unit]} {
+        return $unit
+    }
+    return ""
+}
+set glue {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [unit_of [$inst getName]] eq ""} {
+        dict set glue [$inst getName] ""
+    }
+}
+for {set pass 0} {$pass < 8} {incr pass} {
+    set changed 0
+    dict for {name unit} $glue {
+        set votes {}
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [llength [$net getITerms]] > 16} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set other_name [[$other getInst] getName]
+                set other_unit [unit_of $other_name]
+                if {$other_unit eq "" && [dict exists $glue $other_name]} {
+                    set other_unit [dict get $glue $other_name]
+                }
+                if {$other_name ne $name && $other_unit ne ""} {
+                    dict incr votes $other_unit
+                }
+            }
+        }
+        set best ""
+        set total [tcl::mathop::+ 0 {*}[dict values $votes]]
+        dict for {candidate count} $votes {
+            if {2 * $count > $total} {
+                set best $candidate
+            }
+        }
+        if {$best ne $unit} {
+            dict set glue $name $best
+            incr changed
+        }
+    }
+    if {$changed == 0} {
+        break
+    }
+}
+set glue_units {}
+dict for {name unit} $glue {
+    dict incr glue_units [expr {$unit eq "" ? "none" : $unit}]
+}
+puts "Floorplan: [dict size $glue] glue cells by unit: $glue_units"
+
 # Hold the engines in the channel during global placement
 # The memory rows block Metal1 to Metal4, so a wire from the channel to the filter band has to
 # run round a row's end. The placer does not see that and spreads the engines into the band
@@ -350,7 +411,11 @@ foreach role {tx0 fb0 tx1 fb1} {
 # placement, so that the clock tree and the repairs can place their buffers anywhere.
 set channel_cells {}
 foreach inst [$block getInsts] {
-    if {[regexp $engine_pattern [$inst getName]] && [$inst getGroup] eq "NULL"} {
+    set name [$inst getName]
+    if {[dict exists $glue $name]} {
+        set name [dict get $glue $name].
+    }
+    if {[regexp $engine_pattern $name] && [$inst getGroup] eq "NULL"} {
         lappend channel_cells $inst
     }
 }
@@ -361,11 +426,30 @@ fence channel [list $core_x0 $channel_y0 $sandwich_x1 $channel_y1] $channel_cell
 # filter band, on the far side of the lower memory row.
 set register_cells {}
 foreach inst [$block getInsts] {
-    if {[regexp {^(u_regs|u_apb_bridge)\.} [$inst getName]] && [$inst getGroup] eq "NULL"} {
+    set name [$inst getName]
+    if {[dict exists $glue $name]} {
+        set name [dict get $glue $name].
+    }
+    if {[regexp {^(u_regs|u_apb_bridge)\.} $name] && [$inst getGroup] eq "NULL"} {
         lappend register_cells $inst
     }
 }
 fence registers [list [expr {$sandwich_x1 + $halo}] $channel_y0 [expr {$corridor_x0 - $corridor_margin}] $core_y1] $register_cells
+
+# Hold the filter in the band the same way
+# The phase strip next to the lower memory row otherwise spills round the row's ends into the
+# channel, and the clock branches of its coefficient banks then reach round the row.
+set filter_cells {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $glue $name]} {
+        set name [dict get $glue $name].
+    }
+    if {[string match u_fir.* $name] && [$inst getGroup] eq "NULL"} {
+        lappend filter_cells $inst
+    }
+}
+fence filter [list $core_x0 $core_y0 [expr {$corridor_x0 - $corridor_margin}] $band_y1] $filter_cells
 
 write_db $build/2_1_floorplan.odb
 write_def $build/2_1_floorplan.def

@@ -28,7 +28,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 global_placement -timing_driven -density $placement_density -keep_resize_below_overflow 0
 
 # Drop the fences that only steer global placement
-foreach name {channel registers} {
+foreach name {channel registers filter} {
     set region [[ord::get_db_block] findRegion $name]
     foreach group [$region getGroups] {
         odb::dbGroup_destroy $group
@@ -48,7 +48,7 @@ foreach inst [scan_flops] {
     set box [$inst getBBox]
     lappend points [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
 }
-set centres [spare_centres $points $spare_reach $spare_pitches]
+set centres [spare_centres $points $spare_aim $spare_pitches]
 puts [format "Place: %d spare groups keep every register within %.1f um at global placement" \
     [expr {[llength $centres] / 2}] [spare_reach $points $centres]]
 
