@@ -19,157 +19,181 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Split the clk sinks by side of the lower memory row
+# The tree builder clusters leaves by distance alone, so a leaf could gather registers on both
+# sides of the lower row and reach round its end, a buffer stage later than the rest. The sinks
+# of each side get a buffer of their own at their middle first, so that the builder builds each
+# side's leaves and branches from that side's sinks alone.
+source flow/lib/sides.tcl
+set clock_net [[$block findBTerm clk] getNet]
+foreach side {north south} {
+    set pins {}
+    set x 0.0
+    set y 0.0
+    foreach iterm [$clock_net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [memory_side $inst] ne $side} {
+            continue
+        }
+        lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+        lassign [$inst getLocation] inst_x inst_y
+        set x [expr {$x + $inst_x / double($units)}]
+        set y [expr {$y + $inst_y / double($units)}]
+    }
+    set location [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $pins] -location $location \
+        -buffer_name clkbuf_side_$side -net_name clknet_side_$side
+    puts [format "Clock: %d clk sinks on the %s side of the lower memory row, side buffer at (%.0f, %.0f) um" \
+        [llength $pins] $side {*}$location]
+}
+detailed_placement
+
 # Build the clk and pclk trees
-# Clusters of 8 keep every clock net within the kit's fanout limit. The buffer distance is
-# left to the tree builder, because a fixed 150 um put a repeater every 150 um on each branch
-# and padded every other branch to match, which made the tree 22 to 25 levels deep.
+# Clusters of 8 keep every clock net within the kit's fanout limit. A leaf spans at most 150 um,
+# because the sparse registers of the gated groups otherwise made leaves up to 740 um wide. The
+# buffer distance is left to the tree builder, because a fixed 150 um put a repeater every
+# 150 um on each branch and padded every other branch to match, which made the tree 22 to 25
+# levels deep.
 clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
-    -sink_clustering_size 8
+    -sink_clustering_size 8 -sink_clustering_max_diameter 150
 report_cts -out_file $build/reports/4_1_cts.rpt
 
-# Report where the clk tree branches first
-set net [[$block findBTerm clk] getNet]
-while {1} {
-    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-    if {[llength $loads] != 1} {
-        break
-    }
-    set inst [[lindex $loads 0] getInst]
-    set net [[$inst findITerm X] getNet]
-}
-lassign [$inst getLocation] x y
-set die [$block getDieArea]
-puts [format "Clock: clk tree branches first at %s (%.0f, %.0f) um, die centre (%.0f, %.0f) um" \
-    [$inst getName] [expr {$x / double($units)}] [expr {$y / double($units)}] \
-    [expr {([$die xMin] + [$die xMax]) / 2.0 / $units}] [expr {([$die yMin] + [$die yMax]) / 2.0 / $units}]]
-
-# Move the root to the mouth of the middle passage
-# The builder roots the tree inside the memory channel, so the branches to the filter band
-# detour round the lower memory row and arrive 0.1 ns late once routed. From the mouth of the
-# passage between the lower memories every first branch runs straight.
-set lower_row {}
+# Tell the side of the lower memory row that a cell stands on
+# Cells east or west of the row's ends, or beside it, are reached from either side.
+set row_box {}
 foreach macro [$block getInsts] {
-    if {[[$macro getMaster] isBlock]} {
-        lappend lower_row [list [[$macro getBBox] yMin] [[$macro getBBox] xMin] [[$macro getBBox] xMax] [[$macro getBBox] yMax]]
-    }
-}
-set lower_row [lrange [lsort -integer -index 1 [lrange [lsort -integer -index 0 $lower_row] 0 1]] 0 1]
-set root_x [expr {([lindex $lower_row 0 2] + [lindex $lower_row 1 1]) / 2}]
-set root_y [expr {[lindex $lower_row 0 3] + round(10.0 * $units)}]
-$inst setLocation $root_x $root_y
-detailed_placement
-lassign [$inst getLocation] x y
-puts [format "Clock: clk root moved to (%.0f, %.0f) um" [expr {$x / double($units)}] [expr {$y / double($units)}]]
-
-# Keep each first branch on its own side of the lower row
-# The builder can hang a load below the lower memory row on a first branch that starts in the
-# channel above it. That wire then runs round the end of the row and slows every other load of
-# the branch, so such a load moves to the nearest first branch on its own side.
-set row_bottom [lindex $lower_row 0 0]
-set gainers {}
-set firsts {}
-foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-    set first [$iterm getInst]
-    if {[$iterm isInputSignal] && [$first findITerm X] ne "NULL"} {
-        lappend firsts $first
-    }
-}
-foreach first $firsts {
-    set first_y [lindex [$first getLocation] 1]
-    foreach iterm [[[$first findITerm X] getNet] getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        lassign [[$iterm getInst] getLocation] load_x load_y
-        if {($load_y < $row_bottom) == ($first_y < $row_bottom)} {
-            continue
-        }
-        set nearest ""
-        foreach other $firsts {
-            lassign [$other getLocation] other_x other_y
-            set distance [expr {abs($other_x - $load_x) + abs($other_y - $load_y)}]
-            if {($other_y < $row_bottom) == ($load_y < $row_bottom) && ($nearest eq "" || $distance < $best)} {
-                set nearest $other
-                set best $distance
-            }
-        }
-        if {$nearest ne ""} {
-            $iterm disconnect
-            $iterm connect [[$nearest findITerm X] getNet]
-            puts "Clock: [[$iterm getInst] getName] moved from [$first getName] to [$nearest getName]"
-            lappend gainers $nearest
+    if {[[$macro getMaster] isBlock] && [$macro getOrient] eq "MX"} {
+        set box [$macro getBBox]
+        if {$row_box eq {}} {
+            set row_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        } else {
+            lassign $row_box x0 y0 x1 y1
+            set row_box [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
         }
     }
 }
-
-# Give a first branch that gained loads the strongest clock buffer
-# The builder sized it for the loads it had, and a branch with more loads would else run late.
-foreach first [lsort -unique $gainers] {
-    if {[[$first getMaster] getName] ne "sg13g2_buf_16"} {
-        puts "Clock: [$first getName] sized up from [[$first getMaster] getName] to sg13g2_buf_16"
-        $first swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
-    }
-}
-
-# Give the far side of a leaf across the lower row a buffer of its own
-# A leaf below the row can still clock registers of a read strip above it, whose wire then
-# runs round the end of the row and breaks the clock slew limit. Those registers get a buffer
-# beside them on the leaf, so that the long wire drives one input.
-set row_bottom [tcl::mathfunc::min [lindex $lower_row 0 0] [lindex $lower_row 1 0]]
-set row_top [tcl::mathfunc::max [lindex $lower_row 0 3] [lindex $lower_row 1 3]]
-set row_west [tcl::mathfunc::min [lindex $lower_row 0 1] [lindex $lower_row 1 1]]
-set row_east [tcl::mathfunc::max [lindex $lower_row 0 2] [lindex $lower_row 1 2]]
 proc row_side {inst} {
-    global row_bottom row_top row_west row_east
+    global row_box
+    lassign $row_box x0 y0 x1 y1
     lassign [$inst getLocation] x y
-    if {$x < $row_west || $x > $row_east} {
+    if {$x > $x1 || $x < $x0} {
         return beside
     }
-    expr {$y < $row_bottom ? "south" : ($y > $row_top ? "north" : "inside")}
+    expr {$y < $y0 ? "south" : ($y > $y1 ? "north" : "beside")}
 }
-set far_leaves {}
+
+# Join the two sides
+# The side buffers only part the sinks while the tree is built. Each would add a stage to every
+# register, 0.15 ns at the slow corner, so each is taken out and its side's tree hangs on the
+# branch that drove it.
+foreach inst [$block getInsts] {
+    if {![string match *clkbuf_side_* [$inst getName]]} {
+        continue
+    }
+    set output [[$inst findITerm X] getNet]
+    set input [[$inst findITerm A] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    puts "Clock: side buffer [$inst getName] taken out"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+detailed_placement
+
+# Lead the branches that cross the lower row through the middle passage
+# A tree buffer in the channel whose loads all lie south of the row, or the other way round,
+# drives a wire round the row that the placement estimates take straight across it, so the
+# tree would be balanced on a delay far too short. Such a buffer moves to the passage's mouth
+# on its loads' side, where both its wires run as estimated.
+set lower_macros [lsort -integer -index 0 [lmap macro [$block getInsts] {
+    expr {[[$macro getMaster] isBlock] && [$macro getOrient] eq "MX" ? [list [[$macro getBBox] xMin] [[$macro getBBox] xMax]] : [continue]}
+}]]
+set passage_x [expr {([lindex $lower_macros 0 1] + [lindex $lower_macros 1 0]) / 2}]
+lassign $row_box - row_y0 - row_y1
+set mouth(south) [expr {$row_y0 - round(10.0 * $units)}]
+set mouth(north) [expr {$row_y1 + round(10.0 * $units)}]
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+        continue
+    }
+    set sides {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            dict set sides [row_side [$iterm getInst]] 1
+        }
+    }
+    set own [row_side $inst]
+    if {[dict size $sides] == 1 && [dict keys $sides] in {north south} && $own in {north south} && [dict keys $sides] ne $own} {
+        set far [dict keys $sides]
+        $inst setLocation [expr {$passage_x - [[$inst getMaster] getWidth] / 2}] $mouth($far)
+        puts "Clock: [$inst getName] drives only loads $far of the lower memory row and moves to the passage"
+    }
+}
+detailed_placement
+
+# Even out the joined tree
+# The builder balanced the sides through their buffers, whose delays differ, so the side that
+# lost the faster buffer comes about 0.09 ns late. The tree is evened out once on its own, with
+# a skew aim well inside the budget, before the memory branch joins it.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+repair_clock_tree -no_timing -max_skew 0.08
+detailed_placement
+
+# Report the leaves by side of the lower memory row
+# A leaf must not drive registers both south and north of the row, since its wire would then
+# run round the end of the row. Registers east of the row's end are reached from either side.
+set leaf_counts {north 0 south 0 beside 0}
+set largest_span 0.0
+set crossing 0
 foreach net [$block getNets] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
         continue
     }
-    set side [row_side [$driver getInst]]
-    set far {}
-    if {$side ni {south north}} {
-        continue
-    }
-    set leaf 1
+    set sides {}
+    set xs {}
+    set ys {}
     foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
+        set load [$iterm getInst]
+        if {![$iterm isInputSignal] || ![[$load getMaster] isSequential] || [$load findITerm GCLK] ne "NULL"} {
             continue
         }
-        set load [$iterm getInst]
-        if {![[$load getMaster] isSequential] || [$load findITerm GCLK] ne "NULL"} {
-            set leaf 0
-        } elseif {[row_side $load] in {south north} && [row_side $load] ne $side} {
-            lappend far $iterm
-        }
+        dict set sides [row_side $load] 1
+        lassign [$load getLocation] load_x load_y
+        lappend xs $load_x
+        lappend ys $load_y
     }
-    if {$leaf && [llength $far]} {
-        lappend far_leaves [list [[$driver getInst] getName] $far]
+    if {[llength $xs] == 0} {
+        continue
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($units)}]
+    if {$span > $largest_span} {
+        set largest_span $span
+        set largest_leaf [$net getName]
+    }
+    if {[dict exists $sides south] && [dict exists $sides north]} {
+        incr crossing
+        puts "Clock: leaf [$net getName] drives registers both south and north of the lower memory row"
+    } elseif {[dict exists $sides south]} {
+        dict incr leaf_counts south
+    } elseif {[dict exists $sides north]} {
+        dict incr leaf_counts north
+    } else {
+        dict incr leaf_counts beside
     }
 }
-foreach entry $far_leaves {
-    lassign $entry leaf far
-    set x 0.0
-    set y 0.0
-    set pins {}
-    foreach iterm $far {
-        lassign [[$iterm getInst] getLocation] load_x load_y
-        set x [expr {$x + $load_x / double($units) / [llength $far]}]
-        set y [expr {$y + $load_y / double($units) / [llength $far]}]
-        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $pins] -location [list $x $y] \
-        -buffer_name clkbuf_row_$leaf -net_name clknet_row_$leaf
-    puts [format "Clock: %d loads of %s across the lower memory row get a buffer at (%.0f, %.0f) um" [llength $far] $leaf $x $y]
+puts [format "Clock: %d leaves north, %d south and %d east of the lower memory row, %d crossing it, largest leaf span %.1f um (%s)" \
+    [dict get $leaf_counts north] [dict get $leaf_counts south] [dict get $leaf_counts beside] $crossing $largest_span $largest_leaf]
+if {$crossing > 0} {
+    error "Clock: $crossing leaves cross the lower memory row"
 }
-detailed_placement
 
 # Hang the memories on a branch of their own
 # The branch starts at the clk port, runs to the middle of the channel between the memory rows
@@ -271,8 +295,12 @@ foreach pin [all_registers -clock clk -clock_pins] {
     }
 }
 set register_latency [mean_arrival $register_pins]
+set arrivals [lmap pin $register_pins { get_property $pin arrival_max_rise }]
+puts [format "Clock: register latency %.3f ns mean, %.3f to %.3f ns, skew %.3f ns at the slow corner" $register_latency \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+    [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
 set advance [expr {$register_latency - [mean_arrival [get_pins $pin_names]]}]
-puts [format "Clock: register latency %.3f ns, memory advance %.3f ns before delay cells" $register_latency $advance]
+puts [format "Clock: memory advance %.3f ns before delay cells" $advance]
 set delay_count 0
 foreach cell {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1} {
     while {$advance > $advance_aim + 0.05} {
