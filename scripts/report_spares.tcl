@@ -497,6 +497,18 @@ puts $out ""
 puts $out [format "Registers %d, spare flops %d, gate groups %d (unused spares only)" $registers [llength $spare_flops] [dict size $unused_centres]]
 puts $out [format "Largest distance from a register to its nearest spare flop %.1f um (%s)" {*}$worst_flop]
 puts $out [format "Largest distance from a register to its nearest gate group %.1f um (%s)" {*}$worst_group]
+
+# Hold the reach of the spares
+# A fault run can set the reach in SPARE_REACH.
+set reach $spare_reach
+if {[info exists ::env(SPARE_REACH)] && $::env(SPARE_REACH) ne ""} {
+    set reach $::env(SPARE_REACH)
+}
+foreach {kind worst} [list "spare flop" $worst_flop "gate group" $worst_group] {
+    if {[lindex $worst 0] > $reach} {
+        fail [format "%s lies %.1f um from its nearest %s, over the reach of %.1f um" [lindex $worst 1] [lindex $worst 0] $kind $reach]
+    }
+}
 puts $out ""
 puts $out [format "Failures %d" $failures]
 close $out

@@ -90,8 +90,9 @@ set placement_density 0.75
 # Spare cells
 # Each group holds a scan flop, a second one where it serves 100 registers or more, and the
 # gates that small fixes take most, every input tied. Groups are placed so that every
-# register lies within 95 um of one at global placement, and a tie cell takes at most the
-# kit's fanout limit of 8 inputs. The specification's spare cells give the reasons.
+# register lies within 90 um of one at global placement, which leaves 5 um of the 95 um reach
+# for the moves of legalization and repair, and a tie cell takes at most the kit's fanout
+# limit of 8 inputs. The specification's spare cells give the reasons.
 set spare_flop sg13g2_sdfrbpq_1
 set spare_logic {
     sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a22oi_1 sg13g2_a21oi_1 sg13g2_o21ai_1
@@ -99,6 +100,7 @@ set spare_logic {
 }
 set spare_second_flop 100
 set spare_reach 95.0
-set spare_pitches {200 190 180 170 160}
+set spare_aim 90.0
+set spare_pitches {200 190 180 170 160 150 140}
 set spare_clearance 15.0
 set spare_tie_loads 8
