@@ -216,7 +216,7 @@ puts "report_added: $added_count added cells, $fill_count fill cells, $macro_cou
 # The walk goes forward through added cells, so each subtree is counted once and kept. Ports
 # are not units and are left out.
 proc downstream_units {inst} {
-    global added inst_unit downstream
+    global added inst_unit inst_class downstream
     if {[info exists downstream($inst)]} {
         return $downstream($inst)
     }
@@ -231,6 +231,9 @@ proc downstream_units {inst} {
                 continue
             }
             set load_inst [$load getInst]
+            if {$inst_class($load_inst) eq "fill"} {
+                continue
+            }
             if {[info exists added($load_inst)]} {
                 dict for {unit count} [downstream_units $load_inst] {
                     dict incr counts $unit $count

@@ -97,6 +97,22 @@ proc describe {end} {
         [$end path_group_name] [get_full_name $start] [get_full_name [get_property $end endpoint]]
 }
 
+# Sort a path into its class by its ends
+# The classes are those that bound the clock in release 2.2: the register file's window read into
+# the read data, the estimator's accumulate, and the reads out of the macros.
+proc path_class {start endpoint} {
+    if {[string match u_regs.rsp_rdata* $endpoint]} {
+        return "window read"
+    } elseif {[string match u_delay_est.lag*accumulator* $endpoint]} {
+        return "estimator accumulate"
+    } elseif {[string match */A_DOUT* $start]} {
+        return "memory read"
+    } elseif {[string match */A_* $endpoint]} {
+        return "memory input"
+    }
+    return "other"
+}
+
 # Keep the worst paths of some checks, one for each endpoint
 proc worst_paths {count roles args} {
     global side
@@ -115,7 +131,7 @@ proc worst_paths {count roles args} {
 # Collect the groups of the record
 set groups {}
 if {$side eq "max"} {
-    set count [expr {$sdc_mode eq "func" ? 5 : 1}]
+    set count [expr {$sdc_mode eq "func" ? 20 : 1}]
     puts "report_paths: finding the $count worst setup paths"
     lappend groups setup [worst_paths $count {setup {output setup}} -group_path_count $count]
 } else {
@@ -241,9 +257,10 @@ set table {}
 lappend table "Paths of $stage_input in $sdc_mode at the $corners corner, read with $sdc_file" ""
 lappend table "Data runs from the launching clock pin or input port. Skew is capture minus launch latency, with the reconvergence credit."
 lappend table "Stages count the cells between startpoint and endpoint. Times are in ns." ""
-set header [format "%-34s %4s %8s %7s %7s %6s  %-12s %s" Group Rank Slack Data Skew Stages "Path group" "Startpoint -> endpoint"]
+set header [format "%-34s %4s %8s %7s %7s %6s  %-12s %-20s %s" Group Rank Slack Data Skew Stages "Path group" Class "Startpoint -> endpoint"]
 lappend table $header [string repeat - [string length $header]]
 set summary {}
+set classes {}
 set worst_file $prefix.worst.rpt
 file delete $worst_file
 foreach {group ends} $groups {
@@ -254,8 +271,15 @@ foreach {group ends} $groups {
     foreach end $ends {
         lassign [describe $end] slack data skew stages path_group start endpoint
         incr rank
-        lappend table [format "%-34s %4d %8.3f %7.3f %7s %6d  %-12s %s -> %s" \
-            $group $rank $slack $data $skew $stages $path_group $start $endpoint]
+        set class [path_class $start $endpoint]
+        lappend table [format "%-34s %4d %8.3f %7.3f %7s %6d  %-12s %-20s %s -> %s" \
+            $group $rank $slack $data $skew $stages $path_group $class $start $endpoint]
+        if {$group eq "setup" && (![dict exists $classes $class] || $slack < [dict get $classes $class worst])} {
+            dict set classes $class worst $slack
+        }
+        if {$group eq "setup"} {
+            dict incr classes_count $class
+        }
         if {$rank == 1} {
             lappend summary [format "%-5s %-4s %-34s %8.3f ns  %s" $sdc_mode $corners $group $slack $endpoint]
             set file [open $worst_file a]
@@ -268,6 +292,13 @@ foreach {group ends} $groups {
         }
     }
     puts [format "report_paths: %s %s: worst slack %.3f ns over %d paths" $name $group [lindex [describe [lindex $ends 0]] 0] [llength $ends]]
+}
+if {[info exists classes_count]} {
+    lappend table "" "Setup paths by class"
+    dict for {class count} $classes_count {
+        lappend table [format "  %-20s %3d paths, worst slack %.3f ns" $class $count [dict get $classes $class worst]]
+        puts [format "report_paths: %s setup class %s: %d of the worst paths, worst slack %.3f ns" $name $class $count [dict get $classes $class worst]]
+    }
 }
 set file [open $prefix.rpt w]
 puts $file [join $table \n]

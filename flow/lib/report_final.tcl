@@ -48,6 +48,24 @@ foreach scene $scenes {
     report_checks -scenes $scene -path_delay min -group_path_count 3 -fields {fanout capacitance slew} >> $report
 }
 
+# Keep the worst setup paths of func at the slow corner
+# A run's record quotes them, so that a change of slack between two runs can be traced to its paths.
+set rows {}
+foreach end [find_timing_paths -scenes func_slow -path_delay max -sort_by_slack -group_path_count 20 -endpoint_path_count 1] {
+    lappend rows [list [expr {[$end slack] * 1e9}] [get_full_name [[lindex [get_property $end points] 0] pin]] \
+        [get_full_name [get_property $end endpoint]]]
+}
+set rows [lrange [lsort -real -index 0 $rows] 0 19]
+set file [open $build/reports/$name.worst_paths.txt w]
+puts $file "Worst setup paths of $name in func at the slow corner, one per endpoint, slack in ns"
+foreach row $rows {
+    puts $file [format "%7.3f  %s -> %s" {*}$row]
+}
+close $file
+foreach row [lrange $rows 0 2] {
+    puts [format "Timing %s func_slow path: %.3f ns, %s -> %s" $name {*}$row]
+}
+
 # Count the electrical violations
 set slews [sta::max_slew_violation_count]
 set loads [sta::max_capacitance_violation_count]
