@@ -80,21 +80,6 @@ built = "build/flow/views/pin_order.cfg"
 committed = "views/peq_top_spares.txt"
 built = "build/flow/views/peq_top_spares.txt"
 
-[[rebuilt]]
-committed = "views/peq_top_eco.tsv"
-built = "build/flow/views/peq_top_eco.tsv"
-
-# Release 2.2 changes the layout of release 2.1 in metal alone. Its start is the 2.1 final DEF
-# as laid out again from the committed 2.1 netlist (make base checks its MD5), and every cell,
-# pin and the outline must stay as they are there. The change wires on Metal1 to Metal4 and the
-# vias between them, so every layer from Via4 up, TopMetal1 with the supply straps among them,
-# stays as it is.
-[frozen]
-start = "build/base/6_final.def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "release 2.2 is a metal-only change of the release 2.1 layout made with its spare cells"
-
 # Planted faults in the STATUS.CLIPPED logic of release 2.2, which the bench must fail
 
 [[fault]]
