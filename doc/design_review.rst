@@ -8,8 +8,9 @@ fault shown by a failing case. Rows R10 to R13 come from a second reading of
 the plan, and their outcomes are fixed in the Hanoi-PEQ interface. The last
 column names the bench run or flow run that covers each row. Rows R14 to R16
 were added for release 2.0, which raised TAPS from 7 to 8, rows R17 to R21
-for release 2.1, which added spare cells, and rows R22 to R28 for release
-2.2, which adds a clip flag in metal.
+for release 2.1, which added spare cells, rows R22 to R28 for release 2.2,
+which adds a clip flag in metal, and rows R29 to R36 for release 3.0, a new
+layout of the 2.2 function.
 
 .. list-table::
    :header-rows: 1
@@ -350,6 +351,97 @@ for release 2.1, which added spare cells, and rows R22 to R28 for release
        joined to its base entry.
      - flow run 40; sign-off's frozen check holds Via4 to TopMetal2 equal
        to the start
+   * - R29
+     - The clock check printed a skew over the specification's budget and
+       passed.
+     - On the 2.2 layout ``make check-clocks`` printed 0.265 ns of skew
+       against the 0.25 ns budget and passed, so the one missed target was
+       judged by its readers alone.
+     - medium
+     - The check judges the mean insertion delay, the skew, the port
+       registers and the SRAM advance against Clock tree budget and SRAM
+       timing, and fails on a figure it cannot measure.
+     - ``make check-clocks`` in ``make signoff`` (sign-off run 18);
+       ``make check-clocks-fault``; the check failed on the 2.2 layout
+   * - R30
+     - The same-cycle set and clear test of ``STATUS.CLIPPED`` rested on a
+       bridge timing that the interface did not state.
+     - A bench that lines the clipped word up with the write by another
+       rule would expect the other outcome, and reads alone leave about 21
+       ``clk`` cycles in which either value is allowed.
+     - low
+     - The interface's APB transfers section gives the ``clk`` edges of a
+       transfer from the first edge after the bridge starts it, the execute
+       cycle among them; the W1C and CLIPPED rules name that edge. The RTL
+       and the bench agree with it.
+     - the bench's clip run (seed 8) in sign-off run 18, and a monitor of
+       the set and clear edges outside the bench (clear and set on edge
+       10,231)
+   * - R31
+     - The worst path of 2.1 moved between flow runs 34 and 35, and the
+       cause could not be traced.
+     - The flow kept no worst paths of its runs, so a drop in slack between
+       two runs could not be tied to its paths.
+     - low
+     - The final timing stage writes the 20 worst setup endpoints of
+       ``func`` at slow for every run, and ``make report-paths`` sorts the
+       20 worst paths into classes.
+     - flow runs 41 to 49 (runs record "Release 3.0")
+   * - R32
+     - A new base must still let 2.2 rebuild and must leave the next
+       metal-only change a start.
+     - A release built from the RTL drops ``base/peq_top.v``, the
+       change script and ``[frozen]``; 2.2's own checkout must still build
+       its final DEF, and the spares must reach every register again.
+     - medium
+     - 2b44e81's checkout rebuilt b185f22f; ``make base`` lays out the 3.0
+       base and checks its MD5; the spares aim at 90 um so that the final
+       layout keeps every register within 95 um (94.6 and 91.3 um).
+     - the 2b44e81 rebuild (runs record "Release 3.0"); ``make
+       report-spares`` in sign-off run 18
+   * - R33
+     - A leaf across the lower SRAM row made the skew miss its budget.
+     - Registers of a read strip above the row hung on a leaf below it
+       through buffers of their own and arrived a stage late (2.2:
+       0.265 ns).
+     - high
+     - The sinks are split by side of the row before the tree is built, the
+       side buffers are taken out afterwards, branch buffers that cross the
+       row move to the passage, and the joined tree is evened out. The stage
+       fails on a leaf that crosses the row.
+     - flow run 49 (0 crossing leaves, skew 0.169 ns with sign-off's
+       parasitics); ``make check-clocks``
+   * - R34
+     - The placement estimates take a clock wire straight across the row.
+     - A branch buffer in the channel drove the south half through the
+       passage, 872 um routed against 380 um estimated, and the routed skew
+       read 0.211 ns against 0.125 ns estimated (flow run 47).
+     - medium
+     - Such a buffer moves to the passage's mouth on its loads' side, where
+       the estimate and the route agree.
+     - flow runs 47 and 48
+   * - R35
+     - Cells that synthesis leaves at the top level stood outside every
+       fence.
+     - 379 of them stood south of the lower row; nets from the read
+       registers to the pair select routed up to eight times their box round
+       the row, and the window read path had +0.170 ns in 2.2.
+     - medium
+     - Each glue cell joins the fence of the unit of more than half of its
+       neighbours, and the filter is fenced in the band during global
+       placement.
+     - flow runs 41 to 44; the window read class at +1.153 ns with sign-off's
+       parasitics (runs record "Release 3.0")
+   * - R36
+     - The SRAM read registers clocked on every edge.
+     - In the workload the macros are read in 33 to 51% of the cycles, so
+       half or more of the 192 read registers' clock power served nothing,
+       against a power margin of 0.32 mW.
+     - low
+     - A ``peq_clock_gate`` on each macro's read registers opens in the
+       cycle after a read; the words that units take are unchanged.
+     - the seven bench runs and the four-state check; power 43.43 to
+       42.61 mW between flow runs 45 and 46
 
 Minor note. Register bit x(3,0), the newest sample of a word, feeds four
 operand copies (x(0,1), x(1,2), x(2,3) and x(3,4)) and not two, as the plan

@@ -127,23 +127,23 @@ clocks early on purpose, and the maximum is that of the registers.
      - Fast, minimum
      - Fast, maximum
    * - ``clk``
-     - 0.54 ns
-     - 1.30 ns
-     - 0.24 ns
-     - 0.60 ns
+     - 0.58 ns
+     - 1.22 ns
+     - 0.26 ns
+     - 0.56 ns
    * - ``pclk``
-     - 0.33 ns
-     - 0.33 ns
-     - 0.15 ns
-     - 0.15 ns
+     - 0.36 ns
+     - 0.37 ns
+     - 0.16 ns
+     - 0.17 ns
 
 Balance the ``clk`` pin of each instance as a sink with the maximum figure,
 so that the block's registers are clocked together with the chip's. The
-block's own registers spread over 0.27 ns at slow and 0.13 ns at fast around
-their mean of 1.22 ns and 0.53 ns (the clock check in sign-off run 16's
-``make signoff``). Release 2.0 had 1.26 ns at the slow maximum and 0.57 ns at
-the slow minimum, so rebalance the ``clk`` pins when you move from 2.0. The
-figures of 2.2 lie within 5 ps of those of 2.1.
+block's own registers spread over 0.17 ns at slow and 0.07 ns at fast around
+their mean of 1.30 ns and 0.56 ns (``make check-clocks`` on flow run 49).
+Release 2.2 had 0.54 and 1.30 ns at slow and 0.24 and 0.60 ns at fast on
+``clk``, and 0.33 ns on ``pclk``, so rebalance both pins when you move from
+2.2 to 3.0.
 
 Port timing
 -----------
@@ -246,20 +246,20 @@ full scan with 9 chains. Each chain is in one clock domain, enters on
    * - Chains
      - Clock
      - Length
-   * - 0, 1, 5
+   * - 0, 1, 2, 3, 5, 6, 7
      - ``clk``
      - 413 flops each
-   * - 2, 3, 4, 6, 7
+   * - 4
      - ``clk``
-     - 412 flops each
+     - 412 flops
    * - 8
      - ``pclk``
      - 78 flops
 
-The chains are those of release 2.0, but for the clip flag of release 2.2,
-a spare flop that chain 0 passes through ahead of ``u_fir.out_data[27]``,
-so chain 0 grew from 412 to 413 flops. The spare flops left are not on the
-chains (see Spare cells and metal-only changes).
+Release 3.0 stitches the chains afresh. They hold 3,381 flops, four more
+than 2.2 for the read-register gates' enable flags, and the clip flag is an
+ordinary register of the core. The spare flops are not on the chains (see
+Spare cells and metal-only changes).
 
 While ``test_mode`` is high the reset synchronizers pass ``rst_n`` and
 ``presetn`` straight through to every flop, and the SRAMs are disabled. A flop
@@ -343,10 +343,10 @@ Hand-off views
 ``build/flow/views`` and ``build/flow``. The small text views are also
 committed in ``views/``, each with a first line that says so, and sign-off
 compares them with a rebuild. ``make check-views`` reads every view back as
-an integrator would. Releases 1.1 (commit 5a6b8cd), 2.0 (commit d85e08e) and
-2.1 are drop-in replacements for release 1.0 (commit 9b574a4): ``make
-check-pins`` finds the outline and every pin's name, direction, layer and
-shape in their LEF equal to those of 1.0. The Liberty arcs, the clock
+an integrator would. Releases 1.1 (commit 5a6b8cd), 2.0 (commit d85e08e),
+2.1, 2.2 and 3.0 are drop-in replacements for release 1.0 (commit 9b574a4):
+``make check-pins`` finds the outline and every pin's name, direction, layer
+and shape in their LEF equal to those of 1.0. The Liberty arcs, the clock
 insertion delay above and the obstructions differ, so rerun your timing on
 the new views.
 
@@ -392,31 +392,27 @@ compared with the functional one: the scan and data port arcs agree within
 Spare cells and metal-only changes
 ----------------------------------
 
-The layout holds 40 spare groups for fixes made in metal alone, placed among
-the registers (Hanoi-PEQ specification, Spare cells). Release 2.2 used 24 of
-the 577 spare cells for the clip flag, and 553 are left.
-``views/peq_top_spares.txt`` lists every spare left with its group, region,
-place and orientation, and ``views/peq_top_eco.tsv`` lists every used spare
-with the function it took and the net on each of its pins. ``make
-report-spares`` writes the first again from the final layout, checks every
-used spare against the second, and checks that every other spare is whole,
-held and unloaded. With the only flop of group 4 used, the largest distance
-from a register to its nearest spare flop left is 148.3 um, against 97.5 um
-in release 2.1, for registers of filter phase 1. Every register still lies
-within 96.6 um of a gate group.
+The layout holds 43 spare groups, 616 cells, for fixes made in metal alone,
+placed among the registers (Hanoi-PEQ specification, Spare cells). No spare
+is used in release 3.0. ``views/peq_top_spares.txt`` lists every spare with
+its group, region, place and orientation, and ``views/peq_top_eco.tsv``, the
+list of used spares, names none. ``make report-spares`` writes the first
+again from the final layout and checks that every spare is whole, held and
+unloaded. Every register lies within 94.6 um of a spare flop and 91.3 um of a
+gate group, inside the specification's reach of 95 um.
 
-Every input of a spare left is tied to a tie cell of its group, the spare
-flops' clocks included, so those spares are neither in the clock tree nor on
-the scan chains and draw no clock power. To use a spare flop, drive its CLK
-from a leaf of the ``clk`` tree with fewer than 8 loads, or, where the
-leaves near it are full, from a spare buffer on the branch above them, as
-release 2.2 did. Connect D and Q, and connect RESET_B to the nearest leaf of
-the core reset tree with fewer than 8 loads if the register must reset.
-Check the new register's clock arrival against its paths, since the leaf was
-balanced without it. To scan it as well, connect SCE to a nearby ``scan_en``
-net and route the nearest chain link through its SCD and Q. To use a spare
-gate, move its inputs from the group's tie cells to the new nets. An input
-that a fix leaves on a tie cell stays held.
+Every input of a spare is tied to a tie cell of its group, the spare flops'
+clocks included, so the spares are neither in the clock tree nor on the scan
+chains and draw no clock power. To use a spare flop, drive its CLK from a
+leaf of the ``clk`` tree with fewer than 8 loads, or, where the leaves near
+it are full, from a spare buffer on the branch above them, as release 2.2
+did. Connect D and Q, and connect RESET_B to the nearest leaf of the core
+reset tree with fewer than 8 loads if the register must reset. Check the new
+register's clock arrival against its paths, since the leaf was balanced
+without it. To scan it as well, connect SCE to a nearby ``scan_en`` net and
+route the nearest chain link through its SCD and Q. To use a spare gate,
+move its inputs from the group's tie cells to the new nets. An input that a
+fix leaves on a tie cell stays held.
 
 A metal-only change keeps the base layers of every instance on the chip. It
 may change the wiring on Metal1 to Metal5 and the vias between them, where
@@ -425,23 +421,18 @@ resize, move or turn any cell, fill and decoupling cells included, must not
 touch the SRAMs, and must leave the TopMetal1 supply straps, the pins and the
 outline as they are.
 
-Release 2.2 is such a change on the final DEF of release 2.1 (MD5
-d039937d754565f3314a2774fa02b8ab), which ``make base`` lays out again from
-the committed 2.1 netlist and checks. It changes the masks Metal1, Via1,
-Metal2, Via2, Metal3, Via3 and Metal4. Via4, Metal5, TopVia1, TopMetal1 and
-the layers above are those of release 2.1, and sign-off's ``[frozen]`` check
-holds them to it, together with every cell, pin, the pin order and the
-outline. The change rerouted 70 nets, 24 of them new, and left every other
-net's wiring as it was. The specification's section Metal-only changes gives
-the method, and the runs record "Release 2.2" the spares used and why.
+Release 3.0 is not such a change. It is a new layout of the 2.2 function
+with every mask new, at the outline, pins and pin order of 2.2. Release 2.2
+was a metal-only change of 2.1, and its design commit, 2b44e81, still
+rebuilds its final DEF byte for byte (MD5 b185f22fa89e1d705d5cd8fc1200ab1b).
+The next metal-only change starts from the final DEF of release 3.0 (MD5
+1e838eb6602d5a73bde1897a8078660f), which ``make base`` lays out again and
+checks. Name it as ``start`` under ``[frozen]``, take the spares from
+``views/peq_top_spares.txt``, and list the used ones in
+``views/peq_top_eco.tsv``. The specification's section Metal-only changes
+gives the method.
 
-The next metal-only change starts from the final DEF of release 2.2, which
-a clean checkout of its design commit, 2b44e81, rebuilds byte for byte
-(MD5 b185f22fa89e1d705d5cd8fc1200ab1b). Build it with ``make eco`` and name it as ``start`` under
-``[frozen]``. Take the spares from ``views/peq_top_spares.txt``, and add the
-used ones to the list of used spares.
-
-Known limits of release 2.2
+Known limits of release 3.0
 ---------------------------
 
 - The SRAMs' fast Liberty model is characterized at -55 C, and it is used
@@ -449,9 +440,6 @@ Known limits of release 2.2
 - The Liberty models hold no derate, as above.
 - The static IR figure assumes an ideal supply along every TopMetal1 strap.
 - The block has no metal fill and its density was not checked.
-- The spare flops left have their clock and reset tied. A fix that needs a
+- The spare flops have their clock and reset tied. A fix that needs a
   register must reach a ``clk`` leaf or branch and, to reset, a leaf of the
   core reset tree in metal.
-- The ``clk`` skew is 0.27 ns at slow, 0.02 ns over the specification's
-  budget, from five read-strip registers one buffer stage late. A metal-only
-  change cannot move the buffers that cause it.

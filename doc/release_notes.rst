@@ -15,6 +15,11 @@ under the release bars. Both runs of each release built the same final DEF.
      - Design commit
      - Release commit
      - Sign-off runs
+   * - 3.0
+     - a5e0b95
+     - the commit that adds these notes
+     - run 18 (``--record``), SIGNOFF PASS with 31 checks passed and every
+       project check passing
    * - 2.2
      - 2b44e81
      - d5a1a94
@@ -48,6 +53,85 @@ under the release bars. Both runs of each release built the same final DEF.
      - run 5 (``--record``), SIGNOFF PASS with 30 checks passed, and
        run 6 (``--release``), SIGNOFF PASS with 31 checks passed and every
        recorded figure matched
+
+Release 3.0
+-----------
+
+Release 3.0 is a new layout of the 2.2 function, the block's next full mask
+set. The RTL of 2.2 is laid out anew by the block's own flow, so the clip
+flag and ``ID`` version 2 are synthesized rather than wired in spare cells.
+It closes the ``clk`` skew that 2.2 left over the specification's budget,
+restores the spares' reach, and gates the clock of the SRAM read registers.
+
+For software nothing changes. ``ID`` still reads 0x5045_0208, the register
+map and the timing at the ports are those of 2.2, and every bench of 2.2
+passes unchanged. Software cannot tell 3.0 from 2.2.
+
+For the chip, 3.0 is a drop-in replacement for 2.2 at the same outline, pins
+and pin order (``make check-pins`` finds every pin equal to 1.0's), with
+every mask new. Tell the layouts apart by their views and database:
+
+- The final DEF of 3.0 has the MD5 1e838eb6602d5a73bde1897a8078660f, and that
+  of 2.2 b185f22fa89e1d705d5cd8fc1200ab1b. The merged GDS that ``make final``
+  writes has the MD5 be1cb7cae341a62c3b3ee9702d5e4809 for 3.0 and
+  a19a6a622db97c47c33ffde0c4a6a307 for 2.2, each rebuilt byte for byte by
+  the clean checkouts of its sign-off runs.
+- The 3.0 LEF and Liberty models are those of design commit a5e0b95 in
+  ``views/``. The Liberty models give a ``clk`` insertion of 0.58 to 1.22 ns
+  at slow, against 0.54 to 1.30 ns for 2.2, so rebalance the ``clk`` and
+  ``pclk`` pins (Hanoi-PEQ integration, Clocks and resets).
+- The spare list names 616 spares in 43 groups, none used, against 553 left
+  in 2.2.
+
+What changed in the layout:
+
+- The clock stage builds each side of the lower SRAM row from its own sinks,
+  so no leaf reaches round the row. The ``clk`` skew is 0.17 ns at slow,
+  against 0.265 ns in 2.2, and ``make check-clocks`` now fails above the
+  specification's budgets.
+- The cells that synthesis leaves outside every unit, among them the read
+  select of the memory pairs, now stand with the unit that they serve, and
+  the filter stays in its band during global placement. The window read
+  paths, the worst of 2.2 at +0.170 ns, keep more than 1.1 ns.
+- Each SRAM's 48 read registers load only in the cycle after a read, through
+  a clock gate of their own. The workload power falls to 42.73 mW.
+- The spares are placed afresh, and every register lies within 95 um of a
+  spare flop and of a gate group.
+
+The next metal-only change starts from the 3.0 final DEF, which ``make
+base`` lays out again and checks by its MD5. The specification's section
+Metal-only changes gives the method.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 2.2 (run 16)
+     - 3.0 (run 18)
+   * - Placed cells, cell area
+     - 31,837, 496,516 um2
+     - 31,797, 496,560 um2
+   * - Spare cells used and left
+     - 24 and 553
+     - 0 and 616
+   * - Power, workload at typical
+     - 43.68 mW
+     - 42.73 mW
+   * - Setup slack, func and shift at slow
+     - +0.172 and +0.779 ns
+     - +0.384 and +0.899 ns
+   * - Hold slack, fast, both modes
+     - +0.072 ns
+     - +0.066 ns
+   * - Clock insertion delay at slow, skew
+     - 1.22 ns, 0.265 ns
+     - 1.30 ns, 0.172 ns
+   * - Static IR drop, VDD and VSS
+     - 0.041% and 0.101%
+     - 0.046% and 0.083%
+   * - DRC, LVS, antennas
+     - 0 markers (main and extra rules), 10 of 10, 0
+     - 0 markers (main and extra rules), 10 of 10, 0
 
 Release 2.2
 -----------

@@ -50,7 +50,8 @@ memory channel of release 1.0 (see Outline) and its clock tree is rooted
 differently. Release 2.1 (design commit 3aefab8) adds 577 spare cells (see
 Spare cells) and holds 31,837. Release 2.2 adds the clip flag in metal on the
 2.1 layout with 24 of those spares (see Metal-only changes), so its cell count
-is that of 2.1.
+is that of 2.1. Release 3.0 lays the 2.2 RTL out anew, with the read-register
+clock gates, and holds 31,797 placed cells, 616 of them spares.
 
 Data flow
 ---------
@@ -261,6 +262,41 @@ Each macro sits behind ``peq_sram_256x48``, which ties ``A_DLY`` high and
 edge with no logic in front of it, so read data appears two cycles after the
 read cycle.
 
+The 48 read registers of a macro load only in the cycle after a read. A flag
+set by the read opens a ``peq_clock_gate`` for them, and between reads they
+keep their last word. No unit takes a word other than two cycles after its
+read, so nothing that a unit sees changes. Up to release 2.2 the registers
+loaded on every edge. In the bench's workload run, which is also the window
+of the power check, the macros are read in these shares of its 12,107 ``clk``
+edges, counted from the macro's enable and write pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Reads
+     - Share of cycles
+   * - TX0
+     - 3,986
+     - 32.9%
+   * - FB0
+     - 4,098
+     - 33.8%
+   * - TX1
+     - 5,976
+     - 49.4%
+   * - FB1
+     - 6,144
+     - 50.7%
+
+All but two of them are LMS reads (the two are capture-memory window reads on
+TX0 and FB0), since the workload runs no search. From the cells' Liberty
+clock-pin energy at the typical corner the gates were estimated to save
+0.50 mW net of the four gates and their flags, and 0.67 mW by the power
+check's own arithmetic on the release 2.2 layout. On the layout of release
+3.0 the workload power fell from 43.43 to 42.61 mW between flow runs 45 and
+46, which differ in the gates alone.
+
 SRAM timing
 ~~~~~~~~~~~
 
@@ -314,13 +350,13 @@ that the clock stage can add to the branch moves the advance by 0.15 ns or
 more, since a delay cell spread along the branch drives a long wire and a
 buffer at the channel buffer's input drives a large load. The stage
 therefore trims the advance by the drive of the branch buffers instead, and
-keeps the change that brings it nearest the aim. In release 2.1 the branch
-at full drive gives 0.56 ns at the clock stage, so no buffer is trimmed, and
-the routed layout reads 0.56 to 0.57 ns at the slow corner and 0.26 to
-0.27 ns at the fast one. Release 2.0 trimmed the leaf buffers to
-``sg13g2_buf_4`` and read 0.55 to 0.56 ns, and release 1.1 read 0.65 to
-0.66 ns. The paths that the advance moves keep this slack on the released
-layout (``make report-paths``, run 35):
+keeps the change that brings it nearest the aim. In release 3.0 the branch
+at full drive gives 0.59 ns at the clock stage, and the leaf buffers trimmed
+to ``sg13g2_buf_4`` give 0.567 ns. The routed layout reads 0.535 to 0.559 ns
+at the slow corner and 0.252 to 0.272 ns at the fast one. Release 2.1 read
+0.56 to 0.57 ns untrimmed, release 2.0 0.55 to 0.56 ns and release 1.1 0.65
+to 0.66 ns. The paths that the advance moves keep this slack on the released
+layout (``make report-paths`` with sign-off's parasitics, flow run 49):
 
 .. list-table::
    :header-rows: 1
@@ -331,20 +367,24 @@ layout (``make report-paths``, run 35):
      - Endpoint
    * - Into the macros
      - setup, slow
-     - +0.824 ns
-     - ``u_sram_tx0.u_macro/A_MEN``
+     - +0.722 ns
+     - ``u_sram_tx1.u_macro/A_MEN``
    * - Macro to read register
      - setup, slow
-     - +0.987 ns
-     - ``u_sram_tx0.rdata[0]``
+     - +0.522 ns
+     - ``u_sram_fb0.rdata[2]``
    * - Into the macros
      - hold, fast
-     - +0.116 ns
-     - ``u_sram_fb1.u_macro/A_DIN[9]``
+     - +0.079 ns
+     - ``u_sram_tx1.u_macro/A_DIN[14]``
    * - Macro to read register
      - hold, fast
-     - +1.454 ns
-     - ``u_sram_fb1.rdata[15]``
+     - +1.524 ns
+     - ``u_sram_tx0.rdata[38]``
+
+Release 2.1 kept +0.987 ns on the read path. In 3.0 the read registers,
+now behind their clock gates, take the clock 0.44 to 0.49 ns after their
+macro on the worst paths, and the path keeps +0.522 ns.
 
 At the aim, ``A_DIN`` needs 1.09 - 0.55 + 0.05 =
 0.59 ns after the launching edge, against about 0.27 ns of flop
@@ -567,15 +607,14 @@ stable. The held paths keep a maximum-delay bound in the constraints rather
 than a false path, because they must settle before the synchronized request
 is seen.
 
-The ``clk`` tree is rooted at the mouth of the passage between the lower
-SRAMs, about 110 um west of the die centre, from where its first branches
-reach the channel, the filter band and the east side without passing round a
-macro. The SRAM clock pins are
-advanced by 0.55 ns, as derived in SRAM timing, and the ``pclk`` tree serves
-the bridge only. Clock gates are ``peq_clock_gate`` around
-``sg13g2_slgcp_1``, with the scan enable on ``scan_en``. The coefficient
-banks, the capture write logic, the estimator, the LMS and the register
-groups are gated.
+The ``clk`` tree is rooted in the channel near the die centre. Its branch
+to the filter band leaves through the passage between the lower SRAMs, and
+each side of the lower SRAM row has leaves of its own (see Clock tree
+budget). The SRAM clock pins are advanced by 0.55 ns, as derived in SRAM
+timing, and the ``pclk`` tree serves the bridge only. Clock gates are
+``peq_clock_gate`` around ``sg13g2_slgcp_1``, with the scan enable on
+``scan_en``. The coefficient banks, the capture write logic, the SRAM read
+registers, the estimator, the LMS and the register groups are gated.
 
 Clock tree budget
 ~~~~~~~~~~~~~~~~~
@@ -592,12 +631,12 @@ allow, and its budget is derived from them.
    * - Quantity
      - Figure
    * - ``clk`` sinks
-     - 3,278 flops and 20 clock gates at TAPS = 8, and the four SRAMs on a
+     - 3,303 flops and 24 clock gates at TAPS = 8, and the four SRAMs on a
        branch of their own
    * - Leaf buffers, at most 8 loads each (the kit's fanout limit)
-     - at least 3,298 / 8 = 413
+     - at least 3,327 / 8 = 416
    * - Branching levels above the leaves at fanout 8
-     - 413, 52, 7, 1, so three levels, plus the leaves and the root buffer
+     - 416, 52, 7, 1, so three levels, plus the leaves and the root buffer
    * - Longest way from the pin to a register
      - from the middle of the west edge to a corner of the east corridor,
        1,532 + 503 = 2,035 um
@@ -613,29 +652,43 @@ period) and a skew between registers of at most 0.25 ns, which the routed
 wires set more than the cells. A path whose launch and capture part at the
 root then loses 2 x 5% of 1.3 ns, 0.13 ns, to the derate.
 
-The tree builder is given the buffer list, the root buffer and the cluster
-size only. A fixed buffer distance of 150 um made it place a repeater every
-150 um on each branch and pad every other branch to match, which gave a tree
-22 to 25 levels deep with a mean insertion delay of 3.0 ns. The routed tree
-has 5 to 6 levels. The figures of release 1.0 are in the runs record "Clock
-tree". Release 1.1 builds the tree on estimates that follow the extraction
-rules, which sized its buffers for the longer wires. At TAPS = 8 the tree
-builder put the root inside the memory channel, and the branches to the
-filter band, which ran round the lower memory row, arrived 0.1 to 0.15 ns
-after the others once routed. The clock stage therefore moves the root to
-the passage between the lower memories. The builder can also hang a load
-below the lower row on a first branch that starts in the channel, whose wire
-then runs round the end of the row. In release 2.0 that was the filter's
-phase-0 bank gate on the register file's branch, which made the register
-file about 0.1 ns late. The clock stage therefore moves any such load to the
-nearest first branch on its own side of the row and gives a branch that
-gained loads the strongest clock buffer. A leaf below the row can likewise
-clock registers of a read strip above it, whose wire round the end of the
-row broke the 150 ps clock slew limit at typical (171 ps, run 30). Those
-registers get a ``sg13g2_buf_4`` beside them on their leaf (runs record
-"Release 2.1"). The routed figures below are from the project's clock check
-(``make check-clocks``) on the final layout of release 2.1, run 35, with
-those of release 2.0 (run 20) in brackets.
+The tree builder is given the buffer list, the root buffer, the cluster size
+and a largest leaf span of 150 um. A fixed buffer distance of 150 um made it
+place a repeater every 150 um on each branch and pad every other branch to
+match, which gave a tree 22 to 25 levels deep with a mean insertion delay of
+3.0 ns (runs record "Clock tree").
+
+The lower memory row parts the sinks, and no clock wire should cross it. The
+builder clusters leaves by distance alone, so up to release 2.2 a leaf could
+gather registers on both sides of the row and reach round its end. In
+releases 2.1 and 2.2 the clock stage gave such registers a buffer of their
+own, and five registers of the read strips then arrived one stage after the
+rest, which put the skew at 0.27 ns. From release 3.0 the clock stage builds
+each side of the row from its own sinks:
+
+1. The ``clk`` sinks of each side, registers and clock gates, get a buffer at
+   their middle. A cell is on the south side if it lies below the row's
+   middle and west of its east end, and on the north side otherwise.
+2. The builder builds the tree, so that each side's leaves and branches come
+   from that side's sinks alone. A leaf spans at most 150 um, since the sparse
+   registers of the gated groups otherwise gave leaves up to 740 um wide.
+3. The side buffers, and the copies that the builder made of them, are taken
+   out, and each side's tree hangs on the branch that drove its buffer. Kept,
+   they add a stage to every register and put the mean insertion delay at
+   1.40 ns routed (runs record "Release 3.0").
+4. A tree buffer above the row whose loads all lie below it moves to the
+   south mouth of the passage between the lower SRAMs. The placement
+   estimates take its wire straight across the row, which balanced the tree
+   on a delay 0.1 ns shorter than the routed one.
+5. The joined tree is evened out once, with a skew aim of 0.08 ns, before the
+   memory branch joins it.
+
+The stage fails if a leaf drives registers both south and north of the row.
+On the final layout of release 3.0 (flow run 49) 219 leaves lie north of the
+row, 167 south and 83 east of its end, none crosses it, and the widest leaf
+spans 209 um. The routed figures below are from the project's clock check
+(``make check-clocks``) on that layout, with those of release 2.2 (flow run
+40) in brackets.
 
 .. list-table::
    :header-rows: 1
@@ -644,34 +697,26 @@ those of release 2.0 (run 20) in brackets.
      - Slow corner
      - Fast corner
    * - Mean insertion delay of the registers
-     - 1.22 ns (1.25 ns)
-     - 0.53 ns (0.54 ns)
+     - 1.295 ns (1.224 ns)
+     - 0.562 ns (0.535 ns)
    * - Skew between registers
-     - 0.27 ns (0.20 ns)
-     - 0.13 ns (0.12 ns)
-   * - Spread of the port registers
-     - 0.22 ns (0.19 ns)
-     - 0.10 ns (0.12 ns)
+     - 0.172 ns (0.265 ns)
+     - 0.071 ns (0.130 ns)
+   * - Port register farthest from the register mean
+     - 0.106 ns (0.181 ns)
+     - 0.036 ns (0.075 ns)
    * - SRAM clock advance
-     - 0.56 to 0.57 ns (0.55 to 0.56 ns)
-     - 0.26 to 0.27 ns (0.24 to 0.26 ns)
+     - 0.535 to 0.559 ns (0.557 to 0.572 ns)
+     - 0.252 to 0.272 ns (0.256 to 0.268 ns)
 
-The skew of release 2.1 lies 0.02 ns over the 0.25 ns budget at the slow
-corner. Every register arrives between 1.14 and 1.28 ns but the five behind
-the three read-strip buffers of the final layout, which arrive at 1.37 to
-1.41 ns, one buffer stage later. Their own paths keep more than 1 ns of
-slack, and the worst paths of 2.1 do not touch them (runs record "Release
-2.2"). Release 2.2 keeps the tree of 2.1, since a metal-only change cannot
-move its buffers, and adds one leaf buffer for the clip flag: the skew reads
-0.265 ns against 0.269 ns in 2.1.
-
-The fix at the cause belongs to the next change of the base layers. The tree
-builder clusters leaves by distance alone, so a leaf can gather registers on
-both sides of the lower memory row and reach round its end. Before the tree
-is built, the clock stage should split the sinks by side of the lower row and
-build each side's leaves from its own sinks, and only then join the branches.
-No leaf then crosses the row, no read-strip buffer is needed, and the skew
-returns to the 0.20 ns of release 2.0.
+``make check-clocks`` judges these figures. It fails if, in ``func`` at the
+slow corner, the mean insertion delay exceeds 1.4 ns, the skew exceeds
+0.25 ns or an SRAM clock advance leaves 0.50 to 0.60 ns (the 0.55 ns aim of
+SRAM timing, within 0.05 ns), or if in any mode and corner a register on a
+port path lies further from the register mean than 3% of the clock period,
+the sign-off's rule for a block with macros. A figure that it cannot measure
+fails too. ``make check-clocks-fault`` runs it with a skew budget of 0.05 ns
+and passes only if it fails on the skew.
 
 Resets
 ~~~~~~
@@ -825,7 +870,7 @@ reads the final database, takes each region's box from the macros, their
 halos and the return-path pins, and counts a cell where its centre lies.
 Cells that the layout tool added (port, repair and hold buffers) count as
 other, and the clock tree and the spare cells count apart. The figures are
-from the final layout of release 2.1 (flow run 35).
+from the final layout of release 3.0 (flow run 49).
 
 .. list-table::
    :header-rows: 1
@@ -835,25 +880,25 @@ from the final layout of release 2.1 (flow run 35).
      - Share
      - Largest parts (um2)
    * - South band
-     - 205,953
-     - 41.5%
-     - filter 187,458, other 11,951, clock tree 3,522, spares 3,021
+     - 206,802
+     - 41.6%
+     - filter 186,636, other 13,564, clock tree 3,642, spares 2,959
    * - North-west, the sandwich and its channel
-     - 232,290
+     - 232,229
      - 46.8%
-     - LMS 95,809, estimator 72,320, capture 28,798, other 24,836, clock
-       tree 5,692, spares 4,220
+     - LMS 95,690, estimator 72,796, capture 29,092, other 23,395, clock
+       tree 6,401, spares 4,721
    * - North-east
-     - 41,851
-     - 8.4%
-     - register file and bridge 34,468, other 3,268, clock tree 2,043,
-       filter 1,121, spares 945
+     - 41,274
+     - 8.3%
+     - register file and bridge 34,855, other 3,707, clock tree 1,820,
+       spares 882
    * - East corridor
-     - 16,422
+     - 16,257
      - 3.3%
-     - pass-through 12,320, other 3,333, spares 441, clock tree 328
+     - pass-through 12,320, other 3,152, spares 441, clock tree 345
    * - Total
-     - 496,516
+     - 496,561
      -
      -
 
@@ -868,33 +913,33 @@ width and gives the spread of each phase.
      - Middle 80% of its area, x (um)
      - Middle 80% of its area, y (um)
    * - West third of the band
-     - 0
+     - 1,139
      -
      -
    * - Middle third
-     - 83,769
+     - 127,238
      -
      -
    * - East third
-     - 103,689
+     - 58,259
      -
      -
    * - Phase 3
-     - 40,497
-     - 654 to 826
-     - 112 to 342
-   * - Phase 2
-     - 40,601
-     - 843 to 1,012
-     - 43 to 270
+     - 39,949
+     - 499 to 695
+     - 123 to 361
    * - Phase 1
-     - 40,379
-     - 1,031 to 1,266
-     - 77 to 240
+     - 39,812
+     - 677 to 908
+     - 32 to 274
+   * - Phase 2
+     - 39,828
+     - 778 to 1,021
+     - 77 to 289
    * - Phase 0
-     - 40,358
-     - 1,049 to 1,330
-     - 255 to 406
+     - 40,049
+     - 882 to 1,184
+     - 187 to 395
 
 The plan stacked four phase strips across the full width of the band. The
 layout instead places the phases side by side in the band's middle and east
@@ -906,8 +951,23 @@ east edge, the shadow bank in the LMS and the register read-back, and only 41
 transmit inputs pull west (runs record "Filter placement"). A fence that
 spread the filter over the full band lengthened its wires and raised the
 workload power from 42.17 to 44.1 mW, so the plan's band was given up. The
-west third of the band under TX1 holds no cells, which leaves its tracks to
-the nets that run round the west end of the sandwich.
+west third of the band under TX1 holds almost no cells, which leaves its
+tracks to the nets that run round the west end of the sandwich.
+
+Global placement holds the engines in the channel, the register file and the
+bridge in the north-east and, from release 3.0, the filter in the band's box,
+and the fences are dropped once it ends. The filter's fence only stops the
+phase next to the lower SRAM row from spilling round the row's ends into the
+channel, which put 57 filter cells north of the row in flow run 42 and hung
+their registers on a clock branch above the row. Within the box the filter
+packs as before. Synthesis also leaves about 700 cells outside every unit,
+among them the read select of the memory pairs. Each such cell joins the
+fence of the unit that more than half of its neighbours belong to, and a cell
+without such a majority, like the gate that zeroes a transmit sample for both
+the filter and the capture, stays free. Up to release 2.2 all of them were
+free, 379 stood south of the lower row in flow run 41, and nets from the read
+registers above the row to a select gate below it routed up to eight times
+their bounding box round the row's ends (runs record "Release 3.0").
 
 The SRAMs have their pins on the south edge in their own orientation. TX0 and
 FB0 form the top row in that orientation (R0), pins facing south. TX1 and FB1
@@ -938,7 +998,7 @@ Spare cells
 
 Once the base layers of the block are fixed, a late fix can only be made in
 metal, by wiring up cells that already stand in the layout. The layout
-therefore holds 40 spare groups, placed among the registers that a fix is
+therefore holds 43 spare groups, placed among the registers that a fix is
 most likely to touch. Each group holds the cells below. The logic gates are
 the functions that the synthesized netlist uses most (a22oi 3,216 times,
 xnor2 2,727, nand2 2,620, inv 2,575, o21ai 2,554, nor2 2,171, a21oi 1,920)
@@ -966,11 +1026,13 @@ register that resets and scans like the others.
 
 Every output but the tie cells' is left open. The placement stage inserts
 the groups after global placement, where the registers stand, and legalizes
-them with the rest. The group places come from hexagonal lattices of 160 to
+them with the rest. The group places come from hexagonal lattices of 140 to
 200 um pitch, each place moved to the middle of the smallest circle round its
 nearest registers. The lattice with the fewest places that keeps every
-register within 95 um is taken, and a place is dropped where the others
-still reach every register. A group whose place falls in a fence (the
+register within 90 um is taken, and a place is dropped where the others
+still reach every register. Legalization and repair move registers after
+that, and the 5 um left keeps every register of the final layout within the
+95 um reach, which ``make report-spares`` holds. A group whose place falls in a fence (the
 pass-through strips and the SRAM read strips) joins the fence, since a fence
 is closed to other cells. Every spare is marked so that no later step
 resizes, removes or rewires it.
@@ -994,88 +1056,90 @@ through SCD and Q. All of these are metal changes.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (flow run 35)
+   * - Figure (flow run 49)
      - Value
    * - Groups, and spare flops
-     - 40, and 57
+     - 43, and 57
    * - Groups in the memory channel, the filter band and the register and
        pass-through column
-     - 19, 15 and 6
+     - 23, 14 and 6
    * - Spare cells, and their share of the placed cells
-     - 577, 1.8%
+     - 616, 1.9%
    * - Spare cell area, and its share of the cell area
-     - 8,628 um2, 1.7%
+     - 9,003 um2, 1.8%
    * - Largest distance from a register to its nearest spare flop
-     - 97.5 um
+     - 94.6 um
    * - Largest distance from a register to its nearest gate group
-     - 96.6 um
+     - 91.3 um
    * - Power of the spare cells on the workload
      - 0.1 uW, their leakage
 
-The count follows from the 95 um reach and the layout's register spread.
-The cell-area goal leaves room for about 14,000 um2 over release 2.0, and a
-second flop in the 17 groups that serve 100 registers or more keeps the
-spares under 2% of the cell area. ``make report-spares`` reads the final
-layout, gives the spares by type and region and these distances, and fails
-if a spare was removed or resized, if an input is not held as the table
-gives, or if an output other than a tie cell's drives anything. A spare that
-a metal-only change used is judged instead against the change's list of used
-spares, ``views/peq_top_eco.tsv``, and fails if any of its pins is connected
-otherwise. The report writes ``views/peq_top_spares.txt``, the list of the
-spare cells left, with their group, region, place and orientation.
+The count follows from the 90 um aim and the layout's register spread, and
+a second flop in the 14 groups that serve 100 registers or more keeps the
+spares under 2% of the cell area. Release 2.1 placed 40 groups for a 95 um
+aim, and its final layout left registers up to 97.5 um from a spare flop.
+``make report-spares`` reads the final layout, gives the spares by type and
+region and these distances, and fails if a spare was removed or resized, if
+an input is not held as the table gives, if an output other than a tie
+cell's drives anything, or if a register lies more than 95 um from its
+nearest spare flop or gate group. A spare that a metal-only change used is
+judged instead against the list of used spares, ``views/peq_top_eco.tsv``,
+and fails if any of its pins is connected otherwise. No change has been made
+on the layout of release 3.0, so that list names no spare and every spare
+must be unused. ``make report-spares-fault`` plants a resized, a removed, a
+wrongly driven, a wrongly listed and an unlisted spare in a copy of the
+final layout, taking a spare into use first where the list names none, and
+passes only if the report fails on each. The report writes
+``views/peq_top_spares.txt``, the list of the spare cells left, with their
+group, region, place and orientation.
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
 
-Release 2.2 is the first change made in metal alone. It adds ``STATUS``
-bit 11 (CLIPPED) and version 2 in ``ID``, and keeps every cell, fill cell,
-SRAM, supply strap, pin and the outline of release 2.1. The RTL carries the
-change as usual, and the layout gets it from spare cells wired by hand in
-``flow/peq/metal_eco.tcl``. Equivalence proves the wired netlist equal to the
-synthesized RTL.
+A metal-only change keeps every cell, fill cell, SRAM, supply strap, pin and
+the outline of a taped-out layout and changes its wiring alone, with spare
+cells where it needs logic. Release 2.2 was made that way on the layout of
+release 2.1: it added ``STATUS`` bit 11 (CLIPPED) and version 2 in ``ID``
+with 24 spare cells wired by hand, and changed the masks Metal1 to Metal4
+and Via1 to Via3 (runs record "Release 2.2"). Its design commit (2b44e81)
+still rebuilds its final DEF, MD5 b185f22fa89e1d705d5cd8fc1200ab1b, from its
+own checkout, which was checked again for release 3.0.
 
-The start of the change is the final layout of release 2.1, and it must be
-built again from committed files whenever the change is. Once the RTL has
-moved on, synthesis no longer gives the 2.1 netlist, so ``base/peq_top.v``
-holds that netlist as a generated file, written by synthesis from the RTL of
-the 2.1 design commit (3aefab8). ``make base`` lays it out with the
-unchanged layout stages in ``build/base`` and fails unless the final DEF has
-the MD5 of 2.1 (d039937d754565f3314a2774fa02b8ab). A committed netlist keeps
-the base independent of the synthesis tool's version and of the git history,
-which a shallow checkout lacks, and it is what a chip team keeps of a
-taped-out block. The layout stages are deterministic at a fixed thread
-count, so the MD5 check is exact. The design commit of 2.1 still builds the
-same DEF from its own checkout.
+Release 3.0 is a new layout of the 2.2 function, built from the RTL by the
+block's own flow, with the clip flag and ``ID`` version 2 synthesized. Every
+mask is new. Its configuration therefore has no ``[frozen]`` section, since
+that check compares a layout with the layout that it changes and fails on
+any cell added, removed or moved, and a new layout does all three by design.
+The layout stays a drop-in for 2.2: the outline, pins and pin order are
+unchanged, which the pin check holds against release 1.0.
 
-``make eco`` then runs the change on the rebuilt base:
+The next metal-only change starts from the final layout of release 3.0.
 
-- Queries in the base find the nets to tap: each phase's saturation, the
-  valid flag of the word being rounded, the write strobe of ``STATUS``, the
-  read path of bits 8, 9 and 11 and the decode of ``ID``. Each query checks
-  the cell kinds that the change was mapped on and stops if they differ.
-- Spares are taken from the group nearest the nets they join. A net longer
-  than about 150 um on a path with little slack is driven by a group's
-  buffer, and no tapped net may exceed the kit's fanout limit of 8 inputs.
-- The spare flop becomes a register of the core. Its clock comes from a spare
-  buffer on the ungated ``clk`` branch above its scan neighbour's leaf, since
-  the leaves near it already drive 8 inputs. Its reset comes from the nearest
-  leaf of the core reset tree with room. It takes its neighbour's scan
-  enable, and the chain link into that neighbour passes through it.
-- Only the nets whose pins changed are routed. Every other net is held as
-  special wiring, which the router cannot move. A tapped net keeps its
-  wiring and gets a branch from a Metal2 or Metal3 segment of it (Metal4
-  where it has none). A net that lost a pin is routed whole. Routing stops at
-  Metal4, so Via4 and the layers above stay as they were.
-- The changed nets are spliced into the base DEF, whose other net entries
-  stay byte for byte, and the final database is read back from that DEF.
+- ``make base`` lays the base out again in ``build/base`` and fails unless
+  its final DEF has the MD5 of release 3.0. The layout stages are
+  deterministic at a fixed thread count, so the check is exact.
+- The base is laid out from the RTL until the RTL moves on. A change that
+  also changes the RTL first writes the base's netlist into
+  ``base/peq_top.v`` with ``make base-netlist`` and names it in
+  ``BASE_NETLIST``, so that the base no longer depends on the synthesis tool's
+  version or on the history of the RTL. Release 2.2 kept the 2.1 netlist
+  that way.
+- The change's own script finds the nets to tap by query in the base, wires
+  the spares by hand and lists every pin of every used spare in
+  ``views/peq_top_eco.tsv``, which ``make report-spares`` then holds. It holds
+  every untouched net as special wiring, branches each tapped net from one of
+  its own segments, routes only the nets whose pins changed, on Metal2 to
+  Metal4, and splices them into the base DEF. ``flow/lib/eco.tcl`` has the
+  procedures for these steps. The change script of 2.2 is
+  ``flow/peq/metal_eco.tcl`` in its design commit.
+- Sign-off's ``[frozen]`` check, with the rebuilt base as its start, keeps
+  the base layers, pins, pin order and outline and the layers from Via4 up.
+- A register that the change adds connects CLK to the nearest leaf of the
+  ``clk`` tree with room under the fanout limit of 8, or to a spare buffer
+  on that leaf's branch, RESET_B to the nearest leaf of the core reset tree,
+  and SCE and SCD to a nearby ``scan_en`` net and chain link.
 
-Sign-off's ``[frozen]`` check compares the final layout with the rebuilt base
-and fails on any cell added, removed, resized, moved or turned, any changed
-pin, pin order or outline, and any change on Via4 and above. Release 2.2
-changes the masks Metal1 to Metal4 and Via1 to Via3 (runs record "Release
-2.2"). The next metal-only change starts from the final DEF of 2.2, built
-from its design commit, and the spares left are those of
-``views/peq_top_spares.txt``.
+The spares left are those of ``views/peq_top_spares.txt``.
 
 Pins
 ~~~~
@@ -1177,14 +1241,20 @@ Each fails when it cannot run.
    * - Return-path pin order
      - a return-path bit is out of the written order, or its south and north
        pins differ in x
+   * - Clock tree
+     - the mean insertion delay, the skew, a port register's distance from
+       the register mean or an SRAM clock advance is outside Clock tree
+       budget, or a clock pin's slew is over a limit of the constraints
    * - Spare cells
      - a spare cell was removed or resized, an input is not held as Spare
        cells gives, or an output drives anything but its chain or its
-       group's flops; a used spare is connected otherwise than the
-       change's list of used spares gives
-   * - Base of the metal-only change
-     - the base layout, laid out again from ``base/peq_top.v``, differs from
-       the 2.1 final DEF
+       group's flops; a used spare is connected otherwise than the list of
+       used spares gives; a register lies more than 95 um from the nearest
+       spare flop or gate group
+   * - Base of the next metal-only change (``make base``, outside
+       ``make signoff``)
+     - the base layout, laid out again in a folder of its own, differs from
+       the 3.0 final DEF
 
 The block is flat, so no timing across a hierarchy is needed.
 

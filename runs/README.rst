@@ -549,10 +549,103 @@ timing (record "Release 1.1 area and power recovery"). Records of the runs are t
      - 0 markers (main rules)
      - 496,516
      - signoff
+   * - 41, 3.0 RTL, sides split
+     - final layout
+     - +0.348 (flow)
+     - 0
+     - +0.056 (flow)
+     - all with free tracks
+     - 0 router violations
+     - 496,131
+     - release-3.0
+   * - 42, glue cells, tree evened out
+     - final layout
+     - +0.233 (flow)
+     - 0
+     - +0.057 (flow)
+     - all with free tracks
+     - 0 router violations
+     - 496,844
+     - release-3.0
+   * - 43, filter fence, side buffers out
+     - final layout
+     - +0.288 (flow)
+     - 0
+     - +0.070 (flow)
+     - all with free tracks
+     - 0 router violations
+     - 497,755
+     - release-3.0
+   * - 44, glue majority rule
+     - final layout
+     - +0.309 (flow)
+     - 0
+     - +0.072 (flow)
+     - all with free tracks
+     - 0 router violations
+     - 501,146
+     - release-3.0
+   * - 45, leaves at most 150 um
+     - final layout
+     - +0.320 (flow)
+     - 0
+     - +0.071 (flow)
+     - all with free tracks
+     - 0 router violations
+     - 498,163
+     - release-3.0
+   * - 46, SRAM read gates
+     - final layout
+     - +0.222 (flow)
+     - 0
+     - +0.071 (flow)
+     - all with free tracks
+     - 0 router violations
+     - 495,832
+     - release-3.0
+   * - 47, joined tree evened out
+     - final layout
+     - +0.187 (flow)
+     - 0
+     - +0.071 (flow)
+     - all with free tracks
+     - 0 router violations
+     - 495,790
+     - release-3.0
+   * - 48, branch buffers to the passage
+     - final layout
+     - +0.270 (flow)
+     - 0
+     - +0.070 (flow)
+     - all with free tracks
+     - 0 router violations
+     - 495,108
+     - release-3.0
+   * - 49, spares aim at 90 um, design commit a5e0b95
+     - final layout
+     - +0.272 (flow)
+     - 0
+     - +0.070 (flow)
+     - 1,917 edges over the adjusted capacity, all with free tracks
+     - 0 router violations
+     - 496,561
+     - release-3.0
+   * - Sign-off 18, clean checkout of a5e0b95, release 3.0
+     - whole sign-off, recorded
+     - +0.384
+     - 0
+     - +0.066
+     - 0
+     - 0 markers
+     - 496,560
+     - signoff, release-3.0
 
 In runs 12 to 16 global routing left about 500 gcell edges over its
 adjusted capacity, all with free tracks, and none over the real one. Each
 routed with 0 violations. Run 20 left 913 such edges and routed with 0
 violations too. Runs 36 to 40 route only the nets of the metal-only change,
-so they have no global-route overflow of their own. ``peq_final.png`` is the
-final layout of run 40, written by ``make final``.
+so they have no global-route overflow of their own. Runs 41 to 49 lay out
+the 3.0 RTL, each from synthesis; every one routed with 0 violations and
+left 1,600 to 2,800 gcell edges over the adjusted capacity, all with free
+tracks. ``peq_final.png`` is the final layout of run 49, written by ``make
+final``.

@@ -706,3 +706,23 @@ command passed, among them 77 of 77 floorplan items, ``check_pins: PASS``,
 command ended with ``signoff: every check passed``. ``make ci`` from a fresh
 clone of the same commit with an empty HOME printed ``ci: 6 passed, 0
 failed`` in 5 minutes.
+
+Sign-off run 18 is the record run of 3.0. It was made from a clean checkout
+of commit a5e0b95 by ``make signoff SIGNOFF_ARGS=--record`` and took 35
+minutes. The flow ran from synthesis and gave the final DEF the MD5
+1e838eb6602d5a73bde1897a8078660f and the GDS the MD5
+be1cb7cae341a62c3b3ee9702d5e4809, both equal to flow run 49's. Sign-off gave
+``PASS  faults  13 of 13 items passed`` and ``SIGNOFF PASS peq: 31 passed;
+not applicable: frozen, levels, record``, with ``frozen`` not applicable since
+the configuration freezes nothing, and it wrote ``runs/signoff.csv``
+(setup +0.384 ns, hold +0.066 ns, power 42.732 mW, cell area 496,560 um2).
+Every project check in the same command passed: 57 tied spare clock pins and
+no other finding in check-constraints, 77 of 77 floorplan items, filter
+fanout 18, the clock check judging its budgets at every corner and mode
+(skew 0.172 ns and mean insertion 1.295 ns at slow), the views,
+``check_pins: PASS``, ``report_spares: pass`` with no used spare and every
+register within 94.6 um of a spare flop, 9 chains passing all 3,381 scan
+flops, the four-state reset run and equivalence. The command ended with
+``signoff: every check passed``. ``make ci`` from a fresh clone of the same
+commit with an empty HOME printed ``ci: 6 passed, 0 failed`` in 4.7 minutes,
+while run 18 shared the machine.
