@@ -17,9 +17,11 @@ under the release bars. Both runs of each release built the same final DEF.
      - Sign-off runs
    * - 3.0
      - a5e0b95
-     - the commit that adds these notes
+     - f72b55e
      - run 18 (``--record``), SIGNOFF PASS with 31 checks passed and every
-       project check passing
+       project check passing, and run 19 (``--release``), SIGNOFF PASS with
+       32 checks passed, every recorded figure matched and every project
+       check passing
    * - 2.2
      - 2b44e81
      - d5a1a94

@@ -639,6 +639,15 @@ timing (record "Release 1.1 area and power recovery"). Records of the runs are t
      - 0 markers
      - 496,560
      - signoff, release-3.0
+   * - Sign-off 19, clean checkout of f72b55e, release 3.0
+     - whole sign-off under the release bars
+     - +0.384
+     - 0
+     - +0.066
+     - 0
+     - 0 markers (main rules)
+     - 496,560
+     - signoff
 
 In runs 12 to 16 global routing left about 500 gcell edges over its
 adjusted capacity, all with free tracks, and none over the real one. Each

@@ -726,3 +726,17 @@ flops, the four-state reset run and equivalence. The command ended with
 ``signoff: every check passed``. ``make ci`` from a fresh clone of the same
 commit with an empty HOME printed ``ci: 6 passed, 0 failed`` in 4.7 minutes,
 while run 18 shared the machine.
+
+Sign-off run 19 is the release run of 3.0. It was made from a clean checkout
+of commit f72b55e, which records run 18 and holds the release documents, by
+``make signoff SIGNOFF_ARGS=--release`` and took 25 minutes. The flow rebuilt
+the final DEF and GDS of run 18 byte for byte (MD5
+1e838eb6602d5a73bde1897a8078660f and be1cb7cae341a62c3b3ee9702d5e4809), and
+sign-off gave ``PASS  record  19 of 19 items passed`` and ``SIGNOFF PASS
+peq: 32 passed; not applicable: frozen, levels``. Every project check in the
+same command passed, among them the clock check (skew 0.172 ns against
+0.25 ns), 77 of 77 floorplan items, ``check_pins: PASS``,
+``report_spares: pass`` and 9 chains passing all 3,381 scan flops, and the
+command ended with ``signoff: every check passed``. ``make ci`` from a fresh
+clone of the same commit with an empty HOME printed ``ci: 6 passed, 0
+failed`` in 4 minutes, while run 19 shared the machine.

@@ -20,7 +20,10 @@ of commit a5e0b95, whose clean-checkout `make signoff SIGNOFF_ARGS=--record`
 (sign-off run 18) gave SIGNOFF PASS with 31 checks passed, every project check
 passing, and wrote `runs/signoff.csv`. Its final DEF has the MD5
 1e838eb6602d5a73bde1897a8078660f, the start of any later metal-only change.
-Release 2.2 is design commit 2b44e81 with release commit d5a1a94, and its own
+The release commit is f72b55e, and its clean-checkout `make signoff
+SIGNOFF_ARGS=--release` (sign-off run 19) gave SIGNOFF PASS under the release
+bars with record 19 of 19, every project check passing, and the same final
+DEF and GDS. Later commits change only records. Release 2.2 is design commit 2b44e81 with release commit d5a1a94, and its own
 checkout still rebuilds its final DEF (MD5 b185f22fa89e1d705d5cd8fc1200ab1b);
 release 2.1 is design commit 3aefab8 with release commit 8fef920, release 2.0
 design commit 82cc6c5 with release commit d85e08e, release 1.1 commit 5a6b8cd
