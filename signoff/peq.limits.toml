@@ -107,10 +107,16 @@ max = 2
 figure = "bench_lms_cycles_per_tap"
 max = 256
 
-# outline fixed at RTL freeze: 3:2 rectangle at 53% utilization, 1542.24 x 1028.16 um
+# outline: 3:2 rectangle at 53% utilization, fixed at RTL freeze (releases 1.0 to 3.0:
+# 1542.24 x 1028.16 um, 1,585,669 um2, sized for seven taps and filled to 51.0% at eight).
+# From release 4.0 the outline is sized from the release 3.0 layout: standard cells
+# 496,561 um2 with spares and SRAMs 4 x 596.48 x 118.78 um = 283,404 um2, together
+# 779,965 um2, at 53% give a core of 1,471,632 um2, which in whole rows and sites at 3:2
+# is a die of about 1514 x 1009 um (1,527,939 um2 at 261 rows of 3,112 sites); the bar
+# leaves about 2,000 um2 for the rounding to sites.
 [[goal]]
 figure = "die_area_um2"
-max = 1585670
+max = 1530000
 
 # release 2.0, the planned 8-tap filter at the fixed outline: no more cell area and power than
 # release 1.0 held at 7 taps (510,073 um2, 44.05 mW on the workload at the typical corner);
