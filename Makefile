@@ -15,7 +15,7 @@ PICTURE := openroad -exit
 export PEQ_BUILD := $(BUILD)
 
 .PHONY: all base base-netlist synth floorplan place timing cts grt route eco final gds views timing-final checks check-constraints \
-	check-floorplan check-fanout check-clocks check-clocks-fault report-regions report-added report-power-split report-spares report-spares-fault report-decap report-paths report-exceptions views-commit check-views check-pins picture ci-flow signoff clean FORCE
+	check-floorplan check-fanout check-clocks check-clocks-fault report-regions report-added report-power-split report-spares report-spares-fault report-decap report-paths report-exceptions views-commit check-views check-pins check-pins-fault report-congestion picture ci-flow signoff clean FORCE
 
 all: place timing checks picture
 
@@ -263,13 +263,31 @@ check-views: $(VIEW_FILES) $(BUILD)/6_final.gds
 	grep -h '^check_views:' $(LOGS)/check_views.log; \
 	if [ $$status -ne 0 ]; then echo "check-views: FAIL, see $(LOGS)/check_views.log"; exit 1; fi
 
-# Compare the pins with those of release 1.0
-# A later release must stay a drop-in replacement, so its abstract keeps every pin's name,
-# direction, layer and shape. Commit 9b574a4 is release 1.0.
-RELEASED_LEF := 9b574a4:views/peq_top.lef
+# Compare the pins with those of release 3.0
+# Release 4.0 moved every pin to its new outline, so the abstract keeps each pin's name,
+# direction, edge, layer and width and the order along each edge, not its place. Commit
+# a5e0b95 is release 3.0.
+RELEASED_LEF := a5e0b95:views/peq_top.lef
 
 check-pins: $(VIEWS)/peq_top.lef
 	python3 scripts/check_pins.py $< $(RELEASED_LEF)
+
+# Run the pin check on an abstract with two neighbouring west-edge pins swapped
+check-pins-fault: $(VIEWS)/peq_top.lef
+	@mkdir -p $(BUILD)/bad
+	@python3 tests/faults/pins_swapped.py $< $(BUILD)/bad/peq_top_swapped.lef 'fb_in_data[3]' 'fb_in_data[4]'
+	@status=0; python3 scripts/check_pins.py $(BUILD)/bad/peq_top_swapped.lef $(RELEASED_LEF) > $(LOGS)/check_pins_bad.log 2>&1 || status=$$?; \
+	grep -h 'check_pins: FAIL\|edge order' $(LOGS)/check_pins_bad.log; \
+	if [ $$status -eq 0 ] || ! grep -q 'west edge order differs' $(LOGS)/check_pins_bad.log; then \
+	  echo "check-pins-fault: FAIL, the check did not find the swapped pins"; exit 1; fi; \
+	echo "check-pins-fault: pass, the check failed on the swapped pins"
+
+# Global-route overflow by region, with its picture
+report-congestion: $(BUILD)/5_1_grt.odb
+	$(call run,report_congestion,env REPORT_STAGE=5_1_grt.odb $(RUN_LAYOUT) scripts/report_congestion.tcl)
+	@grep -h '^report_congestion' $(LOGS)/report_congestion.log | tail -n 16
+	$(call run,congestion_picture,env CONGESTION_GCELLS=$(BUILD)/reports/5_1_grt_congestion_gcells.tsv \
+	  PICTURE_PNG=$(BUILD)/reports/5_1_grt_congestion.png klayout -zz -r flow/lib/congestion_picture.py)
 
 # Project checks on the placed design
 CHECK_STAGE ?= 3_3_detail.odb
@@ -445,3 +463,6 @@ report-spares-fault: $(BUILD)/6_final.odb
 	    || { echo "report-spares-fault: FAIL, no failure that says '$$text'"; exit 1; }; \
 	done; \
 	echo "report-spares-fault: pass, the report failed on every planted fault"
+
+# Read register activity and the price of its clock gates
+include tests/activity/activity.mk

@@ -278,6 +278,102 @@ foreach {clock port} {clk clk pclk pclk} {
         $name $clock [llength $pins] $worst_slew $worst_pin $worst_sink_slew $worst_sink $limit]
 }
 
+# Report the clk leaves by side of the lower memory row
+# The tree builder clusters registers within 150 um of each other, so a leaf's width is given as
+# the longest Manhattan distance between two of its registers, and beside it the half-perimeter
+# of their box. A leaf with registers both south and north of the row fails, since its wire
+# would run round the row's end.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set row_box {}
+foreach macro [$block getInsts] {
+    if {[[$macro getMaster] isBlock] && [$macro getOrient] eq "MX"} {
+        set box [$macro getBBox]
+        lappend row_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+if {[llength $row_box] == 0} {
+    stop "no memory is mirrored, so the lower memory row can't be found"
+}
+set row_x0 [tcl::mathfunc::min {*}[lmap box $row_box { lindex $box 0 }]]
+set row_y0 [tcl::mathfunc::min {*}[lmap box $row_box { lindex $box 1 }]]
+set row_x1 [tcl::mathfunc::max {*}[lmap box $row_box { lindex $box 2 }]]
+set row_y1 [tcl::mathfunc::max {*}[lmap box $row_box { lindex $box 3 }]]
+set leaf_report {}
+set crossing 0
+foreach side {north south beside} {
+    dict set leaf_report $side {count 0 over 0 width 0.0 width_leaf - span 0.0 span_leaf -}
+}
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+        continue
+    }
+    set points {}
+    set sides {}
+    foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {![$iterm isInputSignal] || ![[$load getMaster] isSequential] || [$load findITerm GCLK] ne "NULL"} {
+            continue
+        }
+        set box [$load getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+        lappend points [list $x $y]
+        if {$x * $units < $row_x0 || $x * $units > $row_x1} {
+            dict set sides beside 1
+        } elseif {$y * $units < $row_y0} {
+            dict set sides south 1
+        } elseif {$y * $units > $row_y1} {
+            dict set sides north 1
+        } else {
+            dict set sides beside 1
+        }
+    }
+    if {[llength $points] == 0} {
+        continue
+    }
+    if {[dict exists $sides south] && [dict exists $sides north]} {
+        incr crossing
+        puts "check_clocks: FAIL leaf [$net getName] drives registers both south and north of the lower memory row"
+        continue
+    }
+    set side [expr {[dict exists $sides south] ? "south" : ([dict exists $sides north] ? "north" : "beside")}]
+    set width 0.0
+    foreach first $points {
+        foreach second $points {
+            set width [expr {max($width, abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1]))}]
+        }
+    }
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set record [dict get $leaf_report $side]
+    dict incr record count
+    if {$width > 150.0} {
+        dict incr record over
+    }
+    if {$width > [dict get $record width]} {
+        dict set record width $width
+        dict set record width_leaf [$net getName]
+    }
+    if {$span > [dict get $record span]} {
+        dict set record span $span
+        dict set record span_leaf [$net getName]
+    }
+    dict set leaf_report $side $record
+}
+foreach side {north south beside} {
+    set record [dict get $leaf_report $side]
+    puts [format "check_clocks: %s clk leaves %s of the lower memory row: %d, widest %.1f um between registers (%s), %d over 150 um, largest box half-perimeter %.1f um (%s)" \
+        $name [expr {$side eq "beside" ? "east or west" : $side}] [dict get $record count] [dict get $record width] \
+        [dict get $record width_leaf] [dict get $record over] [dict get $record span] [dict get $record span_leaf]]
+}
+if {[tcl::mathop::+ {*}[lmap side {north south beside} { dict get $leaf_report $side count }]] == 0} {
+    stop "no clk leaf driven by a clkbuf_ cell was found"
+}
+incr failures $crossing
+
 # Fail on any slew or figure over its limit
 if {$over > 0} {
     puts "check_clocks: FAIL $over clock tree pins are over their slew limit in $name"

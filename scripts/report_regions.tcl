@@ -59,25 +59,21 @@ if {[llength $band_y1] == 0} {
 set sandwich_x1 [tcl::mathfunc::max {*}$sandwich_x1]
 set band_y1 [tcl::mathfunc::min {*}$band_y1]
 
-# Find the corridor from the return-path pins
-# The corridor begins the floorplan's margin of 10 um west of the first return-path pin,
-# which is where the pass-through fences begin.
-set corridor_margin [expr {round(10.0 * $units)}]
-set pin_x {}
-foreach bterm [$block getBTerms] {
-    if {![regexp {^rp_(in|out)_} [$bterm getName]]} {
-        continue
+# Find the corridor from the pass-through fences
+# The corridor begins where the fences of the pass-through stages begin, a margin west of the
+# first return-path pin.
+set corridor_x0 {}
+foreach name {passthrough_in passthrough_out} {
+    set region [$block findRegion $name]
+    if {$region eq "NULL" || [llength [$region getBoundaries]] != 1} {
+        fail "no fence $name with one box, so the corridor can't be found"
     }
-    set shape [$bterm getBBox]
-    if {[$shape xMin] >= [$shape xMax]} {
-        fail "return-path pin [$bterm getName] has no shape"
-    }
-    lappend pin_x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+    lappend corridor_x0 [[lindex [$region getBoundaries] 0] xMin]
 }
-if {[llength $pin_x] == 0} {
-    fail "no return-path pin (rp_in_*, rp_out_*), so the corridor can't be found"
+if {[lindex $corridor_x0 0] != [lindex $corridor_x0 1]} {
+    fail "the pass-through fences begin at different x, so the corridor can't be found"
 }
-set corridor_x0 [expr {[tcl::mathfunc::min {*}$pin_x] - $corridor_margin}]
+set corridor_x0 [lindex $corridor_x0 0]
 
 # Lay out the regions
 # The four boxes tile the core, so a cell counted in two of them shows in the totals, and a cell
