@@ -148,13 +148,13 @@ SPARE_MANIFEST := $(BUILD)/reports/spares_inserted.tsv
 SPARE_ECO_LIST := views/peq_top_eco.tsv
 
 # Start of the next metal-only change
-# A metal-only change starts from the final layout of release 3.0, laid out again in a folder of
-# its own, and that layout must equal the 3.0 final DEF byte for byte. Until the RTL moves on,
+# A metal-only change starts from the final layout of release 4.0, laid out again in a folder of
+# its own, and that layout must equal the 4.0 final DEF byte for byte. Until the RTL moves on,
 # the base is laid out from the RTL. A change that also changes the RTL first commits the
 # netlist of the base (make base-netlist) and names it in BASE_NETLIST.
 BASE := build/base
 BASE_NETLIST ?=
-BASE_DEF_MD5 := 1e838eb6602d5a73bde1897a8078660f
+BASE_DEF_MD5 := 777453f8bc70278e4f668c10af468067
 
 base: $(BASE)/6_final.def
 
@@ -162,7 +162,7 @@ $(BASE)/6_final.def: FORCE
 	@$(MAKE) --no-print-directory BUILD=$(BASE) $(if $(BASE_NETLIST),SYNTH_NETLIST=$(BASE_NETLIST)) $(BASE)/6_final.odb
 	@md5=$$(md5sum < $@ | cut -d ' ' -f 1); \
 	if [ "$$md5" != "$(BASE_DEF_MD5)" ]; then echo "base: FAIL, $@ has MD5 $$md5, not $(BASE_DEF_MD5)"; exit 1; fi; \
-	echo "base: $@ has MD5 $$md5, the final DEF of release 3.0"
+	echo "base: $@ has MD5 $$md5, the final DEF of release 4.0"
 
 base-netlist: $(BASE)/6_final.def
 	@mkdir -p base

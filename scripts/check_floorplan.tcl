@@ -34,8 +34,9 @@ verdict [expr {abs($ratio - $aspect_ratio) <= 0.005 * $aspect_ratio}] \
     [format "die %.2f x %.2f um is 3:2 wide (ratio %.4f)" [um [$die dx]] [um [$die dy]] $ratio]
 
 # Utilization
-# Cells and macros over the core. Before the clock tree the layout must leave the growth
-# allowance free, and it may not be so sparse that the outline is oversized.
+# Cells and macros over the core. The final layout must lie within half a point of the target.
+# Before that it must leave room for the growth that the outline was sized for, and may fall
+# short of it by at most three points more.
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -51,10 +52,17 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
-set lowest [expr {$target_utilization / (1.0 + $growth_allowance) - 0.03}]
-verdict [expr {$utilization <= $target_utilization && $utilization >= $lowest}] \
-    [format "utilization %.1f%% lies between %.1f%% and the target %.1f%%" \
-        [expr {100 * $utilization}] [expr {100 * $lowest}] [expr {100 * $target_utilization}]]
+if {[string match 6_final* [file tail $stage_input]]} {
+    set lowest [expr {$target_utilization - 0.005}]
+    set highest [expr {$target_utilization + 0.005}]
+} else {
+    set growth [expr {$measured_placed_area / $measured_floorplan_area - 1.0}]
+    set lowest [expr {(($target_utilization - $macro_area / $core_area) / (1.0 + $growth) + $macro_area / $core_area) - 0.03}]
+    set highest $target_utilization
+}
+verdict [expr {$utilization >= $lowest && $utilization <= $highest}] \
+    [format "utilization %.2f%% lies between %.2f%% and %.2f%% (target %.1f%%)" \
+        [expr {100 * $utilization}] [expr {100 * $lowest}] [expr {100 * $highest}] [expr {100 * $target_utilization}]]
 
 # Macros
 # Four memories inside the core, on the manufacturing grid, clear of each other, fixed, in

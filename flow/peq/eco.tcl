@@ -38,7 +38,12 @@ proc keep_routed {} {
 }
 
 # Pass the routed design on unchanged when nothing fails
-if {$setup >= 0.0 && $hold >= 0.0 && $slews + $loads + $fanouts + $ports == 0} {
+# A path that the extraction leaves under 0.3 ns of setup slack is repaired here as well. The
+# stages before routing leave the estimator's accumulate, the slowest logic of the block, at
+# about 0.35 ns, so a path under 0.3 ns is one that routing spoilt, such as a weak driver on a
+# long net to a clock gate's enable.
+set setup_floor 0.3
+if {$setup >= $setup_floor && $hold >= 0.0 && $slews + $loads + $fanouts + $ports == 0} {
     puts "ECO: nothing to repair, the routed design is final"
     keep_routed
     exit
@@ -56,13 +61,13 @@ proc net_outline {net} {
 
 # Score a result, setup and hold misses first
 proc score {setup hold slews loads fanouts ports} {
-    expr {min($setup, 0.0) + min($hold, 0.0) - 0.01 * ($slews + $loads + $fanouts + $ports)}
+    expr {min($setup - $::setup_floor, 0.0) + min($hold, 0.0) - 0.01 * ($slews + $loads + $fanouts + $ports)}
 }
 set best [score $setup $hold $slews $loads $fanouts $ports]
 
 # Repair in rounds on freshly extracted wires
 # Only new and resized cells may move, so the fillers go and every other cell is locked. The
-# setup repair aims 50 ps past zero, since the rerouted nets come out a little longer. Each
+# setup repair aims 50 ps past the floor, since the rerouted nets come out a little longer. Each
 # round that betters the result is written out at once, and a round that does not ends the
 # repair, so that the final files hold the best round.
 for {set round 1} {$round <= 3} {incr round} {
@@ -85,8 +90,8 @@ for {set round 1} {$round <= 3} {incr round} {
     if {$slews + $loads + $fanouts > 0} {
         repair_design
     }
-    if {$setup < 0.0} {
-        repair_timing -setup -setup_margin 0.05
+    if {$setup < $setup_floor} {
+        repair_timing -setup -setup_margin [expr {$setup_floor + 0.05}]
     }
     if {$hold < 0.0} {
         repair_timing -hold -hold_margin 0.02

@@ -32,9 +32,10 @@ foreach inst [$block getInsts] {
 }
 
 # Size the core for the target utilization
-# The clock tree and repair are expected to add the growth allowance to the cells, so the
-# finished layout, not the netlist, lands on the target.
-set planned_area [expr {$cell_area * (1.0 + $growth_allowance) + $macro_area}]
+# The cells are expected to grow as much as release 3.0's did from its floorplan to its
+# final layout, so that the finished layout, not the netlist, lands on the target.
+set growth [expr {$measured_placed_area / $measured_floorplan_area - 1.0}]
+set planned_area [expr {$cell_area * (1.0 + $growth) + $macro_area}]
 set core_target [expr {$planned_area / $target_utilization}]
 
 # Derive a 3:2 die around it
@@ -56,9 +57,9 @@ set sites [expr {int(round(($ratio * $die_height - 2.0 * $margin_x) / $site_widt
 set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2.0 * $margin_x}]
 
-# Keep the frozen outline
+# Keep the fixed outline
 # The derivation above still runs, so that a netlist which would want another outline shows it.
-puts [format "Floorplan: the netlist asks for %d rows of %d sites, the frozen outline has %d of %d" \
+puts [format "Floorplan: the netlist asks for %d rows of %d sites, the fixed outline has %d of %d" \
     $rows $sites $frozen_rows $frozen_sites]
 set rows $frozen_rows
 set sites $frozen_sites
@@ -67,7 +68,7 @@ set die_height [expr {$core_height + 2.0 * $margin_y}]
 set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2.0 * $margin_x}]
 puts [format "Floorplan: cells %.0f um2 (with scan), planned %.0f um2 with %.0f%% growth and %.0f um2 of macros" \
-    $cell_area $planned_area [expr {100.0 * $growth_allowance}] $macro_area]
+    $cell_area $planned_area [expr {100.0 * $growth}] $macro_area]
 puts [format "Floorplan: core %.2f x %.2f um (%d rows of %d sites), die %.2f x %.2f um, ratio %.4f" \
     $core_width $core_height $rows $sites $die_width $die_height [expr {$die_width / $die_height}]]
 puts [format "Floorplan: utilization %.1f%% now, %.1f%% planned" \
@@ -112,17 +113,20 @@ set macro_width [expr {[$macro_master getWidth] / double($units)}]
 set macro_height [expr {[$macro_master getHeight] / double($units)}]
 
 # Size the channel between the memory rows
-# Capture, estimator and LMS sit between the pin edges of the two rows at the channel density.
+# Capture, estimator and LMS sit between the pin edges of the two rows at the channel density,
+# once they have grown as much as they did in release 3.0. At a density of 0.6 the channel came
+# out 333.9 um high, and global routing left 3,103 overflow tracks in it, twice release 3.0's
+# 1,504. At 0.57 it is 350.4 um high and left 991.
 set halo 10.0
 set west_passage 40.0
 set middle_passage 40.0
-set channel_density 0.6
+set channel_density 0.57
 set minimum_channel 80.0
 set sandwich_width [expr {2.0 * $macro_width + $middle_passage}]
-set channel [expr {max($minimum_channel, $engine_area * (1.0 + $growth_allowance) / $channel_density / $sandwich_width + 2.0 * $halo)}]
-puts [format "Floorplan: engine cells %.0f um2 ask for a channel of %.1f um, the frozen channel is %.1f um" \
-    $engine_area $channel $frozen_channel]
-set channel $frozen_channel
+set engine_growth [expr {$measured_channel_area / $measured_engine_area}]
+set channel [expr {max($minimum_channel, $engine_area * $engine_growth / $channel_density / $sandwich_width + 2.0 * $halo)}]
+puts [format "Floorplan: engine cells %.0f um2, %.0f um2 once grown, ask for a channel of %.1f um" \
+    $engine_area [expr {$engine_area * $engine_growth}] $channel]
 
 # Place the memory sandwich in the north-west
 # The top row faces its pins south and the bottom row, mirrored, faces them north, so both
@@ -210,27 +214,30 @@ if {[llength $pin_order(south)] != 97 || [llength $pin_order(north)] != 97} {
 
 # Share the north edge east of the memories
 # The return path takes the east end as its corridor, and APB and scan lie between it and the
-# memories. The return path gets three tracks a bit where the APB pins can keep two, and two
-# otherwise.
+# memories at two tracks a pin. The return path gets three tracks a bit where that leaves room,
+# and two otherwise. The margins on either side of the APB pins are 10 um where the edge is
+# long enough, and shrink to what is left, down to five tracks, where it is not.
 set north_pins [concat scan_en test_mode [bus scan_in 9] [bus scan_out 9] \
     pclk presetn psel penable pwrite [bus paddr 12] [bus pwdata 32] [bus prdata 32] pready pslverr]
-set corridor_margin 10.0
 set corridor_x1 [expr {$core_x1 - 10 * 0.48}]
-set north_x0 [expr {$sandwich_x1 + $halo + $corridor_margin}]
+set north_room_x0 [expr {$sandwich_x1 + $halo}]
 foreach return_pitch [list [expr {3 * 0.48}] [expr {2 * 0.48}]] {
     set corridor_x0 [expr {$corridor_x1 - 96 * $return_pitch}]
-    set north_x1 [expr {$corridor_x0 - $corridor_margin}]
-    set north_pitch [expr {0.48 * floor(($north_x1 - $north_x0) / [llength $north_pins] / 0.48)}]
-    if {$north_pitch >= 0.96} {
+    set left_over [expr {$corridor_x0 - $north_room_x0 - [llength $north_pins] * 0.96}]
+    set corridor_margin [expr {min(10.0, 0.48 * floor($left_over / 2.0 / 0.48))}]
+    if {$corridor_margin >= 5 * 0.48} {
         break
     }
 }
-if {$north_pitch < 0.96} {
+if {$corridor_margin < 5 * 0.48} {
     error [format "floorplan: %d north pins do not fit between the memories at x %.1f and the corridor at %.1f" \
-        [llength $north_pins] $north_x0 $corridor_x0]
+        [llength $north_pins] $north_room_x0 $corridor_x0]
 }
-puts [format "Floorplan: return-path pitch %.2f um from x %.1f, APB and scan pitch %.2f um from x %.1f" \
-    $return_pitch $corridor_x0 $north_pitch $north_x0]
+set north_x0 [expr {$north_room_x0 + $corridor_margin}]
+set north_x1 [expr {$corridor_x0 - $corridor_margin}]
+set north_pitch [expr {0.48 * floor(($north_x1 - $north_x0) / [llength $north_pins] / 0.48)}]
+puts [format "Floorplan: return-path pitch %.2f um from x %.1f, APB and scan pitch %.2f um from x %.1f, margins %.2f um" \
+    $return_pitch $corridor_x0 $north_pitch $north_x0 $corridor_margin]
 
 # Place the return path at the east corridor
 # Each bit enters on the south edge and leaves on the north edge at the same x.

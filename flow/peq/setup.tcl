@@ -62,24 +62,19 @@ set pin_layer_vertical Metal2
 set site CoreSite
 
 # Utilization and outline
-# These sized the outline at the RTL freeze, when the clock tree, the repairs and the memory
-# branch added 23% to the placed cells. The outline is frozen since, and the final layout now
-# lands below the target utilization.
+# The outline is sized from release 3.0's final layout, whose standard cells, spares included,
+# covered 496,561 um2 where its floorplan counted 447,037 um2 with scan (flow run 49), so
+# the tree, the repairs and the spares added 11.1%. The engines in the channel grew from
+# 200,972 to 232,229 um2. The rows and sites that this gives on the 3.0 netlist are fixed
+# for the releases that follow, so that a change of the RTL keeps the pins in place.
 set target_utilization 0.53
 set aspect_ratio 1.5
-set growth_allowance 0.24
-
-# Outline fixed at RTL freeze
-# The core is 266 rows of 3171 sites (die 1542.24 x 1028.16 um), the outline that the frozen
-# netlist gave at the target utilization.
-set frozen_rows 266
-set frozen_sites 3171
-
-# Channel fixed at release 1.0
-# The channel between the memory rows places the rows and, through them, the west-edge pins. It
-# is held at the 349.8 um that the 7-tap netlist gave, so that a netlist with more taps keeps the
-# pins where release 1.0 put them.
-set frozen_channel 349.8
+set measured_floorplan_area 447037.0
+set measured_placed_area 496561.0
+set measured_engine_area 200972.0
+set measured_channel_area 232229.0
+set frozen_rows 261
+set frozen_sites 3112
 
 # Placement
 # Repair under plain timing adds about 4% to the placed area, so global placement packs the
