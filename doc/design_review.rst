@@ -9,8 +9,9 @@ the plan, and their outcomes are fixed in the Hanoi-PEQ interface. The last
 column names the bench run or flow run that covers each row. Rows R14 to R16
 were added for release 2.0, which raised TAPS from 7 to 8, rows R17 to R21
 for release 2.1, which added spare cells, rows R22 to R28 for release 2.2,
-which adds a clip flag in metal, and rows R29 to R36 for release 3.0, a new
-layout of the 2.2 function.
+which adds a clip flag in metal, rows R29 to R36 for release 3.0, a new
+layout of the 2.2 function, and rows R37 to R45 for release 4.0, the 3.0
+function on a smaller outline.
 
 .. list-table::
    :header-rows: 1
@@ -442,6 +443,98 @@ layout of the 2.2 function.
        cycle after a read; the words that units take are unchanged.
      - the seven bench runs and the four-state check; power 43.43 to
        42.61 mW between flow runs 45 and 46
+   * - R37
+     - The outline, fixed for seven taps, left the eight-tap layout at 51.0%
+       against the 53% target.
+     - Each of the chip's four copies paid for 0.058 mm2 of core that held
+       no cells.
+     - medium
+     - The floorplan grows the netlist by the 11.1% that 3.0 grew from its
+       floorplan to its final layout and sizes the 3:2 outline at 53% in
+       whole rows and sites: 261 rows of 3,112 sites, fixed on the 3.0 RTL.
+       ``make check-floorplan`` holds the final layout within half a point
+       of 53%.
+     - 52.9% on flow run 54 in sign-off run 20's ``make signoff``; the check
+       failed on the 3.0 layout at 50.96%
+   * - R38
+     - The channel sized at 0.6 of the engines' grown area came out 16 um
+       lower than 3.0's.
+     - Global routing left 3,103 overflow tracks in the channel (flow run
+       50), twice the 1,504 of 3.0, and 4,189 in all.
+     - medium
+     - The channel density is 0.57, which gives 350.4 um; the channel then
+       left 991 tracks and the block 2,049.
+     - ``make report-congestion`` on flow runs 50, 51 and 54 and on 3.0
+   * - R39
+     - The north edge east of the memories is 28.3 um shorter on the new
+       outline.
+     - With 10 um margins the 103 APB and scan pins do not fit at two tracks
+       a pin beside the return path, and the floorplan stops.
+     - medium
+     - The margins shrink to what is left, down to five tracks (7.2 um on
+       4.0). Every pin keeps its name, edge, layer, width and order.
+     - ``make check-pins`` against the 3.0 abstract; ``make
+       check-pins-fault`` sees it fail on two swapped pins
+   * - R40
+     - Weak drivers on long nets lost most of their slack in routing, though
+       the placement stages had aimed far higher.
+     - An SRAM enable routed at +0.003 ns (flow run 51), and, once that was
+       repaired, a capture clock gate's enable at +0.265 ns (flow run 53).
+       The routed ECO only repaired negative slack, so such paths went to
+       sign-off below 3.0's +0.384 ns.
+     - medium
+     - The routed ECO repairs every path under 0.3 ns on its own extraction,
+       aiming 50 ps past that. The estimator's accumulate, at about 0.35 ns
+       from the placement stages on, is left alone.
+     - flow run 54: +0.352 ns after one round, 27 nets changed; sign-off run
+       20
+   * - R41
+     - The specification said a clock leaf spans at most 150 um, and the
+       3.0 record showed a leaf of 209 um.
+     - The 150 um is the tree builder's cluster diameter, applied when it
+       forms the leaves; a sparse gated group still ends in one leaf, and
+       registers move after the tree.
+     - low
+     - The specification now says what the setting bounds, and ``make
+       check-clocks`` gives the widest leaf per side of the row and the
+       leaves over 150 um (3 of 486 on 4.0, 4 of 469 on 3.0).
+     - ``make check-clocks`` in sign-off run 20's ``make signoff``
+   * - R42
+     - The README said the RTL is frozen at 7041305, but three changes
+       followed.
+     - A reader could not tell which RTL changed since the freeze, or why.
+     - low
+     - The README lists each change with its commit and the report, review
+       row or test that gave its reason.
+     - the README's RTL table
+   * - R43
+     - The read-register gates were priced on the workload alone, which runs
+       no delay search.
+     - During a search the pair being read is read in nearly every cycle,
+       so its gates save nothing.
+     - low
+     - ``make activity`` and ``make report-read-power`` measure and price a
+       run with a search: 0.52 mW saved in the search window, all from the
+       idle pair; the search pair's gates cost 0.006 mW net.
+     - the manual bench test with the activity monitor on the 4.0 layout
+   * - R44
+     - Global-route overflow rose from about 1,130 edges (2.1) to 1,917
+       (3.0), and where it lay was not recorded.
+     - A smaller outline could push the channel or the passage past what
+       detailed routing can fill.
+     - low
+     - ``make report-congestion`` gives the overflow by region with a map:
+       3.0 has 1,504 of its 2,247 tracks in the channel and 337 in the
+       passage between the lower SRAMs; 4.0 has 991 and 214 of 2,049.
+     - flow runs 49 and 54 (runs record "Release 4.0")
+   * - R45
+     - A new outline must not stop 3.0 from rebuilding, and must leave the
+       next metal-only change a start.
+     - The base check named the 3.0 MD5.
+     - medium
+     - a5e0b95's own checkout rebuilt 1e838eb6; ``make base`` lays out the
+       4.0 base and checks 777453f8.
+     - the a5e0b95 rebuild and ``make base`` (runs record "Release 4.0")
 
 Minor note. Register bit x(3,0), the newest sample of a word, feeds four
 operand copies (x(0,1), x(1,2), x(2,3) and x(3,4)) and not two, as the plan

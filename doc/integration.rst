@@ -21,13 +21,17 @@ Outline
    * - Item
      - Value
    * - Die
-     - 1,542.24 x 1,028.16 um (1,585,669 um2), origin at the lower-left corner
+     - 1,513.92 x 1,009.26 um (1,527,939 um2), origin at the lower-left corner
    * - Core
-     - 1,522.08 x 1,005.48 um at (10.08, 11.34) um, 266 rows of 3,171 sites
+     - 1,493.76 x 986.58 um at (10.08, 11.34) um, 261 rows of 3,112 sites
    * - Routing inside the block
      - Metal1 to Metal5 for signals, TopMetal1 for the supply straps
    * - Free for the chip
      - TopMetal2 over the whole block
+
+Release 4.0 is 28.32 um narrower and 18.90 um lower than releases 1.0 to
+3.0, so it is not a drop-in replacement for them: place it from the new LEF.
+The four copies of the chip give up 0.231 mm2 between them.
 
 The views are drawn in R0, with the SRAMs in the north-west. You can place an
 instance in R0, MX, MY or R180. A rotation by 90 degrees turns the TopMetal1
@@ -39,7 +43,10 @@ Pins
 
 Signal pins sit on the die edge. Pins on the west and east edges are Metal3
 shapes of 0.72 x 0.20 um, and pins on the north and south edges are Metal2
-shapes of 0.20 x 0.72 um. Their exact places are in the LEF.
+shapes of 0.20 x 0.72 um. Their exact places are in the LEF. Release 4.0 keeps
+every pin's name, edge, layer, width and order along its edge, and moves them
+all to the new outline (``make check-pins`` against the 3.0 abstract). The
+spans below are those of 4.0, with 3.0's in brackets.
 
 .. list-table::
    :header-rows: 1
@@ -50,34 +57,34 @@ shapes of 0.20 x 0.72 um. Their exact places are in the LEF.
      - Pitch (um)
    * - West
      - ``tx_in_data[39:0]``, ``tx_in_valid``
-     - y 400.68 to 501.48
+     - y 391.44 to 492.24 (400.68 to 501.48)
      - 2.52
    * - West
      - ``rst_n``, ``clk``
-     - y 511.56 and 514.08
+     - y 502.32 and 504.84 (511.56 and 514.08)
      - 2.52
    * - West
      - ``fb_in_data[47:0]``
-     - y 661.50 to 779.94
+     - y 640.92 to 759.36 (661.50 to 779.94)
      - 2.52
    * - East
      - ``tx_out_data[39:0]``, ``tx_out_valid``
-     - y 163.80 to 264.60
+     - y 152.46 to 253.26 (163.80 to 264.60)
      - 2.52
    * - South
      - ``rp_in_valid``, ``rp_in_data[95:0]``
-     - x 1,435.20 to 1,527.36
+     - x 1,406.88 to 1,499.04 (1,435.20 to 1,527.36)
      - 0.96
    * - North
      - ``rp_out_valid``, ``rp_out_data[95:0]``
-     - x 1,435.20 to 1,527.36
+     - x 1,406.88 to 1,499.04 (1,435.20 to 1,527.36)
      - 0.96
    * - North
      - ``scan_en``, ``test_mode``, ``scan_in[8:0]``, ``scan_out[8:0]``,
        ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``,
        ``paddr[11:0]``, ``pwdata[31:0]``, ``prdata[31:0]``, ``pready``,
        ``pslverr``
-     - x 1,303.20 to 1,401.12
+     - x 1,300.32 to 1,398.24 (1,303.20 to 1,401.12)
      - 0.96
 
 The return-path pins follow the return path's own bit order, and each bit has
@@ -127,23 +134,22 @@ clocks early on purpose, and the maximum is that of the registers.
      - Fast, minimum
      - Fast, maximum
    * - ``clk``
+     - 0.65 ns
+     - 1.32 ns
+     - 0.28 ns
      - 0.58 ns
-     - 1.22 ns
-     - 0.26 ns
-     - 0.56 ns
    * - ``pclk``
-     - 0.36 ns
      - 0.37 ns
-     - 0.16 ns
+     - 0.39 ns
      - 0.17 ns
+     - 0.18 ns
 
 Balance the ``clk`` pin of each instance as a sink with the maximum figure,
 so that the block's registers are clocked together with the chip's. The
-block's own registers spread over 0.17 ns at slow and 0.07 ns at fast around
-their mean of 1.30 ns and 0.56 ns (``make check-clocks`` on flow run 49).
-Release 2.2 had 0.54 and 1.30 ns at slow and 0.24 and 0.60 ns at fast on
-``clk``, and 0.33 ns on ``pclk``, so rebalance both pins when you move from
-2.2 to 3.0.
+block's own registers spread over 0.20 ns at slow and 0.08 ns at fast around
+their mean of 1.35 ns and 0.57 ns (``make check-clocks`` on flow run 54).
+Release 3.0 had 0.58 and 1.22 ns at slow and 0.26 and 0.56 ns at fast on
+``clk``, so rebalance both pins when you move from 3.0 to 4.0.
 
 Port timing
 -----------
@@ -256,9 +262,10 @@ full scan with 9 chains. Each chain is in one clock domain, enters on
      - ``pclk``
      - 78 flops
 
-Release 3.0 stitches the chains afresh. They hold 3,381 flops, four more
-than 2.2 for the read-register gates' enable flags, and the clip flag is an
-ordinary register of the core. The spare flops are not on the chains (see
+Release 4.0 stitches the chains afresh, with the same 3,381 flops as 3.0 in
+chains of the same lengths. Release 3.0 added four flops to 2.2's, the
+read-register gates' enable flags, and made the clip flag an ordinary
+register of the core. The spare flops are not on the chains (see
 Spare cells and metal-only changes).
 
 While ``test_mode`` is high the reset synchronizers pass ``rst_n`` and
@@ -279,14 +286,14 @@ a full TopVia2 array wherever your strap of a net crosses a block strap of the
 same net.
 
 The workload of the testbench, continuous adaptation with the filter taking
-a word every clock, draws 43.7 mW at the typical corner (sign-off run 16):
-10.5 mW in the SRAMs, 19.0 mW in the registers, 5.5 mW in the clock tree and
-8.6 mW in the logic and the cells added by layout. The spare cells left draw
-only their leakage, and the 24 used for the clip flag 0.013 mW. By unit the
-filter takes 11.6 mW and the LMS 7.6 mW (runs record "Release 2.2").
+a word every clock, draws 43.2 mW at the typical corner (sign-off run 20):
+10.5 mW in the SRAMs, 19.0 mW in the registers, 5.1 mW in the clock network
+and 8.5 mW in the logic and the cells added by layout. The spare cells draw
+only their leakage. By unit the filter takes 11.8 mW and the LMS 7.4 mW
+(runs record "Release 4.0").
 
-The block's static IR drop is 0.04% on ``VDD`` and 0.10% on ``VSS``
-(sign-off run 16, at the workload's power). The analysis holds every TopMetal1
+The block's static IR drop is 0.056% on ``VDD`` and 0.046% on ``VSS``
+(sign-off run 20, at the workload's power). The analysis holds every TopMetal1
 strap at the ideal supply along its whole length, so it covers only the
 block's grid below its pins, and it stands for a TopMetal2 grid at that
 pitch. A block strap carries about 1 mA, so with a TopMetal2 strap crossing
@@ -298,12 +305,13 @@ the TopMetal1 pins.
 Decoupling
 ~~~~~~~~~~
 
-The block fills its empty row space with the kit's decoupling cells, 49,545
-``sg13g2_decap_8`` and 3,487 ``sg13g2_decap_4``, which hold 1.82 nF between
-``VDD`` and ``VSS`` at 1.2 V (``make report-decap``, typical models at
-25 C). The workload switches about 210 pF a clock (43.7 mW at 1.2 V and
-144 MHz), so the block's own decoupling is about nine times its
-switched charge. It is spread evenly under the grid and cannot be moved or
+The block fills its empty row space with the kit's decoupling cells, 45,106
+``sg13g2_decap_8`` and 3,370 ``sg13g2_decap_4``, which hold 1.66 nF between
+``VDD`` and ``VSS`` at 1.2 V (``make report-decap`` on flow run 54, typical
+models at 25 C). The workload switches about 208 pF a clock (43.2 mW at
+1.2 V and 144 MHz), so the block's own decoupling is about eight times its
+switched charge. The smaller outline left less empty row space than the
+1.82 nF of release 3.0. It is spread evenly under the grid and cannot be moved or
 added to. Put the chip's own decoupling on the supply between the bumps and
 the block's TopMetal1 pins, sized by your own supply-noise analysis of the
 four instances and the package.
@@ -344,11 +352,13 @@ Hand-off views
 committed in ``views/``, each with a first line that says so, and sign-off
 compares them with a rebuild. ``make check-views`` reads every view back as
 an integrator would. Releases 1.1 (commit 5a6b8cd), 2.0 (commit d85e08e),
-2.1, 2.2 and 3.0 are drop-in replacements for release 1.0 (commit 9b574a4):
-``make check-pins`` finds the outline and every pin's name, direction, layer
-and shape in their LEF equal to those of 1.0. The Liberty arcs, the clock
-insertion delay above and the obstructions differ, so rerun your timing on
-the new views.
+2.1, 2.2 and 3.0 are drop-in replacements for release 1.0 (commit 9b574a4),
+with the outline and every pin's name, direction, layer and shape equal to
+those of 1.0. Release 4.0 is not: its outline is smaller and every pin has
+moved. ``make check-pins`` finds every pin's name, direction, edge, layer and
+width and the order along each edge equal to those of 3.0 (commit a5e0b95).
+The Liberty arcs, the clock insertion delay above and the obstructions
+differ, so rerun your timing on the new views.
 
 .. list-table::
    :header-rows: 1
@@ -394,12 +404,13 @@ Spare cells and metal-only changes
 
 The layout holds 43 spare groups, 616 cells, for fixes made in metal alone,
 placed among the registers (Hanoi-PEQ specification, Spare cells). No spare
-is used in release 3.0. ``views/peq_top_spares.txt`` lists every spare with
+is used in release 4.0. ``views/peq_top_spares.txt`` lists every spare with
 its group, region, place and orientation, and ``views/peq_top_eco.tsv``, the
 list of used spares, names none. ``make report-spares`` writes the first
 again from the final layout and checks that every spare is whole, held and
-unloaded. Every register lies within 94.6 um of a spare flop and 91.3 um of a
-gate group, inside the specification's reach of 95 um.
+unloaded. Every register lies within 93.0 um of a spare flop and 90.7 um of a
+gate group, inside the specification's reach of 95 um (3.0: 94.6 and
+91.3 um).
 
 Every input of a spare is tied to a tie cell of its group, the spare flops'
 clocks included, so the spares are neither in the clock tree nor on the scan
@@ -421,18 +432,20 @@ resize, move or turn any cell, fill and decoupling cells included, must not
 touch the SRAMs, and must leave the TopMetal1 supply straps, the pins and the
 outline as they are.
 
-Release 3.0 is not such a change. It is a new layout of the 2.2 function
-with every mask new, at the outline, pins and pin order of 2.2. Release 2.2
-was a metal-only change of 2.1, and its design commit, 2b44e81, still
-rebuilds its final DEF byte for byte (MD5 b185f22fa89e1d705d5cd8fc1200ab1b).
-The next metal-only change starts from the final DEF of release 3.0 (MD5
-1e838eb6602d5a73bde1897a8078660f), which ``make base`` lays out again and
-checks. Name it as ``start`` under ``[frozen]``, take the spares from
+Releases 3.0 and 4.0 are not such changes. Release 3.0 is a new layout of the
+2.2 function with every mask new, at the outline, pins and pin order of 2.2,
+and release 4.0 lays the same function out again on a smaller outline.
+Release 2.2 was a metal-only change of 2.1. The design commits of 2.2
+(2b44e81) and 3.0 (a5e0b95) still rebuild their final DEFs byte for byte
+(MD5 b185f22fa89e1d705d5cd8fc1200ab1b and
+1e838eb6602d5a73bde1897a8078660f). The next metal-only change starts from
+the final DEF of release 4.0 (MD5 777453f8bc70278e4f668c10af468067), which
+``make base`` lays out again and checks. Name it as ``start`` under ``[frozen]``, take the spares from
 ``views/peq_top_spares.txt``, and list the used ones in
 ``views/peq_top_eco.tsv``. The specification's section Metal-only changes
 gives the method.
 
-Known limits of release 3.0
+Known limits of release 4.0
 ---------------------------
 
 - The SRAMs' fast Liberty model is characterized at -55 C, and it is used

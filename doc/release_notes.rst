@@ -15,6 +15,11 @@ under the release bars. Both runs of each release built the same final DEF.
      - Design commit
      - Release commit
      - Sign-off runs
+   * - 4.0
+     - 9baa3e6
+     - the commit that adds these notes
+     - run 20 (``--record``), SIGNOFF PASS with 31 checks passed and every
+       project check passing
    * - 3.0
      - a5e0b95
      - f72b55e
@@ -55,6 +60,86 @@ under the release bars. Both runs of each release built the same final DEF.
      - run 5 (``--record``), SIGNOFF PASS with 30 checks passed, and
        run 6 (``--release``), SIGNOFF PASS with 31 checks passed and every
        recorded figure matched
+
+Release 4.0
+-----------
+
+Release 4.0 lays the 3.0 function out again on an outline sized to the
+specification's 53% utilization, 3.6% smaller than that of releases 1.0 to
+3.0. The outline of 1.0 was sized for seven taps and a growth of 24%, and the
+eight-tap layout filled it to 51.0%. The new one is sized from what the 3.0
+layout measured (Hanoi-PEQ specification, Outline), and the final layout
+fills it to 52.9%.
+
+For software nothing changes. ``ID`` still reads 0x5045_0208, the register
+map and the timing at the ports are those of 3.0, and every bench passes
+unchanged. Software cannot tell 4.0 from 3.0.
+
+For the chip, 4.0 is not a drop-in replacement. The die is 1,513.92 x
+1,009.26 um against 1,542.24 x 1,028.16 um, and every pin has moved, though
+each keeps its name, edge, layer, width and place in the order along its edge
+(``make check-pins`` against 3.0). Place it from the new LEF, rebalance the
+``clk`` and ``pclk`` pins on the new Liberty models, and route the return
+path straight through at its new x positions (Hanoi-PEQ integration, Pins).
+The four copies give up 0.231 mm2. Tell the layouts apart by their views and
+database:
+
+- The final DEF of 4.0 has the MD5 777453f8bc70278e4f668c10af468067, and that
+  of 3.0 1e838eb6602d5a73bde1897a8078660f. The merged GDS that ``make final``
+  writes has the MD5 6edeb878e73472bb5d83f231f47c59b0 for 4.0.
+- The 4.0 LEF and Liberty models are those of design commit 9baa3e6 in
+  ``views/``. The Liberty models give a ``clk`` insertion of 0.65 to 1.32 ns
+  at slow, against 0.58 to 1.22 ns for 3.0.
+- The spare list names 616 spares in 43 groups, none used, as in 3.0 but at
+  new places.
+
+What changed in the layout:
+
+- The outline, the channel between the memory rows, the regions, the power
+  straps and every pin are placed by the floorplan script from the new
+  outline and the memories. The channel is 350.4 um high (3.0: 349.8 um),
+  sized from the engines' measured growth at a density at which its
+  global-route overflow stays below 3.0's.
+- The routed ECO repairs every path under 0.3 ns of setup slack, which mended
+  two enables behind weak drivers on long nets.
+- The clock tree is built as in 3.0, from each side of the lower SRAM row.
+
+The next metal-only change starts from the 4.0 final DEF, which ``make
+base`` lays out again and checks by its MD5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 3.0 (run 18)
+     - 4.0 (run 20)
+   * - Die, utilization
+     - 1,585,669 um2, 51.0%
+     - 1,527,939 um2, 52.9%
+   * - Placed cells, cell area
+     - 31,797, 496,560 um2
+     - 31,960, 496,567 um2
+   * - Spare cells used and left
+     - 0 and 616
+     - 0 and 616
+   * - Power, workload at typical
+     - 42.73 mW
+     - 43.22 mW
+   * - Setup slack, func and shift at slow
+     - +0.384 and +0.899 ns
+     - +0.443 and +0.564 ns
+   * - Hold slack, fast, both modes
+     - +0.066 ns
+     - +0.068 ns
+   * - Clock insertion delay at slow, skew
+     - 1.30 ns, 0.172 ns
+     - 1.35 ns, 0.195 ns
+   * - Static IR drop, VDD and VSS
+     - 0.046% and 0.083%
+     - 0.056% and 0.046%
+   * - DRC, LVS, antennas
+     - 0 markers (main and extra rules), 10 of 10, 0
+     - 0 markers (862 rules), 10 of 10, 0
 
 Release 3.0
 -----------

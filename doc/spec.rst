@@ -51,7 +51,9 @@ differently. Release 2.1 (design commit 3aefab8) adds 577 spare cells (see
 Spare cells) and holds 31,837. Release 2.2 adds the clip flag in metal on the
 2.1 layout with 24 of those spares (see Metal-only changes), so its cell count
 is that of 2.1. Release 3.0 lays the 2.2 RTL out anew, with the read-register
-clock gates, and holds 31,797 placed cells, 616 of them spares.
+clock gates, and holds 31,797 placed cells, 616 of them spares. Release 4.0
+lays the same RTL out on a smaller outline and holds 31,960, 616 of them
+spares.
 
 Data flow
 ---------
@@ -297,6 +299,46 @@ check's own arithmetic on the release 2.2 layout. On the layout of release
 3.0 the workload power fell from 43.43 to 42.61 mW between flow runs 45 and
 46, which differ in the gates alone.
 
+The power check's window is the workload run, which holds no delay search. A
+search reads its pair's FB macro in every cycle of its 2,048-cycle window and
+its TX macro in nearly every one, so there the gates of the pair being read
+open on every edge and save nothing, while the other pair is idle. ``make
+activity`` runs the manual bench test, which captures, searches and updates,
+with a monitor outside the bench that counts the reads and the read registers'
+clock pulses, and ``make report-read-power`` prices them from the cells'
+Liberty energy at the typical corner, the final netlist and its extracted
+wires. On the 4.0 layout it gives, for the four macros together:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Reads, TX0 / FB0 / TX1 / FB1
+     - Clock power without the gates
+     - With the gates, gates included
+     - Saving
+   * - Workload, 12,108 edges
+     - 32.9 / 33.8 / 49.4 / 50.7%
+     - 1.121 mW
+     - 0.502 mW
+     - 0.619 mW
+   * - Manual test, 36,544 edges
+     - 0 / 0 / 17.1 / 17.5%
+     - 1.121 mW
+     - 0.128 mW
+     - 0.993 mW
+   * - Its search, 2,065 edges
+     - 0 / 0 / 96.5 / 99.2%
+     - 1.121 mW
+     - 0.599 mW
+     - 0.522 mW
+
+During the search the gates of TX1 and FB1 cost 0.000 and 0.006 mW more than
+they save, and the saving comes from the idle pair. The estimate leaves out
+leakage, data energy, which is the same with or without the gates, and the
+wire from each gate's parent net, and it assumes that without the gates the
+same seven leaf buffers would clock the registers on every edge.
+
 SRAM timing
 ~~~~~~~~~~~
 
@@ -353,10 +395,12 @@ therefore trims the advance by the drive of the branch buffers instead, and
 keeps the change that brings it nearest the aim. In release 3.0 the branch
 at full drive gives 0.59 ns at the clock stage, and the leaf buffers trimmed
 to ``sg13g2_buf_4`` give 0.567 ns. The routed layout reads 0.535 to 0.559 ns
-at the slow corner and 0.252 to 0.272 ns at the fast one. Release 2.1 read
+at the slow corner and 0.252 to 0.272 ns at the fast one, and that of
+release 4.0 0.562 to 0.570 ns and 0.260 to 0.267 ns. Release 2.1 read
 0.56 to 0.57 ns untrimmed, release 2.0 0.55 to 0.56 ns and release 1.1 0.65
 to 0.66 ns. The paths that the advance moves keep this slack on the released
-layout (``make report-paths`` with sign-off's parasitics, flow run 49):
+layout (``make report-paths`` with sign-off's parasitics, flow run 54, with
+flow run 49 of release 3.0 in brackets):
 
 .. list-table::
    :header-rows: 1
@@ -367,24 +411,25 @@ layout (``make report-paths`` with sign-off's parasitics, flow run 49):
      - Endpoint
    * - Into the macros
      - setup, slow
-     - +0.722 ns
-     - ``u_sram_tx1.u_macro/A_MEN``
+     - +0.726 ns (+0.722 ns)
+     - ``u_sram_tx0.u_macro/A_MEN``
    * - Macro to read register
      - setup, slow
-     - +0.522 ns
-     - ``u_sram_fb0.rdata[2]``
+     - +0.456 ns (+0.522 ns)
+     - ``u_sram_tx0.rdata[47]``
    * - Into the macros
      - hold, fast
-     - +0.079 ns
-     - ``u_sram_tx1.u_macro/A_DIN[14]``
+     - +0.090 ns (+0.079 ns)
+     - ``u_sram_fb1.u_macro/A_DIN[26]``
    * - Macro to read register
      - hold, fast
-     - +1.524 ns
-     - ``u_sram_tx0.rdata[38]``
+     - +1.512 ns (+1.524 ns)
+     - ``u_sram_fb1.rdata[33]``
 
 Release 2.1 kept +0.987 ns on the read path. In 3.0 the read registers,
 now behind their clock gates, take the clock 0.44 to 0.49 ns after their
-macro on the worst paths, and the path keeps +0.522 ns.
+macro on the worst paths, and the path keeps +0.522 ns, and +0.456 ns in
+4.0.
 
 At the aim, ``A_DIN`` needs 1.09 - 0.55 + 0.05 =
 0.59 ns after the launching edge, against about 0.27 ns of flop
@@ -653,7 +698,7 @@ wires set more than the cells. A path whose launch and capture part at the
 root then loses 2 x 5% of 1.3 ns, 0.13 ns, to the derate.
 
 The tree builder is given the buffer list, the root buffer, the cluster size
-and a largest leaf span of 150 um. A fixed buffer distance of 150 um made it
+and a cluster diameter of 150 um. A fixed buffer distance of 150 um made it
 place a repeater every 150 um on each branch and pad every other branch to
 match, which gave a tree 22 to 25 levels deep with a mean insertion delay of
 3.0 ns (runs record "Clock tree").
@@ -670,8 +715,9 @@ each side of the row from its own sinks:
    their middle. A cell is on the south side if it lies below the row's
    middle and west of its east end, and on the north side otherwise.
 2. The builder builds the tree, so that each side's leaves and branches come
-   from that side's sinks alone. A leaf spans at most 150 um, since the sparse
-   registers of the gated groups otherwise gave leaves up to 740 um wide.
+   from that side's sinks alone. It forms each leaf from sinks that lie within
+   150 um of each other, since the sparse registers of the gated groups
+   otherwise gave leaves up to 740 um wide.
 3. The side buffers, and the copies that the builder made of them, are taken
    out, and each side's tree hangs on the branch that drove its buffer. Kept,
    they add a stage to every register and put the mean insertion delay at
@@ -683,12 +729,58 @@ each side of the row from its own sinks:
 5. The joined tree is evened out once, with a skew aim of 0.08 ns, before the
    memory branch joins it.
 
-The stage fails if a leaf drives registers both south and north of the row.
-On the final layout of release 3.0 (flow run 49) 219 leaves lie north of the
-row, 167 south and 83 east of its end, none crosses it, and the widest leaf
-spans 209 um. The routed figures below are from the project's clock check
-(``make check-clocks``) on that layout, with those of release 2.2 (flow run
-40) in brackets.
+The 150 um is the builder's setting, which it applies to the sinks as they
+stand when it forms the leaves. It is not a bound on the finished layout. A
+gated group with fewer registers than its leaves can hold, or registers spread
+wider than 150 um, still ends in one leaf, and repair and legalization move
+registers after the tree is built. ``make check-clocks`` gives each leaf's
+width as the longest Manhattan distance between two of its registers, and
+beside it the half-perimeter of their box. It fails if a leaf drives registers
+both south and north of the row, and so does the clock stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leaves of ``clk``, final layout
+     - North of the lower row
+     - South of it
+     - East or west of its ends
+   * - Release 4.0 (flow run 54), leaves
+     - 229
+     - 175
+     - 82
+   * - Widest, between two registers
+     - 158.2 um (an estimator gate's leaf of 3 registers)
+     - 258.4 um (a coefficient bank of filter phase 3)
+     - 145.1 um
+   * - Leaves over 150 um
+     - 1
+     - 2
+     - 0
+   * - Largest box half-perimeter
+     - 172.4 um
+     - 276.8 um
+     - 151.1 um
+   * - Release 3.0 (flow run 49), leaves
+     - 219
+     - 167
+     - 83
+   * - Widest, between two registers
+     - 175.1 um
+     - 188.5 um
+     - 149.2 um
+   * - Leaves over 150 um
+     - 2
+     - 2
+     - 0
+   * - Largest box half-perimeter
+     - 209.1 um
+     - 196.1 um
+     - 166.5 um
+
+No leaf crosses the row in either release. The routed figures below are from
+``make check-clocks`` on the final layout of release 4.0 (flow run 54), with
+those of release 3.0 (flow run 49) in brackets.
 
 .. list-table::
    :header-rows: 1
@@ -697,17 +789,17 @@ spans 209 um. The routed figures below are from the project's clock check
      - Slow corner
      - Fast corner
    * - Mean insertion delay of the registers
-     - 1.295 ns (1.224 ns)
-     - 0.562 ns (0.535 ns)
+     - 1.347 ns (1.295 ns)
+     - 0.573 ns (0.562 ns)
    * - Skew between registers
-     - 0.172 ns (0.265 ns)
-     - 0.071 ns (0.130 ns)
+     - 0.195 ns (0.172 ns)
+     - 0.084 ns (0.071 ns)
    * - Port register farthest from the register mean
-     - 0.106 ns (0.181 ns)
-     - 0.036 ns (0.075 ns)
+     - 0.075 ns (0.106 ns)
+     - 0.039 ns (0.036 ns)
    * - SRAM clock advance
-     - 0.535 to 0.559 ns (0.557 to 0.572 ns)
-     - 0.252 to 0.272 ns (0.256 to 0.268 ns)
+     - 0.562 to 0.570 ns (0.535 to 0.559 ns)
+     - 0.260 to 0.267 ns (0.252 to 0.272 ns)
 
 ``make check-clocks`` judges these figures. It fails if, in ``func`` at the
 slow corner, the mean insertion delay exceeds 1.4 ns, the skew exceeds
@@ -794,8 +886,8 @@ Outline
 ~~~~~~~
 
 The outline is a rectangle, 3:2 wide, at 53% utilization, where utilization
-counts the standard cells and the SRAMs against the core area. It is sized
-from this estimate.
+counts the standard cells and the SRAMs against the core area. Release 1.0
+sized it from this estimate.
 
 .. list-table::
    :header-rows: 1
@@ -844,6 +936,63 @@ keeps the outline and channel of release 1.0, so the pins are unchanged, and
 its final layout fills the core to 50.2%, below the 53% target (runs record
 "Release 2.0 at eight taps").
 
+From release 4.0 the outline is sized from the final layout of release 3.0
+instead of the trial's estimate, because that outline, fixed for seven taps,
+left the eight-tap layout at 51.0%. The floorplan script measures the netlist,
+grows it by what release 3.0 grew from its floorplan to its final layout, adds
+the SRAMs and sizes a 3:2 die at 53% in whole rows and sites. The figures are
+those of flow run 49, the final layout of release 3.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Arithmetic
+     - Value
+   * - Netlist at the floorplan, with scan flops
+     - measured
+     - 447,037 um2
+   * - Standard cells of the 3.0 final layout, spares included
+     - measured
+     - 496,561 um2
+   * - Growth from floorplan to final layout
+     - 496,561 / 447,037 - 1
+     - 11.1%
+   * - SRAMs
+     - 4 x 596.48 x 118.78 um
+     - 283,400 um2
+   * - Placed area
+     - 447,037 x 1.111 + 283,400
+     - 779,961 um2
+   * - Core at 53%
+     - 779,961 / 0.53
+     - 1,471,624 um2
+   * - Core in whole rows and sites
+     - 261 rows of 3.78 um, 3,112 sites of 0.48 um
+     - 1,493.76 x 986.58 um, 1,473,714 um2
+   * - Die with margins of 3 rows and 21 sites
+     - (1,493.76 + 20.16) x (986.58 + 22.68) um
+     - 1,513.92 x 1,009.26 um, 1,527,939 um2, ratio 1.5000
+
+The height comes from the core area and the margins at a ratio of 1.5, and is
+rounded up to whole rows. The sites then follow from 1.5 times the die
+height. The die is 57,730 um2 smaller than that of releases 1.0 to 3.0 (3.6%),
+which is 0.231 mm2 for the chip's four copies. The outline was fixed again on
+the 3.0 RTL before the 4.0 layout, so a later change of the RTL keeps the pins
+in place, and the floorplan prints the outline that its netlist would ask for
+beside the fixed one. The 4.0 final layout fills the core to 52.9%, and ``make
+check-floorplan`` requires the final layout to lie within half a point of 53%.
+
+The channel between the memory rows is sized in the same way. The capture
+unit, the estimator and the LMS count 200,972 um2 in the netlist, and in the
+3.0 final layout the cells between the rows came to 232,229 um2, so the engines
+grow by 15.6%. At a channel density of 0.6 that gave a channel of 333.9 um,
+and global routing left 3,103 overflow tracks in it (flow run 50), twice the
+1,504 of release 3.0. The density is therefore 0.57, which gives 350.4 um and
+left 991 tracks (flow run 51). The rows, the passages, the regions, the straps
+and every pin are placed from the outline and the memories by the floorplan
+script, as for release 3.0.
+
 Regions
 ~~~~~~~
 
@@ -870,7 +1019,8 @@ reads the final database, takes each region's box from the macros, their
 halos and the return-path pins, and counts a cell where its centre lies.
 Cells that the layout tool added (port, repair and hold buffers) count as
 other, and the clock tree and the spare cells count apart. The figures are
-from the final layout of release 3.0 (flow run 49).
+from the final layout of release 4.0 (flow run 54), with release 3.0's (flow
+run 49) beside them.
 
 .. list-table::
    :header-rows: 1
@@ -879,28 +1029,34 @@ from the final layout of release 3.0 (flow run 49).
      - Cell area (um2)
      - Share
      - Largest parts (um2)
+     - 3.0 (um2)
    * - South band
+     - 207,622
+     - 41.8%
+     - filter 186,680, other 13,599, clock tree 4,006, spares 3,337
      - 206,802
-     - 41.6%
-     - filter 186,636, other 13,564, clock tree 3,642, spares 2,959
    * - North-west, the sandwich and its channel
+     - 231,835
+     - 46.7%
+     - LMS 96,076, estimator 73,822, capture 29,098, other 22,691, clock
+       tree 5,411, spares 4,469
      - 232,229
-     - 46.8%
-     - LMS 95,690, estimator 72,796, capture 29,092, other 23,395, clock
-       tree 6,401, spares 4,721
    * - North-east
-     - 41,274
+     - 40,982
      - 8.3%
-     - register file and bridge 34,855, other 3,707, clock tree 1,820,
-       spares 882
+     - register file and bridge 34,769, other 3,866, clock tree 1,584,
+       spares 757
+     - 41,274
    * - East corridor
+     - 16,128
+     - 3.2%
+     - pass-through 12,320, other 3,037, spares 441, clock tree 314
      - 16,257
-     - 3.3%
-     - pass-through 12,320, other 3,152, spares 441, clock tree 345
    * - Total
+     - 496,567
+     -
+     -
      - 496,561
-     -
-     -
 
 The report also splits the filter's share of the band into thirds of its
 width and gives the spread of each phase.
@@ -913,33 +1069,33 @@ width and gives the spread of each phase.
      - Middle 80% of its area, x (um)
      - Middle 80% of its area, y (um)
    * - West third of the band
-     - 1,139
+     - 425
      -
      -
    * - Middle third
-     - 127,238
+     - 117,987
      -
      -
    * - East third
-     - 58,259
+     - 68,269
      -
      -
    * - Phase 3
-     - 39,949
-     - 499 to 695
-     - 123 to 361
+     - 39,948
+     - 497 to 701
+     - 104 to 346
    * - Phase 1
-     - 39,812
-     - 677 to 908
-     - 32 to 274
+     - 39,837
+     - 685 to 898
+     - 36 to 270
    * - Phase 2
-     - 39,828
-     - 778 to 1,021
-     - 77 to 289
+     - 39,975
+     - 822 to 1,008
+     - 62 to 293
    * - Phase 0
-     - 40,049
-     - 882 to 1,184
-     - 187 to 395
+     - 40,026
+     - 997 to 1,222
+     - 180 to 372
 
 The plan stacked four phase strips across the full width of the band. The
 layout instead places the phases side by side in the band's middle and east
@@ -1056,22 +1212,30 @@ through SCD and Q. All of these are metal changes.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (flow run 49)
-     - Value
+   * - Figure
+     - Release 4.0 (flow run 54)
+     - Release 3.0 (flow run 49)
    * - Groups, and spare flops
+     - 43, and 57
      - 43, and 57
    * - Groups in the memory channel, the filter band and the register and
        pass-through column
+     - 21, 16 and 6
      - 23, 14 and 6
    * - Spare cells, and their share of the placed cells
      - 616, 1.9%
+     - 616, 1.9%
    * - Spare cell area, and its share of the cell area
      - 9,003 um2, 1.8%
+     - 9,003 um2, 1.8%
    * - Largest distance from a register to its nearest spare flop
+     - 93.0 um
      - 94.6 um
    * - Largest distance from a register to its nearest gate group
+     - 90.7 um
      - 91.3 um
    * - Power of the spare cells on the workload
+     - 0.1 uW, their leakage
      - 0.1 uW, their leakage
 
 The count follows from the 90 um aim and the layout's register spread, and
@@ -1085,7 +1249,7 @@ cell's drives anything, or if a register lies more than 95 um from its
 nearest spare flop or gate group. A spare that a metal-only change used is
 judged instead against the list of used spares, ``views/peq_top_eco.tsv``,
 and fails if any of its pins is connected otherwise. No change has been made
-on the layout of release 3.0, so that list names no spare and every spare
+on the layout of release 4.0, so that list names no spare and every spare
 must be unused. ``make report-spares-fault`` plants a resized, a removed, a
 wrongly driven, a wrongly listed and an unlisted spare in a copy of the
 final layout, taking a spare into use first where the list names none, and
@@ -1111,12 +1275,19 @@ mask is new. Its configuration therefore has no ``[frozen]`` section, since
 that check compares a layout with the layout that it changes and fails on
 any cell added, removed or moved, and a new layout does all three by design.
 The layout stays a drop-in for 2.2: the outline, pins and pin order are
-unchanged, which the pin check holds against release 1.0.
+unchanged, which the pin check held against release 1.0.
 
-The next metal-only change starts from the final layout of release 3.0.
+Release 4.0 lays the 3.0 function out again on the smaller outline of
+Outline, with every mask new and every pin moved. Its pins keep their names,
+edges, layers, widths and order, which ``make check-pins`` holds against
+release 3.0's abstract. Release 3.0's design commit (a5e0b95) still rebuilds
+its final DEF, MD5 1e838eb6602d5a73bde1897a8078660f, from its own checkout,
+which was checked for release 4.0.
+
+The next metal-only change starts from the final layout of release 4.0.
 
 - ``make base`` lays the base out again in ``build/base`` and fails unless
-  its final DEF has the MD5 of release 3.0. The layout stages are
+  its final DEF has the MD5 of release 4.0. The layout stages are
   deterministic at a fixed thread count, so the check is exact.
 - The base is laid out from the RTL until the RTL moves on. A change that
   also changes the RTL first writes the base's netlist into
@@ -1164,6 +1335,17 @@ The return-path pins keep the return path's bit order and the same x
 positions on the south and north edges, so every bit runs straight through
 the corridor. That order is written as a pin-order file and delivered with the
 views.
+
+Every pin is placed by the floorplan script from the outline and the
+memories. The feedback inputs are centred on the channel, ``rst_n`` and
+``clk`` sit at the middle of the west edge with the transmit inputs below
+them, and the transmit outputs are centred on the filter band. On the north
+edge the return path takes the east end at 0.96 um a bit, 4.8 um from the
+core's east edge, and the APB and scan pins lie between it and the memories at
+0.96 um. The margins on either side of the APB pins are 10 um where the edge
+allows it. On the 4.0 outline the edge east of the memories is 28.3 um shorter
+than before, so the margins are 7.2 um, and the register column between the
+memories and the corridor is 106.6 um wide instead of 132.2 um.
 
 Power grid
 ~~~~~~~~~~
@@ -1236,15 +1418,20 @@ Each fails when it cannot run.
      - a filter flop drives more than 20 loads, counted through buffers and
        inverters
    * - Floorplan and scan targets
-     - utilization, keep-outs, pin edges, macro orientation, chains or
-       routing layers differ from this page
+     - utilization lies outside 53% within half a point on the final layout,
+       or keep-outs, pin edges, macro orientation, chains or routing layers
+       differ from this page
    * - Return-path pin order
      - a return-path bit is out of the written order, or its south and north
        pins differ in x
+   * - Pins against release 3.0
+     - a pin's name, direction, edge, layer or width, or the order of the pins
+       along an edge, differs from the 3.0 abstract
    * - Clock tree
      - the mean insertion delay, the skew, a port register's distance from
        the register mean or an SRAM clock advance is outside Clock tree
-       budget, or a clock pin's slew is over a limit of the constraints
+       budget, a clock pin's slew is over a limit of the constraints, or a
+       leaf drives registers on both sides of the lower memory row
    * - Spare cells
      - a spare cell was removed or resized, an input is not held as Spare
        cells gives, or an output drives anything but its chain or its
@@ -1254,7 +1441,7 @@ Each fails when it cannot run.
    * - Base of the next metal-only change (``make base``, outside
        ``make signoff``)
      - the base layout, laid out again in a folder of its own, differs from
-       the 3.0 final DEF
+       the 4.0 final DEF
 
 The block is flat, so no timing across a hierarchy is needed.
 

@@ -648,6 +648,60 @@ timing (record "Release 1.1 area and power recovery"). Records of the runs are t
      - 0 markers (main rules)
      - 496,560
      - signoff
+   * - 50, 4.0 outline, channel at density 0.6
+     - final layout
+     - +0.342 (flow)
+     - 0
+     - +0.061 (flow)
+     - 3,377 edges over the adjusted capacity, all with free tracks
+     - 0 router violations
+     - 499,626
+     - release-4.0
+   * - 51, channel at 0.57
+     - final layout
+     - +0.003 (flow)
+     - 0
+     - +0.073 (flow)
+     - 1,653 edges over the adjusted capacity, all with free tracks
+     - 0 router violations
+     - 496,558
+     - release-4.0
+   * - 52, as 51 with a 25 um west passage
+     - final layout
+     - +0.228 (flow)
+     - 0
+     - +0.054 (flow)
+     - 1,291 edges over the adjusted capacity, all with free tracks
+     - 0 router violations
+     - 502,351
+     - release-4.0
+   * - 53, as 51, routed ECO floor 0.2 ns
+     - final layout
+     - +0.265 (flow)
+     - 0
+     - +0.073 (flow)
+     - 1,653 edges over the adjusted capacity, all with free tracks
+     - 0 router violations
+     - 496,563
+     - release-4.0
+   * - 54, routed ECO floor 0.3 ns, design commit 9baa3e6
+     - final layout
+     - +0.352 (flow)
+     - 0
+     - +0.073 (flow)
+     - 1,653 edges over the adjusted capacity, all with free tracks
+     - 0 router violations
+     - 496,567
+     - release-4.0
+   * - Sign-off 20, clean checkout of 9baa3e6, release 4.0
+     - whole sign-off, recorded
+     - +0.443
+     - 0
+     - +0.068
+     - 0
+     - 0 markers (862 rules)
+     - 496,567
+     - signoff, release-4.0
 
 In runs 12 to 16 global routing left about 500 gcell edges over its
 adjusted capacity, all with free tracks, and none over the real one. Each
@@ -656,5 +710,8 @@ violations too. Runs 36 to 40 route only the nets of the metal-only change,
 so they have no global-route overflow of their own. Runs 41 to 49 lay out
 the 3.0 RTL, each from synthesis; every one routed with 0 violations and
 left 1,600 to 2,800 gcell edges over the adjusted capacity, all with free
-tracks. ``peq_final.png`` is the final layout of run 49, written by ``make
-final``.
+tracks. Runs 50 to 54 lay the 3.0 RTL out on the 4.0 outline, each from
+synthesis; every one routed with 0 violations. ``peq_final.png`` is the final
+layout of run 54, written by ``make final``, and ``congestion-3.0.png`` and
+``congestion-4.0.png`` are the global-route overflow maps of runs 49 and 54,
+written by ``make report-congestion``.

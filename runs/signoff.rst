@@ -740,3 +740,36 @@ same command passed, among them the clock check (skew 0.172 ns against
 command ended with ``signoff: every check passed``. ``make ci`` from a fresh
 clone of the same commit with an empty HOME printed ``ci: 6 passed, 0
 failed`` in 4 minutes, while run 19 shared the machine.
+
+Sign-off run 20 is the record run of 4.0. It was made from a clean checkout
+of commit 9baa3e6 by ``make signoff SIGNOFF_ARGS=--record`` and took 38
+minutes. The flow ran from synthesis and gave the final DEF the MD5
+777453f8bc70278e4f668c10af468067 and the GDS the MD5
+6edeb878e73472bb5d83f231f47c59b0, both equal to flow run 54's. Sign-off gave
+``PASS  lock  3 of 3 items passed``, ``PASS  rebuilt  7 of 7 items
+passed``, ``PASS  faults  13 of 13 items passed`` and ``SIGNOFF PASS peq: 31
+passed; not applicable: frozen, levels, record``, and it wrote
+``runs/signoff.csv`` (setup +0.443 ns, hold +0.068 ns, power 43.216 mW, cell
+area 496,567 um2, die 1,527,939 um2, wire 2,714,770 um). Every project check
+in the same command passed: 57 tied spare clock pins and no other finding in
+check-constraints, 77 of 77 floorplan items with utilization 52.91% against
+52.50 to 53.50%, filter fanout 18, the clock check judging its budgets at
+every corner and mode (skew 0.195 ns and mean insertion 1.347 ns at slow, no
+leaf across the lower row), the views with clock-to-output within 2.0% of
+flat timing, ``check_pins: PASS`` against the 3.0 abstract,
+``report_spares: pass`` with no used spare and every register within 93.0 um
+of a spare flop, 9 chains passing all 3,381 scan flops, the four-state reset
+run and equivalence. The command ended with ``signoff: every check passed``.
+
+::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  rebuilt      7 of 7 items passed, 3 s
+    PASS  slack        36 of 36 items passed, 114 s
+    PASS  power        4 of 4 items passed, 288 s
+    PASS  ir           2 of 2 items passed, 458 s
+    PASS  lvs          10 of 10 items passed, 724 s
+    PASS  routing      6 of 6 items passed, 1299 s
+    PASS  drc          3 of 3 items passed, 1963 s
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF PASS peq: 31 passed; not applicable: frozen, levels, record
