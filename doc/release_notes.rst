@@ -17,9 +17,11 @@ under the release bars. Both runs of each release built the same final DEF.
      - Sign-off runs
    * - 4.0
      - 9baa3e6
-     - the commit that adds these notes
+     - 23c82ee
      - run 20 (``--record``), SIGNOFF PASS with 31 checks passed and every
-       project check passing
+       project check passing, and run 21 (``--release``), SIGNOFF PASS with
+       32 checks passed, every recorded figure matched and every project
+       check passing
    * - 3.0
      - a5e0b95
      - f72b55e
@@ -86,7 +88,8 @@ database:
 
 - The final DEF of 4.0 has the MD5 777453f8bc70278e4f668c10af468067, and that
   of 3.0 1e838eb6602d5a73bde1897a8078660f. The merged GDS that ``make final``
-  writes has the MD5 6edeb878e73472bb5d83f231f47c59b0 for 4.0.
+  writes has the MD5 6edeb878e73472bb5d83f231f47c59b0 for 4.0, rebuilt byte
+  for byte by the clean checkouts of sign-off runs 20 and 21.
 - The 4.0 LEF and Liberty models are those of design commit 9baa3e6 in
   ``views/``. The Liberty models give a ``clk`` insertion of 0.65 to 1.32 ns
   at slow, against 0.58 to 1.22 ns for 3.0.

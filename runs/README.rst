@@ -702,6 +702,15 @@ timing (record "Release 1.1 area and power recovery"). Records of the runs are t
      - 0 markers (862 rules)
      - 496,567
      - signoff, release-4.0
+   * - Sign-off 21, clean checkout of 23c82ee, release 4.0
+     - whole sign-off under the release bars
+     - +0.443
+     - 0
+     - +0.068
+     - 0
+     - 0 markers (main rules)
+     - 496,567
+     - signoff
 
 In runs 12 to 16 global routing left about 500 gcell edges over its
 adjusted capacity, all with free tracks, and none over the real one. Each

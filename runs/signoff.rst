@@ -773,3 +773,19 @@ run and equivalence. The command ended with ``signoff: every check passed``.
     PASS  drc          3 of 3 items passed, 1963 s
     PASS  goals        8 of 8 items passed, 0 s
     SIGNOFF PASS peq: 31 passed; not applicable: frozen, levels, record
+
+``make ci`` from fresh clones with an empty HOME printed ``ci: 6 passed, 0
+failed`` on commit 9baa3e6 in 4.9 minutes and on commit 23c82ee in 4.5
+minutes, each while a sign-off run shared the machine.
+
+Sign-off run 21 is the release run of 4.0. It was made from a clean checkout
+of commit 23c82ee, which records run 20 and holds the release documents, by
+``make signoff SIGNOFF_ARGS=--release`` and took 28 minutes. The flow rebuilt
+the final DEF and GDS of run 20 byte for byte (MD5
+777453f8bc70278e4f668c10af468067 and 6edeb878e73472bb5d83f231f47c59b0), and
+sign-off gave ``PASS  record  19 of 19 items passed`` and ``SIGNOFF PASS
+peq: 32 passed; not applicable: frozen, levels``. Every project check in the
+same command passed, among them the clock check (skew 0.195 ns against
+0.25 ns), 77 of 77 floorplan items, ``check_pins: PASS``,
+``report_spares: pass`` and 9 chains passing all 3,381 scan flops, and the
+command ended with ``signoff: every check passed``.

@@ -20,10 +20,12 @@ whose clean-checkout `make signoff SIGNOFF_ARGS=--record` (sign-off run 20)
 gave SIGNOFF PASS with 31 checks passed, every project check passing,
 and wrote `runs/signoff.csv`. Its final DEF has the MD5
 777453f8bc70278e4f668c10af468067, the start of any later metal-only change.
-The release commit follows it with these notes and records. Release 3.0 is
-design commit a5e0b95 with
-release commit f72b55e, and its own checkout still rebuilds its final DEF
-(MD5 1e838eb6602d5a73bde1897a8078660f); release 2.2 is design commit 2b44e81
+The release commit is 23c82ee, and its clean-checkout `make signoff
+SIGNOFF_ARGS=--release` (sign-off run 21) gave SIGNOFF PASS under the release
+bars with record 19 of 19, every project check passing, and the same final
+DEF and GDS. Later commits change only records. Release 3.0 is
+design commit a5e0b95 with release commit f72b55e, and its own checkout
+still rebuilds its final DEF (MD5 1e838eb6602d5a73bde1897a8078660f); release 2.2 is design commit 2b44e81
 with release commit d5a1a94 (final DEF b185f22fa89e1d705d5cd8fc1200ab1b),
 release 2.1 design commit 3aefab8 with release commit 8fef920, release 2.0
 design commit 82cc6c5 with release commit d85e08e, release 1.1 commit
@@ -172,7 +174,7 @@ when the content of its inputs changes.
 |---|---|
 | `rtl/` | the RTL, one module per file |
 | `model/`, `tb/` | the reference model and the testbench |
-| `tests/` | the scan shift, reset and settling-time benches, and the planted faults that the project checks must catch |
+| `tests/` | the scan shift, reset and settling-time benches, the read activity monitor and its pricing, and the planted faults that the project checks must catch |
 | `constraints/` | the SDC of each mode |
 | `flow/` | the flow library and the block's stage scripts, with the return-path pin order |
 | `scripts/` | the project's checks |
