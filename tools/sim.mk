@@ -14,7 +14,7 @@ SIM_FILES := $(SIM_RTL) $(SIM_SRAM_MODELS) $(SIM_CELL_MODELS) $(SIM_BENCH_FILES)
 
 # Runs as test:seed; the clock period is added last, as sign-off does
 SIM_RUNS ?= workload:1 manual:2 resets:3 meeting:4 sweep:6 extremes:5 clip:8
-SIM_PERIOD ?= +period_ns=6.94
+SIM_PERIOD ?= +period_ns=$(shell python3 -c "import json; print(next(c['period_ns'] for c in json.load(open('design.json'))['clocks'] if c['port'] == 'clk'))")
 
 SIM_VERILATOR := $(SIM_BUILD)/verilator/Vpeq_tb
 
