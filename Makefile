@@ -9,13 +9,13 @@ BUILD := build/flow
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 RTL := $(sort $(wildcard rtl/*.sv))
-SDC := constraints/peq_func.sdc constraints/peq_shift.sdc
+SDC := constraints/peq_func.sdc constraints/peq_shift.sdc constraints/peq_period.tcl
 SETTINGS := flow/peq/setup.tcl flow/lib/open.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
 PICTURE := openroad -exit
 export PEQ_BUILD := $(BUILD)
 
 .PHONY: all base base-netlist synth floorplan place timing cts grt route eco final gds views timing-final checks check-constraints \
-	check-floorplan check-fanout check-clocks check-clocks-fault report-regions report-added report-power-split report-spares report-spares-fault report-decap report-paths report-exceptions views-commit check-views check-pins check-pins-fault report-congestion picture ci-flow signoff clean FORCE
+	check-floorplan check-fanout check-clocks check-clocks-fault report-regions report-added report-power-split report-spares report-spares-fault report-decap report-paths report-classes report-exceptions views-commit check-views check-pins check-pins-floorplan check-pins-fault report-congestion picture ci-flow signoff clean FORCE
 
 all: place timing checks picture
 
@@ -148,13 +148,13 @@ SPARE_MANIFEST := $(BUILD)/reports/spares_inserted.tsv
 SPARE_ECO_LIST := views/peq_top_eco.tsv
 
 # Start of the next metal-only change
-# A metal-only change starts from the final layout of release 4.0, laid out again in a folder of
-# its own, and that layout must equal the 4.0 final DEF byte for byte. Until the RTL moves on,
+# A metal-only change starts from the final layout of release 5.0, laid out again in a folder of
+# its own, and that layout must equal the 5.0 final DEF byte for byte. Until the RTL moves on,
 # the base is laid out from the RTL. A change that also changes the RTL first commits the
 # netlist of the base (make base-netlist) and names it in BASE_NETLIST.
 BASE := build/base
 BASE_NETLIST ?=
-BASE_DEF_MD5 := 777453f8bc70278e4f668c10af468067
+BASE_DEF_MD5 := 8669934d3d16e489df7ca9de6a1a64cf
 
 base: $(BASE)/6_final.def
 
@@ -162,7 +162,7 @@ $(BASE)/6_final.def: FORCE
 	@$(MAKE) --no-print-directory BUILD=$(BASE) $(if $(BASE_NETLIST),SYNTH_NETLIST=$(BASE_NETLIST)) $(BASE)/6_final.odb
 	@md5=$$(md5sum < $@ | cut -d ' ' -f 1); \
 	if [ "$$md5" != "$(BASE_DEF_MD5)" ]; then echo "base: FAIL, $@ has MD5 $$md5, not $(BASE_DEF_MD5)"; exit 1; fi; \
-	echo "base: $@ has MD5 $$md5, the final DEF of release 4.0"
+	echo "base: $@ has MD5 $$md5, the final DEF of release 5.0"
 
 base-netlist: $(BASE)/6_final.def
 	@mkdir -p base
@@ -209,6 +209,7 @@ $(STAMPS)/views: $(STAMPS)/eco FORCE
 $(VIEWS)/constraints/peq_func.sdc $(VIEWS)/constraints/peq_shift.sdc &: $(SDC)
 	@mkdir -p $(@D)
 	@for mode in func shift; do grep -v 'set_driving_cell' constraints/peq_$$mode.sdc > $(@D)/peq_$$mode.sdc; done
+	@cp constraints/peq_period.tcl $(@D)/
 
 # Mark a view as generated
 # The writer's own first line names the tool and its build, so it gives way to a line that
@@ -263,24 +264,47 @@ check-views: $(VIEW_FILES) $(BUILD)/6_final.gds
 	grep -h '^check_views:' $(LOGS)/check_views.log; \
 	if [ $$status -ne 0 ]; then echo "check-views: FAIL, see $(LOGS)/check_views.log"; exit 1; fi
 
-# Compare the pins with those of release 3.0
-# Release 4.0 moved every pin to its new outline, so the abstract keeps each pin's name,
-# direction, edge, layer and width and the order along each edge, not its place. Commit
-# a5e0b95 is release 3.0.
-RELEASED_LEF := a5e0b95:views/peq_top.lef
+# Compare the pins with those of release 4.0
+# Release 5.0 must replace release 4.0 in the chip unchanged, so the abstract keeps the size,
+# every pin's rectangles and the obstructions of 4.0 exactly. The antenna figures come from
+# the rebuilt port buffers and wires, so they are listed beside those of 4.0 and not judged.
+# Commit 9baa3e6 is release 4.0.
+RELEASED_LEF := 9baa3e6:views/peq_top.lef
 
 check-pins: $(VIEWS)/peq_top.lef
-	python3 scripts/check_pins.py $< $(RELEASED_LEF)
+	@mkdir -p $(BUILD)/reports
+	python3 scripts/check_pins.py $< $(RELEASED_LEF) --antenna-report $(BUILD)/reports/antenna_pins.tsv
 
-# Run the pin check on an abstract with two neighbouring west-edge pins swapped
-check-pins-fault: $(VIEWS)/peq_top.lef
-	@mkdir -p $(BUILD)/bad
-	@python3 tests/faults/pins_swapped.py $< $(BUILD)/bad/peq_top_swapped.lef 'fb_in_data[3]' 'fb_in_data[4]'
+# Compare the pins of the floorplan with those of release 4.0
+# The obstructions are final only after routing, so they are left out here, and the floorplan
+# has no antenna figures yet.
+FLOORPLAN_LEF := $(BUILD)/abstract/2_2_power.lef
+
+check-pins-floorplan: $(BUILD)/2_2_power.odb
+	$(call run,abstract_2_2_power,env CHECK_THREADS=$(CHECKS_THREADS) ABSTRACT_STAGE=2_2_power.odb \
+	  ABSTRACT_LEF=$(FLOORPLAN_LEF) $(RUN_LAYOUT) flow/lib/abstract.tcl)
+	python3 scripts/check_pins.py $(FLOORPLAN_LEF) $(RELEASED_LEF) --no-obs \
+	  --antenna-report $(BUILD)/reports/antenna_pins_2_2_power.tsv
+
+# Run the pin check on copies of the 4.0 abstract with two pins swapped and with one pin moved
+# The copies are made from the released abstract, so the faults need no layout.
+MOVED_PIN := rp_out_data[7]
+
+check-pins-fault:
+	@mkdir -p $(BUILD)/bad $(LOGS)
+	@git show $(RELEASED_LEF) > $(BUILD)/bad/peq_top_released.lef
+	@python3 tests/faults/pins_swapped.py $(BUILD)/bad/peq_top_released.lef $(BUILD)/bad/peq_top_swapped.lef 'fb_in_data[3]' 'fb_in_data[4]'
 	@status=0; python3 scripts/check_pins.py $(BUILD)/bad/peq_top_swapped.lef $(RELEASED_LEF) > $(LOGS)/check_pins_bad.log 2>&1 || status=$$?; \
-	grep -h 'check_pins: FAIL\|edge order' $(LOGS)/check_pins_bad.log; \
+	grep -h 'check_pins: FAIL\|edge order differs' $(LOGS)/check_pins_bad.log; \
 	if [ $$status -eq 0 ] || ! grep -q 'west edge order differs' $(LOGS)/check_pins_bad.log; then \
 	  echo "check-pins-fault: FAIL, the check did not find the swapped pins"; exit 1; fi; \
 	echo "check-pins-fault: pass, the check failed on the swapped pins"
+	@python3 tests/faults/pin_moved.py $(BUILD)/bad/peq_top_released.lef $(BUILD)/bad/peq_top_moved.lef '$(MOVED_PIN)'
+	@status=0; python3 scripts/check_pins.py $(BUILD)/bad/peq_top_moved.lef $(RELEASED_LEF) > $(LOGS)/check_pins_moved.log 2>&1 || status=$$?; \
+	grep -h 'check_pins: FAIL\|check_pins: pin ' $(LOGS)/check_pins_moved.log; \
+	if [ $$status -eq 0 ] || ! grep -qF 'check_pins: pin $(MOVED_PIN) ' $(LOGS)/check_pins_moved.log; then \
+	  echo "check-pins-fault: FAIL, the check did not find $(MOVED_PIN) moved"; exit 1; fi; \
+	echo "check-pins-fault: pass, the check failed on $(MOVED_PIN) moved by one track"
 
 # Global-route overflow by region, with its picture
 report-congestion: $(BUILD)/5_1_grt.odb
@@ -373,6 +397,16 @@ report-paths: $(BUILD)/6_final.odb
 	done
 	@cat $(PATHS)/6_final.summary
 
+# Worst setup path of each class at placement, global route and the final layout
+report-classes: $(BUILD)/3_3_detail.odb $(BUILD)/5_1_grt.odb $(BUILD)/6_final.odb
+	@mkdir -p $(LOGS)
+	@for stage in 3_3_detail 5_1_grt 6_final; do \
+	  log=$(LOGS)/report_classes_$$stage.log; \
+	  env REPORT_STAGE=$$stage.odb $(RUN_LAYOUT) scripts/report_classes.tcl > $$log 2>&1 \
+	    || { tail -n 5 $$log; echo "report_classes: FAIL on $$stage, see $$log"; exit 1; }; \
+	  grep -h '^report_classes: [0-9]' $$log; \
+	done
+
 # Exceptions of each mode on the final layout
 report-exceptions: $(BUILD)/6_final.odb
 	@mkdir -p $(LOGS)
@@ -387,7 +421,7 @@ report-exceptions: $(BUILD)/6_final.odb
 # Flow check for every landing
 # The placement stage legalizes right after global placement, and the checks read the legal
 # placement, on which halos and the grid's connections can be judged.
-ci-flow: checks
+ci-flow: checks check-pins-floorplan check-pins-fault
 
 # Layout pictures of the placement and of the final layout
 $(STAMPS)/picture: $(STAMPS)/place FORCE

@@ -30,8 +30,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 6.94,
-      "target_ns": 6.94
+      "period_ns": 6.51,
+      "target_ns": 6.51
     },
     {
       "port": "pclk",

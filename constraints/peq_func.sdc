@@ -5,7 +5,9 @@ if {![info exists ::clock_tree_built]} {
 }
 
 # Core clock
-create_clock -name clk -period 6.94 [get_ports clk]
+# The period comes from the file beside this one, which the shift mode reads too.
+source [file join [file dirname [file normalize [info script]]] peq_period.tcl]
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 0.21 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
@@ -82,10 +84,10 @@ set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] sc
 set_output_delay {*}$core 0.0 $core_scan_out
 set_output_delay {*}$apb 0.0 [get_ports {scan_out[8]}]
 # Scan data only reaches the first flop of each chain here, so half a core period bounds it.
-set_max_delay 3.47 -from [get_ports {scan_in[*]}]
+set_max_delay [expr {$clk_period / 2.0}] -from [get_ports {scan_in[*]}]
 # The last flop of each chain reaches its scan_out within half a core period. The bound leaves
 # out the clock tree, since its latency is no part of the wire to the pin.
-set_max_delay -ignore_clock_latency 3.47 -to [get_ports {scan_out[*]}]
+set_max_delay -ignore_clock_latency [expr {$clk_period / 2.0}] -to [get_ports {scan_out[*]}]
 
 # Resets
 # Both resets are asynchronous. Each reaches only its synchronizer here, so it arrives at the
@@ -103,10 +105,10 @@ set_false_path -hold -from [get_ports presetn]
 
 # Crossings between pclk and clk
 # Request, address and write data cross through peq_sync and are held until the acknowledge, so one core period bounds them.
-set_max_delay -ignore_clock_latency 6.94 -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks pclk] -to [get_clocks clk]
 # These paths end at a synchronizer or at held data that the synchronized request qualifies, so they have no hold check.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # Acknowledge, core reset state and read data return the same way, with the same bound.
-set_max_delay -ignore_clock_latency 6.94 -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks pclk]
 # These paths end at a synchronizer or at held data that the synchronized acknowledge qualifies, so they have no hold check.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

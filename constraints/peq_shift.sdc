@@ -1,8 +1,22 @@
 # Hanoi-PEQ constraints, scan shift mode
+#
+# What this mode times. scan_en is 1, so every scan flop takes its scan input and every clock
+# gate is open: the chains, from each scan_in through the flops to each scan_out, are the
+# paths that this mode exists for, and they are timed at the shift clocks' 40 ns. The kit's
+# scan flops check D against the clock whatever the scan enable, so the functional D paths are
+# timed as well, at the same 40 ns, which holds them with room; no flop captures D here. Each
+# chain holds one clock domain, so no chain crosses between clk and pclk. The functional
+# crossings between the two clocks are timed too, with the functional mode's bound of one core
+# period (read from the file beside this one), not the shift clocks' 40 ns: the crossing wires
+# and cells are the same in both modes, and the same bound keeps this mode from passing a
+# crossing that the functional mode would fail, so the two modes report it alike.
 
 if {![info exists ::clock_tree_built]} {
     set ::clock_tree_built 0
 }
+
+# Functional core period, for the crossing bounds below
+source [file join [file dirname [file normalize [info script]]] peq_period.tcl]
 
 # Core clock
 create_clock -name clk -period 40.0 [get_ports clk]
@@ -66,11 +80,11 @@ set_input_delay {*}$core 0.0 [get_ports rst_n]
 set_input_delay {*}$apb 0.0 [get_ports presetn]
 
 # Crossings between pclk and clk
-# Each chain holds one clock domain, so the only paths between the clocks are the functional crossings, bounded as in functional mode.
-set_max_delay -ignore_clock_latency 6.94 -from [get_clocks pclk] -to [get_clocks clk]
+# Each chain holds one clock domain, so the only paths between the clocks are the functional crossings, bounded as in functional mode by one core period.
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks pclk] -to [get_clocks clk]
 # These paths end at a synchronizer or at held data, so they have no hold check.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # The return crossings take the same bound.
-set_max_delay -ignore_clock_latency 6.94 -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks pclk]
 # These paths end at a synchronizer or at held data, so they have no hold check.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

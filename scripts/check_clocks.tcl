@@ -279,9 +279,11 @@ foreach {clock port} {clk clk pclk pclk} {
 }
 
 # Report the clk leaves by side of the lower memory row
-# The tree builder clusters registers within 150 um of each other, so a leaf's width is given as
-# the longest Manhattan distance between two of its registers, and beside it the half-perimeter
-# of their box. A leaf with registers both south and north of the row fails, since its wire
+# The tree builder clusters registers within 130 um of each other, measured in a straight line,
+# so a leaf's width is given as the longest Manhattan distance between two of its registers,
+# and beside it the half-perimeter of their box. A leaf wider than 130 um is listed with its
+# straight-line width and the spread of its registers' clock arrivals, which is what its width
+# costs in skew. A leaf with registers both south and north of the row fails, since its wire
 # would run round the row's end.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -311,11 +313,13 @@ foreach net [$block getNets] {
     }
     set points {}
     set sides {}
+    set arrivals {}
     foreach iterm [$net getITerms] {
         set load [$iterm getInst]
         if {![$iterm isInputSignal] || ![[$load getMaster] isSequential] || [$load findITerm GCLK] ne "NULL"} {
             continue
         }
+        lappend arrivals [latency [get_pins "[get_full_name [get_cells [$load getName]]]/[[$iterm getMTerm] getName]"]]
         set box [$load getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
         set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
@@ -350,8 +354,17 @@ foreach net [$block getNets] {
     set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set record [dict get $leaf_report $side]
     dict incr record count
-    if {$width > 150.0} {
+    if {$width > 130.0} {
         dict incr record over
+        set straight 0.0
+        foreach first $points {
+            foreach second $points {
+                set straight [expr {max($straight, hypot([lindex $first 0] - [lindex $second 0], [lindex $first 1] - [lindex $second 1]))}]
+            }
+        }
+        set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+        puts [format "check_clocks: %s clk leaf %s (%s): %d registers, %.1f um apart, %.1f um in a straight line, clock arrivals within %.3f ns of each other" \
+            $name [$net getName] $side [llength $points] $width $straight $spread]
     }
     if {$width > [dict get $record width]} {
         dict set record width $width
@@ -365,7 +378,7 @@ foreach net [$block getNets] {
 }
 foreach side {north south beside} {
     set record [dict get $leaf_report $side]
-    puts [format "check_clocks: %s clk leaves %s of the lower memory row: %d, widest %.1f um between registers (%s), %d over 150 um, largest box half-perimeter %.1f um (%s)" \
+    puts [format "check_clocks: %s clk leaves %s of the lower memory row: %d, widest %.1f um between registers (%s), %d over 130 um, largest box half-perimeter %.1f um (%s)" \
         $name [expr {$side eq "beside" ? "east or west" : $side}] [dict get $record count] [dict get $record width] \
         [dict get $record width_leaf] [dict get $record over] [dict get $record span] [dict get $record span_leaf]]
 }

@@ -1,159 +1,371 @@
 #!/usr/bin/env python3
 # Pin check against a released abstract
 
-import re
+import argparse
+import collections
+import decimal
 import subprocess
 import sys
 
+MACRO_KEYS = ("CLASS", "FOREIGN", "ORIGIN", "SYMMETRY", "SITE", "SIZE")
+PIN_KEYS = ("DIRECTION", "USE", "SHAPE")
+SUPPLY_USES = ("POWER", "GROUND")
+MODEL_KEYWORDS = ("ANTENNAGATEAREA", "ANTENNAMAXAREACAR", "ANTENNAMAXSIDEAREACAR", "ANTENNAMAXCUTCAR")
+SHOWN = 20
+
+
+def say(text):
+    print(f"check_pins: {text}", flush=True)
+
+
+def unread(source, number, text):
+    raise SystemExit(f"check_pins: FAIL, {source}:{number}: {text}")
+
+
+def number_of(word, source, number):
+    try:
+        value = decimal.Decimal(word)
+    except decimal.InvalidOperation:
+        unread(source, number, f"{word} is not a number")
+    if not value.is_finite():
+        unread(source, number, f"{word} is not a number")
+    return value
+
+
+# Compare numbers by value, so that 0 and 0.000 are equal
+def value_words(words):
+    values = []
+    for word in words:
+        try:
+            values.append(decimal.Decimal(word))
+        except decimal.InvalidOperation:
+            values.append(word)
+    return tuple(values)
+
+
+def rectangle(words, source, number, line):
+    if len(words) != 6 or words[-1] != ";":
+        unread(source, number, f"cannot read the rectangle: {line}")
+    x0, y0, x1, y1 = (number_of(word, source, number) for word in words[1:5])
+    return min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)
+
+
+def layer_name(words, source, number, line):
+    if len(words) != 3 or words[-1] != ";":
+        unread(source, number, f"cannot read the layer: {line}")
+    return words[1]
+
 
 def parse(text, source):
-    macro = {}
+    macro = {"name": None, "values": {}, "text": {}}
     pins = {}
+    obs = None
+    context = "top"
     pin = None
     layer = None
-    in_port = False
-    in_obs = False
-    for number, line in enumerate(text.splitlines(), 1):
+    model = "OXIDE1"
+    ended = False
+    for number, raw in enumerate(text.splitlines(), 1):
+        line = raw.strip()
         words = line.split()
         if not words or words[0].startswith("#"):
             continue
-        if in_obs:
-            if words == ["END"]:
-                in_obs = False
-            continue
-        if pin is None:
-            if words[0] == "MACRO":
+        if ended:
+            unread(source, number, f"text after END LIBRARY: {line}")
+        keyword = words[0]
+
+        # Read the header
+        if context == "top":
+            if keyword in ("VERSION", "BUSBITCHARS", "DIVIDERCHAR", "NAMESCASESENSITIVE") and len(words) == 3 and words[-1] == ";":
+                continue
+            if words == ["UNITS"]:
+                context = "units"
+            elif keyword == "MACRO" and len(words) == 2:
+                if macro["name"] is not None:
+                    unread(source, number, f"a second macro {words[1]}")
                 macro["name"] = words[1]
-            elif words[0] in ("FOREIGN", "CLASS", "SIZE", "ORIGIN", "SYMMETRY", "SITE"):
-                macro[words[0]] = " ".join(words[1:]).rstrip(" ;")
-            elif words[0] == "PIN":
+                context = "macro"
+            elif words == ["END", "LIBRARY"]:
+                ended = True
+            else:
+                unread(source, number, f"cannot read outside the macro: {line}")
+            continue
+        if context == "units":
+            if words == ["END", "UNITS"]:
+                context = "top"
+            elif not (words[:2] == ["DATABASE", "MICRONS"] and len(words) == 4 and words[-1] == ";"):
+                unread(source, number, f"cannot read in UNITS: {line}")
+            continue
+
+        # Read the macro statements
+        if context == "macro":
+            if keyword in MACRO_KEYS:
+                if len(words) < 3 or words[-1] != ";":
+                    unread(source, number, f"cannot read the macro's {keyword}: {line}")
+                if keyword in macro["values"]:
+                    unread(source, number, f"{keyword} is given twice")
+                macro["values"][keyword] = value_words(words[1:-1])
+                macro["text"][keyword] = " ".join(words[1:-1])
+                if keyword == "SIZE":
+                    macro["size_line"] = number
+            elif keyword == "PIN" and len(words) == 2:
                 pin = words[1]
                 if pin in pins:
-                    raise SystemExit(f"check_pins: {source}:{number}: pin {pin} is given twice")
-                pins[pin] = {"shapes": []}
-            elif words[0] == "OBS":
-                in_obs = True
-            continue
-        if in_port:
-            if words[0] == "LAYER":
-                layer = words[1]
-            elif words[0] == "RECT":
-                if layer is None:
-                    raise SystemExit(f"check_pins: {source}:{number}: shape before any layer")
-                values = tuple(float(value) for value in words[1:5])
-                if len(values) != 4 or words[-1] != ";":
-                    raise SystemExit(f"check_pins: {source}:{number}: unread rectangle: {line.strip()}")
-                pins[pin]["shapes"].append((layer, values))
-            elif words == ["END"]:
-                in_port = False
+                    unread(source, number, f"pin {pin} is given twice")
+                pins[pin] = {"shapes": [], "ports": 0, "antenna": {}}
+                model = "OXIDE1"
+                context = "pin"
+            elif words == ["OBS"]:
+                if obs is not None:
+                    unread(source, number, "a second OBS")
+                obs = []
+                context = "obs"
+            elif words == ["END", macro["name"]]:
+                context = "top"
             else:
-                raise SystemExit(f"check_pins: {source}:{number}: unread line in a port: {line.strip()}")
+                unread(source, number, f"cannot read in macro {macro['name']}: {line}")
             continue
-        if words[0] in ("DIRECTION", "USE", "SHAPE"):
-            pins[pin][words[0]] = words[1]
-        elif words[0] == "PORT":
-            in_port = True
+
+        # Read a pin
+        if context == "pin":
+            record = pins[pin]
+            if keyword in PIN_KEYS:
+                if len(words) < 3 or words[-1] != ";" or keyword in record:
+                    unread(source, number, f"cannot read the {keyword.lower()} of pin {pin}: {line}")
+                record[keyword] = " ".join(words[1:-1])
+            elif keyword == "ANTENNAMODEL":
+                if len(words) != 3 or words[-1] != ";":
+                    unread(source, number, f"cannot read the antenna model of pin {pin}: {line}")
+                model = words[1]
+            elif keyword.startswith("ANTENNA"):
+                if words[-1] != ";" or len(words) not in (3, 5) or (len(words) == 5 and words[2] != "LAYER"):
+                    unread(source, number, f"cannot read the antenna figure of pin {pin}: {line}")
+                # Key the gate figures by oxide model, which is OXIDE1 until a pin names another
+                key = (model if keyword in MODEL_KEYWORDS else "", keyword, words[3] if len(words) == 5 else "")
+                if key in record["antenna"]:
+                    unread(source, number, f"{keyword} {key[2]} of pin {pin} is given twice")
+                record["antenna"][key] = (number_of(words[1], source, number), words[1])
+            elif words == ["PORT"]:
+                record["ports"] += 1
+                layer = None
+                context = "port"
+            elif words == ["END", pin]:
+                if not record["shapes"]:
+                    unread(source, number, f"pin {pin} has no shape")
+                pin = None
+                context = "macro"
+            else:
+                unread(source, number, f"cannot read in pin {pin}: {line}")
+            continue
+
+        # Read a port or the obstructions
+        shapes = pins[pin]["shapes"] if context == "port" else obs
+        if keyword == "LAYER":
+            layer = layer_name(words, source, number, line)
+        elif keyword == "RECT":
+            if layer is None:
+                unread(source, number, f"a rectangle before any layer: {line}")
+            shapes.append((layer, rectangle(words, source, number, line)))
+        elif words == ["END"]:
+            context = "pin" if context == "port" else "macro"
             layer = None
-        elif words[0] == "END" and len(words) == 2 and words[1] == pin:
-            pin = None
-        elif not words[0].startswith("ANTENNA"):
-            raise SystemExit(f"check_pins: {source}:{number}: unread line in pin {pin}: {line.strip()}")
-    if "name" not in macro or "SIZE" not in macro or not pins:
-        raise SystemExit(f"check_pins: {source}: no macro, size or pins found")
-    size = re.fullmatch(r"([\d.]+) BY ([\d.]+)", macro["SIZE"])
-    if not size:
-        raise SystemExit(f"check_pins: {source}: unread size {macro['SIZE']}")
-    width, height = float(size.group(1)), float(size.group(2))
-    for name, record in pins.items():
-        if not record["shapes"]:
-            raise SystemExit(f"check_pins: {source}: pin {name} has no shape")
-        record["edge"], record["position"], record["width"] = place(record["shapes"], width, height, f"{source}: pin {name}")
-        record["layers"] = sorted({layer for layer, values in record["shapes"]})
-    return macro, pins
+        else:
+            where = f"a port of pin {pin}" if context == "port" else "OBS"
+            unread(source, number, f"cannot read in {where}: {line}")
+
+    # Check that the file was read to its end
+    last = len(text.splitlines())
+    if context != "top" or not ended:
+        inside = f"inside pin {pin}" if pin else f"inside {context}" if context != "top" else "without END LIBRARY"
+        unread(source, last, f"the file ends {inside}")
+    if macro["name"] is None or "SIZE" not in macro["values"] or not pins:
+        unread(source, last, "no macro, size or pins found by the end of the file")
+    size = macro["values"]["SIZE"]
+    if len(size) != 3 or size[1] != "BY" or not all(isinstance(value, decimal.Decimal) for value in (size[0], size[2])):
+        unread(source, macro["size_line"], f"cannot read the size {macro['text']['SIZE']}")
+    for record in pins.values():
+        record["edge"], record["position"] = place(record["shapes"], size[0], size[2])
+    return {"macro": macro, "pins": pins, "obs": obs or []}
 
 
-# Find the edge a pin touches, its place along it and its width across it
-# A supply strap touches no edge and is described by its strap width alone.
-def place(shapes, width, height, where):
+# Find the edge a pin touches and its place along it
+# Edge and order are only printed beside the exact comparison, so a shape on no edge or on a
+# corner is listed apart instead of stopping the check.
+def place(shapes, width, height):
     if len(shapes) > 1:
-        widths = {round(values[2] - values[0], 3) for layer, values in shapes}
-        if len(widths) != 1:
-            raise SystemExit(f"check_pins: {where}: straps of different widths {sorted(widths)}")
-        return "inside", None, widths.pop()
+        return "inside", None
     layer, (x0, y0, x1, y1) = shapes[0]
-    touches = {
-        "west": x0 == 0,
-        "east": abs(x1 - width) < 1e-6,
-        "south": y0 == 0,
-        "north": abs(y1 - height) < 1e-6,
-    }
+    touches = {"west": x0 == 0, "east": x1 == width, "south": y0 == 0, "north": y1 == height}
     edges = [edge for edge, touching in touches.items() if touching]
     if len(edges) != 1:
-        raise SystemExit(f"check_pins: {where}: shape ({x0} {y0}) ({x1} {y1}) touches {len(edges)} edges")
-    edge = edges[0]
-    if edge in ("west", "east"):
-        return edge, (y0 + y1) / 2, (round(y1 - y0, 3), round(x1 - x0, 3))
-    return edge, (x0 + x1) / 2, (round(x1 - x0, 3), round(y1 - y0, 3))
+        return "none", None
+    if edges[0] in ("west", "east"):
+        return edges[0], (y0 + y1) / 2
+    return edges[0], (x0 + x1) / 2
 
 
 def order(pins, edge):
     return [name for position, name in sorted((record["position"], name) for name, record in pins.items() if record["edge"] == edge)]
 
 
+def listed(names):
+    return ", ".join(names[:3]) + (f" and {len(names) - 3} more" if len(names) > 3 else "")
+
+
+def show(layer, values):
+    return f"{layer} ({' '.join(f'{value:f}' for value in values)})"
+
+
+# List the rectangles found on one side only
+def compare_shapes(label, built, released):
+    differences = []
+    built_count = collections.Counter(built)
+    released_count = collections.Counter(released)
+    for shape in sorted(set(built_count) | set(released_count)):
+        new, old = built_count[shape], released_count[shape]
+        if new == old:
+            continue
+        if old == 0:
+            differences.append(f"{label} {show(*shape)} is in the built abstract only")
+        elif new == 0:
+            differences.append(f"{label} {show(*shape)} is in the released abstract only")
+        else:
+            differences.append(f"{label} {show(*shape)} is given {new} times against {old}")
+    return differences
+
+
 def read_released(reference):
     if ":" in reference and not reference.startswith("/"):
-        print(f"check_pins: reading {reference} from the repository")
+        say(f"reading {reference} from the repository")
         shown = subprocess.run(["git", "show", reference], capture_output=True, text=True)
         if shown.returncode != 0:
-            raise SystemExit(f"check_pins: cannot read {reference}: {shown.stderr.strip()}")
+            raise SystemExit(f"check_pins: FAIL, cannot read {reference}: {shown.stderr.strip()}")
         return shown.stdout
+    say(f"reading {reference}")
     with open(reference) as file:
         return file.read()
 
 
+# Write the antenna figures side by side and summarize them
+def antenna_report(built, released, report_path):
+    names = sorted(name for name in set(built["pins"]) | set(released["pins"])
+                   if (built["pins"].get(name) or released["pins"][name]).get("USE") not in SUPPLY_USES)
+    rows = []
+    differing = []
+    lost = []
+    largest = {"built": None, "released": None}
+    for name in names:
+        new = built["pins"].get(name, {}).get("antenna", {})
+        old = released["pins"].get(name, {}).get("antenna", {})
+        if old and not new:
+            lost.append(name)
+        if new != old:
+            differing.append(name)
+        if not new and not old:
+            rows.append((name, "", "", "", "", "", "none"))
+        for key in sorted(set(new) | set(old)):
+            model, keyword, layer = key
+            if key not in old:
+                state = "built only"
+            elif key not in new:
+                state = "released only"
+            else:
+                state = "equal" if new[key][0] == old[key][0] else "differs"
+            rows.append((name, model, keyword, layer, new[key][1] if key in new else "", old[key][1] if key in old else "", state))
+        for side, figures in (("built", new), ("released", old)):
+            for (model, keyword, layer), (value, text) in figures.items():
+                if keyword == "ANTENNAMAXAREACAR" and (largest[side] is None or value > largest[side][0]):
+                    largest[side] = (value, f"{text} ({name}, {layer})")
+
+    if report_path:
+        with open(report_path, "w") as file:
+            file.write("pin\tmodel\tkeyword\tlayer\tbuilt\treleased\tstate\n")
+            for row in rows:
+                file.write("\t".join(field or "-" for field in row) + "\n")
+        say(f"wrote {len(rows)} antenna lines of {len(names)} signal pins to {report_path}")
+
+    lost_text = ""
+    if lost:
+        lost_text = f", {len(lost)} with no figures now that had some in the released abstract ({listed(lost)})"
+    largest_text = ", ".join(f"{side} {largest[side][1] if largest[side] else 'none'}" for side in ("built", "released"))
+    say(f"antenna figures differ on {len(differing)} of {len(names)} signal pins{lost_text}; "
+        f"largest ANTENNAMAXAREACAR {largest_text} (not judged)")
+
+
 def main():
-    if len(sys.argv) != 3:
-        raise SystemExit("usage: check_pins.py BUILT.lef REVISION:PATH|FILE")
-    built_path, reference = sys.argv[1], sys.argv[2]
-    with open(built_path) as file:
-        built = parse(file.read(), built_path)
-    released = parse(read_released(reference), reference)
+    parser = argparse.ArgumentParser(description="Compare an abstract with a released one.")
+    parser.add_argument("built", metavar="BUILT.lef")
+    parser.add_argument("reference", metavar="REVISION:PATH|FILE")
+    parser.add_argument("--no-obs", action="store_true", help="leave the obstructions out, for an abstract written before routing")
+    parser.add_argument("--antenna-report", metavar="FILE", help="write the antenna figures of both abstracts to FILE")
+    arguments = parser.parse_args()
 
-    # Compare the macro and each pin
-    failures = []
-    for key in sorted((set(built[0]) | set(released[0])) - {"SIZE"}):
-        if built[0].get(key) != released[0].get(key):
-            failures.append(f"macro {key}: {built[0].get(key)} against {released[0].get(key)}")
-    for name in sorted(set(built[1]) - set(released[1])):
-        failures.append(f"pin {name} is new")
-    for name in sorted(set(released[1]) - set(built[1])):
-        failures.append(f"pin {name} is missing")
-    for name in sorted(set(built[1]) & set(released[1])):
-        for key in ("DIRECTION", "USE", "SHAPE", "edge", "layers", "width"):
-            if built[1][name].get(key) != released[1][name].get(key):
-                failures.append(f"pin {name} {key.lower()}: {built[1][name].get(key)} against {released[1][name].get(key)}")
+    # Read both abstracts
+    say(f"reading {arguments.built}")
+    with open(arguments.built) as file:
+        built = parse(file.read(), arguments.built)
+    released = parse(read_released(arguments.reference), arguments.reference)
 
-    # Compare the order along each edge
+    # Compare the macro
+    differences = []
+    for key in MACRO_KEYS:
+        new, old = built["macro"]["values"].get(key), released["macro"]["values"].get(key)
+        if new != old:
+            differences.append(f"macro {key}: {built['macro']['text'].get(key)} against {released['macro']['text'].get(key)}")
+    if built["macro"]["name"] != released["macro"]["name"]:
+        differences.append(f"macro name: {built['macro']['name']} against {released['macro']['name']}")
+
+    # Compare every pin and its rectangles
+    for name in sorted(set(built["pins"]) - set(released["pins"])):
+        differences.append(f"pin {name} is new")
+    for name in sorted(set(released["pins"]) - set(built["pins"])):
+        differences.append(f"pin {name} is missing")
+    for name in sorted(set(built["pins"]) & set(released["pins"])):
+        new, old = built["pins"][name], released["pins"][name]
+        for key in PIN_KEYS + ("ports",):
+            if new.get(key) != old.get(key):
+                differences.append(f"pin {name} {key.lower()}: {new.get(key)} against {old.get(key)}")
+        differences += compare_shapes(f"pin {name}", new["shapes"], old["shapes"])
+
+    # Compare the obstructions
+    if arguments.no_obs:
+        say("OBS not compared (--no-obs), so the obstructions of this abstract are unchecked")
+    else:
+        differences += compare_shapes("OBS", built["obs"], released["obs"])
+
+    # Print the edges and the order along each as context
     counts = []
     for edge in ("west", "south", "east", "north"):
-        new, old = order(built[1], edge), order(released[1], edge)
-        counts.append(f"{len(new)} {edge}")
-        if new != old:
-            first = next((index for index, (a, b) in enumerate(zip(new, old)) if a != b), min(len(new), len(old)))
-            failures.append(f"{edge} edge order differs at place {first + 1}: "
-                            f"{' '.join(new[first:first + 3])} against {' '.join(old[first:first + 3])}")
+        counts.append(f"{len(order(built['pins'], edge))} {edge}")
+    straps = {name: len(record["shapes"]) for name, record in built["pins"].items() if record["edge"] == "inside"}
+    loose = sorted(name for name, record in built["pins"].items() if record["edge"] == "none")
+    say(f"{len(built['pins'])} pins in {arguments.built} ({', '.join(counts)}, "
+        f"supply straps {', '.join(f'{name} {count}' for name, count in sorted(straps.items())) or 'none'}"
+        f"{f', {len(loose)} on no single edge ({listed(loose)})' if loose else ''}), {len(released['pins'])} in {arguments.reference}")
+    say(f"size {built['macro']['text'].get('SIZE')} against {released['macro']['text'].get('SIZE')}")
+    for edge in ("west", "south", "east", "north"):
+        new, old = order(built["pins"], edge), order(released["pins"], edge)
+        if new == old:
+            say(f"{edge} edge order equal, {len(new)} pins")
+            continue
+        first = next((index for index, (a, b) in enumerate(zip(new, old)) if a != b), min(len(new), len(old)))
+        say(f"{edge} edge order differs at place {first + 1}: "
+            f"{' '.join(new[first:first + 3]) or 'no pin'} against {' '.join(old[first:first + 3]) or 'no pin'}")
 
-    straps = {name: len(record["shapes"]) for name, record in built[1].items() if record["edge"] == "inside"}
-    print(f"check_pins: {len(built[1])} pins in {built_path} ({', '.join(counts)}, "
-          f"supply straps {', '.join(f'{name} {count}' for name, count in sorted(straps.items()))}), "
-          f"{len(released[1])} in {reference}")
-    print(f"check_pins: size {built[0]['SIZE']} against {released[0]['SIZE']}")
-    for failure in failures[:20]:
-        print(f"check_pins: {failure}")
-    if failures:
-        print(f"check_pins: FAIL, {len(failures)} differences")
+    # Report the antenna figures, which are never judged
+    antenna_report(built, released, arguments.antenna_report)
+
+    # Judge
+    for difference in differences[:SHOWN]:
+        say(difference)
+    if len(differences) > SHOWN:
+        say(f"... and {len(differences) - SHOWN} more")
+    if differences:
+        say(f"FAIL, {len(differences)} difference{'s' if len(differences) > 1 else ''}")
         return 1
-    print("check_pins: PASS, every pin's name, direction, use, edge, layer and width and the order along each edge are equal")
+    rectangles = sum(len(record["shapes"]) for record in built["pins"].values())
+    obs_text = "OBS not compared" if arguments.no_obs else f"OBS ({len(built['obs'])} rectangles) equal"
+    say(f"PASS, macro, size and {len(built['pins'])} pins ({rectangles} rectangles) equal, {obs_text}")
     return 0
 
 

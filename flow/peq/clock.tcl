@@ -19,43 +19,17 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Split the clk sinks by side of the lower memory row
-# The tree builder clusters leaves by distance alone, so a leaf could gather registers on both
-# sides of the lower row and reach round its end, a buffer stage later than the rest. The sinks
-# of each side get a buffer of their own at their middle first, so that the builder builds each
-# side's leaves and branches from that side's sinks alone.
-source flow/lib/sides.tcl
-set clock_net [[$block findBTerm clk] getNet]
-foreach side {north south} {
-    set pins {}
-    set x 0.0
-    set y 0.0
-    foreach iterm [$clock_net getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || [memory_side $inst] ne $side} {
-            continue
-        }
-        lappend pins [$inst getName]/[[$iterm getMTerm] getName]
-        lassign [$inst getLocation] inst_x inst_y
-        set x [expr {$x + $inst_x / double($units)}]
-        set y [expr {$y + $inst_y / double($units)}]
-    }
-    set location [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
-    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $pins] -location $location \
-        -buffer_name clkbuf_side_$side -net_name clknet_side_$side
-    puts [format "Clock: %d clk sinks on the %s side of the lower memory row, side buffer at (%.0f, %.0f) um" \
-        [llength $pins] $side {*}$location]
-}
-detailed_placement
-
 # Build the clk and pclk trees
-# Clusters of 8 keep every clock net within the kit's fanout limit. A leaf spans at most 150 um,
-# because the sparse registers of the gated groups otherwise made leaves up to 740 um wide. The
-# buffer distance is left to the tree builder, because a fixed 150 um put a repeater every
-# 150 um on each branch and padded every other branch to match, which made the tree 22 to 25
-# levels deep.
+# Clusters of 8 keep every clock net within the kit's fanout limit. A leaf spans at most 130 um,
+# which is less than the lower memory row with its halos (138.78 um), so no leaf can take
+# registers from both sides of the row and reach round its end. Releases 3.0 and 4.0 parted the
+# sinks by side with a buffer for each side, taken out after the tree. At 6.51 ns the builder
+# copied the south buffer 14 times and hung the copies on three branches, which then drove up
+# to 38 loads once the copies were taken out (flow run 55). The buffer distance is left to the
+# tree builder, because a fixed 150 um put a repeater every 150 um on each branch and padded
+# every other branch to match, which made the tree 22 to 25 levels deep.
 clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
-    -sink_clustering_size 8 -sink_clustering_max_diameter 150
+    -sink_clustering_size 8 -sink_clustering_max_diameter 130
 report_cts -out_file $build/reports/4_1_cts.rpt
 
 # Tell the side of the lower memory row that a cell stands on
@@ -82,28 +56,6 @@ proc row_side {inst} {
     }
     expr {$y < $y0 ? "south" : ($y > $y1 ? "north" : "beside")}
 }
-
-# Join the two sides
-# The side buffers only part the sinks while the tree is built. Each would add a stage to every
-# register, 0.15 ns at the slow corner, so each is taken out and its side's tree hangs on the
-# branch that drove it.
-foreach inst [$block getInsts] {
-    if {![string match *clkbuf_side_* [$inst getName]]} {
-        continue
-    }
-    set output [[$inst findITerm X] getNet]
-    set input [[$inst findITerm A] getNet]
-    foreach iterm [$output getITerms] {
-        if {[$iterm getInst] ne $inst} {
-            $iterm disconnect
-            $iterm connect $input
-        }
-    }
-    puts "Clock: side buffer [$inst getName] taken out"
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-}
-detailed_placement
 
 # Lead the branches that cross the lower row through the middle passage
 # A tree buffer in the channel whose loads all lie south of the row, or the other way round,
@@ -136,10 +88,10 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
-# Even out the joined tree
-# The builder balanced the sides through their buffers, whose delays differ, so the side that
-# lost the faster buffer comes about 0.09 ns late. The tree is evened out once on its own, with
-# a skew aim well inside the budget, before the memory branch joins it.
+# Even out the tree
+# The builder leaves about 0.14 ns of skew on placement estimates (flow run 59), so the tree is
+# evened out once on its own, with a skew aim well inside the budget, before the memory branch
+# joins it. This took the skew to 0.095 ns.
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement

@@ -123,10 +123,16 @@ set middle_passage 40.0
 set channel_density 0.57
 set minimum_channel 80.0
 set sandwich_width [expr {2.0 * $macro_width + $middle_passage}]
+# From release 5.0 the channel is sized from release 4.0's engine area, held in the settings,
+# and not from this netlist's, so that a change of the engines keeps the lower memory row, the
+# pins beside the channel and the supply straps where release 4.0 has them. The netlist's own
+# figure is printed beside it.
 set engine_growth [expr {$measured_channel_area / $measured_engine_area}]
-set channel [expr {max($minimum_channel, $engine_area * $engine_growth / $channel_density / $sandwich_width + 2.0 * $halo)}]
-puts [format "Floorplan: engine cells %.0f um2, %.0f um2 once grown, ask for a channel of %.1f um" \
-    $engine_area [expr {$engine_area * $engine_growth}] $channel]
+set channel [expr {max($minimum_channel, $frozen_engine_area * $engine_growth / $channel_density / $sandwich_width + 2.0 * $halo)}]
+set asked_channel [expr {max($minimum_channel, $engine_area * $engine_growth / $channel_density / $sandwich_width + 2.0 * $halo)}]
+puts [format "Floorplan: engine cells %.0f um2, %.0f um2 once grown, would ask for a channel of %.1f um" \
+    $engine_area [expr {$engine_area * $engine_growth}] $asked_channel]
+puts [format "Floorplan: channel %.1f um from release 4.0's engine cells, %.0f um2" $channel $frozen_engine_area]
 
 # Place the memory sandwich in the north-west
 # The top row faces its pins south and the bottom row, mirrored, faces them north, so both

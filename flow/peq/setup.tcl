@@ -75,6 +75,9 @@ set measured_engine_area 200972.0
 set measured_channel_area 232229.0
 set frozen_rows 261
 set frozen_sites 3112
+# The channel between the memory rows is sized from the engines' cell area of release 4.0's
+# netlist (the release 3.0 RTL), held here so that later RTL keeps the 4.0 floorplan.
+set frozen_engine_area 200972.0
 
 # Placement
 # Repair under plain timing adds about 4% to the placed area, so global placement packs the
