@@ -15,7 +15,7 @@ PICTURE := openroad -exit
 export PEQ_BUILD := $(BUILD)
 
 .PHONY: all base base-netlist synth floorplan place timing cts grt route eco final gds views timing-final checks check-constraints \
-	check-floorplan check-fanout check-clocks check-clocks-fault report-regions report-added report-power-split report-spares report-spares-fault report-decap report-paths report-classes report-exceptions views-commit check-views check-pins check-pins-floorplan check-pins-fault report-congestion picture ci-flow signoff clean FORCE
+	check-floorplan check-fanout check-clocks check-clocks-fault report-regions report-added report-wire report-power-split report-spares report-spares-fault report-decap report-paths report-classes report-exceptions views-commit check-views check-pins check-pins-floorplan check-pins-fault report-congestion picture ci-flow signoff clean FORCE
 
 all: place timing checks picture
 
@@ -368,6 +368,11 @@ report-regions: $(BUILD)/$(CHECK_STAGE)
 report-added: $(BUILD)/6_final.odb
 	$(call run,report_added,env REPORT_STAGE=6_final.odb $(RUN_LAYOUT) scripts/report_added.tcl)
 	@grep -h '^report_added: total' $(LOGS)/report_added.log
+
+# Routed wire by unit and net class, with the engines' joins to the memories
+report-wire: $(BUILD)/6_final.odb
+	$(call run,report_wire,env REPORT_STAGE=6_final.odb $(RUN_LAYOUT) scripts/report_wire.tcl)
+	@grep -h '^report_wire: \(class \|engine\|total\)' $(LOGS)/report_wire.log
 
 # Workload power by group and unit, from sign-off's table of instances
 # The class list is written again first, so that it always matches the final layout.

@@ -57,6 +57,8 @@ puts -nonewline $messages
 set routed_nets ""
 set in_table 0
 set layer_overflow {}
+set layer_demand {}
+set layer_resource {}
 set table_total ""
 foreach line [split $messages \n] {
     regexp {GRT-0014\] Routed nets: ([0-9]+)} $line -> routed_nets
@@ -77,6 +79,8 @@ foreach line [split $messages \n] {
         set in_table 0
     } else {
         dict set layer_overflow $name $overflow
+        dict set layer_demand $name $demand
+        dict set layer_resource $name $resource
     }
 }
 if {$routed_nets eq ""} {
@@ -336,6 +340,7 @@ foreach entry $markers {
         fail "gcell $column $row has two $direction markers"
     }
     set seen($direction,$column,$row) $overflow
+    set marker_figures($direction,$column,$row) [list $capacity $usage $overflow]
     set region $region_of($column,$row)
     incr edges($region)
     incr tracks($region) $overflow
@@ -349,6 +354,576 @@ foreach entry $markers {
         set worst($region) [format "%s at (%.1f %.1f)" $direction \
             [um [expr {([$marker_box xMin] + [$marker_box xMax]) / 2.0}]] \
             [um [expr {([$marker_box yMin] + [$marker_box yMax]) / 2.0}]]]
+    }
+}
+
+# Write the router's routes
+# The routes that the update holds are those read back with the database. They are written
+# as segments from gcell to gcell, which give the usage of each layer on every edge.
+set segment_file $build/reports/${stem}_segments.txt
+file delete -force $segment_file
+write_global_route_segments $segment_file
+if {![file exists $segment_file]} {
+    fail "the router wrote no segments to $segment_file"
+}
+
+# Take the signal layers of the router's table
+set signal_layers {}
+foreach layer_object [$tech getLayers] {
+    set name [$layer_object getName]
+    if {[dict exists $layer_demand $name] && [dict get $layer_resource $name] > 0} {
+        lappend signal_layers $name
+        set layer_direction($name) [string tolower [$layer_object getDirection]]
+        set layer_of($name) $layer_object
+    }
+}
+if {[llength $signal_layers] == 0} {
+    fail "the router's table has no layer with capacity"
+}
+
+# Find the tracks that a net takes on each layer
+# A net with a non-default rule takes ceil((width + 2 spacing) / pitch) tracks of a layer,
+# and every other net one. The sums are held to the router's demand column below.
+proc track_cost {net layer_name} {
+    global layer_of cost_cache
+    if {[info exists cost_cache($net,$layer_name)]} {
+        return $cost_cache($net,$layer_name)
+    }
+    set cost 1
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+        set layer_rule [$rule getLayerRule $layer_of($layer_name)]
+        if {$layer_rule ne "NULL"} {
+            set pitch [$layer_of($layer_name) getPitch]
+            set cost [expr {int(ceil(double([$layer_rule getWidth] + 2 * [$layer_rule getSpacing]) / $pitch))}]
+        }
+    }
+    set cost_cache($net,$layer_name) $cost
+}
+
+# Tell the added buffers and inverters
+proc is_added_repeater {inst} {
+    global repeater_cache
+    if {[$inst getSourceType] ne "TIMING"} {
+        return 0
+    }
+    set name [[$inst getMaster] getName]
+    if {![info exists repeater_cache($name)]} {
+        set cell [get_lib_cells -quiet */$name]
+        set repeater_cache($name) [expr {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}]
+    }
+    return $repeater_cache($name)
+}
+
+# Walk back to the net in front of the added buffers
+proc tree_root {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![$driver isOutputSignal] || ![is_added_repeater [$driver getInst]]} {
+        return $net
+    }
+    foreach iterm [[$driver getInst] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            return [tree_root [$iterm getNet]]
+        }
+    }
+    return $net
+}
+
+# Collect the loads at the ends of a buffer tree
+# Clock, reset and scan pins are left out, since every unit shares those nets.
+proc tree_loads {net} {
+    set ends {}
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            lappend ends "port [$bterm getName]"
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[is_added_repeater $inst]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    set ends [concat $ends [tree_loads [$output getNet]]]
+                }
+            }
+        } elseif {[[$iterm getMTerm] getName] ni {RESET_B SCD SCE} && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+            lappend ends [$inst getName]
+        }
+    }
+    return $ends
+}
+
+# Mark the pass-through nets
+# A net belongs to the pass-through when the driver and every load of its buffer tree are
+# u_passthrough cells or rp_ ports.
+proc is_passthrough {net} {
+    global passthrough_cache
+    if {[$net getSigType] ne "SIGNAL"} {
+        return 0
+    }
+    set root [tree_root $net]
+    if {![info exists passthrough_cache($root)]} {
+        set ends [tree_loads $root]
+        set driver [$root getFirstOutput]
+        if {$driver ne "NULL" && [$driver isOutputSignal]} {
+            lappend ends [[$driver getInst] getName]
+        }
+        foreach bterm [$root getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                lappend ends "port [$bterm getName]"
+            }
+        }
+        set inside [expr {[llength $ends] > 0}]
+        foreach end $ends {
+            if {![regexp {^u_passthrough\.|^port rp_(in|out)_} $end]} {
+                set inside 0
+            }
+        }
+        set passthrough_cache($root) $inside
+    }
+    return $passthrough_cache($root)
+}
+
+# Count the routes' tracks on every gcell edge
+# Edge (column, row) of a horizontal layer joins a gcell to its east neighbour, and of a
+# vertical layer to its north neighbour, as in the router's own grid.
+puts "report_congestion: counting the tracks of the routes in $segment_file"
+set file [open $segment_file]
+set net_name ""
+set net_edges {}
+set segment_nets 0
+set passthrough_nets 0
+while {[gets $file line] >= 0} {
+    set fields [regexp -inline -all {\S+} $line]
+    if {$fields eq "("} {
+        continue
+    }
+    if {[llength $fields] == 1 && $fields ne ")"} {
+        set net_name [lindex $fields 0]
+        set net_edges {}
+        continue
+    }
+    if {$fields eq ")"} {
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} {
+            fail "$segment_file names a net $net_name that the database lacks"
+        }
+        set passthrough [is_passthrough $net]
+        incr segment_nets
+        incr passthrough_nets $passthrough
+        foreach edge $net_edges {
+            set cost [track_cost $net [lindex $edge 0]]
+            set key [join $edge ,]
+            incr edge_usage($key) $cost
+            if {$passthrough} {
+                incr edge_passthrough($key) $cost
+            }
+        }
+        continue
+    }
+    lassign $fields x1 y1 layer1 x2 y2 layer2
+    if {$layer1 ne $layer2 || ($x1 == $x2 && $y1 == $y2)} {
+        continue
+    }
+    if {![info exists layer_direction($layer1)]} {
+        fail "$net_name has a segment on $layer1, which carries no signals"
+    }
+    set column1 [lsearch -bisect -integer $grid_x $x1]
+    set column2 [lsearch -bisect -integer $grid_x $x2]
+    set row1 [lsearch -bisect -integer $grid_y $y1]
+    set row2 [lsearch -bisect -integer $grid_y $y2]
+    if {$row1 == $row2 && $layer_direction($layer1) eq "horizontal"} {
+        for {set column [expr {min($column1, $column2)}]} {$column < max($column1, $column2)} {incr column} {
+            set edge [list $layer1 $column $row1]
+            if {$edge ni $net_edges} {
+                lappend net_edges $edge
+            }
+        }
+    } elseif {$column1 == $column2 && $layer_direction($layer1) eq "vertical"} {
+        for {set row [expr {min($row1, $row2)}]} {$row < max($row1, $row2)} {incr row} {
+            set edge [list $layer1 $column1 $row]
+            if {$edge ni $net_edges} {
+                lappend net_edges $edge
+            }
+        }
+    } else {
+        fail "$net_name runs from ($x1 $y1) to ($x2 $y2) against the direction of $layer1"
+    }
+}
+close $file
+if {$segment_nets != $routed_nets} {
+    fail "$segment_file holds $segment_nets nets, the router routed $routed_nets"
+}
+puts "report_congestion: $segment_nets routed nets, $passthrough_nets of them in the pass-through"
+
+# Split every edge by layer
+# The router keeps each layer's tracks and usage per gcell in the database, where the usage
+# counts the tracks that its adjustments and the obstructions take as used. Capacity is
+# therefore the tracks less what the usage holds beyond the routes.
+foreach region $region_names {
+    foreach name $signal_layers {
+        set layer_capacity($region,$name) 0
+        set layer_usage($region,$name) 0
+        set layer_tracks($region,$name) 0
+        set layer_over_edges($region,$name) 0
+    }
+}
+foreach name $signal_layers {
+    set layer_usage_sum($name) 0
+    set layer_overflow_sum($name) 0
+    for {set column 0} {$column < $columns} {incr column} {
+        for {set row 0} {$row < $rows} {incr row} {
+            if {($layer_direction($name) eq "horizontal" && $column == $columns - 1)
+                || ($layer_direction($name) eq "vertical" && $row == $rows - 1)} {
+                continue
+            }
+            set tracks_here [expr {int([$grid getCapacity $layer_of($name) $column $row])}]
+            set stored [expr {int([$grid getUsage $layer_of($name) $column $row])}]
+            set key $name,$column,$row
+            set usage [expr {[info exists edge_usage($key)] ? $edge_usage($key) : 0}]
+            if {$stored < $usage} {
+                fail "the router holds $stored tracks of $name used at gcell $column $row, the routes take $usage"
+            }
+            set capacity [expr {$tracks_here - ($stored - $usage)}]
+            set overflow [expr {max(0, $usage - $capacity)}]
+            set raw_tracks($key) $tracks_here
+            set edge_capacity($key) $capacity
+            set region $region_of($column,$row)
+            incr layer_capacity($region,$name) $capacity
+            incr layer_usage($region,$name) $usage
+            incr layer_tracks($region,$name) $overflow
+            if {$overflow > 0} {
+                incr layer_over_edges($region,$name)
+            }
+            incr layer_usage_sum($name) $usage
+            incr layer_overflow_sum($name) $overflow
+        }
+    }
+}
+
+# Hold the layers to the router's table and markers
+# The router rounds the adjusted capacity of a direction apart from that of its layers, so a
+# marker's capacity may be one track off the sum of its layers.
+set rounded_markers 0
+foreach name $signal_layers {
+    if {$layer_usage_sum($name) != [dict get $layer_demand $name]} {
+        fail "the routes take $layer_usage_sum($name) tracks of $name, the router's demand is [dict get $layer_demand $name]"
+    }
+    if {$layer_overflow_sum($name) != [dict get $layer_overflow $name]} {
+        fail "the edges of $name overflow by $layer_overflow_sum($name) tracks, the router counts [dict get $layer_overflow $name]"
+    }
+}
+foreach key [array names marker_figures] {
+    lassign [split $key ,] direction column row
+    lassign $marker_figures($key) capacity usage overflow
+    set sums {0 0 0}
+    foreach name $signal_layers {
+        if {$layer_direction($name) ne $direction} {
+            continue
+        }
+        set edge_key $name,$column,$row
+        set layer_use [expr {[info exists edge_usage($edge_key)] ? $edge_usage($edge_key) : 0}]
+        lset sums 0 [expr {[lindex $sums 0] + $edge_capacity($edge_key)}]
+        lset sums 1 [expr {[lindex $sums 1] + $layer_use}]
+        lset sums 2 [expr {[lindex $sums 2] + max(0, $layer_use - $edge_capacity($edge_key))}]
+    }
+    if {[lrange $sums 1 2] ne [list $usage $overflow] || abs([lindex $sums 0] - $capacity) > 1} {
+        fail "the $direction marker at gcell $column $row reads capacity, usage and overflow $capacity $usage $overflow, its layers [join $sums { }]"
+    }
+    if {[lindex $sums 0] != $capacity} {
+        incr rounded_markers
+    }
+}
+puts "report_congestion: the layers match the router's demand and overflow and the usage and overflow of all [array size marker_figures] markers"
+puts "report_congestion: the capacity of $rounded_markers markers is one track off the sum of their layers"
+
+# Collect the grid's shapes on the signal layers
+# The memory grid puts its straps on the top signal layer, and the core grid's via stacks from
+# the Metal1 rails to TopMetal1 put a pad and a fill patch on every signal layer.
+foreach name $signal_layers {
+    set grid_shapes($name) {}
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] {
+            if {[$shape isVia]} {
+                foreach via_box [$shape getViaBoxes] {
+                    set name [[$via_box getTechLayer] getName]
+                    if {[info exists grid_shapes($name)]} {
+                        lappend grid_shapes($name) [list [$via_box xMin] [$via_box yMin] [$via_box xMax] [$via_box yMax]]
+                    }
+                }
+            } else {
+                set name [[$shape getTechLayer] getName]
+                if {[info exists grid_shapes($name)]} {
+                    lappend grid_shapes($name) [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                }
+            }
+        }
+    }
+}
+set top_layer [lindex $signal_layers end]
+if {[llength $grid_shapes($top_layer)] == 0} {
+    fail "the supply nets have no shape on $top_layer, so the grid was not read"
+}
+
+# Merge overlapping spans and boxes
+proc span_length {spans} {
+    set length 0
+    set end {}
+    foreach span [lsort -integer -index 0 $spans] {
+        lassign $span x0 x1
+        if {$end eq "" || $x0 > $end} {
+            incr length [expr {$x1 - $x0}]
+            set end $x1
+        } elseif {$x1 > $end} {
+            incr length [expr {$x1 - $end}]
+            set end $x1
+        }
+    }
+    return $length
+}
+
+proc union_area {boxes} {
+    set ys {}
+    foreach box $boxes {
+        lappend ys [lindex $box 1] [lindex $box 3]
+    }
+    set ys [lsort -integer -unique $ys]
+    set area 0
+    for {set i 0} {$i < [llength $ys] - 1} {incr i} {
+        set band_y0 [lindex $ys $i]
+        set band_y1 [lindex $ys $i+1]
+        set spans {}
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if {$y0 <= $band_y0 && $y1 >= $band_y1} {
+                lappend spans [list $x0 $x1]
+            }
+        }
+        incr area [expr {[span_length $spans] * ($band_y1 - $band_y0)}]
+    }
+    return $area
+}
+
+# Split the overflow of every layer against the grid and the pass-through
+# A track counts as cut in a gcell where a wire on it would touch a grid shape, within half a
+# wire width and the spacing. The capacity without the grid is the one that most edges with the
+# same count of tracks have where both gcells are clear of the grid and of the memories, which
+# is what the layer adjustment alone leaves. Clear edges with less count as held by other
+# obstructions (the memories, the pins). The overflow is then worked out again without the
+# grid, without the pass-through's wires and without both. The differences are the overflow
+# that each one causes, and the two may overlap.
+set split_figures {edges overflow usage passthrough capacity free held no_grid no_passthrough neither}
+foreach name $signal_layers {
+    set horizontal [expr {$layer_direction($name) eq "horizontal"}]
+    set track_grid [$block findTrackGrid $layer_of($name)]
+    if {$track_grid eq "NULL"} {
+        fail "$name has no tracks"
+    }
+    set track_lines [lsort -integer [expr {$horizontal ? [$track_grid getGridY] : [$track_grid getGridX]}]]
+    set along_lines [expr {$horizontal ? $grid_x : $grid_y}]
+    set across_lines [expr {$horizontal ? $grid_y : $grid_x}]
+    set along_count [expr {$horizontal ? $columns : $rows}]
+    set across_count [expr {$horizontal ? $rows : $columns}]
+    set reach [expr {[$layer_of($name) getWidth] / 2 + [$layer_of($name) getSpacing]}]
+    array unset shape_cells
+    array unset cut
+    array unset shape_boxes
+
+    # Place the shapes on the gcells and tracks
+    foreach shape $grid_shapes($name) {
+        lassign $shape x0 y0 x1 y1
+        lassign [expr {$horizontal ? [list $x0 $x1 $y0 $y1] : [list $y0 $y1 $x0 $x1]}] along0 along1 across0 across1
+        set first_along [expr {max(0, [lsearch -bisect -integer $along_lines $along0])}]
+        set last_along [expr {min($along_count - 1, [lsearch -bisect -integer $along_lines [expr {$along1 - 1}]])}]
+        set first_across [expr {max(0, [lsearch -bisect -integer $across_lines [expr {$across0 - $reach}]])}]
+        set last_across [expr {min($across_count - 1, [lsearch -bisect -integer $across_lines [expr {$across1 + $reach - 1}]])}]
+        set first_track [expr {[lsearch -bisect -integer $track_lines [expr {$across0 - $reach}]] + 1}]
+        for {set along $first_along} {$along <= $last_along} {incr along} {
+            for {set across $first_across} {$across <= $last_across} {incr across} {
+                set cell [expr {$horizontal ? "$along,$across" : "$across,$along"}]
+                set shape_cells($cell) 1
+                set cell_across0 [expr {max($across0, [lindex $across_lines $across])}]
+                set cell_across1 [expr {min($across1, [lindex $across_lines $across+1])}]
+                if {$cell_across0 < $cell_across1} {
+                    lappend shape_boxes($cell) [list [expr {max($along0, [lindex $along_lines $along])}] $cell_across0 \
+                        [expr {min($along1, [lindex $along_lines $along+1])}] $cell_across1]
+                }
+            }
+            for {set track $first_track} {$track < [llength $track_lines] && [lindex $track_lines $track] < $across1 + $reach} {incr track} {
+                set cut($along,$track) 1
+            }
+        }
+    }
+
+    # Sum the shapes of every region
+    foreach region $region_names {
+        set cut_tracks($region,$name) 0
+        set gcell_tracks($region,$name) 0
+        set strap_area($region,$name) 0.0
+    }
+    foreach key [array names cut] {
+        lassign [split $key ,] along track
+        set across [lsearch -bisect -integer $across_lines [lindex $track_lines $track]]
+        if {$across < 0 || $across >= $across_count} {
+            continue
+        }
+        incr cut_tracks([expr {$horizontal ? $region_of($along,$across) : $region_of($across,$along)}],$name)
+    }
+    foreach key [array names shape_boxes] {
+        set region $region_of($key)
+        set strap_area($region,$name) [expr {$strap_area($region,$name) + [um [um [union_area $shape_boxes($key)]]]}]
+    }
+    for {set across 0} {$across < $across_count} {incr across} {
+        set cell_tracks [expr {[lsearch -bisect -integer $track_lines [expr {[lindex $across_lines $across+1] - 1}]] \
+            - [lsearch -bisect -integer $track_lines [expr {[lindex $across_lines $across] - 1}]]}]
+        for {set along 0} {$along < $along_count} {incr along} {
+            incr gcell_tracks([expr {$horizontal ? $region_of($along,$across) : $region_of($across,$along)}],$name) $cell_tracks
+        }
+    }
+
+    # Find the capacity without the grid
+    array unset clear_counts
+    foreach key [array names edge_capacity $name,*] {
+        lassign [split $key ,] - column row
+        set neighbour [expr {$horizontal ? "[expr {$column + 1}],$row" : "$column,[expr {$row + 1}]"}]
+        if {$region_of($column,$row) ne "memories" && ![info exists shape_cells($column,$row)]
+            && ![info exists shape_cells($neighbour)]} {
+            dict incr clear_counts($raw_tracks($key)) $edge_capacity($key)
+        }
+    }
+    array unset free_capacity
+    foreach tracks_here [array names clear_counts] {
+        set ranked [lsort -stride 2 -index 0 -integer -decreasing $clear_counts($tracks_here)]
+        set free_capacity($tracks_here) [lindex [lsort -stride 2 -index 1 -integer -decreasing $ranked] 0]
+    }
+
+    # Work the overflow out again
+    foreach region $region_names {
+        foreach figure $split_figures {
+            set split($region,$name,$figure) 0
+        }
+    }
+    foreach key [array names edge_capacity $name,*] {
+        lassign [split $key ,] - column row
+        set neighbour [expr {$horizontal ? "[expr {$column + 1}],$row" : "$column,[expr {$row + 1}]"}]
+        set usage [expr {[info exists edge_usage($key)] ? $edge_usage($key) : 0}]
+        set own [expr {[info exists edge_passthrough($key)] ? $edge_passthrough($key) : 0}]
+        set capacity $edge_capacity($key)
+        set region $region_of($column,$row)
+        if {[info exists free_capacity($raw_tracks($key))]} {
+            set best $free_capacity($raw_tracks($key))
+        } else {
+            set best $capacity
+            incr unmatched($name,$region)
+        }
+        if {[info exists shape_cells($column,$row)] || [info exists shape_cells($neighbour)]} {
+            set free [expr {max($capacity, $best)}]
+        } else {
+            set free $capacity
+            incr split($region,$name,held) [expr {max(0, $best - $capacity)}]
+        }
+        incr split($region,$name,edges)
+        incr split($region,$name,usage) $usage
+        incr split($region,$name,passthrough) $own
+        incr split($region,$name,capacity) $capacity
+        incr split($region,$name,free) $free
+        incr split($region,$name,overflow) [expr {max(0, $usage - $capacity)}]
+        incr split($region,$name,no_grid) [expr {max(0, $usage - $free)}]
+        incr split($region,$name,no_passthrough) [expr {max(0, $usage - $own - $capacity)}]
+        incr split($region,$name,neither) [expr {max(0, $usage - $own - $free)}]
+    }
+}
+
+# Print the layers of every region
+set unmatched_text {}
+foreach key [lsort [array names unmatched]] {
+    lassign [split $key ,] name region
+    lappend unmatched_text "$unmatched($key) $name edges in $region"
+}
+set layer_lines {}
+lappend layer_lines "Overflow by layer"
+lappend layer_lines ""
+lappend layer_lines "Each layer's edges are counted alone here, so an edge overflows when its own usage exceeds its"
+lappend layer_lines "own capacity. Usage is the tracks of the router's routes, non-default rules included, and"
+lappend layer_lines "capacity the tracks that the router leaves after its layer adjustments and the obstructions."
+lappend layer_lines "The layers add up to the router's demand and overflow, and to every marker."
+lappend layer_lines ""
+set header [format "%-15s" ""]
+set labels [format "%-15s" region]
+foreach name $signal_layers {
+    append header [format " %-34s" $name]
+    append labels [format " %6s %5s %8s %7s %4s" over edges usage cap use%]
+}
+lappend layer_lines $header $labels
+foreach region [concat $region_names total] {
+    set line [format "%-15s" $region]
+    foreach name $signal_layers {
+        set figures {0 0 0 0}
+        foreach part [expr {$region eq "total" ? $region_names : [list $region]}] {
+            set figures [lmap sum $figures value [list $layer_tracks($part,$name) $layer_over_edges($part,$name) \
+                $layer_usage($part,$name) $layer_capacity($part,$name)] {expr {$sum + $value}}]
+        }
+        lassign $figures overflow over_edges usage capacity
+        append line [format " %6d %5d %8d %7d %3.0f%%" $overflow $over_edges $usage $capacity \
+            [expr {$capacity > 0 ? 100.0 * $usage / $capacity : 0.0}]]
+    }
+    lappend layer_lines $line
+}
+set resource_text {}
+foreach name $signal_layers {
+    set capacity 0
+    foreach region $region_names {
+        incr capacity $layer_capacity($region,$name)
+    }
+    lappend resource_text "$name $capacity of [dict get $layer_resource $name]"
+}
+lappend layer_lines ""
+lappend layer_lines "Capacity against the router's resource column: [join $resource_text {, }]."
+lappend layer_lines ""
+
+lappend layer_lines "Overflow against the grid and the pass-through"
+lappend layer_lines ""
+lappend layer_lines "The grid's shapes are the supply nets' wires and via pads on the layer, and cut gives the share of"
+lappend layer_lines "the region's gcell tracks that they touch. Free is the capacity without the grid, and held the"
+lappend layer_lines "capacity that other obstructions take on edges clear of the grid. The last three columns give"
+lappend layer_lines "the overflow left without the grid, without the pass-through's wires on the layer, and without"
+lappend layer_lines "both. An edge whose count of tracks no clear edge shares keeps its capacity without the grid."
+if {[llength $unmatched_text] > 0} {
+    lappend layer_lines "Such edges: [join $unmatched_text {, }]."
+}
+lappend layer_lines ""
+lappend layer_lines [format "%-15s %-7s %6s %9s %6s %8s %7s %7s %8s %7s %6s %8s %8s %8s" region layer edges "area um2" \
+    "cut" overflow usage "p-thru" capacity free held "no grid" "no p-th" neither]
+foreach region $region_names {
+    foreach name $signal_layers {
+        set cut_share [expr {$gcell_tracks($region,$name) > 0 ? 100.0 * $cut_tracks($region,$name) / $gcell_tracks($region,$name) : 0.0}]
+        lappend layer_lines [format "%-15s %-7s %6d %9.0f %5.1f%% %8d %7d %7d %8d %7d %6d %8d %8d %8d" $region $name \
+            $split($region,$name,edges) $strap_area($region,$name) $cut_share $split($region,$name,overflow) \
+            $split($region,$name,usage) $split($region,$name,passthrough) $split($region,$name,capacity) \
+            $split($region,$name,free) $split($region,$name,held) $split($region,$name,no_grid) \
+            $split($region,$name,no_passthrough) $split($region,$name,neither)]
+    }
+}
+foreach line $layer_lines {
+    puts "report_congestion: $line"
+}
+foreach region {corridor register_column} {
+    foreach name $signal_layers {
+        set grid_part [expr {$split($region,$name,overflow) - $split($region,$name,no_grid)}]
+        set own_part [expr {$split($region,$name,overflow) - $split($region,$name,no_passthrough)}]
+        puts [format "report_congestion: %s %s: %d overflow tracks, %d of them caused by the grid (%d of %d tracks of capacity, %.1f%% of the gcell tracks cut), %d by the pass-through's own wires (%d of %d tracks used), %d left without both" \
+            $region $name $split($region,$name,overflow) $grid_part \
+            [expr {$split($region,$name,free) - $split($region,$name,capacity)}] $split($region,$name,free) \
+            [expr {$gcell_tracks($region,$name) > 0 ? 100.0 * $cut_tracks($region,$name) / $gcell_tracks($region,$name) : 0.0}] \
+            $own_part $split($region,$name,passthrough) $split($region,$name,usage) $split($region,$name,neither)]
     }
 }
 
@@ -394,6 +969,8 @@ foreach line $lines {
 # Write the table and the gcells for the picture
 set file [open $report_file w]
 puts $file [join $lines \n]
+puts $file ""
+puts $file [join $layer_lines \n]
 close $file
 set file [open $gcell_file w]
 puts $file [join {kind name x0 y0 x1 y1 horizontal vertical} \t]
