@@ -381,6 +381,43 @@ report-power-split: report-added
 	  $(BUILD)/reports/added_cells.tsv $(BUILD)/reports/power_split.rpt)
 	@grep -h '^report_power_split: total' $(LOGS)/report_power_split.log
 
+# Workload power of the final layout from the flow
+# The testbench's workload runs on the RTL in Verilator with its activity dumped as SAIF over
+# the whole run, the window that sign-off's power check counts. The final layout is then read
+# at the typical corner with extracted wires and the core clock at POWER_PERIOD, and the
+# report names the figure a flow figure. It is not sign-off's figure, which comes from a
+# simulation of the final netlist.
+POWER_BUILD := build/power-flow
+POWER_PERIOD ?= $(patsubst +period_ns=%,%,$(SIM_PERIOD))
+POWER_THREADS := 4
+POWER_TRACE := tests/activity/peq_power_trace.sv
+POWER_BINARY := $(POWER_BUILD)/verilator/Vpeq_tb
+POWER_SAIF := $(POWER_BUILD)/workload_$(POWER_PERIOD).saif
+
+.PHONY: report-power-flow
+
+$(POWER_BINARY): $(SIM_FILES) $(POWER_TRACE) tb/files.f
+	@mkdir -p $(@D)
+	@echo "report-power-flow: building $@"
+	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --x-initial unique --x-assign unique +define+FUNCTIONAL --trace-saif --trace-underscore \
+	  --top-module peq_tb -j $(POWER_THREADS) --Mdir $(@D) $(SIM_FILES) $(POWER_TRACE) > $(POWER_BUILD)/build.log 2>&1 \
+	  || { tail -n 30 $(POWER_BUILD)/build.log; echo "report-power-flow: FAIL, no build"; exit 1; }
+
+report-power-flow: $(POWER_BINARY) $(BUILD)/6_final.odb
+	@echo "report-power-flow: workload at clk $(POWER_PERIOD) ns, activity over the whole run"
+	@log=$(POWER_BUILD)/workload_$(POWER_PERIOD).log; \
+	rm -f $(POWER_SAIF); code=0; \
+	timeout 120 $(POWER_BINARY) +power_trace=$(POWER_SAIF) +test=workload +seed=1 +period_ns=$(POWER_PERIOD) > $$log 2>&1 || code=$$?; \
+	if [ $$code -ne 0 ]; then echo "report-power-flow: FAIL, the workload exited with $$code (see $$log)"; exit 1; fi; \
+	$(call sim_verdict,$$log,report-power-flow workload); \
+	test -s $(POWER_SAIF) || { echo "report-power-flow: FAIL, no $(POWER_SAIF)"; exit 1; }
+	@log=$(POWER_BUILD)/report_power_flow_$(POWER_PERIOD).log; \
+	env REPORT_STAGE=6_final.odb POWER_SAIF=$(POWER_SAIF) POWER_PERIOD=$(POWER_PERIOD) POWER_THREADS=$(POWER_THREADS) \
+	  $(RUN_LAYOUT) scripts/report_power_flow.tcl > $$log 2>&1 \
+	  || { tail -n 20 $$log; echo "report-power-flow: FAIL, see $$log"; exit 1; }; \
+	grep -h '^report_power_flow:' $$log
+
 # Decoupling capacitance of the final layout
 report-decap: $(BUILD)/6_final.def
 	scripts/decap_capacitance.sh
