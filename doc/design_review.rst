@@ -10,8 +10,10 @@ column names the bench run or flow run that covers each row. Rows R14 to R16
 were added for release 2.0, which raised TAPS from 7 to 8, rows R17 to R21
 for release 2.1, which added spare cells, rows R22 to R28 for release 2.2,
 which adds a clip flag in metal, rows R29 to R36 for release 3.0, a new
-layout of the 2.2 function, and rows R37 to R45 for release 4.0, the 3.0
-function on a smaller outline.
+layout of the 2.2 function, rows R37 to R45 for release 4.0, the 3.0
+function on a smaller outline, and rows R46 to R60 for release 5.0, the
+614.4 MS/s grade at 6.51 ns on the 4.0 floorplan. Rows R46 to R49 come from
+the review of the 5.0 plan.
 
 .. list-table::
    :header-rows: 1
@@ -535,6 +537,172 @@ function on a smaller outline.
      - a5e0b95's own checkout rebuilt 1e838eb6; ``make base`` lays out the
        4.0 base and checks 777453f8.
      - the a5e0b95 rebuild and ``make base`` (runs record "Release 4.0")
+   * - R46
+     - A drop-in abstract cannot survive a floorplan that sizes its channel
+       from the engines' netlist.
+     - An engine change of about +2,000 or -290 um2 moves the lower memory
+       row by one 3.78 um row, and with it 48 ``fb_in`` pins, 41 ``tx_out``
+       pins and a supply strap. The 6.51 ns netlist alone would have asked
+       for a 353.5 um channel against 350.4 um.
+     - high
+     - The channel is sized from the 4.0 engine area held in the settings
+       (200,972 um2); every other floorplan figure comes from the fixed
+       outline and the memories. ``make check-pins`` compares size, every
+       pin rectangle, signal and supply, and the obstructions with the 4.0
+       abstract, on the floorplan in CI and on the final abstract.
+     - ``make check-pins-floorplan`` in CI and ``make check-pins`` in
+       sign-off run 22's ``make signoff``: 431 pins, 506 rectangles and 6
+       obstructions equal; ``make check-pins-fault`` fails on a pin moved
+       by one track
+   * - R47
+     - The area and power left inside the fixed outline cannot pay for a
+       register-heavy timing fix.
+     - 505,000 - 496,567 = 8,433 um2 and about 0.83 mW over 4.0's power
+       scaled to 6.51 ns; a carry-save accumulator needs about 11,000 um2 of
+       scan flops.
+     - high
+     - No RTL idea was needed. Synthesis for 6.51 ns grew the netlist by
+       1,762 um2 and the final layout by 3,420 um2 to 499,987 um2, and the
+       workload power is 45.785 mW, 0.29 mW under 4.0's scaled figure.
+     - flow runs 55 and 59 (runs record "Release 5.0"); sign-off run 22
+       (goals)
+   * - R48
+     - Meeting the memory read by a wider SRAM advance would break the 1.4 ns
+       mean insertion delay.
+     - At 6.51 ns the 4.0 read path would keep about +0.026 ns, and +0.1 ns
+       needs an advance of 0.64 ns or more.
+     - medium
+     - The band (0.50 to 0.60 ns) and the 1.4 ns mean stay. The read path
+       keeps +0.41 ns at 6.51 ns with the read registers in their strips
+       beside the macro outputs and their clock 0.42 to 0.48 ns after the
+       macro's. No band moved, so no planted layout was needed.
+     - ``make check-clocks`` in sign-off run 22's ``make signoff``: advance
+       0.556 to 0.564 ns, mean 1.319 ns; ``make report-classes``
+   * - R49
+     - The same abstract cannot hold its antenna figures, which come from
+       the rebuilt port buffers and wires, and the 4.0 integration notes said
+       the abstract carries none.
+     - ``clk`` carries an antenna gate area on Metal5 in the 4.0 abstract;
+       every signal pin's figures differ in 5.0.
+     - medium
+     - The drop-in is the size, the pin and supply shapes and the
+       obstructions. ``make check-pins`` writes every antenna figure beside
+       4.0's without judging it, and the integration notes name the
+       keywords, the largest ratio and the need to rerun the chip's antenna
+       check.
+     - ``antenna_pins.tsv`` of ``make check-pins``; the integration notes,
+       Antenna rules
+   * - R50
+     - The core period stood in five places in two constraint files, two of
+       them as half a period.
+     - A new grade changed in one file and not the other leaves a crossing
+       or scan bound at the old period.
+     - medium
+     - ``constraints/peq_period.tcl`` holds the period, and both modes read
+       it; every bound derived from it follows.
+     - ``make report-exceptions`` and ``make report-paths`` name the bounds
+       at 6.51 ns; sign-off's sdc and exceptions checks in run 22
+   * - R51
+     - The shift constraints did not say what that mode times, nor why its
+       crossing bound is the functional period.
+     - A reader could take the shift crossing bound for a leftover.
+     - low
+     - The shift SDC and the specification (Clocks and resets) now state
+       that the scan enable selects the scan input, that the D paths are
+       timed at 40 ns though not captured, and that the crossings keep the
+       functional bound so that shift cannot pass what func fails.
+     - sign-off run 22: shift setup +0.596 ns on the same crossing as func
+   * - R52
+     - The three worst classes of 4.0 were expected to sit near zero at
+       6.51 ns.
+     - 4.0's +0.443, +0.456 and +0.449 ns at 6.94 ns less 0.43 ns.
+     - medium
+     - Synthesis for 6.51 ns rebuilt the accumulators and products faster.
+       The classes were recorded at placement, global route and the routed
+       layout on the unchanged design (flow run 55) and after the clock fix
+       (flow run 59), each with its cells, wire and clock share. The worst
+       routed class is +0.337 ns on the flow's extraction, so no RTL changed.
+     - ``make report-classes`` on flow runs 55 and 59 (runs record "Release
+       5.0")
+   * - R53
+     - The side buffers of the clock stage broke the fanout limit at
+       6.51 ns.
+     - The builder copied the south side buffer 14 times; taking the copies
+       out left three leaf buffers driving 35 to 38 loads, the mean insertion
+       at 1.454 ns and the skew at 0.255 ns (flow run 55).
+     - high
+     - The side buffers are gone. Leaves span at most 130 um, less than the
+       lower row and its halos (138.78 um), so none can cross it. Mean
+       1.319 ns, skew 0.149 ns.
+     - sign-off's electrical and clocks checks and ``make check-clocks`` in
+       run 22; sign-off ``--only`` on flow run 55 failed three fanout items
+   * - R54
+     - The layout must be built as 4.0 was and leave the next metal-only
+       change a start, while 4.0 still rebuilds.
+     - The base check named the 4.0 MD5.
+     - medium
+     - Spares inserted afresh (618, none used, 93.0 and 94.4 um reach), the
+       timing ECO stage, 0 router violations, 53.2% utilization; ``make
+       base`` checks 8669934d; 9baa3e6's own checkout rebuilt 777453f8.
+     - ``make report-spares``, ``make check-floorplan`` and sign-off in run
+       22; ``make base``; the 9baa3e6 rebuild (runs record "Release 5.0")
+   * - R55
+     - Every target of the specification must hold at 6.51 ns, with 4.0's
+       figure beside it.
+     - A grade that met setup but lost hold, a budget or a goal would not
+       serve the chip.
+     - medium
+     - All targets met; the README's table gives 5.0 beside 4.0.
+     - sign-off run 22 and its project checks
+   * - R56
+     - Several records in ``runs/`` described earlier layouts without saying
+       so.
+     - The README sends the reader to ``runs/``, where the worst paths were
+       those of release 1.0.
+     - low
+     - Every record opens with the release and run that it describes; the
+       worst paths, exceptions, clock tree and views records are renewed on
+       the 5.0 layout.
+     - ``runs/``
+   * - R57
+     - 4.0's power rose 0.48 mW over 3.0 with 4% more wire, and the cause
+       was not traced.
+     - The engines changed sides in the channel between 3.0 and 4.0.
+     - low
+     - ``make report-wire`` splits the wire by class and unit. In 4.0 the
+       estimator stood west though 203 of its 245 memory nets go to the
+       feedback memories in the east, and scan, memory and in-unit wire grew
+       most. In 5.0 every engine stands on the side of its data, and the
+       wire is back to 2,608,090 um.
+     - ``make report-wire`` on flow runs 49, 54 and 59
+   * - R58
+     - Three ``clk`` leaves of 4.0 were wider than the builder's 150 um.
+     - The south one spanned 258.4 um across a filter bank.
+     - low
+     - In 5.0 six leaves exceed the new 130 um setting by Manhattan width,
+       two of them 150 um. ``make check-clocks`` lists each with its
+       straight-line width and its registers' arrival spread, at most
+       0.002 ns, so none is split.
+     - ``make check-clocks`` in sign-off run 22's ``make signoff``
+   * - R59
+     - The register column and corridor carried 587 overflow tracks in 4.0,
+       and how much was the pass-through's Metal5 beside the grid's was not
+       traced.
+     - Overflow was only known by direction.
+     - low
+     - ``make report-congestion`` splits it by layer. In 4.0 and 5.0 none of
+       it is on Metal5; it is on Metal2 and Metal4, where the grid's via
+       stacks take a third of the corridor's tracks and the pass-through
+       uses most of the rest. 5.0 has 205 and 163 tracks there, 544 in all.
+     - ``make report-congestion`` on flow runs 49, 54 and 59
+   * - R60
+     - The integration notes said the abstract carries no antenna figures.
+     - The 4.0 abstract carries gate, diffusion, partial metal and cut areas
+       and the maximum ratios on its pins.
+     - low
+     - The notes now describe the figures from the abstract itself (see
+       R49).
+     - the integration notes, Antenna rules
 
 Minor note. Register bit x(3,0), the newest sample of a word, feeds four
 operand copies (x(0,1), x(1,2), x(2,3) and x(3,4)) and not two, as the plan

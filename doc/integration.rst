@@ -29,6 +29,15 @@ Outline
    * - Free for the chip
      - TopMetal2 over the whole block
 
+Release 5.0, the 614.4 MS/s grade, is a drop-in replacement for release 4.0.
+Its abstract has the outline, every signal and supply pin shape and the
+obstructions of the 4.0 abstract, rectangle for rectangle (``make check-pins``
+against commit 9baa3e6), so you can place it where 4.0 stands. What is new is
+its Liberty models, its SDC and the antenna figures on its pins (see Antenna
+rules). Every mask is new, so the chip's DRC, LVS and antenna checks must run
+again on the merged layout. Release 5.0 also serves at 144 MHz (see Clocks and
+resets).
+
 Release 4.0 is 28.32 um narrower and 18.90 um lower than releases 1.0 to
 3.0, so it is not a drop-in replacement for them: place it from the new LEF.
 The four copies of the chip give up 0.231 mm2 between them.
@@ -43,10 +52,11 @@ Pins
 
 Signal pins sit on the die edge. Pins on the west and east edges are Metal3
 shapes of 0.72 x 0.20 um, and pins on the north and south edges are Metal2
-shapes of 0.20 x 0.72 um. Their exact places are in the LEF. Release 4.0 keeps
-every pin's name, edge, layer, width and order along its edge, and moves them
-all to the new outline (``make check-pins`` against the 3.0 abstract). The
-spans below are those of 4.0, with 3.0's in brackets.
+shapes of 0.20 x 0.72 um. Their exact places are in the LEF. Releases 4.0 and
+5.0 have the same pins in the same places. Release 4.0 kept every pin's name,
+edge, layer, width and order along its edge of release 3.0, and moved them
+all to the new outline. The spans below are those of 4.0 and 5.0, with 3.0's
+in brackets.
 
 .. list-table::
    :header-rows: 1
@@ -101,8 +111,9 @@ Clocks and resets
      - Function
      - Requirement
    * - ``clk``
-     - core clock, the 576 MS/s sample clock divided by four
-     - 144 MHz (6.94 ns), driven like ``sg13g2_buf_8``
+     - core clock, the sample clock divided by four
+     - 153.6 MHz (6.51 ns) at 614.4 MS/s, or 144 MHz (6.94 ns) at 576 MS/s,
+       driven like ``sg13g2_buf_8``
    * - ``pclk``
      - APB clock, asynchronous to ``clk``
      - 40 MHz (25 ns), driven like ``sg13g2_buf_8``
@@ -112,6 +123,16 @@ Clocks and resets
    * - ``presetn``
      - APB reset, active low
      - asserted asynchronously, held low for at least 200 ns
+
+Release 5.0 is signed off with ``clk`` at 6.51 ns. You can run it at
+144 MHz as well, as on a 576 MS/s product: every setup check then has 0.43 ns
+more room, the port budgets are in ns and stay as they are, and hold, the
+clock tree and the physical checks do not depend on the period. In the
+delivered SDCs, set the ``clk`` period of ``func`` and the crossing bounds
+between ``clk`` and ``pclk`` of both modes to 6.94 ns and the two scan port
+bounds of ``func`` to 3.47 ns, which
+is what the block's own constraints give from one period figure, and time the
+chip with the same Liberty models. The power at 144 MHz is lower (see Power).
 
 Both resets are released synchronously inside the block, so you may release
 them at any time. The 200 ns minimum is 8 ``pclk`` periods, and it covers the
@@ -133,12 +154,17 @@ clocks early on purpose, and the maximum is that of the registers.
      - Slow, maximum
      - Fast, minimum
      - Fast, maximum
-   * - ``clk``
+   * - ``clk``, release 5.0
+     - 0.63 ns
+     - 1.26 ns
+     - 0.26 ns
+     - 0.58 ns
+   * - ``clk``, release 4.0
      - 0.65 ns
      - 1.32 ns
      - 0.28 ns
      - 0.58 ns
-   * - ``pclk``
+   * - ``pclk``, release 5.0
      - 0.37 ns
      - 0.39 ns
      - 0.17 ns
@@ -146,10 +172,15 @@ clocks early on purpose, and the maximum is that of the registers.
 
 Balance the ``clk`` pin of each instance as a sink with the maximum figure,
 so that the block's registers are clocked together with the chip's. The
-block's own registers spread over 0.20 ns at slow and 0.08 ns at fast around
-their mean of 1.35 ns and 0.57 ns (``make check-clocks`` on flow run 54).
-Release 3.0 had 0.58 and 1.22 ns at slow and 0.26 and 0.56 ns at fast on
-``clk``, so rebalance both pins when you move from 3.0 to 4.0.
+block's own registers spread over 0.15 ns at slow and 0.09 ns at fast around
+their mean of 1.32 ns and 0.57 ns (``make check-clocks`` on flow run 59).
+Release 5.0's ``clk`` insertion at slow is 0.06 ns shorter than 4.0's at the
+maximum and 0.03 ns at the minimum; the fast figures differ by 0.02 ns or
+less. A chip that balanced its clock on the 4.0 figure clocks the 5.0
+registers 0.06 ns early at slow, so rebalance the ``clk`` pin when you move
+from 4.0 to 5.0, or keep that 0.06 ns against your own port timing. The
+``pclk`` figures are unchanged. Release 3.0 had 0.58 and 1.22 ns at slow and
+0.26 and 0.56 ns at fast on ``clk``.
 
 Port timing
 -----------
@@ -168,34 +199,35 @@ with every port except the clocks driven like ``sg13g2_buf_2`` and loaded with
    * - Ports
      - Direction
      - Budget outside in ``func`` (ns)
-     - Left inside (ns)
+     - Left inside at 6.51 ns (at 6.94 ns)
    * - ``tx_in_data``, ``tx_in_valid``
      - in
      - 2.8
-     - 3.93
+     - 3.50 (3.93)
    * - ``fb_in_data``
      - in
      - 3.1
-     - 3.63
+     - 3.20 (3.63)
    * - ``tx_out_data``, ``tx_out_valid``
      - out
      - 3.5
-     - 3.23
+     - 2.80 (3.23)
    * - ``rp_in_data``, ``rp_in_valid``
      - in
      - 3.5
-     - 3.23
+     - 2.80 (3.23)
    * - ``rp_out_data``, ``rp_out_valid``
      - out
      - 3.5
-     - 3.23
+     - 2.80 (3.23)
    * - APB ports
      - in and out
      - 10 of 25
      - 14.4
 
 The inside figure is the period less the budget and the setup uncertainty
-(0.21 ns on ``clk``, 0.6 ns on ``pclk``). Every data input is registered at
+(0.21 ns on ``clk``, 0.6 ns on ``pclk``). The budgets are in ns and are the
+same for both grades, so the chip keeps its own side of each port as it was. Every data input is registered at
 the port, and every output comes straight from a register. The minimum input
 delay is 0 on every port. In ``shift`` every port has 10 ns of its 40 ns
 period outside the block.
@@ -235,7 +267,7 @@ Scan
      - 0
      - 0
      - free
-     - ``clk`` 6.94 ns, ``pclk`` 25 ns
+     - ``clk`` 6.51 ns, ``pclk`` 25 ns
    * - ``shift``
      - 1
      - 1
@@ -262,8 +294,8 @@ full scan with 9 chains. Each chain is in one clock domain, enters on
      - ``pclk``
      - 78 flops
 
-Release 4.0 stitches the chains afresh, with the same 3,381 flops as 3.0 in
-chains of the same lengths. Release 3.0 added four flops to 2.2's, the
+Releases 4.0 and 5.0 stitch the chains afresh, each with the same 3,381
+flops as 3.0 in chains of the same lengths. Release 3.0 added four flops to 2.2's, the
 read-register gates' enable flags, and made the clip flag an ordinary
 register of the core. The spare flops are not on the chains (see
 Spare cells and metal-only changes).
@@ -286,14 +318,23 @@ a full TopVia2 array wherever your strap of a net crosses a block strap of the
 same net.
 
 The workload of the testbench, continuous adaptation with the filter taking
-a word every clock, draws 43.2 mW at the typical corner (sign-off run 20):
-10.5 mW in the SRAMs, 19.0 mW in the registers, 5.1 mW in the clock network
-and 8.5 mW in the logic and the cells added by layout. The spare cells draw
-only their leakage. By unit the filter takes 11.8 mW and the LMS 7.4 mW
-(runs record "Release 4.0").
+a word every clock, draws 45.8 mW at 6.51 ns at the typical corner (sign-off
+run 22): 11.2 mW in the SRAMs, 20.3 mW in the registers, 5.4 mW in the clock
+network and 8.9 mW in the logic and the cells added by layout. The spare
+cells draw only their leakage. By unit the filter takes 12.5 mW and the LMS
+8.0 mW (runs record "Release 5.0"). At 144 MHz (6.94 ns) the block draws less, since the same work takes longer.
+Sign-off judges only 6.51 ns, so the figure at 6.94 ns comes from the flow's
+power report (``make report-power-flow POWER_PERIOD=6.94``), which reads
+50.97 mW. That is a flow figure, and it runs high: at 6.51 ns the same report
+reads 54.20 mW, 1.18 times sign-off's 45.79 mW, mostly because it spreads the
+registers' simulated activity through the logic as if its inputs switched
+independently. Scaled by that ratio it gives 43.0 mW, and sign-off's 6.51 ns
+figure scaled by the period gives 42.95 mW (45.74 x 6.51 / 6.94 + 0.04 mW of
+leakage). Use about 43 mW at 144 MHz for your own budget, against 43.2 mW
+signed off for release 4.0.
 
-The block's static IR drop is 0.056% on ``VDD`` and 0.046% on ``VSS``
-(sign-off run 20, at the workload's power). The analysis holds every TopMetal1
+The block's static IR drop is 0.077% on ``VDD`` and 0.054% on ``VSS``
+(sign-off run 22, at the workload's power at 6.51 ns). The analysis holds every TopMetal1
 strap at the ideal supply along its whole length, so it covers only the
 block's grid below its pins, and it stands for a TopMetal2 grid at that
 pitch. A block strap carries about 1 mA, so with a TopMetal2 strap crossing
@@ -305,13 +346,13 @@ the TopMetal1 pins.
 Decoupling
 ~~~~~~~~~~
 
-The block fills its empty row space with the kit's decoupling cells, 45,106
-``sg13g2_decap_8`` and 3,370 ``sg13g2_decap_4``, which hold 1.66 nF between
-``VDD`` and ``VSS`` at 1.2 V (``make report-decap`` on flow run 54, typical
-models at 25 C). The workload switches about 208 pF a clock (43.2 mW at
-1.2 V and 144 MHz), so the block's own decoupling is about eight times its
-switched charge. The smaller outline left less empty row space than the
-1.82 nF of release 3.0. It is spread evenly under the grid and cannot be moved or
+The block fills its empty row space with the kit's decoupling cells, 44,914
+``sg13g2_decap_8`` and 3,409 ``sg13g2_decap_4``, which hold 1.65 nF between
+``VDD`` and ``VSS`` at 1.2 V (``make report-decap`` on flow run 59, typical
+models at 25 C). The workload switches about 248 pF a clock (45.8 mW at
+1.2 V and 153.6 MHz), so the block's own decoupling is about 6.7 times its
+switched charge, against eight times in release 4.0 at 144 MHz (1.66 nF).
+It is spread evenly under the grid and cannot be moved or
 added to. Put the chip's own decoupling on the supply between the bumps and
 the block's TopMetal1 pins, sized by your own supply-noise analysis of the
 four instances and the package.
@@ -341,8 +382,28 @@ Physical checks
      - check the chip's connections to the block's pins
    * - Antennas
      - sign-off's antenna check on every net, 0 violations
-     - keep the chip's nets into the block's inputs within the antenna
-       rules, since the LEF abstract carries no antenna figures
+     - run the chip's antenna check again on the nets into the block's pins,
+       with the antenna figures of the 5.0 abstract (see Antenna rules)
+
+Antenna rules
+~~~~~~~~~~~~~
+
+The LEF abstract carries antenna figures on its signal pins, so that the
+chip's router and antenna check can count the block's share of each net that
+crosses its edge. Each input pin has its gate area (``ANTENNAGATEAREA``,
+249 pins) and each output its diffusion area (``ANTENNADIFFAREA``, 215 pins),
+the metal and cut areas of the block's own wire from the pin to its first cell
+by layer (``ANTENNAPARTIALMETALAREA``, ``ANTENNAPARTIALMETALSIDEAREA``,
+``ANTENNAPARTIALCUTAREA``), and the ratios that the block's wire already uses
+up (``ANTENNAMODEL``, ``ANTENNAMAXAREACAR``, ``ANTENNAMAXSIDEAREACAR``,
+``ANTENNAMAXCUTCAR``). Release 4.0's abstract carries the same keywords. The
+figures of 5.0 come from its own port buffers and wires and differ from 4.0's
+on every signal pin, though the pin shapes do not. The largest
+``ANTENNAMAXAREACAR`` is 1,455.5 on ``tx_in_data[33]`` (Metal5), against
+1,514.8 on ``tx_in_data[9]`` in 4.0. ``make check-pins`` writes every figure
+of both abstracts side by side into ``build/flow/reports/antenna_pins.tsv``.
+Run your antenna check again with the 5.0 abstract, since a chip net that
+passed against the 4.0 figures can fail against the new ones.
 
 Hand-off views
 --------------
@@ -355,10 +416,12 @@ an integrator would. Releases 1.1 (commit 5a6b8cd), 2.0 (commit d85e08e),
 2.1, 2.2 and 3.0 are drop-in replacements for release 1.0 (commit 9b574a4),
 with the outline and every pin's name, direction, layer and shape equal to
 those of 1.0. Release 4.0 is not: its outline is smaller and every pin has
-moved. ``make check-pins`` finds every pin's name, direction, edge, layer and
-width and the order along each edge equal to those of 3.0 (commit a5e0b95).
-The Liberty arcs, the clock insertion delay above and the obstructions
-differ, so rerun your timing on the new views.
+moved, though every pin's name, direction, edge, layer and width and the
+order along each edge are those of 3.0 (commit a5e0b95). Release 5.0 is a
+drop-in replacement for 4.0 (commit 9baa3e6): ``make check-pins`` finds the
+size, every pin's rectangles, signal and supply, and the obstructions equal.
+Its Liberty arcs, the clock insertion delay above, the SDC and the antenna
+figures differ, so rerun your timing and antenna checks on the new views.
 
 .. list-table::
    :header-rows: 1
@@ -402,15 +465,15 @@ compared with the functional one: the scan and data port arcs agree within
 Spare cells and metal-only changes
 ----------------------------------
 
-The layout holds 43 spare groups, 616 cells, for fixes made in metal alone,
+The layout holds 43 spare groups, 618 cells, for fixes made in metal alone,
 placed among the registers (Hanoi-PEQ specification, Spare cells). No spare
-is used in release 4.0. ``views/peq_top_spares.txt`` lists every spare with
+is used in release 5.0. ``views/peq_top_spares.txt`` lists every spare with
 its group, region, place and orientation, and ``views/peq_top_eco.tsv``, the
 list of used spares, names none. ``make report-spares`` writes the first
 again from the final layout and checks that every spare is whole, held and
-unloaded. Every register lies within 93.0 um of a spare flop and 90.7 um of a
-gate group, inside the specification's reach of 95 um (3.0: 94.6 and
-91.3 um).
+unloaded. Every register lies within 93.0 um of a spare flop and 94.4 um of a
+gate group, inside the specification's reach of 95 um (4.0: 93.0 and
+90.7 um).
 
 Every input of a spare is tied to a tie cell of its group, the spare flops'
 clocks included, so the spares are neither in the clock tree nor on the scan
@@ -432,20 +495,21 @@ resize, move or turn any cell, fill and decoupling cells included, must not
 touch the SRAMs, and must leave the TopMetal1 supply straps, the pins and the
 outline as they are.
 
-Releases 3.0 and 4.0 are not such changes. Release 3.0 is a new layout of the
-2.2 function with every mask new, at the outline, pins and pin order of 2.2,
-and release 4.0 lays the same function out again on a smaller outline.
-Release 2.2 was a metal-only change of 2.1. The design commits of 2.2
-(2b44e81) and 3.0 (a5e0b95) still rebuild their final DEFs byte for byte
-(MD5 b185f22fa89e1d705d5cd8fc1200ab1b and
-1e838eb6602d5a73bde1897a8078660f). The next metal-only change starts from
-the final DEF of release 4.0 (MD5 777453f8bc70278e4f668c10af468067), which
+Releases 3.0, 4.0 and 5.0 are not such changes. Release 3.0 is a new layout
+of the 2.2 function with every mask new, at the outline, pins and pin order
+of 2.2, release 4.0 lays the same function out again on a smaller outline,
+and release 5.0 lays it out again for 6.51 ns on the 4.0 floorplan. Release
+2.2 was a metal-only change of 2.1. The design commits of 2.2 (2b44e81),
+3.0 (a5e0b95) and 4.0 (9baa3e6) still rebuild their final DEFs byte for byte
+(MD5 b185f22fa89e1d705d5cd8fc1200ab1b, 1e838eb6602d5a73bde1897a8078660f and
+777453f8bc70278e4f668c10af468067). The next metal-only change starts from
+the final DEF of release 5.0 (MD5 8669934d3d16e489df7ca9de6a1a64cf), which
 ``make base`` lays out again and checks. Name it as ``start`` under ``[frozen]``, take the spares from
 ``views/peq_top_spares.txt``, and list the used ones in
 ``views/peq_top_eco.tsv``. The specification's section Metal-only changes
 gives the method.
 
-Known limits of release 4.0
+Known limits of release 5.0
 ---------------------------
 
 - The SRAMs' fast Liberty model is characterized at -55 C, and it is used

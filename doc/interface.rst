@@ -24,7 +24,8 @@ All samples are two's complement.
      - in
      - 1
      -
-     - Core clock, 144 MHz
+     - Core clock, 153.6 MHz for the 614.4 MS/s grade (release 5.0), 144 MHz
+       for 576 MS/s
    * - ``rst_n``
      - in
      - 1
@@ -243,6 +244,41 @@ captured while the filter used the result of update k-1. The sequencer's own
 captures are never dropped. The first capture writes its first word two
 cycles after the ``CTRL`` write that sets CONT executes. Clearing ``CTRL.CONT`` lets the running update
 finish and load, and starts nothing new. Captures already running finish.
+
+Times at each clock
+-------------------
+
+Every figure on this page is in cycles, so the software's times follow the
+core clock. The table gives them at TAPS = 8 for both grades. The clock
+period of the 614.4 MS/s grade is 6.5104 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Cycles
+     - 153.6 MHz (614.4 MS/s)
+     - 144 MHz (576 MS/s)
+   * - Capture, first word to last
+     - 256
+     - 1.667 us
+     - 1.778 us
+   * - Search, first read to the ``DELAY`` write
+     - 2,063
+     - 13.431 us
+     - 14.326 us
+   * - Update, first read to the active bank's load
+     - 2,079
+     - 13.535 us
+     - 14.438 us
+   * - One update in continuous mode, first read to the next first read
+     - 2,048
+     - 13.333 us
+     - 14.222 us
+   * - ``CTRL.SETTLE`` wait at its reset value
+     - 32
+     - 0.208 us
+     - 0.222 us
 
 Registers
 ---------
@@ -549,9 +585,10 @@ decides in the cycle from edge r + 3 to r + 4 whether the read pair is free
 and reads the memory on edge r + 5. Its acknowledge rises on edge r + 8, or on
 edge r + 6 when the read is refused.
 
-At 144 MHz and 40 MHz, edge r + 3 falls 20.8 to 27.8 ns after the start edge.
-A write therefore takes effect between 4.2 ns before and 2.8 ns after the
-``pclk`` edge that follows the start edge. ``pready`` is high from the fourth
+At 153.6 MHz and 40 MHz, edge r + 3 falls 19.5 to 26.0 ns after the start
+edge (20.8 to 27.8 ns at 144 MHz). A write therefore takes effect between
+5.5 ns before and 1.0 ns after the ``pclk`` edge that follows the start edge
+(4.2 ns before and 2.8 ns after at 144 MHz). ``pready`` is high from the fourth
 ``pclk`` edge after the start edge (the fifth for a capture-memory read that
 is not refused), and the transfer completes on the edge after that. A transfer
 that starts at the end of its setup phase thus has four wait states, or five
@@ -560,8 +597,8 @@ for such a read.
 These counts hold in simulation, where a synchronizer takes a new input on the
 first edge after it changes. In silicon a synchronizer can take one edge more
 when its input changes close to its clock edge. Edge r can then be the second
-``clk`` edge after the start edge, which moves the write to as late as 34.7 ns
-after the start edge, and ``pready`` can rise one ``pclk`` edge later. The
+``clk`` edge after the start edge, which moves the write to as late as 32.6 ns
+after the start edge (34.7 ns at 144 MHz), and ``pready`` can rise one ``pclk`` edge later. The
 order of the events and the ``clk`` edges counted from edge r stay the same.
 
 Resets

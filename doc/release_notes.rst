@@ -15,6 +15,12 @@ under the release bars. Both runs of each release built the same final DEF.
      - Design commit
      - Release commit
      - Sign-off runs
+   * - 5.0
+     - e479c8c
+     - the commit after e479c8c that holds these notes
+     - run 22 (``--record``), SIGNOFF PASS with 31 checks passed and every
+       project check passing, and run 23 (``--release``) of the release
+       commit
    * - 4.0
      - 9baa3e6
      - 23c82ee
@@ -62,6 +68,96 @@ under the release bars. Both runs of each release built the same final DEF.
      - run 5 (``--record``), SIGNOFF PASS with 30 checks passed, and
        run 6 (``--release``), SIGNOFF PASS with 31 checks passed and every
        recorded figure matched
+
+Release 5.0
+-----------
+
+Release 5.0 is the 614.4 MS/s grade of the block: ``clk`` runs at 153.6 MHz
+and is signed off at 6.51 ns, against 6.94 ns for 576 MS/s. The RTL is that
+of 4.0, synthesized for the new period and laid out again on the 4.0
+floorplan. Every other target is unchanged, and the goals that follow the
+clock are restated for it: power at most 46.9 mW and cell area at most
+505,000 um2 (Hanoi-PEQ specification, Speed grade).
+
+For software nothing changes but the times. ``ID`` still reads 0x5045_0208,
+the register map and every cycle count at the ports are those of 4.0, and
+every bench passes unchanged. A search, an update and a capture take the same
+number of cycles, 6.25% less time (Hanoi-PEQ interface, Times at each clock).
+
+For the chip, 5.0 is a drop-in replacement for 4.0: the outline, every signal
+and supply pin shape and the obstructions of the abstract are those of 4.0
+(``make check-pins`` against 9baa3e6). Take the new Liberty models and SDC,
+rebalance the ``clk`` pin (the insertion at slow is 0.63 to 1.26 ns against
+0.65 to 1.32 ns), and run the antenna check again with the new antenna
+figures on the pins. The block also serves at 144 MHz (Hanoi-PEQ
+integration, Clocks and resets). Tell the layouts apart by their views and
+database:
+
+- The final DEF of 5.0 has the MD5 8669934d3d16e489df7ca9de6a1a64cf, and that
+  of 4.0 777453f8bc70278e4f668c10af468067. The merged GDS that ``make final``
+  writes has the MD5 e67843a46338d96b0dd18c25dadabb42 for 5.0, built by the
+  clean checkout of sign-off run 22.
+- The 5.0 LEF, Liberty models and SDC are those of design commit e479c8c in
+  ``views/``.
+- The spare list names 618 spares in 43 groups, none used.
+
+What changed:
+
+- The constraints read the core period from one file, and every bound
+  derived from it follows: the crossing bounds of both modes and the scan
+  port bounds. The shift constraints say what that mode times.
+- The floorplan holds the 4.0 channel, sized from the 4.0 engines' area, so
+  that the netlist cannot move the lower memory row and its pins.
+- The clock tree is built over all sinks at once with leaves of at most
+  130 um, shorter than the lower memory row is high with its halos, in place
+  of the side buffers of 3.0 and 4.0, which the tree builder copied at
+  6.51 ns until three leaf buffers drove 35 to 38 loads. The skew fell from
+  0.195 to 0.149 ns.
+- ``make check-pins`` compares every pin rectangle and the obstructions with
+  the 4.0 abstract, and runs on the floorplan in CI. New reports give the
+  worst path of each class at placement, global route and the routed layout
+  (``make report-classes``), the routed wire by class and unit (``make
+  report-wire``) and the global-route overflow by layer.
+
+The next metal-only change starts from the 5.0 final DEF, which ``make
+base`` lays out again and checks by its MD5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 4.0 (run 20)
+     - 5.0 (run 22)
+   * - ``clk`` period
+     - 6.94 ns
+     - 6.51 ns
+   * - Die, utilization
+     - 1,527,939 um2, 52.9%
+     - 1,527,939 um2, 53.2%
+   * - Placed cells, cell area
+     - 31,960, 496,567 um2
+     - 32,204, 499,987 um2
+   * - Spare cells used and left
+     - 0 and 616
+     - 0 and 618
+   * - Power, workload at typical
+     - 43.22 mW
+     - 45.79 mW
+   * - Setup slack, func and shift at slow
+     - +0.443 and +0.564 ns
+     - +0.403 and +0.596 ns
+   * - Hold slack, fast, both modes
+     - +0.068 ns
+     - +0.061 ns
+   * - Clock insertion delay at slow, skew
+     - 1.35 ns, 0.195 ns
+     - 1.32 ns, 0.149 ns
+   * - Static IR drop, VDD and VSS
+     - 0.056% and 0.046%
+     - 0.077% and 0.054%
+   * - DRC, LVS, antennas
+     - 0 markers (862 rules), 10 of 10, 0
+     - 0 markers (862 rules), 10 of 10, 0
 
 Release 4.0
 -----------

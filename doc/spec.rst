@@ -6,9 +6,11 @@ amplifier chip, built as one hard macro on IHP SG13G2. It filters the transmit
 stream for the DAC with a polyphase FIR, captures transmit and feedback samples
 into SRAM, estimates the loop delay, adapts the filter coefficients by block
 LMS, and carries the return-path bus across the die. The chip places four
-copies, one for each sub-band path, each with its own DAC and feedback ADC at
-576 MS/s. The core clock ``clk`` is that rate divided by four, 144 MHz
-(6.94 ns), so every sample stream moves four samples a clock.
+copies, one for each sub-band path, each with its own DAC and feedback ADC.
+The core clock ``clk`` is the sample rate divided by four, so every sample
+stream moves four samples a clock. Release 5.0 is the 614.4 MS/s grade, three
+times the 204.8 MHz cable reference, with ``clk`` at 153.6 MHz, signed off at
+6.51 ns. Releases 1.0 to 4.0 ran 576 MS/s, 144 MHz (6.94 ns). See Speed grade.
 
 The top module is ``peq_top``, and the block is implemented flat as the
 sign-off level ``peq``. At about 32,000 cells and four macros a flat layout
@@ -53,7 +55,8 @@ Spare cells) and holds 31,837. Release 2.2 adds the clip flag in metal on the
 is that of 2.1. Release 3.0 lays the 2.2 RTL out anew, with the read-register
 clock gates, and holds 31,797 placed cells, 616 of them spares. Release 4.0
 lays the same RTL out on a smaller outline and holds 31,960, 616 of them
-spares.
+spares. Release 5.0 synthesizes it for 6.51 ns on the 4.0 floorplan and holds
+32,204, 618 of them spares.
 
 Data flow
 ---------
@@ -244,8 +247,8 @@ The return-path bus and its valid bit, 97 bits, pass through two register
 stages with no logic, so they leave exactly two cycles after they arrive. Only
 the valid bits are reset. Stage 1 sits at the south edge and stage 2 at the
 north edge, so each register faces its own pins. With 3.5 ns of budget outside
-on each side, 6.94 - 3.5 - 0.21 = 3.23 ns remain between a pin and its
-register, and the full period less uncertainty, 6.73 ns, carries each bit
+on each side, 6.51 - 3.5 - 0.21 = 2.80 ns remain between a pin and its
+register, and the full period less uncertainty, 6.30 ns, carries each bit
 about 1,100 um up the corridor through repeaters.
 
 Capture and memories
@@ -375,11 +378,11 @@ the holds and 0.11 ns for the setups, and output loads up to 10 fF.
      - -0.60
      - -0.18
 
-The read path binds. From the 6.94 ns period you lose 5.32 ns to the macro,
+The read path binds. From the 6.51 ns period you lose 5.32 ns to the macro,
 0.27 ns to the 5% late derate on it, 0.21 ns to setup uncertainty and about
-0.19 ns to the setup of the edge flop, which leaves 0.95 ns. The short wire to
-the edge flop and the skew between the clock pins of macro and flop take about
-0.15 ns, so about 0.8 ns remains.
+0.19 ns to the setup of the edge flop, which leaves 0.52 ns (0.95 ns at
+6.94 ns). The short wire to the edge flop and the skew between the clock pins
+of macro and flop take about 0.15 ns, so about 0.4 ns remains.
 
 The SRAM clock pins are therefore advanced in the tree (useful skew), which
 adds the advance to the read margin and takes it off every input hold
@@ -395,12 +398,13 @@ therefore trims the advance by the drive of the branch buffers instead, and
 keeps the change that brings it nearest the aim. In release 3.0 the branch
 at full drive gives 0.59 ns at the clock stage, and the leaf buffers trimmed
 to ``sg13g2_buf_4`` give 0.567 ns. The routed layout reads 0.535 to 0.559 ns
-at the slow corner and 0.252 to 0.272 ns at the fast one, and that of
-release 4.0 0.562 to 0.570 ns and 0.260 to 0.267 ns. Release 2.1 read
+at the slow corner and 0.252 to 0.272 ns at the fast one, that of
+release 4.0 0.562 to 0.570 ns and 0.260 to 0.267 ns, and that of release 5.0
+0.556 to 0.564 ns and 0.271 to 0.279 ns. Release 2.1 read
 0.56 to 0.57 ns untrimmed, release 2.0 0.55 to 0.56 ns and release 1.1 0.65
 to 0.66 ns. The paths that the advance moves keep this slack on the released
-layout (``make report-paths`` with sign-off's parasitics, flow run 54, with
-flow run 49 of release 3.0 in brackets):
+layout (``make report-paths`` with the parasitics of sign-off run 22 on flow
+run 59 at 6.51 ns, with flow run 54 of release 4.0 at 6.94 ns in brackets):
 
 .. list-table::
    :header-rows: 1
@@ -411,25 +415,27 @@ flow run 49 of release 3.0 in brackets):
      - Endpoint
    * - Into the macros
      - setup, slow
-     - +0.726 ns (+0.722 ns)
-     - ``u_sram_tx0.u_macro/A_MEN``
+     - +0.481 ns (+0.726 ns)
+     - ``u_sram_tx1.u_macro/A_MEN``
    * - Macro to read register
      - setup, slow
-     - +0.456 ns (+0.522 ns)
-     - ``u_sram_tx0.rdata[47]``
+     - +0.407 ns (+0.456 ns)
+     - ``u_sram_fb0.rdata[41]``
    * - Into the macros
      - hold, fast
-     - +0.090 ns (+0.079 ns)
-     - ``u_sram_fb1.u_macro/A_DIN[26]``
+     - +0.098 ns (+0.090 ns)
+     - ``u_sram_tx0.u_macro/A_DIN[17]``
    * - Macro to read register
      - hold, fast
-     - +1.512 ns (+1.524 ns)
-     - ``u_sram_fb1.rdata[33]``
+     - +1.511 ns (+1.512 ns)
+     - ``u_sram_tx1.rdata[3]``
 
 Release 2.1 kept +0.987 ns on the read path. In 3.0 the read registers,
 now behind their clock gates, take the clock 0.44 to 0.49 ns after their
-macro on the worst paths, and the path keeps +0.522 ns, and +0.456 ns in
-4.0.
+macro on the worst paths, and the path keeps +0.522 ns, +0.456 ns in 4.0 and
++0.407 ns in 5.0 at the shorter period, where the read register takes the
+clock 0.42 ns after the macro. The read registers stand in strips beside the
+macro outputs, so the wire from ``A_DOUT`` adds only 0.03 ns.
 
 At the aim, ``A_DIN`` needs 1.09 - 0.55 + 0.05 =
 0.59 ns after the launching edge, against about 0.27 ns of flop
@@ -441,10 +447,11 @@ They cost the data inputs nothing, since those have 0.86 ns of negative setup.
 Note that the macro's fast model is characterized at -55 C and is used with
 the cells' fast corner at -40 C.
 
-The enables bind on the write side. The period less the 0.55 ns advance, the
-0.21 ns uncertainty, the 0.45 ns setup of ``A_MEN`` and about 0.45 ns of
-launching clock-to-output leaves 5.3 ns, and the 5% derate brings that to
-about 5.0 ns for address, enable and data logic. The read address of the
+The enables bind on the write side. The 6.51 ns period less the 0.55 ns
+advance, the 0.21 ns uncertainty, the 0.45 ns setup of ``A_MEN`` and about
+0.45 ns of launching clock-to-output leaves 4.85 ns (5.3 ns at 6.94 ns), and
+the 5% derate brings that to about 4.6 ns for address, enable and data
+logic. The read address of the
 engines takes the same path and the same budget.
 
 Delay estimator
@@ -632,7 +639,7 @@ Clocks and resets
      - Hold uncertainty
      - Loads
    * - ``clk``
-     - 6.94 ns
+     - 6.51 ns (6.94 ns up to release 4.0)
      - 40 ns
      - 0.21 ns
      - 0.05 ns
@@ -650,11 +657,27 @@ The two clocks are asynchronous. Every path between them lies in
 through ``peq_sync`` while the address, write data and read data are held
 stable. The held paths keep a maximum-delay bound in the constraints rather
 than a false path, because they must settle before the synchronized request
-is seen.
+is seen. The bound is one ``clk`` period: the held word is used no earlier
+than one edge after the synchronizer's first stage takes the request, and the
+request is launched with the word. The constraints of both modes read the
+period from one file (``constraints/peq_period.tcl``), and every bound derived
+from it follows it: the crossing bounds and the scan port bounds of half a
+period.
+
+In ``shift`` the scan enable is 1, so every scan flop takes its scan input and
+every clock gate is open, and test mode is 1. The chains are timed at the
+shift clocks' 40 ns. The kit's scan flops check D against the clock whatever
+the scan enable, so the functional D paths are timed too, at 40 ns, though no
+flop captures D in this mode. Each chain holds one clock domain. The
+functional crossings are timed in ``shift`` with the functional bound of one
+core period and not the shift period, because their cells and wires are those
+of ``func`` and a looser bound would let ``shift`` pass a crossing that
+``func`` fails. The worst ``shift`` setup path is therefore the same
+``pclk`` to ``clk`` crossing as in ``func``.
 
 The ``clk`` tree is rooted in the channel near the die centre. Its branch
 to the filter band leaves through the passage between the lower SRAMs, and
-each side of the lower SRAM row has leaves of its own (see Clock tree
+no leaf takes registers from both sides of the lower SRAM row (see Clock tree
 budget). The SRAM clock pins are advanced by 0.55 ns, as derived in SRAM
 timing, and the ``pclk`` tree serves the bridge only. Clock gates are
 ``peq_clock_gate`` around ``sg13g2_slgcp_1``, with the scan enable on
@@ -693,50 +716,51 @@ The five levels of the tree span the 2 mm from the pin to the far corners
 only if the upper levels' wires are repeated once or twice, so a register
 sees six or seven stages, 1.1 to 1.3 ns at the slow corner. The budget is a
 mean insertion delay of at most 1.4 ns at the slow corner (20% of the
-period) and a skew between registers of at most 0.25 ns, which the routed
+6.94 ns period, 21.5% of 6.51 ns) and a skew between registers of at most 0.25 ns, which the routed
 wires set more than the cells. A path whose launch and capture part at the
 root then loses 2 x 5% of 1.3 ns, 0.13 ns, to the derate.
 
 The tree builder is given the buffer list, the root buffer, the cluster size
-and a cluster diameter of 150 um. A fixed buffer distance of 150 um made it
+and a cluster diameter of 130 um. A fixed buffer distance of 150 um made it
 place a repeater every 150 um on each branch and pad every other branch to
 match, which gave a tree 22 to 25 levels deep with a mean insertion delay of
 3.0 ns (runs record "Clock tree").
 
 The lower memory row parts the sinks, and no clock wire should cross it. The
 builder clusters leaves by distance alone, so up to release 2.2 a leaf could
-gather registers on both sides of the row and reach round its end. In
-releases 2.1 and 2.2 the clock stage gave such registers a buffer of their
-own, and five registers of the read strips then arrived one stage after the
-rest, which put the skew at 0.27 ns. From release 3.0 the clock stage builds
-each side of the row from its own sinks:
+gather registers on both sides of the row and reach round its end. Releases
+3.0 and 4.0 gave the sinks of each side a buffer of their own while the tree
+was built and took the side buffers out afterwards. At 6.51 ns the builder
+copied the south side buffer 14 times and hung the copies on three branches,
+so that taking them out left three leaf buffers driving 35 to 38 loads, far
+over the kit's fanout limit of 8, and the mean insertion delay at 1.454 ns
+(flow run 55). From release 5.0 the clock stage builds the tree over all
+sinks at once:
 
-1. The ``clk`` sinks of each side, registers and clock gates, get a buffer at
-   their middle. A cell is on the south side if it lies below the row's
-   middle and west of its east end, and on the north side otherwise.
-2. The builder builds the tree, so that each side's leaves and branches come
-   from that side's sinks alone. It forms each leaf from sinks that lie within
-   150 um of each other, since the sparse registers of the gated groups
-   otherwise gave leaves up to 740 um wide.
-3. The side buffers, and the copies that the builder made of them, are taken
-   out, and each side's tree hangs on the branch that drove its buffer. Kept,
-   they add a stage to every register and put the mean insertion delay at
-   1.40 ns routed (runs record "Release 3.0").
-4. A tree buffer above the row whose loads all lie below it moves to the
-   south mouth of the passage between the lower SRAMs. The placement
-   estimates take its wire straight across the row, which balanced the tree
-   on a delay 0.1 ns shorter than the routed one.
-5. The joined tree is evened out once, with a skew aim of 0.08 ns, before the
-   memory branch joins it.
+1. The builder forms each leaf from sinks that lie within 130 um of each other
+   in a straight line. The lower row with its two halos is 138.78 um high, so
+   no leaf can hold registers from both sides of it. The diameter also keeps
+   the sparse registers of the gated groups in small leaves; without one they
+   gave leaves up to 740 um wide.
+2. A tree buffer above the row whose loads all lie below it moves to the
+   south mouth of the passage between the lower SRAMs, and the other way
+   round. The placement estimates take its wire straight across the row, which
+   balanced the tree on a delay 0.1 ns shorter than the routed one. No buffer
+   needed the move in release 5.0.
+3. The tree is evened out once, with a skew aim of 0.08 ns, before the memory
+   branch joins it. This took the skew on placement estimates from 0.138 to
+   0.095 ns (flow run 59).
 
-The 150 um is the builder's setting, which it applies to the sinks as they
-stand when it forms the leaves. It is not a bound on the finished layout. A
-gated group with fewer registers than its leaves can hold, or registers spread
-wider than 150 um, still ends in one leaf, and repair and legalization move
-registers after the tree is built. ``make check-clocks`` gives each leaf's
+The 130 um is the builder's setting, which it applies to the sinks as they
+stand when it forms the leaves, in a straight line. It is not a bound on the
+finished layout. A gated group with fewer registers than its leaves can hold,
+or registers spread wider, still ends in one leaf, and repair and legalization
+move registers after the tree is built. ``make check-clocks`` gives each leaf's
 width as the longest Manhattan distance between two of its registers, and
-beside it the half-perimeter of their box. It fails if a leaf drives registers
-both south and north of the row, and so does the clock stage.
+beside it the half-perimeter of their box. It lists every leaf wider than
+130 um with its straight-line width and the spread of its registers' clock
+arrivals, which is what the width costs in skew. It fails if a leaf drives
+registers both south and north of the row, and so does the clock stage.
 
 .. list-table::
    :header-rows: 1
@@ -745,6 +769,24 @@ both south and north of the row, and so does the clock stage.
      - North of the lower row
      - South of it
      - East or west of its ends
+   * - Release 5.0 (flow run 59), leaves
+     - 236
+     - 165
+     - 89
+   * - Widest, between two registers
+     - 177.5 um (4 registers of the register file and a read flag, 125.8 um
+       in a straight line)
+     - 168.2 um (3 registers behind a coefficient bank gate of filter
+       phase 0, 142.7 um in a straight line)
+     - 129.2 um
+   * - Leaves over 130 um, and over 150 um
+     - 2, and 1
+     - 4, and 1
+     - 0, and 0
+   * - Largest box half-perimeter
+     - 203.0 um
+     - 168.2 um
+     - 139.2 um
    * - Release 4.0 (flow run 54), leaves
      - 229
      - 175
@@ -757,10 +799,6 @@ both south and north of the row, and so does the clock stage.
      - 1
      - 2
      - 0
-   * - Largest box half-perimeter
-     - 172.4 um
-     - 276.8 um
-     - 151.1 um
    * - Release 3.0 (flow run 49), leaves
      - 219
      - 167
@@ -769,18 +807,14 @@ both south and north of the row, and so does the clock stage.
      - 175.1 um
      - 188.5 um
      - 149.2 um
-   * - Leaves over 150 um
-     - 2
-     - 2
-     - 0
-   * - Largest box half-perimeter
-     - 209.1 um
-     - 196.1 um
-     - 166.5 um
 
-No leaf crosses the row in either release. The routed figures below are from
-``make check-clocks`` on the final layout of release 4.0 (flow run 54), with
-those of release 3.0 (flow run 49) in brackets.
+The six leaves of release 5.0 wider than 130 um hold 3 to 8 registers each,
+and their registers' clock arrivals lie within 0.002 ns of each other at the
+slow corner, so they cost the skew nothing worth a split. Each is the leaf of
+a small gated group or of a few registers at a region's edge. No leaf crosses
+the row. The routed figures below are from ``make check-clocks`` on the final
+layout of release 5.0 (flow run 59), with those of release 4.0 (flow run 54)
+in brackets.
 
 .. list-table::
    :header-rows: 1
@@ -789,17 +823,17 @@ those of release 3.0 (flow run 49) in brackets.
      - Slow corner
      - Fast corner
    * - Mean insertion delay of the registers
-     - 1.347 ns (1.295 ns)
-     - 0.573 ns (0.562 ns)
+     - 1.319 ns (1.347 ns)
+     - 0.571 ns (0.573 ns)
    * - Skew between registers
-     - 0.195 ns (0.172 ns)
-     - 0.084 ns (0.071 ns)
+     - 0.149 ns (0.195 ns)
+     - 0.086 ns (0.084 ns)
    * - Port register farthest from the register mean
-     - 0.075 ns (0.106 ns)
-     - 0.039 ns (0.036 ns)
+     - 0.055 ns (0.075 ns)
+     - 0.043 ns (0.039 ns)
    * - SRAM clock advance
-     - 0.562 to 0.570 ns (0.535 to 0.559 ns)
-     - 0.260 to 0.267 ns (0.252 to 0.272 ns)
+     - 0.556 to 0.564 ns (0.562 to 0.570 ns)
+     - 0.271 to 0.279 ns (0.260 to 0.267 ns)
 
 ``make check-clocks`` judges these figures. It fails if, in ``func`` at the
 slow corner, the mean insertion delay exceeds 1.4 ns, the skew exceeds
@@ -862,7 +896,7 @@ Modes and scan
    * - ``func``
      - 0
      - 0
-     - 6.94 ns and 25 ns
+     - 6.51 ns and 25 ns
      - normal operation
    * - ``shift``
      - 1
@@ -993,6 +1027,19 @@ left 991 tracks (flow run 51). The rows, the passages, the regions, the straps
 and every pin are placed from the outline and the memories by the floorplan
 script, as for release 3.0.
 
+From release 5.0 the floorplan of 4.0 is held for the chip, which places the
+block on the 4.0 abstract. The outline was already fixed in rows and sites.
+The channel is now sized from the engines' area of the 4.0 netlist,
+200,972 um2, which the settings hold, and not from the netlist being laid
+out, because a change of about +2,000 or -290 um2 in the engines would move
+the lower memory row by a row, and with it 48 ``fb_in`` pins, 41 ``tx_out``
+pins and a supply strap. The 6.51 ns netlist has 202,834 um2 in the engines
+and would ask for a channel of 353.5 um; the floorplan prints that beside the
+held 350.4 um. Everything else in the floorplan is derived from the outline
+and the memories, so the held input gives the 4.0 geometry, and ``make
+check-pins`` proves it on the abstract (see Pins). The 5.0 final layout fills
+the core to 53.2% (flow run 59).
+
 Regions
 ~~~~~~~
 
@@ -1003,8 +1050,9 @@ Regions
      - Contents
    * - South band, full width, about 40% of the height
      - the filter in the band's middle and east thirds, its four phases side
-       by side from phase 3 in the west to phase 0 in the north-east, each
-       with its own coefficient banks, and the west third under TX1 empty
+       by side with phase 0 in the north-east (phases 1, 3, 2, 0 from west
+       to east in release 5.0, 3, 1, 2, 0 in 4.0), each with its own
+       coefficient banks, and the west third under TX1 empty
    * - North-west
      - the SRAM sandwich, with the capture unit, the estimator and the LMS in
        the channel between its rows
@@ -1019,8 +1067,8 @@ reads the final database, takes each region's box from the macros, their
 halos and the return-path pins, and counts a cell where its centre lies.
 Cells that the layout tool added (port, repair and hold buffers) count as
 other, and the clock tree and the spare cells count apart. The figures are
-from the final layout of release 4.0 (flow run 54), with release 3.0's (flow
-run 49) beside them.
+from the final layout of release 5.0 (flow run 59), with release 4.0's (flow
+run 54) beside them.
 
 .. list-table::
    :header-rows: 1
@@ -1029,37 +1077,37 @@ run 49) beside them.
      - Cell area (um2)
      - Share
      - Largest parts (um2)
-     - 3.0 (um2)
+     - 4.0 (um2)
    * - South band
+     - 207,324
+     - 41.5%
+     - filter 186,929, other 13,514, clock tree 3,734, spares 3,148
      - 207,622
-     - 41.8%
-     - filter 186,680, other 13,599, clock tree 4,006, spares 3,337
-     - 206,802
    * - North-west, the sandwich and its channel
+     - 234,566
+     - 46.9%
+     - LMS 96,822, estimator 74,536, capture 29,128, other 23,117, clock
+       tree 6,018, spares 4,659
      - 231,835
-     - 46.7%
-     - LMS 96,076, estimator 73,822, capture 29,098, other 22,691, clock
-       tree 5,411, spares 4,469
-     - 232,229
    * - North-east
-     - 40,982
+     - 41,434
      - 8.3%
-     - register file and bridge 34,769, other 3,866, clock tree 1,584,
-       spares 757
-     - 41,274
+     - register file and bridge 34,597, other 4,380, clock tree 1,553,
+       spares 882
+     - 40,982
    * - East corridor
+     - 16,663
+     - 3.3%
+     - pass-through 12,323, other 3,279, spares 441, clock tree 403
      - 16,128
-     - 3.2%
-     - pass-through 12,320, other 3,037, spares 441, clock tree 314
-     - 16,257
    * - Total
+     - 499,987
+     -
+     -
      - 496,567
-     -
-     -
-     - 496,561
 
 The report also splits the filter's share of the band into thirds of its
-width and gives the spread of each phase.
+width and gives the spread of each phase (release 5.0, flow run 59).
 
 .. list-table::
    :header-rows: 1
@@ -1069,33 +1117,33 @@ width and gives the spread of each phase.
      - Middle 80% of its area, x (um)
      - Middle 80% of its area, y (um)
    * - West third of the band
-     - 425
+     - 0
      -
      -
    * - Middle third
-     - 117,987
+     - 102,098
      -
      -
    * - East third
-     - 68,269
+     - 84,830
      -
      -
-   * - Phase 3
-     - 39,948
-     - 497 to 701
-     - 104 to 346
    * - Phase 1
-     - 39,837
-     - 685 to 898
-     - 36 to 270
+     - 39,959
+     - 527 to 800
+     - 191 to 365
+   * - Phase 3
+     - 40,095
+     - 612 to 829
+     - 43 to 225
    * - Phase 2
-     - 39,975
-     - 822 to 1,008
-     - 62 to 293
+     - 40,033
+     - 916 to 1,080
+     - 112 to 338
    * - Phase 0
-     - 40,026
-     - 997 to 1,222
-     - 180 to 372
+     - 39,933
+     - 1,118 to 1,317
+     - 153 to 365
 
 The plan stacked four phase strips across the full width of the band. The
 layout instead places the phases side by side in the band's middle and east
@@ -1213,27 +1261,27 @@ through SCD and Q. All of these are metal changes.
    :header-rows: 1
 
    * - Figure
+     - Release 5.0 (flow run 59)
      - Release 4.0 (flow run 54)
-     - Release 3.0 (flow run 49)
    * - Groups, and spare flops
-     - 43, and 57
+     - 43, and 59
      - 43, and 57
    * - Groups in the memory channel, the filter band and the register and
        pass-through column
+     - 22, 15 and 6
      - 21, 16 and 6
-     - 23, 14 and 6
    * - Spare cells, and their share of the placed cells
-     - 616, 1.9%
+     - 618, 1.9%
      - 616, 1.9%
    * - Spare cell area, and its share of the cell area
-     - 9,003 um2, 1.8%
+     - 9,130 um2, 1.8%
      - 9,003 um2, 1.8%
    * - Largest distance from a register to its nearest spare flop
      - 93.0 um
-     - 94.6 um
+     - 93.0 um
    * - Largest distance from a register to its nearest gate group
+     - 94.4 um
      - 90.7 um
-     - 91.3 um
    * - Power of the spare cells on the workload
      - 0.1 uW, their leakage
      - 0.1 uW, their leakage
@@ -1249,7 +1297,7 @@ cell's drives anything, or if a register lies more than 95 um from its
 nearest spare flop or gate group. A spare that a metal-only change used is
 judged instead against the list of used spares, ``views/peq_top_eco.tsv``,
 and fails if any of its pins is connected otherwise. No change has been made
-on the layout of release 4.0, so that list names no spare and every spare
+on the layout of release 5.0, so that list names no spare and every spare
 must be unused. ``make report-spares-fault`` plants a resized, a removed, a
 wrongly driven, a wrongly listed and an unlisted spare in a copy of the
 final layout, taking a spare into use first where the list names none, and
@@ -1284,10 +1332,18 @@ release 3.0's abstract. Release 3.0's design commit (a5e0b95) still rebuilds
 its final DEF, MD5 1e838eb6602d5a73bde1897a8078660f, from its own checkout,
 which was checked for release 4.0.
 
-The next metal-only change starts from the final layout of release 4.0.
+Release 5.0 lays the 4.0 function out again at 6.51 ns on the 4.0
+floorplan, with every mask new but the outline, every pin shape, the supply
+pins and the obstructions of the 4.0 abstract, which ``make check-pins``
+holds rectangle for rectangle (see Pins). Release 4.0's design commit
+(9baa3e6) still rebuilds its final DEF, MD5 777453f8bc70278e4f668c10af468067,
+from its own checkout, which was checked for release 5.0.
+
+The next metal-only change starts from the final layout of release 5.0,
+whose DEF has the MD5 8669934d3d16e489df7ca9de6a1a64cf.
 
 - ``make base`` lays the base out again in ``build/base`` and fails unless
-  its final DEF has the MD5 of release 4.0. The layout stages are
+  its final DEF has the MD5 of release 5.0. The layout stages are
   deterministic at a fixed thread count, so the check is exact.
 - The base is laid out from the RTL until the RTL moves on. A change that
   also changes the RTL first writes the base's netlist into
@@ -1346,6 +1402,24 @@ core's east edge, and the APB and scan pins lie between it and the memories at
 allows it. On the 4.0 outline the edge east of the memories is 28.3 um shorter
 than before, so the margins are 7.2 um, and the register column between the
 memories and the corridor is 106.6 um wide instead of 132.2 um.
+
+From release 5.0 the abstract must equal release 4.0's, so that the chip can
+place the new grade where it placed 4.0. ``make check-pins`` compares the
+built abstract with the 4.0 abstract (commit 9baa3e6): the size and the
+macro's class, origin, symmetry and site exactly, every pin's direction, use
+and port rectangles, signal and supply, rectangle for rectangle, and the
+obstructions. It also reports the edge order of each side, and writes every
+pin's antenna figures beside 4.0's into ``antenna_pins.tsv`` without judging
+them, since they come from the rebuilt port buffers and wires.
+``make check-pins-floorplan`` runs the same comparison, without the
+obstructions, on the abstract of the floorplan stage, so that CI sees a pin
+that moves before any layout is finished. ``make check-pins-fault`` runs it
+on copies of the 4.0 abstract with two pins swapped and with one pin moved by
+one track, and passes only if it fails on both. On release 5.0 it passes with
+431 pins, 506 rectangles and 6 obstruction rectangles equal, and the antenna
+figures differ on every signal pin; the largest ``ANTENNAMAXAREACAR`` is
+1,455.5 (``tx_in_data[33]``, Metal5), against 1,514.8 in 4.0
+(``tx_in_data[9]``).
 
 Power grid
 ~~~~~~~~~~
@@ -1424,9 +1498,10 @@ Each fails when it cannot run.
    * - Return-path pin order
      - a return-path bit is out of the written order, or its south and north
        pins differ in x
-   * - Pins against release 3.0
-     - a pin's name, direction, edge, layer or width, or the order of the pins
-       along an edge, differs from the 3.0 abstract
+   * - Pins against release 4.0
+     - the size, a pin's direction, use or any of its rectangles, or an
+       obstruction differs from the 4.0 abstract (the obstructions only on
+       the final abstract)
    * - Clock tree
      - the mean insertion delay, the skew, a port register's distance from
        the register mean or an SRAM clock advance is outside Clock tree
@@ -1441,9 +1516,37 @@ Each fails when it cannot run.
    * - Base of the next metal-only change (``make base``, outside
        ``make signoff``)
      - the base layout, laid out again in a folder of its own, differs from
-       the 4.0 final DEF
+       the 5.0 final DEF
 
 The block is flat, so no timing across a hierarchy is needed.
+
+Speed grade
+~~~~~~~~~~~
+
+Release 5.0 is signed off with ``clk`` at 6.51 ns, for the 614.4 MS/s
+product (153.6 MHz, 6.5104 ns). Every other target is that of the 576 MS/s
+grade: the port budgets in ns, the latencies in cycles, ``pclk`` at 25 ns
+(40 MHz), the shift clocks at 40 ns (25 MHz), the 0.05 ns hold uncertainty,
+and the 4.0 outline at 53% utilization within half a point. The goals that
+scale with the clock are restated for it: power at most 46.9 mW, the energy
+per cycle of the 44.0 mW goal at 6.94 ns (44.0 x 6.94 / 6.51), and cell
+area at most 505,000 um2, what the fixed outline holds at 53.5% less the
+SRAMs (1,473,714 x 0.535 - 283,400 um2).
+
+A 6.51 ns sign-off covers the block at 6.94 ns as well, for these reasons:
+
+- Setup. Every ``clk`` path, the crossing bounds that follow the period and
+  the port budgets, which are in ns and unchanged, have 0.43 ns more room at
+  6.94 ns. The clock tree and the parasitics do not depend on the period.
+- Hold, DRC, LVS, antennas and every floorplan item do not depend on the
+  period, so the 6.51 ns figures hold.
+- Power and the static IR drop do depend on it. Dynamic power scales with the
+  clock rate at the same activity per cycle, and the IR figure is computed at
+  the signed-off power, so both are those of 6.51 ns and are lower at
+  6.94 ns. The integration notes give the flow's power figure at 6.94 ns.
+
+The software's times change with the clock. The interface gives them at both
+rates.
 
 Units
 -----

@@ -711,6 +711,43 @@ timing (record "Release 1.1 area and power recovery"). Records of the runs are t
      - 0 markers (main rules)
      - 496,567
      - signoff
+   * - 55, release 4.0 design and scripts at 6.51 ns
+     - final layout
+     - +0.337 (flow)
+     - 0
+     - +0.005 (flow)
+     - 665 edges over the adjusted capacity, all with free tracks
+     - 0 router violations; sign-off's electrical check failed on three clock
+       leaf buffers of 35 to 38 loads
+     - 499,628
+     - release-5.0
+   * - 56 to 58, clock stage trials on 55
+     - clock tree
+     - 
+     - 
+     - 
+     - not routed
+     - not run
+     - 
+     - release-5.0
+   * - 59, no side buffers, 130 um leaves, design commit e479c8c
+     - final layout
+     - +0.337 (flow)
+     - 0
+     - +0.070 (flow)
+     - 300 edges over the adjusted capacity, all with free tracks
+     - 0 router violations
+     - 499,987
+     - release-5.0
+   * - Sign-off 22, clean checkout of e479c8c, release 5.0 at 6.51 ns
+     - whole sign-off, recorded
+     - +0.403
+     - 0
+     - +0.061
+     - 0
+     - 0 markers (862 rules)
+     - 499,987
+     - signoff, release-5.0
 
 In runs 12 to 16 global routing left about 500 gcell edges over its
 adjusted capacity, all with free tracks, and none over the real one. Each
@@ -720,7 +757,8 @@ so they have no global-route overflow of their own. Runs 41 to 49 lay out
 the 3.0 RTL, each from synthesis; every one routed with 0 violations and
 left 1,600 to 2,800 gcell edges over the adjusted capacity, all with free
 tracks. Runs 50 to 54 lay the 3.0 RTL out on the 4.0 outline, each from
-synthesis; every one routed with 0 violations. ``peq_final.png`` is the final
-layout of run 54, written by ``make final``, and ``congestion-3.0.png`` and
-``congestion-4.0.png`` are the global-route overflow maps of runs 49 and 54,
-written by ``make report-congestion``.
+synthesis; every one routed with 0 violations. Runs 55 to 59 synthesize the
+same RTL for 6.51 ns on the 4.0 floorplan. ``peq_final.png`` is the final
+layout of run 59, written by ``make final``, and ``congestion-3.0.png``,
+``congestion-4.0.png`` and ``congestion-5.0.png`` are the global-route
+overflow maps of runs 49, 54 and 59, written by ``make report-congestion``.

@@ -1,6 +1,10 @@
 Cells added by layout
 =====================
 
+This record describes the final layouts of release 1.0 (flow run 11,
+sign-off run 6) and release 1.1 (flow run 16, commit 66ceaab, sign-off run
+8). Later layouts are described in the records of their releases.
+
 ``make report-added`` reads the final database and puts every placed cell in
 a class. A synthesized cell is a register, a clock gate or logic, and belongs
 to the unit that its name begins with (``u_fir``, ``u_lms``), or to ``top``

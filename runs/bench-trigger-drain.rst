@@ -1,6 +1,10 @@
 Bench: a trigger during an update's drain
 =========================================
 
+This record describes a ``sweep`` run of the testbench on the RTL at TAPS 7,
+made before release 1.0 and outside any flow or sign-off run. The bench of
+later releases is described in the record "Bench, coverage and mutants".
+
 The bench run ``sweep`` sends a TRIGGER at every cycle offset around the end
 of a manual update. For 32 offsets, from 32 cycles to 1 cycle before the
 active-bank load, the capture started at once. The load then waited for the

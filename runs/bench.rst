@@ -1,6 +1,10 @@
 Bench, coverage and mutants
 ===========================
 
+This record describes the testbench on the RTL of release 2.2, with coverage
+and mutants from sign-off runs limited by ``--only``, which have no run
+number. The README gives the coverage and mutants of the current release.
+
 The bench has eight runs: ``workload``, ``manual``, ``resets`` (seeds 3 and
 7, the second from random flop values), ``meeting``, ``sweep``, ``extremes``
 and ``clip``. Together they take 6.8 to 8.5 s in Verilator on a shared

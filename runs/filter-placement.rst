@@ -1,6 +1,11 @@
 Filter placement in the south band
 ==================================
 
+This record describes flow run 14 (commit 1a7cd7a), made during the work on
+release 1.1, and two placement trials on it that have no run number. Release
+3.0 fences the filter in the band (record "Release 3.0"), and later layouts
+are described in the records of their releases.
+
 The filter (``u_fir``) is placed in the east half of the south band, between
 x 656 and 1401 um (2nd and 98th percentile of its cells), with its centroid at
 (1050, 249) um. The band runs from x 10 to 1532 um and from y 11 to 417 um,

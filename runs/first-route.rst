@@ -1,6 +1,10 @@
 First routes to GDS
 ===================
 
+This record describes flow runs 7 to 9 and sign-off run 1, made before
+release 1.0. Later layouts are described in the record "Sign-off runs" and
+in the records of their releases.
+
 Run 7 was the first to reach GDS (clock tree 60 s, global route 56 s,
 detailed route 26 s, ECO 20 s on 8 threads). Detailed routing ended with no
 router violations. Global-route repair followed by rerouting made setup worse

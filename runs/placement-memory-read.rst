@@ -1,6 +1,11 @@
 Placement: memory read registers
 ================================
 
+This record describes the trial placement at TAPS 8 (row "Trial, TAPS 8" of
+the run table), made before flow run 1 and release 1.0. Later layouts are
+described in the record "Sign-off runs" and in the records of their
+releases.
+
 The first placement met setup everywhere but at the four memories' read
 registers. Each macro's output is registered by ``rdata`` in its wrapper, and
 the macro's clock-to-output of about 5.3 ns at the slow corner leaves about

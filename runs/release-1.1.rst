@@ -1,6 +1,11 @@
 Release 1.1 area and power recovery
 ===================================
 
+This record describes release 1.1, built by flow runs 12 to 16 and read by
+sign-off runs 7 and 8 (commits 42d9597 and 66ceaab), against release 1.0
+(sign-off runs 5 and 6). Later layouts are described in the records of their
+releases.
+
 Release 1.1 keeps the function, the outline and the pins of release 1.0 and
 takes out the cells that sign-off does not need. Sign-off run 8, a
 clean-checkout ``make signoff SIGNOFF_ARGS=--record`` of commit 66ceaab,

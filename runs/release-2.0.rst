@@ -1,6 +1,11 @@
 Release 2.0 at eight taps
 =========================
 
+This record describes release 2.0, built by flow runs 17 to 20 and read by
+sign-off runs 10 and 11 (commits 81a5bd0 and 82cc6c5), against release 1.1
+(sign-off run 8). Later layouts are described in the records of their
+releases.
+
 Release 2.0 builds the filter with TAPS = 8 at the outline, pins, clocks,
 modes and port budgets of release 1.0. Sign-off run 11, a clean-checkout
 ``make signoff SIGNOFF_ARGS=--record`` of commit 82cc6c5, gave SIGNOFF PASS

@@ -1,6 +1,11 @@
 Release 2.1
 ===========
 
+This record describes release 2.1, built by flow runs 21 to 35 and read by
+sign-off runs 13 and 14 (commits 8fa5f21 and 3aefab8), against release 2.0
+(sign-off run 11). Later layouts are described in the records of their
+releases.
+
 Release 2.1 adds a designed population of spare cells to the layout of
 release 2.0, so that a late fix can be made in metal alone, and keeps the
 RTL, the function, the outline, the pins, the clocks, the modes and the port

@@ -1,6 +1,10 @@
 Release 2.2
 ===========
 
+This record describes release 2.2, built by flow runs 36 to 40 and read by
+sign-off run 16 (commit 2b44e81), against release 2.1 (sign-off run 14).
+Later layouts are described in the records of their releases.
+
 Release 2.2 adds the sticky clip flag ``STATUS.CLIPPED`` and reads version 2
 in ``ID``, and makes the change in metal alone on the layout of release 2.1,
 with the spare cells that 2.1 placed. Cells, fill, SRAMs, supply straps,

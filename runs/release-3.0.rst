@@ -1,6 +1,10 @@
 Release 3.0
 ===========
 
+This record describes release 3.0, built by flow runs 41 to 49 and read by
+sign-off run 18 (commit a5e0b95), against release 2.2 (sign-off runs 16 and
+17). Later layouts are described in the records of their releases.
+
 Release 3.0 lays the 2.2 function out anew from the RTL, with every mask
 new, at the outline, pins and pin order of 2.2. The clip flag and ``ID``
 version 2 are synthesized instead of wired in spares. The ``clk`` skew,

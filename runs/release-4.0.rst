@@ -1,6 +1,10 @@
 Release 4.0
 ===========
 
+This record describes release 4.0, built by flow runs 50 to 54 and read by
+sign-off run 20 (commit 9baa3e6), against release 3.0 (flow run 49, sign-off
+run 18). Later layouts are described in the records of their releases.
+
 Release 4.0 lays the 3.0 function out again on an outline sized to the
 specification's 53% utilization. The RTL, the function, the pin names,
 edges, layers and order are those of 3.0. The outline, every pin position and

@@ -1,6 +1,10 @@
 Global route: the memory sandwich
 =================================
 
+This record describes flow runs 1 to 6, the global routes made before the
+first route to GDS and before release 1.0. Later layouts are described in
+the record "Sign-off runs" and in the records of their releases.
+
 The first routed attempt at TAPS 8 overflowed at global route and missed
 setup by 23 ns. The lower memory row blocks Metal1 to Metal4 from the west
 core edge to x = 1,213 um, and 478 nets had pins on both sides of it: the LMS

@@ -789,3 +789,40 @@ same command passed, among them the clock check (skew 0.195 ns against
 0.25 ns), 77 of 77 floorplan items, ``check_pins: PASS``,
 ``report_spares: pass`` and 9 chains passing all 3,381 scan flops, and the
 command ended with ``signoff: every check passed``.
+
+Sign-off run 22 is the record run of 5.0, the first at 6.51 ns. It was made
+from a clean checkout of commit e479c8c by ``make signoff
+SIGNOFF_ARGS=--record`` and took 39 minutes. The flow ran from synthesis and
+gave the final DEF the MD5 8669934d3d16e489df7ca9de6a1a64cf, equal to flow
+run 59's, and the GDS the MD5 e67843a46338d96b0dd18c25dadabb42. Sign-off gave
+``PASS  lock  3 of 3 items passed``, ``PASS  rebuilt  7 of 7 items
+passed``, ``PASS  faults  13 of 13 items passed`` and ``SIGNOFF PASS peq: 31
+passed; not applicable: frozen, levels, record``, and it wrote
+``runs/signoff.csv`` (period 6.51 ns, setup +0.403 ns, hold +0.061 ns, power
+45.785 mW, cell area 499,987 um2, die 1,527,939 um2, wire 2,608,090 um). Every
+project check in the same command passed: 59 tied spare clock pins and no
+other finding in check-constraints, 77 of 77 floorplan items with utilization
+53.14% against 52.50 to 53.50%, filter fanout 18, the clock check judging its
+budgets at every corner and mode (skew 0.149 ns and mean insertion 1.319 ns
+at slow, no leaf across the lower row), the views with clock-to-output within
+1.8% of flat timing, ``check_pins: PASS`` against the 4.0 abstract with the
+obstructions equal, ``report_spares: pass`` with no used spare and every
+register within 93.0 um of a spare flop and 94.4 um of a gate group, 9 chains
+passing all 3,381 scan flops, the four-state reset run and equivalence. The
+command ended with ``signoff: every check passed``.
+
+::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  rebuilt      7 of 7 items passed, 3 s
+    PASS  slack        36 of 36 items passed, 121 s
+    PASS  power        4 of 4 items passed, 385 s
+    PASS  ir           2 of 2 items passed, 564 s
+    PASS  lvs          10 of 10 items passed, 730 s
+    PASS  routing      6 of 6 items passed, 1292 s
+    PASS  drc          3 of 3 items passed, 1970 s
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF PASS peq: 31 passed; not applicable: frozen, levels, record
+
+``make ci`` from a fresh clone of e479c8c with an empty HOME printed ``ci: 6
+passed, 0 failed`` in 4.9 minutes, while run 22 shared the machine.

@@ -1,6 +1,12 @@
 Flow and sign-off timing
 ========================
 
+This record describes flow runs 9 to 11 and sign-off runs 2 to 4, made
+before release 1.0, whose layout is that of flow run 11 (commit 9f1a754).
+From flow run 12 every layout stage reads plain timing (record "Release 1.1
+area and power recovery"), and later layouts are described in the records of
+their releases.
+
 The flow's final timing and sign-off's disagreed by up to 0.86 ns on func
 setup at slow (run 9: -0.017 ns in the flow, +0.844 ns in sign-off run 2). Both
 read the same final layout, so the worst func path at slow of sign-off run 3

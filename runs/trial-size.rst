@@ -1,6 +1,11 @@
 Trial size
 ==========
 
+This record describes the trial placements at TAPS 6 to 10, made before flow
+run 1 (row "Trial, TAPS 8" of the run table), and the TAPS 8 trial of flow
+run 17, which set TAPS for release 2.0. Later layouts are described in the
+records of their releases.
+
 The first full netlist was synthesized and placed on the first floorplan at
 every legal tap count, to choose TAPS from the placed cell count. The flow was
 the one of the placement stage, with scan flops and port buffers, before the

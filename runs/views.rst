@@ -1,33 +1,91 @@
 Hand-off views
 ==============
 
+This record describes the hand-off views of release 5.0, written by ``make
+views`` from the final layout of flow run 59 (commit e479c8c) and committed
+in ``views/``.
+
 ``make views`` writes the views of the final layout, and ``make
 check-views`` reads them back as an integrator would: LEF against GDS, the
 netlist against the kit's Liberty and the SRAM model, each SPEF against the
 netlist, the hand-off SDCs alone on the netlist, and a top that instantiates
 ``peq_top`` from each Liberty model with the specification's budgets as port
-delays. One corner is loaded in each session.
-
-On the final layout of flow run 11 it printed, in short:
+delays. One corner is loaded in each session. On the 5.0 views it printed,
+in short:
 
 ::
 
-    check_views: LEF and GDS: 431 pins agree in name, layer and place, on Metal2, Metal3, TopMetal1
-    check_views: slow netlist: 34213 instances of 56 cells, 0 without a model
-    check_views: slow SPEF: 34639 of 34649 nets annotated, 10 without a load, 0 loaded nets missing, 0 partly annotated
-    check_views: slow func top: 415 ports timed, input setup +1.737 ns (tx_in_valid), input hold +0.229 ns (scan_in[8]), output setup +1.598 ns (tx_out_data[36]), output hold +0.396 ns (tx_out_data[8])
-    check_views: fast func top: 415 ports timed, input setup +2.678 ns (scan_in[8]), input hold +0.063 ns (rp_in_data[84]), output setup +2.645 ns (tx_out_data[36]), output hold +0.138 ns (tx_out_data[8])
-    check_views: slow clock-to-output of tx_out_data: Liberty 2.008 to 2.854 ns, flat 1.979 to 2.822 ns over 40 ports, largest difference +1.5% at tx_out_data[30]
-    check_views: slow clock-to-output of rp_out_data: Liberty 2.093 to 2.547 ns, flat 2.063 to 2.517 ns over 96 ports, largest difference +1.5% at rp_out_data[46]
-    check_views: PASS
+  check_views: LEF and GDS: 431 pins agree in name, layer and place, on Metal2, Metal3, TopMetal1
+  check_views: slow netlist: 80531 instances of 55 cells, 0 without a model
+  check_views: slow SPEF: 31708 of 32164 nets annotated, 456 without a load, 0 loaded nets missing, 0 partly annotated
+  check_views: slow netlist: func SDC reads alone, and its reference registers take clk at 1.252 to 1.384 ns and pclk at 0.405 to 0.448 ns
+  check_views: slow func top: 415 ports timed, input setup +0.148 ns (fb_in_data[7]), input hold +0.279 ns (rp_in_data[11]), output setup +0.832 ns (tx_out_data[38]), output hold +0.452 ns (tx_out_data[4])
+  check_views: fast func top: 415 ports timed, input setup +1.789 ns (fb_in_data[32]), input hold +0.049 ns (rp_in_data[11]), output setup +2.087 ns (tx_out_data[38]), output hold +0.155 ns (tx_out_data[4])
+  check_views: slow clock-to-output of tx_out_data: Liberty 2.107 to 3.220 ns, flat 2.078 to 3.189 ns over 40 ports, largest difference +1.4% at tx_out_data[2]
+  check_views: fast clock-to-output of rp_out_data: Liberty 0.908 to 1.176 ns, flat 0.892 to 1.160 ns over 96 ports, largest difference +1.8% at rp_out_data[0]
+  check_views: PASS
 
-The 10 nets without a load are the input buffers' outputs on the unread
-``paddr[1:0]`` and ``pwdata[31:24]``. The top leaves ``scan_en``,
-``test_mode`` and those ten inputs untimed, and in shift mode also the two
-resets, which the mode holds constant.
+The netlist's 80,531 instances are the 32,204 placed cells, the four SRAMs
+and 48,323 decap cells (``sg13g2_decap_4`` and ``sg13g2_decap_8``). The top
+leaves ``paddr[1:0]``, ``pwdata[31:24]``, ``scan_en`` and ``test_mode``
+untimed, and in ``shift`` also the two resets, which the mode holds constant.
+A net with a driver and no load has no wire, so the SPEF has nothing for it.
+In release 1.0 there were 10 such nets, the outputs of the input buffers on
+the unread ``paddr[1:0]`` and ``pwdata[31:24]``. The 456 of release 5.0 were
+not listed.
 
-The check was seen to fail on scratch copies of the views of flow run 9, each
-with exit 1:
+The smallest input setup margin of the top, +0.148 ns at ``fb_in_data[7]``,
+is on the port of the worst flat path, which has +0.400 ns (record "Worst
+paths of the final layout"). The difference between the two was not traced.
+
+Releases 4.0 and 5.0
+--------------------
+
+Release 5.0 is a drop-in replacement for 4.0 (commit 9baa3e6). ``make
+check-pins`` compares the 5.0 LEF with the 4.0 one and judges everything but
+the antenna figures:
+
+::
+
+  check_pins: PASS, macro, size and 431 pins (506 rectangles) equal, OBS (6 rectangles) equal
+  check_pins: antenna figures differ on 429 of 429 signal pins; largest ANTENNAMAXAREACAR
+    built 1455.523243 (tx_in_data[33], Metal5), released 1514.814334 (tx_in_data[9], Metal5) (not judged)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 4.0
+     - 5.0
+   * - Size, pins, pin rectangles and obstruction rectangles
+     - 1,513.92 x 1,009.26 um, 431, 506 and 6
+     - equal
+   * - Largest ``ANTENNAMAXAREACAR``
+     - 1,514.8 on ``tx_in_data[9]``
+     - 1,455.5 on ``tx_in_data[33]``
+   * - ``clk`` period in the hand-off SDC
+     - 6.94 ns
+     - 6.51 ns
+   * - Liberty ``clk`` insertion, slow
+     - 0.65 to 1.32 ns
+     - 0.63 to 1.26 ns
+   * - Liberty ``clk`` insertion, fast
+     - 0.28 to 0.58 ns
+     - 0.26 to 0.58 ns
+   * - Liberty clock-to-output against flat timing, largest difference
+     - within 2.0% (sign-off run 20)
+     - +1.4% at slow, +1.8% at fast
+
+The Liberty insertion figures are the ``clk`` clock-tree arcs at the smallest
+input slew. You can place 5.0 where 4.0 stood, but the timing arcs, the SDCs
+and the antenna figures are new, so run your timing and antenna checks again
+with the 5.0 views.
+
+Failures seen before release 1.0
+--------------------------------
+
+The check was seen to fail on scratch copies of the views of flow run 9,
+each with exit 1:
 
 .. list-table::
    :header-rows: 1
@@ -51,16 +109,21 @@ Sign-off's ``rebuilt`` check, with a scratch configuration pointing at the
 edited Liberty, failed with ``tx_out_data[5]/timing/cell_rise/values
 (4.16094 against 4.66094)``.
 
-Two faults in the views were found and fixed on the way. The Liberty models
-had been written under the layout tool's sign-off aim, which put its margins
-into the arcs (``tx_out_data[0]`` 4.386 ns against 4.124 ns plain, on run 9).
-The hand-off SDC chose its reference registers before the parasitics were
-read, from bare cells. Both now read plain timing over the extracted wires.
+Two faults in the views were found and fixed then. The Liberty models had
+been written under the layout tool's sign-off aim, which put its margins into
+the arcs, and the hand-off SDC chose its reference registers before the
+parasitics were read. Both now read plain timing over the extracted wires.
+A shift-mode Liberty model was also compared with the functional one on the
+1.0 layout. Only the reset recovery arcs differed, and those the mode holds
+constant, so the functional models serve both modes.
 
-A shift-mode Liberty model was written and compared with the functional one.
-The scan and data port arcs agree within 1.5%, the hold arcs are equal, and
-only the reset recovery arcs differ, which shift mode holds constant. The
-functional models therefore serve both modes.
+Not checked
+-----------
 
-Not checked: the pin-order file against the LEF, and the Liberty models carry
-no derate (the layout tool's model writer leaves it out).
+- The 456 nets without a load were not listed.
+- The shift-mode model was not compared again on the 5.0 layout.
+- The pin-order file is not compared with the LEF directly. ``make
+  check-floorplan`` holds the placed pins to it, and the LEF is equal to
+  4.0's.
+- The Liberty models carry no derate or uncertainty, as the integration
+  notes say.

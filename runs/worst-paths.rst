@@ -1,30 +1,40 @@
 Worst paths of the final layout
 ===============================
 
-``make report-paths`` times the final database of flow run 11 one mode and
-one corner a session, in plain timing on the flow's own extraction, and
-writes the tables below to ``build/flow/reports/paths/``. Sign-off run 4 read
-the same layout. Its worst slack in each scene is given beside the flow's,
-and the record "Flow and sign-off timing" explains the difference.
+This record describes the final layout of release 5.0, flow run 59 (commit
+e479c8c), read with the parasitics of sign-off run 22.
+
+``make report-paths`` times the final database one mode and one corner a
+session and writes the worst paths of each group to
+``build/flow/reports/paths/``, with a summary in ``6_final.summary``. Late
+checks are read at the slow corner and early ones at the fast corner. For
+this record it read sign-off run 22's parasitics (``REPORT_PARASITICS``)
+instead of the flow's own extraction. Sign-off is the authority, and its
+worst slack in each scene stands beside the report's.
 
 .. list-table::
    :header-rows: 1
 
    * - Scene
-     - Flow run 11 (ns)
-     - Sign-off run 4 (ns)
-   * - func slow, setup
-     - +0.868
-     - +0.863
-   * - shift slow, setup
-     - +2.184
-     - +2.260
-   * - func fast, hold
-     - +0.065
-     - +0.059
-   * - shift fast, hold
-     - +0.065
-     - +0.059
+     - ``make report-paths`` (ns)
+     - Sign-off run 22 (ns)
+     - Release 4.0, sign-off run 20 (ns)
+   * - ``func`` slow, setup
+     - +0.400
+     - +0.403
+     - +0.443
+   * - ``shift`` slow, setup
+     - +0.596
+     - +0.596
+     - +0.564
+   * - ``func`` fast, hold
+     - +0.023
+     - +0.061
+     - +0.068
+   * - ``shift`` fast, hold
+     - +0.023
+     - +0.061
+     - +0.068
 
 Setup in func at slow
 ---------------------
@@ -37,54 +47,102 @@ Setup in func at slow
      - Skew (ns)
      - Stages
      - Startpoint to endpoint
-   * - 0.868
-     - 5.915
-     - +0.463
+   * - 0.400
+     - 1.762
+     -
      - 1
-     - ``u_sram_fb1.u_macro/A_DOUT[22]`` to ``u_sram_fb1.rdata[22]``
-   * - 0.986
-     - 5.372
-     - -0.042
-     - 41
-     - ``u_delay_est.sign_negative[7]`` to ``u_delay_est.lag[3].accumulator[20]``
-   * - 1.047
-     - 5.316
-     - -0.040
-     - 40
-     - the same to ``accumulator[21]``
-   * - 1.056
-     - 5.297
-     - -0.041
-     - 40
-     - the same to ``accumulator[19]``
-   * - 1.086
-     - 5.271
-     - -0.040
-     - 39
-     - the same to ``accumulator[18]``
+     - ``fb_in_data[7]`` to ``u_capture.fb_word[7]``
+   * - 0.407
+     - 5.905
+     - +0.416
+     - 2
+     - ``u_sram_fb0.u_macro/A_DOUT[41]`` to ``u_sram_fb0.rdata[41]``
+   * - 0.413
+     - 5.930
+     - +0.454
+     - 2
+     - ``u_sram_tx0.u_macro/A_DOUT[47]`` to ``u_sram_tx0.rdata[47]``
+   * - 0.415
+     - 5.378
+     - -0.166
+     - 28
+     - ``u_delay_est.first_3`` to ``u_delay_est.lag[5].accumulator[20]``
+   * - 0.416
+     - 5.361
+     - -0.174
+     - 26
+     - ``u_delay_est.first_3`` to ``u_delay_est.lag[1].accumulator[20]``
+   * - 0.437
+     - 5.430
+     - -0.099
+     - 34
+     - ``u_fir.phases[2].u_phase.u_tree.last_rows[25]`` to
+       ``u_regs.clipped_flag``
+   * - 0.440
+     - 5.475
+     - -0.055
+     - 29
+     - ``u_lms.error_offset[0]`` to ``u_lms.phase[3].phase_error[12]``
+   * - 0.442
+     - 4.516
+     - -0.814
+     - 9
+     - ``u_sequencer.settle_count[7]`` to ``u_capture.u_port_gate.u_cell/GATE``
 
-The SRAM read path is limited by the macro, whose read takes 5.56 ns at slow,
-and by the 0.41 ns setup of the scan flop that takes the data. The 0.46 ns
-of skew is the SRAM clock advance. A faster memory branch, with the port
-buffer driving the channel buffer over a wider wire, would add to the
-advance, which the record "Clock tree" bounds at about 0.6 ns from the west
-pin.
+Skew is capture minus launch latency. Of the worst 20 paths, 10 are the
+estimator's accumulate, 6 the memory read and 4 others.
 
-The next four are one accumulator of the delay estimator, which adds or
-subtracts four feedback samples a clock into a 22-bit sum. The synthesized
-carry chain runs through about 40 cells. Carry-save addition of the four
-terms ahead of one carry-propagate add would shorten it, but the RTL is
-frozen and the path has 0.99 ns to spare.
+The worst path is an input. The 3.1 ns budget of ``fb_in_data[7]`` is counted
+from the clock of a reference register (1.382 ns here), and the port reaches
+``u_capture.fb_word[7]`` through its input buffer (``input46``,
+``sg13g2_buf_1``). That buffer drives 0.136 pF at a slew of 0.86 ns and takes
+1.70 ns, and the capture flop needs 0.54 ns of setup at that slew. The path
+keeps +0.40 ns and was left as it is.
+
+``make report-classes`` gives the worst path of each class with its cells
+(the launching register or macro included), its cell and wire delay, and its
+clock share, capture minus launch latency. With sign-off's parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - 5.0, sign-off run 22's parasitics
+     - 4.0, sign-off run 20's parasitics
+   * - Estimator accumulate
+     - +0.415 ns, 29 cells, cell 5.314 ns, wire 0.064 ns over 1,245 um,
+       clock -0.166 ns
+     - +0.443 ns
+   * - Memory read
+     - +0.407 ns, macro and 2 cells, cell 5.881 ns with the access, clock
+       +0.416 ns
+     - +0.456 ns
+   * - LMS multiply-accumulate
+     - +0.443 ns, 24 cells, clock -0.029 ns
+     - +0.449 ns, this class and the next together
+   * - Clock gate enable
+     - +0.442 ns, 10 cells, clock -0.814 ns
+     - as above
+
+The estimator adds or subtracts four feedback samples a clock into a 22-bit
+sum, and synthesis builds the carry through about 28 cells. Carry-save
+addition of the four terms ahead of one carry-propagate add would shorten it.
+The RTL is that of release 4.0, since no class fell under the +0.1 ns aim.
+The memory read is the macro's access, 5.56 ns at slow from its clock pin,
+and two inverters that take 0.32 ns. Its read register takes the clock
+0.42 ns after the macro, because the macro runs on the SRAM clock advance
+(record "Clock tree"). The gate enable loses 0.81 ns to the early clock of
+the gate.
 
 Setup in shift at slow
 ----------------------
 
-The worst shift path is the bounded crossing from
-``u_apb_bridge.u_apb.hold_addr[4]`` to ``u_lms.tx_index[3]``, +2.184 ns on a
-6.94 ns bound, 17 stages, data 4.415 ns. The core decodes the held address
-into the LMS read index in the same cycle as the synchronized request. Every
-other shift path has over 27 ns of its 40 ns period to spare. Nothing needs
-trying.
+The worst ``shift`` path is the bounded crossing from
+``u_apb_bridge.u_apb.hold_addr[9]`` to ``u_lms.coefficient[7].weight[10]``,
++0.596 ns on the 6.51 ns bound, 13 stages and 5.335 ns of data. The core
+decodes the held address into the write of an LMS weight in the cycle of the
+synchronized request. The bound leaves out the clock latency, so the path has
+the same slack in ``func``.
 
 Hold at fast
 ------------
@@ -98,88 +156,89 @@ The five worst hold paths are the same in both modes.
      - Data (ns)
      - Stages
      - Startpoint to endpoint
-   * - 0.065
-     - 0.038
+   * - 0.023
+     - 0.060
      - 1
-     - ``scan_in[8]`` to ``u_apb_bridge.u_apb.hold_addr[3]/SCD``
-   * - 0.075
-     - 0.089
+     - ``rp_in_data[53]`` to ``u_passthrough.stage_data[53]``
+   * - 0.024
+     - 0.068
      - 1
-     - ``rp_in_data[84]`` to ``u_passthrough.stage_data[84]``
-   * - 0.076
-     - 0.088
+     - ``rp_in_data[30]`` to ``u_passthrough.stage_data[30]``
+   * - 0.024
+     - 0.064
      - 1
-     - ``rp_in_data[12]`` to ``u_passthrough.stage_data[12]``
-   * - 0.076
-     - 0.085
+     - ``rp_in_data[11]`` to ``u_passthrough.stage_data[11]``
+   * - 0.026
+     - 0.073
      - 1
-     - ``rp_in_data[1]`` to ``u_passthrough.stage_data[1]``
-   * - 0.078
-     - 0.084
+     - ``rp_in_data[17]`` to ``u_passthrough.stage_data[17]``
+   * - 0.026
+     - 0.067
      - 1
-     - ``rp_in_data[23]`` to ``u_passthrough.stage_data[23]``
+     - ``rp_in_data[61]`` to ``u_passthrough.stage_data[61]``
 
-All five start at an input port with a minimum input delay of 0 and end at
-the port register behind the input buffer. Hold repair holds them at its
-20 ps margin above the 50 ps uncertainty. In sign-off the worst is
-``rp_in_data[84]`` at +0.059 ns, 16 ps below the flow, because sign-off counts
-the port's delay from a register behind a coefficient-bank clock gate whose
-early arrival is 16 ps sooner. A margin of 50 ps at the ports in hold repair
-would cover that.
+All five start at a return-path input with a minimum input delay of 0 and
+end at the pass-through's first stage behind the input buffer. On the worst
+of them the report gives +0.023 ns and sign-off +0.061 ns, so the report is
+the more pessimistic here. In release 4.0 it was the other way round
+(``make report-paths`` +0.086 ns, sign-off +0.068 ns). In the report the
+input delay counts from the clock of ``u_delay_est.feedback[13]``, which
+arrives at 0.504 ns, and the port register takes the clock at 0.611 ns:
 
-Core reset tree
----------------
+::
+
+  0.504 ^ u_delay_est.feedback[13]$_DFFE_PP0P_/CLK (sg13g2_sdfrbpq_1)
+  0.504 v input external delay
+  0.591 v u_passthrough.stage_data[53]$_DFF_P_/D (sg13g2_sdfrbpq_1)
+  0.611 ^ u_passthrough.stage_data[53]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+  0.023   slack (MET)
+
+The difference from sign-off was not traced.
+
+Other groups
+------------
 
 .. list-table::
    :header-rows: 1
 
-   * - Check
+   * - Group, corner
      - Slack (ns)
-     - Data (ns)
-     - Stages
      - Endpoint
-   * - Recovery, func at slow
-     - 1.532
-     - 4.902
-     - 20
-     - ``u_fir.operand[1]/RESET_B``
-   * - Removal, func at fast
-     - 0.524
-     - 0.523
-     - 6
-     - ``u_lms.window[102]/RESET_B``
+   * - Recovery, slow
+     - +3.551
+     - ``u_delay_est.lag[0].accumulator[8]/RESET_B``
+   * - Removal, fast
+     - +0.727
+     - ``u_fir.phases[2].u_phase.u_tree.cut_rows[74]/RESET_B``
+   * - Memory inputs, setup at slow
+     - +0.481
+     - ``u_sram_tx1.u_macro/A_MEN``
+   * - Memory inputs, hold at fast
+     - +0.098
+     - ``u_sram_tx0.u_macro/A_DIN[17]``
+   * - Memory read, hold at fast
+     - +1.511
+     - ``u_sram_tx1.rdata[3]``
+   * - ``pclk`` to ``clk``, 6.51 ns bound, slow
+     - +0.596
+     - ``u_lms.coefficient[7].weight[10]``
+   * - ``clk`` to ``pclk``, 6.51 ns bound, slow
+     - +4.900
+     - ``u_apb_bridge.u_apb.prdata[19]``
 
-The core reset leaves ``u_core_reset.second`` and reaches 2,634 reset pins
-through a chain of repair buffers, 18 deep to the filter's operand
-registers. A buffer tree built like a clock tree, or a copy of the second
-synchronizer stage for each region, would cut the recovery path to about six
-stages. In shift mode the resets are held inactive, so the tree has no
-recovery or removal check there.
+The core reset leaves ``u_core_reset.second`` through the test bypass mux and
+the balanced tree that the placement stage builds, 7 stages to every reset
+pin. Release 1.0 (flow run 11) reached the reset pins through a chain of
+repair buffers 20 stages deep to the filter's operand registers, with
++1.532 ns of recovery at 6.94 ns, and release 1.1 built the tree. In
+``shift`` the resets are held inactive, so the tree has no recovery or
+removal check there. The crossing bounds hold in both modes with the same
+slack.
 
-Release 1.1 builds that tree at placement: 5 balanced levels from the bypass
-mux behind ``u_core_reset.second``, where the flow reads the worst recovery
-at +4.33 ns and removal at +0.61 ns (record "Release 1.1 area and power
-recovery").
+Not checked
+-----------
 
-Crossing bounds
----------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Bound
-     - Endpoints
-     - Worst slack at slow (ns)
-     - Worst path
-   * - ``pclk`` to ``clk``, 6.94 ns
-     - 338
-     - 2.184
-     - ``hold_addr[4]`` to ``u_lms.tx_index[3]``
-   * - ``clk`` to ``pclk``, 6.94 ns
-     - 36
-     - 5.131
-     - ``u_apb_bridge.u_core.response_err`` to
-       ``u_apb_bridge.u_apb.prdata[24]``
-
-Both bounds hold in func and in shift with the same slack, since the bounds
-leave out the clock latency.
+- The hold difference between the report and sign-off, above.
+- The typical corner.
+- The ``shift`` setup paths inside one clock. The report lists only the worst
+  path of the group, which is the bounded crossing.
