@@ -17,10 +17,11 @@ under the release bars. Both runs of each release built the same final DEF.
      - Sign-off runs
    * - 5.0
      - e479c8c
-     - the commit after e479c8c that holds these notes
+     - c250a04
      - run 22 (``--record``), SIGNOFF PASS with 31 checks passed and every
-       project check passing, and run 23 (``--release``) of the release
-       commit
+       project check passing, and run 23 (``--release``), SIGNOFF PASS with
+       32 checks passed, every recorded figure matched and every project
+       check passing
    * - 4.0
      - 9baa3e6
      - 23c82ee
@@ -95,8 +96,8 @@ database:
 
 - The final DEF of 5.0 has the MD5 8669934d3d16e489df7ca9de6a1a64cf, and that
   of 4.0 777453f8bc70278e4f668c10af468067. The merged GDS that ``make final``
-  writes has the MD5 e67843a46338d96b0dd18c25dadabb42 for 5.0, built by the
-  clean checkout of sign-off run 22.
+  writes has the MD5 e67843a46338d96b0dd18c25dadabb42 for 5.0, rebuilt byte
+  for byte by the clean checkouts of sign-off runs 22 and 23.
 - The 5.0 LEF, Liberty models and SDC are those of design commit e479c8c in
   ``views/``.
 - The spare list names 618 spares in 43 groups, none used.

@@ -748,6 +748,15 @@ timing (record "Release 1.1 area and power recovery"). Records of the runs are t
      - 0 markers (862 rules)
      - 499,987
      - signoff, release-5.0
+   * - Sign-off 23, clean checkout of c250a04, release 5.0
+     - whole sign-off under the release bars
+     - +0.403
+     - 0
+     - +0.061
+     - 0
+     - 0 markers (main rules)
+     - 499,987
+     - signoff
 
 In runs 12 to 16 global routing left about 500 gcell edges over its
 adjusted capacity, all with free tracks, and none over the real one. Each

@@ -826,3 +826,17 @@ command ended with ``signoff: every check passed``.
 
 ``make ci`` from a fresh clone of e479c8c with an empty HOME printed ``ci: 6
 passed, 0 failed`` in 4.9 minutes, while run 22 shared the machine.
+``make ci`` from a fresh clone of c250a04 printed ``ci: 6 passed, 0 failed``
+in 5.9 minutes, while run 23 shared the machine.
+
+Sign-off run 23 is the release run of 5.0. It was made from a clean checkout
+of commit c250a04, which records run 22 and holds the release documents, by
+``make signoff SIGNOFF_ARGS=--release`` and took 29 minutes. The flow rebuilt
+the final DEF and GDS of run 22 byte for byte (MD5
+8669934d3d16e489df7ca9de6a1a64cf and e67843a46338d96b0dd18c25dadabb42), and
+sign-off gave ``PASS  record  19 of 19 items passed`` and ``SIGNOFF PASS
+peq: 32 passed; not applicable: frozen, levels``. Every project check in the
+same command passed, among them the clock check (skew 0.149 ns against
+0.25 ns), 77 of 77 floorplan items, ``check_pins: PASS`` against the 4.0
+abstract, ``report_spares: pass`` and 9 chains passing all 3,381 scan
+flops, and the command ended with ``signoff: every check passed``.

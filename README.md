@@ -21,8 +21,10 @@ clean-checkout `make signoff SIGNOFF_ARGS=--record` (sign-off run 22) gave
 SIGNOFF PASS with 31 checks passed, every project check passing, and wrote
 `runs/signoff.csv`. Its final DEF has the MD5
 8669934d3d16e489df7ca9de6a1a64cf, the start of any later metal-only change.
-The release commit follows it with the records and documents, and its
-clean-checkout `make signoff SIGNOFF_ARGS=--release` is sign-off run 23. Release 4.0 is design commit 9baa3e6 with release commit
+The release commit is c250a04, and its clean-checkout `make signoff
+SIGNOFF_ARGS=--release` (sign-off run 23) gave SIGNOFF PASS under the release
+bars with record 19 of 19, every project check passing, and the same final
+DEF and GDS. Later commits change only records. Release 4.0 is design commit 9baa3e6 with release commit
 23c82ee, and its own checkout still rebuilds its final DEF (MD5
 777453f8bc70278e4f668c10af468067); release 3.0 is design commit a5e0b95 with
 release commit f72b55e (final DEF 1e838eb6602d5a73bde1897a8078660f); release
