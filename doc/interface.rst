@@ -631,3 +631,44 @@ after it rises. A transfer that starts during ``presetn``, or in the first
 ``pclk`` cycle after it, waits with ``pready`` low until the bridge is ready,
 then completes normally. A transfer cut by a core reset completes with
 ``pslverr`` and reads 0.
+
+Derivative peq14
+----------------
+
+``peq14_top`` is the derivative for a 14-bit feedback ADC. Its ports,
+registers and times are those of ``peq_top`` on this page, with the
+differences in the table. Everything that is counted in cycles is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``peq_top``
+     - ``peq14_top``
+   * - ``fb_in_data``
+     - 48 bits, sample p in ``[12p+11:12p]``, -2,048 to 2,047
+     - 56 bits, sample p in ``[14p+13:14p]``, -8,192 to 8,191
+   * - ``ID`` reset value
+     - 0x5045_02TT, version 2
+     - 0x5045_14TT, version 0x14
+   * - ``CTRL.GAIN``
+     - ``[5:4]``, 0 to 2; bit 6 is reserved, reads 0 and is ignored; a
+       write with GAIN 3 is refused
+     - ``[6:4]``, 0 to 4; a write with GAIN 5, 6 or 7 is refused
+   * - e in Coefficient update
+     - 13 bits signed
+     - 15 bits signed
+   * - R in Delay search, ``PEAK``
+     - 22 bits signed; R[0] = +2^21 saturates to 2,097,151
+     - 24 bits signed; R[0] = +2^23 saturates to 8,388,607
+   * - ``MEM_HIGH`` after a ``FB_MEM`` read
+     - ``[15:0]``, bits 47:32 of the word
+     - ``[23:0]``, bits 55:32 of the word
+   * - ``MEM_HIGH`` after a ``TX_MEM`` read
+     - ``[15:0]``, bits 47:32 of the word
+     - the same; ``[23:16]`` read 0
+
+A refused ``CTRL`` write completes with ``pslverr`` high and leaves every
+field unchanged, as in ``peq_top``. The same loop gain needs ``CTRL.STEP`` two
+larger than in ``peq_top``, because the feedback samples are four times
+larger (see the Hanoi-PEQ specification, section Derivative peq14).

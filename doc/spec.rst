@@ -1739,3 +1739,120 @@ cycles after the ``rd_last`` cycle), ``result_lag[5:0]`` and
      - 1
      - CMD.LOAD: the shadow bank takes the rounded w[k]; only while ``busy``
        is low
+
+Derivative peq14
+----------------
+
+``peq14`` is the derivative for the chip's product with a 14-bit feedback
+ADC at 614.4 MS/s. Four 14-bit feedback samples a clock are 56 bits, which no
+longer fit a 256x48 word, so FB0 and FB1 are ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+(784.48 x 118.78 um) and TX0 and TX1 stay 256x48. Its top cell is
+``peq14_top``, signed off as the level ``peq14`` at ``clk`` 6.51 ns, with
+every other function, target and register-visible time of release 5.0.
+``peq`` (12-bit feedback) stays in the tree and signs off as before.
+
+One RTL serves both. The feedback width ``FB_BITS`` is a parameter (12 or
+14). ``peq_top`` and ``peq14_top`` share one body and hold the same unit
+instances under the same names, so the constraints, the crossings and the
+layout scripts match both. The feedback memory wrapper ``peq_sram_fb`` has one
+file for each macro, and each level's file list names its own, because the
+simulator elaborates every generate branch and sign-off supplies a kit
+macro's model only to a level that lists it.
+
+Widths of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each width follows from the sample ranges as in release 5.0. The transmit
+sample t stays 10 bits (-512 to 511) and the feedback sample f is 14 bits
+(-8,192 to 8,191).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``peq``
+     - ``peq14``
+   * - Feedback port
+     - ``fb_in_data[47:0]``, sample p in ``[12p+11:12p]``
+     - ``fb_in_data[55:0]``, sample p in ``[14p+13:14p]``
+   * - FB memory word
+     - 256x48, four 12-bit samples
+     - 256x64, four 14-bit samples in ``[55:0]``, ``[63:56]`` written 0
+   * - Gain G, ``CTRL.GAIN``
+     - 0 to 2 in ``[5:4]``, bit 6 reserved and ignored, 3 refused
+     - 0 to 4 in ``[6:4]``, 5 to 7 refused
+   * - Aligned transmit sample t << G
+     - -2,048 to 2,044, 12 bits
+     - -8,192 to 8,176, 14 bits
+   * - Error e = (t << G) - f
+     - -4,095 to 4,092, 13 bits
+     - -16,383 to 16,368, 15 bits
+   * - Product e t
+     - 13 x 10 signed, 23 bits, within 4,095 x 512 of zero
+     - 15 x 10 signed, 25 bits, within 16,383 x 512 = 8,388,096 of zero
+   * - Gradient g[k], 1,024 products
+     - 33 bits, within 2^31 of zero
+     - 35 bits, within 2^33 of zero
+   * - Coefficients w[k], c[k], step S
+     - 16 and 8 bits, S from 0 to 31
+     - unchanged
+   * - Correlation R[L] and ``PEAK``
+     - 22 bits, R[0] = +2^21 saturates to 2^21 - 1
+     - 24 bits, R[0] = +2^23 saturates to 2^23 - 1
+   * - ``MEM_HIGH`` after an FB word
+     - bits 47:32
+     - bits 55:32
+   * - ``ID``
+     - 0x5045_02TT
+     - 0x5045_14TT
+
+The gradient of 1,024 products of at most 8,388,096 stays within
+8,589,410,304, below 2^33, and the rounding add of 2^(S-1), at most 2^30,
+cannot overflow 35 bits. A correlation sum has at most 1,024 terms between
+-8,191 and 8,192, so R lies in [-8,387,584, 8,388,608]. Only the upper end,
+every feedback sample at -8,192 against negative transmit samples at lag 0,
+leaves 24 bits, and it saturates to 8,388,607. Lag 0 then still wins, since no
+other lag can pass 8,192 x 1,023 = 8,380,416.
+
+The 256x64 macro's bit mask ``A_BM`` is tied to all ones and ``A_DLY`` to 1,
+and its BIST pins are tied to 0, as on the 256x48 macros. The capture writes
+bits 63:56 of every feedback word as 0, and no engine reads them.
+
+Every register-visible time is that of release 5.0. A search reads for 2,048
+cycles and writes its result 16 cycles after its last read, an update reads
+256 cycles a tap and loads 32 cycles after its last read, the filter latency
+is 5 cycles on every phase and the pass-through takes 2. Software written for
+5.0 needs only the new ``CTRL.GAIN`` range, the wider ``PEAK`` and
+``MEM_HIGH`` fields and the new ``ID``.
+
+Step size at 14 bits
+~~~~~~~~~~~~~~~~~~~~
+
+The loop gain of Loop delay and step size is a = h x lambda x 2^-(S + 4),
+where h is the gain from filter output to feedback sample in LSB. The 14-bit
+ADC reads the same analog feedback four times larger, so h is four times
+that of ``peq`` and the gain G that aligns t to f is two larger. The same
+loop gain therefore needs S two larger. For a white transmit signal of
+128 LSB rms and h = 2^G, choose S = G + 12 (a = 1/4) as before, which with G
+two larger is S two larger.
+
+Budgets of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's limits stand in its own limits file. It has about 33,500
+placed cells. The die may be at most 1,693,000 um2 and the standard cells at
+most 546,000 um2. Standard cells of about 525,000 um2 with 2% for the
+estimate, and SRAMs of 2 x 596.48 x 118.78 + 2 x 784.48 x 118.78 =
+328,061 um2, need 275 rows of 3,277 sites at 3:2 and 53%, a die of
+1,692,180 um2, whose core holds 546,713 um2 of cells at 53.5%. Power may be
+at most 50.0 mW on the workload at the typical corner at 6.51 ns: the 46.9 mW
+of release 5.0, 1.8 mW for the 256x64 macros' 31% higher read and write
+energy on about half of 5.0's 11.2 mW of SRAM power, and 1.3 mW for about 4%
+more logic, register and clock power.
+
+The 256x64 macro reads faster than the 256x48 at the slow corner
+(clock-to-output 5.15 to 5.31 ns against 5.26 to 5.40 ns), with the same
+address, enable and data setup and hold within 0.03 ns, so the SRAM advance
+band of 0.50 to 0.60 ns and the 1.4 ns mean insertion of SRAM timing and
+Clock tree budget hold for it. The memory read class stays bound by the TX
+macros.
