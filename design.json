@@ -23,10 +23,13 @@
     "rtl/peq_reset_sync.sv",
     "rtl/peq_sequencer.sv",
     "rtl/peq_sram_256x48.sv",
+    "rtl/peq_sram_fb_256x48.sv",
     "rtl/peq_sync.sv",
     "rtl/peq_top.sv"
   ],
-  "inc": [],
+  "inc": [
+    "rtl"
+  ],
   "clocks": [
     {
       "port": "clk",

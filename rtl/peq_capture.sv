@@ -1,59 +1,62 @@
 // Capture and read pair control
 
-module peq_capture (
-    input  logic             clk,
-    input  logic             rst_n,
-    input  logic             scan_en,
+module peq_capture #(
+    parameter int FB_BITS = 12,
+    localparam int FB_WORD = 4 * FB_BITS
+) (
+    input  logic                    clk,
+    input  logic                    rst_n,
+    input  logic                    scan_en,
 
-    input  logic [39:0]      tx_in_data,
-    input  logic             tx_in_valid,
-    input  logic [47:0]      fb_in_data,
+    input  logic [39:0]             tx_in_data,
+    input  logic                    tx_in_valid,
+    input  logic [FB_WORD-1:0]      fb_in_data,
 
-    input  logic             trigger_command,
-    input  logic             sequencer_trigger,
-    input  logic             sequencer_start,
-    input  logic             load_due,
-    input  logic             hold,
-    output logic             capturing,
-    output logic             swap_pending,
-    output logic             capture_busy,
-    output logic             swap,
-    output logic             read_pair,
-    output logic             read_ready,
-    output logic [7:0]       capture_count,
+    input  logic                    trigger_command,
+    input  logic                    sequencer_trigger,
+    input  logic                    sequencer_start,
+    input  logic                    load_due,
+    input  logic                    hold,
+    output logic                    capturing,
+    output logic                    swap_pending,
+    output logic                    capture_busy,
+    output logic                    swap,
+    output logic                    read_pair,
+    output logic                    read_ready,
+    output logic [7:0]              capture_count,
 
-    input  logic             search_start,
-    input  logic             search_rd_en,
-    input  logic [7:0]       search_rd_fb_addr,
-    input  logic             search_rd_tx_en,
-    input  logic [7:0]       search_rd_tx_addr,
-    input  logic             search_rd_last,
+    input  logic                    search_start,
+    input  logic                    search_rd_en,
+    input  logic [7:0]              search_rd_fb_addr,
+    input  logic                    search_rd_tx_en,
+    input  logic [7:0]              search_rd_tx_addr,
+    input  logic                    search_rd_last,
 
-    input  logic             update_start,
-    input  logic             update_rd_en,
-    input  logic [7:0]       update_rd_fb_addr,
-    input  logic             update_rd_tx_en,
-    input  logic [7:0]       update_rd_tx_addr,
-    input  logic             update_rd_last,
+    input  logic                    update_start,
+    input  logic                    update_rd_en,
+    input  logic [7:0]              update_rd_fb_addr,
+    input  logic                    update_rd_tx_en,
+    input  logic [7:0]              update_rd_tx_addr,
+    input  logic                    update_rd_last,
 
-    input  logic             window_request_tx,
-    input  logic             window_request_fb,
-    input  logic [7:0]       window_addr,
-    output logic             window_answer,
-    output logic             window_error,
+    input  logic                    window_request_tx,
+    input  logic                    window_request_fb,
+    input  logic [7:0]              window_addr,
+    output logic                    window_answer,
+    output logic                    window_error,
 
-    output logic [47:0]      tx_rdata,
-    output logic [47:0]      fb_rdata,
+    output logic [47:0]             tx_rdata,
+    output logic [FB_WORD-1:0]      fb_rdata,
 
-    output logic [1:0]       memory_write,
-    output logic [1:0]       tx_enable,
-    output logic [1:0][7:0]  tx_addr,
-    output logic [47:0]      tx_wdata,
-    input  logic [1:0][47:0] tx_memory_rdata,
-    output logic [1:0]       fb_enable,
-    output logic [1:0][7:0]  fb_addr,
-    output logic [47:0]      fb_wdata,
-    input  logic [1:0][47:0] fb_memory_rdata
+    output logic [1:0]              memory_write,
+    output logic [1:0]              tx_enable,
+    output logic [1:0][7:0]         tx_addr,
+    output logic [47:0]             tx_wdata,
+    input  logic [1:0][47:0]        tx_memory_rdata,
+    output logic [1:0]              fb_enable,
+    output logic [1:0][7:0]         fb_addr,
+    output logic [FB_WORD-1:0]      fb_wdata,
+    input  logic [1:0][FB_WORD-1:0] fb_memory_rdata
 );
 
     // Index 0 of every pair vector is pair A (TX0, FB0), index 1 is pair B.
@@ -183,9 +186,9 @@ module peq_capture (
     end
 
     // Register the port words while a capture runs
-    logic        port_clk;
-    logic [40:0] tx_word;
-    logic [47:0] fb_word;
+    logic               port_clk;
+    logic [40:0]        tx_word;
+    logic [FB_WORD-1:0] fb_word;
 
     peq_clock_gate u_port_gate (
         .clk       (clk),
@@ -246,6 +249,6 @@ module peq_capture (
     // A slot without a read gives zeros, so a transmit read left out by the
     // engine arrives as a zero word.
     assign tx_rdata = ({48{tx_read_2[0]}} & tx_memory_rdata[0]) | ({48{tx_read_2[1]}} & tx_memory_rdata[1]);
-    assign fb_rdata = ({48{fb_read_2[0]}} & fb_memory_rdata[0]) | ({48{fb_read_2[1]}} & fb_memory_rdata[1]);
+    assign fb_rdata = ({FB_WORD{fb_read_2[0]}} & fb_memory_rdata[0]) | ({FB_WORD{fb_read_2[1]}} & fb_memory_rdata[1]);
 
 endmodule

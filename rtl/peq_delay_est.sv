@@ -1,21 +1,25 @@
 // Delay estimator
 
-module peq_delay_est (
-    input  logic        clk,
-    input  logic        rst_n,
-    input  logic        scan_en,
-    input  logic        start,
-    output logic        busy,
-    output logic        result_valid,
-    output logic [5:0]  result_lag,
-    output logic [21:0] result_peak,
-    output logic        rd_en,
-    output logic [7:0]  rd_fb_addr,
-    output logic        rd_tx_en,
-    output logic [7:0]  rd_tx_addr,
-    output logic        rd_last,
-    input  logic [47:0] fb_rdata,
-    input  logic [47:0] tx_rdata
+module peq_delay_est #(
+    parameter int FB_BITS = 12,
+    localparam int FB_WORD = 4 * FB_BITS,
+    localparam int SUM_BITS = FB_BITS + 10
+) (
+    input  logic                clk,
+    input  logic                rst_n,
+    input  logic                scan_en,
+    input  logic                start,
+    output logic                busy,
+    output logic                result_valid,
+    output logic [5:0]          result_lag,
+    output logic [SUM_BITS-1:0] result_peak,
+    output logic                rd_en,
+    output logic [7:0]          rd_fb_addr,
+    output logic                rd_tx_en,
+    output logic [7:0]          rd_tx_addr,
+    output logic                rd_last,
+    input  logic [FB_WORD-1:0]  fb_rdata,
+    input  logic [47:0]         tx_rdata
 );
 
     // Step through the read addresses
@@ -135,18 +139,18 @@ module peq_delay_est (
     // Window position 8 + p holds sample p of the newest transmit word, and
     // positions below it the two words before. Position 0 would never be
     // read, so it is not kept.
-    logic [47:0] feedback;
-    logic [11:1] sign_present;
-    logic [11:1] sign_negative;
-    logic [3:0]  word_present;
-    logic [3:0]  word_negative;
+    logic [FB_WORD-1:0] feedback;
+    logic [11:1]        sign_present;
+    logic [11:1]        sign_negative;
+    logic [3:0]         word_present;
+    logic [3:0]         word_negative;
 
     assign word_present = {4{tx_en_2 & tx_rdata[40]}};
     assign word_negative = word_present & {tx_rdata[39], tx_rdata[29], tx_rdata[19], tx_rdata[9]};
 
     always_ff @(posedge datapath_clk or negedge rst_n) begin
         if (!rst_n) begin
-            feedback <= 48'd0;
+            feedback <= '0;
             sign_present <= 11'd0;
             sign_negative <= 11'd0;
         end else if (valid_2) begin
@@ -166,12 +170,12 @@ module peq_delay_est (
     // Accumulate eight lags
     // A negated sample is its complement plus a carry, so that every term
     // enters one carry-save sum with the accumulator. Lag 0 alone can reach
-    // +2^21 (1024 terms of +2048), so its accumulator has one more bit and
-    // its sum is saturated to the 22-bit range.
-    logic [7:0][21:0] accumulators;
+    // 1024 times the most negative sample negated (+2^21 at 12 bits), so its
+    // accumulator has one more bit and its sum is saturated to the result.
+    logic [7:0][SUM_BITS-1:0] accumulators;
 
     for (genvar j = 0; j < 8; j++) begin : lag
-        localparam int WIDTH = j == 0 ? 23 : 22;
+        localparam int WIDTH = j == 0 ? SUM_BITS + 1 : SUM_BITS;
 
         logic [4*WIDTH-1:0] terms;
         logic [3:0]         negated;
@@ -181,7 +185,7 @@ module peq_delay_est (
         logic [WIDTH-1:0]   accumulator;
 
         for (genvar p = 0; p < 4; p++) begin : phase
-            assign terms[WIDTH * p +: WIDTH] = sign_present[8 + p - j] ? {{(WIDTH - 12){feedback[12 * p + 11]}}, feedback[12 * p +: 12]} ^ {WIDTH{sign_negative[8 + p - j]}} : '0;
+            assign terms[WIDTH * p +: WIDTH] = sign_present[8 + p - j] ? {{(WIDTH - FB_BITS){feedback[FB_BITS * p + FB_BITS - 1]}}, feedback[FB_BITS * p +: FB_BITS]} ^ {WIDTH{sign_negative[8 + p - j]}} : '0;
             assign negated[p] = sign_present[8 + p - j] & sign_negative[8 + p - j];
         end
 
@@ -198,7 +202,7 @@ module peq_delay_est (
         end
 
         if (j == 0) begin : saturate
-            assign accumulators[j] = accumulator[22:21] == 2'b01 ? 22'h1fffff : accumulator[21:0];
+            assign accumulators[j] = accumulator[SUM_BITS:SUM_BITS-1] == 2'b01 ? {1'b0, {(SUM_BITS - 1){1'b1}}} : accumulator[SUM_BITS-1:0];
         end else begin : direct
             assign accumulators[j] = accumulator;
         end
@@ -223,7 +227,9 @@ module peq_delay_est (
         end
     end
 
-    peq_delay_est_peak peak_search (
+    peq_delay_est_peak #(
+        .SUM_BITS (SUM_BITS)
+    ) peak_search (
         .clk           (compare_clk),
         .rst_n         (rst_n),
         .load          (snapshot_load),

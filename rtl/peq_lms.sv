@@ -1,31 +1,34 @@
 // Block LMS coefficient update
 
 module peq_lms #(
-    parameter int TAPS = 8
+    parameter int TAPS = 8,
+    parameter int FB_BITS = 12,
+    localparam int FB_WORD = 4 * FB_BITS,
+    localparam int GAIN_BITS = FB_BITS > 12 ? 3 : 2
 ) (
-    input  logic                  clk,
-    input  logic                  rst_n,
-    input  logic                  scan_en,
-    input  logic                  start,
-    input  logic [5:0]            delay,
-    input  logic [1:0]            gain,
-    input  logic [4:0]            step,
-    output logic                  reading,
-    output logic                  busy,
-    output logic                  shadow_valid,
-    output logic [8*TAPS-1:0]     shadow_coef,
-    output logic [16*TAPS-1:0]    weights,
-    input  logic                  w_write,
-    input  logic [3:0]            w_index,
-    input  logic [15:0]           w_data,
-    input  logic                  load_request,
-    output logic                  rd_en,
-    output logic [7:0]            rd_fb_addr,
-    output logic                  rd_tx_en,
-    output logic [7:0]            rd_tx_addr,
-    output logic                  rd_last,
-    input  logic [47:0]           fb_rdata,
-    input  logic [47:0]           tx_rdata
+    input  logic                 clk,
+    input  logic                 rst_n,
+    input  logic                 scan_en,
+    input  logic                 start,
+    input  logic [5:0]           delay,
+    input  logic [GAIN_BITS-1:0] gain,
+    input  logic [4:0]           step,
+    output logic                 reading,
+    output logic                 busy,
+    output logic                 shadow_valid,
+    output logic [8*TAPS-1:0]    shadow_coef,
+    output logic [16*TAPS-1:0]   weights,
+    input  logic                 w_write,
+    input  logic [3:0]           w_index,
+    input  logic [15:0]          w_data,
+    input  logic                 load_request,
+    output logic                 rd_en,
+    output logic [7:0]           rd_fb_addr,
+    output logic                 rd_tx_en,
+    output logic [7:0]           rd_tx_addr,
+    output logic                 rd_last,
+    input  logic [FB_WORD-1:0]   fb_rdata,
+    input  logic [47:0]          tx_rdata
 );
 
     // The tap sample of phase p lies up to TAPS + 2 samples before the
@@ -34,17 +37,22 @@ module peq_lms #(
     localparam int NEWEST = 4 * (WINDOW_WORDS - 1);
     localparam logic [3:0] LAST_TAP = 4'(TAPS - 1);
 
+    // Size the error, the gradient and the weight sum from the feedback width
+    localparam int ERROR_BITS = FB_BITS + 1;
+    localparam int GRADIENT_BITS = FB_BITS + 20;
+    localparam int WEIGHT_SUM_BITS = GRADIENT_BITS + 1;
+
     // Take the update settings
-    logic [3:0] delay_words;
-    logic [1:0] delay_samples;
-    logic [1:0] update_gain;
-    logic [4:0] update_step;
+    logic [3:0]           delay_words;
+    logic [1:0]           delay_samples;
+    logic [GAIN_BITS-1:0] update_gain;
+    logic [4:0]           update_step;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             delay_words <= 4'd0;
             delay_samples <= 2'd0;
-            update_gain <= 2'd0;
+            update_gain <= '0;
             update_step <= 5'd0;
         end else if (start) begin
             delay_words <= delay[5:2];
@@ -181,15 +189,15 @@ module peq_lms #(
     // Register the feedback word and shift the transmit window
     // The newest word fills the top of the window. Older words are cleared at
     // the start of each tap pass, because they lie before the capture.
-    logic [47:0]                feedback;
+    logic [FB_WORD-1:0]         feedback;
     logic [40*WINDOW_WORDS-1:0] window;
     logic [1:0]                 error_offset;
-    logic [1:0]                 error_gain;
+    logic [GAIN_BITS-1:0]       error_gain;
     logic [3:0]                 tap_offset;
 
     always_ff @(posedge datapath_clk or negedge rst_n) begin
         if (!rst_n) begin
-            feedback <= 48'd0;
+            feedback <= '0;
             window <= '0;
         end else if (valid_2) begin
             feedback <= fb_rdata;
@@ -206,7 +214,7 @@ module peq_lms #(
     always_ff @(posedge datapath_clk or negedge rst_n) begin
         if (!rst_n) begin
             error_offset <= 2'd0;
-            error_gain <= 2'd0;
+            error_gain <= '0;
             tap_offset <= 4'd0;
         end else if (valid_2 && first_2) begin
             error_offset <= delay_samples;
@@ -216,17 +224,17 @@ module peq_lms #(
     end
 
     // Form the error and pick the tap sample of each phase
-    logic [3:0][12:0] error;
-    logic [3:0][9:0]  tap_sample;
-    logic [31:0]      gradient;
+    logic [3:0][ERROR_BITS-1:0] error;
+    logic [3:0][9:0]            tap_sample;
+    logic [GRADIENT_BITS-1:0]   gradient;
 
     for (genvar p = 0; p < 4; p++) begin : phase
-        logic signed [9:0]  aligned;
-        logic signed [9:0]  delayed;
-        logic signed [12:0] scaled;
-        logic signed [12:0] measured;
-        logic signed [12:0] phase_error;
-        logic signed [9:0]  phase_sample;
+        logic signed [9:0]            aligned;
+        logic signed [9:0]            delayed;
+        logic signed [ERROR_BITS-1:0] scaled;
+        logic signed [ERROR_BITS-1:0] measured;
+        logic signed [ERROR_BITS-1:0] phase_error;
+        logic signed [9:0]            phase_sample;
 
         always_comb begin
             aligned = 10'sd0;
@@ -243,12 +251,12 @@ module peq_lms #(
             end
         end
 
-        assign scaled = 13'(aligned) <<< error_gain;
-        assign measured = 13'(signed'(feedback[12 * p +: 12]));
+        assign scaled = ERROR_BITS'(aligned) <<< error_gain;
+        assign measured = ERROR_BITS'(signed'(feedback[FB_BITS * p +: FB_BITS]));
 
         always_ff @(posedge datapath_clk or negedge rst_n) begin
             if (!rst_n) begin
-                phase_error <= 13'sd0;
+                phase_error <= '0;
                 phase_sample <= 10'sd0;
             end else if (valid_3) begin
                 phase_error <= scaled - measured;
@@ -260,7 +268,10 @@ module peq_lms #(
         assign tap_sample[p] = phase_sample;
     end
 
-    peq_lms_gradient multiply_accumulate (
+    peq_lms_gradient #(
+        .ERROR_BITS    (ERROR_BITS),
+        .GRADIENT_BITS (GRADIENT_BITS)
+    ) multiply_accumulate (
         .clk               (datapath_clk),
         .rst_n             (rst_n),
         .product_enable    (valid_4),
@@ -287,14 +298,14 @@ module peq_lms #(
     // passes the gradient unchanged. The step is taken with the first tap's
     // gradient, because a start in the cycle after the last read replaces
     // update_step before the last tap drains.
-    logic signed [31:0] drain_value;
-    logic [4:0]         drain_shift_amount;
-    logic               drain_rounding;
-    logic [3:0]         drain_tap;
+    logic signed [GRADIENT_BITS-1:0] drain_value;
+    logic [4:0]                      drain_shift_amount;
+    logic                            drain_rounding;
+    logic [3:0]                      drain_tap;
 
     always_ff @(posedge drain_clk or negedge rst_n) begin
         if (!rst_n) begin
-            drain_value <= 32'sd0;
+            drain_value <= '0;
             drain_shift_amount <= 5'd0;
             drain_rounding <= 1'b0;
         end else begin
@@ -311,11 +322,11 @@ module peq_lms #(
     end
 
     // Add the step to the weight and saturate
-    logic signed [15:0] current_weight;
-    logic signed [31:0] step_value;
-    logic               round_carry;
-    logic signed [32:0] weight_sum;
-    logic signed [15:0] updated_weight;
+    logic signed [15:0]                current_weight;
+    logic signed [GRADIENT_BITS-1:0]   step_value;
+    logic                              round_carry;
+    logic signed [WEIGHT_SUM_BITS-1:0] weight_sum;
+    logic signed [15:0]                updated_weight;
 
     always_comb begin
         current_weight = 16'sd0;
@@ -328,12 +339,12 @@ module peq_lms #(
 
     assign step_value = drain_rounding ? drain_value >>> 1 : drain_value;
     assign round_carry = drain_rounding & drain_value[0];
-    assign weight_sum = 33'(current_weight) + 33'(step_value) + {32'd0, round_carry};
+    assign weight_sum = WEIGHT_SUM_BITS'(current_weight) + WEIGHT_SUM_BITS'(step_value) + WEIGHT_SUM_BITS'(round_carry);
 
     always_comb begin
-        if (weight_sum > 33'sd32767) begin
+        if (weight_sum > WEIGHT_SUM_BITS'(32'sd32767)) begin
             updated_weight = 16'sh7fff;
-        end else if (weight_sum < -33'sd32768) begin
+        end else if (weight_sum < WEIGHT_SUM_BITS'(-32'sd32768)) begin
             updated_weight = 16'sh8000;
         end else begin
             updated_weight = weight_sum[15:0];

@@ -1,32 +1,38 @@
 // LMS gradient multiply-accumulate
 
-module peq_lms_gradient (
-    input  logic             clk,
-    input  logic             rst_n,
-    input  logic             product_enable,
-    input  logic             accumulate_enable,
-    input  logic             clear,
-    input  logic [3:0][12:0] error,
-    input  logic [3:0][9:0]  sample,
-    output logic [31:0]      gradient
+module peq_lms_gradient #(
+    parameter int ERROR_BITS = 13,
+    parameter int GRADIENT_BITS = 32
+) (
+    input  logic                       clk,
+    input  logic                       rst_n,
+    input  logic                       product_enable,
+    input  logic                       accumulate_enable,
+    input  logic                       clear,
+    input  logic [3:0][ERROR_BITS-1:0] error,
+    input  logic [3:0][9:0]            sample,
+    output logic [GRADIENT_BITS-1:0]   gradient
 );
 
     // Multiply each phase
-    // The error never reaches -4096, so each product fits 22 bits and a
-    // tap's 1,024 products fit the 32-bit sum.
-    logic [3:0][21:0] product;
+    // The error never reaches its most negative value (-4096 at 13 bits), so
+    // each product fits ERROR_BITS + 9 bits, and a tap's 1,024 products fit
+    // ten bits more.
+    localparam int PRODUCT_BITS = ERROR_BITS + 9;
+
+    logic [3:0][PRODUCT_BITS-1:0] product;
 
     for (genvar p = 0; p < 4; p++) begin : phase
-        logic signed [12:0] phase_error;
-        logic signed [9:0]  phase_sample;
-        logic signed [21:0] phase_product;
+        logic signed [ERROR_BITS-1:0]   phase_error;
+        logic signed [9:0]              phase_sample;
+        logic signed [PRODUCT_BITS-1:0] phase_product;
 
         assign phase_error = error[p];
         assign phase_sample = sample[p];
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
-                phase_product <= 22'sd0;
+                phase_product <= '0;
             end else if (product_enable) begin
                 phase_product <= phase_error * phase_sample;
             end
@@ -36,16 +42,16 @@ module peq_lms_gradient (
     end
 
     // Accumulate the four phases
-    logic signed [31:0] base;
-    logic signed [31:0] sum;
+    logic signed [GRADIENT_BITS-1:0] base;
+    logic signed [GRADIENT_BITS-1:0] sum;
 
-    assign base = clear ? 32'sd0 : sum;
+    assign base = clear ? '0 : sum;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            sum <= 32'sd0;
+            sum <= '0;
         end else if (accumulate_enable) begin
-            sum <= base + 32'(signed'(product[0])) + 32'(signed'(product[1])) + 32'(signed'(product[2])) + 32'(signed'(product[3]));
+            sum <= base + GRADIENT_BITS'(signed'(product[0])) + GRADIENT_BITS'(signed'(product[1])) + GRADIENT_BITS'(signed'(product[2])) + GRADIENT_BITS'(signed'(product[3]));
         end
     end
 

@@ -1,63 +1,68 @@
 // Register file and command decoder
 
 module peq_regs #(
-    parameter int TAPS = 8
+    parameter int TAPS = 8,
+    parameter int FB_BITS = 12,
+    localparam int FB_WORD = 4 * FB_BITS,
+    localparam int SUM_BITS = FB_BITS + 10,
+    localparam int GAIN_BITS = FB_BITS > 12 ? 3 : 2
 ) (
-    input  logic                clk,
-    input  logic                rst_n,
-    input  logic                scan_en,
+    input  logic                 clk,
+    input  logic                 rst_n,
+    input  logic                 scan_en,
 
-    input  logic                req_valid,
-    input  logic                req_write,
-    input  logic [11:0]         req_addr,
-    input  logic [31:0]         req_wdata,
-    output logic                rsp_valid,
-    output logic [31:0]         rsp_rdata,
-    output logic                rsp_err,
+    input  logic                 req_valid,
+    input  logic                 req_write,
+    input  logic [11:0]          req_addr,
+    input  logic [31:0]          req_wdata,
+    output logic                 rsp_valid,
+    output logic [31:0]          rsp_rdata,
+    output logic                 rsp_err,
 
-    output logic                cont,
-    output logic                hold,
-    output logic [1:0]          gain,
-    output logic [4:0]          step,
-    output logic [7:0]          settle,
-    output logic [5:0]          delay,
+    output logic                 cont,
+    output logic                 hold,
+    output logic [GAIN_BITS-1:0] gain,
+    output logic [4:0]           step,
+    output logic [7:0]           settle,
+    output logic [5:0]           delay,
 
-    output logic                trigger_command,
-    output logic                search_start,
-    output logic                update_command,
-    output logic                load_request,
-    output logic                w_write,
-    output logic [3:0]          w_index,
-    output logic [15:0]         w_data,
-    output logic                window_request_tx,
-    output logic                window_request_fb,
-    output logic [7:0]          window_addr,
-    input  logic                window_answer,
-    input  logic                window_error,
+    output logic                 trigger_command,
+    output logic                 search_start,
+    output logic                 update_command,
+    output logic                 load_request,
+    output logic                 w_write,
+    output logic [3:0]           w_index,
+    output logic [15:0]          w_data,
+    output logic                 window_request_tx,
+    output logic                 window_request_fb,
+    output logic [7:0]           window_addr,
+    input  logic                 window_answer,
+    input  logic                 window_error,
 
-    input  logic                capturing,
-    input  logic                swap_pending,
-    input  logic                capture_busy,
-    input  logic                read_pair,
-    input  logic                read_ready,
-    input  logic [7:0]          capture_count,
-    input  logic                update_first_read,
-    input  logic                updating,
-    input  logic                update_loaded,
-    input  logic                load_pending,
-    input  logic                coef_load,
-    input  logic                search_result_valid,
-    input  logic [5:0]          search_lag,
-    input  logic [21:0]         search_peak,
-    input  logic [16*TAPS-1:0]  weights,
-    input  logic [8*TAPS-1:0]   active_coef,
-    input  logic [47:0]         tx_rdata,
-    input  logic [47:0]         fb_rdata,
-    input  logic                fir_clip
+    input  logic                 capturing,
+    input  logic                 swap_pending,
+    input  logic                 capture_busy,
+    input  logic                 read_pair,
+    input  logic                 read_ready,
+    input  logic [7:0]           capture_count,
+    input  logic                 update_first_read,
+    input  logic                 updating,
+    input  logic                 update_loaded,
+    input  logic                 load_pending,
+    input  logic                 coef_load,
+    input  logic                 search_result_valid,
+    input  logic [5:0]           search_lag,
+    input  logic [SUM_BITS-1:0]  search_peak,
+    input  logic [16*TAPS-1:0]   weights,
+    input  logic [8*TAPS-1:0]    active_coef,
+    input  logic [47:0]          tx_rdata,
+    input  logic [FB_WORD-1:0]   fb_rdata,
+    input  logic                 fir_clip
 );
 
-    // Version 2 adds STATUS.CLIPPED
-    localparam logic [7:0] VERSION = 8'h02;
+    // Version 2 adds STATUS.CLIPPED, and version 0x14 names the 14-bit derivative
+    localparam logic [7:0] VERSION = FB_BITS == 14 ? 8'h14 : 8'h02;
+    localparam logic [GAIN_BITS-1:0] GAIN_LIMIT = GAIN_BITS'(FB_BITS - 10);
 
     // Decode the word address
     logic [9:0] word;
@@ -85,19 +90,19 @@ module peq_regs #(
     assign is_fb_memory = word[9:8] == 2'b10;
 
     // Declare the register state
-    logic        searching;
-    logic        trig_dropped_flag;
-    logic        search_done_flag;
-    logic        update_done_flag;
-    logic        clipped_flag;
-    logic [21:0] peak;
-    logic [15:0] update_count;
-    logic [15:0] mem_high;
-    logic [31:0] cycle;
-    logic [31:0] search_start_time;
-    logic [31:0] search_done_time;
-    logic [31:0] update_start_time;
-    logic [31:0] update_done_time;
+    logic                searching;
+    logic                trig_dropped_flag;
+    logic                search_done_flag;
+    logic                update_done_flag;
+    logic                clipped_flag;
+    logic [SUM_BITS-1:0] peak;
+    logic [15:0]         update_count;
+    logic [FB_WORD-33:0] mem_high;
+    logic [31:0]         cycle;
+    logic [31:0]         search_start_time;
+    logic [31:0]         search_done_time;
+    logic [31:0]         update_start_time;
+    logic [31:0]         update_done_time;
 
     // Select the register read value
     logic [31:0] status;
@@ -123,12 +128,12 @@ module peq_regs #(
         register_readable = 1'b1;
         case (word)
             10'h000: read_value = {16'h5045, VERSION, 8'(TAPS)};
-            10'h001: read_value = {8'd0, settle, 3'd0, step, 2'd0, gain, 2'd0, hold, cont};
+            10'h001: read_value = {8'd0, settle, 3'd0, step, 4'(gain), 2'd0, hold, cont};
             10'h003: read_value = status;
             10'h004: read_value = {26'd0, delay};
-            10'h005: read_value = {{10{peak[21]}}, peak};
+            10'h005: read_value = 32'(signed'(peak));
             10'h006: read_value = {16'd0, update_count};
-            10'h007: read_value = {16'd0, mem_high};
+            10'h007: read_value = 32'(mem_high);
             10'h008: read_value = cycle;
             10'h009: read_value = search_start_time;
             10'h00a: read_value = search_done_time;
@@ -146,18 +151,22 @@ module peq_regs #(
     end
 
     // Check the request against the engines
-    logic       engine_free;
-    logic       new_cont;
-    logic       new_hold;
-    logic       ctrl_refused;
-    logic [3:0] command;
-    logic       command_single;
-    logic       command_refused;
+    logic                 engine_free;
+    logic                 new_cont;
+    logic                 new_hold;
+    logic [GAIN_BITS-1:0] new_gain;
+    logic                 ctrl_refused;
+    logic [3:0]           command;
+    logic                 command_single;
+    logic                 command_refused;
 
     assign engine_free = ~cont & read_ready & ~capture_busy & ~searching & ~updating;
     assign new_cont = req_wdata[0];
     assign new_hold = req_wdata[1];
-    assign ctrl_refused = (req_wdata[5:4] == 2'd3)
+    // GAIN takes bits 5:4 with 12-bit feedback, where bit 6 stays reserved
+    // and ignored, and bits 6:4 with 14-bit feedback.
+    assign new_gain = req_wdata[4 +: GAIN_BITS];
+    assign ctrl_refused = (new_gain > GAIN_LIMIT)
                         | (new_hold & (cont | new_cont))
                         | (new_cont & ~cont & (hold | capture_busy | searching | updating));
     assign command = req_wdata[3:0];
@@ -245,13 +254,13 @@ module peq_regs #(
         if (!rst_n) begin
             cont <= 1'b0;
             hold <= 1'b0;
-            gain <= 2'd0;
+            gain <= '0;
             step <= 5'd0;
             settle <= 8'd32;
         end else begin
             cont <= new_cont;
             hold <= new_hold;
-            gain <= req_wdata[5:4];
+            gain <= new_gain;
             step <= req_wdata[12:8];
             settle <= req_wdata[23:16];
         end
@@ -292,7 +301,7 @@ module peq_regs #(
 
     always_ff @(posedge peak_clk or negedge rst_n) begin
         if (!rst_n) begin
-            peak <= 22'd0;
+            peak <= '0;
         end else begin
             peak <= search_peak;
         end
@@ -417,8 +426,8 @@ module peq_regs #(
     end
 
     // Take the window word from the bus of its memory
-    logic        window_fb;
-    logic [47:0] window_word;
+    logic               window_fb;
+    logic [FB_WORD-1:0] window_word;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -428,7 +437,7 @@ module peq_regs #(
         end
     end
 
-    assign window_word = window_fb ? fb_rdata : tx_rdata;
+    assign window_word = window_fb ? fb_rdata : FB_WORD'(tx_rdata);
 
     // Latch the high half of the window word
     logic mem_high_clk;
@@ -442,9 +451,9 @@ module peq_regs #(
 
     always_ff @(posedge mem_high_clk or negedge rst_n) begin
         if (!rst_n) begin
-            mem_high <= 16'd0;
+            mem_high <= '0;
         end else begin
-            mem_high <= window_word[47:32];
+            mem_high <= window_word[FB_WORD-1:32];
         end
     end
 
