@@ -7,17 +7,22 @@ package peq_model_pkg;
   localparam int CAPTURE_SAMPLES = 4 * CAPTURE_WORDS;
   localparam int LAGS = 64;
 
+  // Feedback sample width of peq (12) and of peq14 (14)
+  localparam int FB_BITS_PEQ = 12;
+  localparam int FB_BITS_PEQ14 = 14;
+
   localparam int DEFAULT_WEIGHT = 16'h4000;
   localparam int DEFAULT_COEF = 64;
 
   typedef int coef_set_t [MAX_TAPS];
   typedef longint gradient_t [MAX_TAPS];
   typedef longint correlation_t [LAGS];
-  typedef logic [47:0] capture_t [CAPTURE_WORDS];
+  typedef logic [63:0] capture_t [CAPTURE_WORDS];
   typedef logic [39:0] word_history_t [4];
 
   // The model is a class of static methods, so that a simulator builds each
-  // method once instead of expanding it at every call.
+  // method once instead of expanding it at every call. Methods that depend on
+  // the feedback width take it as their last argument, which defaults to peq's.
   class peq_model;
 
     // Clamp to a signed range
@@ -31,17 +36,45 @@ package peq_model_pkg;
       return value;
     endfunction
 
+    // Sign-extend the low bits of a value
+    static function longint sign_extend(longint value, int bits);
+      longint field;
+      field = value & ((longint'(1) <<< bits) - 1);
+      if (field >= (longint'(1) <<< (bits - 1))) field -= longint'(1) <<< bits;
+      return field;
+    endfunction
+
+    // Widths and ranges that follow from the feedback width
+    static function int fb_low(int fb_bits = FB_BITS_PEQ);
+      return -(1 << (fb_bits - 1));
+    endfunction
+
+    static function int fb_high(int fb_bits = FB_BITS_PEQ);
+      return (1 << (fb_bits - 1)) - 1;
+    endfunction
+
+    // t << G must fit a feedback sample, so G reaches fb_bits - 10
+    static function int gain_limit(int fb_bits = FB_BITS_PEQ);
+      return fb_bits - 10;
+    endfunction
+
+    static function int correlation_bits(int fb_bits = FB_BITS_PEQ);
+      return fb_bits + 10;
+    endfunction
+
+    static function int error_bits(int fb_bits = FB_BITS_PEQ);
+      return fb_bits + 1;
+    endfunction
+
     // Unpack samples
-    static function int tx_sample(logic [47:0] word, int p);
+    static function int tx_sample(logic [63:0] word, int p);
       logic signed [9:0] sample;
       sample = word[10 * p +: 10];
       return int'(sample);
     endfunction
 
-    static function int fb_sample(logic [47:0] word, int p);
-      logic signed [11:0] sample;
-      sample = word[12 * p +: 12];
-      return int'(sample);
+    static function int fb_sample(logic [63:0] word, int p, int fb_bits = FB_BITS_PEQ);
+      return int'(sign_extend(longint'(word >> (fb_bits * p)), fb_bits));
     endfunction
 
     // Pack samples
@@ -53,10 +86,15 @@ package peq_model_pkg;
       return word;
     endfunction
 
-    static function logic [47:0] pack_fb(int samples [4]);
-      logic [47:0] word;
+    // A feedback word as the port carries it and the FB memory holds it, with
+    // zeros above the four samples
+    static function logic [63:0] pack_fb(int samples [4], int fb_bits = FB_BITS_PEQ);
+      logic [63:0] word;
+      logic [63:0] mask;
+      word = '0;
+      mask = (64'h1 << fb_bits) - 64'h1;
       for (int p = 0; p < 4; p++) begin
-        word[12 * p +: 12] = samples[p][11:0];
+        word |= (64'(samples[p]) & mask) << (fb_bits * p);
       end
       return word;
     endfunction
@@ -89,7 +127,7 @@ package peq_model_pkg;
         int back;
         position = p - k;
         back = (position >= 0) ? 0 : (3 - position) / 4;
-        sum += longint'(tx_sample({8'b0, history[back]}, position + 4 * back)) * coef[k];
+        sum += longint'(tx_sample(64'(history[back]), position + 4 * back)) * coef[k];
       end
       return (sum + 32) >>> 6;
     endfunction
@@ -117,27 +155,28 @@ package peq_model_pkg;
     endfunction
 
     // Capture words
-    static function logic [47:0] capture_tx_word(logic [39:0] data, logic valid);
-      return {7'b0, valid, valid ? data : 40'b0};
+    static function logic [63:0] capture_tx_word(logic [39:0] data, logic valid);
+      return {23'b0, valid, valid ? data : 40'b0};
     endfunction
 
     // Sign of a transmit sample for the correlator
-    static function int correlation_sign(logic [47:0] tx_word, int p);
+    static function int correlation_sign(logic [63:0] tx_word, int p);
       if (!tx_word[40]) return 0;
       return (tx_sample(tx_word, p) < 0) ? -1 : 1;
     endfunction
 
     // Cross-correlation over lags 0 to 63
-    // R saturates to 22 bits, which only R[0] with every term at +2048 can
-    // exceed. Such a sum is flagged through saturated.
+    // R saturates to fb_bits + 10 bits, which only R[0] with every term at
+    // the most negative feedback sample can exceed. Such a sum is flagged
+    // through saturated.
     static task delay_search(input capture_t tx, input capture_t fb, output int lag,
-                                output longint peak, output correlation_t correlation,
-                                output bit saturated);
+                             output longint peak, output correlation_t correlation,
+                             output bit saturated, input int fb_bits = FB_BITS_PEQ);
       int sign [CAPTURE_SAMPLES];
       int feedback [CAPTURE_SAMPLES];
       for (int n = 0; n < CAPTURE_SAMPLES; n++) begin
         sign[n] = correlation_sign(tx[n / 4], n % 4);
-        feedback[n] = fb_sample(fb[n / 4], n % 4);
+        feedback[n] = fb_sample(fb[n / 4], n % 4, fb_bits);
       end
       saturated = 0;
       for (int l = 0; l < LAGS; l++) begin
@@ -146,7 +185,7 @@ package peq_model_pkg;
         for (int n = l; n < CAPTURE_SAMPLES; n++) begin
           sum += feedback[n] * sign[n - l];
         end
-        correlation[l] = saturate(sum, 22);
+        correlation[l] = saturate(sum, correlation_bits(fb_bits));
         if (sum != correlation[l]) saturated = 1;
       end
       lag = 0;
@@ -178,11 +217,17 @@ package peq_model_pkg;
       return coef;
     endfunction
 
+    // Error of one sample, e[n] = (t[n-D] << G) - f[n]
+    static function int lms_error(int transmit, int feedback, int gain);
+      return transmit * (1 << gain) - feedback;
+    endfunction
+
     // Block LMS update
     // Samples before the delay are never used, because n runs from D+k.
     static task lms_update(input capture_t tx, input capture_t fb, input int delay,
-                              input int gain, input int step, input int taps,
-                              inout coef_set_t weight, output gradient_t gradient);
+                           input int gain, input int step, input int taps,
+                           inout coef_set_t weight, output gradient_t gradient,
+                           input int fb_bits = FB_BITS_PEQ);
       int transmit [CAPTURE_SAMPLES];
       int error [CAPTURE_SAMPLES];
       for (int n = 0; n < CAPTURE_SAMPLES; n++) begin
@@ -190,7 +235,7 @@ package peq_model_pkg;
       end
       for (int n = 0; n < CAPTURE_SAMPLES; n++) begin
         if (n >= delay) begin
-          error[n] = transmit[n - delay] * (1 << gain) - fb_sample(fb[n / 4], n % 4);
+          error[n] = lms_error(transmit[n - delay], fb_sample(fb[n / 4], n % 4, fb_bits), gain);
         end else begin
           error[n] = 0;
         end

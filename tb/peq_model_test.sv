@@ -16,7 +16,7 @@ module peq_model_test;
   endfunction
 
   function automatic int output_sample(logic [39:0] word, int p);
-    return peq_model::tx_sample({8'b0, word}, p);
+    return peq_model::tx_sample(64'(word), p);
   endfunction
 
   initial begin
@@ -32,6 +32,9 @@ module peq_model_test;
     int lag;
     longint peak;
     bit saturated;
+    int widths [2];
+
+    widths = '{FB_BITS_PEQ, FB_BITS_PEQ14};
 
     // Filter: identity, delays and word order
     $display("model: filter");
@@ -228,6 +231,125 @@ module peq_model_test;
     weight = peq_model::default_weights();
     peq_model::lms_update(tx, fb, 0, 2, 0, 8, weight, gradient);
     expect_value("saturated w[0]", weight[0], 32767);
+
+    // Feedback words at both widths
+    foreach (widths[i]) begin
+      int bits;
+      logic [63:0] word;
+      bits = widths[i];
+      $display("model: feedback words at %0d bits", bits);
+      samples = '{0, 0, -1, 1};
+      samples[0] = peq_model::fb_high(bits);
+      samples[1] = peq_model::fb_low(bits);
+      word = peq_model::pack_fb(samples, bits);
+      for (int p = 0; p < 4; p++) begin
+        expect_value($sformatf("%0d-bit sample %0d", bits, p), peq_model::fb_sample(word, p, bits), samples[p]);
+      end
+      expect_value($sformatf("%0d-bit word above the samples", bits), longint'(word >> (4 * bits)), 0);
+      expect_value($sformatf("%0d-bit sample 3 at the top", bits), longint'(word[4 * bits - 1]), 0);
+      expect_value($sformatf("%0d-bit sample 2 sign", bits), longint'(word[3 * bits - 1]), 1);
+      expect_value($sformatf("%0d-bit gain limit", bits), peq_model::gain_limit(bits), bits - 10);
+    end
+    samples = '{8191, -8192, 1, -2};
+    expect_value("14-bit word", longint'(peq_model::pack_fb(samples, 14)), 64'h00FF_F800_1800_1FFF);
+    expect_value("the default width is 12", longint'(peq_model::pack_fb(samples)), 64'h0000_FFE0_0100_0FFF);
+    expect_value("14-bit sample 1 of a 12-bit word", peq_model::fb_sample(64'h0000_0000_0080_0000, 1, 14), 512);
+    expect_value("12-bit sample 1 of the same word", peq_model::fb_sample(64'h0000_0000_0080_0000, 1), -2048);
+
+    // Errors at the ends of their range
+    $display("model: error range");
+    expect_value("12-bit e low", peq_model::lms_error(-512, 2047, 2), -4095);
+    expect_value("12-bit e high", peq_model::lms_error(511, -2048, 2), 4092);
+    expect_value("14-bit e low", peq_model::lms_error(-512, 8191, 4), -16383);
+    expect_value("14-bit e high", peq_model::lms_error(511, -8192, 4), 16368);
+    expect_value("14-bit e fits 15 bits", peq_model::saturate(-16383, peq_model::error_bits(14)), -16383);
+    expect_value("14-bit e past 13 bits", peq_model::saturate(16368, 13), 4095);
+
+    // Saturated correlation at both widths
+    foreach (widths[i]) begin
+      int bits;
+      longint full;
+      bits = widths[i];
+      $display("model: correlation at %0d bits", bits);
+      for (int w = 0; w < CAPTURE_WORDS; w++) begin
+        samples = '{-1, -2, -300, -512};
+        tx[w] = peq_model::capture_tx_word(peq_model::pack_tx(samples), 1'b1);
+        for (int p = 0; p < 4; p++) samples[p] = peq_model::fb_low(bits);
+        fb[w] = peq_model::pack_fb(samples, bits);
+      end
+      full = longint'(1) << (bits + 9);
+      peq_model::delay_search(tx, fb, lag, peak, correlation, saturated, bits);
+      expect_value($sformatf("%0d-bit saturated flag", bits), saturated, 1);
+      expect_value($sformatf("%0d-bit saturated lag", bits), lag, 0);
+      expect_value($sformatf("%0d-bit saturated peak", bits), peak, full - 1);
+      expect_value($sformatf("%0d-bit R[1]", bits), correlation[1], 1023 * (full / 1024));
+      for (int w = 0; w < CAPTURE_WORDS; w++) begin
+        for (int p = 0; p < 4; p++) samples[p] = peq_model::fb_high(bits);
+        fb[w] = peq_model::pack_fb(samples, bits);
+      end
+      peq_model::delay_search(tx, fb, lag, peak, correlation, saturated, bits);
+      expect_value($sformatf("%0d-bit negative saturation flag", bits), saturated, 0);
+      expect_value($sformatf("%0d-bit negative R[0]", bits), correlation[0], -1024 * longint'(peq_model::fb_high(bits)));
+      expect_value($sformatf("%0d-bit negative peak lag", bits), lag, 63);
+      expect_value($sformatf("%0d-bit negative peak", bits), peak, -961 * longint'(peq_model::fb_high(bits)));
+    end
+    for (int w = 0; w < CAPTURE_WORDS; w++) begin
+      samples = '{-1, -1, -1, -1};
+      tx[w] = peq_model::capture_tx_word(peq_model::pack_tx(samples), 1'b1);
+      samples = '{-8192, -8192, -8192, -8192};
+      fb[w] = peq_model::pack_fb(samples, 14);
+    end
+    peq_model::delay_search(tx, fb, lag, peak, correlation, saturated, 14);
+    expect_value("14-bit peak 2^23 - 1", peak, 8388607);
+
+    // Update at the largest gain of each width, constant and alternating data
+    foreach (widths[i]) begin
+      int bits;
+      int gain;
+      longint product;
+      bits = widths[i];
+      gain = peq_model::gain_limit(bits);
+      $display("model: update at %0d bits, G %0d", bits, gain);
+      for (int w = 0; w < CAPTURE_WORDS; w++) begin
+        samples = '{-512, -512, -512, -512};
+        tx[w] = peq_model::capture_tx_word(peq_model::pack_tx(samples), 1'b1);
+        for (int p = 0; p < 4; p++) samples[p] = peq_model::fb_high(bits);
+        fb[w] = peq_model::pack_fb(samples, bits);
+      end
+      product = 512 * ((longint'(1) << bits) - 1);
+      weight = peq_model::default_weights();
+      peq_model::lms_update(tx, fb, 0, gain, 31, 8, weight, gradient, bits);
+      expect_value($sformatf("%0d-bit full-scale g[0]", bits), gradient[0], 1024 * product);
+      expect_value($sformatf("%0d-bit full-scale g[7]", bits), gradient[7], 1017 * product);
+      expect_value($sformatf("%0d-bit full-scale w[0], S 31", bits), weight[0], 16'h4000 + (bits == 14 ? 4 : 1));
+      expect_value($sformatf("%0d-bit full-scale w[7], S 31", bits), weight[7], bits == 14 ? 4 : 1);
+    end
+    for (int w = 0; w < CAPTURE_WORDS; w++) begin
+      samples = '{-512, 511, -512, 511};
+      tx[w] = peq_model::capture_tx_word(peq_model::pack_tx(samples), 1'b1);
+      samples = '{8191, -8192, 8191, -8192};
+      fb[w] = peq_model::pack_fb(samples, 14);
+    end
+    weight = peq_model::default_weights();
+    peq_model::lms_update(tx, fb, 0, 4, 22, 8, weight, gradient, 14);
+    expect_value("alternating g[0]", gradient[0], 64'sd8577097728);
+    expect_value("alternating g[1]", gradient[1], -64'sd8568718335);
+    expect_value("alternating g[7]", gradient[7], -64'sd8518461948);
+    expect_value("alternating w[0], S 22", weight[0], 16'h4000 + 2045);
+    expect_value("alternating w[1], S 22", weight[1], -2043);
+    expect_value("alternating w[7], S 22", weight[7], -2031);
+    for (int w = 0; w < CAPTURE_WORDS; w++) begin
+      samples = '{2047, -2048, 2047, -2048};
+      fb[w] = peq_model::pack_fb(samples, 12);
+    end
+    weight = peq_model::default_weights();
+    peq_model::lms_update(tx, fb, 0, 2, 22, 8, weight, gradient, 12);
+    expect_value("12-bit alternating g[0]", gradient[0], 2144077824);
+    expect_value("12-bit alternating g[1]", gradient[1], -2141983743);
+    expect_value("12-bit alternating w[7], S 22", weight[7], -508);
+    weight = peq_model::default_weights();
+    peq_model::lms_update(tx, fb, 0, 2, 22, 8, weight, gradient);
+    expect_value("12-bit alternating g[7] at the default width", gradient[7], -2129420796);
 
     if (errors == 0) $display("MODEL PASS");
     else $display("MODEL FAIL %0d errors", errors);
