@@ -1,25 +1,31 @@
-# Synthesis of peq_top
+# Synthesis of the block
 
-# Take the run's folder, sources and parameter overrides
+# Take the run's folder, include folders, sources and parameter overrides
 set out [lindex $argv 0]
 set sources {}
 set overrides {}
 foreach word [lrange $argv 1 end] {
-    if {[string match *=* $word]} {
+    if {[string match +incdir+* $word]} {
+        lappend overrides -include [string range $word 8 end]
+    } elseif {[string match *=* $word]} {
         lappend overrides -parameter $word
     } else {
         lappend sources $word
     }
 }
-source flow/peq/setup.tcl
+source [expr {[info exists ::env(PEQ_FLOW)] ? $::env(PEQ_FLOW) : "flow/peq"}]/setup.tcl
 file mkdir $out
 
 # Read the slow corner
 read_liberty $cell_lib(slow)
-read_liberty $sram_lib(slow)
+foreach library $sram_lib(slow) {
+    read_liberty $library
+}
 read_lef $tech_lef
 read_lef $cell_lef
-read_lef $sram_lef
+foreach lef $sram_lef {
+    read_lef $lef
+}
 set_dont_use [concat $dont_use_cells $synthesis_dont_use_cells]
 
 # Keep every register of the RTL under its own name and polarity
