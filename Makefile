@@ -1,25 +1,60 @@
 # Hanoi-PEQ build
 
+# Design
+# peq is release 5.0 with 12-bit feedback, peq14 the derivative with 14-bit feedback. Both
+# share the constraints and every stage script that does not depend on the arrangement of the
+# memories, and a design's folder under flow/ holds its own settings and scripts.
+DESIGN ?= peq
+ifeq ($(DESIGN),peq)
+DESIGN_JSON := design.json
+TOP := peq_top
+BUILD ?= build/flow
+else ifeq ($(DESIGN),peq14)
+DESIGN_JSON := design_peq14.json
+TOP := peq14_top
+BUILD ?= build/flow14
+else
+$(error DESIGN is $(DESIGN), not peq or peq14)
+endif
+FLOW := flow/$(DESIGN)
+
+# Read the file list and the memory masters of the design description
+design_field = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' $(DESIGN_JSON) $(1))
+RTL := $(call design_field,files)
+RTL_INCLUDE := $(call design_field,inc)
+SRAM_MASTERS := $(call design_field,macros)
+ifeq ($(strip $(RTL)),)
+$(error no file list in $(DESIGN_JSON))
+endif
+
 include tools/flow.mk
 include tools/sim.mk
 include tools/checks.mk
 include tests/settle/settle.mk
 
-BUILD := build/flow
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
-RTL := $(sort $(wildcard rtl/*.sv))
 SDC := constraints/peq_func.sdc constraints/peq_shift.sdc constraints/peq_period.tcl
-SETTINGS := flow/peq/setup.tcl flow/lib/open.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
+SETUP := $(sort flow/peq/setup.tcl $(FLOW)/setup.tcl) flow/lib/memories.tcl
+SETTINGS := $(SETUP) flow/lib/open.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
 PICTURE := openroad -exit
 export PEQ_BUILD := $(BUILD)
+export PEQ_FLOW := $(FLOW)
+
+# Take a design's own stage script where it has one, and the shared one of flow/peq otherwise
+stage_script = $(firstword $(wildcard $(FLOW)/$(1).tcl) flow/peq/$(1).tcl)
+
+# Name the arrangement of the memories, where the design offers several
+# The name enters the floorplan's stamp, so that each arrangement is laid out in its own build.
+FLOORPLAN_ARRANGEMENT ?=
+export FLOORPLAN_ARRANGEMENT
 
 .PHONY: all base base-netlist synth floorplan place timing cts grt route eco final gds views timing-final checks check-constraints \
-	check-floorplan check-fanout check-clocks check-clocks-fault report-regions report-added report-wire report-power-split report-spares report-spares-fault report-decap report-paths report-classes report-exceptions views-commit check-views check-pins check-pins-floorplan check-pins-fault report-congestion picture ci-flow signoff clean FORCE
+	check-floorplan check-fanout check-clocks check-clocks-fault report-regions report-added report-wire report-power-split report-spares report-spares-fault report-decap report-paths report-classes report-exceptions views-commit check-views check-pins check-pins-floorplan check-pins-fault report-congestion report-corridor picture ci-flow signoff clean FORCE
 
 all: place timing checks picture
 
-synth: $(BUILD)/1_synth/peq_top.v
+synth: $(BUILD)/1_synth/$(TOP).v
 floorplan: $(BUILD)/2_2_power.odb
 place: $(BUILD)/3_3_detail.odb
 timing: $(BUILD)/reports/3_3_detail_func.summary $(BUILD)/reports/3_3_detail_shift.summary
@@ -29,15 +64,15 @@ route: $(BUILD)/5_2_route.odb
 eco: $(BUILD)/6_final.odb
 final: eco gds timing-final $(BUILD)/6_final.png
 gds: $(BUILD)/6_final.gds
-picture: $(BUILD)/peq_top.png
+picture: $(BUILD)/$(TOP).png
 
 # Stamp a stage's inputs
 # A stage runs again when the content of its inputs changes, not their dates. Its stamp holds the
-# hashes of its inputs, among them the stamp of the stage before, and the tool versions, and it is
-# rewritten only when these differ.
+# hashes of its inputs, among them the stamp of the stage before, the tool versions and any
+# arrangement named, and it is rewritten only when these differ.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo "$(TOOL_VERSIONS)"; } > $@.new
+	@{ sha256sum $(1); echo "$(TOOL_VERSIONS)"; $(if $(FLOORPLAN_ARRANGEMENT),echo "arrangement $(FLOORPLAN_ARRANGEMENT)";) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
@@ -58,47 +93,47 @@ ifdef SYNTH_NETLIST
 $(STAMPS)/synth: FORCE
 	$(call stamp,$(SYNTH_NETLIST))
 
-$(BUILD)/1_synth/peq_top.v: $(STAMPS)/synth
+$(BUILD)/1_synth/$(TOP).v: $(STAMPS)/synth
 	@mkdir -p $(@D)
 	@cp $(SYNTH_NETLIST) $@
 	@echo "1_synth: took $(SYNTH_NETLIST)"
 else
 $(STAMPS)/synth: FORCE
-	$(call stamp,$(RTL) $(SDC) tools/synth.tcl flow/peq/setup.tcl)
+	$(call stamp,$(RTL) $(wildcard $(addsuffix /*.svh,$(RTL_INCLUDE))) $(SDC) tools/synth.tcl $(SETUP))
 
-$(BUILD)/1_synth/peq_top.v: $(STAMPS)/synth
-	$(call run,1_synth,$(RUN_SYNTHESIS) $(BUILD)/1_synth $(RTL))
+$(BUILD)/1_synth/$(TOP).v: $(STAMPS)/synth
+	$(call run,1_synth,$(RUN_SYNTHESIS) $(BUILD)/1_synth $(addprefix +incdir+,$(RTL_INCLUDE)) $(RTL))
 	@grep -h 'FLOW-040' $(LOGS)/1_synth.log
 endif
 
 # Floorplan, scan swap and power grid
 $(STAMPS)/floorplan: $(STAMPS)/synth FORCE
-	$(call stamp,$< flow/peq/floorplan.tcl flow/peq/pin_order.cfg flow/lib/scan.tcl $(SETTINGS) $(SDC))
+	$(call stamp,$< $(call stage_script,floorplan) flow/lib/floorplan.tcl $(FLOW)/pin_order.cfg flow/lib/scan.tcl $(SETTINGS) $(SDC))
 
-$(BUILD)/2_1_floorplan.odb: $(STAMPS)/floorplan | $(BUILD)/1_synth/peq_top.v
-	$(call run,2_1_floorplan,$(RUN_LAYOUT) flow/peq/floorplan.tcl)
+$(BUILD)/2_1_floorplan.odb: $(STAMPS)/floorplan | $(BUILD)/1_synth/$(TOP).v
+	$(call run,2_1_floorplan,$(RUN_LAYOUT) $(call stage_script,floorplan))
 	@grep -h '^Floorplan:' $(LOGS)/2_1_floorplan.log
 
 $(STAMPS)/power: $(STAMPS)/floorplan FORCE
-	$(call stamp,$< flow/peq/power.tcl $(SETTINGS) $(SDC))
+	$(call stamp,$< $(call stage_script,power) $(SETTINGS) $(SDC))
 
 $(BUILD)/2_2_power.odb: $(STAMPS)/power | $(BUILD)/2_1_floorplan.odb
-	$(call run,2_2_power,$(RUN_LAYOUT) flow/peq/power.tcl)
+	$(call run,2_2_power,$(RUN_LAYOUT) $(call stage_script,power))
 
 # Scan chains after a first placement
 $(STAMPS)/scan: $(STAMPS)/power FORCE
-	$(call stamp,$< flow/peq/scan.tcl flow/lib/scan.tcl flow/lib/sides.tcl $(SETTINGS) $(SDC))
+	$(call stamp,$< $(call stage_script,scan) flow/lib/scan.tcl flow/lib/sides.tcl $(SETTINGS) $(SDC))
 
 $(BUILD)/3_1_scan.odb: $(STAMPS)/scan | $(BUILD)/2_2_power.odb
-	$(call run,3_1_scan,$(RUN_LAYOUT) flow/peq/scan.tcl)
+	$(call run,3_1_scan,$(RUN_LAYOUT) $(call stage_script,scan))
 	@grep -h '^Scan:' $(LOGS)/3_1_scan.log
 
 # Global and detailed placement
 $(STAMPS)/place: $(STAMPS)/scan FORCE
-	$(call stamp,$< flow/peq/place.tcl flow/lib/sides.tcl flow/lib/fanout_tree.tcl flow/lib/scan.tcl flow/lib/spares.tcl $(SETTINGS) $(SDC))
+	$(call stamp,$< $(call stage_script,place) flow/lib/sides.tcl flow/lib/fanout_tree.tcl flow/lib/scan.tcl flow/lib/spares.tcl $(SETTINGS) $(SDC))
 
 $(BUILD)/3_2_global.odb $(BUILD)/3_3_detail.odb &: $(STAMPS)/place | $(BUILD)/3_1_scan.odb
-	$(call run,3_place,$(RUN_LAYOUT) flow/peq/place.tcl)
+	$(call run,3_place,$(RUN_LAYOUT) $(call stage_script,place))
 
 # Timing at placement in each mode
 $(STAMPS)/timing: $(STAMPS)/place FORCE
@@ -110,42 +145,42 @@ $(BUILD)/reports/3_3_detail_%.summary: $(STAMPS)/timing | $(BUILD)/3_3_detail.od
 
 # Clock tree, with setup and hold repair in both modes at both corners
 $(STAMPS)/clock: $(STAMPS)/place FORCE
-	$(call stamp,$< flow/peq/clock.tcl flow/lib/hold.tcl $(SETTINGS) $(SDC))
+	$(call stamp,$< $(call stage_script,clock) flow/lib/hold.tcl $(SETTINGS) $(SDC))
 
 $(BUILD)/4_1_cts.odb: $(STAMPS)/clock | $(BUILD)/3_3_detail.odb
-	$(call run,4_1_cts,$(RUN_LAYOUT) flow/peq/clock.tcl)
+	$(call run,4_1_cts,$(RUN_LAYOUT) $(call stage_script,clock))
 	@grep -h '^Clock:' $(LOGS)/4_1_cts.log
 
 # Global routing, repair on the routes and antenna diodes
 $(STAMPS)/grt: $(STAMPS)/clock FORCE
-	$(call stamp,$< flow/peq/global_route.tcl flow/lib/hold.tcl $(SETTINGS) $(SDC))
+	$(call stamp,$< $(call stage_script,global_route) flow/lib/hold.tcl $(SETTINGS) $(SDC))
 
 $(BUILD)/5_1_grt.odb: $(STAMPS)/grt | $(BUILD)/4_1_cts.odb
-	$(call run,5_1_grt,$(RUN_LAYOUT) flow/peq/global_route.tcl)
+	$(call run,5_1_grt,$(RUN_LAYOUT) $(call stage_script,global_route))
 	@grep -h '^Global route:\|GRT-0096\|overflow' $(LOGS)/5_1_grt.log | tail -n 4
 
 # Detailed routing and fill
 $(STAMPS)/route: $(STAMPS)/grt FORCE
-	$(call stamp,$< flow/peq/route.tcl $(SETTINGS) $(SDC))
+	$(call stamp,$< $(call stage_script,route) $(SETTINGS) $(SDC))
 
 $(BUILD)/5_2_route.odb: $(STAMPS)/route | $(BUILD)/5_1_grt.odb
-	$(call run,5_2_route,$(RUN_LAYOUT) flow/peq/route.tcl)
+	$(call run,5_2_route,$(RUN_LAYOUT) $(call stage_script,route))
 	@grep -h '^Route:\|ANT-000[12]' $(LOGS)/5_2_route.log
 
-SIGNOFF_OUT ?= build/signoff/peq
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 
 # Routed ECO on the last violations
 $(STAMPS)/eco: $(STAMPS)/route FORCE
-	$(call stamp,$< flow/peq/eco.tcl flow/lib/parasitics.tcl flow/lib/hold.tcl $(SETTINGS) $(SDC))
+	$(call stamp,$< $(call stage_script,eco) flow/lib/parasitics.tcl flow/lib/hold.tcl $(SETTINGS) $(SDC))
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def &: $(STAMPS)/eco | $(BUILD)/5_2_route.odb
-	$(call run,6_1_eco,$(RUN_LAYOUT) flow/peq/eco.tcl)
+	$(call run,6_1_eco,$(RUN_LAYOUT) $(call stage_script,eco))
 	@grep -h '^ECO:' $(LOGS)/6_1_eco.log
 
 # Spare cells and the list of those in use
 # No metal-only change has been made on this layout, so the list names no used spare.
 SPARE_MANIFEST := $(BUILD)/reports/spares_inserted.tsv
-SPARE_ECO_LIST := views/peq_top_eco.tsv
+SPARE_ECO_LIST := views/$(TOP)_eco.tsv
 
 # Start of the next metal-only change
 # A metal-only change starts from the final layout of release 5.0, laid out again in a folder of
@@ -159,7 +194,7 @@ BASE_DEF_MD5 := 8669934d3d16e489df7ca9de6a1a64cf
 base: $(BASE)/6_final.def
 
 $(BASE)/6_final.def: FORCE
-	@$(MAKE) --no-print-directory BUILD=$(BASE) $(if $(BASE_NETLIST),SYNTH_NETLIST=$(BASE_NETLIST)) $(BASE)/6_final.odb
+	@$(MAKE) --no-print-directory DESIGN=peq BUILD=$(BASE) $(if $(BASE_NETLIST),SYNTH_NETLIST=$(BASE_NETLIST)) $(BASE)/6_final.odb
 	@md5=$$(md5sum < $@ | cut -d ' ' -f 1); \
 	if [ "$$md5" != "$(BASE_DEF_MD5)" ]; then echo "base: FAIL, $@ has MD5 $$md5, not $(BASE_DEF_MD5)"; exit 1; fi; \
 	echo "base: $@ has MD5 $$md5, the final DEF of release 5.0"
@@ -183,8 +218,8 @@ $(BUILD)/reports/6_final.summary: $(STAMPS)/timing-final | $(BUILD)/6_final.odb
 # GDS of the final layout, merged with the cells' and memories' own layouts
 KIT := $(FLOW_HOME)/platforms/ihp-sg13g2
 STREAM := klayout -zz -r flow/lib/stream.py -rd lyt=$(KIT)/sg13g2.lyt \
-	-rd lefs="$(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef" \
-	-rd cells="$(KIT)/gds/sg13g2_stdcell.gds $(KIT)/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds"
+	-rd lefs="$(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(foreach master,$(SRAM_MASTERS),$(KIT)/lef/$(master).lef)" \
+	-rd cells="$(KIT)/gds/sg13g2_stdcell.gds $(foreach master,$(SRAM_MASTERS),$(KIT)/gds/$(master).gds)"
 
 $(STAMPS)/gds: $(STAMPS)/eco FORCE
 	$(call stamp,$< flow/lib/stream.py)
@@ -197,9 +232,9 @@ $(BUILD)/6_final.gds: $(STAMPS)/gds | $(BUILD)/6_final.def
 # The Liberty views are written one corner a session, from constraints without the driving
 # cells, which would else enter every arc of the model.
 VIEWS := $(BUILD)/views
-VIEW_FILES := $(VIEWS)/peq_top.lef $(VIEWS)/peq_top.v $(VIEWS)/peq_top_func.sdc $(VIEWS)/peq_top_shift.sdc \
-	$(VIEWS)/pin_order.cfg $(foreach corner,slow fast,$(VIEWS)/peq_top_$(corner).lib $(VIEWS)/peq_top_$(corner).spef) \
-	$(VIEWS)/peq_top_spares.txt
+VIEW_FILES := $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc \
+	$(VIEWS)/pin_order.cfg $(foreach corner,slow fast,$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef) \
+	$(VIEWS)/$(TOP)_spares.txt
 
 views: $(VIEW_FILES)
 
@@ -219,15 +254,15 @@ define mark_generated
 	@for file in $(2); do sed -i '1{/generated-by/d}' $$file && sed -i '1i $(1)' $$file; done
 endef
 
-$(VIEWS)/peq_top.lef $(VIEWS)/peq_top.v $(VIEWS)/peq_top_func.sdc $(VIEWS)/peq_top_shift.sdc &: $(STAMPS)/views | $(BUILD)/6_final.odb
+$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc &: $(STAMPS)/views | $(BUILD)/6_final.odb
 	$(call run,views,env VIEW_KIND=layout $(RUN_LAYOUT) flow/lib/views.tcl)
-	$(call mark_generated,# $(VIEW_NOTE),$(VIEWS)/peq_top.lef $(VIEWS)/peq_top_func.sdc $(VIEWS)/peq_top_shift.sdc)
+	$(call mark_generated,# $(VIEW_NOTE),$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc)
 
-$(VIEWS)/peq_top_%.lib $(VIEWS)/peq_top_%.spef &: $(STAMPS)/views $(VIEWS)/constraints/peq_func.sdc | $(BUILD)/6_final.odb
+$(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef &: $(STAMPS)/views $(VIEWS)/constraints/peq_func.sdc | $(BUILD)/6_final.odb
 	$(call run,views_$*,env VIEW_KIND=timing VIEW_CORNER=$* $(RUN_LAYOUT) flow/lib/views.tcl)
-	$(call mark_generated,/* $(VIEW_NOTE) */,$(VIEWS)/peq_top_$*.lib)
+	$(call mark_generated,/* $(VIEW_NOTE) */,$(VIEWS)/$(TOP)_$*.lib)
 
-$(VIEWS)/pin_order.cfg: flow/peq/pin_order.cfg
+$(VIEWS)/pin_order.cfg: $(FLOW)/pin_order.cfg
 	@mkdir -p $(@D)
 	@{ echo "# Generated by make views from $<. Do not edit."; cat $<; } > $@
 
@@ -238,18 +273,18 @@ $(VIEWS)/pin_order.cfg: flow/peq/pin_order.cfg
 $(STAMPS)/spares: $(STAMPS)/eco FORCE
 	$(call stamp,$< scripts/report_spares.tcl $(SPARE_MANIFEST) $(SPARE_ECO_LIST) $(SETTINGS) $(SDC))
 
-$(VIEWS)/peq_top_spares.txt: $(STAMPS)/spares | $(BUILD)/6_final.odb
+$(VIEWS)/$(TOP)_spares.txt: $(STAMPS)/spares | $(BUILD)/6_final.odb
 	$(call run,report_spares,env REPORT_STAGE=6_final.odb SPARE_LIST=$@ SPARE_MANIFEST=$(SPARE_MANIFEST) \
 	  SPARE_ECO_LIST=$(SPARE_ECO_LIST) $(RUN_LAYOUT) scripts/report_spares.tcl)
 
-report-spares: $(VIEWS)/peq_top_spares.txt
+report-spares: $(VIEWS)/$(TOP)_spares.txt
 	@grep -h '^report_spares:' $(LOGS)/report_spares.log
 
 # Copy the integrator's views into views/ for a commit
 # The copy is a step of its own, so that a rebuild never overwrites the committed views
 # before sign-off compares the two.
-COMMITTED_VIEWS := $(VIEWS)/peq_top.lef $(VIEWS)/peq_top_slow.lib $(VIEWS)/peq_top_fast.lib \
-	$(VIEWS)/peq_top_func.sdc $(VIEWS)/peq_top_shift.sdc $(VIEWS)/pin_order.cfg $(VIEWS)/peq_top_spares.txt
+COMMITTED_VIEWS := $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib \
+	$(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc $(VIEWS)/pin_order.cfg $(VIEWS)/$(TOP)_spares.txt
 
 views-commit: $(COMMITTED_VIEWS)
 	@mkdir -p views
@@ -268,10 +303,15 @@ check-views: $(VIEW_FILES) $(BUILD)/6_final.gds
 # Release 5.0 must replace release 4.0 in the chip unchanged, so the abstract keeps the size,
 # every pin's rectangles and the obstructions of 4.0 exactly. The antenna figures come from
 # the rebuilt port buffers and wires, so they are listed beside those of 4.0 and not judged.
-# Commit 9baa3e6 is release 4.0.
-RELEASED_LEF := 9baa3e6:views/peq_top.lef
+# Commit 9baa3e6 is release 4.0. The derivative has no released abstract yet, so its pin checks
+# fail until it has one.
+RELEASED_LEF := $(if $(filter peq,$(DESIGN)),9baa3e6:views/peq_top.lef)
+define need_released_lef
+	@test -n "$(RELEASED_LEF)" || { echo "$@: FAIL, $(DESIGN) has no released abstract to compare with"; exit 1; }
+endef
 
-check-pins: $(VIEWS)/peq_top.lef
+check-pins: $(VIEWS)/$(TOP).lef
+	$(need_released_lef)
 	@mkdir -p $(BUILD)/reports
 	python3 scripts/check_pins.py $< $(RELEASED_LEF) --antenna-report $(BUILD)/reports/antenna_pins.tsv
 
@@ -281,6 +321,7 @@ check-pins: $(VIEWS)/peq_top.lef
 FLOORPLAN_LEF := $(BUILD)/abstract/2_2_power.lef
 
 check-pins-floorplan: $(BUILD)/2_2_power.odb
+	$(need_released_lef)
 	$(call run,abstract_2_2_power,env CHECK_THREADS=$(CHECKS_THREADS) ABSTRACT_STAGE=2_2_power.odb \
 	  ABSTRACT_LEF=$(FLOORPLAN_LEF) $(RUN_LAYOUT) flow/lib/abstract.tcl)
 	python3 scripts/check_pins.py $(FLOORPLAN_LEF) $(RELEASED_LEF) --no-obs \
@@ -291,6 +332,7 @@ check-pins-floorplan: $(BUILD)/2_2_power.odb
 MOVED_PIN := rp_out_data[7]
 
 check-pins-fault:
+	$(need_released_lef)
 	@mkdir -p $(BUILD)/bad $(LOGS)
 	@git show $(RELEASED_LEF) > $(BUILD)/bad/peq_top_released.lef
 	@python3 tests/faults/pins_swapped.py $(BUILD)/bad/peq_top_released.lef $(BUILD)/bad/peq_top_swapped.lef 'fb_in_data[3]' 'fb_in_data[4]'
@@ -312,6 +354,11 @@ report-congestion: $(BUILD)/5_1_grt.odb
 	@grep -h '^report_congestion' $(LOGS)/report_congestion.log | tail -n 16
 	$(call run,congestion_picture,env CONGESTION_GCELLS=$(BUILD)/reports/5_1_grt_congestion_gcells.tsv \
 	  PICTURE_PNG=$(BUILD)/reports/5_1_grt_congestion.png klayout -zz -r flow/lib/congestion_picture.py)
+
+# Tracks of the pass-through corridor against its demand, before placement
+report-corridor: $(BUILD)/2_2_power.odb
+	$(call run,report_corridor,env REPORT_STAGE=2_2_power.odb $(RUN_LAYOUT) scripts/report_corridor.tcl)
+	@grep -h '^report_corridor' $(LOGS)/report_corridor.log
 
 # Project checks on the placed design
 CHECK_STAGE ?= 3_3_detail.odb
@@ -369,10 +416,13 @@ report-added: $(BUILD)/6_final.odb
 	$(call run,report_added,env REPORT_STAGE=6_final.odb $(RUN_LAYOUT) scripts/report_added.tcl)
 	@grep -h '^report_added: total' $(LOGS)/report_added.log
 
-# Routed wire by unit and net class, with the engines' joins to the memories
-report-wire: $(BUILD)/6_final.odb
-	$(call run,report_wire,env REPORT_STAGE=6_final.odb $(RUN_LAYOUT) scripts/report_wire.tcl)
-	@grep -h '^report_wire: \(class \|engine\|total\)' $(LOGS)/report_wire.log
+# Wire by unit and net class, with the engines' joins to the memories
+# WIRE_STAGE=5_1_grt reads the global routes of a layout that is not yet routed.
+WIRE_STAGE ?= 6_final
+
+report-wire: $(BUILD)/$(WIRE_STAGE).odb
+	$(call run,report_wire_$(WIRE_STAGE),env REPORT_STAGE=$(WIRE_STAGE).odb $(RUN_LAYOUT) scripts/report_wire.tcl)
+	@grep -h '^report_wire: \(class \|engine\|total\)' $(LOGS)/report_wire_$(WIRE_STAGE).log
 
 # Workload power by group and unit, from sign-off's table of instances
 # The class list is written again first, so that it always matches the final layout.
@@ -440,9 +490,12 @@ report-paths: $(BUILD)/6_final.odb
 	@cat $(PATHS)/6_final.summary
 
 # Worst setup path of each class at placement, global route and the final layout
-report-classes: $(BUILD)/3_3_detail.odb $(BUILD)/5_1_grt.odb $(BUILD)/6_final.odb
+# CLASS_STAGES names fewer stages for a layout that is not yet routed.
+CLASS_STAGES ?= 3_3_detail 5_1_grt 6_final
+
+report-classes: $(foreach stage,$(CLASS_STAGES),$(BUILD)/$(stage).odb)
 	@mkdir -p $(LOGS)
-	@for stage in 3_3_detail 5_1_grt 6_final; do \
+	@for stage in $(CLASS_STAGES); do \
 	  log=$(LOGS)/report_classes_$$stage.log; \
 	  env REPORT_STAGE=$$stage.odb $(RUN_LAYOUT) scripts/report_classes.tcl > $$log 2>&1 \
 	    || { tail -n 5 $$log; echo "report_classes: FAIL on $$stage, see $$log"; exit 1; }; \
@@ -463,17 +516,17 @@ report-exceptions: $(BUILD)/6_final.odb
 # Flow check for every landing
 # The placement stage legalizes right after global placement, and the checks read the legal
 # placement, on which halos and the grid's connections can be judged.
-ci-flow: checks check-pins-floorplan check-pins-fault
+ci-flow: checks $(if $(RELEASED_LEF),check-pins-floorplan check-pins-fault)
 
 # Layout pictures of the placement and of the final layout
 $(STAMPS)/picture: $(STAMPS)/place FORCE
-	$(call stamp,$< flow/lib/picture.tcl flow/peq/setup.tcl)
+	$(call stamp,$< flow/lib/picture.tcl $(SETUP))
 
-$(BUILD)/peq_top.png: $(STAMPS)/picture | $(BUILD)/3_3_detail.odb
+$(BUILD)/$(TOP).png: $(STAMPS)/picture | $(BUILD)/3_3_detail.odb
 	$(call run,picture,env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/3_3_detail.def PICTURE_PNG=$@ $(PICTURE) flow/lib/picture.tcl)
 
 $(STAMPS)/picture-final: $(STAMPS)/eco FORCE
-	$(call stamp,$< flow/lib/picture.tcl flow/peq/setup.tcl)
+	$(call stamp,$< flow/lib/picture.tcl $(SETUP))
 
 $(BUILD)/6_final.png: $(STAMPS)/picture-final | $(BUILD)/6_final.def
 	$(call run,picture_final,env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/6_final.def PICTURE_PNG=$@ $(PICTURE) flow/lib/picture.tcl)
@@ -483,7 +536,7 @@ $(BUILD)/6_final.png: $(STAMPS)/picture-final | $(BUILD)/6_final.def
 # flow first. All checks run, and the target fails if any of them failed.
 signoff: synth final views
 	@status=0; \
-	signoff run signoff/peq.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_STAGE=6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-clocks || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
@@ -517,10 +570,10 @@ ci:
 	test $$failed -eq 0
 
 ci-bench:
-	signoff run signoff/peq.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/bench
 
 ci-early: $(BUILD)/3_3_detail.odb
-	signoff run signoff/peq.toml --early $(BUILD)/3_3_detail.def --out $(CI_OUT)/early
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_3_detail.def --out $(CI_OUT)/early
 
 # Run the spare report on a layout with planted faults
 # The copy has an unused spare resized, one removed, an unused buffer driving an untied input,

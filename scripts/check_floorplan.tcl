@@ -66,7 +66,8 @@ verdict [expr {$utilization >= $lowest && $utilization <= $highest}] \
 
 # Macros
 # Four memories inside the core, on the manufacturing grid, clear of each other, fixed, in
-# two rows in the north-west with the top row's pins facing south and the bottom row mirrored.
+# two rows with the top row's pins facing south and the bottom row mirrored, and within the
+# part of the die that the design's settings name (release 5.0: the north-west).
 set grid [expr {round([[[ord::get_db] getTech] getManufacturingGrid])}]
 verdict [expr {[llength $macros] == 4}] "[llength $macros] memories, four expected"
 foreach inst $macros {
@@ -77,8 +78,10 @@ foreach inst $macros {
     verdict $inside "$name lies inside the core"
     verdict [expr {$x % $grid == 0 && $y % $grid == 0}] "$name stands on the manufacturing grid"
     verdict [expr {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}}] "$name is fixed ([$inst getPlacementStatus])"
-    verdict [expr {[$box xMax] <= [$die xMin] + 0.85 * [$die dx] && [$box yMin] >= [$die yMin] + 0.4 * [$die dy]}] \
-        "$name lies in the north-west"
+    lassign $memory_region region_x0 region_y0 region_x1 region_y1
+    verdict [expr {[$box xMin] >= [$die xMin] + $region_x0 * [$die dx] && [$box yMin] >= [$die yMin] + $region_y0 * [$die dy] \
+        && [$box xMax] <= [$die xMin] + $region_x1 * [$die dx] && [$box yMax] <= [$die yMin] + $region_y1 * [$die dy]}] \
+        "$name lies in the $memory_region_name"
     foreach other $macros {
         set them [$other getBBox]
         if {$other ne $inst && [$box xMax] > [$them xMin] && [$box xMin] < [$them xMax] && [$box yMax] > [$them yMin] && [$box yMin] < [$them yMax]} {
@@ -141,7 +144,7 @@ verdict [expr {$intruders == 0}] "no cell lies in a memory or its halo ($intrude
 set order(south) {}
 set order(north) {}
 set side ""
-set file [open flow/peq/pin_order.cfg]
+set file [open $flow_folder/pin_order.cfg]
 foreach line [split [read $file] \n] {
     set line [string trim $line]
     if {$line eq "#S"} {
@@ -250,17 +253,17 @@ foreach name {clk rst_n} {
     verdict [expr {abs($y - ([$die yMin] + [$die yMax]) / 2) <= [$die dy] / 6}] "$name lies in the middle third of the west edge"
 }
 
-# East corridor
+# Corridor
 # The return-path pins mark the corridor, which holds no memory or halo over its whole height.
 set corridor_x0 [lindex [pin_centre [lindex $order(south) 0]] 0]
 set corridor_x1 [lindex [pin_centre [lindex $order(south) end]] 0]
 set blocked 0
 foreach keepout $keepouts {
-    if {[lindex $keepout 3] > $corridor_x0} {
+    if {[lindex $keepout 3] > $corridor_x0 && [lindex $keepout 1] < $corridor_x1} {
         incr blocked
     }
 }
-verdict [expr {$corridor_x0 ne "" && $blocked == 0}] "the east corridor holds no memory or halo"
+verdict [expr {$corridor_x0 ne "" && $blocked == 0}] "the corridor holds no memory or halo"
 
 # Routing layers and supplies
 # Signals stay at or below the specification's top layer, the block's supply pins are TopMetal1

@@ -184,43 +184,70 @@ if {$lower_y1 >= $top_y0} {
 set sandwich_x1 [expr {max($top_east_x1, $lower_east_x1)}]
 
 # Find the corridor from the pass-through fences
-# The corridor begins where the fences of the pass-through stages begin, a margin west of the
-# first return-path pin.
-set corridor_x0 {}
+# The corridor is where the fences of the pass-through stages overlap, a margin beyond the first
+# and the last return-path pin. It runs either along the core's east edge or through the passage
+# between the memories of each row.
+set corridor_edges {}
 foreach name {passthrough_in passthrough_out} {
     set region [$block findRegion $name]
     if {$region eq "NULL" || [llength [$region getBoundaries]] != 1} {
         fail "no fence $name with one box, so the corridor can't be found"
     }
-    lappend corridor_x0 [[lindex [$region getBoundaries] 0] xMin]
+    set fence_box [lindex [$region getBoundaries] 0]
+    lappend corridor_edges [list [$fence_box xMin] [$fence_box xMax]]
 }
-if {[lindex $corridor_x0 0] != [lindex $corridor_x0 1]} {
-    fail "the pass-through fences begin at different x, so the corridor can't be found"
+lassign [lindex $corridor_edges 0] corridor_x0 corridor_x1
+foreach span $corridor_edges {
+    set corridor_x0 [expr {max($corridor_x0, [lindex $span 0])}]
+    set corridor_x1 [expr {min($corridor_x1, [lindex $span 1])}]
 }
-set corridor_x0 [lindex $corridor_x0 0]
+if {$corridor_x0 >= $corridor_x1} {
+    fail "the pass-through fences share no x range, so the corridor can't be found"
+}
 
 # Lay out the regions
 # A gcell belongs to the first region whose boxes hold its centre, and to other when none does.
 # The boxes tile the core but for a sliver above the top row, and other takes the die margins.
+# The south band, where the lower row leaves one, is cut in thirds of its width west of the
+# corridor, or of the whole core where the corridor runs through the middle. The north band
+# above the top row, the east passage beside the rows and the register column between the rows
+# and the corridor are counted where the floorplan has them. The middle passages belong to the
+# corridor where it runs through them.
 set core [$block getCoreArea]
 set core_x0 [$core xMin]
 set core_y0 [$core yMin]
 set core_x1 [$core xMax]
 set core_y1 [$core yMax]
-set third [expr {($corridor_x0 - $core_x0) / 3.0}]
+set east_corridor [expr {$corridor_x1 == $core_x1}]
+set band_end [expr {$east_corridor ? $corridor_x0 : $core_x1}]
+set third [expr {($band_end - $core_x0) / 3.0}]
 set band_x1 [expr {round($core_x0 + $third)}]
 set band_x2 [expr {round($core_x0 + 2.0 * $third)}]
+set gcell_pitch [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]
 set regions [list \
     memories [list $box(tx0) $box(fb0) $box(tx1) $box(fb1)] \
-    corridor [list [list $corridor_x0 $core_y0 $core_x1 $core_y1]] \
-    band_west [list [list $core_x0 $core_y0 $band_x1 $lower_y0]] \
-    band_middle [list [list $band_x1 $core_y0 $band_x2 $lower_y0]] \
-    band_east [list [list $band_x2 $core_y0 $corridor_x0 $lower_y0]] \
-    west_passage [list [list $core_x0 $top_y0 $top_west_x0 $top_y1] [list $core_x0 $lower_y0 $lower_west_x0 $lower_y1]] \
-    middle_top [list [list $top_west_x1 $top_y0 $top_east_x0 $top_y1]] \
-    middle_lower [list [list $lower_west_x1 $lower_y0 $lower_east_x0 $lower_y1]] \
-    channel [list [list $core_x0 $lower_y1 $sandwich_x1 $top_y0]] \
-    register_column [list [list $sandwich_x1 $lower_y0 $corridor_x0 $core_y1]]]
+    corridor [list [list $corridor_x0 $core_y0 $corridor_x1 $core_y1]]]
+if {$lower_y0 - $core_y0 >= 2 * $gcell_pitch} {
+    lappend regions \
+        band_west [list [list $core_x0 $core_y0 $band_x1 $lower_y0]] \
+        band_middle [list [list $band_x1 $core_y0 $band_x2 $lower_y0]] \
+        band_east [list [list $band_x2 $core_y0 $band_end $lower_y0]]
+}
+lappend regions west_passage [list [list $core_x0 $top_y0 $top_west_x0 $top_y1] [list $core_x0 $lower_y0 $lower_west_x0 $lower_y1]]
+if {$east_corridor} {
+    lappend regions \
+        middle_top [list [list $top_west_x1 $top_y0 $top_east_x0 $top_y1]] \
+        middle_lower [list [list $lower_west_x1 $lower_y0 $lower_east_x0 $lower_y1]]
+} else {
+    lappend regions east_passage [list [list $top_east_x1 $top_y0 $core_x1 $top_y1] [list $lower_east_x1 $lower_y0 $core_x1 $lower_y1]]
+}
+lappend regions channel [list [list $core_x0 $lower_y1 $sandwich_x1 $top_y0]]
+if {$core_y1 - $top_y1 >= 2 * $gcell_pitch} {
+    lappend regions north_band [list [list $core_x0 $top_y1 $core_x1 $core_y1]]
+}
+if {$east_corridor && $corridor_x0 - $sandwich_x1 >= 2 * $gcell_pitch} {
+    lappend regions register_column [list [list $sandwich_x1 $lower_y0 $corridor_x0 $core_y1]]
+}
 set region_names [concat [dict keys $regions] other]
 foreach {region boxes} $regions {
     foreach region_box $boxes {
@@ -915,7 +942,10 @@ foreach region $region_names {
 foreach line $layer_lines {
     puts "report_congestion: $line"
 }
-foreach region {corridor register_column} {
+foreach region {corridor register_column north_band} {
+    if {$region ni $region_names} {
+        continue
+    }
     foreach name $signal_layers {
         set grid_part [expr {$split($region,$name,overflow) - $split($region,$name,no_grid)}]
         set own_part [expr {$split($region,$name,overflow) - $split($region,$name,no_passthrough)}]

@@ -60,30 +60,70 @@ set sandwich_x1 [tcl::mathfunc::max {*}$sandwich_x1]
 set band_y1 [tcl::mathfunc::min {*}$band_y1]
 
 # Find the corridor from the pass-through fences
-# The corridor begins where the fences of the pass-through stages begin, a margin west of the
-# first return-path pin.
+# The corridor is where the fences of the pass-through stages overlap, a margin beyond the first
+# and the last return-path pin. This report lays out floorplans whose corridor runs along the
+# core's east edge.
+set core [$block getCoreArea]
 set corridor_x0 {}
+set corridor_x1 {}
 foreach name {passthrough_in passthrough_out} {
     set region [$block findRegion $name]
     if {$region eq "NULL" || [llength [$region getBoundaries]] != 1} {
         fail "no fence $name with one box, so the corridor can't be found"
     }
     lappend corridor_x0 [[lindex [$region getBoundaries] 0] xMin]
+    lappend corridor_x1 [[lindex [$region getBoundaries] 0] xMax]
 }
 if {[lindex $corridor_x0 0] != [lindex $corridor_x0 1]} {
     fail "the pass-through fences begin at different x, so the corridor can't be found"
 }
 set corridor_x0 [lindex $corridor_x0 0]
+if {[tcl::mathfunc::min {*}$corridor_x1] != [$core xMax]} {
+    fail "the corridor does not run along the core's east edge"
+}
 
 # Lay out the regions
 # The four boxes tile the core, so a cell counted in two of them shows in the totals, and a cell
-# outside the core is counted as rest.
-set core [$block getCoreArea]
-set regions [list \
-    south_band    [list [$core xMin] [$core yMin] $corridor_x0 $band_y1] \
-    north_west    [list [$core xMin] $band_y1 $sandwich_x1 [$core yMax]] \
-    north_east    [list $sandwich_x1 $band_y1 $corridor_x0 [$core yMax]] \
-    east_corridor [list $corridor_x0 [$core yMin] [$core xMax] [$core yMax]]]
+# outside the core is counted as rest. Where the lower row leaves a band south of it, the
+# regions are release 5.0's: the band, the sandwich in the north-west, the register column
+# east of it and the corridor. Where the rows stand on the core's south and north edges, they
+# are the south row, the channel between the rows, the north row with the band above it, and
+# the corridor.
+if {$band_y1 > [$core yMin]} {
+    set regions [list \
+        south_band    [list [$core xMin] [$core yMin] $corridor_x0 $band_y1] \
+        north_west    [list [$core xMin] $band_y1 $sandwich_x1 [$core yMax]] \
+        north_east    [list $sandwich_x1 $band_y1 $corridor_x0 [$core yMax]] \
+        east_corridor [list $corridor_x0 [$core yMin] [$core xMax] [$core yMax]]]
+    set home(R0) north_west
+    set home(MX) north_west
+    set filter_region south_band
+} else {
+    set lower_y1 {}
+    set upper_y0 {}
+    foreach role {tx0 fb0 tx1 fb1} {
+        set box [$memory($role) getBBox]
+        set halo [$memory($role) getHalo]
+        if {[$memory($role) getOrient] eq "MX"} {
+            lappend lower_y1 [expr {[$box yMax] + [$halo yMax]}]
+        } else {
+            lappend upper_y0 [expr {[$box yMin] - [$halo yMin]}]
+        }
+    }
+    if {[llength $upper_y0] == 0} {
+        fail "no memory stands unmirrored in the north row"
+    }
+    set lower_y1 [tcl::mathfunc::max {*}$lower_y1]
+    set upper_y0 [tcl::mathfunc::min {*}$upper_y0]
+    set regions [list \
+        south_row     [list [$core xMin] [$core yMin] $corridor_x0 $lower_y1] \
+        channel       [list [$core xMin] $lower_y1 $corridor_x0 $upper_y0] \
+        north_row     [list [$core xMin] $upper_y0 $corridor_x0 [$core yMax]] \
+        east_corridor [list $corridor_x0 [$core yMin] [$core xMax] [$core yMax]]]
+    set home(R0) north_row
+    set home(MX) south_row
+    set filter_region channel
+}
 foreach {region box} $regions {
     lassign $box x0 y0 x1 y1
     puts [format "report_regions: %-13s box (%.2f %.2f) (%.2f %.2f) um" $region [um $x0] [um $y0] [um $x1] [um $y1]]
@@ -92,15 +132,16 @@ foreach {region box} $regions {
     }
 }
 
-# Check that the memories lie in the north-west region and in no other
+# Check that each memory lies in its row's region and in no other
 foreach role {tx0 fb0 tx1 fb1} {
     set box [$memory($role) getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set wanted $home([$memory($role) getOrient])
     foreach {region region_box} $regions {
         lassign $region_box x0 y0 x1 y1
         set inside [expr {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1}]
-        if {$inside != ($region eq "north_west")} {
+        if {$inside != ($region eq $wanted)} {
             fail "[$memory($role) getName] [expr {$inside ? "lies in" : "lies outside"}] $region"
         }
     }
@@ -135,7 +176,7 @@ foreach {region box} [concat $regions rest {{}}] {
         dict set unit_area $region $unit 0.0
     }
 }
-lassign [dict get $regions south_band] band_x0 - band_x1 -
+lassign [dict get $regions $filter_region] band_x0 - band_x1 -
 foreach third {0 1 2} {
     set band_filter($third) 0.0
 }
@@ -185,7 +226,7 @@ foreach inst [$block getInsts] {
         set area($region) [expr {$area($region) + $cell_area}]
         dict set unit_area $region $unit [expr {[dict get $unit_area $region $unit] + $cell_area}]
     }
-    if {$unit eq "filter" && "south_band" in $homes} {
+    if {$unit eq "filter" && $filter_region in $homes} {
         set third [expr {min(2, int(3.0 * ($x - $band_x0) / ($band_x1 - $band_x0)))}]
         set band_filter($third) [expr {$band_filter($third) + $cell_area}]
     }
@@ -217,9 +258,9 @@ foreach {region box} [concat $regions rest {{}}] {
         [expr {100.0 * $area($region) / $total}] [join $parts ", "]]
 }
 
-# Split the filter's share of the south band into thirds, west to east
-puts [format "report_regions: filter in the south band by thirds of its width, west %.0f, middle %.0f, east %.0f um2" \
-    $band_filter(0) $band_filter(1) $band_filter(2)]
+# Split the filter's share of its region into thirds, west to east
+puts [format "report_regions: filter in the %s by thirds of its width, west %.0f, middle %.0f, east %.0f um2" \
+    [string map {_ " "} $filter_region] $band_filter(0) $band_filter(1) $band_filter(2)]
 
 # Give each filter phase its centre and the spans that hold the middle 80% of its area
 # Stacked phase strips would show as disjoint y spans, and intermixed phases as shared ones.

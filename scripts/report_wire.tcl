@@ -1,4 +1,4 @@
-# Routed wire by unit and net class
+# Wire by unit and net class
 
 proc fail {message} {
     puts "report_wire: FAIL $message"
@@ -22,8 +22,25 @@ if {[info exists ::env(REPORT_THREADS)]} {
 }
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
-set table_file $build/reports/wire_nets.tsv
-set report_file $build/reports/wire_summary.rpt
+
+# Name the reports after the stage, the final layout's without a suffix
+# A globally routed stage has no wires yet, and its nets are measured on their route guides.
+set stem [file rootname [file tail $stage_input]]
+set suffix [expr {$stem eq "6_final" ? "" : "_$stem"}]
+set table_file $build/reports/wire_nets$suffix.tsv
+set report_file $build/reports/wire_summary$suffix.rpt
+set guided [string match 5_1_* $stem]
+if {$guided} {
+    set grid [$block getGCellGrid]
+    if {$grid eq "NULL"} {
+        fail "$stage_input has no gcell grid, so its guides can't be measured"
+    }
+    set grid_x [lsort -integer [$grid getGridX]]
+    set grid_y [lsort -integer [$grid getGridY]]
+    lappend grid_x [[$block getDieArea] xMax]
+    lappend grid_y [[$block getDieArea] yMax]
+    puts "report_wire: measuring the route guides of $stage_input"
+}
 
 proc plain {name} {
     string map {\\ {}} $name
@@ -64,6 +81,68 @@ proc wire_lengths {wire} {
         set started 1
     }
     odb::delete_dbWireDecoder $decoder
+    return $lengths
+}
+
+# Measure a net's route guides by layer
+# A guide covers one or more gcells on one layer. Along its layer's direction the gcells of a
+# net form runs, and a run of n gcells is taken as n - 1 gcell pitches of wire from centre to
+# centre. A gcell alone on its layer is a via or a pin access.
+proc gcell_index {lines value} {
+    set low 0
+    set high [expr {[llength $lines] - 2}]
+    while {$low < $high} {
+        set middle [expr {($low + $high + 1) / 2}]
+        if {[lindex $lines $middle] <= $value} {
+            set low $middle
+        } else {
+            set high [expr {$middle - 1}]
+        }
+    }
+    return $low
+}
+proc guide_lengths {net} {
+    global grid_x grid_y
+    set cells {}
+    foreach guide [$net getGuides] {
+        set layer [$guide getLayer]
+        set box [$guide getBox]
+        set direction [$layer getDirection]
+        for {set column [gcell_index $grid_x [$box xMin]]} {$column <= [gcell_index $grid_x [expr {[$box xMax] - 1}]]} {incr column} {
+            for {set row [gcell_index $grid_y [$box yMin]]} {$row <= [gcell_index $grid_y [expr {[$box yMax] - 1}]]} {incr row} {
+                set width [expr {[lindex $grid_x [expr {$column + 1}]] - [lindex $grid_x $column]}]
+                set height [expr {[lindex $grid_y [expr {$row + 1}]] - [lindex $grid_y $row]}]
+                dict set cells [$layer getName] "$column $row" [list $direction $width $height]
+            }
+        }
+    }
+    set lengths {}
+    dict for {layer members} $cells {
+        set lines {}
+        dict for {key figures} $members {
+            lassign $key column row
+            lassign $figures direction width height
+            if {$direction eq "HORIZONTAL"} {
+                dict lappend lines $row [list $column $width]
+            } else {
+                dict lappend lines $column [list $row $height]
+            }
+        }
+        set length 0
+        dict for {line steps} $lines {
+            set previous {}
+            foreach step [lsort -integer -index 0 $steps] {
+                lassign $step index pitch
+                if {$previous ne "" && $index == [lindex $previous 0] + 1} {
+                    incr length [expr {([lindex $previous 1] + $pitch) / 2}]
+                }
+                set previous $step
+            }
+        }
+        if {$length > 0} {
+            dict set lengths $layer $length
+        }
+    }
     return $lengths
 }
 
@@ -331,10 +410,15 @@ foreach net [$block getNets] {
         }
     }
     incr pins [llength [$net getBTerms]]
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
+    if {$guided} {
+        set routed [expr {[llength [$net getGuides]] > 0}]
+    } else {
+        set wire [$net getWire]
+        set routed [expr {$wire ne "NULL"}]
+    }
+    if {!$routed} {
         if {$pins >= 2} {
-            fail "net $name has $pins pins but no routed wire"
+            fail "net $name has $pins pins but no [expr {$guided ? "route guide" : "routed wire"}]"
         }
         incr unrouted_nets
         continue
@@ -399,7 +483,7 @@ foreach net [$block getNets] {
         set class "no load"
     }
 
-    set lengths [wire_lengths $wire]
+    set lengths [expr {$guided ? [guide_lengths $net] : [wire_lengths $wire]}]
     set length 0
     dict for {layer value} $lengths {
         incr length $value
@@ -622,9 +706,13 @@ close $file
 
 # Write the summary
 set lines {}
-lappend lines "Routed wire of $stage_input by net class and unit"
+lappend lines "[expr {$guided ? "Globally routed" : "Routed"}] wire of $stage_input by net class and unit"
 lappend lines ""
-lappend lines "Lengths are the path centre lines of every routed signal net, as the router counts them."
+if {$guided} {
+    lappend lines "Lengths run from gcell centre to gcell centre along the route guides of every signal net."
+} else {
+    lappend lines "Lengths are the path centre lines of every routed signal net, as the router counts them."
+}
 lappend lines "Added buffers and inverters are looked through, so a net behind them is classed by its original"
 lappend lines "driver and final loads. Other added cells take the unit in their own name or in the name of the"
 lappend lines "net they drive, else constant for a tie cell and else the unit of most of their data loads. Top"

@@ -1,6 +1,6 @@
 # Scan chain lengths of a netlist
 
-source flow/peq/setup.tcl
+source [expr {[info exists ::env(PEQ_FLOW)] ? $::env(PEQ_FLOW) : "flow/peq"}]/setup.tcl
 set netlist $::env(SCAN_NETLIST)
 set table $::env(SCAN_TABLE)
 puts "scan_chains: reading $netlist"
@@ -8,9 +8,13 @@ puts "scan_chains: reading $netlist"
 # Read the views and the netlist
 read_lef $tech_lef
 read_lef $cell_lef
-read_lef $sram_lef
+foreach lef $sram_lef {
+    read_lef $lef
+}
 read_liberty $cell_lib(slow)
-read_liberty $sram_lib(slow)
+foreach library $sram_lib(slow) {
+    read_liberty $library
+}
 read_verilog $netlist
 link_design $design
 set block [ord::get_db_block]

@@ -1,6 +1,12 @@
 # Open a stage
 
-source flow/peq/setup.tcl
+# Read the settings of the design
+# The build names the design's folder under flow/, and release 5.0's is the default.
+set flow_folder flow/peq
+if {[info exists ::env(PEQ_FLOW)] && $::env(PEQ_FLOW) ne ""} {
+    set flow_folder $::env(PEQ_FLOW)
+}
+source $flow_folder/setup.tcl
 set build build/flow
 if {[info exists ::env(PEQ_BUILD)]} {
     set build $::env(PEQ_BUILD)
@@ -11,7 +17,9 @@ set_thread_count $threads
 # Read the physical views
 read_lef $tech_lef
 read_lef $cell_lef
-read_lef $sram_lef
+foreach lef $sram_lef {
+    read_lef $lef
+}
 
 # Read the timing views of each corner, the slow one unless the stage names more
 if {![info exists corners]} {
@@ -19,7 +27,9 @@ if {![info exists corners]} {
 }
 foreach corner $corners {
     read_liberty $cell_lib($corner)
-    read_liberty $sram_lib($corner)
+    foreach library $sram_lib($corner) {
+        read_liberty $library
+    }
 }
 
 # Read the design
@@ -47,7 +57,7 @@ if {[llength $modes] * [llength $corners] > 1} {
     }
     foreach mode $modes {
         foreach corner $corners {
-            set libraries [list [file rootname [file tail $cell_lib($corner)]] [file rootname [file tail $sram_lib($corner)]]]
+            set libraries [lmap file [concat [list $cell_lib($corner)] $sram_lib($corner)] { file rootname [file tail $file] }]
             define_scene ${mode}_$corner -mode $mode -liberty $libraries
             lappend scenes ${mode}_$corner
         }

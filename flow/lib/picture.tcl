@@ -1,9 +1,11 @@
 # Layout picture
 
-source flow/peq/setup.tcl
+source [expr {[info exists ::env(PEQ_FLOW)] ? $::env(PEQ_FLOW) : "flow/peq"}]/setup.tcl
 read_lef $tech_lef
 read_lef $cell_lef
-read_lef $sram_lef
+foreach lef $sram_lef {
+    read_lef $lef
+}
 read_def $::env(PICTURE_DEF)
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]

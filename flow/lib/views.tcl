@@ -20,15 +20,15 @@ file mkdir $views
 # derates act on its arcs.
 if {$kind eq "timing"} {
     read_parasitics "" $build/parasitics/views
-    file copy -force $build/parasitics/views/$corners.spef $views/peq_top_$corners.spef
-    write_timing_model -library_name peq_top_$corners -cell_name $design $views/peq_top_$corners.lib
+    file copy -force $build/parasitics/views/$corners.spef $views/${design}_$corners.spef
+    write_timing_model -library_name ${design}_$corners -cell_name $design $views/${design}_$corners.lib
     puts "Views: wrote the $corners Liberty model and parasitics"
     exit
 }
 
 # Write the abstract and the netlist
-write_abstract_lef -bloat_occupied_layers $views/peq_top.lef
-write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $views/peq_top.v
+write_abstract_lef -bloat_occupied_layers $views/$design.lef
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $views/$design.v
 
 # Write the constraints of each mode
 # The port budgets count from the register nearest the mean clock arrival, which the
@@ -37,6 +37,6 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fi
 read_parasitics
 read_constraints
 foreach mode $modes {
-    write_sdc -mode $mode $views/peq_top_$mode.sdc
+    write_sdc -mode $mode $views/${design}_$mode.sdc
 }
 puts "Views: wrote the abstract, the netlist and the constraints of [join $modes { and }]"

@@ -251,6 +251,19 @@ set arrivals [lmap pin $register_pins { get_property $pin arrival_max_rise }]
 puts [format "Clock: register latency %.3f ns mean, %.3f to %.3f ns, skew %.3f ns at the slow corner" $register_latency \
     [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
     [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+
+# Report the longest way from the clk pin to a register
+set longest_run 0.0
+foreach pin $register_pins {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    lassign [$inst getLocation] x y
+    set run [expr {(abs($x - [$port_box xMin]) + abs($y - [$port_box yMin])) / double($units)}]
+    if {$run > $longest_run} {
+        set longest_run $run
+        set farthest [$inst getName]
+    }
+}
+puts [format "Clock: longest way from the clk pin to a register %.0f um, to %s" $longest_run $farthest]
 set advance [expr {$register_latency - [mean_arrival [get_pins $pin_names]]}]
 puts [format "Clock: memory advance %.3f ns before delay cells" $advance]
 set delay_count 0

@@ -12,10 +12,9 @@ source flow/lib/hold.tcl
 # detailed router. Larger shares sent the wires from the channel on long detours round the
 # memories. Signals stay on Metal2 to Metal5.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.30
-set_global_routing_layer_adjustment Metal3 0.30
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+dict for {layer share} $routing_adjustment {
+    set_global_routing_layer_adjustment $layer $share
+}
 
 # Route
 global_route -congestion_report_file $build/reports/congestion.rpt -verbose

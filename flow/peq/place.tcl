@@ -28,8 +28,11 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 global_placement -timing_driven -density $placement_density -keep_resize_below_overflow 0
 
 # Drop the fences that only steer global placement
-foreach name {channel registers filter} {
+foreach name {channel registers bridge filter} {
     set region [[ord::get_db_block] findRegion $name]
+    if {$region eq "NULL"} {
+        continue
+    }
     foreach group [$region getGroups] {
         odb::dbGroup_destroy $group
     }

@@ -27,7 +27,7 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # Build the memory grid
 # Metal5 straps run east to west over each memory and cross its Metal4 supply pins, and the
 # TopMetal1 straps above take them up.
-define_pdn_grid -name memory -macro -cells $sram_master -voltage_domains CORE -grid_over_boundary
+define_pdn_grid -name memory -macro -cells $sram_masters -voltage_domains CORE -grid_over_boundary
 add_pdn_stripe -grid memory -layer Metal5 -width 4.0 -pitch 20.0 -offset 4.0
 add_pdn_connect -grid memory -layers {Metal4 Metal5}
 add_pdn_connect -grid memory -layers {Metal5 TopMetal1}

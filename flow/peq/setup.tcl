@@ -9,21 +9,15 @@ set threads 8
 set kit $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set tech_lef $kit/lef/sg13g2_tech.lef
 set cell_lef $kit/lef/sg13g2_stdcell.lef
-set sram_master RM_IHPSG13_1P_256x48_c2_bm_bist
-set sram_lef $kit/lef/$sram_master.lef
 set cell_lib(slow) $kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set cell_lib(fast) $kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 set cell_lib(typ) $kit/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 set wire_values $kit/setRC.tcl
 
-# Memory timing views
-# These come from the kit's own memory folder, because the platform's copies give the read
-# data's capacitance limit in farads where the unit is pF. The fast view is characterized
-# at -55 C and stands beside the cells' fast corner at -40 C.
-set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set sram_lib(slow) $sram_views/${sram_master}_slow_1p08V_125C.lib
-set sram_lib(fast) $sram_views/${sram_master}_fast_1p32V_m55C.lib
-set sram_lib(typ) $sram_views/${sram_master}_typ_1p20V_25C.lib
+# Memory masters by role
+set memory_master(tx) RM_IHPSG13_1P_256x48_c2_bm_bist
+set memory_master(fb) RM_IHPSG13_1P_256x48_c2_bm_bist
+source flow/lib/memories.tcl
 
 # Cells that no step may choose
 # The clock gates stay where the RTL instantiates them, and the second flop drive and the latches are not used.
@@ -79,11 +73,20 @@ set frozen_sites 3112
 # netlist (the release 3.0 RTL), held here so that later RTL keeps the 4.0 floorplan.
 set frozen_engine_area 200972.0
 
+# Part of the die that holds the memories, as shares of its width and height
+set memory_region {0.0 0.4 0.85 1.0}
+set memory_region_name north-west
+
 # Placement
 # Repair under plain timing adds about 4% to the placed area, so global placement packs the
 # cells to 75% where they stand, which shortens the wires and their switching power. At 85%
 # global routing overflowed near the channel.
 set placement_density 0.75
+
+# Global routing
+# Share of each layer's tracks that global routing leaves to the detailed router. The corridor
+# report counts with the same shares.
+set routing_adjustment {Metal2 0.30 Metal3 0.30 Metal4 0.15 Metal5 0.15}
 
 # Spare cells
 # Each group holds a scan flop, a second one where it serves 100 registers or more, and the
