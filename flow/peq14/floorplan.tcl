@@ -30,6 +30,13 @@ set site_width 0.48
 set margin_y [expr {3 * $row_height}]
 set margin_x [expr {21 * $site_width}]
 lassign [derive_outline $core_target $aspect_ratio $margin_x $margin_y $row_height $site_width] rows sites
+
+# Keep the outline of the RTL freeze
+# The derivation above still runs, so that a netlist which would want another outline shows it.
+puts [format "Floorplan: the netlist asks for %d rows of %d sites, the fixed outline has %d of %d" \
+    $rows $sites $frozen_rows $frozen_sites]
+set rows $frozen_rows
+set sites $frozen_sites
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2.0 * $margin_y}]
 set core_width [expr {$sites * $site_width}]

@@ -19,6 +19,10 @@ set measured_placed_area 499987.0
 set measured_engine_area 202834.0
 set measured_channel_area 234566.0
 set limits_file signoff/peq14.limits.toml
+# The rows and sites that this gives on the netlist of the RTL freeze (commit 4440401) are
+# fixed, so that a later change of the RTL keeps the pins and memories in place.
+set frozen_rows 272
+set frozen_sites 3242
 
 # Arrangement of the memories
 # Each keeps two memory rows, transmit memory west of feedback memory, whose pin edges face the
