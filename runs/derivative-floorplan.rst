@@ -240,3 +240,12 @@ the arrangement is fixed. Static IR drop is left to sign-off on the routed
 layout. A reading at placement with the default activity, every TopMetal1
 strap a source, gave 0.84% on VDD and 0.90% on VSS for ``edge_rows``, and
 1.06% and 1.04% for release 5.0 read the same way.
+
+Pictures
+--------
+
+The placement of each candidate is in ``derivative-edge_rows.png``,
+``derivative-east_corridor.png`` and ``derivative-middle_corridor.png``, and
+its overflow at global routing in the files of the same names ending in
+``-congestion.png``. They are written by ``make picture`` and ``make
+report-congestion`` on the candidate's build.
