@@ -31,6 +31,7 @@ include tools/flow.mk
 include tools/sim.mk
 include tools/checks.mk
 include tests/settle/settle.mk
+include tests/release50/release50.mk
 
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
@@ -299,19 +300,60 @@ check-views: $(VIEW_FILES) $(BUILD)/6_final.gds
 	grep -h '^check_views:' $(LOGS)/check_views.log; \
 	if [ $$status -ne 0 ]; then echo "check-views: FAIL, see $(LOGS)/check_views.log"; exit 1; fi
 
+ifeq ($(DESIGN),peq14)
+
+# Hold the pins to the specification's pin table
+# The derivative has no released abstract, so its pins are held to the table of its section in
+# the specification: the edge, layer and order of every signal pin, and each return-path input
+# at the place of its output.
+PIN_TABLE := --table doc/spec.rst --section 'Pins of peq14' --aligned rp_in_ rp_out_
+
+check-pins: $(VIEWS)/$(TOP).lef
+	python3 scripts/check_pins.py $< $(PIN_TABLE)
+
+# Hold the pins of the floorplan to the table
+FLOORPLAN_LEF := $(BUILD)/abstract/2_2_power.lef
+
+$(FLOORPLAN_LEF): $(BUILD)/2_2_power.odb flow/lib/abstract.tcl
+	$(call run,abstract_2_2_power,env CHECK_THREADS=$(CHECKS_THREADS) ABSTRACT_STAGE=2_2_power.odb \
+	  ABSTRACT_LEF=$@ $(RUN_LAYOUT) flow/lib/abstract.tcl)
+
+check-pins-floorplan: $(FLOORPLAN_LEF)
+	python3 scripts/check_pins.py $< $(PIN_TABLE)
+
+# Run the table check on copies of the floorplan's abstract with two pins swapped and with one
+# pin moved to another edge
+# The moved pin takes the layer and shape of the pins on its new edge, so that only its edge
+# is wrong.
+SWAPPED_PINS := 'fb_in_data[3]' 'fb_in_data[4]'
+MOVED_PIN := rp_out_data[7]
+MOVED_EDGE := east
+
+check-pins-fault: $(FLOORPLAN_LEF)
+	@mkdir -p $(BUILD)/bad $(LOGS)
+	@python3 tests/faults/pins_swapped.py $< $(BUILD)/bad/$(TOP)_swapped.lef $(SWAPPED_PINS)
+	@status=0; python3 scripts/check_pins.py $(BUILD)/bad/$(TOP)_swapped.lef $(PIN_TABLE) > $(LOGS)/check_pins_bad.log 2>&1 || status=$$?; \
+	grep -h 'check_pins: FAIL\|edge order differs' $(LOGS)/check_pins_bad.log; \
+	if [ $$status -eq 0 ] || ! grep -q 'west edge order differs' $(LOGS)/check_pins_bad.log; then \
+	  echo "check-pins-fault: FAIL, the check did not find the swapped pins"; exit 1; fi; \
+	echo "check-pins-fault: pass, the check failed on the swapped pins"
+	@python3 tests/faults/pin_to_edge.py $< $(BUILD)/bad/$(TOP)_moved.lef '$(MOVED_PIN)' $(MOVED_EDGE)
+	@status=0; python3 scripts/check_pins.py $(BUILD)/bad/$(TOP)_moved.lef $(PIN_TABLE) > $(LOGS)/check_pins_moved.log 2>&1 || status=$$?; \
+	grep -h 'check_pins: FAIL\|check_pins: pin ' $(LOGS)/check_pins_moved.log; \
+	if [ $$status -eq 0 ] || ! grep -qF 'check_pins: pin $(MOVED_PIN) is on the $(MOVED_EDGE) edge' $(LOGS)/check_pins_moved.log; then \
+	  echo "check-pins-fault: FAIL, the check did not find $(MOVED_PIN) on the $(MOVED_EDGE) edge"; exit 1; fi; \
+	echo "check-pins-fault: pass, the check failed on $(MOVED_PIN) moved to the $(MOVED_EDGE) edge"
+
+else
+
 # Compare the pins with those of release 4.0
 # Release 5.0 must replace release 4.0 in the chip unchanged, so the abstract keeps the size,
 # every pin's rectangles and the obstructions of 4.0 exactly. The antenna figures come from
 # the rebuilt port buffers and wires, so they are listed beside those of 4.0 and not judged.
-# Commit 9baa3e6 is release 4.0. The derivative has no released abstract yet, so its pin checks
-# fail until it has one.
-RELEASED_LEF := $(if $(filter peq,$(DESIGN)),9baa3e6:views/peq_top.lef)
-define need_released_lef
-	@test -n "$(RELEASED_LEF)" || { echo "$@: FAIL, $(DESIGN) has no released abstract to compare with"; exit 1; }
-endef
+# Commit 9baa3e6 is release 4.0.
+RELEASED_LEF := 9baa3e6:views/peq_top.lef
 
 check-pins: $(VIEWS)/$(TOP).lef
-	$(need_released_lef)
 	@mkdir -p $(BUILD)/reports
 	python3 scripts/check_pins.py $< $(RELEASED_LEF) --antenna-report $(BUILD)/reports/antenna_pins.tsv
 
@@ -321,7 +363,6 @@ check-pins: $(VIEWS)/$(TOP).lef
 FLOORPLAN_LEF := $(BUILD)/abstract/2_2_power.lef
 
 check-pins-floorplan: $(BUILD)/2_2_power.odb
-	$(need_released_lef)
 	$(call run,abstract_2_2_power,env CHECK_THREADS=$(CHECKS_THREADS) ABSTRACT_STAGE=2_2_power.odb \
 	  ABSTRACT_LEF=$(FLOORPLAN_LEF) $(RUN_LAYOUT) flow/lib/abstract.tcl)
 	python3 scripts/check_pins.py $(FLOORPLAN_LEF) $(RELEASED_LEF) --no-obs \
@@ -332,7 +373,6 @@ check-pins-floorplan: $(BUILD)/2_2_power.odb
 MOVED_PIN := rp_out_data[7]
 
 check-pins-fault:
-	$(need_released_lef)
 	@mkdir -p $(BUILD)/bad $(LOGS)
 	@git show $(RELEASED_LEF) > $(BUILD)/bad/peq_top_released.lef
 	@python3 tests/faults/pins_swapped.py $(BUILD)/bad/peq_top_released.lef $(BUILD)/bad/peq_top_swapped.lef 'fb_in_data[3]' 'fb_in_data[4]'
@@ -347,6 +387,8 @@ check-pins-fault:
 	if [ $$status -eq 0 ] || ! grep -qF 'check_pins: pin $(MOVED_PIN) ' $(LOGS)/check_pins_moved.log; then \
 	  echo "check-pins-fault: FAIL, the check did not find $(MOVED_PIN) moved"; exit 1; fi; \
 	echo "check-pins-fault: pass, the check failed on $(MOVED_PIN) moved by one track"
+
+endif
 
 # Global-route overflow by region, with its picture
 report-congestion: $(BUILD)/5_1_grt.odb
@@ -432,41 +474,7 @@ report-power-split: report-added
 	@grep -h '^report_power_split: total' $(LOGS)/report_power_split.log
 
 # Workload power of the final layout from the flow
-# The testbench's workload runs on the RTL in Verilator with its activity dumped as SAIF over
-# the whole run, the window that sign-off's power check counts. The final layout is then read
-# at the typical corner with extracted wires and the core clock at POWER_PERIOD, and the
-# report names the figure a flow figure. It is not sign-off's figure, which comes from a
-# simulation of the final netlist.
-POWER_BUILD := build/power-flow
-POWER_PERIOD ?= $(patsubst +period_ns=%,%,$(SIM_PERIOD))
-POWER_THREADS := 4
-POWER_TRACE := tests/activity/peq_power_trace.sv
-POWER_BINARY := $(POWER_BUILD)/verilator/Vpeq_tb
-POWER_SAIF := $(POWER_BUILD)/workload_$(POWER_PERIOD).saif
-
-.PHONY: report-power-flow
-
-$(POWER_BINARY): $(SIM_FILES) $(POWER_TRACE) tb/files.f
-	@mkdir -p $(@D)
-	@echo "report-power-flow: building $@"
-	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-	  --x-initial unique --x-assign unique +define+FUNCTIONAL --trace-saif --trace-underscore \
-	  --top-module peq_tb -j $(POWER_THREADS) --Mdir $(@D) $(SIM_FILES) $(POWER_TRACE) > $(POWER_BUILD)/build.log 2>&1 \
-	  || { tail -n 30 $(POWER_BUILD)/build.log; echo "report-power-flow: FAIL, no build"; exit 1; }
-
-report-power-flow: $(POWER_BINARY) $(BUILD)/6_final.odb
-	@echo "report-power-flow: workload at clk $(POWER_PERIOD) ns, activity over the whole run"
-	@log=$(POWER_BUILD)/workload_$(POWER_PERIOD).log; \
-	rm -f $(POWER_SAIF); code=0; \
-	timeout 120 $(POWER_BINARY) +power_trace=$(POWER_SAIF) +test=workload +seed=1 +period_ns=$(POWER_PERIOD) > $$log 2>&1 || code=$$?; \
-	if [ $$code -ne 0 ]; then echo "report-power-flow: FAIL, the workload exited with $$code (see $$log)"; exit 1; fi; \
-	$(call sim_verdict,$$log,report-power-flow workload); \
-	test -s $(POWER_SAIF) || { echo "report-power-flow: FAIL, no $(POWER_SAIF)"; exit 1; }
-	@log=$(POWER_BUILD)/report_power_flow_$(POWER_PERIOD).log; \
-	env REPORT_STAGE=6_final.odb POWER_SAIF=$(POWER_SAIF) POWER_PERIOD=$(POWER_PERIOD) POWER_THREADS=$(POWER_THREADS) \
-	  $(RUN_LAYOUT) scripts/report_power_flow.tcl > $$log 2>&1 \
-	  || { tail -n 20 $$log; echo "report-power-flow: FAIL, see $$log"; exit 1; }; \
-	grep -h '^report_power_flow:' $$log
+include tests/activity/power_flow.mk
 
 # Decoupling capacitance of the final layout
 report-decap: $(BUILD)/6_final.def
@@ -516,7 +524,7 @@ report-exceptions: $(BUILD)/6_final.odb
 # Flow check for every landing
 # The placement stage legalizes right after global placement, and the checks read the legal
 # placement, on which halos and the grid's connections can be judged.
-ci-flow: checks $(if $(RELEASED_LEF),check-pins-floorplan check-pins-fault)
+ci-flow: checks check-pins-floorplan check-pins-fault
 
 # Layout pictures of the placement and of the final layout
 $(STAMPS)/picture: $(STAMPS)/place FORCE
@@ -542,7 +550,7 @@ signoff: synth final views
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory check-pins || status=1; \
 	$(MAKE) --no-print-directory report-spares || status=1; \
-	$(MAKE) --no-print-directory netlist-checks SCAN_NETLIST=$(CHECKS_BUILD)/netlists/6_final.v \
+	$(MAKE) --no-print-directory netlist-checks SCAN_NETLIST=$(CHECKS_OUT)/netlists/6_final.v \
 	  EQUIVALENCE_LAYOUT=$(BUILD)/6_final.odb || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL"; exit 1; fi; \
 	echo "signoff: every check passed"
@@ -553,18 +561,21 @@ clean:
 FORCE:
 
 # Continuous integration
-# Each step runs even when an earlier one fails, and the last line counts them.
-CI_OUT := build/ci
-CI_STEPS := ci-bench bench-settle bench-settle-fault ci-flow equivalence ci-early
+# Each step runs even when an earlier one fails, and the last line counts them. A step names
+# its design and target, and the release 5.0 benches run on the 12-bit configuration.
+CI_OUT := build/ci/$(DESIGN)
+CI_STEPS := peq:ci-bench peq14:ci-bench peq:bench-release50 peq:bench-settle peq14:bench-settle \
+	peq:bench-settle-fault peq:ci-flow peq14:ci-flow peq:equivalence peq14:equivalence peq:ci-early peq14:ci-early
 
 .PHONY: ci ci-bench ci-early
 
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  echo "ci: $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	  design=$${step%%:*}; target=$${step#*:}; \
+	  echo "ci: $$target of $$design"; \
+	  if $(MAKE) --no-print-directory DESIGN=$$design $$target; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$target of $$design failed"; fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0

@@ -66,6 +66,38 @@ if {[catch {read_parasitics $spef_folder} message]} {
     fail "cannot read the parasitics: $message"
 }
 
+# Read the constraints again over the routed wires
+# The port budgets count from the register nearest the mean clock arrival, which the
+# constraints pick as they are read. Opening the stage reads them before the wires, where the
+# pick can fall on a register that the wires move off the mean, and every port path would
+# then count its budget from that register.
+if {[catch {read_constraints} message]} {
+    fail "cannot read the constraints again: $message"
+}
+
+# Check that each clock's budgets count from one register
+file mkdir $build/reports/paths
+set written $build/reports/paths/[pid].sdc
+write_sdc $written
+set file [open $written]
+set text [read $file]
+close $file
+file delete $written
+set references {}
+foreach {match clock pin} [regexp -all -inline {\-clock \[get_clocks \{(\S+)\}\][^\n]*-reference_pin \[get_pins \{([^\}]*)\}\]} $text] {
+    dict set references $clock $pin 1
+}
+foreach clock {clk pclk} {
+    if {![dict exists $references $clock]} {
+        fail "no port budget counts from a register of $clock"
+    }
+    set pins [dict keys [dict get $references $clock]]
+    if {[llength $pins] != 1} {
+        fail "the port budgets of $clock count from [llength $pins] registers: [join $pins {, }]"
+    }
+    puts "report_paths: port budgets of $clock count from [lindex $pins 0]"
+}
+
 # Describe a path as one row of the table
 # The data delay runs from the launching clock pin, or from the input port, to the endpoint.
 # The skew is capture minus launch clock latency, with the reconvergence credit, and is left

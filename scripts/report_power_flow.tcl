@@ -2,7 +2,7 @@
 
 proc fail {message} {
     puts "report_power_flow: FAIL $message"
-    error "report_power_flow: $message"
+    exit 1
 }
 
 # Take the run's activity and period
@@ -20,10 +20,41 @@ if {![string is double -strict $period] || $period <= 0} {
     fail "POWER_PERIOD is not a period in ns: $period"
 }
 
-# Name the level of the dump that holds the design
-set saif_scope peq_tb/dut
-if {[info exists ::env(POWER_SAIF_SCOPE)] && $::env(POWER_SAIF_SCOPE) ne ""} {
-    set saif_scope $::env(POWER_SAIF_SCOPE)
+# Read every net of the dump
+# The dump holds the nets of the final netlist, one level under the bench, with their high
+# and low times and transitions.
+puts "report_power_flow: reading $saif_file"
+set timescale ""
+set duration ""
+set activity [dict create]
+set file [open $saif_file]
+while {[gets $file line] >= 0} {
+    set line [string trim $line]
+    if {[regexp {^\(TIMESCALE\s+(\d+)\s*(s|ms|us|ns|ps|fs)\)} $line -> number unit]} {
+        set timescale [expr {$number * [dict get {s 1 ms 1e-3 us 1e-6 ns 1e-9 ps 1e-12 fs 1e-15} $unit]}]
+    } elseif {[regexp {^\(DURATION\s+(\d+)\)} $line -> value]} {
+        set duration $value
+    } elseif {[regexp {^\((\S+)\s+\(T0\s+(\d+)\)\s+\(T1\s+(\d+)\).*\(TC\s+(\d+)\)} $line -> name low high toggles]} {
+        dict set activity [regsub -all {\\(.)} $name {\1}] [list $low $high $toggles]
+    } elseif {[string match "(*(T0*" $line]} {
+        fail "cannot read the dump's line: $line"
+    }
+}
+close $file
+if {$timescale eq "" || $duration eq "" || $duration == 0} {
+    fail "no TIMESCALE and DURATION in $saif_file"
+}
+set run_seconds [expr {$duration * $timescale}]
+puts [format "report_power_flow: %d nets over %.3f us" [dict size $activity] [expr {$run_seconds * 1e6}]]
+
+# Check that the run had the period of the report
+if {![dict exists $activity clk]} {
+    fail "the dump has no clk"
+}
+set clock_edges [lindex [dict get $activity clk] 2]
+set run_period [expr {2e9 * $run_seconds / max($clock_edges, 1)}]
+if {abs($run_period - $period) > 0.01 * $period} {
+    fail [format "the dump's clk has a period of %.3f ns, not %s ns" $run_period $period]
 }
 
 # Open the final layout at the typical corner
@@ -47,198 +78,76 @@ if {[info exists ::env(POWER_THREADS)] && $::env(POWER_THREADS) ne ""} {
 set_thread_count $power_threads
 
 # Read the routed wires
-puts "report_power_flow: extracting the routed wires"
-read_parasitics
-
-# Run the core clock at the period of the workload
-# Pins read from the dump keep their own rates, but the clock tree and every pin whose
-# activity is propagated count transitions per clk period. pclk keeps its 25 ns.
-create_clock -name clk -period $period [get_ports clk]
-set_propagated_clock [get_clocks clk]
-puts [format "report_power_flow: clk %.3f ns, pclk %.3f ns" \
-    [get_property [get_clocks clk] period] [get_property [get_clocks pclk] period]]
-
-# Annotate the ports
-puts "report_power_flow: reading $saif_file under $saif_scope"
-read_saif -scope $saif_scope $saif_file
-
-# Read every signal of the dump under its flat name
-# The netlist is flat, and its registers, clock gates and memories keep the RTL path with
-# dots (u_fir.operand[269]$_DFF_PP0_ drives the net u_fir.operand[269]), so read_saif
-# finds none of them under the dump's hierarchy. The dump is therefore read here, and the
-# pins of those cells are written to a second file under their netlist names.
-proc unescape {name} {
-    regsub -all {\\(.)} $name {\1}
+# A folder with typ.spef is read when given, and the layout is extracted otherwise.
+set spef_folder ""
+if {[info exists ::env(POWER_PARASITICS)] && $::env(POWER_PARASITICS) ne ""} {
+    set spef_folder $::env(POWER_PARASITICS)
+    puts "report_power_flow: reading $spef_folder/typ.spef"
+} else {
+    puts "report_power_flow: extracting the routed wires"
+}
+if {[catch {read_parasitics $spef_folder} message]} {
+    fail "cannot read the parasitics: $message"
 }
 
-set scope_path [split $saif_scope /]
-set scope_depth [llength $scope_path]
-set signals [dict create]
-set header {}
-set stack {}
-set in_net 0
-set file [open $saif_file]
-while {[gets $file line] >= 0} {
-    set line [string trim $line]
-    if {[regexp {^\(INSTANCE\s+(\S+)} $line -> name]} {
-        lappend stack [unescape $name]
-    } elseif {$line eq "(NET"} {
-        set in_net 1
-    } elseif {$line eq ")"} {
-        if {$in_net} {
-            set in_net 0
-        } else {
-            set stack [lrange $stack 0 end-1]
-        }
-    } elseif {$in_net} {
-        if {![regexp {^\((\S+)\s.*\(T0\s+(\d+)\).*\(T1\s+(\d+)\).*\(TC\s+(\d+)\)} $line -> name low high toggles]} {
-            fail "cannot read the dump's line: $line"
-        }
-        if {[llength $stack] >= $scope_depth && [lrange $stack 0 [expr {$scope_depth - 1}]] eq $scope_path} {
-            set path [concat [lrange $stack $scope_depth end] [list [unescape $name]]]
-            dict set signals [join $path .] [list $low $high $toggles]
-        }
-    } elseif {[regexp {^\((TIMESCALE|DURATION)\s} $line]} {
-        lappend header $line
+# Find the cells of the clock trees, buffers and gates
+set clock_cells [dict create]
+foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+    if {[llength [get_property $pin clocks]]} {
+        dict set clock_cells [get_full_name [get_cells -of_objects $pin]] 1
     }
 }
-close $file
-if {[llength $header] != 2} {
-    fail "no TIMESCALE and DURATION in $saif_file"
-}
-puts "report_power_flow: [dict size $signals] signal bits under $saif_scope"
+puts "report_power_flow: [dict size $clock_cells] cells in the clock trees"
 
-# Write a SAIF name with every character but letters, digits and underscores escaped
-proc escape {name} {
-    regsub -all {[^A-Za-z0-9_]} $name {\\&}
-}
+# Delete the clocks
+# A pin in the network of a clock takes the clock's own rate, whatever was set, so the trees
+# would switch at the period of the constraints and not at that of the run. Without clocks,
+# every pin takes its net's activity from the run.
+delete_clock -all
 
-# Find the signal that each register holds
-set registers {}
-set unnamed_registers 0
-foreach register [all_registers -cells] {
-    set name [get_full_name $register]
-    if {[regexp {^(.+)\$_[A-Za-z0-9_]+$} $name -> signal]} {
-        lappend registers $register $signal
-    } else {
-        incr unnamed_registers
-    }
+# Give every pin of each net the net's own activity
+# The densities are in transitions per ns, the tool's time unit.
+set nets [dict create]
+foreach net [get_nets *] {
+    dict set nets [string map {\\ {}} [get_full_name $net]] $net
 }
-
-# Number the bits of vectors whose lowest bit is not 0
-# The simulator's SAIF writer numbers the bits of every vector from 0, so [11:1] appears
-# as [10:0], where the netlist keeps the RTL numbers. A vector whose register bits do not
-# all appear in the dump is shifted until its highest bits meet, if all then fit.
-set dump_bits [dict create]
-dict for {path values} $signals {
-    if {[regexp {^(.+)\[(\d+)\]$} $path -> base index]} {
-        dict lappend dump_bits $base $index
-    }
-}
-set register_bits [dict create]
-foreach {register signal} $registers {
-    if {[regexp {^(.+)\[(\d+)\]$} $signal -> base index]} {
-        dict lappend register_bits $base $index
-    }
-}
-set shifts [dict create]
-dict for {base indices} $register_bits {
-    if {![dict exists $dump_bits $base]} {
+set unknown {}
+set annotated_nets 0
+set annotated_pins [dict create]
+dict for {name values} $activity {
+    if {![dict exists $nets $name]} {
+        lappend unknown $name
         continue
     }
-    set dumped [dict get $dump_bits $base]
-    set outside 0
-    foreach index $indices {
-        if {$index ni $dumped} {
-            incr outside
-        }
+    lassign $values low high toggles
+    set net [dict get $nets $name]
+    set density [expr {$toggles / ($run_seconds * 1e9)}]
+    set duty [expr {double($high) / ($low + $high)}]
+    set pins [get_pins -quiet -of_objects $net]
+    if {[llength $pins]} {
+        set_power_activity -pins $pins -density $density -duty $duty
     }
-    if {$outside == 0} {
-        continue
+    foreach pin $pins {
+        dict set annotated_pins [get_full_name $pin] [list [expr {$toggles / $run_seconds}] $duty]
     }
-    set shift [expr {[tcl::mathfunc::max {*}$indices] - [tcl::mathfunc::max {*}$dumped]}]
-    set fits 1
-    foreach index $indices {
-        if {($index - $shift) ni $dumped} {
-            set fits 0
-        }
+    set inputs [get_ports -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $inputs]} {
+        set_power_activity -input_ports $inputs -density $density -duty $duty
     }
-    if {$fits} {
-        dict set shifts $base $shift
-        puts "report_power_flow: $base is numbered from 0 in the dump, its bits are shifted by $shift"
+    incr annotated_nets
+}
+if {[llength $unknown]} {
+    fail "[llength $unknown] nets of the dump are not in $stage_input, such as [join [lrange $unknown 0 2] {, }]"
+}
+set undumped {}
+dict for {name net} $nets {
+    if {![dict exists $activity $name] && [llength [get_pins -quiet -of_objects $net]]} {
+        lappend undumped $name
     }
 }
-
-# Match register outputs to the signals they hold
-# An output whose name ends in _N holds the complement, so its high and low times swap.
-set cell_activity [dict create]
-set register_outputs 0
-set matched_outputs 0
-set missing {}
-foreach {register signal} $registers {
-    set name [get_full_name $register]
-    if {[regexp {^(.+)\[(\d+)\]$} $signal -> base index] && [dict exists $shifts $base]} {
-        set signal "$base\[[expr {$index - [dict get $shifts $base]}]\]"
-    }
-    foreach pin [get_pins -of_objects $register -filter "direction == output"] {
-        incr register_outputs
-        set port [get_property $pin lib_pin_name]
-        if {![dict exists $signals $signal]} {
-            lappend missing $name
-            continue
-        }
-        lassign [dict get $signals $signal] low high toggles
-        if {[string match *_N $port]} {
-            dict set cell_activity $name $port [list $high $low $toggles]
-        } else {
-            dict set cell_activity $name $port [list $low $high $toggles]
-        }
-        incr matched_outputs
-    }
+if {[llength $undumped]} {
+    fail "[llength $undumped] nets of $stage_input are not in the dump, such as [join [lrange $undumped 0 2] {, }]"
 }
-
-# Match the pins of cells that the RTL instantiates itself
-# Clock gates and memories keep their RTL instance names, and the dump holds their pins.
-set instances [dict create]
-foreach path [dict keys $signals] {
-    set dot [string last . $path]
-    if {$dot > 0} {
-        dict lappend instances [string range $path 0 [expr {$dot - 1}]] [string range $path [expr {$dot + 1}] end]
-    }
-}
-set instance_pins 0
-dict for {instance ports} $instances {
-    set cell [get_cells -quiet [string map {[ \\[ ] \\]} $instance]]
-    if {[llength $cell] != 1 || [get_property $cell is_hierarchical]} {
-        continue
-    }
-    set cell_ports [lmap pin [get_pins -of_objects $cell] {get_property $pin lib_pin_name}]
-    foreach port $ports {
-        if {$port in $cell_ports} {
-            dict set cell_activity $instance $port [dict get $signals $instance.$port]
-            incr instance_pins
-        }
-    }
-}
-
-# Read the matched pins
-set cell_saif [file rootname $saif_file]_cells.saif
-set file [open $cell_saif w]
-puts $file "(SAIFILE\n(SAIFVERSION \"2.0\")\n(DIRECTION \"backward\")\n(DIVIDER / )"
-puts $file [join $header \n]
-puts $file " (INSTANCE peq_top"
-dict for {instance ports} $cell_activity {
-    puts $file "  (INSTANCE [escape $instance]\n   (NET"
-    dict for {port values} $ports {
-        lassign $values low high toggles
-        puts $file "    ([escape $port] (T0 $low) (T1 $high) (TZ 0) (TX 0) (TB 0) (TC $toggles))"
-    }
-    puts $file "   )\n  )"
-}
-puts $file " )\n)"
-close $file
-puts "report_power_flow: matched $matched_outputs of $register_outputs register outputs and $instance_pins pins of clock gates and memories, written to $cell_saif"
-read_saif -scope peq_top $cell_saif
 
 # Print a result and keep it for the report
 set summary {}
@@ -248,65 +157,38 @@ proc say {line} {
     lappend summary $line
 }
 
-# Count the pins by the source of their activity
-# A propagated output that changes more than twice a clk period is a case that a zero-delay
-# simulation never gives, so their number shows how far propagation overstates activity.
+# Check that every pin on a net of the dump computes with the net's activity
+# A pin without a net, such as an unused output, keeps an activity propagated from the cell's
+# inputs, and supply pins have none.
 set origins [dict create]
-set fast_outputs 0
-set limit [expr {2.0 / ($period * 1e-9)}]
+set dumped_pins 0
+set matched_pins 0
 foreach instance [get_cells *] {
     foreach pin [get_pins -of_objects $instance] {
-        lassign [get_property $pin activity] density duty origin
+        set origin [lindex [get_property $pin activity] 2]
         dict incr origins $origin
-        if {$origin eq "propagated" && $density > $limit && [get_property $pin direction] eq "output"} {
-            incr fast_outputs
+        set name [get_full_name $pin]
+        if {[dict exists $annotated_pins $name]} {
+            incr dumped_pins
+            lassign [get_property $pin activity] density duty
+            lassign [dict get $annotated_pins $name] dumped_density dumped_duty
+            if {abs($density - $dumped_density) <= 1e-3 * $dumped_density + 1.0 && abs($duty - $dumped_duty) <= 1e-3} {
+                incr matched_pins
+            }
         }
     }
 }
-set annotated_outputs 0
-foreach {register signal} $registers {
-    foreach pin [get_pins -of_objects $register -filter "direction == output"] {
-        if {[lindex [get_property $pin activity] 2] eq "saif"} {
-            incr annotated_outputs
-        }
-    }
-}
-set ports_annotated 0
-set port_count 0
-foreach port [get_ports *] {
-    if {[get_property $port direction] ni {input output bidirect} || [get_full_name $port] in {clk pclk}} {
-        continue
-    }
-    incr port_count
-    if {[lindex [get_property $port activity] 2] eq "saif"} {
-        incr ports_annotated
-    }
-}
-set pin_count [tcl::mathop::+ {*}[dict values $origins]]
 set counts {}
 foreach origin [lsort [dict keys $origins]] {
     lappend counts "$origin [dict get $origins $origin]"
 }
-say "ports annotated $ports_annotated of $port_count, besides clk and pclk, which take their clocks"
-say [format "register outputs annotated %d of %d (%.1f%%), %d registers without an RTL name (spares and memories)" \
-    $annotated_outputs $register_outputs [expr {$register_outputs ? 100.0 * $annotated_outputs / $register_outputs : 0.0}] \
-    $unnamed_registers]
-say [format "pins of cells annotated %d of %d (%.1f%%), by source: %s" [dict get $origins saif] $pin_count \
-    [expr {100.0 * [dict get $origins saif] / $pin_count}] [join $counts {, }]]
-say "propagated cell outputs over two transitions a clk period: $fast_outputs"
-foreach name [lrange $missing 0 9] {
-    puts "report_power_flow: no signal in the dump for $name"
-}
-
-# Judge the annotation
-# Nearly every register keeps its RTL name, so a low share means that the scope or the
-# names of the dump do not fit the netlist, and the figure would rest on default activities.
-set least_share 0.9
-if {$register_outputs == 0 || $annotated_outputs < $least_share * $register_outputs} {
-    fail "only $annotated_outputs of $register_outputs register outputs took an activity from $saif_file"
-}
-if {$ports_annotated < $port_count} {
-    fail "only $ports_annotated of $port_count ports took an activity from $saif_file under $saif_scope"
+say "nets annotated $annotated_nets of [dict size $nets], all but the supply nets"
+say [format "pins with their net's activity %d of %d, all pins by source: %s" $matched_pins $dumped_pins [join $counts {, }]]
+set clock_pin [get_pins -quiet -of_objects [get_nets clk]]
+say [format "clk from the dump: %.1f MHz of transitions, duty %.3f" \
+    [expr {[lindex [get_property [lindex $clock_pin 0] activity] 0] / 1e6}] [lindex [get_property [lindex $clock_pin 0] activity] 1]]
+if {$matched_pins < $dumped_pins} {
+    fail "[expr {$dumped_pins - $matched_pins}] pins on the dump's nets compute with another activity than their net's"
 }
 
 # Report the power
@@ -317,11 +199,50 @@ if {![regexp {^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} [lsearch -inline -regexp $
 }
 set groups {}
 foreach group {Sequential Combinational Clock Macro} {
-    if {[regexp {^\S+\s+\S+\s+\S+\s+\S+\s+(\S+)} [lsearch -inline -regexp $power_lines "^$group\\s"] -> group_total]} {
-        lappend groups [format "%s %.3f" [string tolower $group] [expr {1000.0 * $group_total}]]
+    if {![regexp {^\S+\s+\S+\s+\S+\s+\S+\s+(\S+)} [lsearch -inline -regexp $power_lines "^$group\\s"] -> group_total]} {
+        fail "no $group line in the power report"
+    }
+    lappend groups [format "%s %.3f" [string tolower $group] [expr {1000.0 * $group_total}]]
+}
+say "groups of the tool in mW, the trees counted as logic: [join $groups {, }]"
+
+# Sum the power by group as sign-off's record does
+# The clock group holds the trees' buffers and gates, and the sequential group the registers.
+set macros [dict create]
+foreach instance [[ord::get_db_block] getInsts] {
+    if {[[$instance getMaster] isBlock]} {
+        dict set macros [$instance getName] 1
     }
 }
-say "groups in mW: [join $groups {, }]"
+set registers [dict create]
+foreach register [all_registers -cells] {
+    dict set registers [get_full_name $register] 1
+}
+with_output_to_variable instance_text {report_power -instances [get_cells *] -digits 8}
+set sums {clock 0.0 sequential 0.0 combinational 0.0 macro 0.0}
+set counted 0
+foreach line [split $instance_text \n] {
+    if {![regexp {^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)$} $line -> cell_internal cell_switching cell_leakage cell_total name]
+        || ![string is double -strict $cell_total]} {
+        continue
+    }
+    set name [string map {\\ {}} $name]
+    if {[dict exists $macros $name]} {
+        set group macro
+    } elseif {[dict exists $clock_cells $name]} {
+        set group clock
+    } elseif {[dict exists $registers $name]} {
+        set group sequential
+    } else {
+        set group combinational
+    }
+    dict set sums $group [expr {[dict get $sums $group] + $cell_total}]
+    incr counted
+}
+if {$counted != [llength [get_cells *]]} {
+    fail "the power report by cell has $counted cells, the layout [llength [get_cells *]]"
+}
+say "groups as sign-off counts them in mW: [join [lmap {group value} $sums {format "%s %.3f" $group [expr {1000.0 * $value}]}] {, }]"
 say [format "internal %.3f mW, switching %.3f mW, leakage %.4f mW" \
     [expr {1000.0 * $internal}] [expr {1000.0 * $switching}] [expr {1000.0 * $leakage}]]
 say [format "total %.3f mW at clk %s ns, a flow figure" [expr {1000.0 * $total}] $period]
@@ -330,7 +251,7 @@ say [format "total %.3f mW at clk %s ns, a flow figure" [expr {1000.0 * $total}]
 set report_file [format "%s/reports/power_flow_%s.rpt" $build $period]
 set file [open $report_file w]
 puts $file "Flow figure of the workload power: $database at the typical corner, clk $period ns"
-puts $file "Activity of the RTL from $saif_file, for registers, clock gates and memories through $cell_saif"
+puts $file "Activity of every net of the final netlist from $saif_file"
 puts $file ""
 puts $file [join $summary \n]
 puts $file ""
