@@ -96,7 +96,7 @@ die from south to north through two register stages and meets nothing else.
    * - ``peq_passthrough``
      - 97 bits through two register stages
      - ``clk``
-   * - ``peq_sram_256x48``, ``peq_clock_gate``, ``peq_sync``,
+   * - ``peq_sram_256x48``, ``peq_sram_fb``, ``peq_clock_gate``, ``peq_sync``,
        ``peq_reset_sync``
      - wrappers of the SRAM macro, the clock gate and the synchronizers
      -
@@ -1602,6 +1602,13 @@ the BIST inputs tied off, disabled while ``test_mode`` is high. ``rdata`` is
 the macro output registered at the macro edge, so read data appears two
 cycles after the read cycle.
 
+``peq_sram_fb`` wraps the feedback memories with the same ports and
+behaviour. Its file for ``peq`` (``peq_sram_fb_256x48.sv``) holds a
+256x48 macro with 48-bit data, and its file for ``peq14``
+(``peq_sram_fb_256x64.sv``) a 256x64 macro with 56-bit data, whose
+``A_DIN[63:56]`` are tied to 0 and whose ``A_DOUT[63:56]`` are not read.
+TX0 and TX1 use ``peq_sram_256x48`` in both.
+
 ``peq_clock_gate``: ``clk``, ``enable``, ``scan_en``, ``gated_clk``, around
 ``sg13g2_slgcp_1``.
 
@@ -1856,3 +1863,64 @@ address, enable and data setup and hold within 0.03 ns, so the SRAM advance
 band of 0.50 to 0.60 ns and the 1.4 ns mean insertion of SRAM timing and
 Clock tree budget hold for it. The memory read class stays bound by the TX
 macros.
+
+Pins of peq14
+~~~~~~~~~~~~~
+
+``peq14`` keeps every interface on its release 5.0 edge and in the 5.0 order
+along it, with 56 feedback pins instead of 48. The table lists the signal pins
+of each edge in order, from south to north on the west and east edges and from
+west to east on the south and north edges, with the layer of the edge. A range
+runs through every bit in the order written. The supply pins are
+``TopMetal1`` straps and are not listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Order
+     - Pins
+   * - West
+     - Metal3
+     - south to north
+     - ``tx_in_data[0]`` to ``tx_in_data[39]``, ``tx_in_valid``, ``rst_n``,
+       ``clk``, ``fb_in_data[0]`` to ``fb_in_data[55]``
+   * - South
+     - Metal2
+     - west to east
+     - ``rp_in_valid``, ``rp_in_data[0]`` to ``rp_in_data[95]``
+   * - East
+     - Metal3
+     - south to north
+     - ``tx_out_data[0]`` to ``tx_out_data[39]``, ``tx_out_valid``
+   * - North
+     - Metal2
+     - west to east
+     - ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``scan_in[8]``,
+       ``scan_out[0]`` to ``scan_out[8]``, ``pclk``, ``presetn``, ``psel``,
+       ``penable``, ``pwrite``, ``paddr[0]`` to ``paddr[11]``,
+       ``pwdata[0]`` to ``pwdata[31]``, ``prdata[0]`` to ``prdata[31]``,
+       ``pready``, ``pslverr``, ``rp_out_valid``, ``rp_out_data[0]`` to
+       ``rp_out_data[95]``
+
+The return path follows the pin-order file of ``peq14``, which equals that of
+``peq``. Each ``rp_in`` pin lies at the x of the ``rp_out`` pin of the same
+bit, at 0.96 um a bit, and the last bit is 4.8 um from the core's east edge.
+The APB and scan pins are centred at 0.96 um over the passage between TX0 and
+FB0, which stand in the memory row along the north edge. The feedback inputs
+are centred on the channel between the rows but start no lower than two
+pitches above ``clk``, and the transmit outputs are centred on the channel.
+
+Because the derivative has no released abstract to compare with, its pins are
+held to this table. ``make DESIGN=peq14 check-pins`` reads the table and the
+final abstract, and fails unless every pin of the table is on its edge and
+layer and in the table's order, every ``rp_in`` pin lies at the place of its
+``rp_out`` pin, and no signal pin is missing or extra. A table row that cannot
+be read, a missing section and a missing abstract fail it too. ``make
+DESIGN=peq14 check-pins-floorplan`` runs the same check on the abstract of the
+floorplan stage, and ``make DESIGN=peq14 check-pins-fault`` runs it on copies
+of that abstract with two feedback pins swapped and with ``rp_out_data[7]``
+moved to the east edge, and passes only if it fails on both. The floorplan
+stage of the ``edge_rows`` arrangement and the final abstract built from it
+pass with 437 signal pins (99 west, 97 south, 41 east and 200 north).

@@ -4,6 +4,7 @@
 import argparse
 import collections
 import decimal
+import re
 import subprocess
 import sys
 
@@ -12,6 +13,12 @@ PIN_KEYS = ("DIRECTION", "USE", "SHAPE")
 SUPPLY_USES = ("POWER", "GROUND")
 MODEL_KEYWORDS = ("ANTENNAGATEAREA", "ANTENNAMAXAREACAR", "ANTENNAMAXSIDEAREACAR", "ANTENNAMAXCUTCAR")
 SHOWN = 20
+EDGES = ("west", "south", "east", "north")
+HEADING_MARKS = "=-~^\"'`#*+:._"
+TABLE_HEADER = ["Edge", "Layer", "Order", "Pins"]
+TABLE_ORDER = {"west": "south to north", "east": "south to north", "south": "west to east", "north": "west to east"}
+SINGLE_PIN = re.compile(r"``([A-Za-z_]\w*(?:\[\d+\])?)``")
+PIN_RANGE = re.compile(r"``([A-Za-z_]\w*)\[(\d+)\]`` to ``([A-Za-z_]\w*)\[(\d+)\]``")
 
 
 def say(text):
@@ -292,18 +299,215 @@ def antenna_report(built, released, report_path):
         f"largest ANTENNAMAXAREACAR {largest_text} (not judged)")
 
 
+# Find the lines of one section of a reStructuredText document
+# A heading is a line of text over a line of one repeated mark at least as long, and the marks
+# take their levels in the order in which they first appear.
+def section_lines(path, title):
+    try:
+        with open(path) as file:
+            lines = file.read().splitlines()
+    except OSError as error:
+        raise SystemExit(f"check_pins: FAIL, cannot read {path}: {error.strerror}")
+    marks = []
+    headings = []
+    for index in range(len(lines) - 1):
+        text, mark = lines[index].rstrip(), lines[index + 1].rstrip()
+        if not text or text[0].isspace() or not mark or mark[0] not in HEADING_MARKS:
+            continue
+        if mark != mark[0] * len(mark) or len(mark) < len(text) or text == mark[0] * len(text):
+            continue
+        if mark[0] not in marks:
+            marks.append(mark[0])
+        headings.append((index, text, marks.index(mark[0])))
+    found = [heading for heading in headings if heading[1] == title]
+    if len(found) != 1:
+        raise SystemExit(f"check_pins: FAIL, {path} has {len(found)} sections titled '{title}', not one")
+    start, _, level = found[0]
+    end = next((index for index, _, other in headings if index > start and other <= level), len(lines))
+    return [(number + 1, lines[number]) for number in range(start + 2, end)]
+
+
+# Read the list-table of a section into rows of cells, each cell with its first line number
+def table_rows(lines, source):
+    directives = [position for position, (_, line) in enumerate(lines) if line.strip().startswith(".. list-table::")]
+    if len(directives) != 1:
+        unread(source, lines[0][0] if lines else 0, f"{len(directives)} list-tables in the section, not one")
+    first = directives[0]
+    indent = len(lines[first][1]) - len(lines[first][1].lstrip())
+    header_rows = 0
+    rows = []
+    row_indent = None
+    for number, line in lines[first + 1:]:
+        if not line.strip():
+            continue
+        depth = len(line) - len(line.lstrip())
+        if depth <= indent:
+            break
+        body = line.strip()
+        if not rows and body.startswith(":"):
+            option = re.fullmatch(r":header-rows:\s+(\d+)", body)
+            if option:
+                header_rows = int(option.group(1))
+            elif not re.fullmatch(r":widths:\s+[\d ]+", body):
+                unread(source, number, f"cannot read the table option {body}")
+        elif body.startswith("* - ") and (row_indent is None or depth == row_indent):
+            row_indent = depth
+            rows.append([[body[4:], number]])
+        elif rows and depth == row_indent + 2 and body.startswith("- "):
+            rows[-1].append([body[2:], number])
+        elif rows and depth >= row_indent + 4:
+            rows[-1][-1][0] += " " + body
+        else:
+            unread(source, number, f"cannot read the table line {body}")
+    if header_rows != 1 or not rows or [cell for cell, _ in rows[0]] != TABLE_HEADER:
+        unread(source, lines[first][0], f"the table needs one header row of {', '.join(TABLE_HEADER)}")
+    return rows[1:]
+
+
+# Read the pin table: each edge's layer and its pins in order along it
+def read_table(path, title):
+    lines = section_lines(path, title)
+    source = path
+    table = {}
+    edges_of = {}
+    for row in table_rows(lines, source):
+        number = row[0][1]
+        if len(row) != len(TABLE_HEADER):
+            unread(source, number, f"a row of {len(row)} cells, not {len(TABLE_HEADER)}")
+        edge, layer, direction, pins = (cell for cell, _ in row)
+        edge = edge.lower()
+        if edge not in TABLE_ORDER or edge in table:
+            unread(source, number, f"the edge {row[0][0]} is unknown or given twice")
+        if not re.fullmatch(r"[A-Za-z]\w*", layer):
+            unread(source, number, f"cannot read the layer {layer}")
+        if direction != TABLE_ORDER[edge]:
+            unread(source, number, f"the {edge} edge is ordered {TABLE_ORDER[edge]}, not {direction}")
+        names = []
+        for item in (part.strip() for part in pins.split(",")):
+            single = SINGLE_PIN.fullmatch(item)
+            span = PIN_RANGE.fullmatch(item)
+            if single:
+                names.append(single.group(1))
+            elif span and span.group(1) == span.group(3):
+                low, high = int(span.group(2)), int(span.group(4))
+                step = 1 if high >= low else -1
+                names += [f"{span.group(1)}[{bit}]" for bit in range(low, high + step, step)]
+            else:
+                unread(source, number, f"cannot read '{item}' in the pins of the {edge} edge")
+        for name in names:
+            if name in edges_of:
+                unread(source, number, f"pin {name} is listed twice")
+            edges_of[name] = edge
+        table[edge] = (layer, names)
+    missing = [edge for edge in EDGES if edge not in table]
+    if missing:
+        unread(source, lines[-1][0] if lines else 0, f"no row for the {' and '.join(missing)} edge")
+    return table, edges_of
+
+
+def edge_text(edge):
+    return f"the {edge} edge" if edge in EDGES else "no single edge"
+
+
+# Hold an abstract to the pin table
+def check_table(built_path, built, table_path, title, aligned):
+    table, edges_of = read_table(table_path, title)
+    say(f"table '{title}' of {table_path}: {len(edges_of)} pins, "
+        + ", ".join(f"{len(table[edge][1])} {edge} on {table[edge][0]}" for edge in EDGES))
+    signal = {name: record for name, record in built["pins"].items() if record.get("USE") not in SUPPLY_USES}
+    supply = sorted(set(built["pins"]) - set(signal))
+    say(f"{len(signal)} signal pins in {built_path}, size {built['macro']['text'].get('SIZE')}, "
+        f"supply pins {', '.join(supply) or 'none'} not in the table")
+
+    # Find missing and extra pins
+    problems = []
+    for name in sorted(set(edges_of) - set(signal)):
+        problems.append(f"pin {name} of the {edges_of[name]} edge is missing")
+    for name in sorted(set(signal) - set(edges_of)):
+        problems.append(f"pin {name} on {edge_text(signal[name]['edge'])} is not in the table")
+
+    # Check every pin's edge and layer, then the order along each edge
+    for edge in EDGES:
+        layer, names = table[edge]
+        expected = []
+        for name in names:
+            record = signal.get(name)
+            if record is None:
+                continue
+            if record["edge"] != edge:
+                problems.append(f"pin {name} is on {edge_text(record['edge'])}, the table places it on the {edge} edge")
+                continue
+            layers = sorted({shape_layer for shape_layer, _ in record["shapes"]})
+            if layers != [layer]:
+                problems.append(f"pin {name} is on {', '.join(layers)}, the {edge} edge is on {layer}")
+            expected.append(name)
+        placed = [name for name in order(signal, edge) if edges_of.get(name) == edge]
+        for before, after in zip(placed, placed[1:]):
+            if signal[before]["position"] == signal[after]["position"]:
+                problems.append(f"pins {before} and {after} share the place {signal[before]['position']} on the {edge} edge")
+        if placed == expected:
+            say(f"{edge} edge: {len(placed)} pins on {layer} in the table's order")
+            continue
+        first = next(index for index, (a, b) in enumerate(zip(placed, expected)) if a != b)
+        problems.append(f"{edge} edge order differs at place {first + 1}: "
+                        f"{' '.join(placed[first:first + 3])} against the table's {' '.join(expected[first:first + 3])}")
+
+    # Check that each input of a pair lies at the place of its output
+    if aligned:
+        prefix_in, prefix_out = aligned
+        pairs = 0
+        for name in sorted(name for name in edges_of if name.startswith(prefix_in)):
+            partner = prefix_out + name[len(prefix_in):]
+            if partner not in edges_of:
+                problems.append(f"the table has no {partner} for {name}")
+                continue
+            records = [signal.get(name), signal.get(partner)]
+            if None in records or records[0]["edge"] != edges_of[name] or records[1]["edge"] != edges_of[partner]:
+                continue
+            pairs += 1
+            if records[0]["position"] != records[1]["position"]:
+                problems.append(f"pin {name} is at {records[0]['position']} and {partner} at {records[1]['position']}")
+        say(f"{pairs} pairs of {prefix_in}* and {prefix_out}* pins compared by place")
+
+    # Judge
+    for problem in problems[:SHOWN]:
+        say(problem)
+    if len(problems) > SHOWN:
+        say(f"... and {len(problems) - SHOWN} more")
+    if problems:
+        say(f"FAIL, {len(problems)} difference{'s' if len(problems) > 1 else ''} from the table")
+        return 1
+    say(f"PASS, {len(signal)} pins on their edges and layers in the table's order"
+        + (f", {pairs} pairs at equal places" if aligned else ""))
+    return 0
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Compare an abstract with a released one.")
+    parser = argparse.ArgumentParser(description="Compare an abstract with a released one, or hold it to a pin table.")
     parser.add_argument("built", metavar="BUILT.lef")
-    parser.add_argument("reference", metavar="REVISION:PATH|FILE")
+    parser.add_argument("reference", metavar="REVISION:PATH|FILE", nargs="?")
     parser.add_argument("--no-obs", action="store_true", help="leave the obstructions out, for an abstract written before routing")
     parser.add_argument("--antenna-report", metavar="FILE", help="write the antenna figures of both abstracts to FILE")
+    parser.add_argument("--table", metavar="SPEC.rst", help="hold the pins to the pin table of a document instead")
+    parser.add_argument("--section", metavar="TITLE", help="title of the section that holds the pin table")
+    parser.add_argument("--aligned", nargs=2, metavar=("PREFIX_IN", "PREFIX_OUT"),
+                        help="with --table, check that each PREFIX_IN pin lies at the place of its PREFIX_OUT pin")
     arguments = parser.parse_args()
+    if (arguments.reference is None) == (arguments.table is None) or (arguments.table is None) != (arguments.section is None):
+        parser.error("give either a released abstract or --table with --section")
 
-    # Read both abstracts
+    # Read the built abstract
     say(f"reading {arguments.built}")
-    with open(arguments.built) as file:
-        built = parse(file.read(), arguments.built)
+    try:
+        with open(arguments.built) as file:
+            text = file.read()
+    except OSError as error:
+        raise SystemExit(f"check_pins: FAIL, cannot read {arguments.built}: {error.strerror}")
+    built = parse(text, arguments.built)
+    if arguments.table:
+        return check_table(arguments.built, built, arguments.table, arguments.section, arguments.aligned)
+
+    # Read the released abstract
     released = parse(read_released(arguments.reference), arguments.reference)
 
     # Compare the macro
