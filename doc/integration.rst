@@ -248,6 +248,26 @@ check-views`` compares the models' clock-to-output on ``tx_out_data`` and
 block's 5% derate, and fails beyond 5%. For release 2.1 they agree within
 +1.3% at slow and +1.8% at fast (sign-off run 16's ``make signoff``).
 
+The Liberty models give each input pin the whole capacitance of its net
+inside the block, wire included, and their setup and hold arcs count that
+wire's delay from the pin once more. Your timer charges your driver with that
+capacitance as if the wire had no resistance, so the driver comes out slower
+than in flat timing of the block. This matters where the wire from the pin to
+its input buffer is long, on ``fb_in_data`` (up to 0.385 pF) and on some
+``tx_in_data`` pins (up to 0.314 pF). On ``fb_in_data[7]`` at the slow corner
+an ``sg13g2_buf_2`` takes 0.774 ns into the model's 0.335 pF and 0.380 ns
+into the real wire, whose own 0.645 ns is already part of the model's setup
+arc of 0.974 ns, so the model reads setup at +0.148 ns and flat timing at
++0.400 ns. At such pins the models are pessimistic for setup, by up to
+0.29 ns at slow and 0.10 ns at fast, and optimistic for hold, by up to
+0.22 ns at slow and 0.07 ns at fast. Every input where the models read hold
+more than 0.02 ns better than flat timing keeps at least 0.76 ns of hold at
+slow and 0.38 ns at fast in flat timing. The return-path inputs, whose hold
+is smallest (about 0.06 ns at fast), have short wires, and there the models
+read hold 0.011 to 0.015 ns worse than flat timing. A Liberty pin cannot carry
+the wire's resistance, so the models are left as they are (release 5.0, flow
+run 59 views against sign-off run 22's wires).
+
 The filter output ``tx_out_data`` follows ``tx_in_data`` by exactly 5 cycles
 on all four phases, and ``rp_out_data`` follows ``rp_in_data`` by exactly 2
 cycles.
@@ -323,14 +343,20 @@ run 22): 11.2 mW in the SRAMs, 20.3 mW in the registers, 5.4 mW in the clock
 network and 8.9 mW in the logic and the cells added by layout. The spare
 cells draw only their leakage. By unit the filter takes 12.5 mW and the LMS
 8.0 mW (runs record "Release 5.0"). At 144 MHz (6.94 ns) the block draws less, since the same work takes longer.
-Sign-off judges only 6.51 ns, so the figure at 6.94 ns comes from the flow's
-power report (``make report-power-flow POWER_PERIOD=6.94``), which reads
-50.97 mW. That is a flow figure, and it runs high: at 6.51 ns the same report
-reads 54.20 mW, 1.18 times sign-off's 45.79 mW, mostly because it spreads the
-registers' simulated activity through the logic as if its inputs switched
-independently. Scaled by that ratio it gives 43.0 mW, and sign-off's 6.51 ns
-figure scaled by the period gives 42.95 mW (45.74 x 6.51 / 6.94 + 0.04 mW of
-leakage). Use about 43 mW at 144 MHz for your own budget, against 43.2 mW
+Sign-off judges only 6.51 ns. ``make report-power-flow`` runs the workload on
+the final netlist and gives every net its own activity, so no activity is
+guessed. Read with the layout tool it gives 40.8 mW at 6.51 ns and 38.3 mW
+at 6.94 ns (flow run 59 with sign-off run 22's wires). The layout tool counts
+5.2 mW less register power than sign-off's timer, because sign-off's timer
+adds each flop's unconditional clock-pin table to the table of the state the
+flop holds, while the layout tool takes it only where no state applies.
+Switching power and leakage agree exactly. The same activity read by
+sign-off's timer with sign-off's libraries and wires gives sign-off's
+45.79 mW at 6.51 ns in every group, and 42.97 mW at 6.94 ns: 10.5 mW in the
+SRAMs, 19.0 mW in the registers, 5.1 mW in the clock network and 8.3 mW in
+the logic. That 6.94 ns figure comes from one session of sign-off's timer on
+sign-off run 22's database with the flow's activity at 6.94 ns, and no make
+target repeats it. Use 43 mW at 144 MHz for your own budget, against 43.2 mW
 signed off for release 4.0.
 
 The block's static IR drop is 0.077% on ``VDD`` and 0.054% on ``VSS``

@@ -36,7 +36,57 @@ not listed.
 
 The smallest input setup margin of the top, +0.148 ns at ``fb_in_data[7]``,
 is on the port of the worst flat path, which has +0.400 ns (record "Worst
-paths of the final layout"). The difference between the two was not traced.
+paths of the final layout").
+
+The model's input pin ``fb_in_data[7]`` has a capacitance of 0.3347 pF, which is the
+whole port net: 0.324 pF of wire from the pin (x 0.36 um) to the input buffer ``input46``
+(x 1,284.96 um), which the placer put 418 um east of the capture register it drives, and
+the buffer's gate. Every one of the 88 transmit and feedback input buffers lies 403 to
+1,404 um east of its west-edge pin (median 1,290 um), while the return-path buffers stand
+at their pins. Both readings, slow corner, ``func``:
+
+::
+
+  top on the model   4.4838 ^ input external delay
+                     0.7743  5.2581 ^ fb_in_data[7] (in)          0.3347 pF, slew 1.057
+                    -0.9738  5.4062   library setup time (arc at clock slew 0.125, data slew 1.057)
+                     0.1481  slack
+  flat, run 22 wires 4.4824 ^ input external delay
+                     0.3803  4.8628 ^ fb_in_data[7] (in)          0.324 pF, slew 0.919
+                     0.7090  5.5718 ^ input46/A                   slew 1.602
+                     0.9884  6.5602 ^ input46/X
+                     0.0649  6.6251 ^ u_capture.fb_word[7]$_DFF_P_/D
+                     7.7717 capture clock, -0.5363 setup, 0.4003 slack
+
+The arc's table (``template_66``, rise) holds 0.93694 and 1.00818 at clock slew 0.0966
+and 0.90785 and 0.97909 at 0.174, for data slews 0.6408 and 1.263, which gives 0.9738.
+Timing the same arc flat without derate, from an ideal ramp of 1.057 ns at the pin and
+0.125 ns at ``clk``, gives 0.9635: 0.645 ns of wire, 0.998 ns of buffer, 0.061 ns to the
+flop and 0.537 ns of setup, less 1.277 ns of clock. The 0.252 ns between the two readings
+is +0.394 ns of driver delay into the lumped capacitance, -0.143 ns inside the arc, mostly
+the 5% derate that flat timing puts on its 1.70 ns of data and 1.28 ns of clock, and
++0.001 ns of reference clock. The model was left as it is, since a Liberty pin cannot carry the
+wire's resistance, and the integration notes state the sign.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model against flat timing, same reference register, views' parasitics
+     - Slow
+     - Fast
+   * - Setup, ``fb_in_data``
+     - -0.290 to +0.017 ns
+     - -0.095 to +0.008 ns
+   * - Hold, ``fb_in_data``
+     - -0.021 to +0.216 ns
+     - -0.010 to +0.065 ns
+   * - Setup, ``rp_in_data``
+     - +0.018 to +0.025 ns
+     - +0.009 to +0.014 ns
+   * - Hold, ``rp_in_data``
+     - -0.027 to -0.022 ns
+     - -0.015 to -0.011 ns
+
 
 Releases 4.0 and 5.0
 --------------------

@@ -28,11 +28,11 @@ worst slack in each scene stands beside the report's.
      - +0.596
      - +0.564
    * - ``func`` fast, hold
-     - +0.023
+     - +0.060 (+0.023 before the fix below)
      - +0.061
      - +0.068
    * - ``shift`` fast, hold
-     - +0.023
+     - +0.060 (+0.023 before the fix below)
      - +0.061
      - +0.068
 
@@ -193,7 +193,40 @@ arrives at 0.504 ns, and the port register takes the clock at 0.611 ns:
   0.611 ^ u_passthrough.stage_data[53]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
   0.023   slack (MET)
 
-The difference from sign-off was not traced.
+The difference from sign-off was traced after the release.
+
+Both timers read the same path with the same parasitics, SRAM view (the kit's -55 C model),
+5% derates, 0.05 ns hold uncertainty, propagated clocks and no reconvergence credit. The
+data take 0.087 ns from the port to the D pin and the capture clock arrives at 0.611 ns in
+both. Only the register that the budget counts from differs. Both pick the register nearest
+the mean clock arrival as the constraints are read, and ``make report-paths`` read them
+before the wires, where ``u_delay_est.feedback[13]`` lay near the mean. Over the wires its
+clock arrives at 0.504 ns, 0.037 ns before sign-off's ``u_delay_est.peak_search.snapshot[115]``
+at 0.541 ns. The report now reads the constraints again over the wires and fails unless each
+clock's budgets count from one register. It then counts from
+``u_delay_est.peak_search.snapshot[2]``, at 0.541 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scene
+     - Before (ns)
+     - After (ns)
+     - Sign-off run 22 (ns)
+   * - ``func`` slow, setup
+     - +0.400
+     - +0.406
+     - +0.403
+   * - ``shift`` slow, setup
+     - +0.596
+     - +0.596
+     - +0.596
+   * - ``func`` and ``shift`` fast, hold
+     - +0.023
+     - +0.060
+     - +0.061
+
+With the flow's own extraction the hold reads +0.059 ns. Release 4.0 was not run again.
 
 Other groups
 ------------
