@@ -1,6 +1,11 @@
 # Read-back of the hand-off views
 
-source flow/peq/setup.tcl
+# Read the settings of the design, release 5.0's unless the build names another
+set flow_folder flow/peq
+if {[info exists ::env(PEQ_FLOW)] && $::env(PEQ_FLOW) ne ""} {
+    set flow_folder $::env(PEQ_FLOW)
+}
+source $flow_folder/setup.tcl
 set build build/flow
 if {[info exists ::env(PEQ_BUILD)]} {
     set build $::env(PEQ_BUILD)
@@ -53,10 +58,14 @@ if {[info exists ::env(CHECK_VIEWS_PART)]} {
             # Link the netlist against the kit's cells and memory
             read_lef $tech_lef
             read_lef $cell_lef
-            read_lef $sram_lef
+            foreach lef $sram_lef {
+                read_lef $lef
+            }
             read_liberty $cell_lib($corner)
-            read_liberty $sram_lib($corner)
-            if {![read_view "netlist" [list read_verilog $views/peq_top.v]] || ![read_view "link" [list link_design $design]]} {
+            foreach library $sram_lib($corner) {
+                read_liberty $library
+            }
+            if {![read_view "netlist" [list read_verilog $views/$design.v]] || ![read_view "link" [list link_design $design]]} {
                 exit 1
             }
             set instances [get_cells *]
@@ -80,7 +89,7 @@ if {[info exists ::env(CHECK_VIEWS_PART)]} {
 
             # Annotate the parasitics
             # A net that has a driver and no load has no wire, so the SPEF has nothing for it.
-            read_view "$corner SPEF" [list read_spef $views/peq_top_$corner.spef]
+            read_view "$corner SPEF" [list read_spef $views/${design}_$corner.spef]
             if {$mode eq "func"} {
                 with_output_to_variable report {report_parasitic_annotation -report_unannotated}
                 set unannotated {}
@@ -123,12 +132,12 @@ if {[info exists ::env(CHECK_VIEWS_PART)]} {
 
             # Read the hand-off constraints on the netlist alone
             set ::clock_tree_built 1
-            if {![read_view "$mode SDC" [list read_sdc $views/peq_top_$mode.sdc]]} {
+            if {![read_view "$mode SDC" [list read_sdc $views/${design}_$mode.sdc]]} {
                 exit 1
             }
 
             # Take the clock arrival at the reference register of each clock
-            set file [open $views/peq_top_$mode.sdc]
+            set file [open $views/${design}_$mode.sdc]
             set text [read $file]
             close $file
             set references {}
@@ -158,13 +167,13 @@ if {[info exists ::env(CHECK_VIEWS_PART)]} {
         top {
             # Read the block's model, and the kit's cells that the constraints name as drivers
             read_liberty $cell_lib($corner)
-            if {![read_view "$corner Liberty" [list read_liberty $views/peq_top_$corner.lib]]} {
+            if {![read_view "$corner Liberty" [list read_liberty $views/${design}_$corner.lib]]} {
                 exit 1
             }
 
             # Instantiate the block in a top with the same ports
             set ports {}
-            foreach pin [get_lib_pins peq_top_$corner/$design/*] {
+            foreach pin [get_lib_pins ${design}_$corner/$design/*] {
                 set name [get_name $pin]
                 set msb -1
                 if {[regexp {^(.*)\[(\d+)\]$} $name -> name bit]} {
@@ -175,7 +184,7 @@ if {[info exists ::env(CHECK_VIEWS_PART)]} {
                 }
                 dict set ports $name [list [get_property $pin direction] $msb]
             }
-            puts "check_views_data: pins [lsort [lmap pin [get_lib_pins peq_top_$corner/$design/*] {get_name $pin}]]"
+            puts "check_views_data: pins [lsort [lmap pin [get_lib_pins ${design}_$corner/$design/*] {get_name $pin}]]"
             file mkdir $build/check_views
             set top $build/check_views/top_$corner.v
             set file [open $top w]
@@ -198,7 +207,7 @@ if {[info exists ::env(CHECK_VIEWS_PART)]} {
             # The bound to scan_out is left out, because it leaves the block's clock tree out while
             # the model's arc includes it.
             set latency $::env(CHECK_VIEWS_LATENCY)
-            set file [open $views/peq_top_$mode.sdc]
+            set file [open $views/${design}_$mode.sdc]
             set text [string map [list "\\\n" " "] [read $file]]
             close $file
             set delay {^(set_input_delay|set_output_delay) (\S+) -clock \[get_clocks \{(\S+)\}\]( -min| -max)? -add_delay -reference_pin \[get_pins \{[^\}]*\}\] (.*)$}
@@ -315,10 +324,10 @@ proc run_part {args} {
 }
 
 # Find every view
-set inputs [list $views/peq_top.lef $views/peq_top.v $views/peq_top_func.sdc $views/peq_top_shift.sdc \
+set inputs [list $views/$design.lef $views/$design.v $views/${design}_func.sdc $views/${design}_shift.sdc \
     $build/6_final.gds $build/6_final.odb]
 foreach corner {slow fast} {
-    lappend inputs $views/peq_top_$corner.lib $views/peq_top_$corner.spef
+    lappend inputs $views/${design}_$corner.lib $views/${design}_$corner.spef
 }
 foreach path $inputs {
     if {![file exists $path]} {
@@ -332,7 +341,7 @@ if {$failures} {
 
 # Read the abstract
 read_lef $tech_lef
-read_view "LEF" [list read_lef $views/peq_top.lef]
+read_view "LEF" [list read_lef $views/$design.lef]
 set master [[ord::get_db] findMaster $design]
 if {$master eq "NULL"} {
     fail "LEF: no macro $design"

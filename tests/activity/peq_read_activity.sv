@@ -101,7 +101,9 @@ module peq_read_activity (
 
 endmodule
 
-bind peq_top peq_read_activity u_read_activity (
+// Bind into the top that the build names, peq_top or peq14_top
+// Both tops hold the same unit instances under the same names.
+bind `ACTIVITY_TOP peq_read_activity u_read_activity (
     .clk              (clk),
     .core_rst_n       (core_rst_n),
     .search_start     (u_delay_est.start),

@@ -369,7 +369,7 @@ def main():
                         help="parasitics of the final netlist; several are averaged")
     parser.add_argument("--clock-slew", type=float, default=0.07,
                         help="clock slew in ns at which the power tables are read")
-    parser.add_argument("--frequency", type=float, default=144.0, help="clk frequency in MHz")
+    parser.add_argument("--period", type=float, required=True, help="clk period in ns of the runs")
     parser.add_argument("--registers", type=int, default=48,
                         help="read registers per macro when no netlist is given")
     arguments = parser.parse_args()
@@ -424,8 +424,11 @@ def main():
                      f"{open_edge:.1f} fJ per open edge, {toggle:.1f} fJ per enable toggle")
 
         # Power per test, over the run and over the search windows
-        hertz = arguments.frequency * 1e6
-        print(f"read_gate_power: {library.voltage:g} V, {arguments.frequency:g} MHz, clock slew {arguments.clock_slew:g} ns")
+        if not arguments.period > 0:
+            raise MeasureError(f"the clk period is {arguments.period} ns")
+        hertz = 1e9 / arguments.period
+        print(f"read_gate_power: {library.voltage:g} V, clk {arguments.period:g} ns ({hertz / 1e6:.1f} MHz), "
+              f"clock slew {arguments.clock_slew:g} ns")
         for run in counts:
             spans = [("run", run["edges"], "reads", "pulses", "enable_toggles")]
             if run["window_edges"]:
