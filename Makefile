@@ -565,7 +565,8 @@ FORCE:
 # its design and target, and the release 5.0 benches run on the 12-bit configuration.
 CI_OUT := build/ci/$(DESIGN)
 CI_STEPS := peq:ci-bench peq14:ci-bench peq:bench-release50 peq:bench-settle peq14:bench-settle \
-	peq:bench-settle-fault peq:ci-flow peq14:ci-flow peq:equivalence peq14:equivalence peq:ci-early peq14:ci-early
+	peq:bench-settle-fault peq:ci-flow peq14:ci-flow peq:equivalence peq14:equivalence peq:equivalence-release50 \
+	peq:ci-early peq14:ci-early
 
 .PHONY: ci ci-bench ci-early
 

@@ -158,3 +158,25 @@ scan-shift-release50: $(SCAN_TABLE) $(CHECK_STDCELL_MODELS) $(RELEASE50)/tests/s
 ifeq ($(DESIGN),peq)
 netlist-checks: scan-shift-release50
 endif
+
+# Prove the 12-bit netlist equal to the RTL of release 5.0
+# The RTL of release 5.0 is taken from its commit, so that the proof compares the head's
+# netlist of peq with what 5.0 signed off and not with the head's own RTL. The netlist is
+# that of the placed layout of peq, as for make equivalence.
+RELEASE50_RTL_DIR := $(RELEASE50_BUILD)/rtl
+RELEASE50_RTL_FILES = $(shell git show $(RELEASE50_COMMIT):design.json 2>/dev/null | python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))')
+
+.PHONY: equivalence-release50
+
+equivalence-release50:
+	@test "$(DESIGN)" = peq || { echo "equivalence-release50: FAIL, DESIGN is $(DESIGN), not peq"; exit 1; }
+	@git rev-parse -q --verify '$(RELEASE50_COMMIT)^{commit}' > /dev/null \
+	  || { echo "equivalence-release50: FAIL, commit $(RELEASE50_COMMIT) is not in this checkout"; exit 1; }
+	@test -n "$(strip $(RELEASE50_RTL_FILES))" || { echo "equivalence-release50: FAIL, no file list in $(RELEASE50_COMMIT):design.json"; exit 1; }
+	@rm -rf $(RELEASE50_RTL_DIR)
+	@mkdir -p $(RELEASE50_RTL_DIR)
+	@echo "equivalence-release50: taking $(words $(RELEASE50_RTL_FILES)) RTL files from $(RELEASE50_COMMIT)"
+	@git archive $(RELEASE50_COMMIT) $(RELEASE50_RTL_FILES) | tar -x -C $(RELEASE50_RTL_DIR)
+	@$(MAKE) --no-print-directory equivalence CHECK_RTL="$(addprefix $(RELEASE50_RTL_DIR)/,$(RELEASE50_RTL_FILES))" \
+	  CHECK_INCDIRS= EQUIVALENCE_OUT=$(CHECKS_OUT)/eqcheck-release50
+	@echo "equivalence-release50: pass, the netlist of peq equals the RTL of release 5.0"
