@@ -13,7 +13,10 @@ which adds a clip flag in metal, rows R29 to R36 for release 3.0, a new
 layout of the 2.2 function, rows R37 to R45 for release 4.0, the 3.0
 function on a smaller outline, and rows R46 to R60 for release 5.0, the
 614.4 MS/s grade at 6.51 ns on the 4.0 floorplan. Rows R46 to R49 come from
-the review of the 5.0 plan.
+the review of the 5.0 plan. Rows R61 to R65 come from the review of the plan
+of release 6.0, the derivative ``peq14`` with 14-bit feedback, and rows R66
+to R74 cover that release's first pass and the findings of the 5.0 reading
+that it closes.
 
 .. list-table::
    :header-rows: 1
@@ -703,6 +706,160 @@ the review of the 5.0 plan.
      - The notes now describe the figures from the abstract itself (see
        R49).
      - the integration notes, Antenna rules
+   * - R61
+     - Release 5.0's sandwich cannot hold the derivative's 784.48 um
+       feedback memories on a 3:2 outline at 53%.
+     - A row of TX and FB with 5.0's two 40 um passages is 1,460.96 um, and
+       the core is 1,556 um wide, so about 100 um stay east of the row
+       against the 220.8 um of 5.0's halo, register column, margin and
+       corridor, and the 200 north pins need about 210 um clear of
+       memories. 5.0's floorplan took both memories' width from TX0.
+     - high
+     - The floorplan takes each memory's own size. Three arrangements were
+       laid out to global routing on the trial netlist. The memory rows on
+       the north and south edges (``edge_rows``) left 130 overflow tracks,
+       against 2,205 for the sandwich with a corridor east of it and 6,447
+       for a corridor through the middle passage, with the least wire and
+       +0.516 ns of setup. It was chosen because no memory row then stands
+       between the filter and the LMS and register file.
+     - flow runs 60 to 62 (record "Derivative floorplan") and the first pass,
+       flow run 63
+   * - R62
+     - The die and cell-area ceilings could not both be met in whole rows.
+     - 535,500 um2 of cells rounds up to 275 rows of 3,277 sites, over a
+       ceiling of 1,690,000 um2.
+     - medium
+     - Both ceilings are set in whole rows and sites (1,693,000 and
+       546,000 um2). The floorplan prints the outline beside them: 272 rows
+       of 3,242 sites, die 1,656,460 um2, planned cells 518,600 um2.
+     - the floorplan stage of flow run 63 and sign-off run 25 (goals)
+   * - R63
+     - A generate branch that picks the FB macro inside the shared RTL stops
+       the 12-bit bench from building.
+     - The simulator elaborates both branches, and the 256x64 model is given
+       only to a level that lists it.
+     - medium
+     - One FB wrapper module, ``peq_sram_fb``, in one file for each macro,
+       each named only by its own level's file list.
+     - CI's ``ci-bench`` of ``peq``, and ``make bench-release50``, which runs
+       the 5.0 benches as committed at e479c8c on the 12-bit configuration
+   * - R64
+     - A single 3-bit GAIN decode refuses a write that the 5.0 bench expects
+       accepted.
+     - The 5.0 bench writes 0xFF00_E0CC with GAIN 2, and a [6:4] decode
+       reads GAIN 6.
+     - medium
+     - The 12-bit configuration decodes [5:4], ignores bit 6 and refuses 3;
+       the 14-bit one decodes [6:4] and refuses 5 to 7.
+     - ``make bench-release50`` (a copy with the 3-bit decode fails its
+       meeting run: "write of ff28e5ec to CTRL was refused"), and the bench
+       at both widths writing every GAIN with the reserved bits set
+   * - R65
+     - A wrapper top for ``peq14_top`` prefixes every instance, so the
+       crossings, constraints and scripts match nothing.
+     - ``u_apb_bridge.u_apb.request`` would become
+       ``u_core.u_apb_bridge.u_apb.request``.
+     - medium
+     - ``peq_top`` and ``peq14_top`` include one port list and one body and
+       hold the same instances under the same names. The ID differs in its
+       version field only (0x14).
+     - sign-off run 25 (crossings 8 of 8, sdc, constrained) on ``peq14``; the
+       bench's ID check on every read at both widths
+   * - R66
+     - The derivative needs its specification, model and bench before its
+       RTL.
+     - Widths, the FB word, the GAIN decode, R and ``PEAK``, ``MEM_HIGH`` and
+       the step at 14 bits were not written down.
+     - medium
+     - The specification and the interface have a section on ``peq14``. One
+       model takes the width as an argument, and one bench body serves
+       ``peq_tb`` and ``peq14_tb``, written by another author than the RTL's.
+     - sign-off runs 24 and 25 (bench, coverage 100% and 100%, mutants 29 of
+       30 and 19 of 20 at both widths); ``make bench-settle`` at 14 bits
+   * - R67
+     - Widening the datapath could change release 5.0.
+     - Any change of a register name or width in the 12-bit configuration
+       moves its netlist and layout.
+     - medium
+     - The 12-bit configuration synthesizes to a netlist byte-identical to
+       5.0's, and ``make base`` on the head rebuilds the 5.0 final DEF
+       8669934d.
+     - ``make base`` (record "Derivative trial size"); sign-off run 24 on
+       ``peq``
+   * - R68
+     - The derivative's pins have no released abstract to be held to.
+     - A pin placed on the wrong edge or out of order would pass every other
+       check.
+     - medium
+     - The specification has a pin table for ``peq14``, and ``make
+       DESIGN=peq14 check-pins`` holds the floorplan's and the final
+       abstract to it, with each ``rp_in`` pin at its ``rp_out`` pin's x.
+     - CI's ``ci-flow`` of ``peq14`` (floorplan check and both faults), and
+       run 25's ``make signoff``
+   * - R69
+     - The LMS product is longer at 15 x 10 bits.
+     - Synthesis reads -0.725 ns before repair, against 5.0's -0.545 ns.
+     - low
+     - No split was needed. The first pass meets 6.51 ns at placement
+       (+0.230 ns) and on the final layout (+0.331 ns in the flow), so no
+       register-visible time moved.
+     - flow run 63; sign-off run 25 (slack)
+   * - R70
+     - The Liberty models read ``fb_in_data[7]`` input setup 0.25 ns worse
+       than flat timing, untraced.
+     - 5.0: +0.148 ns in the model, +0.400 ns flat.
+     - low
+     - Each input pin carries its whole port net as one capacitance and
+       the setup arc counts the wire again, so the driver is slower than in
+       flat timing. The models are pessimistic for setup and optimistic for
+       hold on long input wires, which the integration notes state with
+       their sizes. On ``peq14`` the wires are shorter and the difference is
+       at most 0.10 ns.
+     - ``make check-views`` on sign-off run 22's and flow run 63's views
+       (records "Hand-off views" and "First pass of peq14")
+   * - R71
+     - ``make report-paths`` read hold 0.038 ns worse than sign-off on the
+       same path.
+     - 5.0: +0.023 against +0.061 ns at fast.
+     - low
+     - The report read the constraints before the wires and took another
+       reference register for the port budgets. It reads them again after
+       the wires and fails unless each budget counts from one register. It
+       now reads +0.060 ns.
+     - ``make report-paths`` on flow run 59 (record "Worst paths of the
+       final layout")
+   * - R72
+     - The flow's power propagated register activity and read the logic at
+       18.9 against 8.9 mW.
+     - The 144 MHz figure rested on a ratio.
+     - low
+     - ``make report-power-flow`` runs the workload on the final netlist and
+       gives every net its own activity. Sign-off's timer with that activity
+       reads sign-off's 45.785 mW; the layout tool reads 5.2 mW less register
+       internal power. At 6.94 ns: 42.97 mW in sign-off's timer.
+     - ``make report-power-flow`` on flow run 59 (record "Flow power from the
+       workload's own activity")
+   * - R73
+     - 5.0's corridor and register column carry 205 and 163 overflow tracks,
+       and a new arrangement could make it worse.
+     - The corridor's demand was known only after routing.
+     - low
+     - ``make report-corridor`` gives the corridor's capacity by layer on
+       the power grid before placement: 234, 229 and 234 Metal2 and Metal4
+       tracks for the 97 nets in ``east_corridor``, ``middle_corridor`` and
+       ``edge_rows``, with 363, 1,236 and 48 overflow tracks there at global
+       routing.
+     - flow runs 60 to 62 (record "Derivative floorplan")
+   * - R74
+     - The read-register gates were not priced again after 4.0.
+     - The FB read registers are 56 bits on ``peq14``.
+     - low
+     - Priced on the ``peq14`` first pass at 6.51 ns: 0.657 mW saved in a
+       search window and 0.733 mW on the workload (5.0: 0.587 and
+       0.673 mW). FB1's gate costs 0.007 mW in a search, where FB1 is read
+       99.2% of cycles.
+     - ``make activity`` and ``make report-read-power`` on flow run 63 and
+       sign-off run 22's views (record "First pass of peq14")
 
 Minor note. Register bit x(3,0), the newest sample of a word, feeds four
 operand copies (x(0,1), x(1,2), x(2,3) and x(3,4)) and not two, as the plan

@@ -1864,6 +1864,52 @@ band of 0.50 to 0.60 ns and the 1.4 ns mean insertion of SRAM timing and
 Clock tree budget hold for it. The memory read class stays bound by the TX
 macros.
 
+Outline and floorplan of peq14
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline of ``peq14`` is sized like release 1.0's, from the derivative's
+own netlist, and fixed at its RTL freeze (commit 4440401). The floorplan
+stage counts 465,506 um2 of standard cells with the scan flops swapped in. It
+grows them by release 5.0's measured growth from floorplan to final layout
+(448,799 to 499,987 um2, 11.4%) to 518,600 um2, and adds the SRAMs
+(2 x 596.48 x 118.78 + 2 x 784.48 x 118.78 = 328,061 um2). At 53% that asks
+for a core of 1,597,472 um2. In a 3:2 die with release 5.0's margins of 21
+sites and 3 rows, in whole rows of 3.78 um and sites of 0.48 um, that is 272
+rows of 3,242 sites.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``peq14``
+     - Limit
+   * - Core
+     - 1556.16 x 1028.16 um (1,599,981 um2)
+     -
+   * - Die
+     - 1576.32 x 1050.84 um, 1,656,460 um2, ratio 1.5001
+     - at most 1,693,000 um2
+   * - Planned standard cells
+     - 518,600 um2, 52.9% with the SRAMs
+     - at most 546,000 um2
+   * - Final layout of the first pass
+     - 516,142 um2, 52.8% (flow run 63)
+     - 53% within 0.5 points
+
+The 5.0 sandwich does not fit this outline (design review R61), so the four
+memories stand in two rows on the core's north and south edges, TX west of
+FB in each. The north row faces its pins south and the south row, mirrored,
+faces them north, so every memory's pins face the engines between the rows.
+The filter, the capture, the estimator, the LMS and the register file share
+that channel of 746.8 um, and no memory row lies between the filter and the
+LMS or the register file. The bridge stands in a band of 8 rows above the
+north row under the APB and scan pins, and the pass-through runs in a
+corridor east of both rows. The passages are 20.64 um at the west end of the
+rows and 40 um between TX and FB. The record "Derivative floorplan" gives the
+three arrangements that were priced and why this one was chosen. The power
+grid is release 5.0's: TopMetal1 straps from north to south carry the supply
+pins, and Metal5 straps over the memories reach their Metal4 supply pins.
+
 Pins of peq14
 ~~~~~~~~~~~~~
 

@@ -757,6 +757,69 @@ timing (record "Release 1.1 area and power recovery"). Records of the runs are t
      - 0 markers (main rules)
      - 499,987
      - signoff
+   * - 60, peq14 trial, ``east_corridor``
+     - global route
+     - +0.005 (flow)
+     - 0
+     - +0.082 (flow)
+     - 2,205 tracks
+     - not run
+     - 506,914 (placement)
+     - derivative-floorplan
+   * - 61, peq14 trial, ``middle_corridor``
+     - global route
+     - +0.487 (flow)
+     - 0
+     - +0.069 (flow)
+     - 6,447 tracks
+     - not run
+     - 506,069 (placement)
+     - derivative-floorplan
+   * - 62, peq14 trial, ``edge_rows``
+     - global route
+     - +0.516 (flow)
+     - 0
+     - +0.067 (flow)
+     - 130 tracks
+     - not run
+     - 502,074 (placement)
+     - derivative-floorplan
+   * - 63, peq14 first pass, ``edge_rows`` at the fixed outline
+     - final layout
+     - +0.331 (flow)
+     - 0
+     - +0.071 (flow)
+     - 151 tracks on 105 edges, all with free tracks
+     - 0 router violations
+     - 516,142
+     - first-pass-peq14
+   * - Sign-off 24, peq14, working tree with flow run 63
+     - whole sign-off, failed faults (a stale patch) and record (no row)
+     - +0.433
+     - 0
+     - +0.067
+     - 0
+     - 0 markers (862 rules)
+     - 516,142
+     - first-pass-peq14
+   * - Sign-off 25, peq, clean checkout of 8229fae, release 6.0 tree
+     - whole sign-off and project checks, SIGNOFF PASS, 31 passed
+     - +0.403
+     - 0
+     - +0.061
+     - 0
+     - 0 markers (862 rules)
+     - 499,987
+     - signoff
+   * - Sign-off 26, peq14, clean checkout of 8229fae
+     - whole sign-off and project checks, SIGNOFF PASS, 30 passed
+     - +0.433
+     - 0
+     - +0.067
+     - 0
+     - 0 markers (862 rules)
+     - 516,142
+     - first-pass-peq14
 
 In runs 12 to 16 global routing left about 500 gcell edges over its
 adjusted capacity, all with free tracks, and none over the real one. Each
@@ -767,7 +830,13 @@ the 3.0 RTL, each from synthesis; every one routed with 0 violations and
 left 1,600 to 2,800 gcell edges over the adjusted capacity, all with free
 tracks. Runs 50 to 54 lay the 3.0 RTL out on the 4.0 outline, each from
 synthesis; every one routed with 0 violations. Runs 55 to 59 synthesize the
-same RTL for 6.51 ns on the 4.0 floorplan. ``peq_final.png`` is the final
+same RTL for 6.51 ns on the 4.0 floorplan. Runs 60 to 63 lay out the
+derivative ``peq14``: three arrangements of its memories to global routing
+on the trial netlist, then the chosen one to the final layout. ``peq_final.png`` is the final
 layout of run 59, written by ``make final``, and ``congestion-3.0.png``,
 ``congestion-4.0.png`` and ``congestion-5.0.png`` are the global-route
 overflow maps of runs 49, 54 and 59, written by ``make report-congestion``.
+``derivative-edge_rows.png``, ``derivative-east_corridor.png`` and
+``derivative-middle_corridor.png`` are the placements of runs 60 to 62 with
+their overflow maps beside them, and ``peq14_final.png`` is the final layout
+of run 63.

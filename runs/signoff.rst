@@ -840,3 +840,18 @@ same command passed, among them the clock check (skew 0.149 ns against
 0.25 ns), 77 of 77 floorplan items, ``check_pins: PASS`` against the 4.0
 abstract, ``report_spares: pass`` and 9 chains passing all 3,381 scan
 flops, and the command ended with ``signoff: every check passed``.
+
+Sign-off runs 24 to 26 belong to release 6.0. Run 24 is the first sign-off of
+the derivative ``peq14`` on the working tree with flow run 63; it failed
+faults and record only (record "First pass of peq14"). Run 25 is the
+clean-checkout ``make signoff SIGNOFF_ARGS=--record`` of commit 8229fae for
+``peq``, in the tree that holds both designs. It rebuilt the 5.0 final DEF
+8669934d3d16e489df7ca9de6a1a64cf and gave ``SIGNOFF PASS peq: 31 passed;
+not applicable: frozen, levels, record`` with the figures of run 22, every
+project check passing (among them ``scan-shift-release50: pass``, the 5.0
+scan bench on the final netlist), in 43 minutes. Run 26 is the
+clean-checkout ``make DESIGN=peq14 signoff SIGNOFF_ARGS=--record`` of the same
+commit. It gave ``SIGNOFF PASS peq14: 30 passed; not applicable: frozen,
+rebuilt, levels, record``, every project check passing, in 44 minutes, and
+wrote the ``peq14`` rows of ``signoff.csv``. Both ran side by side on the
+machine.
