@@ -2,7 +2,8 @@ Hanoi-PEQ interface
 ===================
 
 This page gives what you see at the ports and in the registers of ``peq_top``.
-It is written so that a testbench can be built from it alone. Cycles are
+It is written so that a testbench can be built from it alone. The derivative
+``peq14_top`` differs only as the section Derivative peq14 says. Cycles are
 ``clk`` cycles unless a ``pclk`` cycle is named.
 
 Ports

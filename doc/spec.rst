@@ -13,7 +13,8 @@ times the 204.8 MHz cable reference, with ``clk`` at 153.6 MHz, signed off at
 6.51 ns. Releases 1.0 to 4.0 ran 576 MS/s, 144 MHz (6.94 ns). See Speed grade.
 
 The top module is ``peq_top``, and the block is implemented flat as the
-sign-off level ``peq``. At about 32,000 cells and four macros a flat layout
+sign-off level ``peq``. Release 6.0 adds the derivative ``peq14`` with 14-bit
+feedback, whose top ``peq14_top`` shares the RTL (see Derivative peq14). At about 32,000 cells and four macros a flat layout
 takes minutes, and a partition would only add boundary budgets and views. The
 ports, the registers and the outcome wherever requests meet are given in the
 Hanoi-PEQ interface, and this page does not repeat them.
