@@ -51,7 +51,7 @@ FLOORPLAN_ARRANGEMENT ?=
 export FLOORPLAN_ARRANGEMENT
 
 .PHONY: all base base-netlist synth floorplan place timing cts grt route eco final gds views timing-final checks check-constraints \
-	check-floorplan check-fanout check-clocks check-clocks-fault report-regions report-added report-wire report-power-split report-spares report-spares-fault report-decap report-paths report-classes report-exceptions views-commit check-views check-pins check-pins-floorplan check-pins-fault report-congestion report-corridor picture ci-flow signoff clean FORCE
+	check-floorplan check-fanout check-clocks check-clocks-fault check-clocks-row-fault report-regions report-added report-wire report-power-split report-spares report-spares-fault report-decap report-paths report-classes report-exceptions views-commit check-views check-pins check-pins-floorplan check-pins-fault report-congestion report-corridor picture ci-flow signoff clean FORCE
 
 all: place timing checks picture
 
@@ -443,6 +443,23 @@ check-clocks-fault: $(BUILD)/6_final.odb
 	grep -q '^check_clocks: FAIL func slow clk: skew between registers [0-9.]* ns, budget' $(LOGS)/check_clocks_bad.log \
 	  || { echo "check-clocks-fault: FAIL, no failure on the skew, see $(LOGS)/check_clocks_bad.log"; exit 1; }; \
 	echo "check-clocks-fault: pass, the check failed on the skew"
+
+# Run the clock check on a copy of the final layout with one register of a leaf moved above
+# the north memory row
+# The moved register's wires no longer reach it, so the copy can't be extracted. The check
+# reads the final layout's own parasitics of the views instead, and the register's new place
+# from the copy. The target passes when the check fails on that leaf.
+check-clocks-row-fault: $(BUILD)/6_final.odb $(VIEWS)/$(TOP)_slow.spef
+	$(call run,leaf_across_row,$(RUN_LAYOUT) tests/faults/leaf_across_row.tcl)
+	@grep -h '^leaf_across_row:' $(LOGS)/leaf_across_row.log
+	@status=0; env CHECK_STAGE=bad/leaf_across_row.odb CHECK_MODE=func CHECK_CORNER=slow \
+	  CHECK_PARASITICS=$(BUILD)/parasitics/views \
+	  $(RUN_LAYOUT) scripts/check_clocks.tcl > $(LOGS)/check_clocks_row_bad.log 2>&1 || status=$$?; \
+	grep -h '^check_clocks: FAIL leaf' $(LOGS)/check_clocks_row_bad.log; \
+	if [ $$status -eq 0 ]; then echo "check-clocks-row-fault: FAIL, the check passed a leaf across the north row"; exit 1; fi; \
+	grep -q '^check_clocks: FAIL leaf .* on both sides of the memory row' $(LOGS)/check_clocks_row_bad.log \
+	  || { echo "check-clocks-row-fault: FAIL, no failure on the leaf, see $(LOGS)/check_clocks_row_bad.log"; exit 1; }; \
+	echo "check-clocks-row-fault: pass, the check failed on the leaf across the row"
 
 check-fanout: $(BUILD)/$(CHECK_STAGE)
 	$(call run,check_fanout,env CHECK_STAGE=$(CHECK_STAGE) $(RUN_LAYOUT) scripts/check_fanout.tcl)

@@ -179,12 +179,14 @@ Project checks
 - ``make check-clocks``: ``clk`` mean insertion 1.249 ns (budget 1.4),
   skew 0.146 ns (0.25), port register 0.077 ns from the mean, SRAM advance
   0.570 to 0.579 ns in the band of 0.50 to 0.60 ns, at slow in ``func``.
-  The check judges leaves against the lower memory row only, which stands
-  on the core's south edge here. Above the north row stands the bridge band,
-  which the tree reaches through the passages. A one-off reading of every
-  ``clk`` and ``pclk`` net of the final layout found no leaf with registers
-  on both sides of either row; five branch nets above the leaves cross the
-  north row. The check does not yet judge the north row. 17 leaves are wider than the builder's 130 um, the widest a pair of
+  In run 26 the check judged leaves against the lower memory row only,
+  which stands on the core's south edge here, while the bridge band stands
+  above the north row. It now judges every memory row (commit after run 26,
+  the same layout): 0 leaves across either row in every mode and corner,
+  and ``make check-clocks-row-fault`` sees it fail on a copy of the final
+  layout with one register of a leaf moved above the north row
+  (``clknet_leaf_0_u_regs__0003_``). Five branch nets above the leaves
+  cross the north row through the passages, as planned. 17 leaves are wider than the builder's 130 um, the widest a pair of
   estimator registers 248 um apart (236.9 um in a straight line), whose
   arrivals lie within 0.001 ns.
 - ``make report-spares``: 674 spares in 47 groups, none used, every
@@ -222,8 +224,7 @@ Not done or open
 - The input buffers of ``fb_in_data`` stand up to 971 um from their pins,
   as in release 5.0, since nothing in the placement holds port buffers at
   their pins.
-- 17 clock leaves are wider than 130 um; none was split. ``make
-  check-clocks`` judges leaves against the lower memory row only.
+- 17 clock leaves are wider than 130 um; none was split.
 - IR with ideal supplies on every TopMetal1 strap; no density check or
   fill; the SRAMs are black boxes to DRC and LVS; the SRAM fast model is at
   -55 C.

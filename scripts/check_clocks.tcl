@@ -301,6 +301,26 @@ set row_x0 [tcl::mathfunc::min {*}[lmap box $row_box { lindex $box 0 }]]
 set row_y0 [tcl::mathfunc::min {*}[lmap box $row_box { lindex $box 1 }]]
 set row_x1 [tcl::mathfunc::max {*}[lmap box $row_box { lindex $box 2 }]]
 set row_y1 [tcl::mathfunc::max {*}[lmap box $row_box { lindex $box 3 }]]
+
+# Group the memories into rows by their bottom edge
+# Every row is judged as the lower one is, since a leaf that takes registers from both sides
+# of any row would run round its end. In the derivative the north row has the bridge band
+# above it.
+set memory_rows {}
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+        continue
+    }
+    set box [$macro getBBox]
+    set key [$box yMin]
+    if {[dict exists $memory_rows $key]} {
+        lassign [dict get $memory_rows $key] x0 y0 x1 y1
+        dict set memory_rows $key [list [expr {min($x0, [$box xMin])}] $y0 [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    } else {
+        dict set memory_rows $key [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set leaves_across_rows 0
 set leaf_report {}
 set crossing 0
 foreach side {north south beside} {
@@ -340,6 +360,32 @@ foreach net [$block getNets] {
     if {[dict exists $sides south] && [dict exists $sides north]} {
         incr crossing
         puts "check_clocks: FAIL leaf [$net getName] drives registers both south and north of the lower memory row"
+        continue
+    }
+    set across {}
+    dict for {key row} $memory_rows {
+        lassign $row x0 y0 x1 y1
+        set below 0
+        set above 0
+        foreach point $points {
+            lassign $point x y
+            if {$x * $units < $x0 || $x * $units > $x1} {
+                continue
+            }
+            if {$y * $units < $y0} {
+                set below 1
+            } elseif {$y * $units > $y1} {
+                set above 1
+            }
+        }
+        if {$below && $above} {
+            lappend across [format "%.2f" [expr {$y0 / double($units)}]]
+        }
+    }
+    if {[llength $across] > 0} {
+        incr crossing
+        incr leaves_across_rows
+        puts "check_clocks: FAIL leaf [$net getName] drives registers on both sides of the memory row at y [join $across {, }] um"
         continue
     }
     set side [expr {[dict exists $sides south] ? "south" : ([dict exists $sides north] ? "north" : "beside")}]
@@ -382,6 +428,9 @@ foreach side {north south beside} {
         $name [expr {$side eq "beside" ? "east or west" : $side}] [dict get $record count] [dict get $record width] \
         [dict get $record width_leaf] [dict get $record over] [dict get $record span] [dict get $record span_leaf]]
 }
+puts [format "check_clocks: %s clk leaves across a memory row: %d, over %d rows at y %s um" \
+    $name $leaves_across_rows [dict size $memory_rows] \
+    [join [lmap key [lsort -integer [dict keys $memory_rows]] { format "%.2f" [expr {$key / double($units)}] }] {, }]]
 if {[tcl::mathop::+ {*}[lmap side {north south beside} { dict get $leaf_report $side count }]] == 0} {
     stop "no clk leaf driven by a clkbuf_ cell was found"
 }

@@ -160,9 +160,9 @@ Open, and written down in the records:
   pins. The Liberty models lump that wire into the pin and are pessimistic
   for setup there (0.10 ns in `peq14`, 0.29 ns in 5.0), as the integration
   notes state.
-- `make check-clocks` judges leaves against the lower memory row only; in
-  `peq14` a one-off reading found no leaf across either row. Clock leaves
-  wider than 130 um: 6 in `peq`, 17 in `peq14`, none split.
+- Clock leaves wider than 130 um: 6 in `peq`, 17 in `peq14`, none split.
+  `make check-clocks` judges every memory row since the runs of this
+  release, and found no leaf across a row on either final layout.
 - The flow's power report counts 5.2 mW less register power than sign-off's
   timer on the same activity (record "Flow power from the workload's own
   activity"); the 144 MHz figure of the integration notes comes from one
@@ -230,7 +230,7 @@ by default, or `peq14`), in `build/flow` or `build/flow14`; `make base`,
 | `make report-congestion`, `make report-corridor` | the global-route overflow by floorplan region and layer, with a map; the pass-through corridor's tracks by layer on the power grid before placement |
 | `make activity`, `make report-read-power` | the SRAM reads and read register clock pulses of the manual and workload bench tests, and the price of the read register gates on the final layout |
 | `make report-spares`, `make report-spares-fault` | the spare cells of the final layout and their list, and the report run on a layout with planted faults |
-| `make check-clocks`, `make check-clocks-fault` | the clock trees of the final layout judged against the specification's budgets, and the check run with a skew budget below the tree's |
+| `make check-clocks`, `make check-clocks-fault`, `make check-clocks-row-fault` | the clock trees of the final layout judged against the specification's budgets and the memory rows, the check run with a skew budget below the tree's, and on a copy with one register of a leaf moved across the north row |
 | `make signoff` | rebuilds every stage that changed, then runs sign-off and the project's checks |
 | `make bench-verilator`, `make bench-four-state` | the testbench runs |
 | `make bench-settle`, `make bench-settle-fault` | the settling-time testbench in continuous mode, and the same bench on an RTL copy with every capture one cycle late, which it must fail |
