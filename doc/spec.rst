@@ -842,8 +842,12 @@ slow corner, the mean insertion delay exceeds 1.4 ns, the skew exceeds
 SRAM timing, within 0.05 ns), or if in any mode and corner a register on a
 port path lies further from the register mean than 3% of the clock period,
 the sign-off's rule for a block with macros. A figure that it cannot measure
-fails too. ``make check-clocks-fault`` runs it with a skew budget of 0.05 ns
-and passes only if it fails on the skew.
+fails too. It also fails on a ``clk`` leaf with registers on both sides of
+any memory row, since its wire would run round the row's end. ``make
+check-clocks-fault`` runs it with a skew budget of 0.05 ns and passes only if
+it fails on the skew, and ``make check-clocks-row-fault`` runs it on a copy of
+the final layout with one register of a leaf moved above the north row and
+passes only if it fails on that leaf.
 
 Resets
 ~~~~~~
