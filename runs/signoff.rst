@@ -855,3 +855,8 @@ commit. It gave ``SIGNOFF PASS peq14: 30 passed; not applicable: frozen,
 rebuilt, levels, record``, every project check passing, in 44 minutes, and
 wrote the ``peq14`` rows of ``signoff.csv``. Both ran side by side on the
 machine.
+
+``make ci`` from a fresh clone with an empty HOME, which now runs the steps of
+both designs and the release 5.0 benches and equivalence, printed ``ci: 13
+passed, 0 failed`` in 10.6 minutes on commit 7aa1598 and in 10.5 minutes on
+commit f2347af.
