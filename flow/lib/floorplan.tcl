@@ -1,4 +1,4 @@
-# Floorplan helpers
+# Shared floorplan procedures
 
 # Measure a master in microns
 proc master_size {master} {

@@ -178,5 +178,5 @@ equivalence-release50:
 	@echo "equivalence-release50: taking $(words $(RELEASE50_RTL_FILES)) RTL files from $(RELEASE50_COMMIT)"
 	@git archive $(RELEASE50_COMMIT) $(RELEASE50_RTL_FILES) | tar -x -C $(RELEASE50_RTL_DIR)
 	@$(MAKE) --no-print-directory equivalence CHECK_RTL="$(addprefix $(RELEASE50_RTL_DIR)/,$(RELEASE50_RTL_FILES))" \
-	  CHECK_INCDIRS= EQUIVALENCE_OUT=$(CHECKS_OUT)/eqcheck-release50
+	  CHECK_INCDIRS= EQUIVALENCE_OUT=$(CHECKS_OUT)/equivalence-release50
 	@echo "equivalence-release50: pass, the netlist of peq equals the RTL of release 5.0"
