@@ -112,23 +112,20 @@ max = 2
 figure = "bench_lms_cycles_per_tap"
 max = 256
 
-# outline: 3:2 rectangle at 53% utilization, sized from this derivative's own trial
-# synthesis and fixed at its RTL freeze; this bar is the ceiling from the estimate:
-# standard cells about 525,000 um2 with spares (release 5.0: 499,987 um2) with 2% for
-# the estimate, and SRAMs 2 x 596.48 x 118.78 + 2 x 784.48 x 118.78 um = 328,061 um2,
-# together 863,561 um2, need a core of 1,629,360 um2 at 53%. In whole rows of 3.78 um
-# and sites of 0.48 um at 3:2, with release 5.0's margins of 10.08 and 11.34 um between
-# core and die, that is 275 rows of 3,277 sites, a core of 1572.96 x 1039.50 um
-# (1,635,092 um2) and a die of 1593.12 x 1062.18 um (1,692,180 um2).
+# outline: 3:2 rectangle at 53% utilization, fixed at this derivative's RTL freeze from its
+# own trial synthesis: 272 rows of 3.78 um and 3,242 sites of 0.48 um, a core of
+# 1556.16 x 1028.16 um (1,599,981 um2), with margins of 11.34 um (3 rows) and 10.08 um
+# (21 sites) between core and die, a die of 1576.32 x 1050.84 um = 1,656,460 um2, rounded
+# up. The plan's ceiling before the freeze was 1,693,000 um2 (275 rows of 3,277 sites).
 [[goal]]
 figure = "die_area_um2"
-max = 1693000
+max = 1656500
 
-# cell area: what that core holds at 53.5% utilization, 874,774 um2, less the SRAMs'
-# 328,061 um2, rounded down
+# cell area: what that core holds at 53.5% utilization, 855,990 um2, less the SRAMs'
+# 2 x 596.48 x 118.78 + 2 x 784.48 x 118.78 um = 328,061 um2, rounded down
 [[goal]]
 figure = "cell_area_um2"
-max = 546000
+max = 527900
 
 # power on the workload at the typical corner at 6.51 ns: release 5.0's 46.9 mW goal,
 # plus 1.8 mW for the two 256x64 feedback SRAMs, whose read and write energy is 31%
