@@ -1852,11 +1852,15 @@ Budgets of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The derivative's limits stand in its own limits file. It has about 33,500
-placed cells. The die may be at most 1,693,000 um2 and the standard cells at
-most 546,000 um2. Standard cells of about 525,000 um2 with 2% for the
-estimate, and SRAMs of 2 x 596.48 x 118.78 + 2 x 784.48 x 118.78 =
-328,061 um2, need 275 rows of 3,277 sites at 3:2 and 53%, a die of
-1,692,180 um2, whose core holds 546,713 um2 of cells at 53.5%. Power may be
+placed cells. Before the RTL freeze the die could be at most 1,693,000 um2
+and the standard cells at most 546,000 um2: standard cells of about
+525,000 um2 with 2% for the estimate, and SRAMs of 2 x 596.48 x 118.78 +
+2 x 784.48 x 118.78 = 328,061 um2, needed 275 rows of 3,277 sites at 3:2 and
+53%, a die of 1,692,180 um2. Since the freeze the limits hold the fixed
+outline (see Outline and floorplan of peq14): the die at most 1,656,500 um2
+(1576.32 x 1050.84 um = 1,656,460 um2, rounded up) and the standard cells at
+most 527,900 um2, what the core of 1,599,981 um2 holds at 53.5% less the
+SRAMs' 328,061 um2. Power may be
 at most 50.0 mW on the workload at the typical corner at 6.51 ns: the 46.9 mW
 of release 5.0, 1.8 mW for the 256x64 macros' 31% higher read and write
 energy on about half of 5.0's 11.2 mW of SRAM power, and 1.3 mW for about 4%
@@ -1893,10 +1897,10 @@ rows of 3,242 sites.
      -
    * - Die
      - 1576.32 x 1050.84 um, 1,656,460 um2, ratio 1.5001
-     - at most 1,693,000 um2
+     - at most 1,656,500 um2
    * - Planned standard cells
      - 518,600 um2, 52.9% with the SRAMs
-     - at most 546,000 um2
+     - at most 527,900 um2
    * - Final layout of the first pass
      - 516,142 um2, 52.8% (flow run 63)
      - 53% within 0.5 points
@@ -1975,3 +1979,50 @@ of that abstract with two feedback pins swapped and with ``rp_out_data[7]``
 moved to the east edge, and passes only if it fails on both. The floorplan
 stage of the ``edge_rows`` arrangement and the final abstract built from it
 pass with 437 signal pins (99 west, 97 south, 41 east and 200 north).
+
+Port loading
+~~~~~~~~~~~~
+
+Every signal input of ``peq14`` drives exactly one cell, and that cell stands
+at the pin. Every signal output is driven by one cell at its pin that drives
+nothing else. Each clock port drives one buffer at its pin, which drives the
+root of its tree and, for ``clk``, the memory branch. A pin's load is then a
+cell's input and a short wire, which the chip team can size its drivers
+against, and no later layout of the block can move it. The input cells drive
+the wires into the engines, up to about 1,000 um, and are the strongest
+buffers whose input keeps the pin within its limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Cell at the pin
+     - Capacitance at most (pF)
+   * - every signal input
+     - ``sg13g2_buf_4``
+     - 0.010
+   * - every signal output
+     - ``sg13g2_buf_4``
+     - 0.010
+   * - ``clk``
+     - ``sg13g2_buf_16``
+     - 0.025
+   * - ``pclk``
+     - ``sg13g2_buf_16``
+     - 0.025
+
+The capacitance is the pin's in both Liberty models, the cell's input and the
+wire from the pin to it. The unread inputs ``paddr[1:0]`` and
+``pwdata[31:24]`` drive no cell, and their pins carry only their own shapes.
+A cell at the pin stands on the free site nearest it, at most 35 um from the
+middle of the pin to the middle of the cell in x and y together, and the cell
+and the net between it and the pin are held against every later change of
+the layout. The clock pins carry the larger input of ``sg13g2_buf_16``
+(15.9 fF at the slow corner), because each drives a whole tree.
+
+``make DESIGN=peq14 check-pin-loads`` reads this table and every pin of both
+committed Liberty models of ``peq14``, and fails unless every pin is within
+its row's limit. It runs in ``make signoff`` of ``peq14``, and ``make
+check-pin-loads-fault`` runs it on release 5.0's models, on which it must
+fail. ``peq`` keeps release 5.0's pins and their loads (see the integration
+notes, Port timing).
