@@ -32,6 +32,17 @@ clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_b
     -sink_clustering_size 8 -sink_clustering_max_diameter 130
 report_cts -out_file $build/reports/4_1_cts.rpt
 
+# Move each tree's root to its clock pin
+# Under the port loading rule each clock port drives only the root of its tree, at the pin, and
+# the root of clk drives the memory branch too.
+if {$port_loading eq "cells_at_pins"} {
+    source flow/lib/ports.tcl
+    foreach port {clk pclk} {
+        place_clock_root $port $port_clock_cell $port_reach
+    }
+    detailed_placement
+}
+
 # Tell the side of the lower memory row that a cell stands on
 # Cells east or west of the row's ends, or beside it, are reached from either side.
 set row_box {}
@@ -151,6 +162,9 @@ if {$crossing > 0} {
 # The branch starts at the clk port, runs to the middle of the channel between the memory rows
 # and ends in one buffer beside each memory clock pin.
 set clock_net [[$block findBTerm clk] getNet]
+if {$port_loading eq "cells_at_pins"} {
+    set clock_net [clock_port_net clk]
+}
 set pin_names {}
 set channel_x 0.0
 set channel_y 0.0

@@ -14,12 +14,29 @@ foreach bterm [[ord::get_db_block] getBTerms] {
         continue
     }
     set loads [$net getITerms]
+    if {$port_loading eq "cells_at_pins" && [llength $loads] == 0} {
+        continue
+    }
     if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
         continue
     }
     set name [regsub -all {[][]} $port _]
     insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] -buffer_name ${name}_input -net_name ${name}_buffered
     puts "Place: input $port buffered by name"
+}
+
+# Put the port cells at the pins
+# Under the port loading rule the port buffers stand at their pins before the other cells are
+# placed, and the clock ports get theirs in the clock stage.
+if {$port_loading eq "cells_at_pins"} {
+    source flow/lib/ports.tcl
+    set port_report [place_port_cells $port_input_cell $port_output_cell $port_clock_cell $port_reach {clk pclk}]
+    set listing [open $build/reports/port_cells.tsv w]
+    puts $listing "port\tcell\tmaster\tdistance_um"
+    foreach entry $port_report {
+        puts $listing [join [lreplace $entry 3 3 [format %.2f [lindex $entry 3]]] \t]
+    }
+    close $listing
 }
 
 # Place for timing

@@ -105,3 +105,16 @@ set spare_aim 90.0
 set spare_pitches {200 190 180 170 160 150 140}
 set spare_clearance 15.0
 set spare_tie_loads 8
+
+# Port loading
+# The design description may name, under its flow settings, the port loading "cells_at_pins",
+# which the build passes on: each signal port's first or last cell then stands at its pin, and
+# each clock port drives its tree's root there (flow/lib/ports.tcl). Without it the ports are
+# buffered where placement puts their loads, as in release 5.0.
+set port_loading none
+if {[info exists ::env(PEQ_PORT_LOADING)] && $::env(PEQ_PORT_LOADING) ne ""} {
+    set port_loading $::env(PEQ_PORT_LOADING)
+}
+if {$port_loading ni {none cells_at_pins}} {
+    error "setup: port loading $port_loading is not none or cells_at_pins"
+}

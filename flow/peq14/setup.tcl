@@ -55,3 +55,15 @@ switch $arrangement {
         set memory_region_name "rows along the north and south edges, west of the corridor"
     }
 }
+
+# Cells at the pins
+# Each input's cell drives the wire into the engines, up to about 1,000 um, so it is the
+# strongest buffer whose input keeps the pin within the specification's 0.010 pF with a short
+# wire: sg13g2_buf_4 (3.5 fF; sg13g2_buf_8 takes 8.0 fF). Each output's cell drives the
+# chip's load of the constraints, and the clock ports drive their trees' roots and the memory
+# branch through sg13g2_buf_16. A cell stands on the free site nearest its pin, searched
+# within 20 um of it.
+set port_input_cell sg13g2_buf_4
+set port_output_cell sg13g2_buf_4
+set port_clock_cell sg13g2_buf_16
+set port_reach 20.0

@@ -1,0 +1,57 @@
+# Port loading
+
+# Checks of the port loading rule, which only peq14 carries
+ifeq ($(DESIGN),peq14)
+PORT_CHECKS := check-pin-loads check-pin-loads-fault report-port-cells report-port-cells-fault
+else
+PORT_CHECKS :=
+endif
+
+.PHONY: check-pin-loads check-pin-loads-fault report-port-cells report-port-cells-fault
+
+# Hold every pin of the committed Liberty models to the specification's table
+# The committed models are the ones the chip receives, so the check reads them and not the build's.
+PORT_TABLE := --spec doc/spec.rst --section 'Port loading'
+
+check-pin-loads:
+	python3 scripts/check_pin_loads.py views/$(TOP)_slow.lib views/$(TOP)_fast.lib $(PORT_TABLE)
+
+# Run the load check on the models of release 5.0, whose input buffers stand near the logic
+check-pin-loads-fault:
+	@mkdir -p $(LOGS)
+	@status=0; python3 scripts/check_pin_loads.py views/peq_top_slow.lib views/peq_top_fast.lib $(PORT_TABLE) \
+	  > $(LOGS)/check_pin_loads_released.log 2>&1 || status=$$?; \
+	grep -h '^check_pin_loads: FAIL' $(LOGS)/check_pin_loads_released.log; \
+	if [ $$status -eq 0 ] || ! grep -q 'over its limit' $(LOGS)/check_pin_loads_released.log; then \
+	  echo "check-pin-loads-fault: FAIL, the check found no pin over its limit in release 5.0's models"; exit 1; fi; \
+	echo "check-pin-loads-fault: pass, the check failed on release 5.0's models"
+
+# Find the cell at every signal port of the final layout
+# The unread inputs come from the sign-off allowance and the cells from the specification's
+# table, both read by the script itself.
+report-port-cells: | $(BUILD)/6_final.odb
+	@mkdir -p $(LOGS)
+	@status=0; env REPORT_STAGE=6_final.odb $(RUN_LAYOUT) scripts/report_port_cells.tcl \
+	  > $(LOGS)/report_port_cells.log 2>&1 || status=$$?; \
+	grep -h '^report_port_cells:' $(LOGS)/report_port_cells.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^report_port_cells: PASS' $(LOGS)/report_port_cells.log; then \
+	  echo "report-port-cells: FAIL, see $(LOGS)/report_port_cells.log"; exit 1; fi
+
+# Run the port report on a copy of the final layout with one input's cell moved into the core
+# and a second load on another input
+PORT_MOVED_INPUT := tx_in_data[0]
+PORT_LOADED_INPUT := pwdata[0]
+
+report-port-cells-fault: | $(BUILD)/6_final.odb
+	$(call run,port_cell_moved,env PORT_MOVED_INPUT='$(PORT_MOVED_INPUT)' PORT_LOADED_INPUT='$(PORT_LOADED_INPUT)' \
+	  $(RUN_LAYOUT) tests/faults/port_cell_moved.tcl)
+	@grep -h '^port_cell_moved:' $(LOGS)/port_cell_moved.log
+	@status=0; env REPORT_STAGE=bad/port_cell_moved.odb $(RUN_LAYOUT) scripts/report_port_cells.tcl \
+	  > $(LOGS)/report_port_cells_bad.log 2>&1 || status=$$?; \
+	grep -h '^report_port_cells: FAIL' $(LOGS)/report_port_cells_bad.log; \
+	if [ $$status -eq 0 ]; then echo "report-port-cells-fault: FAIL, the report passed the bad layout"; exit 1; fi; \
+	for text in 'input $(PORT_MOVED_INPUT) drives its cell' 'input $(PORT_LOADED_INPUT) drives 2 cells'; do \
+	  grep -qF "report_port_cells: FAIL $$text" $(LOGS)/report_port_cells_bad.log \
+	    || { echo "report-port-cells-fault: FAIL, no failure that says '$$text'"; exit 1; }; \
+	done; \
+	echo "report-port-cells-fault: pass, the report failed on the moved cell of $(PORT_MOVED_INPUT) and the second load of $(PORT_LOADED_INPUT)"
