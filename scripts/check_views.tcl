@@ -11,6 +11,7 @@ if {[info exists ::env(PEQ_BUILD)]} {
     set build $::env(PEQ_BUILD)
 }
 set views $build/views
+set released_lef views/peq_top.lef
 set check_threads 3
 if {[info exists ::env(CHECK_THREADS)]} {
     set check_threads $::env(CHECK_THREADS)
@@ -39,6 +40,49 @@ proc read_view {label command} {
         fail "$label: $problem"
     }
     return [expr {[llength $problems] == 0}]
+}
+
+# Name the interface of a port
+proc port_group {port} {
+    set name [regsub {\[\d+\]$} $port ""]
+    if {$name in {pclk presetn psel penable pwrite paddr pwdata prdata pready pslverr}} {
+        return APB
+    }
+    if {$name in {scan_en test_mode scan_in scan_out}} {
+        return scan
+    }
+    return $name
+}
+
+# Count things in words
+proc counted {count thing} {
+    return "$count $thing[expr {$count == 1 ? "" : "s"}]"
+}
+
+# Area covered by rectangles of x0 y0 x1 y1, in um2, overlaps counted once
+proc covered_area {boxes} {
+    set edges [lsort -real -unique [concat {*}[lmap box $boxes {list [lindex $box 0] [lindex $box 2]}]]]
+    set area 0.0
+    foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+        set spans [lmap box $boxes {
+            lassign $box x0 y0 x1 y1
+            expr {$x0 <= $left && $x1 >= $right ? [list $y0 $y1] : [continue]}
+        }]
+        set length 0.0
+        set reach ""
+        foreach span [lsort -real -index 0 $spans] {
+            lassign $span y0 y1
+            if {$reach eq "" || $y0 > $reach} {
+                set length [expr {$length + $y1 - $y0}]
+                set reach $y1
+            } elseif {$y1 > $reach} {
+                set length [expr {$length + $y1 - $reach}]
+                set reach $y1
+            }
+        }
+        set area [expr {$area + $length * ($right - $left)}]
+    }
+    return $area
 }
 
 # Largest late arrival at each port, in ns
@@ -85,6 +129,19 @@ if {[info exists ::env(CHECK_VIEWS_PART)]} {
             }
             if {[llength $unresolved]} {
                 fail "$corner netlist: no model for [join $unresolved {, }]"
+            }
+
+            # Pass on the instances and the ports that reach no cell
+            if {$corner eq "slow" && $mode eq "func"} {
+                foreach instance [[ord::get_db_block] getInsts] {
+                    puts "check_views_data: [list instance [$instance getName] [[$instance getMaster] getName]]"
+                }
+                foreach term [[ord::get_db_block] getBTerms] {
+                    set net [$term getNet]
+                    if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+                        puts "check_views_data: [list unconnected [$term getName]]"
+                    }
+                }
             }
 
             # Annotate the parasitics
@@ -163,6 +220,13 @@ if {[info exists ::env(CHECK_VIEWS_PART)]} {
                 lappend arrivals [format "%s at %.3f to %.3f ns" $clock $early $late]
             }
             say "$corner netlist: $mode SDC reads alone, and its reference registers take [join $arrivals { and }]"
+
+            # Take the worst setup and hold slack at each input, timed flat
+            if {$mode eq "func"} {
+                foreach port [all_inputs -no_clocks] {
+                    puts "check_views_data: [list input [get_name $port] [get_property $port slack_max] [get_property $port slack_min]]"
+                }
+            }
         }
         top {
             # Read the block's model, and the kit's cells that the constraints name as drivers
@@ -260,6 +324,11 @@ if {[info exists ::env(CHECK_VIEWS_PART)]} {
                     }
                 }
             }
+            if {$mode eq "func"} {
+                foreach port [all_inputs -no_clocks] {
+                    puts "check_views_data: [list input [get_name $port] [get_property $port slack_max] [get_property $port slack_min]]"
+                }
+            }
             set figures [list "[expr {[llength [all_inputs -no_clocks]] + [llength [all_outputs]] - [llength $untimed]}] ports timed"]
             dict for {direction sides} $worst {
                 dict for {side found} $sides {
@@ -292,6 +361,48 @@ if {[info exists ::env(CHECK_VIEWS_PART)]} {
             read_parasitics
             dict for {port arrival} [late_arrivals {tx_out_data[*] rp_out_data[*]}] {
                 puts "check_views_data: arrival $port $arrival"
+            }
+            if {$corner eq "slow"} {
+                foreach instance [[ord::get_db_block] getInsts] {
+                    puts "check_views_data: [list instance [$instance getName] [[$instance getMaster] getName]]"
+                }
+            }
+        }
+        abstract {
+            # Measure an abstract alone, since the release 5.0 one may name the same macro
+            lassign $::env(CHECK_VIEWS_PART) part lef macro
+            read_lef $tech_lef
+            if {![read_view "LEF $lef" [list read_lef $lef]]} {
+                exit 1
+            }
+            set master [[ord::get_db] findMaster $macro]
+            if {$master eq "NULL"} {
+                fail "LEF $lef: no macro $macro"
+                exit 1
+            }
+            set units [[ord::get_db_tech] getDbUnitsPerMicron]
+            puts "check_views_data: size [expr {[$master getWidth] / double($units)}] [expr {[$master getHeight] / double($units)}]"
+            foreach term [$master getMTerms] {
+                set boxes {}
+                foreach pin [$term getMPins] {
+                    foreach box [$pin getGeometry] {
+                        if {[$box getTechLayer] ne "NULL"} {
+                            lappend boxes [[$box getTechLayer] getName]
+                        }
+                    }
+                }
+                puts "check_views_data: [list pin [$term getName] [$term getSigType] [lsort -unique $boxes] [llength $boxes]]"
+            }
+            set layers {}
+            foreach box [$master getObstructions] {
+                if {[$box getTechLayer] eq "NULL"} {
+                    continue
+                }
+                dict lappend layers [[$box getTechLayer] getName] \
+                    [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($units)}}]
+            }
+            dict for {layer boxes} $layers {
+                puts "check_views_data: [list obstruction $layer [llength $boxes] [covered_area $boxes]]"
             }
         }
     }
@@ -429,16 +540,142 @@ if {[llength $gds_outline] == 4} {
     say "LEF and GDS: $matched pins agree in name, layer and place, on [join [lsort -unique $layers] {, }]"
 }
 
+# List the abstract beside release 5.0's committed one
+foreach {lef macro} [list $views/$design.lef $design $released_lef peq_top] {
+    set size {}
+    set signals 0
+    set supplies {}
+    set obstructions {}
+    foreach item [run_part abstract $lef $macro] {
+        set values [lrange $item 1 end]
+        switch [lindex $item 0] {
+            size {
+                set size $values
+            }
+            pin {
+                lassign $values name type layers count
+                if {$type in {POWER GROUND}} {
+                    lappend supplies "$name ([string tolower $type], [counted $count rectangle] on [join $layers {, }])"
+                } else {
+                    incr signals
+                }
+            }
+            obstruction {
+                lassign $values layer count area
+                lappend obstructions [format "%s (%s, %.0f um2)" $layer [counted $count rectangle] $area]
+            }
+        }
+    }
+    if {[llength $size] != 2 || !$signals || ![llength $supplies]} {
+        fail "abstract $lef: no size, signal pins or supply pins read"
+        continue
+    }
+    say [format "abstract %s: %.2f x %.2f um, %d signal pins, supply pins %s, obstructions on %s" $lef {*}$size $signals \
+        [join $supplies {, }] [expr {[llength $obstructions] ? [join $obstructions {, }] : "no layer"}]]
+}
+
 # Read the netlist, the parasitics and the constraints at each corner
+set netlist_instances {}
+set unconnected {}
 foreach corner {slow fast} {
     foreach mode {func shift} {
         foreach item [run_part netlist $corner $mode] {
             lassign $item kind clock early late
-            if {$kind eq "latency"} {
-                dict set latency $corner $mode $clock [list $early $late]
+            switch $kind {
+                latency {
+                    dict set latency $corner $mode $clock [list $early $late]
+                }
+                instance {
+                    dict set netlist_instances [lindex $item 1] [lindex $item 2]
+                }
+                unconnected {
+                    lappend unconnected [lindex $item 1]
+                }
+                input {
+                    dict set flat_inputs $corner [lindex $item 1] [lrange $item 2 3]
+                }
             }
         }
     }
+}
+
+# Read the antenna figures of each signal pin from the abstract
+# A pin that reaches no cell inside the block has neither a gate nor a diffusion area, and the
+# netlist tells such pins apart.
+set file [open $views/$design.lef]
+set lines [split [read $file] \n]
+close $file
+set antenna {}
+set pin ""
+foreach line $lines {
+    set line [string trim $line]
+    if {[regexp {^PIN (\S+)$} $line -> name]} {
+        set pin $name
+        dict set antenna $pin {use SIGNAL gate 0 diffusion 0 ratio {}}
+    } elseif {$pin ne "" && $line eq "END $pin"} {
+        set pin ""
+    } elseif {$pin ne "" && [regexp {^USE (\S+) ;$} $line -> use]} {
+        dict set antenna $pin use $use
+    } elseif {$pin ne "" && [string match ANTENNA* $line]} {
+        if {[regexp {^ANTENNAGATEAREA ([0-9.eE+-]+) (LAYER \S+ )?;$} $line]} {
+            dict set antenna $pin gate 1
+        } elseif {[regexp {^ANTENNADIFFAREA ([0-9.eE+-]+) (LAYER \S+ )?;$} $line]} {
+            dict set antenna $pin diffusion 1
+        } elseif {[regexp {^ANTENNAMAXAREACAR ([0-9.eE+-]+) (LAYER \S+ )?;$} $line -> ratio]} {
+            set largest [dict get $antenna $pin ratio]
+            if {$largest eq "" || $ratio > $largest} {
+                dict set antenna $pin ratio $ratio
+            }
+        } elseif {![regexp {^ANTENNA(PARTIALMETALAREA|PARTIALMETALSIDEAREA|PARTIALCUTAREA|MAXSIDEAREACAR|MAXCUTCAR) ([0-9.eE+-]+) (LAYER \S+ )?;$|^ANTENNAMODEL \S+ ;$} $line]} {
+            fail "LEF antenna: line not read in pin $pin: $line"
+        }
+    }
+}
+set signal_antenna [dict filter $antenna script {name figures} {expr {[dict get $figures use] ni {POWER GROUND}}}]
+set lef_signals [lmap name [dict keys $lef_pins] {expr {$name in {VDD VSS} ? [continue] : $name}}]
+if {[lsort [dict keys $signal_antenna]] ne [lsort $lef_signals]} {
+    fail "LEF antenna: the pins read from the text differ from the [llength $lef_signals] signal pins of the abstract"
+}
+
+# Count the antenna figures by port group
+set groups {}
+dict for {name figures} $signal_antenna {
+    dict lappend groups [port_group $name] $name
+}
+set bare {}
+set unread {}
+dict for {group names} $groups {
+    set counts {gate 0 diffusion 0 ratio 0}
+    set largest {}
+    foreach name $names {
+        set figures [dict get $signal_antenna $name]
+        foreach kind {gate diffusion} {
+            dict incr counts $kind [dict get $figures $kind]
+        }
+        set ratio [dict get $figures ratio]
+        if {$ratio ne ""} {
+            dict incr counts ratio
+            if {![llength $largest] || $ratio > [lindex $largest 0]} {
+                set largest [list $ratio $name]
+            }
+        }
+        if {![dict get $figures gate] && ![dict get $figures diffusion]} {
+            if {$name in $unconnected} {
+                lappend unread $name
+            } else {
+                lappend bare $name
+            }
+        }
+    }
+    say [format "antenna of %s: %s, %d with ANTENNAGATEAREA, %d with ANTENNADIFFAREA, %d with ANTENNAMAXAREACAR%s" \
+        $group [counted [llength $names] pin] {*}[dict values $counts] \
+        [expr {[llength $largest] ? [format ", largest ratio %.2f at %s" {*}$largest] : ""}]]
+}
+if {[llength $unread]} {
+    say "antenna: [llength $unread] pins reach no cell and carry neither area: [join $unread {, }]"
+}
+if {[llength $bare]} {
+    fail "antenna: [llength $bare] signal pins carry neither a gate nor a diffusion area, such as [join [lrange $bare 0 4] {, }]"
 }
 
 # Time a top of each Liberty model against the budgets of each mode
@@ -456,6 +693,9 @@ foreach corner {slow fast} {
                 }
                 arrival {
                     dict set model_arrivals $corner [lindex $item 1] [lindex $item 2]
+                }
+                input {
+                    dict set model_inputs $corner [lindex $item 1] [lrange $item 2 3]
                 }
             }
         }
@@ -477,12 +717,110 @@ foreach corner {slow fast} {
     }
 }
 
+# Compare the input setup and hold of each model with flat timing in func
+# Flat timing is that of the netlist reading: the final netlist with its parasitics and the
+# hand-off constraints, whose input delays count from the reference registers. A model gives
+# each input pin its whole net as a lumped load, so where a long wire lies between the pin and
+# its first cell, the model's setup is pessimistic and its hold optimistic. Where the port
+# loading puts a cell at each pin, the two must agree within 0.030 ns.
+set input_limit 0.030
+
+# Leave out the inputs bound by a delay that ignores the clock latency
+# Flat timing of such a bound leaves the block's clock tree out, while the model's recovery
+# and setup arcs take it in, so the two differ by about the tree's insertion delay.
+set file [open $views/${design}_func.sdc]
+set text [string map [list "\\\n" " "] [read $file]]
+close $file
+set latency_free {}
+foreach line [split $text \n] {
+    if {![string match "set_max_delay -ignore_clock_latency*" $line] || ![regexp { -from (.*)$} $line -> from]} {
+        continue
+    }
+    set end [string first " -to " $from]
+    if {$end >= 0} {
+        set from [string range $from 0 $end-1]
+    }
+    foreach {match port} [regexp -all -inline {get_ports \{([^\}]+)\}} $from] {
+        lappend latency_free $port
+    }
+}
+
+foreach corner {slow fast} {
+    if {![info exists model_inputs] || ![dict exists $model_inputs $corner] \
+        || ![info exists flat_inputs] || ![dict exists $flat_inputs $corner]} {
+        fail "$corner input timing: no input slacks from the model or from flat timing"
+        continue
+    }
+    set model [dict get $model_inputs $corner]
+    set flat [dict get $flat_inputs $corner]
+    if {[lsort [dict keys $model]] ne [lsort [dict keys $flat]]} {
+        fail "$corner input timing: the model and the netlist have different inputs"
+    }
+    set compared {}
+    set one_sided {}
+    set unjudged {}
+    dict for {port slacks} $model {
+        if {![dict exists $flat $port]} {
+            continue
+        }
+        foreach side {setup hold} model_slack $slacks flat_slack [dict get $flat $port] {
+            set model_timed [expr {$model_slack ne "" && $model_slack < 1e6}]
+            set flat_timed [expr {$flat_slack ne "" && $flat_slack < 1e6}]
+            if {$model_timed != $flat_timed} {
+                lappend one_sided "$port $side"
+            } elseif {$model_timed && $port in $latency_free} {
+                lappend unjudged [format "%s %s %+.3f ns" $port $side [expr {$model_slack - $flat_slack}]]
+            } elseif {$model_timed} {
+                dict set compared [port_group $port] $side $port [expr {$model_slack - $flat_slack}]
+            }
+        }
+    }
+    if {[llength $one_sided]} {
+        fail "$corner input timing: [llength $one_sided] slacks are timed in only one of the model and the netlist, such as [join [lrange $one_sided 0 2] {, }]"
+    }
+    if {![dict size $compared]} {
+        fail "$corner input timing: no input compared"
+        continue
+    }
+    dict for {group sides} $compared {
+        set figures {}
+        set ports {}
+        dict for {side differences} $sides {
+            set worst {}
+            dict for {port difference} $differences {
+                lappend ports $port
+                if {![llength $worst] || abs($difference) > abs([lindex $worst 0])} {
+                    set worst [list $difference $port]
+                }
+            }
+            lappend figures [format "%s %+.3f ns at %s" $side {*}$worst]
+            if {$port_loading eq "cells_at_pins" && abs([lindex $worst 0]) > $input_limit} {
+                fail [format "%s func input %s of %s: the model's slack differs from flat timing by %+.3f ns at %s, beyond %.3f ns" \
+                    $corner $side $group {*}$worst $input_limit]
+            }
+        }
+        say [format "%s func inputs of %s, %s, slack of the model less flat timing, largest: %s" \
+            $corner $group [counted [llength [lsort -unique $ports]] port] [join $figures {, }]]
+    }
+    if {[llength $unjudged]} {
+        say "$corner func inputs bound without clock latency, not judged: [join $unjudged {, }]"
+    }
+}
+if {$port_loading ne "cells_at_pins"} {
+    say "input timing: the differences are not judged, since the pins keep the lumped wire of release 5.0"
+}
+
 # Compare the models' clock-to-output with flat timing of the final layout
 foreach corner {slow fast} {
     set flat_arrivals {}
     foreach item [run_part flat $corner] {
-        if {[lindex $item 0] eq "arrival"} {
-            dict set flat_arrivals [lindex $item 1] [lindex $item 2]
+        switch [lindex $item 0] {
+            arrival {
+                dict set flat_arrivals [lindex $item 1] [lindex $item 2]
+            }
+            instance {
+                dict set layout_instances [lindex $item 1] [lindex $item 2]
+            }
         }
     }
     foreach bus {tx_out_data rp_out_data} {
@@ -523,6 +861,36 @@ foreach corner {slow fast} {
         if {abs($worst) > 0.05} {
             fail "$corner clock-to-output of $bus: the Liberty differs from flat timing by more than 5%"
         }
+    }
+}
+
+# Compare the instances of the netlist with those of the final layout
+# The netlist is written without the fill cells, and every other instance must be in it.
+if {![info exists layout_instances] || ![dict size $layout_instances] || ![dict size $netlist_instances]} {
+    fail "netlist against the final layout: no instances read"
+} else {
+    set fill 0
+    set missing {}
+    set changed {}
+    dict for {name master} $layout_instances {
+        if {[string match sg13g2_fill_* $master]} {
+            incr fill
+        } elseif {![dict exists $netlist_instances $name]} {
+            lappend missing $name
+        } elseif {[dict get $netlist_instances $name] ne $master} {
+            lappend changed "$name ([dict get $netlist_instances $name] for $master)"
+        }
+    }
+    set kept [expr {[dict size $layout_instances] - $fill}]
+    say "netlist against the final layout: [dict size $netlist_instances] instances in the netlist, $kept in the layout besides $fill fill cells"
+    if {[llength $missing]} {
+        fail "netlist: [counted [llength $missing] instance] of the final layout missing, such as [join [lrange $missing 0 2] {, }]"
+    }
+    if {[llength $changed]} {
+        fail "netlist: [counted [llength $changed] instance] with another master, such as [join [lrange $changed 0 2] {, }]"
+    }
+    if {[dict size $netlist_instances] != $kept} {
+        fail "netlist: [dict size $netlist_instances] instances against $kept in the final layout"
     }
 }
 

@@ -61,16 +61,16 @@ from = ["u_apb_bridge.u_apb.hold_addr", "u_apb_bridge.u_apb.hold_wdata", "u_apb_
 reason = "address, write data and direction are held in pclk from the request until the acknowledge, and the core acts on them only after the synchronized request"
 
 [[rebuilt]]
-committed = "views/*.lef"
-built = "build/flow/views/*.lef"
+committed = "views/peq_top.lef"
+built = "build/flow/views/peq_top.lef"
 
 [[rebuilt]]
-committed = "views/*.lib"
-built = "build/flow/views/*.lib"
+committed = "views/peq_top_*.lib"
+built = "build/flow/views/peq_top_*.lib"
 
 [[rebuilt]]
-committed = "views/*.sdc"
-built = "build/flow/views/*.sdc"
+committed = "views/peq_top_*.sdc"
+built = "build/flow/views/peq_top_*.sdc"
 
 [[rebuilt]]
 committed = "views/pin_order.cfg"

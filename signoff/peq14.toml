@@ -63,6 +63,34 @@ scheme = "qualified"
 from = ["u_apb_bridge.u_apb.hold_addr", "u_apb_bridge.u_apb.hold_wdata", "u_apb_bridge.u_apb.hold_write"]
 reason = "address, write data and direction are held in pclk from the request until the acknowledge, and the core acts on them only after the synchronized request"
 
+[[rebuilt]]
+committed = "views/peq14_top.lef"
+built = "build/flow14/views/peq14_top.lef"
+
+[[rebuilt]]
+committed = "views/peq14_top_slow.lib"
+built = "build/flow14/views/peq14_top_slow.lib"
+
+[[rebuilt]]
+committed = "views/peq14_top_fast.lib"
+built = "build/flow14/views/peq14_top_fast.lib"
+
+[[rebuilt]]
+committed = "views/peq14_top_func.sdc"
+built = "build/flow14/views/peq14_top_func.sdc"
+
+[[rebuilt]]
+committed = "views/peq14_top_shift.sdc"
+built = "build/flow14/views/peq14_top_shift.sdc"
+
+[[rebuilt]]
+committed = "views/peq14_top_pin_order.cfg"
+built = "build/flow14/views/peq14_top_pin_order.cfg"
+
+[[rebuilt]]
+committed = "views/peq14_top_spares.txt"
+built = "build/flow14/views/peq14_top_spares.txt"
+
 # Planted faults in the STATUS.CLIPPED logic of release 2.2, which the bench must fail
 
 [[fault]]
