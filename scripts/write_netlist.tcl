@@ -21,7 +21,12 @@ if {[info exists ::env(NETLIST_DROP)]} {
     if {[llength $dropped] == 0} {
         error "write_netlist: no port matches $::env(NETLIST_DROP)"
     }
+    # A port cell's net is held against change in the layout, so this copy releases it first
     foreach bterm $dropped {
+        set net [$bterm getNet]
+        if {$net ne "NULL"} {
+            $net setDoNotTouch 0
+        }
         odb::dbBTerm_destroy $bterm
     }
     puts "write_netlist: dropped [llength $dropped] ports matching $::env(NETLIST_DROP)"
