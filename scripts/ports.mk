@@ -55,3 +55,17 @@ report-port-cells-fault: | $(BUILD)/6_final.odb
 	    || { echo "report-port-cells-fault: FAIL, no failure that says '$$text'"; exit 1; }; \
 	done; \
 	echo "report-port-cells-fault: pass, the report failed on the moved cell of $(PORT_MOVED_INPUT) and the second load of $(PORT_LOADED_INPUT)"
+
+# Worst setup at slow and hold at fast of each port group on the final layout
+.PHONY: report-port-timing
+
+report-port-timing: | $(BUILD)/6_final.odb
+	@mkdir -p $(LOGS)
+	@for corner in slow fast; do \
+	  log=$(LOGS)/report_port_timing_$$corner.log; \
+	  env REPORT_STAGE=6_final.odb REPORT_CORNER=$$corner $(RUN_LAYOUT) scripts/report_port_timing.tcl > $$log 2>&1; \
+	  status=$$?; \
+	  grep -h '^report_port_timing:' $$log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^report_port_timing: done' $$log; then \
+	    echo "report-port-timing: FAIL at $$corner, see $$log"; exit 1; fi; \
+	done
