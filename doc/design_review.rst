@@ -16,7 +16,8 @@ function on a smaller outline, and rows R46 to R60 for release 5.0, the
 the review of the 5.0 plan. Rows R61 to R65 come from the review of the plan
 of release 6.0, the derivative ``peq14`` with 14-bit feedback, and rows R66
 to R74 cover that release's first pass and the findings of the 5.0 reading
-that it closes.
+that it closes. Rows R75 to R79 cover the port loading of ``peq14``, its
+clock roots and its hand-off views.
 
 .. list-table::
    :header-rows: 1
@@ -860,6 +861,65 @@ that it closes.
        99.2% of cycles.
      - ``make activity`` and ``make report-read-power`` on flow run 63 and
        sign-off run 22's views (record "First pass of peq14")
+   * - R75
+     - A chip team cannot size its drivers against the block's input pins.
+     - Each input's buffer stands by its loads, so its pin carries the whole
+       wire: 0.385 pF on ``fb_in_data[32]`` of 5.0, 0.291 pF on
+       ``scan_in[0]`` of the ``peq14`` first pass, whose feedback buffers
+       stand 287 to 1,028 um from their pins. The next layout moves them.
+     - medium
+     - ``peq14`` carries the specification's port loading rule: an
+       ``sg13g2_buf_4`` at every signal pin, held with its port net, and
+       each clock's root at its pin. Signal pins load at most 0.0097 pF,
+       ``clk`` 0.0206 pF and ``pclk`` 0.0208 pF. ``peq`` keeps 5.0's pins,
+       stated in the integration notes.
+     - ``make DESIGN=peq14 check-pin-loads`` and ``report-port-cells`` with
+       their planted faults in sign-off run 28's ``make signoff``;
+       ``check-pin-loads-fault`` in CI (record "Port loading of peq14")
+   * - R76
+     - A buffer at the clock pin ahead of the tree's root adds a stage.
+     - Flow run 64: the register latency at the clock stage rose from
+       1.222 to 1.387 ns, against the 1.4 ns budget, and ``pclk``'s buffer
+       found a site only 35 um from its pin (0.0238 pF at fast).
+     - medium
+     - The place stage keeps the site nearest each clock pin free, and the
+       clock stage moves the tree's own root there. The memory branch hangs
+       on the root's output. The latency is 1.275 ns at the clock stage and
+       1.295 ns on the final layout, the SRAM advance 0.535 to 0.541 ns.
+     - flow runs 64 and 65; ``make check-clocks`` in sign-off run 28
+   * - R77
+     - The Liberty models' input timing was compared with flat timing only
+       by hand.
+     - The ``peq14`` first pass: ``scan_in[0]`` setup 0.131 ns and
+       ``fb_in_data[51]`` 0.096 ns worse in the models.
+     - low
+     - ``make check-views`` compares every input's setup and hold at both
+       corners and fails beyond 0.030 ns on a design under the port loading
+       rule (run 65: 0.002 ns). It prints them for ``peq``, up to 0.290 ns.
+     - ``make check-views`` on flow runs 63 and 65 and in sign-off runs 28
+       and 30
+   * - R78
+     - ``peq14`` had no committed views, and ``peq``'s rebuilt entries would
+       have compared them too.
+     - The entries named ``views/*.lef`` and ``views/*.lib``, which match
+       ``peq14_top``'s files.
+     - medium
+     - ``peq14``'s LEF, Liberty models, SDCs, pin order and spare list are
+       committed under its top's name, each with a rebuilt entry, and
+       ``peq``'s entries name only its own files. The netlist, GDS and SPEF
+       are built and not committed, as the specification's deliverables
+       say.
+     - sign-off runs 28 and 29 (rebuilt) for ``peq14`` and run 30 for
+       ``peq``
+   * - R79
+     - Unread inputs drove a buffer that drives nothing.
+     - In 5.0 and the ``peq14`` first pass the place stage buffered
+       ``paddr[1:0]`` and ``pwdata[31:24]`` by name, ten cells with open
+       outputs.
+     - low
+     - Under the port loading rule an input without a load gets no cell.
+       5.0 keeps its cells, since its layout is released.
+     - ``make DESIGN=peq14 report-port-cells`` in sign-off run 28
 
 Minor note. Register bit x(3,0), the newest sample of a word, feeds four
 operand copies (x(0,1), x(1,2), x(2,3) and x(3,4)) and not two, as the plan

@@ -268,6 +268,16 @@ read hold 0.011 to 0.015 ns worse than flat timing. A Liberty pin cannot carry
 the wire's resistance, so the models are left as they are (release 5.0, flow
 run 59 views against sign-off run 22's wires).
 
+Release 5.0 keeps these pins and their loads, measured in its committed
+models at slow (fast): ``tx_in_data`` and ``tx_in_valid`` 0.023 to 0.314 pF
+(0.024 to 0.247), ``fb_in_data`` 0.058 to 0.385 pF (0.046 to 0.303),
+``rp_in`` 0.022 to 0.057 pF, the APB inputs 0.040 to 0.081 pF, ``scan_in``
+0.004 to 0.124 pF, the outputs 0.003 to 0.124 pF, ``clk`` 0.139 pF and
+``pclk`` 0.036 pF. ``make check-views`` prints the models' input setup and
+hold against flat timing for ``peq_top`` and does not judge them.
+``peq14_top`` carries the port loading rule of its specification, with a cell
+at every pin and no pin over 0.010 pF (see Derivative peq14).
+
 The filter output ``tx_out_data`` follows ``tx_in_data`` by exactly 5 cycles
 on all four phases, and ``rp_out_data`` follows ``rp_in_data`` by exactly 2
 cycles.
@@ -534,6 +544,256 @@ the final DEF of release 5.0 (MD5 8669934d3d16e489df7ca9de6a1a64cf), which
 ``views/peq_top_spares.txt``, and list the used ones in
 ``views/peq_top_eco.tsv``. The specification's section Metal-only changes
 gives the method.
+
+Derivative peq14
+----------------
+
+``peq14_top`` is the block for a chip whose feedback ADC has 14 bits. A chip
+with a 12-bit feedback ADC takes ``peq_top`` of release 5.0 and its views
+(``views/peq_top*``, ``views/pin_order.cfg``). A chip with a 14-bit feedback
+ADC takes ``peq14_top`` and its own views (``views/peq14_top*``). The two are
+not interchangeable: ``peq14_top`` has a larger outline, 56 feedback pins and
+pins in other places. Everything in the sections above holds for
+``peq14_top`` except where this section says otherwise. Its ports, registers
+and times at the ports are in the Hanoi-PEQ interface, section Derivative
+peq14.
+
+Outline and supply of peq14
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``peq14_top``
+     - ``peq_top``, release 5.0
+   * - Die
+     - 1,576.32 x 1,050.84 um (1,656,460 um2)
+     - 1,513.92 x 1,009.26 um (1,527,939 um2)
+   * - Core
+     - 1,556.16 x 1,028.16 um at (10.08, 11.34) um, 272 rows of 3,242 sites
+     - 1,493.76 x 986.58 um at (10.08, 11.34) um, 261 rows of 3,112 sites
+   * - Signal pins
+     - 437: 99 west, 97 south, 41 east, 200 north
+     - 429: 91 west, 97 south, 41 east, 200 north
+   * - Memories
+     - two rows on the north and south edges of the core
+     - one sandwich in the north-west
+
+The four memories of ``peq14_top`` stand in two rows along the north and
+south edges of the core. The supply is that of release 5.0: TopMetal1 straps
+6 um wide run north to south over the whole core, ``VDD`` and ``VSS``
+alternating, each net at a pitch of 40 um, and you join them from TopMetal2
+as above. The routing layers and the free TopMetal2 are the same.
+
+Pins of peq14
+~~~~~~~~~~~~~
+
+Every interface keeps its release 5.0 edge, layer and order along the edge.
+The west edge holds ``tx_in_data``, ``tx_in_valid``, ``rst_n``, ``clk`` and
+the 56 ``fb_in_data`` pins, the east edge ``tx_out_data`` and
+``tx_out_valid``, the north edge the scan, APB and ``rp_out`` pins and the
+south edge the ``rp_in`` pins. Each ``rp_in`` bit lies at the x of its
+``rp_out`` bit, so the return-path bus still runs straight through the block
+on Metal2. The order of the return-path bits is delivered as
+``views/peq14_top_pin_order.cfg``, and it is release 5.0's order. The exact
+places are in the LEF.
+
+Port loading of peq14
+~~~~~~~~~~~~~~~~~~~~~
+
+Every signal input of ``peq14_top`` drives one ``sg13g2_buf_4`` at its pin,
+every signal output comes from one ``sg13g2_buf_4`` at its pin, and each
+clock pin drives the root buffer of its tree, an ``sg13g2_buf_16``, at the
+pin. Each pin's capacitance in the Liberty models is therefore a cell's input
+and a short wire, and the specification holds every later layout of the
+block to the same limits. Size your drivers against these figures. The unread inputs
+``paddr[1:0]`` and ``pwdata[31:24]`` drive no cell and load only their own
+pin shapes (0.1 fF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Slow (pF)
+     - Fast (pF)
+     - Release 5.0, slow (pF)
+   * - ``tx_in_data``, ``tx_in_valid``
+     - 0.0050 to 0.0063
+     - 0.0052 to 0.0062
+     - 0.023 to 0.314
+   * - ``fb_in_data``
+     - 0.0051 to 0.0063
+     - 0.0052 to 0.0062
+     - 0.058 to 0.385
+   * - ``rp_in_data``, ``rp_in_valid``
+     - 0.0055 to 0.0094
+     - 0.0056 to 0.0087
+     - 0.022 to 0.057
+   * - APB inputs (read bits)
+     - 0.0057 to 0.0097
+     - 0.0057 to 0.0089
+     - 0.040 to 0.081
+   * - ``scan_in``, ``scan_en``, ``test_mode``, ``rst_n``, ``presetn``
+     - 0.0050 to 0.0080
+     - 0.0052 to 0.0075
+     - 0.004 to 0.124
+   * - outputs
+     - 0.0013 to 0.0063
+     - 0.0010 to 0.0052
+     - 0.003 to 0.124
+   * - ``clk``
+     - 0.0187
+     - 0.0206
+     - 0.139
+   * - ``pclk``
+     - 0.0190
+     - 0.0208
+     - 0.036
+
+The specification of ``peq14`` bounds every signal pin at 0.010 pF and each
+clock pin at 0.025 pF, and ``make DESIGN=peq14 check-pin-loads`` holds both
+committed models to that in every sign-off. ``peq_top`` keeps the pin loads
+of release 5.0 (see Port timing). Because no pin of ``peq14_top`` carries a
+long wire, its Liberty setup and hold at the inputs agree with flat timing of
+the block: ``make DESIGN=peq14 check-views`` compares them on every input and
+fails beyond 0.030 ns.
+
+Clocks of peq14
+~~~~~~~~~~~~~~~
+
+The clock and reset requirements and the ``clk`` tree's structure are those
+of release 5.0. The root of each tree stands at its pin, so the wire from the
+pin to the middle of the block is inside the insertion delay below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow, minimum
+     - Slow, maximum
+     - Fast, minimum
+     - Fast, maximum
+   * - ``clk``
+     - 0.72 ns
+     - 1.32 ns
+     - 0.30 ns
+     - 0.61 ns
+   * - ``pclk``
+     - 0.39 ns
+     - 0.40 ns
+     - 0.17 ns
+     - 0.18 ns
+
+Balance the ``clk`` pin of each ``peq14_top`` as a sink with the maximum
+figure, as for ``peq_top``. The minimum is that of the SRAM clock pins, which
+the block clocks 0.535 to 0.541 ns ahead of its registers' mean at slow. The
+registers spread over 0.121 ns at slow and 0.074 ns at fast around their mean
+of 1.295 ns and 0.578 ns (``make DESIGN=peq14 check-clocks`` on flow run 65).
+
+Port timing of peq14
+~~~~~~~~~~~~~~~~~~~~
+
+The port budgets, the drive and load of the constraints, the derate of 5%
+and the clock uncertainty are those of ``peq_top`` in Port timing, and the
+delivered SDCs are the same files. Apply the same derate and uncertainty to
+``peq14_top``. At 144 MHz change the same SDC lines as for ``peq_top``.
+
+Power of peq14
+~~~~~~~~~~~~~~
+
+The workload draws 47.39 mW at 6.51 ns at the typical corner (sign-off run
+28): 12.95 mW in the SRAMs, 20.08 mW in the registers, 5.73 mW in the clock
+network and 8.63 mW in the logic and the cells added by layout, against
+45.79 mW for ``peq_top``. The 256x64 feedback memories take 1.75 mW more than
+the 256x48 ones, since they read and write wider words. At 144 MHz
+(6.94 ns) sign-off's timer gives 44.47 mW with the workload's own activity at
+that period. That figure comes from one session of sign-off's timer on
+sign-off run 27's database, which is the same layout as run 28's, with the
+activity of ``make DESIGN=peq14 report-power-flow POWER_PERIOD=6.94``. The
+same session at 6.51 ns gives sign-off's 47.39 mW, and no make target
+repeats it. The flow's own reading is 42.28 mW at 6.51 ns and 39.68 mW at
+6.94 ns, 5.1 mW under sign-off's timer for the reason given in Power. The
+static IR drop is 0.048% on ``VDD`` and 0.082% on ``VSS`` (sign-off run 28),
+with the supply held ideal along every TopMetal1 strap as for ``peq_top``.
+
+Software differences of peq14
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Software written for ``peq_top`` must change in four places on
+``peq14_top``:
+
+- ``CTRL.GAIN`` is ``[6:4]`` with values 0 to 4, and a write with 5, 6 or 7
+  is refused with ``pslverr``. On ``peq_top`` it is ``[5:4]`` with 0 to 2.
+- ``MEM_HIGH`` after a ``FB_MEM`` read holds bits 55:32 of the word in
+  ``[23:0]``.
+- ``ID`` reads 0x5045_14TT, version 0x14, where ``peq_top`` reads
+  0x5045_02TT.
+- The same loop gain needs ``CTRL.STEP`` two larger, because the feedback
+  samples are four times larger.
+
+Views of peq14
+~~~~~~~~~~~~~~
+
+``make DESIGN=peq14 views`` builds every view of ``peq14_top`` into
+``build/flow14/views`` and ``build/flow14``, and the text views are committed
+in ``views/`` and compared with a rebuild by sign-off. The netlist, the GDS
+and the parasitics are built and not committed. The release run rebuilds the
+final DEF and GDS byte for byte. ``make DESIGN=peq14 check-views`` reads every
+view back and prints the abstract beside that of ``peq_top``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Contents
+   * - GDS
+     - ``build/flow14/6_final.gds``
+     - the full layout, with the four SRAM macros merged
+   * - LEF
+     - ``views/peq14_top.lef``
+     - 1,576.32 x 1,050.84 um, 437 signal pins, 41 ``VDD`` and 41 ``VSS``
+       TopMetal1 straps, one obstruction over the whole block on each of
+       Metal1 to TopMetal1 (``peq_top``: 1,513.92 x 1,009.26 um, 429 signal
+       pins, 39 and 38 straps)
+   * - Liberty, slow and fast
+     - ``views/peq14_top_slow.lib``, ``views/peq14_top_fast.lib``
+     - as for ``peq_top``, with the pin loads above
+   * - Netlist
+     - ``build/flow14/views/peq14_top.v``
+     - the final Verilog netlist, with scan and without fill
+   * - SPEF
+     - ``build/flow14/views/peq14_top_slow.spef``, ``..._fast.spef``
+     - parasitics of the final layout at each corner
+   * - SDC
+     - ``views/peq14_top_func.sdc``, ``views/peq14_top_shift.sdc``
+     - the constraints of each mode as the block was signed off
+   * - Pin order
+     - ``views/peq14_top_pin_order.cfg``
+     - the return-path bit order on the south and north edges
+   * - Spare list
+     - ``views/peq14_top_spares.txt``
+     - 728 spare cells in 51 groups, with group, region, place and
+       orientation; every register lies within 91.3 um of a spare flop and
+       91.4 um of a gate group
+   * - Used spares
+     - ``views/peq14_top_eco.tsv``
+     - none
+
+The LEF carries antenna figures on every signal pin that reaches a cell, as
+``peq_top``'s does. The largest ``ANTENNAMAXAREACAR`` is 19.1 on
+``pwdata[5]``, because each pin now reaches its cell over a short wire. The
+unread inputs carry none. The next metal-only change of ``peq14_top`` starts
+from its final DEF with MD5 26148d4ab36f9f563356c1e63784f00f, which ``make
+DESIGN=peq14 base`` lays out again and compares.
+
+Known limits of peq14
+~~~~~~~~~~~~~~~~~~~~~
+
+The limits of release 5.0 below hold for ``peq14_top`` too. In addition, no
+metal-only change has been made on its layout, and its Liberty models have
+been compared with flat timing only on the final layout of its release.
 
 Known limits of release 5.0
 ---------------------------

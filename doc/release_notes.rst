@@ -15,6 +15,13 @@ under the release bars. Both runs of each release built the same final DEF.
      - Design commit
      - Release commit
      - Sign-off runs
+   * - 6.0
+     - ``peq14``: 3460de3; ``peq``: e479c8c, unchanged
+     - the commit after 3460de3 that holds these notes
+     - ``peq14``: run 28 (``--record``), SIGNOFF PASS with 31 checks passed
+       and every project check passing, and run 29 (``--release``) of the
+       release commit; ``peq``: run 30 (``--release``) of the release
+       commit
    * - 5.0
      - e479c8c
      - c250a04
@@ -69,6 +76,126 @@ under the release bars. Both runs of each release built the same final DEF.
      - run 5 (``--record``), SIGNOFF PASS with 30 checks passed, and
        run 6 (``--release``), SIGNOFF PASS with 31 checks passed and every
        recorded figure matched
+
+Release 6.0
+-----------
+
+Release 6.0 adds ``peq14``, the block for a chip whose feedback ADC has 14
+bits, and holds ``peq`` of release 5.0 unchanged. ``peq14_top`` runs at
+614.4 MS/s with ``clk`` at 6.51 ns and keeps every function, target and
+register-visible time of 5.0 (Hanoi-PEQ specification, Derivative peq14).
+Its feedback port and feedback memories are 56 and 64 bits wide, and its
+arithmetic is widened from the sample ranges. One RTL serves both, with the
+feedback width as a parameter, and the 12-bit configuration still synthesizes
+to 5.0's netlist byte for byte.
+
+For software ``peq14_top`` differs from ``peq_top`` in four places: ``GAIN``
+decodes bits 6:4 with values 0 to 4, ``MEM_HIGH`` holds bits 55:32 of a
+feedback word, ``ID`` reads 0x5045_14TT, and the same loop gain needs
+``STEP`` two larger (Hanoi-PEQ interface, Derivative peq14).
+
+For the chip, ``peq14_top`` is a new block: its outline is 1,576.32 x
+1,050.84 um, its memories stand in two rows on the north and south edges,
+and its 437 pins keep 5.0's edges, layers and order with 56 feedback pins.
+Every signal pin drives or is driven by one ``sg13g2_buf_4`` at the pin and
+loads at most 0.0097 pF, and each clock pin drives its tree's root at the pin
+(0.021 pF). Take its own views in ``views/peq14_top*`` (Hanoi-PEQ
+integration, Derivative peq14). Tell the layouts apart by their views and
+database:
+
+- The final DEF of ``peq14`` release 6.0 has the MD5
+  26148d4ab36f9f563356c1e63784f00f and its merged GDS
+  d783188a5216cdab9db590d9ec8f1e7e. ``make DESIGN=peq14 base`` lays the DEF
+  out again for the next metal-only change.
+- ``peq``'s final DEF is still 5.0's, 8669934d3d16e489df7ca9de6a1a64cf, and
+  its views in ``views/peq_top*`` and ``views/pin_order.cfg`` are 5.0's.
+- The spare list of ``peq14`` names 728 spares in 51 groups, none used.
+
+What changed, for both designs unless named:
+
+- The build takes ``DESIGN=peq`` or ``DESIGN=peq14``, each with its own
+  design description, settings, floorplan, pin order, limits and sign-off
+  configuration, and shares the constraints and every other stage script.
+- The flow setting ``port_loading``, read from the design description,
+  places the port cells at the pins for ``peq14``. ``peq`` leaves it unset.
+- New checks: ``check-pin-loads`` (the Liberty pin loads against the
+  specification's table, failing on 5.0's models) and ``report-port-cells``
+  (each port's cell on the final layout) run in ``make signoff`` of
+  ``peq14``. ``check-views`` compares every input's setup and hold through
+  the Liberty models with flat timing, the netlist with the final layout,
+  and prints the antenna figures by port group and each abstract beside
+  5.0's. ``check-pins`` holds ``peq14``'s pins to its specification's pin
+  table. ``check-clocks`` judges every memory row for leaves that cross it.
+  ``make base`` lays out the design's own released DEF.
+- The release 5.0 testbench, model and benches stay as committed in
+  ``tests/release50`` and run on the 12-bit configuration in CI, and ``make
+  equivalence-release50`` proves ``peq``'s placed netlist equal to 5.0's RTL.
+- ``report-power-flow`` runs the workload on the final netlist and gives
+  every net its own activity. ``report-port-timing`` gives the worst setup
+  and hold of each port group.
+
+Release 6.0 of ``peq14`` against its first pass and against ``peq`` 5.0
+(records "Release 6.0" and "Port loading of peq14"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``peq14`` first pass (run 26)
+     - ``peq14`` 6.0 (run 28)
+     - ``peq`` 5.0 (run 22)
+   * - Die, utilization
+     - 1,656,460 um2, 52.8%
+     - 1,656,460 um2, 53.1%
+     - 1,527,939 um2, 53.2%
+   * - Placed cells, cell area
+     - 33,362, 516,142 um2
+     - 33,671, 521,467 um2
+     - 32,204, 499,987 um2
+   * - Spare cells used and left
+     - 0 and 674
+     - 0 and 728
+     - 0 and 618
+   * - Power, workload at typical, 6.51 ns
+     - 46.72 mW
+     - 47.39 mW
+     - 45.79 mW
+   * - Setup slack, func and shift at slow
+     - +0.433 and +0.758 ns
+     - +0.383 and +0.383 ns
+     - +0.403 and +0.596 ns
+   * - Hold slack, fast, both modes
+     - +0.067 ns
+     - +0.055 ns
+     - +0.061 ns
+   * - Clock insertion delay at slow, skew
+     - 1.25 ns, 0.146 ns
+     - 1.30 ns, 0.121 ns
+     - 1.32 ns, 0.149 ns
+   * - Largest signal pin load at slow
+     - 0.291 pF
+     - 0.0097 pF
+     - 0.385 pF
+   * - Static IR drop, VDD and VSS
+     - 0.054% and 0.078%
+     - 0.048% and 0.082%
+     - 0.077% and 0.054%
+   * - DRC, LVS, antennas
+     - 0 markers (862 rules), 11 of 11, 0
+     - 0 markers (862 rules), 11 of 11, 0
+     - 0 markers (862 rules), 10 of 10, 0
+
+What is open for release 6.0:
+
+- The SRAMs are black boxes to DRC and LVS, density rules and metal fill
+  were not run, and the IR figure holds every TopMetal1 strap at an ideal
+  supply, as for 5.0.
+- The power of ``peq14`` at 6.94 ns (44.47 mW) comes from one session of
+  sign-off's timer, not from a make target.
+- 18 clock leaves of ``peq14`` span more than 130 um (widest 292 um), with
+  their registers' arrivals within 0.008 ns; none was split.
+- The netlist and GDS of both designs are built by ``make views`` and
+  ``make final`` and not committed, as the specification's deliverables say.
 
 Release 5.0
 -----------

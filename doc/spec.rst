@@ -1904,6 +1904,9 @@ rows of 3,242 sites.
    * - Final layout of the first pass
      - 516,142 um2, 52.8% (flow run 63)
      - 53% within 0.5 points
+   * - Final layout of release 6.0
+     - 521,468 um2, 53.1% (flow run 65)
+     - 53% within 0.5 points
 
 The 5.0 sandwich does not fit this outline (design review R61), so the four
 memories stand in two rows on the core's north and south edges, TX west of

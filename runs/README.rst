@@ -820,6 +820,42 @@ timing (record "Release 1.1 area and power recovery"). Records of the runs are t
      - 0 markers (862 rules)
      - 516,142
      - first-pass-peq14
+   * - 64, peq14 with the port loading, a buffer ahead of each clock root
+     - final layout
+     - +0.352 (flow)
+     - 0
+     - +0.070 (flow)
+     - not recorded, all with free tracks
+     - 0 router violations
+     - 521,030
+     - port-loading-peq14
+   * - 65, peq14 with the port loading, each clock root at its pin
+     - final layout
+     - +0.343 (flow)
+     - 0
+     - +0.068 (flow)
+     - 133 tracks on 132 edges, all with free tracks
+     - 0 router violations
+     - 521,468
+     - port-loading-peq14
+   * - Sign-off 27, peq14, clean checkout of fc1a694
+     - whole sign-off, SIGNOFF PASS, 31 passed; project checks stopped at equivalence (netlist writer)
+     - +0.383
+     - 0
+     - +0.055
+     - 0
+     - 0 markers (862 rules)
+     - 521,468
+     - release-6.0
+   * - Sign-off 28, peq14, clean checkout of 3460de3
+     - whole sign-off and project checks, SIGNOFF PASS, 31 passed
+     - +0.383
+     - 0
+     - +0.055
+     - 0
+     - 0 markers (862 rules)
+     - 521,468
+     - release-6.0
 
 In runs 12 to 16 global routing left about 500 gcell edges over its
 adjusted capacity, all with free tracks, and none over the real one. Each
@@ -832,11 +868,12 @@ tracks. Runs 50 to 54 lay the 3.0 RTL out on the 4.0 outline, each from
 synthesis; every one routed with 0 violations. Runs 55 to 59 synthesize the
 same RTL for 6.51 ns on the 4.0 floorplan. Runs 60 to 63 lay out the
 derivative ``peq14``: three arrangements of its memories to global routing
-on the trial netlist, then the chosen one to the final layout. ``peq_final.png`` is the final
+on the trial netlist, then the chosen one to the final layout. Runs 64 and
+65 add the port loading of ``peq14``, and run 65 is its release layout. ``peq_final.png`` is the final
 layout of run 59, written by ``make final``, and ``congestion-3.0.png``,
 ``congestion-4.0.png`` and ``congestion-5.0.png`` are the global-route
 overflow maps of runs 49, 54 and 59, written by ``make report-congestion``.
 ``derivative-edge_rows.png``, ``derivative-east_corridor.png`` and
 ``derivative-middle_corridor.png`` are the placements of runs 60 to 62 with
 their overflow maps beside them, and ``peq14_final.png`` is the final layout
-of run 63.
+of run 65.

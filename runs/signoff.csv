@@ -20,16 +20,16 @@ peq14,bench_fir_latency_cycles,5
 peq14,bench_fir_samples_per_cycle,4
 peq14,bench_lms_cycles_per_tap,256
 peq14,bench_passthrough_latency_cycles,2
-peq14,cell_area_um2,516142
+peq14,cell_area_um2,521468
 peq14,core_area_um2,1.59998e+06
 peq14,die_area_um2,1.65646e+06
 peq14,excepted_endpoints,1570
 peq14,exceptions,19
-peq14,hold_slack_ns,0.067477
+peq14,hold_slack_ns,0.054741
 peq14,max_delays_ns,14.765
 peq14,period_ns,6.51
-peq14,power_mw,46.7198
-peq14,setup_slack_ns,0.432756
+peq14,power_mw,47.3897
+peq14,setup_slack_ns,0.383239
 peq14,synth_cells,28727
 peq14,timed_endpoints,17503
-peq14,wire_length_um,2.38377e+06
+peq14,wire_length_um,2.34865e+06

@@ -860,3 +860,37 @@ machine.
 both designs and the release 5.0 benches and equivalence, printed ``ci: 13
 passed, 0 failed`` in 10.6 minutes on commit 7aa1598 and in 10.5 minutes on
 commit f2347af.
+
+Sign-off runs 27 to 30 close release 6.0. Run 27 is the clean-checkout
+``make DESIGN=peq14 signoff SIGNOFF_ARGS=--record`` of commit fc1a694, the
+first layout of ``peq14`` with a cell at every pin (flow run 65). It gave
+``SIGNOFF PASS peq14: 31 passed; not applicable: frozen, levels, record``,
+with the committed views rebuilt 7 of 7, and the project's checks passed up
+to the equivalence check, whose netlist writer stopped on a held port net:
+
+::
+
+    [ERROR ODB-0374] Attempt to destroy bterm on dont_touch net scan_out[0]
+    eqcheck: FAIL, no netlist
+
+Commit 3460de3 releases the hold in the writer's copy and changes no layout
+file. Run 28 is the same on 3460de3, the design commit of ``peq14`` 6.0. It
+rebuilt the final DEF 26148d4ab36f9f563356c1e63784f00f and the GDS
+d783188a5216cdab9db590d9ec8f1e7e of flow run 65, gave the same verdict with
+every project check passing, and wrote the ``peq14`` rows of ``signoff.csv``,
+in 39 minutes:
+
+::
+
+    PASS  rebuilt      7 of 7 items passed
+    PASS  goals        8 of 8 items passed
+    PASS  faults       13 of 13 items passed
+    SIGNOFF PASS peq14: 31 passed; not applicable: frozen, levels, record
+    check_pin_loads: PASS, 437 pins in each of 2 models within their limits, largest pclk in peq14_top_fast.lib at 0.0208 pF
+    report_port_cells: PASS, 437 signal ports, 427 cells at their pins within 35 um, largest 31.8 um at scan_out[7]
+    check_views: PASS
+    signoff: every check passed
+
+``make ci`` from a fresh clone of 3460de3 with an empty HOME printed ``ci:
+14 passed, 0 failed`` in 12.2 minutes, with run 28 beside it on the machine.
+

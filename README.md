@@ -11,11 +11,12 @@ path.
 
 ![Final layout of peq, each unit in its own colour](runs/peq_final.png)
 
-The tree holds two designs from one RTL. `peq` (top `peq_top`, 12-bit
-feedback, four 256x48 SRAMs) is release 5.0 and is signed off. `peq14` (top
-`peq14_top`, 14-bit feedback, 256x64 feedback SRAMs) is the derivative of
-release 6.0, which has had its first full pass to GDS and sign-off and is not
-yet released. `make` takes `DESIGN=peq` (the default) or `DESIGN=peq14`.
+The tree holds two designs from one RTL, and release 6.0 holds both. `peq`
+(top `peq_top`, 12-bit feedback, four 256x48 SRAMs) is release 5.0,
+unchanged. `peq14` (top `peq14_top`, 14-bit feedback, 256x64 feedback SRAMs)
+is the derivative for a chip with a 14-bit feedback ADC, released in 6.0.
+Both are signed off. `make` takes `DESIGN=peq` (the default) or
+`DESIGN=peq14`.
 
 Release 5.0 is the 614.4 MS/s grade: the 4.0 RTL synthesized and laid out
 again for a core clock of 153.6 MHz, signed off at 6.51 ns, on the 4.0
@@ -32,8 +33,10 @@ PASS under the release bars). In the current tree the 12-bit configuration
 of the shared RTL synthesizes to 5.0's netlist byte for byte, `make base`
 rebuilds the 5.0 final DEF, and the clean-checkout `make signoff
 SIGNOFF_ARGS=--record` of commit 8229fae (sign-off run 25) gave SIGNOFF PASS again with 31 checks passed and every
-project check passing, on the same final DEF. The design files of 8229fae are
-unchanged in later commits.
+project check passing, on the same final DEF. Release 6.0 changes the shared
+flow scripts only under the port loading setting, which `peq` leaves unset,
+and `make base` still rebuilds the 5.0 final DEF; the release run of `peq` in
+release 6.0 is sign-off run 30.
 Release 4.0 is design commit 9baa3e6 with release commit 23c82ee (final DEF
 777453f8bc70278e4f668c10af468067); release 3.0 is design commit a5e0b95 with
 release commit f72b55e (final DEF 1e838eb6602d5a73bde1897a8078660f); release
@@ -50,11 +53,18 @@ Release 6.0, `peq14`, pairs each path with a 14-bit feedback ADC at
 614.4 MS/s. Its RTL was frozen at commit 4440401 and its outline fixed at
 272 rows of 3,242 sites (die 1576.32 x 1050.84 um, 1,656,460 um2) by commit
 1143280. Its memories stand in two rows on the north and south edges with
-the engines and the filter between them (record "Derivative floorplan"). The
-first pass (flow run 63) has 33,362 cells, 516,142 um2 of standard cells and
-52.8% utilization, and the clean-checkout `make DESIGN=peq14 signoff
-SIGNOFF_ARGS=--record` of commit 8229fae (sign-off run 26) gave SIGNOFF PASS with 30 checks passed and every project
-check passing (record "First pass of peq14"), with `signoff/pending` empty. Its closure and hand-off views follow.
+the engines and the filter between them (record "Derivative floorplan").
+Every signal pin drives or is driven by one cell at the pin and loads at most
+0.0097 pF, and each clock pin drives its tree's root at the pin (record "Port
+loading of peq14"). The layout has 33,671 placed cells, 728 of them spares
+(none used), and 521,467 um2 of standard cells. Its design files are those
+of commit 3460de3, whose clean-checkout `make DESIGN=peq14 signoff
+SIGNOFF_ARGS=--record` (sign-off run 28) gave SIGNOFF PASS with 31 checks
+passed and every project check passing. Its final DEF has the MD5
+26148d4ab36f9f563356c1e63784f00f, which `make DESIGN=peq14 base` rebuilds
+for the next metal-only change. Its views are committed as
+`views/peq14_top*`, and the [integration notes](doc/integration.rst),
+section Derivative peq14, tell a chip team what differs from `peq_top`.
 
 ## Targets and results
 
@@ -106,32 +116,37 @@ synthesized one in full. The project's `make equivalence` proves the final
 netlist equal to the RTL with a checked certificate, with the scan enable and
 test mode held at 0.
 
-### peq14, first pass
+### peq14, release 6.0
 
-Every figure is from sign-off run 26, the clean-checkout `make DESIGN=peq14
-signoff` of commit 8229fae, or from the project's checks in that command. The
-limits are the derivative's own.
+Every figure is from sign-off run 28, the clean-checkout `make DESIGN=peq14
+signoff` of commit 3460de3, or from the project's checks in that command.
+The first pass (sign-off run 26, commit 8229fae) is in brackets. The limits
+are the derivative's own, and the record "Release 6.0" sets both beside
+`peq` 5.0.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Die | at most 1,693,000 um2, 3:2, 53% | 1576.32 x 1050.84 um, 1,656,460 um2, ratio 1.5001 | sign-off run 26 (goals) |
-| Utilization | 53%, within 0.5 points | 52.8% | `make check-floorplan` in run 26's `make signoff` |
-| Cell area | at most 546,000 um2 | 516,142 um2 | sign-off run 26 (placement, goals) |
-| Power, workload at typical | at most 50.0 mW at 6.51 ns | 46.72 mW (SRAMs 12.96) | sign-off run 26 (power, goals) |
-| Core clock, setup at slow, func | 6.51 ns, slack >= 0 | +0.433 ns | sign-off run 26 |
-| Hold at fast, every mode | slack >= 0 | +0.067 ns | sign-off run 26 |
-| Scan shift at 25 MHz, setup at slow | slack >= 0 | +0.758 ns | sign-off run 26 |
-| Clock tree | mean at most 1.4 ns, skew at most 0.25 ns, SRAM advance 0.50 to 0.60 ns | 1.249 ns, 0.146 ns, 0.570 to 0.579 ns | `make check-clocks` in run 26's `make signoff` |
-| Pins | the specification's pin table of `peq14` | 437 signal pins on their edges, layers and order | `make DESIGN=peq14 check-pins` |
-| Filter fanout | at most 20 loads a flop | 18 | `make check-fanout` in run 26's `make signoff` |
-| Pin edges, macro orientation, chains, layers | as planned | 77 of 77 items | `make check-floorplan` in run 26's `make signoff` |
-| Hand-off views | read back as an integrator would | pass, clock-to-output within 1.4% of flat timing; not yet committed | `make check-views` in run 26's `make signoff` |
-| Spare cells | every register within 95 um | 674, none used; 94.6 um to a spare flop, 93.1 um to a gate group | `make report-spares` in run 26's `make signoff` |
-| Filter, pass-through, LMS | 4 a clock, latency 5 on every phase, 2, 256 a tap | 4, 5, 2, 256 | bench run workload in sign-off run 26 |
-| Static IR drop | 3% per rail | 0.054% VDD, 0.078% VSS, ideal supply on every TopMetal1 strap | sign-off run 26 |
-| Size | about 33,500 placed cells | 33,362 with 674 spares | sign-off run 26, record "Derivative trial size" |
-| DRC, LVS, antennas | clean | 0 markers (862 rules), pass, 0 | sign-off run 26 |
-| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% and 100%; 29 of 30, 19 of 20 | sign-off run 26 |
+| Die | at most 1,656,500 um2, the outline fixed at the RTL freeze | 1576.32 x 1050.84 um, 1,656,460 um2, ratio 1.5001 (same) | sign-off run 28 (goals) |
+| Utilization | 53%, within 0.5 points | 53.1% (52.8%) | `make check-floorplan` in run 28's `make signoff` |
+| Cell area | at most 527,900 um2 | 521,467 um2 (516,142) | sign-off run 28 (placement, goals) |
+| Power, workload at typical | at most 50.0 mW at 6.51 ns | 47.39 mW, SRAMs 12.95 (46.72); 44.47 mW at 6.94 ns in one session of sign-off's timer | sign-off run 28 (power, goals); record "Release 6.0" |
+| Core clock, setup at slow, func | 6.51 ns, slack >= 0 | +0.383 ns (+0.433) | sign-off run 28 |
+| Hold at fast, every mode | slack >= 0 | +0.055 ns (+0.067) | sign-off run 28 |
+| Scan shift at 25 MHz, setup at slow | slack >= 0 | +0.383 ns (+0.758) | sign-off run 28 |
+| Port budgets | 2.8, 3.1, 3.5, 3.5, 3.5, 10 ns | met (sdc, slack); port registers within 0.053 ns of the mean | sign-off run 28; `make check-clocks` |
+| Port loading | a cell at every pin, 0.010 pF a signal pin, 0.025 pF a clock pin | at most 0.0097 pF, `clk` 0.0206 and `pclk` 0.0208 pF; every cell within 31.8 um of its pin (0.291 pF, up to 1,339 um) | `make DESIGN=peq14 check-pin-loads` and `report-port-cells` in run 28's `make signoff` |
+| Clock tree | mean at most 1.4 ns, skew at most 0.25 ns, SRAM advance 0.50 to 0.60 ns, no leaf across a memory row | 1.295 ns, 0.121 ns, 0.535 to 0.541 ns, 0 across (1.249, 0.146, 0.570 to 0.579) | `make check-clocks` in run 28's `make signoff` |
+| Pins | the specification's pin table of `peq14` | 437 signal pins on their edges, layers and order | `make DESIGN=peq14 check-pins` in run 28's `make signoff` |
+| Filter fanout | at most 20 loads a flop | 18 (18) | `make check-fanout` in run 28's `make signoff` |
+| Pin edges, macro orientation, chains, layers | as planned | 77 of 77 items | `make check-floorplan` in run 28's `make signoff` |
+| Hand-off views | committed and rebuilt; read back as an integrator would | 7 of 7 rebuilt; clock-to-output within 0.2% and input setup and hold within 0.002 ns of flat timing | sign-off run 28 (rebuilt); `make check-views` in its `make signoff` |
+| Spare cells | every register within 95 um | 728 in 51 groups, none used; 91.3 um to a spare flop, 91.4 um to a gate group (674; 94.6, 93.1) | `make report-spares` in run 28's `make signoff` |
+| Filter, pass-through, LMS | 4 a clock, latency 5 on every phase, 2, 256 a tap | 4, 5, 2, 256 | bench run workload in sign-off run 28 |
+| Static IR drop | 3% per rail | 0.048% VDD, 0.082% VSS (0.054%, 0.078%), ideal supply on every TopMetal1 strap | sign-off run 28 |
+| Size | about 33,500 placed cells | 33,671 with 728 spares (33,362) | sign-off run 28, record "Derivative trial size" |
+| DRC, LVS, antennas | clean | 0 markers (862 rules), 11 of 11, 0 | sign-off run 28 |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% and 100%; 29 of 30, 19 of 20 | sign-off run 28 |
+| Base of metal-only changes | the final DEF rebuilt byte for byte | 26148d4ab36f9f563356c1e63784f00f | `make DESIGN=peq14 base` on the design commit |
 
 ## Status
 
@@ -142,33 +157,30 @@ tree of release 6.0 (sign-off run 25). The 5.0 testbench, model and scan,
 settling and four-state benches, kept as committed in `tests/release50/`, pass
 on the 12-bit configuration in CI (`make bench-release50`).
 
-Done for `peq14`: the specification, interface, model and testbench at both
-widths; the RTL with the width as a parameter and both tops on one body;
-the trial synthesis (28,731 cells, 414,747 um2); three floorplans priced at
-placement and global routing; the chosen one fixed at the RTL freeze; a first
-pass to GDS with sign-off in every mode. CI runs lock, design, bench,
-mutants, coverage, the flow through placement with its checks, equivalence
-and the early sign-off for both designs.
+Closed for `peq14`: release 6.0 signs off at 6.51 ns at every target of its
+specification and at its three goals (die, cell area, power), with its pins
+loaded as the specification's port loading rule says, its views committed and
+rebuilt, `signoff/pending` empty, and its integration and release notes
+written. CI runs lock, design, bench, mutants, coverage, the flow through
+placement with its checks, equivalence and the early sign-off for both
+designs, and the pin-load check on release 5.0's models, which it must fail.
 
 Open, and written down in the records:
 
-- `peq14` has no committed hand-off views yet, so sign-off does not compare
-  rebuilt views for it, and the integration and release notes do not cover
-  it. Its closure follows.
-- The feedback input buffers stand up to 971 um from their pins in `peq14`
-  (1,404 um in 5.0), since the placement does not hold port buffers at their
-  pins. The Liberty models lump that wire into the pin and are pessimistic
-  for setup there (0.10 ns in `peq14`, 0.29 ns in 5.0), as the integration
-  notes state.
-- Clock leaves wider than 130 um: 6 in `peq`, 17 in `peq14`, none split.
-  `make check-clocks` judges every memory row since the runs of this
-  release, and found no leaf across a row on either final layout.
-- The flow's power report counts 5.2 mW less register power than sign-off's
-  timer on the same activity (record "Flow power from the workload's own
-  activity"); the 144 MHz figure of the integration notes comes from one
-  session of sign-off's timer with the flow's activity.
+- `peq` keeps release 5.0's pins: its input buffers stand up to 1,404 um from
+  their pins, and its Liberty models lump that wire into the pin, which makes
+  them pessimistic for setup by up to 0.29 ns, as the integration notes state.
+- Clock leaves wider than 130 um: 6 in `peq`, 18 in `peq14` (widest 292 um),
+  with their registers' arrivals within 0.008 ns, none split.
+- The flow's power report counts about 5.1 mW less register power than
+  sign-off's timer on the same activity (record "Flow power from the
+  workload's own activity"); the 144 MHz figures of the integration notes
+  (42.97 mW for `peq`, 44.47 mW for `peq14`) each come from one session of
+  sign-off's timer with the flow's activity.
+- The netlist, GDS and SPEF of both designs are built by `make views` and
+  `make final` and not committed, as the specification's deliverables say.
 - 5.0's corridor and register column carry 205 and 163 global-route overflow
-  tracks; `peq14` carries 151 in all. Detailed routing leaves 0 violations
+  tracks; `peq14` carries 133 in all. Detailed routing leaves 0 violations
   in both.
 - The IR figure holds every TopMetal1 strap at an ideal supply, so it shows
   the block's own grid only. The chip's drop down to the pins adds to it, and
@@ -209,9 +221,9 @@ The project needs the installed `signoff` command, which is its sign-off, and
 the synthesis, place-and-route, simulation and equivalence tools that
 [tools/README.rst](tools/README.rst) names. Every tool command stands in
 `tools/`. Every target below works on the design that `DESIGN` names (`peq`
-by default, or `peq14`), in `build/flow` or `build/flow14`; `make base`,
-`make bench-release50` and the comparison of `make check-pins` with release
-4.0 are for `peq` only.
+by default, or `peq14`), in `build/flow` or `build/flow14`; `make
+bench-release50` and the comparison of `make check-pins` with release 4.0 are
+for `peq` only, and the port loading checks for `peq14` only.
 
 | Command | What it does |
 |---|---|
@@ -219,10 +231,12 @@ by default, or `peq14`), in `build/flow` or `build/flow14`; `make base`,
 | `make bench-release50` | the testbench, model and scan, settling and four-state benches of release 5.0, kept unchanged in `tests/release50/`, run on the 12-bit configuration after a check that they equal their 5.0 commit |
 | `make place` | synthesis, floorplan, power grid, scan and placement of the current RTL, for trials and CI |
 | `make final` | the whole flow from synthesis to the routed ECO, GDS, final timing and the layout picture |
-| `make base`, `make base-netlist` | lays the 5.0 layout out again in `build/base` and checks its final DEF against the 5.0 MD5, the start of the next metal-only change; writes that base's netlist for a change that also changes the RTL |
+| `make base`, `make base-netlist` | lays the design's released layout out again (`build/base` for `peq` 5.0, `build/base14` for `peq14` 6.0) and checks its final DEF against the released MD5, the start of the next metal-only change; writes that base's netlist for a change that also changes the RTL |
 | `make views` | LEF, Liberty at slow and fast, netlist, SPEF, SDC and the pin order |
 | `make views-commit` | copies the committed views into `views/` after a layout change |
-| `make check-views` | reads every view back as an integrator would |
+| `make check-views` | reads every view back as an integrator would: the abstract beside `peq`'s, antenna figures by port group, the netlist against the final layout, the Liberty models' clock-to-output and every input's setup and hold against flat timing |
+| `make check-pin-loads`, `make check-pin-loads-fault` | for `peq14`, holds every pin of both committed Liberty models to the specification's port loading table; the same check run on release 5.0's models, which it must fail |
+| `make report-port-cells`, `make report-port-cells-fault`, `make report-port-timing` | each port's cell on the final layout with its distance from the pin, and the report run on a copy with one cell moved into the core and a second load on an input; the worst setup and hold of each port group |
 | `make report-paths`, `make report-classes`, `make report-exceptions`, `make report-regions` | the worst paths, the worst path of each class at placement, global route and the final layout with its cells, wire and clock share, the exceptions by mode, and the cell area by region |
 | `make report-added`, `make report-wire`, `make report-power-split`, `make report-decap` | the cells that layout added by class, unit and root net, the routed wire by class and unit with the engines' joins to the memories, the workload power by group and unit, and the decoupling capacitance |
 | `make check-pins`, `make check-pins-floorplan`, `make check-pins-fault` | for `peq`, compares the abstract's size, every pin rectangle and the obstructions with release 4.0's and lists the antenna figures beside 4.0's; the same on the floorplan's abstract without the obstructions; the check run on 4.0 abstracts with two pins swapped and one pin moved by a track. For `peq14`, holds the abstract to the specification's pin table (edge, layer, order), and fails it on two swapped pins and a pin moved to another edge |
