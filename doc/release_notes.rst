@@ -17,11 +17,12 @@ under the release bars. Both runs of each release built the same final DEF.
      - Sign-off runs
    * - 6.0
      - ``peq14``: 3460de3; ``peq``: e479c8c, unchanged
-     - the commit after 3460de3 that holds these notes
+     - cc8ab20
      - ``peq14``: run 28 (``--record``), SIGNOFF PASS with 31 checks passed
-       and every project check passing, and run 29 (``--release``) of the
-       release commit; ``peq``: run 30 (``--release``) of the release
-       commit
+       and every project check passing, and run 29 (``--release``), SIGNOFF
+       PASS with 32 checks passed, every recorded figure matched and every
+       project check passing; ``peq``: run 30 (``--release``), the same
+       verdict, on release 5.0's final DEF and GDS
    * - 5.0
      - e479c8c
      - c250a04

@@ -856,6 +856,24 @@ timing (record "Release 1.1 area and power recovery"). Records of the runs are t
      - 0 markers (862 rules)
      - 521,468
      - release-6.0
+   * - Sign-off 29, peq14, clean checkout of cc8ab20, ``--release``
+     - whole sign-off and project checks, SIGNOFF PASS, 32 passed, record 19 of 19
+     - +0.383
+     - 0
+     - +0.055
+     - 0
+     - 0 markers (862 rules)
+     - 521,468
+     - release-6.0
+   * - Sign-off 30, peq, clean checkout of cc8ab20, ``--release``
+     - whole sign-off and project checks, SIGNOFF PASS, 32 passed, record 19 of 19
+     - +0.403
+     - 0
+     - +0.061
+     - 0
+     - 0 markers (862 rules)
+     - 499,987
+     - signoff
 
 In runs 12 to 16 global routing left about 500 gcell edges over its
 adjusted capacity, all with free tracks, and none over the real one. Each

@@ -174,10 +174,14 @@ Runs
   Of the project's checks after it, every one passed up to the equivalence check, whose
   netlist writer stopped on a held port net. Commit 3460de3 fixes the writer and changes no
   layout file.
-- Sign-off run 28, the same on 3460de3, is the design run of ``peq14``, and runs 29 and 30 are
-  the release runs of both designs.
-- ``make DESIGN=peq14 base`` on a clean checkout of fc1a694 rebuilt the final DEF
-  26148d4ab36f9f563356c1e63784f00f.
+- Sign-off run 28, the same on 3460de3, is the design run of ``peq14``. It passed every
+  check and every project check and rebuilt the final DEF and GDS of flow run 65.
+- Sign-off runs 29 and 30 are the release runs of both designs on the release commit cc8ab20,
+  each SIGNOFF PASS with 32 checks passed, every recorded figure matched and every project
+  check passing. Each rebuilt its final DEF and GDS byte for byte, and ``peq``'s are release
+  5.0's.
+- ``make DESIGN=peq14 base`` on clean checkouts of fc1a694 and of the design commit 3460de3
+  rebuilt the final DEF 26148d4ab36f9f563356c1e63784f00f.
 
 Not covered
 -----------

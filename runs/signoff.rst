@@ -894,3 +894,26 @@ in 39 minutes:
 ``make ci`` from a fresh clone of 3460de3 with an empty HOME printed ``ci:
 14 passed, 0 failed`` in 12.2 minutes, with run 28 beside it on the machine.
 
+Runs 29 and 30 are the release runs of release 6.0, the clean-checkout
+``make DESIGN=peq14 signoff SIGNOFF_ARGS=--release`` and ``make signoff
+SIGNOFF_ARGS=--release`` of the release commit cc8ab20, side by side on the
+machine. Both rebuilt their final DEF and GDS byte for byte (``peq14``
+26148d4a and d783188a, ``peq`` 8669934d and e67843a4, release 5.0's) and
+passed every project check, in 37 and 36 minutes:
+
+::
+
+    PASS  rebuilt      7 of 7 items passed
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS peq14: 32 passed; not applicable: frozen, levels
+    signoff: every check passed
+
+    PASS  rebuilt      7 of 7 items passed
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS peq: 32 passed; not applicable: frozen, levels
+    scan-shift-release50: pass
+    signoff: every check passed
+
+``make ci`` from a fresh clone of cc8ab20 printed ``ci: 14 passed, 0
+failed`` in 20.2 minutes, while runs 29 and 30 were using the machine.
+

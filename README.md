@@ -35,8 +35,11 @@ rebuilds the 5.0 final DEF, and the clean-checkout `make signoff
 SIGNOFF_ARGS=--record` of commit 8229fae (sign-off run 25) gave SIGNOFF PASS again with 31 checks passed and every
 project check passing, on the same final DEF. Release 6.0 changes the shared
 flow scripts only under the port loading setting, which `peq` leaves unset,
-and `make base` still rebuilds the 5.0 final DEF; the release run of `peq` in
-release 6.0 is sign-off run 30.
+and `make base` still rebuilds the 5.0 final DEF. The clean-checkout `make
+signoff SIGNOFF_ARGS=--release` of release 6.0's commit cc8ab20 (sign-off run
+30) gave SIGNOFF PASS with 32 checks passed, every recorded figure matched and
+every project check passing, on 5.0's final DEF and GDS rebuilt byte for
+byte.
 Release 4.0 is design commit 9baa3e6 with release commit 23c82ee (final DEF
 777453f8bc70278e4f668c10af468067); release 3.0 is design commit a5e0b95 with
 release commit f72b55e (final DEF 1e838eb6602d5a73bde1897a8078660f); release
@@ -60,7 +63,11 @@ loading of peq14"). The layout has 33,671 placed cells, 728 of them spares
 (none used), and 521,467 um2 of standard cells. Its design files are those
 of commit 3460de3, whose clean-checkout `make DESIGN=peq14 signoff
 SIGNOFF_ARGS=--record` (sign-off run 28) gave SIGNOFF PASS with 31 checks
-passed and every project check passing. Its final DEF has the MD5
+passed and every project check passing. The release commit is cc8ab20, whose
+clean-checkout `make DESIGN=peq14 signoff SIGNOFF_ARGS=--release` (sign-off
+run 29) gave SIGNOFF PASS with 32 checks passed, every recorded figure matched
+and every project check passing, with the final DEF and GDS rebuilt byte for
+byte. Its final DEF has the MD5
 26148d4ab36f9f563356c1e63784f00f, which `make DESIGN=peq14 base` rebuilds
 for the next metal-only change. Its views are committed as
 `views/peq14_top*`, and the [integration notes](doc/integration.rst),
