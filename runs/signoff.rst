@@ -915,5 +915,7 @@ passed every project check, in 37 and 36 minutes:
     signoff: every check passed
 
 ``make ci`` from a fresh clone of cc8ab20 printed ``ci: 14 passed, 0
-failed`` in 20.2 minutes, while runs 29 and 30 were using the machine.
+failed`` in 20.2 minutes while runs 29 and 30 were using the machine, and in
+10.5 minutes on its own. On daed85c, which adds only the records of runs 29
+and 30, it printed the same in 12.9 minutes.
 
