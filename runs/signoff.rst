@@ -871,7 +871,6 @@ to the equivalence check, whose netlist writer stopped on a held port net:
 ::
 
     [ERROR ODB-0374] Attempt to destroy bterm on dont_touch net scan_out[0]
-    eqcheck: FAIL, no netlist
 
 Commit 3460de3 releases the hold in the writer's copy and changes no layout
 file. Run 28 is the same on 3460de3, the design commit of ``peq14`` 6.0. It
