@@ -43,6 +43,11 @@ PICTURE := openroad -exit
 export PEQ_BUILD := $(BUILD)
 export PEQ_FLOW := $(FLOW)
 export PEQ_PORT_LOADING := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["flow"].get("port_loading", "none"))' $(DESIGN_JSON))
+export PEQ_PORT_CELLS := $(shell python3 -c 'import json, sys; print(" ".join(f"{k} {v}" for k, v in json.load(open(sys.argv[1]))["flow"].get("port_cells", {}).items()))' $(DESIGN_JSON))
+export PEQ_SPARE_AIM := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["flow"].get("spare_aim_um", ""))' $(DESIGN_JSON))
+export PEQ_CLOCK_TRUNK_WIDTH := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["flow"].get("clock_trunk_width_um", ""))' $(DESIGN_JSON))
+export PEQ_ADVANCE_TRIM := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["flow"].get("memory_advance_trim", ""))' $(DESIGN_JSON))
+export PEQ_PORT_COLUMN := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["flow"].get("port_column_um", ""))' $(DESIGN_JSON))
 
 # Take a design's own stage script where it has one, and the shared one of flow/peq otherwise
 stage_script = $(firstword $(wildcard $(FLOW)/$(1).tcl) flow/peq/$(1).tcl)

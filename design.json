@@ -87,7 +87,24 @@
     "config": "flow/peq/setup.tcl",
     "sdc": [
       "constraints/peq_func.sdc"
-    ]
+    ],
+    "port_loading": "cells_at_pins",
+    "port_cells": {
+      "input": "sg13g2_buf_2",
+      "output": "sg13g2_buf_2",
+      "clock": "sg13g2_buf_16",
+      "tx_in_data": "sg13g2_buf_4",
+      "tx_in_valid": "sg13g2_buf_4",
+      "fb_in_data": "sg13g2_buf_4",
+      "scan_in": "sg13g2_buf_4",
+      "rp_in_data": "sg13g2_buf_1",
+      "rp_in_valid": "sg13g2_buf_1",
+      "rp_out_data": "sg13g2_buf_1",
+      "rp_out_valid": "sg13g2_buf_1"
+    },
+    "port_column_um": 12.0,
+    "spare_aim_um": 87.0,
+    "memory_advance_trim": "both"
   },
   "goal": {
     "figure": null,

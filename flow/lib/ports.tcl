@@ -179,6 +179,87 @@ proc port_reserve_root {port cell reach} {
     puts [format "Ports: site of the %s root kept at %.1f um from its pin" $port [expr {double($cost) / [$block getDbUnitsPerMicron]}]]
 }
 
+# Give the cell of a port's group where the design names one, else a default
+# A port's own name is looked up first, then its bus.
+proc port_group_cell {port default} {
+    if {![info exists ::port_group_cell]} {
+        return $default
+    }
+    regsub {\[[0-9]+\]$} $port {} group
+    foreach name [list $port $group] {
+        if {[dict exists $::port_group_cell $name]} {
+            return [dict get $::port_group_cell $name]
+        }
+    }
+    return $default
+}
+
+# Open a column along the core's west edge in the placement blockages that start there
+# The column is kept for the pin cells: once they stand, port_close_column blocks its free
+# sites again, so that no other cell takes them and the passage keeps its tracks.
+proc port_open_column {width} {
+    global port_column_boxes
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set x1 [expr {[$core xMin] + round($width * [$block getDbUnitsPerMicron])}]
+    set port_column_boxes {}
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {[$box xMin] != [$core xMin] || [$box xMax] <= $x1} {
+            continue
+        }
+        set rest [list $x1 [$box yMin] [$box xMax] [$box yMax]]
+        lappend port_column_boxes [list [$box xMin] [$box yMin] $x1 [$box yMax]]
+        odb::dbBlockage_destroy $blockage
+        odb::dbBlockage_create $block {*}$rest
+    }
+    if {[llength $port_column_boxes] == 0} {
+        error "ports: no placement blockage starts at the core's west edge"
+    }
+    foreach box $port_column_boxes {
+        lassign $box x0 y0 x1 y1
+        set units [$block getDbUnitsPerMicron]
+        puts [format "Ports: column x %.2f to %.2f um, y %.2f to %.2f um opened for the pin cells" \
+            [expr {double($x0) / $units}] [expr {double($x1) / $units}] [expr {double($y0) / $units}] [expr {double($y1) / $units}]]
+    }
+}
+
+# Block the sites of the opened column that no pin cell took
+proc port_close_column {} {
+    global port_column_boxes port_rows port_taken
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set cells 0
+    set blocked 0.0
+    foreach column $port_column_boxes {
+        lassign $column cx0 cy0 cx1 cy1
+        foreach row $port_rows {
+            set box [$row getBBox]
+            if {[$box yMax] <= $cy0 || [$box yMin] >= $cy1 || [$box xMin] >= $cx1 || [$box xMax] <= $cx0} {
+                continue
+            }
+            set y0 [expr {max([$box yMin], $cy0)}]
+            set y1 [expr {min([$box yMax], $cy1)}]
+            set key [$row getName],[$box yMin],[$box xMin]
+            set spans [lsort -integer -index 0 [lmap span $port_taken($key) {
+                lassign $span x0 x1
+                expr {$x0 < $cx1 && $x1 > $cx0 ? [list [expr {max($x0, $cx0)}] [expr {min($x1, $cx1)}]] : [continue]}
+            }]]
+            set x [expr {max($cx0, [$box xMin])}]
+            foreach span [concat $spans [list [list $cx1 $cx1]]] {
+                lassign $span x0 x1
+                if {$x0 > $x} {
+                    odb::dbBlockage_create $block $x $y0 $x0 $y1
+                    set blocked [expr {$blocked + double($x0 - $x) * ($y1 - $y0) / $units / $units}]
+                }
+                set x [expr {max($x, $x1)}]
+            }
+            incr cells [llength $spans]
+        }
+    }
+    puts [format "Ports: column closed again around %d taken places, %.1f um2 of free sites blocked" $cells $blocked]
+}
+
 # Hold a pin cell and the net between it and the pin against every later change
 proc port_hold {inst net} {
     $inst setDoNotTouch 1
@@ -227,6 +308,7 @@ proc place_port_cells {input_cell output_cell clock_cell reach clock_ports} {
             }
             set cell $output_cell
         }
+        set cell [port_group_cell $port $cell]
         $inst swapMaster [$db findMaster $cell]
         lappend report [list $port [$inst getName] $cell [port_place_cell $inst $bterm $reach]]
         port_hold $inst $net

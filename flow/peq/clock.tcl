@@ -41,6 +41,34 @@ if {$port_loading eq "cells_at_pins"} {
         place_clock_root $port $port_clock_cell $port_reach
     }
     detailed_placement
+
+    # Widen the trunk
+    # The root at the pin drives the whole way to the tree's first buffers and the memory
+    # branch, about 1,700 um of wire, whose resistance a wider wire lowers. The rule keeps the
+    # doubled spacing that the tree builder gives its root net. On peq (flow run 69) a trunk
+    # 0.4 um wide took 0.008 ns off the mean insertion at sign-off's corners but added 0.025 ns
+    # of skew and 1,263 um2 of hold cells, so peq leaves the width unset.
+    if {$clock_trunk_width > 0} {
+        set trunk [clock_port_net clk]
+        set tree_rule [$trunk getNonDefaultRule]
+        set widths {}
+        set spacings {}
+        foreach layer {Metal2 Metal3 Metal4 Metal5} {
+            set spacing [expr {2 * [[[ord::get_db_tech] findLayer $layer] getSpacing] / double($units)}]
+            if {$tree_rule ne "NULL"} {
+                foreach layer_rule [$tree_rule getLayerRules] {
+                    if {[[$layer_rule getLayer] getName] eq $layer} {
+                        set spacing [expr {[$layer_rule getSpacing] / double($units)}]
+                    }
+                }
+            }
+            lappend widths $layer $clock_trunk_width
+            lappend spacings $layer $spacing
+        }
+        create_ndr -name clock_trunk -width $widths -spacing $spacings
+        assign_ndr -ndr clock_trunk -net [$trunk getName]
+        puts [format "Clock: trunk %s routes %.2f um wide on Metal2 to Metal5, spacing %s" [$trunk getName] $clock_trunk_width $spacings]
+    }
 }
 
 # Tell the side of the lower memory row that a cell stands on
@@ -345,6 +373,47 @@ if {[llength $best_trim]} {
 }
 detailed_placement
 estimate_parasitics -placement
+
+# Trim an advance that falls short by stronger branch buffers
+# The tree's own delay moves with the placement, so the advance can also come out below the
+# aim, where no delay cell helps. A stronger port or leaf buffer of the branch brings the
+# memory clock earlier, and the change that brings the advance nearest the aim is kept.
+set advance [expr {[mean_arrival $register_pins] - [mean_arrival [get_pins $pin_names]]}]
+if {$memory_advance_trim eq "both" && $advance < $advance_aim - 0.025} {
+    set best_advance $advance
+    set best_trim {}
+    foreach trim [list [list [lindex $memory_buffers 1] sg13g2_buf_16] [list [lrange $memory_buffers 2 5] sg13g2_buf_16] \
+        [list [lrange $memory_buffers 1 5] sg13g2_buf_16]] {
+        lassign $trim instances cell
+        set masters {}
+        foreach inst $instances {
+            set inst [[ord::get_db_block] findInst [$inst getName]]
+            lappend masters [[$inst getMaster] getName]
+            $inst swapMaster [[ord::get_db] findMaster $cell]
+        }
+        detailed_placement
+        estimate_parasitics -placement
+        set trial [expr {[mean_arrival $register_pins] - [mean_arrival [get_pins $pin_names]]}]
+        puts [format "Clock: %s and %d more as %s give an advance of %.3f ns" [[lindex $instances 0] getName] \
+            [expr {[llength $instances] - 1}] $cell $trial]
+        foreach inst $instances master $masters {
+            [[ord::get_db_block] findInst [$inst getName]] swapMaster [[ord::get_db] findMaster $master]
+        }
+        if {abs($trial - $advance_aim) < abs($best_advance - $advance_aim)} {
+            set best_advance $trial
+            set best_trim $trim
+        }
+    }
+    if {[llength $best_trim]} {
+        lassign $best_trim instances cell
+        foreach inst $instances {
+            [[ord::get_db_block] findInst [$inst getName]] swapMaster [[ord::get_db] findMaster $cell]
+        }
+        puts "Clock: [[lindex $instances 0] getName] and [expr {[llength $instances] - 1}] more raised to $cell"
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
 
 set advance [expr {[mean_arrival $register_pins] - [mean_arrival [get_pins $pin_names]]}]
 puts [format "Clock: memory advance %.3f ns at the slow corner with [expr {[llength $memory_buffers] - 6}] delay cells, aim %.2f ns" $advance $advance_aim]

@@ -30,7 +30,13 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 # placed, and the clock ports get theirs in the clock stage.
 if {$port_loading eq "cells_at_pins"} {
     source flow/lib/ports.tcl
+    if {$port_column > 0} {
+        port_open_column $port_column
+    }
     set port_report [place_port_cells $port_input_cell $port_output_cell $port_clock_cell $port_reach {clk pclk}]
+    if {$port_column > 0} {
+        port_close_column
+    }
     set listing [open $build/reports/port_cells.tsv w]
     puts $listing "port\tcell\tmaster\tdistance_um"
     foreach entry $port_report {

@@ -102,6 +102,14 @@ set spare_logic {
 set spare_second_flop 100
 set spare_reach 95.0
 set spare_aim 90.0
+# The design description may give a nearer aim ("spare_aim_um") where legalization moves the
+# groups and registers of its layout further than the 5 um that 90 um leaves.
+if {[info exists ::env(PEQ_SPARE_AIM)] && $::env(PEQ_SPARE_AIM) ne ""} {
+    set spare_aim $::env(PEQ_SPARE_AIM)
+    if {![string is double -strict $spare_aim] || $spare_aim <= 0 || $spare_aim > $spare_reach} {
+        error "setup: the spare aim $spare_aim is not a distance within the reach of $spare_reach um"
+    }
+}
 set spare_pitches {200 190 180 170 160 150 140}
 set spare_clearance 15.0
 set spare_tie_loads 8
@@ -117,4 +125,58 @@ if {[info exists ::env(PEQ_PORT_LOADING)] && $::env(PEQ_PORT_LOADING) ne ""} {
 }
 if {$port_loading ni {none cells_at_pins}} {
     error "setup: port loading $port_loading is not none or cells_at_pins"
+}
+
+# Cells at the pins by port group
+# The design description may give, under its flow settings, the cell at the pin of each port
+# group ("port_cells": a port or bus name, or "input", "output" or "clock" for every other port
+# of that kind) and the width of a column along the core's west edge that is opened in the west
+# passage for the pin cells alone ("port_column_um"). Without them a design sets its own
+# cells, and the passage stays closed, as in release 6.0 of peq14.
+set port_group_cell {}
+if {[info exists ::env(PEQ_PORT_CELLS)] && $::env(PEQ_PORT_CELLS) ne ""} {
+    set port_group_cell $::env(PEQ_PORT_CELLS)
+    if {[llength $port_group_cell] % 2} {
+        error "setup: port cells '$port_group_cell' are not pairs of a port group and a cell"
+    }
+    foreach {port_group_name port_group_master} $port_group_cell {
+        if {![string match sg13g2_buf_* $port_group_master]} {
+            error "setup: the cell $port_group_master of $port_group_name is not a buffer"
+        }
+    }
+    foreach {port_kind port_setting} {input port_input_cell output port_output_cell clock port_clock_cell} {
+        if {![dict exists $port_group_cell $port_kind]} {
+            error "setup: the port cells give no cell for every other $port_kind"
+        }
+        set $port_setting [dict get $port_group_cell $port_kind]
+    }
+    set port_reach 20.0
+}
+set port_column 0.0
+if {[info exists ::env(PEQ_PORT_COLUMN)] && $::env(PEQ_PORT_COLUMN) ne ""} {
+    set port_column $::env(PEQ_PORT_COLUMN)
+    if {![string is double -strict $port_column] || $port_column < 0} {
+        error "setup: the port column $port_column is not a width in um"
+    }
+}
+
+# Clock trunk and memory advance
+# The design description may give the width of the wire from the clk root at its pin to the
+# tree ("clock_trunk_width_um"), which then routes at that width with the tree's own doubled
+# spacing, and may let the clock stage trim the memory advance up as well as down
+# ("memory_advance_trim": "both"). Unset, the trunk takes the tree's rule and the advance is
+# only trimmed down, as in release 6.0 of peq14.
+set clock_trunk_width 0.0
+if {[info exists ::env(PEQ_CLOCK_TRUNK_WIDTH)] && $::env(PEQ_CLOCK_TRUNK_WIDTH) ne ""} {
+    set clock_trunk_width $::env(PEQ_CLOCK_TRUNK_WIDTH)
+    if {![string is double -strict $clock_trunk_width] || $clock_trunk_width < 0} {
+        error "setup: the clock trunk width $clock_trunk_width is not a width in um"
+    }
+}
+set memory_advance_trim down
+if {[info exists ::env(PEQ_ADVANCE_TRIM)] && $::env(PEQ_ADVANCE_TRIM) ne ""} {
+    set memory_advance_trim $::env(PEQ_ADVANCE_TRIM)
+}
+if {$memory_advance_trim ni {down both}} {
+    error "setup: the memory advance trim $memory_advance_trim is not down or both"
 }
