@@ -319,13 +319,36 @@ views-commit: $(COMMITTED_VIEWS)
 	@echo "views-commit: copied $(words $^) views to views/"
 
 # Read the hand-off views back as the integrator will
-# The abstract is listed beside release 5.0's committed one, which the chip already places.
-check-views: $(VIEW_FILES) $(BUILD)/6_final.gds views/peq_top.lef
+# The abstract is listed beside release 5.0's, which the chip already places, read from release
+# 5.0's commit c250a04. peq's must equal it but for the antenna figures.
+RELEASED_ABSTRACT := $(BUILD)/release50/peq_top.lef
+
+$(RELEASED_ABSTRACT): FORCE
+	@mkdir -p $(@D)
+	@git show c250a04:views/peq_top.lef > $@.new || { echo "check-views: FAIL, cannot read release 5.0's abstract"; exit 1; }
+	@mv $@.new $@
+
+check-views: $(VIEW_FILES) $(BUILD)/6_final.gds $(RELEASED_ABSTRACT)
 	@mkdir -p $(LOGS)
 	@status=0; \
-	env CHECK_THREADS=$(CHECKS_THREADS) $(RUN_LAYOUT) scripts/check_views.tcl > $(LOGS)/check_views.log 2>&1 || status=$$?; \
+	env CHECK_THREADS=$(CHECKS_THREADS) RELEASED_LEF=$(RELEASED_ABSTRACT) $(RUN_LAYOUT) scripts/check_views.tcl > $(LOGS)/check_views.log 2>&1 || status=$$?; \
 	grep -h '^check_views:' $(LOGS)/check_views.log; \
 	if [ $$status -ne 0 ]; then echo "check-views: FAIL, see $(LOGS)/check_views.log"; exit 1; fi
+
+# Run the read-back of peq's views against a copy of release 5.0's abstract with one pin moved
+# by one track, on which the comparison of the abstracts must fail
+.PHONY: check-views-fault
+
+check-views-fault: $(VIEW_FILES) $(BUILD)/6_final.gds $(RELEASED_ABSTRACT)
+	@mkdir -p $(LOGS) $(BUILD)/bad
+	@python3 tests/faults/pin_moved.py $(RELEASED_ABSTRACT) $(BUILD)/bad/peq_top_release50_moved.lef '$(MOVED_PIN)'
+	@status=0; \
+	env CHECK_THREADS=$(CHECKS_THREADS) RELEASED_LEF=$(BUILD)/bad/peq_top_release50_moved.lef $(RUN_LAYOUT) scripts/check_views.tcl \
+	  > $(LOGS)/check_views_bad.log 2>&1 || status=$$?; \
+	grep -h '^check_views: FAIL' $(LOGS)/check_views_bad.log; \
+	if [ $$status -eq 0 ] || ! grep -q '^check_views: FAIL abstract: .* differs from' $(LOGS)/check_views_bad.log; then \
+	  echo "check-views-fault: FAIL, the read-back did not find the moved pin of $(MOVED_PIN)"; exit 1; fi; \
+	echo "check-views-fault: pass, the read-back failed on $(MOVED_PIN) moved in release 5.0's abstract"
 
 ifeq ($(DESIGN),peq14)
 
@@ -373,18 +396,19 @@ check-pins-fault: $(FLOORPLAN_LEF)
 
 else
 
-# Compare the pins with those of release 4.0
-# Release 5.0 must replace release 4.0 in the chip unchanged, so the abstract keeps the size,
-# every pin's rectangles and the obstructions of 4.0 exactly. The antenna figures come from
-# the rebuilt port buffers and wires, so they are listed beside those of 4.0 and not judged.
-# Commit 9baa3e6 is release 4.0.
-RELEASED_LEF := 9baa3e6:views/peq_top.lef
+# Compare the pins with those of release 5.0
+# Release 7.0 must replace release 5.0 in the chip unchanged, as 5.0 replaced 4.0, so the
+# abstract keeps the size, every pin's rectangles and the obstructions of 5.0 exactly. The
+# antenna figures come from the pin cells and wires, so they are listed beside those of 5.0
+# and not judged. Commit c250a04 is release 5.0, whose abstract equals release 4.0's (commit
+# 9baa3e6) but for the antenna figures.
+RELEASED_LEF := c250a04:views/peq_top.lef
 
 check-pins: $(VIEWS)/$(TOP).lef
 	@mkdir -p $(BUILD)/reports
 	python3 scripts/check_pins.py $< $(RELEASED_LEF) --antenna-report $(BUILD)/reports/antenna_pins.tsv
 
-# Compare the pins of the floorplan with those of release 4.0
+# Compare the pins of the floorplan with those of release 5.0
 # The obstructions are final only after routing, so they are left out here, and the floorplan
 # has no antenna figures yet.
 FLOORPLAN_LEF := $(BUILD)/abstract/2_2_power.lef
@@ -395,7 +419,7 @@ check-pins-floorplan: $(BUILD)/2_2_power.odb
 	python3 scripts/check_pins.py $(FLOORPLAN_LEF) $(RELEASED_LEF) --no-obs \
 	  --antenna-report $(BUILD)/reports/antenna_pins_2_2_power.tsv
 
-# Run the pin check on copies of the 4.0 abstract with two pins swapped and with one pin moved
+# Run the pin check on copies of the 5.0 abstract with two pins swapped and with one pin moved
 # The copies are made from the released abstract, so the faults need no layout.
 MOVED_PIN := rp_out_data[7]
 
@@ -592,6 +616,7 @@ signoff: synth final views
 	$(MAKE) --no-print-directory checks CHECK_STAGE=6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-clocks || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
+	$(if $(filter peq,$(DESIGN)),$(MAKE) --no-print-directory check-views-fault || status=1;) \
 	$(MAKE) --no-print-directory check-pins || status=1; \
 	$(MAKE) --no-print-directory report-spares || status=1; \
 	for target in $(PORT_CHECKS); do $(MAKE) --no-print-directory $$target || status=1; done; \
@@ -611,7 +636,7 @@ FORCE:
 CI_OUT := build/ci/$(DESIGN)
 CI_STEPS := peq:ci-bench peq14:ci-bench peq:bench-release50 peq:bench-settle peq14:bench-settle \
 	peq:bench-settle-fault peq:ci-flow peq14:ci-flow peq:equivalence peq14:equivalence peq:equivalence-release50 \
-	peq:ci-early peq14:ci-early peq14:check-pin-loads-fault
+	peq:ci-early peq14:ci-early peq:check-pin-loads-fault peq14:check-pin-loads-fault
 
 .PHONY: ci ci-bench ci-early
 

@@ -1986,14 +1986,41 @@ pass with 437 signal pins (99 west, 97 south, 41 east and 200 north).
 Port loading
 ~~~~~~~~~~~~
 
-Every signal input of ``peq14`` drives exactly one cell, and that cell stands
-at the pin. Every signal output is driven by one cell at its pin that drives
-nothing else. Each clock port drives one buffer at its pin, which drives the
-root of its tree and, for ``clk``, the memory branch. A pin's load is then a
-cell's input and a short wire, which the chip team can size its drivers
-against, and no later layout of the block can move it. The input cells drive
-the wires into the engines, up to about 1,000 um, and are the strongest
-buffers whose input keeps the pin within its limit.
+This rule holds for ``peq14`` from release 6.0 and for ``peq`` from release
+7.0. Every signal input drives exactly one cell, and that cell stands at the
+pin. Every signal output is driven by one cell at its pin that drives nothing
+else. Each clock port drives one buffer at its pin, which drives the root of
+its tree and, for ``clk``, the memory branch. A pin's load is then a cell's
+input and a short wire, which the chip team can size its drivers against, and
+no later layout of the block can move it.
+
+The capacitance is the pin's in both Liberty models, the cell's input and the
+wire from the pin to it: at most 0.010 pF on a signal pin and 0.025 pF on a
+clock pin. The unread inputs ``paddr[1:0]`` and ``pwdata[31:24]`` drive no
+cell, and their pins carry only their own shapes. A cell at the pin stands on
+the free site nearest it, at most 35 um from the middle of the pin to the
+middle of the cell in x and y together, and the cell and the net between it
+and the pin are held against every later change of the layout. The clock pins
+carry the larger input of ``sg13g2_buf_16`` (15.9 fF at the slow corner),
+because each drives a whole tree. The cell of each pin is given by a table for
+each design below, a port's own row before its bus's, and its bus's before its
+direction's.
+
+``make check-pin-loads`` reads the design's table and every pin of both
+committed Liberty models, and fails unless every pin is within its row's
+limit. ``make report-port-cells`` finds the cell of every port on the final
+layout and fails on a cell that is not the table's, stands over 35 um from its
+pin, or shares its pin net. Both run in each design's ``make signoff``.
+``make check-pin-loads-fault`` runs the load check on release 5.0's models of
+``peq``, read from release 5.0's commit, on which it must fail.
+
+Port cells of peq14
+^^^^^^^^^^^^^^^^^^^
+
+The input cells drive the wires into the engines, up to about 1,000 um, and
+are the strongest buffers whose input keeps the pin within its limit
+(``sg13g2_buf_4``, 3.5 fF; ``sg13g2_buf_8`` takes 8.0 fF). One size serves
+every pin.
 
 .. list-table::
    :header-rows: 1
@@ -2014,18 +2041,48 @@ buffers whose input keeps the pin within its limit.
      - ``sg13g2_buf_16``
      - 0.025
 
-The capacitance is the pin's in both Liberty models, the cell's input and the
-wire from the pin to it. The unread inputs ``paddr[1:0]`` and
-``pwdata[31:24]`` drive no cell, and their pins carry only their own shapes.
-A cell at the pin stands on the free site nearest it, at most 35 um from the
-middle of the pin to the middle of the cell in x and y together, and the cell
-and the net between it and the pin are held against every later change of
-the layout. The clock pins carry the larger input of ``sg13g2_buf_16``
-(15.9 fF at the slow corner), because each drives a whole tree.
+Port cells of peq
+^^^^^^^^^^^^^^^^^
 
-``make DESIGN=peq14 check-pin-loads`` reads this table and every pin of both
-committed Liberty models of ``peq14``, and fails unless every pin is within
-its row's limit. It runs in ``make signoff`` of ``peq14``, and ``make
-check-pin-loads-fault`` runs it on release 5.0's models, on which it must
-fail. ``peq`` keeps release 5.0's pins and their loads (see the integration
-notes, Port timing).
+``peq`` has 5,013 um2 left under its cell-area goal, so each group's cell is
+chosen from the wire that it drives and the group's budget. The inputs that
+drive wires of up to about 1,000 um into the engines take the strongest buffer
+within the limit. The return-path pins take the smallest buffer: their stage
+registers stay in their fenced strips at the corridor's ends, 97 to a stage in
+about 17 rows, so most stand beyond 35 um of their pins, and every stage-2
+register also drives a scan input, so no register can be a pin's cell. The
+other pins, APB, scan outputs, test ports, resets and the transmit outputs,
+take ``sg13g2_buf_2``, which drives the outputs' 0.020 pF of the constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Cell at the pin
+     - Capacitance at most (pF)
+   * - ``tx_in_data``, ``tx_in_valid``, ``fb_in_data``, ``scan_in``
+     - ``sg13g2_buf_4``
+     - 0.010
+   * - ``rp_in_data``, ``rp_in_valid``, ``rp_out_data``, ``rp_out_valid``
+     - ``sg13g2_buf_1``
+     - 0.010
+   * - every other signal input
+     - ``sg13g2_buf_2``
+     - 0.010
+   * - every other signal output
+     - ``sg13g2_buf_2``
+     - 0.010
+   * - ``clk``
+     - ``sg13g2_buf_16``
+     - 0.025
+   * - ``pclk``
+     - ``sg13g2_buf_16``
+     - 0.025
+
+The transmit inputs, ``rst_n`` and ``clk`` stand on the west edge beside the
+lower memory row, where the west passage carries a placement blockage and no
+site lies within reach of the pins. A column 12 um wide along the core's west
+edge is opened in that blockage for the pin cells and the ``clk`` root alone,
+and its free sites are blocked again once they stand, so the passage keeps its
+tracks for the wires that pass. The abstract is unchanged, since its
+obstructions cover the whole block on every layer.

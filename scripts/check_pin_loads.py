@@ -10,8 +10,10 @@ import sys
 
 HEADING_MARKS = "=-~^\"'`#*+:._"
 TABLE_COLUMNS = 3
-EVERY_ROWS = {"every signal input": "input", "every signal output": "output"}
+EVERY_ROWS = {"every signal input": "input", "every signal output": "output",
+              "every other signal input": "input", "every other signal output": "output"}
 NAMED_ROW = re.compile(r"``([A-Za-z_]\w*(?:\[\d+\])?)``")
+NAME_LIST = re.compile(r"``[A-Za-z_]\w*(?:\[\d+\])?``(?:,\s*``[A-Za-z_]\w*(?:\[\d+\])?``)*")
 CELL_NAME = re.compile(r"``([A-Za-z_]\w*)``")
 LOAD_UNITS = {"ff": decimal.Decimal("0.001"), "pf": decimal.Decimal(1)}
 CAPACITANCE_KEYS = ("capacitance", "rise_capacitance", "fall_capacitance")
@@ -117,18 +119,16 @@ def read_table(path, title):
         if not value.is_finite() or value <= 0:
             unread(path, number, f"the limit {limit} is not a positive number")
         entry = (cell_match.group(1), value, limit)
-        name_match = NAMED_ROW.fullmatch(pins)
         if pins in EVERY_ROWS:
-            target = every
-            key = EVERY_ROWS[pins]
-        elif name_match:
-            target = named
-            key = name_match.group(1)
+            targets = [(every, EVERY_ROWS[pins])]
+        elif NAME_LIST.fullmatch(pins):
+            targets = [(named, name) for name in NAMED_ROW.findall(pins)]
         else:
             unread(path, number, f"cannot read the pins '{pins}'")
-        if key in target:
-            unread(path, number, f"the row for {pins} is given twice")
-        target[key] = entry
+        for target, key in targets:
+            if key in target:
+                unread(path, number, f"the row for {key} is given twice")
+            target[key] = entry
     return every, named
 
 

@@ -11,7 +11,11 @@ if {[info exists ::env(PEQ_BUILD)]} {
     set build $::env(PEQ_BUILD)
 }
 set views $build/views
+# Release 5.0's abstract of peq, read from its commit by make, or the committed one
 set released_lef views/peq_top.lef
+if {[info exists ::env(RELEASED_LEF)] && $::env(RELEASED_LEF) ne ""} {
+    set released_lef $::env(RELEASED_LEF)
+}
 set check_threads 3
 if {[info exists ::env(CHECK_THREADS)]} {
     set check_threads $::env(CHECK_THREADS)
@@ -574,6 +578,41 @@ foreach {lef macro} [list $views/$design.lef $design $released_lef peq_top] {
         [join $supplies {, }] [expr {[llength $obstructions] ? [join $obstructions {, }] : "no layer"}]]
 }
 
+# Hold peq's abstract to release 5.0's
+# A later layout of peq is a drop-in for 5.0, so its abstract must equal 5.0's line for line
+# but for the antenna figures, which come from the pin cells and wires, and the first line
+# that names the generator.
+proc abstract_lines {path} {
+    set file [open $path]
+    set lines {}
+    foreach line [split [read $file] \n] {
+        set line [string trimright $line]
+        if {[string match "#*" [string trim $line]] || [string match ANTENNA* [string trim $line]]} {
+            continue
+        }
+        lappend lines $line
+    }
+    close $file
+    return $lines
+}
+if {$design eq "peq_top"} {
+    set built [abstract_lines $views/$design.lef]
+    set released [abstract_lines $released_lef]
+    set differences {}
+    foreach line $built other $released {
+        if {$line ne $other} {
+            lappend differences [list $line $other]
+        }
+    }
+    if {[llength $differences]} {
+        set first [lindex $differences 0]
+        fail [format "abstract: %s differs from %s in %s but for the antenna figures, first '%s' against '%s'" \
+            $views/$design.lef $released_lef [counted [llength $differences] line] [lindex $first 0] [lindex $first 1]]
+    } else {
+        say "abstract: $views/$design.lef equals $released_lef in all [llength $built] lines but the antenna figures"
+    }
+}
+
 # Read the netlist, the parasitics and the constraints at each corner
 set netlist_instances {}
 set unconnected {}
@@ -599,39 +638,57 @@ foreach corner {slow fast} {
     }
 }
 
-# Read the antenna figures of each signal pin from the abstract
+# Read the antenna figures of each signal pin from an abstract
 # A pin that reaches no cell inside the block has neither a gate nor a diffusion area, and the
 # netlist tells such pins apart.
-set file [open $views/$design.lef]
-set lines [split [read $file] \n]
-close $file
-set antenna {}
-set pin ""
-foreach line $lines {
-    set line [string trim $line]
-    if {[regexp {^PIN (\S+)$} $line -> name]} {
-        set pin $name
-        dict set antenna $pin {use SIGNAL gate 0 diffusion 0 ratio {}}
-    } elseif {$pin ne "" && $line eq "END $pin"} {
-        set pin ""
-    } elseif {$pin ne "" && [regexp {^USE (\S+) ;$} $line -> use]} {
-        dict set antenna $pin use $use
-    } elseif {$pin ne "" && [string match ANTENNA* $line]} {
-        if {[regexp {^ANTENNAGATEAREA ([0-9.eE+-]+) (LAYER \S+ )?;$} $line]} {
-            dict set antenna $pin gate 1
-        } elseif {[regexp {^ANTENNADIFFAREA ([0-9.eE+-]+) (LAYER \S+ )?;$} $line]} {
-            dict set antenna $pin diffusion 1
-        } elseif {[regexp {^ANTENNAMAXAREACAR ([0-9.eE+-]+) (LAYER \S+ )?;$} $line -> ratio]} {
-            set largest [dict get $antenna $pin ratio]
-            if {$largest eq "" || $ratio > $largest} {
-                dict set antenna $pin ratio $ratio
+proc read_antenna {path} {
+    set file [open $path]
+    set lines [split [read $file] \n]
+    close $file
+    set antenna {}
+    set pin ""
+    foreach line $lines {
+        set line [string trim $line]
+        if {[regexp {^PIN (\S+)$} $line -> name]} {
+            set pin $name
+            dict set antenna $pin {use SIGNAL gate 0 diffusion 0 ratio {}}
+        } elseif {$pin ne "" && $line eq "END $pin"} {
+            set pin ""
+        } elseif {$pin ne "" && [regexp {^USE (\S+) ;$} $line -> use]} {
+            dict set antenna $pin use $use
+        } elseif {$pin ne "" && [string match ANTENNA* $line]} {
+            if {[regexp {^ANTENNAGATEAREA ([0-9.eE+-]+) (LAYER \S+ )?;$} $line]} {
+                dict set antenna $pin gate 1
+            } elseif {[regexp {^ANTENNADIFFAREA ([0-9.eE+-]+) (LAYER \S+ )?;$} $line]} {
+                dict set antenna $pin diffusion 1
+            } elseif {[regexp {^ANTENNAMAXAREACAR ([0-9.eE+-]+) (LAYER \S+ )?;$} $line -> ratio]} {
+                set largest [dict get $antenna $pin ratio]
+                if {$largest eq "" || $ratio > $largest} {
+                    dict set antenna $pin ratio $ratio
+                }
+            } elseif {![regexp {^ANTENNA(PARTIALMETALAREA|PARTIALMETALSIDEAREA|PARTIALCUTAREA|MAXSIDEAREACAR|MAXCUTCAR) ([0-9.eE+-]+) (LAYER \S+ )?;$|^ANTENNAMODEL \S+ ;$} $line]} {
+                fail "LEF antenna: line not read in pin $pin of $path: $line"
             }
-        } elseif {![regexp {^ANTENNA(PARTIALMETALAREA|PARTIALMETALSIDEAREA|PARTIALCUTAREA|MAXSIDEAREACAR|MAXCUTCAR) ([0-9.eE+-]+) (LAYER \S+ )?;$|^ANTENNAMODEL \S+ ;$} $line]} {
-            fail "LEF antenna: line not read in pin $pin: $line"
         }
     }
+    dict filter $antenna script {name figures} {expr {[dict get $figures use] ni {POWER GROUND}}}
 }
-set signal_antenna [dict filter $antenna script {name figures} {expr {[dict get $figures use] ni {POWER GROUND}}}]
+
+# List the largest antenna ratio of each port group of release 5.0's abstract, where this is peq
+if {$design eq "peq_top"} {
+    set released_groups {}
+    dict for {name figures} [read_antenna $released_lef] {
+        set ratio [dict get $figures ratio]
+        set group [port_group $name]
+        if {$ratio ne "" && (![dict exists $released_groups $group] || $ratio > [lindex [dict get $released_groups $group] 0])} {
+            dict set released_groups $group [list $ratio $name]
+        }
+    }
+    dict for {group largest} $released_groups {
+        say [format "antenna of %s in release 5.0: largest ratio %.2f at %s" $group {*}$largest]
+    }
+}
+set signal_antenna [read_antenna $views/$design.lef]
 set lef_signals [lmap name [dict keys $lef_pins] {expr {$name in {VDD VSS} ? [continue] : $name}}]
 if {[lsort [dict keys $signal_antenna]] ne [lsort $lef_signals]} {
     fail "LEF antenna: the pins read from the text differ from the [llength $lef_signals] signal pins of the abstract"

@@ -1,25 +1,29 @@
 # Port loading
 
-# Checks of the port loading rule, which only peq14 carries
-ifeq ($(DESIGN),peq14)
+# Checks of the port loading rule, which peq14 carries from release 6.0 and peq from 7.0
 PORT_CHECKS := check-pin-loads check-pin-loads-fault report-port-cells report-port-cells-fault
-else
-PORT_CHECKS :=
-endif
 
 .PHONY: check-pin-loads check-pin-loads-fault report-port-cells report-port-cells-fault
 
 # Hold every pin of the committed Liberty models to the specification's table
 # The committed models are the ones the chip receives, so the check reads them and not the build's.
-PORT_TABLE := --spec doc/spec.rst --section 'Port loading'
+PORT_TABLE := --spec doc/spec.rst --section 'Port cells of $(DESIGN)'
 
 check-pin-loads:
 	python3 scripts/check_pin_loads.py views/$(TOP)_slow.lib views/$(TOP)_fast.lib $(PORT_TABLE)
 
 # Run the load check on the models of release 5.0, whose input buffers stand near the logic
+# The models are read from release 5.0's commit, c250a04, as test inputs.
+RELEASE50 := c250a04
+RELEASE50_MODELS := $(BUILD)/bad/release50/peq_top_slow.lib $(BUILD)/bad/release50/peq_top_fast.lib
+
 check-pin-loads-fault:
-	@mkdir -p $(LOGS)
-	@status=0; python3 scripts/check_pin_loads.py views/peq_top_slow.lib views/peq_top_fast.lib $(PORT_TABLE) \
+	@mkdir -p $(LOGS) $(BUILD)/bad/release50
+	@for corner in slow fast; do \
+	  git show $(RELEASE50):views/peq_top_$$corner.lib > $(BUILD)/bad/release50/peq_top_$$corner.lib \
+	    || { echo "check-pin-loads-fault: FAIL, cannot read release 5.0's $$corner model"; exit 1; }; \
+	done
+	@status=0; python3 scripts/check_pin_loads.py $(RELEASE50_MODELS) $(PORT_TABLE) \
 	  > $(LOGS)/check_pin_loads_released.log 2>&1 || status=$$?; \
 	grep -h '^check_pin_loads: FAIL' $(LOGS)/check_pin_loads_released.log; \
 	if [ $$status -eq 0 ] || ! grep -q 'over its limit' $(LOGS)/check_pin_loads_released.log; then \
@@ -59,11 +63,16 @@ report-port-cells-fault: | $(BUILD)/6_final.odb
 # Worst setup at slow and hold at fast of each port group on the final layout
 .PHONY: report-port-timing
 
-report-port-timing: | $(BUILD)/6_final.odb
+# PORT_TIMING_STAGE names an earlier stage, whose wires are then the placement estimates.
+PORT_TIMING_STAGE ?= 6_final
+
+report-port-timing: | $(BUILD)/$(PORT_TIMING_STAGE).odb
 	@mkdir -p $(LOGS)
 	@for corner in slow fast; do \
-	  log=$(LOGS)/report_port_timing_$$corner.log; \
-	  env REPORT_STAGE=6_final.odb REPORT_CORNER=$$corner $(RUN_LAYOUT) scripts/report_port_timing.tcl > $$log 2>&1; \
+	  log=$(LOGS)/report_port_timing_$(PORT_TIMING_STAGE)_$$corner.log; \
+	  env REPORT_STAGE=$(PORT_TIMING_STAGE).odb REPORT_CORNER=$$corner \
+	    REPORT_WIRES=$(if $(filter 6_final,$(PORT_TIMING_STAGE)),extracted,placement) \
+	    $(RUN_LAYOUT) scripts/report_port_timing.tcl > $$log 2>&1; \
 	  status=$$?; \
 	  grep -h '^report_port_timing:' $$log; \
 	  if [ $$status -ne 0 ] || ! grep -q '^report_port_timing: done' $$log; then \

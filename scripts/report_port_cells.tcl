@@ -23,7 +23,7 @@ proc stop {text} {
 # Read the cell that each row of the specification's table puts at the pin
 # The pin load check owns the parser of the table, so its rows are taken from it.
 set spec doc/spec.rst
-set section "Port loading"
+set section "Port cells of [file tail $flow_folder]"
 if {[catch {exec python3 scripts/check_pin_loads.py --spec $spec --section $section --print-table} table]} {
     stop "cannot read the table of '$section' in $spec: $table"
 }
@@ -41,9 +41,14 @@ foreach row {input output} {
     }
 }
 set named_ports [lsearch -all -inline -not -regexp [dict keys $row_cell] {^(input|output)$}]
+set port_groups {}
+foreach bterm [$block getBTerms] {
+    regsub {\[[0-9]+\]$} [$bterm getName] {} group
+    dict set port_groups $group 1
+}
 foreach port $named_ports {
-    if {[$block findBTerm $port] eq "NULL"} {
-        stop "the design has no port $port of the table"
+    if {[$block findBTerm $port] eq "NULL" && ![dict exists $port_groups $port]} {
+        stop "the design has no port or bus $port of the table"
     }
 }
 puts "report_port_cells: cells from the table: [join [lmap {row cell} $row_cell { list $row $cell }] {, }]"
@@ -148,7 +153,8 @@ proc port_group {port} {
 }
 
 # Find and judge the cell of every signal port
-# The ports that the table names are the clocks, which drive their tree's root at the pin.
+# A port's own row of the table comes first, then its bus's, then its direction's. An input
+# whose cell is the root of a clock tree (a clkbuf_ cell) is reported as a clock.
 set reach 35.0
 set lines {}
 set group_ports {}
@@ -162,18 +168,21 @@ foreach port $ports {
         continue
     }
     set direction [string tolower [$bterm getIoType]]
-    if {$port in $named_ports && $direction eq "input"} {
+    set net [$bterm getNet]
+    if {$direction eq "input" && $net ne "NULL" && [llength [$net getITerms]] == 1 \
+        && [string match clkbuf_* [[[lindex [$net getITerms] 0] getInst] getName]]} {
         set direction clock
     }
+    set group [port_group $port]
     set row [expr {$direction eq "output" ? "output" : "input"}]
     if {[dict exists $row_cell $port]} {
         set row $port
+    } elseif {[dict exists $row_cell $group]} {
+        set row $group
     }
     set expected [dict get $row_cell $row]
-    set group [port_group $port]
     dict lappend group_ports $group $port
     dict set group_direction $group $direction
-    set net [$bterm getNet]
     set middle [pin_middle $bterm]
     if {$middle eq {}} {
         fail "$direction $port has no pin shape"

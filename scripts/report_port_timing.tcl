@@ -32,10 +32,22 @@ puts "report_port_timing: reading $stage_input in func at the $corners corner"
 if {[catch {source flow/lib/open.tcl} message]} {
     fail "cannot open $stage_input: $message"
 }
-source flow/lib/parasitics.tcl
-if {[catch {read_parasitics ""} message]} {
-    fail "cannot extract the wires: $message"
+# A stage before routing is read with the placement estimates of its wires instead
+# (REPORT_WIRES=placement), as the flow reads it.
+set wires [expr {[info exists ::env(REPORT_WIRES)] && $::env(REPORT_WIRES) ne "" ? $::env(REPORT_WIRES) : "extracted"}]
+if {$wires eq "placement"} {
+    if {[catch {estimate_parasitics -placement} message]} {
+        fail "cannot estimate the wires: $message"
+    }
+} elseif {$wires eq "extracted"} {
+    source flow/lib/parasitics.tcl
+    if {[catch {read_parasitics ""} message]} {
+        fail "cannot extract the wires: $message"
+    }
+} else {
+    fail "REPORT_WIRES is $wires, not placement or extracted"
 }
+puts "report_port_timing: wires $wires"
 if {[catch {read_constraints} message]} {
     fail "cannot read the constraints again: $message"
 }
