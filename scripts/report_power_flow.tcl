@@ -66,10 +66,77 @@ set database [expr {[info exists ::env(PEQ_BUILD)] ? $::env(PEQ_BUILD) : "build/
 if {![file exists $database]} {
     fail "no database $database"
 }
-puts "report_power_flow: reading $database at the typical corner"
+# The layout tool reads the database. OpenROAD's timer (POWER_TOOL=timer), which sign-off's
+# power check runs, can't read the layout tool's database, so it reads the final DEF with the
+# same views and constraints, and the wires that the layout tool extracted.
+set power_tool layout
+if {[info exists ::env(POWER_TOOL)] && $::env(POWER_TOOL) ne ""} {
+    set power_tool $::env(POWER_TOOL)
+}
 set corners typ
 set ::clock_tree_built 1
-source flow/lib/open.tcl
+if {$power_tool eq "timer"} {
+    set database [file rootname $database].def
+    if {![file exists $database]} {
+        fail "no layout $database"
+    }
+    puts "report_power_flow: reading $database at the typical corner in OpenROAD's timer"
+    set flow_folder flow/peq
+    if {[info exists ::env(PEQ_FLOW)] && $::env(PEQ_FLOW) ne ""} {
+        set flow_folder $::env(PEQ_FLOW)
+    }
+    source $flow_folder/setup.tcl
+    set build [expr {[info exists ::env(PEQ_BUILD)] ? $::env(PEQ_BUILD) : "build/flow"}]
+    file mkdir $build/reports
+    foreach lef [concat [list $tech_lef $cell_lef] $sram_lef] {
+        read_lef $lef
+    }
+    # The memories' data outputs are timed from the clock (rising_edge), which leaves every pin
+    # behind them without the activity that is set on it. A copy of each memory's model made
+    # for this run gives those arcs as combinational, so the dump's activity holds there too,
+    # as in sign-off's power check; power tables are unchanged.
+    read_liberty $cell_lib(typ)
+    file mkdir $build/power_models
+    foreach library $sram_lib(typ) {
+        set file [open $library]
+        set text [read $file]
+        close $file
+        set changed [regsub -all {timing_type\s*:\s*rising_edge\s*;} $text {timing_type : combinational ;} text]
+        if {$changed == 0} {
+            fail "no rising_edge arc in $library"
+        }
+        set copy $build/power_models/[file tail $library]
+        set file [open $copy w]
+        puts -nonewline $file $text
+        close $file
+        puts "report_power_flow: $copy gives $changed clocked output arcs as combinational"
+        read_liberty $copy
+    }
+    read_def $database
+    set scenes {}
+
+    # Take the port loads and drivers of the constraints
+    # Every net's activity comes from the dump, so the timer needs no clock: only the lines
+    # that load and drive the ports are taken from the constraints.
+    set file [open constraints/peq_func.sdc]
+    set port_lines [lsearch -all -inline -regexp [split [read $file] \n] {^\s*(set_load|set_driving_cell)\s}]
+    close $file
+    if {[llength $port_lines] == 0} {
+        fail "no set_load or set_driving_cell line in constraints/peq_func.sdc"
+    }
+    foreach line $port_lines {
+        with_output_to_variable messages {eval $line}
+        if {[regexp {\[(WARNING|ERROR) ([A-Z]+-[0-9]+)\]} $messages]} {
+            fail "constraints: $line: $messages"
+        }
+    }
+    puts "report_power_flow: [llength $port_lines] port lines of constraints/peq_func.sdc"
+} elseif {$power_tool eq "layout"} {
+    puts "report_power_flow: reading $database at the typical corner"
+    source flow/lib/open.tcl
+} else {
+    fail "POWER_TOOL is $power_tool, not layout or timer"
+}
 source flow/lib/parasitics.tcl
 set power_threads 4
 if {[info exists ::env(POWER_THREADS)] && $::env(POWER_THREADS) ne ""} {
@@ -78,24 +145,57 @@ if {[info exists ::env(POWER_THREADS)] && $::env(POWER_THREADS) ne ""} {
 set_thread_count $power_threads
 
 # Read the routed wires
-# A folder with typ.spef is read when given, and the layout is extracted otherwise.
+# A folder with typ.spef is read when given, and the layout is extracted otherwise, keeping
+# typ.spef in POWER_KEEP where that names a folder.
 set spef_folder ""
+set keep_folder ""
 if {[info exists ::env(POWER_PARASITICS)] && $::env(POWER_PARASITICS) ne ""} {
     set spef_folder $::env(POWER_PARASITICS)
     puts "report_power_flow: reading $spef_folder/typ.spef"
+} elseif {$power_tool eq "timer"} {
+    fail "the timer reads the layout tool's wires: name their folder in POWER_PARASITICS"
 } else {
     puts "report_power_flow: extracting the routed wires"
+    if {[info exists ::env(POWER_KEEP)] && $::env(POWER_KEEP) ne ""} {
+        set keep_folder $::env(POWER_KEEP)
+    }
 }
-if {[catch {read_parasitics $spef_folder} message]} {
+if {[catch {read_parasitics $spef_folder $keep_folder} message]} {
     fail "cannot read the parasitics: $message"
 }
 
 # Find the cells of the clock trees, buffers and gates
+# The layout tool finds them from the clocks of the constraints and keeps the list where
+# POWER_CLOCK_CELLS names a file. The timer takes that list and reads no clock, since every
+# net's activity comes from the dump.
 set clock_cells [dict create]
-foreach pin [get_pins -hierarchical * -filter "direction == output"] {
-    if {[llength [get_property $pin clocks]]} {
-        dict set clock_cells [get_full_name [get_cells -of_objects $pin]] 1
+set clock_list ""
+if {[info exists ::env(POWER_CLOCK_CELLS)] && $::env(POWER_CLOCK_CELLS) ne ""} {
+    set clock_list $::env(POWER_CLOCK_CELLS)
+}
+if {$power_tool eq "timer"} {
+    if {$clock_list eq "" || [catch {open $clock_list} file]} {
+        fail "no list of the clock trees' cells in POWER_CLOCK_CELLS ($clock_list)"
     }
+    foreach name [split [string trim [read $file]] \n] {
+        dict set clock_cells $name 1
+    }
+    close $file
+} else {
+    foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+        if {[llength [get_property $pin clocks]]} {
+            dict set clock_cells [get_full_name [get_cells -of_objects $pin]] 1
+        }
+    }
+    if {$clock_list ne ""} {
+        file mkdir [file dirname $clock_list]
+        set file [open $clock_list w]
+        puts $file [join [dict keys $clock_cells] \n]
+        close $file
+    }
+}
+if {[dict size $clock_cells] == 0} {
+    fail "no cell in the clock trees"
 }
 puts "report_power_flow: [dict size $clock_cells] cells in the clock trees"
 
@@ -103,7 +203,9 @@ puts "report_power_flow: [dict size $clock_cells] cells in the clock trees"
 # A pin in the network of a clock takes the clock's own rate, whatever was set, so the trees
 # would switch at the period of the constraints and not at that of the run. Without clocks,
 # every pin takes its net's activity from the run.
-delete_clock -all
+if {$power_tool eq "layout"} {
+    delete_clock -all
+}
 
 # Give every pin of each net the net's own activity
 # The densities are in transitions per ns, the tool's time unit.
@@ -165,6 +267,10 @@ set dumped_pins 0
 set matched_pins 0
 foreach instance [get_cells *] {
     foreach pin [get_pins -of_objects $instance] {
+        # OpenROAD's timer lists the supply pins of the cells from the DEF too
+        if {[get_property $pin direction] in {power ground}} {
+            continue
+        }
         set origin [lindex [get_property $pin activity] 2]
         dict incr origins $origin
         set name [get_full_name $pin]
@@ -245,12 +351,13 @@ if {$counted != [llength [get_cells *]]} {
 say "groups as sign-off counts them in mW: [join [lmap {group value} $sums {format "%s %.3f" $group [expr {1000.0 * $value}]}] {, }]"
 say [format "internal %.3f mW, switching %.3f mW, leakage %.4f mW" \
     [expr {1000.0 * $internal}] [expr {1000.0 * $switching}] [expr {1000.0 * $leakage}]]
-say [format "total %.3f mW at clk %s ns, a flow figure" [expr {1000.0 * $total}] $period]
+set figure [expr {$power_tool eq "timer" ? "OpenROAD's timer" : "a flow figure"}]
+say [format "total %.3f mW at clk %s ns, %s" [expr {1000.0 * $total}] $period $figure]
 
 # Write the report
-set report_file [format "%s/reports/power_flow_%s.rpt" $build $period]
+set report_file [format "%s/reports/power_%s_%s.rpt" $build [expr {$power_tool eq "timer" ? "timer" : "flow"}] $period]
 set file [open $report_file w]
-puts $file "Flow figure of the workload power: $database at the typical corner, clk $period ns"
+puts $file "Workload power, $figure: $database at the typical corner, clk $period ns"
 puts $file "Activity of every net of the final netlist from $saif_file"
 puts $file ""
 puts $file [join $summary \n]

@@ -22,6 +22,8 @@ POWER_SAIF := $(POWER_BUILD)/workload_$(POWER_PERIOD).saif
 
 # Name a folder that holds typ.spef to read its wires instead of extracting the layout
 POWER_PARASITICS ?=
+# Folder in which report-power-flow keeps the typ.spef that it extracts, for report-power-timer
+POWER_WIRES := $(POWER_BUILD)/parasitics
 
 .PHONY: report-power-flow
 
@@ -60,6 +62,23 @@ report-power-flow: $(POWER_BINARY) $(POWER_NAMES) $(BUILD)/6_final.odb
 	fi
 	@log=$(POWER_BUILD)/report_power_flow_$(POWER_PERIOD).log; \
 	env REPORT_STAGE=6_final.odb POWER_SAIF=$(POWER_SAIF) POWER_PERIOD=$(POWER_PERIOD) POWER_THREADS=$(POWER_THREADS) \
-	  POWER_PARASITICS=$(POWER_PARASITICS) $(RUN_LAYOUT) scripts/report_power_flow.tcl > $$log 2>&1 \
+	  POWER_PARASITICS=$(POWER_PARASITICS) POWER_KEEP=$(POWER_WIRES) POWER_CLOCK_CELLS=$(POWER_WIRES)/clock_cells.txt \
+	  $(RUN_LAYOUT) scripts/report_power_flow.tcl > $$log 2>&1 \
 	  || { tail -n 20 $$log; echo "report-power-flow: FAIL, see $$log"; exit 1; }; \
 	grep -h '^report_power_flow:' $$log
+
+# Read the same activity and wires in OpenROAD's timer, the tool that sign-off's power check runs
+# The layout tool counts less internal power in the registers than the timer, so the timer's
+# figure is the one to set beside sign-off's. It reads the final DEF, the wires that the layout
+# tool extracted for report-power-flow and the list of the clock trees' cells that it wrote.
+.PHONY: report-power-timer
+
+report-power-timer: report-power-flow
+	@log=$(POWER_BUILD)/report_power_timer_$(POWER_PERIOD).log; \
+	env REPORT_STAGE=6_final.odb POWER_TOOL=timer POWER_SAIF=$(POWER_SAIF) POWER_PERIOD=$(POWER_PERIOD) \
+	  POWER_THREADS=$(POWER_THREADS) POWER_PARASITICS=$(or $(POWER_PARASITICS),$(POWER_WIRES)) \
+	  POWER_CLOCK_CELLS=$(POWER_WIRES)/clock_cells.txt \
+	  openroad -no_splash -exit scripts/report_power_flow.tcl > $$log 2>&1 \
+	  || { tail -n 20 $$log; echo "report-power-timer: FAIL, see $$log"; exit 1; }; \
+	grep -h '^report_power_flow:' $$log | sed 's/^report_power_flow:/report_power_timer:/'; \
+	grep -q '^report_power_flow: total' $$log || { echo "report-power-timer: FAIL, no total in $$log"; exit 1; }
