@@ -193,13 +193,15 @@ SPARE_ECO_LIST := views/$(TOP)_eco.tsv
 # Start of the next metal-only change
 # A metal-only change starts from the design's released final layout, laid out again in a
 # folder of its own, and that layout must equal the released final DEF byte for byte: release
-# 5.0's for peq and release 6.0's for peq14. Until the RTL moves on, the base is laid out from
+# 7.0's for peq and release 6.0's for peq14. Until the RTL moves on, the base is laid out from
 # the RTL. A change that also changes the RTL first commits the netlist of the base (make
-# base-netlist) and names it in BASE_NETLIST.
+# base-netlist) and names it in BASE_NETLIST. A metal-only change of a chip that carries
+# release 5.0 of peq starts from a clean checkout of release 5.0's commit c250a04, whose make
+# base rebuilds 5.0's final DEF 8669934d.
 ifeq ($(DESIGN),peq)
 BASE := build/base
-BASE_DEF_MD5 := 8669934d3d16e489df7ca9de6a1a64cf
-BASE_RELEASE := release 5.0
+BASE_DEF_MD5 := 0fe38aa929fe67ca698dca3cc6658bdb
+BASE_RELEASE := release 7.0
 else
 BASE := build/base14
 BASE_DEF_MD5 := 26148d4ab36f9f563356c1e63784f00f
