@@ -14,16 +14,16 @@ check-pin-loads:
 
 # Run the load check on the models of release 5.0, whose input buffers stand near the logic
 # The models are read from release 5.0's commit, c250a04, as test inputs.
-RELEASE50 := c250a04
-RELEASE50_MODELS := $(BUILD)/bad/release50/peq_top_slow.lib $(BUILD)/bad/release50/peq_top_fast.lib
+PORTS_RELEASE50 := c250a04
+PORT_FAULT_MODELS := $(BUILD)/bad/release50/peq_top_slow.lib $(BUILD)/bad/release50/peq_top_fast.lib
 
 check-pin-loads-fault:
 	@mkdir -p $(LOGS) $(BUILD)/bad/release50
 	@for corner in slow fast; do \
-	  git show $(RELEASE50):views/peq_top_$$corner.lib > $(BUILD)/bad/release50/peq_top_$$corner.lib \
+	  git show $(PORTS_RELEASE50):views/peq_top_$$corner.lib > $(BUILD)/bad/release50/peq_top_$$corner.lib \
 	    || { echo "check-pin-loads-fault: FAIL, cannot read release 5.0's $$corner model"; exit 1; }; \
 	done
-	@status=0; python3 scripts/check_pin_loads.py $(RELEASE50_MODELS) $(PORT_TABLE) \
+	@status=0; python3 scripts/check_pin_loads.py $(PORT_FAULT_MODELS) $(PORT_TABLE) \
 	  > $(LOGS)/check_pin_loads_released.log 2>&1 || status=$$?; \
 	grep -h '^check_pin_loads: FAIL' $(LOGS)/check_pin_loads_released.log; \
 	if [ $$status -eq 0 ] || ! grep -q 'over its limit' $(LOGS)/check_pin_loads_released.log; then \
