@@ -17,7 +17,9 @@ the review of the 5.0 plan. Rows R61 to R65 come from the review of the plan
 of release 6.0, the derivative ``peq14`` with 14-bit feedback, and rows R66
 to R74 cover that release's first pass and the findings of the 5.0 reading
 that it closes. Rows R75 to R79 cover the port loading of ``peq14``, its
-clock roots and its hand-off views.
+clock roots and its hand-off views. Rows R80 to R83 come from the review of
+the plan of release 7.0, ``peq`` laid out again under the port loading rule;
+R83 was a minor note of that review.
 
 .. list-table::
    :header-rows: 1
@@ -920,6 +922,69 @@ clock roots and its hand-off views.
      - Under the port loading rule an input without a load gets no cell.
        5.0 keeps its cells, since its layout is released.
      - ``make DESIGN=peq14 report-port-cells`` in sign-off run 28
+   * - R80
+     - The west-edge inputs and the ``clk`` root of ``peq`` have no legal
+       site within reach of their pins.
+     - ``tx_in_data``, ``tx_in_valid``, ``rst_n`` and ``clk`` stand beside
+       the lower memory row (pins at y 391 to 505 um), where the west passage
+       carries a placement blockage and the rows are cut. ``tx_in_data[29]``
+       would get its cell about 85 um away, at 17.3 fF, and the ``clk`` root
+       about 50 um away.
+     - high
+     - The place stage opens a column 12 um wide along the core's west edge
+       in the passage's blockages, puts the pin cells and keeps the ``clk``
+       root's site there, and blocks the column's free sites again. The
+       passage keeps its capacity on Metal2 to Metal5 and no edge of it
+       overflows (usage 0, 8, 1, 1% in 5.0; 4, 2, 11, 3% in run 68). The
+       transmit inputs' cells stand within 16.9 um, ``rst_n``'s 12.4 um and
+       the ``clk`` root 15.9 um from their pins; ``clk`` loads 0.0204 pF.
+     - ``make report-congestion`` on flow runs 59, 66 and 68; ``make
+       report-port-cells`` and ``check-pin-loads`` in sign-off run 32
+       (record "Port loading of peq")
+   * - R81
+     - The return-path registers cannot be their pins' cells, so the area
+       that a single cell size counted on is not there.
+     - Each stage is 97 scan flops in a fenced strip about 104 um wide and
+       17 rows high, so most stand beyond 35 um of their pins, and every
+       stage-2 register also drives a scan input. An ``sg13g2_buf_4`` at
+       each of 417 pins would take 6,053 um2 of the 5,013 um2 left.
+     - high
+     - Cells by group: ``sg13g2_buf_4`` on the 98 long-wire inputs,
+       ``sg13g2_buf_1`` on the 194 return-path pins, ``sg13g2_buf_2`` on the
+       other 125, registers left in their strips. The pin cells take
+       3,964 um2 against 5.0's port buffers' 3,081, and the rule 2,810 um2
+       in all (502,612 um2 in run 68, goal 505,000). The ``rp_in`` hold at
+       fast is +0.102 ns in run 68.
+     - cell area at placement and global route of flow run 66; sign-off's
+       ``cell_area_um2`` goal, ``make report-port-cells`` and ``make
+       report-port-timing`` in sign-off run 32
+   * - R82
+     - Landing 7.0 breaks ``peq14``'s checks and puts its byte-for-byte
+       rebuild at risk.
+     - ``check-pin-loads-fault`` read ``views/peq_top_*.lib`` as 5.0's
+       models, so 7.0's would make it pass the check and the fault target
+       fail. ``peq14`` runs ``peq``'s place, clock and port scripts.
+     - high
+     - Each choice of 7.0 is a setting of ``peq``'s design description
+       whose unset value leaves the flow as in 6.0 (``port_cells``,
+       ``port_column_um``, ``spare_aim_um``, ``memory_advance_trim``,
+       ``clock_trunk_width_um``). The fault target reads 5.0's models from
+       commit c250a04. ``make DESIGN=peq14 base`` gave 26148d4a on the
+       working tree before the design commit.
+     - ``make DESIGN=peq14 base`` on the working tree and in release run 33;
+       ``check-pin-loads-fault`` of both designs in CI
+   * - R83
+     - The power that the block's own buffers spend on the input wires was
+       not priced for ``peq``.
+     - About 17 pF of wire on ``tx_in_data`` and ``fb_in_data`` moves from
+       the chip's drivers to the block's cells, 0.91 mW at the workload's
+       toggle rates by a nominal reckoning; 1.11 mW was left under the goal.
+     - low
+     - Priced with the workload on flow run 68 before sign-off: 46.136 mW
+       in OpenROAD's timer (``make report-power-timer``), against the 46.9 mW
+       goal.
+     - ``make report-power-timer`` on flow run 68; sign-off's power goal in
+       run 32
 
 Minor note. Register bit x(3,0), the newest sample of a word, feeds four
 operand copies (x(0,1), x(1,2), x(2,3) and x(3,4)) and not two, as the plan

@@ -29,6 +29,18 @@ Outline
    * - Free for the chip
      - TopMetal2 over the whole block
 
+Release 7.0 is a drop-in replacement for release 5.0: the same RTL and
+function, laid out again so that a cell stands at every pin (see Port loading
+of peq). Its abstract has the outline, every signal and supply pin shape and
+the obstructions of the 5.0 abstract, rectangle for rectangle and line for line
+but for the antenna figures (``make check-pins`` and ``make check-views``
+against commit c250a04), so nothing in your floorplan changes. What changes is
+the Liberty models, whose pins now load your drivers with at most 0.010 pF
+(``clk`` and ``pclk`` 0.021 pF), the clock insertion figures, the SDC and the
+antenna figures. Size your drivers against the new pin loads, rebalance the
+``clk`` pin (see Clocks and resets), and run the chip's timing, DRC, LVS and
+antenna checks again on the new views and GDS.
+
 Release 5.0, the 614.4 MS/s grade, is a drop-in replacement for release 4.0.
 Its abstract has the outline, every signal and supply pin shape and the
 obstructions of the 4.0 abstract, rectangle for rectangle (``make check-pins``
@@ -154,6 +166,11 @@ clocks early on purpose, and the maximum is that of the registers.
      - Slow, maximum
      - Fast, minimum
      - Fast, maximum
+   * - ``clk``, release 7.0
+     - 0.66 ns
+     - 1.34 ns
+     - 0.30 ns
+     - 0.64 ns
    * - ``clk``, release 5.0
      - 0.63 ns
      - 1.26 ns
@@ -164,6 +181,11 @@ clocks early on purpose, and the maximum is that of the registers.
      - 1.32 ns
      - 0.28 ns
      - 0.58 ns
+   * - ``pclk``, release 7.0
+     - 0.36 ns
+     - 0.37 ns
+     - 0.16 ns
+     - 0.17 ns
    * - ``pclk``, release 5.0
      - 0.37 ns
      - 0.39 ns
@@ -171,9 +193,17 @@ clocks early on purpose, and the maximum is that of the registers.
      - 0.18 ns
 
 Balance the ``clk`` pin of each instance as a sink with the maximum figure,
-so that the block's registers are clocked together with the chip's. The
-block's own registers spread over 0.15 ns at slow and 0.09 ns at fast around
-their mean of 1.32 ns and 0.57 ns (``make check-clocks`` on flow run 59).
+so that the block's registers are clocked together with the chip's. In
+release 7.0 the tree's root stands at the ``clk`` pin and drives the trunk to
+the tree. Its registers spread over 0.16 ns at slow and 0.12 ns at fast
+around their mean of 1.27 ns and 0.58 ns, with the SRAMs 0.570 to 0.577 ns
+ahead at slow and 0.264 to 0.269 ns at fast (``make check-clocks`` on flow
+run 68). Its maximum at slow is 0.07 ns later than 5.0's, though its mean is
+0.05 ns earlier, so a chip that balanced its clock on the 5.0 figure clocks
+7.0's latest registers 0.07 ns late at slow: rebalance the ``clk`` pin on the
+7.0 figure. Release 5.0's registers spread over 0.15 ns at slow and 0.09 ns
+at fast around their mean of 1.32 ns and 0.57 ns (``make check-clocks`` on
+flow run 59).
 Release 5.0's ``clk`` insertion at slow is 0.06 ns shorter than 4.0's at the
 maximum and 0.03 ns at the minimum; the fast figures differ by 0.02 ns or
 less. A chip that balanced its clock on the 4.0 figure clocks the 5.0
@@ -268,19 +298,117 @@ read hold 0.011 to 0.015 ns worse than flat timing. A Liberty pin cannot carry
 the wire's resistance, so the models are left as they are (release 5.0, flow
 run 59 views against sign-off run 22's wires).
 
-Release 5.0 keeps these pins and their loads, measured in its committed
+Release 5.0 has these pins and loads, measured in its committed
 models at slow (fast): ``tx_in_data`` and ``tx_in_valid`` 0.023 to 0.314 pF
 (0.024 to 0.247), ``fb_in_data`` 0.058 to 0.385 pF (0.046 to 0.303),
 ``rp_in`` 0.022 to 0.057 pF, the APB inputs 0.040 to 0.081 pF, ``scan_in``
 0.004 to 0.124 pF, the outputs 0.003 to 0.124 pF, ``clk`` 0.139 pF and
-``pclk`` 0.036 pF. ``make check-views`` prints the models' input setup and
-hold against flat timing for ``peq_top`` and does not judge them.
-``peq14_top`` carries the port loading rule of its specification, with a cell
-at every pin and no pin over 0.010 pF (see Derivative peq14).
+``pclk`` 0.036 pF. Release 7.0 of ``peq_top`` and ``peq14_top`` carry the
+port loading rule of the specification instead, with a cell at every pin and
+no signal pin over 0.010 pF (see Port loading of peq, and Derivative peq14),
+so their models agree with flat timing: ``make check-views`` judges every
+input's setup and hold against flat timing and fails beyond 0.030 ns, and
+release 7.0 differs by at most 0.001 ns in every input group at both corners
+(flow run 68).
 
 The filter output ``tx_out_data`` follows ``tx_in_data`` by exactly 5 cycles
 on all four phases, and ``rp_out_data`` follows ``rp_in_data`` by exactly 2
 cycles.
+
+Port loading of peq
+-------------------
+
+From release 7.0 every signal input of ``peq_top`` drives one cell at its pin,
+every signal output is driven by one cell at its pin that drives nothing else,
+and each clock pin drives the root of its tree at the pin (Hanoi-PEQ
+specification, Port loading). The cell and the net between it and the pin are
+held against every later change, so these loads stay as they are in later
+layouts. The cell depends on the group: ``sg13g2_buf_4`` on the inputs that
+drive long wires into the engines, ``sg13g2_buf_1`` on the return path, whose
+registers stand in their strips at the corridor's ends, ``sg13g2_buf_2`` on
+the other pins and ``sg13g2_buf_16`` at ``clk`` and ``pclk``. The ten unread
+inputs (``paddr[1:0]``, ``pwdata[31:24]``) drive no cell.
+
+Pin capacitance in the committed Liberty models, in pF at slow (fast), and the
+largest distance from a pin's middle to its cell's, in um (``make
+check-pin-loads`` and ``make report-port-cells`` on flow run 68, against
+release 5.0's models and rebuilt layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Cell
+     - Release 7.0
+     - Release 5.0
+     - Distance 7.0 (5.0)
+   * - ``tx_in_data``, ``tx_in_valid``
+     - ``sg13g2_buf_4``
+     - 0.0051 to 0.0061 (0.0052 to 0.0061)
+     - 0.023 to 0.314 (0.024 to 0.247)
+     - 16.9 (1,399.0)
+   * - ``fb_in_data``
+     - ``sg13g2_buf_4``
+     - 0.0050 to 0.0061 (0.0052 to 0.0060)
+     - 0.058 to 0.385 (0.046 to 0.303)
+     - 16.9 (1,515.5)
+   * - ``scan_in``
+     - ``sg13g2_buf_4``
+     - 0.0061 to 0.0082 (0.0060 to 0.0077)
+     - 0.004 to 0.124 (0.004 to 0.099)
+     - 22.4 (699.0)
+   * - ``rp_in_data``, ``rp_in_valid``
+     - ``sg13g2_buf_1``
+     - 0.0037 to 0.0065 (0.0037 to 0.0059)
+     - 0.022 to 0.057 (0.018 to 0.045)
+     - 19.5 (190.3)
+   * - APB inputs that are read
+     - ``sg13g2_buf_2``
+     - 0.0052 to 0.0073 (0.0049 to 0.0067)
+     - 0.040 to 0.081 (0.032 to 0.065)
+     - 24.4 (355.2)
+   * - ``rst_n``, ``presetn``, ``scan_en``, ``test_mode``
+     - ``sg13g2_buf_2``
+     - 0.0038 to 0.0061 (0.0039 to 0.0057)
+     - 0.005 to 0.076 (0.005 to 0.060)
+     - 16.9 (173.2)
+   * - ``tx_out_data``, ``tx_out_valid``
+     - ``sg13g2_buf_2``
+     - 0.0013 to 0.0018 (0.0010 to 0.0014)
+     - 0.003 to 0.026 (0.002 to 0.020)
+     - 14.0 (143.3)
+   * - ``rp_out_data``, ``rp_out_valid``
+     - ``sg13g2_buf_1``
+     - 0.0016 to 0.0038 (0.0013 to 0.0030)
+     - 0.024 to 0.074 (0.019 to 0.058)
+     - 19.5 (184.0)
+   * - APB outputs, ``scan_out``
+     - ``sg13g2_buf_2``
+     - 0.0015 to 0.0055 (0.0012 to 0.0043)
+     - 0.010 to 0.124 (0.008 to 0.098)
+     - 26.9 (500.5)
+   * - ``clk``
+     - ``sg13g2_buf_16``
+     - 0.0184 (0.0204)
+     - 0.139 (0.118)
+     - 15.9 (866.8)
+   * - ``pclk``
+     - ``sg13g2_buf_16``
+     - 0.0186 (0.0205)
+     - 0.036 (0.034)
+     - 13.1 (158.3)
+
+A chip that takes 7.0 in place of 5.0 changes nothing in its floorplan: the
+abstract is 5.0's but for the antenna figures. It resizes the drivers of the
+block's inputs for loads up to 60 times smaller than before, times the block
+with the 7.0 models, whose input arcs now carry the long wires inside the
+block, and rebalances ``clk`` on the 7.0 figure. The port budgets and the SDC
+are unchanged in form. On the final layout every input group keeps its setup
+budget with at least +0.649 ns at slow and its hold with at least +0.102 ns at
+fast (``make report-port-timing`` on flow run 68; 5.0: +0.364 and +0.059 ns).
+The block's own buffers now switch the input wires that your drivers switched,
+about 17 pF on ``tx_in_data`` and ``fb_in_data``, which the block's power
+includes (see Power).
 
 Scan
 ----
@@ -348,7 +476,42 @@ a full TopVia2 array wherever your strap of a net crosses a block strap of the
 same net.
 
 The workload of the testbench, continuous adaptation with the filter taking
-a word every clock, draws 45.8 mW at 6.51 ns at the typical corner (sign-off
+a word every clock, draws the following at the typical corner. The figures
+at 6.51 ns and 6.94 ns come from ``make report-power-timer POWER_PERIOD=...``
+on each design's final layout: the workload runs on the final netlist at that
+period, and OpenROAD's timer, the tool of sign-off's power check, reads every
+net's own activity with the wires that the layout tool extracts. Sign-off
+judges only 6.51 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - 6.51 ns, timer
+     - 6.94 ns, timer
+     - 6.51 ns, sign-off
+     - Layout
+   * - ``peq_top`` release 7.0
+     - 46.14 mW
+     - 43.29 mW
+     - 46.07 mW (sign-off run 32)
+     - flow run 68
+   * - ``peq14_top`` release 6.0
+     - 47.45 mW
+     - 44.52 mW
+     - 47.39 mW (sign-off run 28)
+     - final DEF 26148d4a
+   * - ``peq_top`` release 5.0
+     - 45.83 mW
+     - 43.01 mW
+     - 45.79 mW (sign-off run 22)
+     - final DEF 8669934d
+
+Release 7.0 draws 0.28 mW more than 5.0 at 6.51 ns, since its own cells now
+switch the input wires that the chip's drivers switched (about 17 pF on
+``tx_in_data`` and ``fb_in_data``). The timer reads its wires from the layout
+tool's extraction and sign-off from its own, and the two agree within
+0.07 mW. Release 5.0 drew 45.8 mW at 6.51 ns (sign-off
 run 22): 11.2 mW in the SRAMs, 20.3 mW in the registers, 5.4 mW in the clock
 network and 8.9 mW in the logic and the cells added by layout. The spare
 cells draw only their leakage. By unit the filter takes 12.5 mW and the LMS
@@ -364,10 +527,11 @@ Switching power and leakage agree exactly. The same activity read by
 sign-off's timer with sign-off's libraries and wires gives sign-off's
 45.79 mW at 6.51 ns in every group, and 42.97 mW at 6.94 ns: 10.5 mW in the
 SRAMs, 19.0 mW in the registers, 5.1 mW in the clock network and 8.3 mW in
-the logic. That 6.94 ns figure comes from one session of sign-off's timer on
-sign-off run 22's database with the flow's activity at 6.94 ns, and no make
-target repeats it. Use 43 mW at 144 MHz for your own budget, against 43.2 mW
-signed off for release 4.0.
+the logic. That 6.94 ns figure came from one session of sign-off's timer on
+sign-off run 22's database with the flow's activity at 6.94 ns; ``make
+report-power-timer`` now gives such figures from the final layout. Use
+44 mW at 144 MHz for release 7.0 in your own budget (43 mW for 5.0), against
+43.2 mW signed off for release 4.0.
 
 The block's static IR drop is 0.077% on ``VDD`` and 0.054% on ``VSS``
 (sign-off run 22, at the workload's power at 6.51 ns). The analysis holds every TopMetal1
@@ -419,7 +583,7 @@ Physical checks
    * - Antennas
      - sign-off's antenna check on every net, 0 violations
      - run the chip's antenna check again on the nets into the block's pins,
-       with the antenna figures of the 5.0 abstract (see Antenna rules)
+       with the antenna figures of the 7.0 abstract (see Antenna rules)
 
 Antenna rules
 ~~~~~~~~~~~~~
@@ -441,6 +605,16 @@ of both abstracts side by side into ``build/flow/reports/antenna_pins.tsv``.
 Run your antenna check again with the 5.0 abstract, since a chip net that
 passed against the 4.0 figures can fail against the new ones.
 
+In release 7.0 every signal pin reaches its cell within 35 um, so the block's
+share of each net is small: the largest ``ANTENNAMAXAREACAR`` is 24.1 on
+``pwdata[9]`` (Metal2), and by group at most 12.0 on ``tx_in_data`` and
+``fb_in_data`` (5.0: 1,455.5 and 853.2), 22.7 on ``rp_in_data`` (180.5) and
+15.3 on the scan and test inputs (195.7) (``make check-views`` on flow run
+68). The ten unread inputs carry no antenna figure, since they reach no
+cell. The inputs carry ``ANTENNAGATEAREA`` and the outputs
+``ANTENNADIFFAREA`` as before. Run your antenna check again with the 7.0
+abstract.
+
 Hand-off views
 --------------
 
@@ -458,6 +632,10 @@ drop-in replacement for 4.0 (commit 9baa3e6): ``make check-pins`` finds the
 size, every pin's rectangles, signal and supply, and the obstructions equal.
 Its Liberty arcs, the clock insertion delay above, the SDC and the antenna
 figures differ, so rerun your timing and antenna checks on the new views.
+Release 7.0 is in the same way a drop-in replacement for 5.0 (commit
+c250a04): ``make check-pins`` finds every rectangle and obstruction equal, and
+``make check-views`` finds the abstract equal line for line but for the
+antenna figures.
 
 .. list-table::
    :header-rows: 1
@@ -501,15 +679,15 @@ compared with the functional one: the scan and data port arcs agree within
 Spare cells and metal-only changes
 ----------------------------------
 
-The layout holds 43 spare groups, 618 cells, for fixes made in metal alone,
+The layout holds 47 spare groups, 669 cells, for fixes made in metal alone,
 placed among the registers (Hanoi-PEQ specification, Spare cells). No spare
-is used in release 5.0. ``views/peq_top_spares.txt`` lists every spare with
+is used in release 7.0. ``views/peq_top_spares.txt`` lists every spare with
 its group, region, place and orientation, and ``views/peq_top_eco.tsv``, the
 list of used spares, names none. ``make report-spares`` writes the first
 again from the final layout and checks that every spare is whole, held and
-unloaded. Every register lies within 93.0 um of a spare flop and 94.4 um of a
-gate group, inside the specification's reach of 95 um (4.0: 93.0 and
-90.7 um).
+unloaded. Every register lies within 88.6 um of a spare flop and 89.2 um of a
+gate group, inside the specification's reach of 95 um (flow run 68; 5.0:
+93.0 and 94.4 um, 43 groups).
 
 Every input of a spare is tied to a tie cell of its group, the spare flops'
 clocks included, so the spares are neither in the clock tree nor on the scan
@@ -531,16 +709,20 @@ resize, move or turn any cell, fill and decoupling cells included, must not
 touch the SRAMs, and must leave the TopMetal1 supply straps, the pins and the
 outline as they are.
 
-Releases 3.0, 4.0 and 5.0 are not such changes. Release 3.0 is a new layout
+Releases 3.0, 4.0, 5.0 and 7.0 are not such changes. Release 3.0 is a new layout
 of the 2.2 function with every mask new, at the outline, pins and pin order
 of 2.2, release 4.0 lays the same function out again on a smaller outline,
-and release 5.0 lays it out again for 6.51 ns on the 4.0 floorplan. Release
+release 5.0 lays it out again for 6.51 ns on the 4.0 floorplan, and release
+7.0 lays 5.0's netlist out again on 5.0's floorplan with a cell at every pin. Release
 2.2 was a metal-only change of 2.1. The design commits of 2.2 (2b44e81),
 3.0 (a5e0b95) and 4.0 (9baa3e6) still rebuild their final DEFs byte for byte
 (MD5 b185f22fa89e1d705d5cd8fc1200ab1b, 1e838eb6602d5a73bde1897a8078660f and
-777453f8bc70278e4f668c10af468067). The next metal-only change starts from
-the final DEF of release 5.0 (MD5 8669934d3d16e489df7ca9de6a1a64cf), which
-``make base`` lays out again and checks. Name it as ``start`` under ``[frozen]``, take the spares from
+777453f8bc70278e4f668c10af468067). The next metal-only change of
+``peq_top`` starts from the final DEF of release 7.0 (MD5
+0fe38aa929fe67ca698dca3cc6658bdb), which ``make base`` lays out again and
+checks. A metal-only change of a chip that carries release 5.0 starts from a
+clean checkout of 5.0's commit c250a04, whose ``make base`` rebuilds 5.0's
+final DEF (MD5 8669934d3d16e489df7ca9de6a1a64cf). Name it as ``start`` under ``[frozen]``, take the spares from
 ``views/peq_top_spares.txt``, and list the used ones in
 ``views/peq_top_eco.tsv``. The specification's section Metal-only changes
 gives the method.
@@ -707,12 +889,11 @@ The workload draws 47.39 mW at 6.51 ns at the typical corner (sign-off run
 network and 8.63 mW in the logic and the cells added by layout, against
 45.79 mW for ``peq_top``. The 256x64 feedback memories take 1.75 mW more than
 the 256x48 ones, since they read and write wider words. At 144 MHz
-(6.94 ns) sign-off's timer gives 44.47 mW with the workload's own activity at
-that period. That figure comes from one session of sign-off's timer on
-sign-off run 27's database, which is the same layout as run 28's, with the
-activity of ``make DESIGN=peq14 report-power-flow POWER_PERIOD=6.94``. The
-same session at 6.51 ns gives sign-off's 47.39 mW, and no make target
-repeats it. The flow's own reading is 42.28 mW at 6.51 ns and 39.68 mW at
+(6.94 ns) ``make DESIGN=peq14 report-power-timer POWER_PERIOD=6.94`` gives
+44.52 mW with the workload's own activity at that period, on the layout that
+``make DESIGN=peq14 base`` rebuilds (47.45 mW at 6.51 ns, against sign-off's
+47.39 mW). Release 6.0's notes gave 44.47 mW from one session of sign-off's
+timer on sign-off run 27's database and wires. The flow's own reading is 42.28 mW at 6.51 ns and 39.68 mW at
 6.94 ns, 5.1 mW under sign-off's timer for the reason given in Power. The
 static IR drop is 0.048% on ``VDD`` and 0.082% on ``VSS`` (sign-off run 28),
 with the supply held ideal along every TopMetal1 strap as for ``peq_top``.
@@ -791,12 +972,20 @@ DESIGN=peq14 base`` lays out again and compares.
 Known limits of peq14
 ~~~~~~~~~~~~~~~~~~~~~
 
-The limits of release 5.0 below hold for ``peq14_top`` too. In addition, no
-metal-only change has been made on its layout, and its Liberty models have
-been compared with flat timing only on the final layout of its release.
+The limits of releases 7.0 and 5.0 below hold for ``peq14_top`` too. In
+addition, no metal-only change has been made on its layout, and its Liberty
+models have been compared with flat timing only on the final layout of its
+release.
 
-Known limits of release 5.0
----------------------------
+Known limits of releases 7.0 and 5.0
+------------------------------------
+
+- Release 7.0's pin loads hold in its own Liberty models. A chip that keeps
+  timing against 5.0's models over-sizes its drivers and misjudges its input
+  timing; take the 7.0 models with the 7.0 GDS.
+- The cell at each pin stands within 35 um of it, the project's figure for
+  "at the pin"; no sign-off limit holds it there, and ``make
+  report-port-cells`` does.
 
 - The SRAMs' fast Liberty model is characterized at -55 C, and it is used
   with the cells' fast corner at -40 C.

@@ -15,6 +15,13 @@ under the release bars. Both runs of each release built the same final DEF.
      - Design commit
      - Release commit
      - Sign-off runs
+   * - 7.0
+     - ``peq``: 295c163; ``peq14``: 3460de3, unchanged
+     - the commit after 295c163 that holds these notes
+     - ``peq``: run 32 (``--record``), SIGNOFF PASS with 31 checks passed
+       and every project check passing, and run 34 (``--release``) of the
+       release commit; ``peq14``: run 33 (``--release``) of the release
+       commit, on release 6.0's final DEF and GDS
    * - 6.0
      - ``peq14``: 3460de3; ``peq``: e479c8c, unchanged
      - cc8ab20
@@ -77,6 +84,101 @@ under the release bars. Both runs of each release built the same final DEF.
      - run 5 (``--record``), SIGNOFF PASS with 30 checks passed, and
        run 6 (``--release``), SIGNOFF PASS with 31 checks passed and every
        recorded figure matched
+
+Release 7.0
+-----------
+
+Release 7.0 lays ``peq`` out again under the specification's port loading
+rule, as a drop-in replacement for release 5.0, and holds ``peq14`` of release
+6.0 unchanged. The RTL and the benches are unchanged, and the 12-bit netlist
+is 5.0's byte for byte. Every signal input of ``peq_top`` now drives one cell
+at its pin and every output is driven by one, chosen by port group:
+``sg13g2_buf_4`` on the transmit, feedback and scan inputs, which drive wires
+of up to about 1,000 um into the engines, ``sg13g2_buf_1`` on the return
+path, ``sg13g2_buf_2`` on the rest, and each clock's tree root at its pin.
+Every signal pin loads at most 0.0082 pF in both Liberty models (5.0: up to
+0.385 pF on ``fb_in_data``) and ``clk`` and ``pclk`` 0.0205 pF (0.139 and
+0.036 pF). The abstract equals 5.0's line for line but for the antenna
+figures, so a chip changes nothing in its floorplan: it takes the new Liberty
+models, SDC and GDS, sizes its input drivers for the new loads and rebalances
+``clk`` (Hanoi-PEQ integration, Port loading of peq).
+
+Tell the layouts apart by their views and database:
+
+- The final DEF of ``peq`` release 7.0 has the MD5
+  0fe38aa929fe67ca698dca3cc6658bdb and its merged GDS 3203f72e0afbc2b6e8014d6a2f69bdeb. ``make base``
+  lays the DEF out again for the next metal-only change.
+- A metal-only change of a chip that carries ``peq`` 5.0 starts from a clean
+  checkout of 5.0's commit c250a04, whose ``make base`` rebuilds 5.0's final
+  DEF 8669934d3d16e489df7ca9de6a1a64cf.
+- ``peq14``'s final DEF is still 6.0's, 26148d4ab36f9f563356c1e63784f00f, and
+  its views in ``views/peq14_top*`` are 6.0's.
+- The spare list of ``peq`` names 669 spares in 47 groups, none used.
+
+What changed:
+
+- ``peq``'s design description sets the port loading and four new flow
+  settings, each of which leaves the flow as in 6.0 when unset, so ``peq14``
+  rebuilds its DEF: the cell at the pin by port group, a column 12 um wide
+  opened along the core's west edge in the passage beside each memory row for
+  the pin cells and the ``clk`` root, a spare aim of 87 um instead of 90, and
+  a memory advance that the clock stage trims up as well as down. A fifth, a
+  wider ``clk`` trunk, was tried (flow run 69) and left unset.
+- The specification's section "Port loading" covers both designs, with a
+  table of cells for each. ``check-pin-loads``, ``report-port-cells`` and
+  their fault targets run in the ``make signoff`` of both designs, and the
+  pin-load fault reads 5.0's models from commit c250a04 in CI for both.
+- ``check-views`` holds ``peq``'s abstract to 5.0's, line for line but for
+  the antenna figures, lists 5.0's antenna figures by group beside the new
+  ones, and judges every input's setup and hold against flat timing within
+  0.030 ns; ``check-views-fault`` sees it fail on a pin moved by one track.
+  ``check-pins`` compares with 5.0's abstract (c250a04).
+- ``report-power-timer`` gives the workload's power at any period in
+  OpenROAD's timer, the tool of sign-off's power check, from the final
+  layout; ``report-port-timing`` takes an earlier stage.
+
+Release 7.0 of ``peq`` against 5.0 (records "Release 7.0" and "Port loading
+of peq"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``peq`` 7.0 (run 32)
+     - ``peq`` 5.0 (run 22)
+   * - Die, utilization
+     - 1,527,939 um2, 53.3%
+     - 1,527,939 um2, 53.2%
+   * - Placed cells, cell area
+     - 32,548, 502,612 um2
+     - 32,204, 499,987 um2
+   * - Spare cells used and left
+     - 0 and 669
+     - 0 and 618
+   * - Power, workload at typical, 6.51 ns
+     - 46.07 mW
+     - 45.79 mW
+   * - Setup slack, func and shift at slow
+     - +0.384 and +0.746 ns
+     - +0.403 and +0.596 ns
+   * - Hold slack, fast, both modes
+     - +0.056 ns
+     - +0.061 ns
+   * - Largest signal pin load, ``clk`` pin load
+     - 0.0082 pF, 0.0204 pF
+     - 0.385 pF, 0.139 pF
+   * - Largest pin-to-cell distance
+     - 26.9 um
+     - 1,515.5 um
+   * - ``clk`` mean insertion, skew, SRAM advance at slow
+     - 1.271, 0.159, 0.570 to 0.577 ns
+     - 1.319, 0.149, 0.556 to 0.564 ns
+   * - Static IR drop, ``VDD`` and ``VSS``
+     - 0.090% and 0.031%
+     - 0.077% and 0.054%
+   * - DRC, LVS, antennas
+     - 0 markers, 10 of 10, 0
+     - 0 markers, 10 of 10, 0
 
 Release 6.0
 -----------

@@ -400,8 +400,14 @@ keeps the change that brings it nearest the aim. In release 3.0 the branch
 at full drive gives 0.59 ns at the clock stage, and the leaf buffers trimmed
 to ``sg13g2_buf_4`` give 0.567 ns. The routed layout reads 0.535 to 0.559 ns
 at the slow corner and 0.252 to 0.272 ns at the fast one, that of
-release 4.0 0.562 to 0.570 ns and 0.260 to 0.267 ns, and that of release 5.0
-0.556 to 0.564 ns and 0.271 to 0.279 ns. Release 2.1 read
+release 4.0 0.562 to 0.570 ns and 0.260 to 0.267 ns, that of release 5.0
+0.556 to 0.564 ns and 0.271 to 0.279 ns, and that of release 7.0 0.570 to
+0.577 ns and 0.264 to 0.269 ns (flow run 68). The tree's own delay moves with
+each placement, so from release 7.0 the stage of ``peq`` also raises an
+advance that falls more than 0.025 ns short of the aim, by a stronger port
+buffer, stronger leaf buffers or both, and keeps the change nearest the aim:
+flow run 67, which only trimmed down, left 0.500 ns, and run 68 raised the
+port buffer and read 0.557 ns at the clock stage. Release 2.1 read
 0.56 to 0.57 ns untrimmed, release 2.0 0.55 to 0.56 ns and release 1.1 0.65
 to 0.66 ns. The paths that the advance moves keep this slack on the released
 layout (``make report-paths`` with the parasitics of sign-off run 22 on flow
@@ -1241,7 +1247,10 @@ nearest registers. The lattice with the fewest places that keeps every
 register within 90 um is taken, and a place is dropped where the others
 still reach every register. Legalization and repair move registers after
 that, and the 5 um left keeps every register of the final layout within the
-95 um reach, which ``make report-spares`` holds. A group whose place falls in a fence (the
+95 um reach, which ``make report-spares`` holds. Release 7.0 of ``peq`` aims
+at 87 um: with 90 um, flow run 66 left a register 97.0 um from its nearest
+spare flop, because legalization moved the group's flop, 16.8 um wide, 11.3 um
+in a dense part of the filter band and the register 6.4 um. A group whose place falls in a fence (the
 pass-through strips and the SRAM read strips) joins the fence, since a fence
 is closed to other cells. Every spare is marked so that no later step
 resizes, removes or rewires it.
@@ -1266,28 +1275,36 @@ through SCD and Q. All of these are metal changes.
    :header-rows: 1
 
    * - Figure
+     - Release 7.0 (flow run 68)
      - Release 5.0 (flow run 59)
      - Release 4.0 (flow run 54)
    * - Groups, and spare flops
+     - 47, and 58
      - 43, and 59
      - 43, and 57
    * - Groups in the memory channel, the filter band and the register and
        pass-through column
+     - 23, 18 and 6
      - 22, 15 and 6
      - 21, 16 and 6
    * - Spare cells, and their share of the placed cells
+     - 669, 2.1%
      - 618, 1.9%
      - 616, 1.9%
    * - Spare cell area, and its share of the cell area
+     - 9,567 um2, 1.9%
      - 9,130 um2, 1.8%
      - 9,003 um2, 1.8%
    * - Largest distance from a register to its nearest spare flop
+     - 88.6 um
      - 93.0 um
      - 93.0 um
    * - Largest distance from a register to its nearest gate group
+     - 89.2 um
      - 94.4 um
      - 90.7 um
    * - Power of the spare cells on the workload
+     - their leakage
      - 0.1 uW, their leakage
      - 0.1 uW, their leakage
 
@@ -1302,7 +1319,7 @@ cell's drives anything, or if a register lies more than 95 um from its
 nearest spare flop or gate group. A spare that a metal-only change used is
 judged instead against the list of used spares, ``views/peq_top_eco.tsv``,
 and fails if any of its pins is connected otherwise. No change has been made
-on the layout of release 5.0, so that list names no spare and every spare
+on the layout of release 7.0, so that list names no spare and every spare
 must be unused. ``make report-spares-fault`` plants a resized, a removed, a
 wrongly driven, a wrongly listed and an unlisted spare in a copy of the
 final layout, taking a spare into use first where the list names none, and
@@ -1425,6 +1442,17 @@ one track, and passes only if it fails on both. On release 5.0 it passes with
 figures differ on every signal pin; the largest ``ANTENNAMAXAREACAR`` is
 1,455.5 (``tx_in_data[33]``, Metal5), against 1,514.8 in 4.0
 (``tx_in_data[9]``).
+
+From release 7.0 the abstract must equal release 5.0's in the same way, so
+that the chip places 7.0 where it placed 5.0, and ``make check-pins`` compares
+it with the 5.0 abstract (commit c250a04), whose pins and obstructions equal
+4.0's. On flow run 68 it passes with 431 pins, 506 rectangles and 6
+obstruction rectangles equal. The antenna figures differ on all 429 signal
+pins: the largest ``ANTENNAMAXAREACAR`` is 24.1 (``pwdata[9]``, Metal2),
+since every pin now reaches a cell within 35 um, and the ten unread inputs
+carry none. ``make check-views`` also holds the abstract to 5.0's line for
+line but for the antenna figures, and ``make check-views-fault`` sees it fail
+on a copy of 5.0's abstract with one pin moved by one track.
 
 Power grid
 ~~~~~~~~~~

@@ -874,6 +874,60 @@ timing (record "Release 1.1 area and power recovery"). Records of the runs are t
      - 0 markers (862 rules)
      - 499,987
      - signoff
+   * - 66, peq with the port loading, spare aim 90 um
+     - global route, priced; then final layout
+     - +0.355 (flow)
+     - 0
+     - +0.073 (flow)
+     - 117 tracks on 103 edges, all with free tracks
+     - 0 router violations
+     - 502,748
+     - port-loading-peq
+   * - 67, as 66 with the spare aim at 87 um
+     - final layout
+     - +0.354 (flow)
+     - 0
+     - +0.066 (flow)
+     - 110 tracks on 104 edges, all with free tracks
+     - 0 router violations
+     - 502,797
+     - port-loading-peq
+   * - 68, as 67 with the memory advance trimmed both ways
+     - final layout
+     - +0.311 (flow)
+     - 0
+     - +0.058 (flow)
+     - 110 tracks on 100 edges, all with free tracks
+     - 0 router violations
+     - 502,612
+     - port-loading-peq
+   * - 69, as 68 with the clk trunk 0.4 um wide
+     - final layout
+     - +0.344 (flow)
+     - 0
+     - +0.062 (flow)
+     - not counted: the region report does not count the trunk's wider rule
+     - 0 router violations
+     - 503,875
+     - port-loading-peq
+   * - Sign-off 31, peq, clean checkout of 55b9303
+     - whole sign-off, SIGNOFF PASS, 31 passed; project checks failed on scan-shift-release50 (a name clash in the Makefile)
+     - +0.384
+     - 0
+     - +0.056
+     - 0
+     - 0 markers (862 rules)
+     - 502,612
+     - release-7.0
+   * - Sign-off 32, peq, clean checkout of 295c163
+     - whole sign-off and project checks, SIGNOFF PASS, 31 passed
+     - +0.384
+     - 0
+     - +0.056
+     - 0
+     - 0 markers (862 rules)
+     - 502,612
+     - release-7.0
 
 In runs 12 to 16 global routing left about 500 gcell edges over its
 adjusted capacity, all with free tracks, and none over the real one. Each
@@ -887,10 +941,13 @@ synthesis; every one routed with 0 violations. Runs 55 to 59 synthesize the
 same RTL for 6.51 ns on the 4.0 floorplan. Runs 60 to 63 lay out the
 derivative ``peq14``: three arrangements of its memories to global routing
 on the trial netlist, then the chosen one to the final layout. Runs 64 and
-65 add the port loading of ``peq14``, and run 65 is its release layout. ``peq_final.png`` is the final
-layout of run 59, written by ``make final``, and ``congestion-3.0.png``,
-``congestion-4.0.png`` and ``congestion-5.0.png`` are the global-route
-overflow maps of runs 49, 54 and 59, written by ``make report-congestion``.
+65 add the port loading of ``peq14``, and run 65 is its release layout. Runs 66 to 69 lay
+``peq`` out again under the port loading rule for release 7.0, and run 68 is the layout of its
+design commit. ``peq_final.png`` is the final
+layout of run 68, written by ``make final`` (``peq_final-5.0.png`` that of run 59, release
+5.0), and ``congestion-3.0.png``, ``congestion-4.0.png``, ``congestion-5.0.png`` and
+``congestion-7.0.png`` are the global-route overflow maps of runs 49, 54, 59 and 68, written
+by ``make report-congestion``.
 ``derivative-edge_rows.png``, ``derivative-east_corridor.png`` and
 ``derivative-middle_corridor.png`` are the placements of runs 60 to 62 with
 their overflow maps beside them, and ``peq14_final.png`` is the final layout

@@ -3,19 +3,19 @@ peq,bench_fir_latency_cycles,5
 peq,bench_fir_samples_per_cycle,4
 peq,bench_lms_cycles_per_tap,256
 peq,bench_passthrough_latency_cycles,2
-peq,cell_area_um2,499987
+peq,cell_area_um2,502612
 peq,core_area_um2,1.47371e+06
 peq,die_area_um2,1.52794e+06
 peq,excepted_endpoints,1562
 peq,exceptions,19
-peq,hold_slack_ns,0.060696
+peq,hold_slack_ns,0.05612
 peq,max_delays_ns,14.765
 peq,period_ns,6.51
-peq,power_mw,45.7848
-peq,setup_slack_ns,0.402949
+peq,power_mw,46.0687
+peq,setup_slack_ns,0.383719
 peq,synth_cells,27495
 peq,timed_endpoints,16976
-peq,wire_length_um,2.60809e+06
+peq,wire_length_um,2.56652e+06
 peq14,bench_fir_latency_cycles,5
 peq14,bench_fir_samples_per_cycle,4
 peq14,bench_lms_cycles_per_tap,256

@@ -918,3 +918,51 @@ failed`` in 20.2 minutes while runs 29 and 30 were using the machine, and in
 10.5 minutes on its own. On daed85c, which adds only the records of runs 29
 and 30, it printed the same in 12.9 minutes.
 
+
+Run 31 is the first clean-checkout ``make signoff SIGNOFF_ARGS=--record`` of
+``peq`` 7.0, commit 55b9303, the layout of flow run 68 with a cell at every
+pin. It rebuilt the final DEF 0fe38aa929fe67ca698dca3cc6658bdb and the GDS
+3203f72e0afbc2b6e8014d6a2f69bdeb and gave ``SIGNOFF PASS peq: 31 passed; not
+applicable: frozen, levels, record``, with the committed views rebuilt 7 of 7.
+Of the project's checks after it, every one passed but the release 5.0 scan
+bench:
+
+::
+
+    scan-shift-release50: shifting through every chain of build/netlist-checks/peq/netlists/6_final.v with peq_scan_tb
+    scan-shift-release50: FAIL (exit 1, see build/netlist-checks/peq/release50-scan/shift.log)
+    c250a04/tb/cells/sg13g2_slgcp_1.v:0: error: cannot read this file
+
+The port-load fault target had named release 5.0's commit ``RELEASE50``, a
+name that the release 5.0 benches already give their folder. Commit 295c163
+renames it and changes no layout file, and ``make netlist-checks`` then
+passed on run 31's checkout. ``make ci`` from a fresh clone of 295c163 with
+an empty HOME printed ``ci: 15 passed, 0 failed`` in 12.8 minutes, with run
+32 beside it on the machine.
+
+Run 32 is the same on 295c163, the design commit of ``peq`` 7.0. It rebuilt
+the same final DEF and GDS, gave the same verdict and figures with every
+project check passing, and wrote the ``peq`` rows of ``signoff.csv``, in 40
+minutes:
+
+::
+
+    PASS  rebuilt      7 of 7 items passed
+    PASS  goals        8 of 8 items passed
+    PASS  faults       13 of 13 items passed
+    SIGNOFF PASS peq: 31 passed; not applicable: frozen, levels, record
+    check_views: PASS
+    check-views-fault: pass, the read-back failed on rp_out_data[7] moved in release 5.0's abstract
+    check_pins: PASS, macro, size and 431 pins (506 rectangles) equal, OBS (6 rectangles) equal
+    check_pin_loads: PASS, 429 pins in each of 2 models within their limits, largest pclk in peq_top_fast.lib at 0.0205 pF
+    report_port_cells: PASS, 429 signal ports, 419 cells at their pins within 35 um, largest 26.9 um at scan_out[8]
+    scan-shift-release50: pass
+    signoff: every check passed
+
+Its figures: setup +0.384 ns in ``func`` and +0.746 ns in ``shift`` at slow,
+hold +0.056 ns at fast, power 46.07 mW (goal 46.9), cell area 502,612 um2
+(goal 505,000) in 32,548 placed cells, IR drop 0.090% on ``VDD`` and 0.031%
+on ``VSS``, DRC 0 markers of 862 rules, LVS 10 of 10, 0 antenna violations.
+``make base`` and ``make DESIGN=peq14 base`` on a clean checkout of 295c163
+rebuilt 0fe38aa929fe67ca698dca3cc6658bdb and
+26148d4ab36f9f563356c1e63784f00f.

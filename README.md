@@ -11,35 +11,36 @@ path.
 
 ![Final layout of peq, each unit in its own colour](runs/peq_final.png)
 
-The tree holds two designs from one RTL, and release 6.0 holds both. `peq`
-(top `peq_top`, 12-bit feedback, four 256x48 SRAMs) is release 5.0,
-unchanged. `peq14` (top `peq14_top`, 14-bit feedback, 256x64 feedback SRAMs)
-is the derivative for a chip with a 14-bit feedback ADC, released in 6.0.
-Both are signed off. `make` takes `DESIGN=peq` (the default) or
-`DESIGN=peq14`.
+The tree holds two designs from one RTL, and release 7.0 holds both. `peq`
+(top `peq_top`, 12-bit feedback, four 256x48 SRAMs) is release 7.0. `peq14`
+(top `peq14_top`, 14-bit feedback, 256x64 feedback SRAMs) is the derivative
+for a chip with a 14-bit feedback ADC, release 6.0, unchanged. Both are
+signed off. `make` takes `DESIGN=peq` (the default) or `DESIGN=peq14`.
 
-Release 5.0 is the 614.4 MS/s grade: the 4.0 RTL synthesized and laid out
-again for a core clock of 153.6 MHz, signed off at 6.51 ns, on the 4.0
-floorplan. It is a drop-in replacement for 4.0: the outline, every pin and
-supply shape and the obstructions of its abstract equal 4.0's, and only the
-Liberty models, the SDC and the pins' antenna figures are new. The layout is
-1513.92 x 1009.26 um with 32,204 placed cells, of which 618 are spares (none
-used), and four SRAMs. Its design files are those of commit e479c8c, whose
-clean-checkout `make signoff SIGNOFF_ARGS=--record` (sign-off run 22) gave
-SIGNOFF PASS with 31 checks passed, every project check passing. Its final
-DEF has the MD5 8669934d3d16e489df7ca9de6a1a64cf, the start of any later
-metal-only change. The release commit is c250a04 (sign-off run 23, SIGNOFF
-PASS under the release bars). In the current tree the 12-bit configuration
-of the shared RTL synthesizes to 5.0's netlist byte for byte, `make base`
-rebuilds the 5.0 final DEF, and the clean-checkout `make signoff
-SIGNOFF_ARGS=--record` of commit 8229fae (sign-off run 25) gave SIGNOFF PASS again with 31 checks passed and every
-project check passing, on the same final DEF. Release 6.0 changes the shared
-flow scripts only under the port loading setting, which `peq` leaves unset,
-and `make base` still rebuilds the 5.0 final DEF. The clean-checkout `make
-signoff SIGNOFF_ARGS=--release` of release 6.0's commit cc8ab20 (sign-off run
-30) gave SIGNOFF PASS with 32 checks passed, every recorded figure matched and
-every project check passing, on 5.0's final DEF and GDS rebuilt byte for
-byte.
+Release 7.0 lays `peq` out again under the specification's port loading
+rule, as a drop-in replacement for release 5.0: every signal input drives one
+cell at its pin, every output is driven by one cell at its pin, and each
+clock pin drives its tree's root there, so every signal pin loads the chip's
+driver with at most 0.0082 pF and each clock pin with 0.0205 pF, where 5.0's
+loaded up to 0.385 pF (record "Port loading of peq"). The RTL and the 12-bit
+netlist are 5.0's, and the outline, every pin and supply shape and the
+obstructions of the abstract equal 5.0's; only the Liberty models, the SDC,
+the antenna figures and the GDS are new. The layout is 1513.92 x 1009.26 um
+with 32,548 placed cells, of which 669 are spares (none used), and four SRAMs.
+Its design files are those of commit 295c163, whose clean-checkout `make
+signoff SIGNOFF_ARGS=--record` (sign-off run 32) gave SIGNOFF PASS with
+31 checks passed and every project check passing. Its final DEF has the MD5
+0fe38aa929fe67ca698dca3cc6658bdb, which `make base` rebuilds for the next
+metal-only change. The release commit is the commit after 295c163 that holds
+these notes; sign-off runs 33 (`peq14`) and 34 (`peq`) are its clean-checkout
+`make signoff SIGNOFF_ARGS=--release`.
+
+Release 5.0, the 614.4 MS/s grade, is design commit e479c8c with release
+commit c250a04 (sign-off runs 22 and 23). Its final DEF has the MD5
+8669934d3d16e489df7ca9de6a1a64cf: a metal-only change of a chip that carries
+5.0 starts from a clean checkout of c250a04, whose `make base` rebuilds it.
+In the current tree the 12-bit configuration of the shared RTL still
+synthesizes to 5.0's netlist byte for byte (`make equivalence-release50`).
 Release 4.0 is design commit 9baa3e6 with release commit 23c82ee (final DEF
 777453f8bc70278e4f668c10af468067); release 3.0 is design commit a5e0b95 with
 release commit f72b55e (final DEF 1e838eb6602d5a73bde1897a8078660f); release
@@ -75,50 +76,51 @@ section Derivative peq14, tell a chip team what differs from `peq_top`.
 
 ## Targets and results
 
-### peq, release 5.0
+### peq, release 7.0
 
-Every figure is from sign-off run 22, the clean-checkout `make signoff` of
-commit e479c8c, from the project's checks in that same command, or from the
-bench runs that sign-off makes. Release 4.0's figure (sign-off run 20, at
-6.94 ns) is in brackets. The records are in [runs/](runs/README.rst), and the
-record "Release 5.0" compares 5.0 with 4.0. The specification's core clock is
-6.94 ns (576 MS/s), and the 614.4 MS/s grade that 5.0 signs off is 6.51 ns;
-a 6.51 ns sign-off covers 6.94 ns as the specification's Speed grade says.
+Every figure is from sign-off run 32, the clean-checkout `make signoff` of
+commit 295c163, from the project's checks in that same command, or from the
+bench runs that sign-off makes. Release 5.0's figure (sign-off run 22) is in
+brackets. The records are in [runs/](runs/README.rst); the records "Release
+7.0" and "Port loading of peq" compare 7.0 with 5.0. The specification's core
+clock is 6.94 ns (576 MS/s), and the 614.4 MS/s grade that 5.0 and 7.0 sign
+off is 6.51 ns; a 6.51 ns sign-off covers 6.94 ns as the specification's
+Speed grade says.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Die | at most 1,530,000 um2, 3:2, the 4.0 outline | 1513.92 x 1009.26 um, 1,527,939 um2, ratio 1.5000 (same) | sign-off run 22 (goals) |
-| Abstract | size, pin and supply shapes and obstructions of 4.0 | 431 pins, 506 rectangles and 6 obstructions equal; antenna figures new on 429 pins | `make check-pins` in run 22's `make signoff`, `make check-pins-floorplan` in CI |
-| Utilization | 53%, within 0.5 points on the final layout | 53.2% (52.9%) | `make check-floorplan` in run 22's `make signoff` |
-| Cell area | at most 505,000 um2 (5.0 goal; 500,000 up to 4.0) | 499,987 um2, 9,130 of them spares (496,567) | sign-off run 22 (placement, goals) |
-| Power, workload at typical | at most 46.9 mW at 6.51 ns (5.0 goal; 44.0 mW at 6.94 ns) | 45.79 mW (43.22 at 6.94 ns) | sign-off run 22 (power, goals) |
-| Core clock, setup at slow, func | 6.51 ns grade (6.94 ns specification), slack >= 0, aim +0.1 ns | +0.403 ns at 6.51 ns (+0.443 at 6.94 ns) | sign-off run 22; record "Release 5.0" |
-| Hold at fast, every mode | slack >= 0 | +0.061 ns (+0.068) | sign-off run 22 |
-| Scan shift at 25 MHz, setup at slow | slack >= 0 | +0.596 ns (+0.564) | sign-off run 22 |
-| APB clock 40 MHz | met | met (slack check) | sign-off run 22 |
-| Port budgets | 2.8, 3.1, 3.5, 3.5, 3.5, 10 ns | met (sdc, slack), port registers within 0.055 ns of the mean (0.075) | sign-off run 22; `make check-clocks` |
-| Clock tree | mean insertion at most 1.4 ns, skew at most 0.25 ns at slow | 1.319 ns, skew 0.149 ns (1.347 ns, 0.195 ns) | `make check-clocks` in run 22's `make signoff` |
-| SRAM clock advance | 0.55 ns at slow, within 0.05 ns | 0.556 to 0.564 ns (0.562 to 0.570 ns) | `make check-clocks` in run 22's `make signoff` |
-| Filter throughput | 4 samples a clock | 4.000 | bench run workload in sign-off run 22 |
-| Filter latency | at most 8, same on every phase | 5 on every phase | bench run workload in sign-off run 22 |
-| Pass-through latency | exactly 2 | 2 | bench run workload in sign-off run 22 |
-| LMS cycles per tap | 256 | 256, 2,048 an update | bench run workload in sign-off run 22, `make bench-settle` |
-| Clip flag, ID | STATUS bit 11, W1C, ID 0x5045_0208 | every phase at both signs, exact 511 and -512, invalid words, W1C, same-cycle set and clear, resets, read timing; ID version 2 checked on every ID read of the bench | bench run clip in sign-off run 22; 13 planted faults fail it |
-| Filter fanout | at most 20 loads a flop, counted through buffers | 19 on the final layout | `make check-fanout` in run 22's `make signoff` |
-| Pin edges, macro orientation, chains, layers | as planned | 77 of 77 items | `make check-floorplan` in run 22's `make signoff` |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 used | sign-off run 22 (routing) |
-| Static IR drop | 3% per rail | 0.077% VDD, 0.054% VSS (0.056%, 0.046%), ideal supply on every TopMetal1 strap | sign-off run 22 |
-| Size | about 32,000 placed cells | 32,204 with 618 spares (TAPS 8) | sign-off run 22, record "Trial size" |
-| DRC, LVS, antennas | clean | 0 markers (862 rules), 10 of 10, 0 | sign-off run 22 |
-| Coverage | 90% lines and branches | 100% and 100% | sign-off run 22 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off run 22 |
-| Hand-off views | LEF, GDS, Liberty, netlist, SPEF, SDC read back | pass, clock-to-output within 1.8% of flat timing | `make check-views` in run 22's `make signoff` |
-| Spare cells | whole, tied and unloaded, every register within 95 um | 618 left, none used; 93.0 um to a spare flop, 94.4 um to a gate group (93.0, 90.7), pass | `make report-spares` in run 22's `make signoff` |
+| Die | at most 1,530,000 um2, 3:2, the 5.0 outline | 1513.92 x 1009.26 um, 1,527,939 um2, ratio 1.5000 (same) | sign-off run 32 (goals) |
+| Abstract | size, pin and supply shapes and obstructions of 5.0 | 431 pins, 506 rectangles and 6 obstructions equal, every line equal but the antenna figures | `make check-pins` and `make check-views` in run 32's `make signoff`, `make check-pins-floorplan` in CI |
+| Port loading | a cell at every pin, 0.010 pF a signal pin, 0.025 pF a clock pin, within 35 um | at most 0.0082 pF, `clk` 0.0204 and `pclk` 0.0205 pF; every cell within 26.9 um of its pin (0.385 pF, up to 1,515 um) | `make check-pin-loads` and `report-port-cells` with their faults in run 32's `make signoff` |
+| Utilization | 53%, within 0.5 points on the final layout | 53.3% (53.2%) | `make check-floorplan` in run 32's `make signoff` |
+| Cell area | at most 505,000 um2 | 502,612 um2, 9,567 of them spares (499,987) | sign-off run 32 (placement, goals) |
+| Power, workload at typical | at most 46.9 mW at 6.51 ns | 46.07 mW (45.79); 43.29 mW at 6.94 ns in OpenROAD's timer | sign-off run 32 (power, goals); `make report-power-timer` on flow run 68 |
+| Core clock, setup at slow, func | 6.51 ns grade (6.94 ns specification), slack >= 0, aim +0.1 ns | +0.384 ns (+0.403) | sign-off run 32 |
+| Hold at fast, every mode | slack >= 0 | +0.056 ns (+0.061) | sign-off run 32 |
+| Scan shift at 25 MHz, setup at slow | slack >= 0 | +0.746 ns (+0.596) | sign-off run 32 |
+| APB clock 40 MHz | met | met (slack check) | sign-off run 32 |
+| Port budgets | 2.8, 3.1, 3.5, 3.5, 3.5, 10 ns | met (sdc, slack), every input group's hold at fast at least +0.102 ns in the flow's extraction | sign-off run 32; `make report-port-timing` on flow run 68 |
+| Clock tree | mean insertion at most 1.4 ns, skew at most 0.25 ns, SRAM advance 0.50 to 0.60 ns, no leaf across a memory row | 1.271 ns, 0.159 ns, 0.570 to 0.577 ns, 0 across (1.319, 0.149, 0.556 to 0.564) | `make check-clocks` in run 32's `make signoff` |
+| Filter throughput | 4 samples a clock | 4.000 | bench run workload in sign-off run 32 |
+| Filter latency | at most 8, same on every phase | 5 on every phase | bench run workload in sign-off run 32 |
+| Pass-through latency | exactly 2 | 2 | bench run workload in sign-off run 32 |
+| LMS cycles per tap | 256 | 256, 2,048 an update | bench run workload in sign-off run 32 |
+| Filter fanout | at most 20 loads a flop, counted through buffers | 19 on the final layout (19) | `make check-fanout` in run 32's `make signoff` |
+| Pin edges, macro orientation, chains, layers | as planned | 77 of 77 items | `make check-floorplan` in run 32's `make signoff` |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 used | sign-off run 32 (routing) |
+| Static IR drop | 3% per rail | 0.090% VDD, 0.031% VSS (0.077%, 0.054%), ideal supply on every TopMetal1 strap | sign-off run 32 |
+| Size | about 32,000 placed cells | 32,548 with 669 spares (32,204) | sign-off run 32 |
+| DRC, LVS, antennas | clean | 0 markers (862 rules), 10 of 10, 0 | sign-off run 32 |
+| Coverage | 90% lines and branches | 100% and 100% | sign-off run 32 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off run 32 |
+| Hand-off views | committed and rebuilt; read back as an integrator would | 7 of 7 rebuilt; clock-to-output within 0.1% and input setup and hold within 0.001 ns of flat timing | sign-off run 32 (rebuilt); `make check-views` in its `make signoff` |
+| Spare cells | whole, tied and unloaded, every register within 95 um | 669 in 47 groups, none used; 88.6 um to a spare flop, 89.2 um to a gate group (618; 93.0, 94.4) | `make report-spares` in run 32's `make signoff` |
+| Base of metal-only changes | the final DEF rebuilt byte for byte | 0fe38aa929fe67ca698dca3cc6658bdb | `make base` on the design commit |
 
 Equivalence rests on three checks. Sign-off's `rtl` check compares the
-synthesized netlist with the RTL, by proof except for 270 of 11,187 compare
-points in the delay estimator's accumulators, which rest on 20,000 random
-cycles. Sign-off's `equiv` check proves the final netlist equal to the
+synthesized netlist with the RTL, by proof except for the next states of 269
+of 3,381 registers, the delay estimator's accumulators, which rest on 64
+random runs of 20,000 cycles (run 32). Sign-off's `equiv` check proves the final netlist equal to the
 synthesized one in full. The project's `make equivalence` proves the final
 netlist equal to the RTL with a checked certificate, with the scan enable and
 test mode held at 0.
@@ -136,7 +138,7 @@ are the derivative's own, and the record "Release 6.0" sets both beside
 | Die | at most 1,656,500 um2, the outline fixed at the RTL freeze | 1576.32 x 1050.84 um, 1,656,460 um2, ratio 1.5001 (same) | sign-off run 28 (goals) |
 | Utilization | 53%, within 0.5 points | 53.1% (52.8%) | `make check-floorplan` in run 28's `make signoff` |
 | Cell area | at most 527,900 um2 | 521,467 um2 (516,142) | sign-off run 28 (placement, goals) |
-| Power, workload at typical | at most 50.0 mW at 6.51 ns | 47.39 mW, SRAMs 12.95 (46.72); 44.47 mW at 6.94 ns in one session of sign-off's timer | sign-off run 28 (power, goals); record "Release 6.0" |
+| Power, workload at typical | at most 50.0 mW at 6.51 ns | 47.39 mW, SRAMs 12.95 (46.72); 44.52 mW at 6.94 ns in OpenROAD's timer | sign-off run 28 (power, goals); `make DESIGN=peq14 report-power-timer` on its rebuilt layout |
 | Core clock, setup at slow, func | 6.51 ns, slack >= 0 | +0.383 ns (+0.433) | sign-off run 28 |
 | Hold at fast, every mode | slack >= 0 | +0.055 ns (+0.067) | sign-off run 28 |
 | Scan shift at 25 MHz, setup at slow | slack >= 0 | +0.383 ns (+0.758) | sign-off run 28 |
@@ -157,37 +159,43 @@ are the derivative's own, and the record "Release 6.0" sets both beside
 
 ## Status
 
-Closed for `peq`: the 614.4 MS/s grade signs off at 6.51 ns at every target
-of the specification and at the three goals, on the 4.0 floorplan, with
-`signoff/pending` empty and no `tb/pending`, and it still does in the shared
-tree of release 6.0 (sign-off run 25). The 5.0 testbench, model and scan,
-settling and four-state benches, kept as committed in `tests/release50/`, pass
-on the 12-bit configuration in CI (`make bench-release50`).
+Closed for `peq`: release 7.0 signs off at 6.51 ns at every target of the
+specification and at the three goals (die, cell area at 502,612 of
+505,000 um2, power at 46.07 of 46.9 mW), as a drop-in for release 5.0 with
+every signal pin under the port loading rule, its views renewed and rebuilt,
+`signoff/pending` empty and no `tb/pending`. The 5.0
+testbench, model and scan, settling and four-state benches, kept as committed
+in `tests/release50/`, pass on the 12-bit configuration in CI (`make
+bench-release50`), and the release 5.0 scan bench passes on 7.0's netlist in
+`make signoff`.
 
 Closed for `peq14`: release 6.0 signs off at 6.51 ns at every target of its
 specification and at its three goals (die, cell area, power), with its pins
 loaded as the specification's port loading rule says, its views committed and
 rebuilt, `signoff/pending` empty, and its integration and release notes
-written. CI runs lock, design, bench, mutants, coverage, the flow through
-placement with its checks, equivalence and the early sign-off for both
-designs, and the pin-load check on release 5.0's models, which it must fail.
+written; release 7.0 rebuilds its final DEF and GDS byte for byte. CI runs
+lock, design, bench, mutants, coverage, the flow through placement with its
+checks, equivalence and the early sign-off for both designs, and the pin-load
+check on release 5.0's models, which it must fail, for both.
 
 Open, and written down in the records:
 
-- `peq` keeps release 5.0's pins: its input buffers stand up to 1,404 um from
-  their pins, and its Liberty models lump that wire into the pin, which makes
-  them pessimistic for setup by up to 0.29 ns, as the integration notes state.
-- Clock leaves wider than 130 um: 6 in `peq`, 18 in `peq14` (widest 292 um),
-  with their registers' arrivals within 0.008 ns, none split.
-- The flow's power report counts about 5.1 mW less register power than
-  sign-off's timer on the same activity (record "Flow power from the
-  workload's own activity"); the 144 MHz figures of the integration notes
-  (42.97 mW for `peq`, 44.47 mW for `peq14`) each come from one session of
-  sign-off's timer with the flow's activity.
+- Clock leaves wider than 130 um: 9 in `peq` 7.0 (widest 211.5 um), 18 in
+  `peq14` (widest 292 um), with their registers' arrivals within 0.008 ns,
+  none split.
+- The layout tool's power report counts about 5 mW less register power than
+  OpenROAD's timer on the same activity; `make report-power-timer` gives the
+  timer's figure, within 0.07 mW of sign-off's at 6.51 ns on both designs, and
+  the 144 MHz figures of the integration notes come from it.
+- The cell area of `peq` leaves 2,388 um2 under its goal, and the next change
+  of its layout must be priced against it.
+- The 35 um reach of a pin cell is the project's own figure for "at the pin";
+  no sign-off limit holds a port cell at its pin, and `make report-port-cells`
+  does.
 - The netlist, GDS and SPEF of both designs are built by `make views` and
   `make final` and not committed, as the specification's deliverables say.
-- 5.0's corridor and register column carry 205 and 163 global-route overflow
-  tracks; `peq14` carries 133 in all. Detailed routing leaves 0 violations
+- Global routing leaves 110 overflow tracks in `peq` 7.0 (544 in 5.0) and
+  133 in `peq14`, all with free tracks; detailed routing leaves 0 violations
   in both.
 - The IR figure holds every TopMetal1 strap at an ideal supply, so it shows
   the block's own grid only. The chip's drop down to the pins adds to it, and
@@ -216,8 +224,8 @@ report, a review or a failing test.
 | 6.0 | 4440401 | feedback width as a parameter, `peq14_top` beside `peq_top` on one body, one FB wrapper file for each memory | the derivative `peq14` with 14-bit feedback (design review R61 to R65); the 12-bit configuration synthesizes to release 5.0's netlist byte for byte |
 
 The `peq14` RTL is frozen at commit 4440401, with its outline fixed at 272
-rows of 3,242 sites (die 1576.32 x 1050.84 um). Releases 4.0 and 5.0 change
-no RTL. The outline of `peq` is fixed at 261 rows of 3,112 sites (die
+rows of 3,242 sites (die 1576.32 x 1050.84 um). Releases 4.0, 5.0 and 7.0
+change no RTL. The outline of `peq` is fixed at 261 rows of 3,112 sites (die
 1513.92 x 1009.26 um) on the 3.0 RTL, and from 5.0 the
 channel between the memory rows is held at 4.0's 350.4 um; releases 1.0 to
 3.0 had 266 rows of 3,171 sites, fixed at commit 2b3e5d7.
@@ -229,8 +237,8 @@ the synthesis, place-and-route, simulation and equivalence tools that
 [tools/README.rst](tools/README.rst) names. Every tool command stands in
 `tools/`. Every target below works on the design that `DESIGN` names (`peq`
 by default, or `peq14`), in `build/flow` or `build/flow14`; `make
-bench-release50` and the comparison of `make check-pins` with release 4.0 are
-for `peq` only, and the port loading checks for `peq14` only.
+bench-release50`, `make check-views-fault` and the comparison of `make
+check-pins` with release 5.0 are for `peq` only.
 
 | Command | What it does |
 |---|---|
@@ -238,16 +246,16 @@ for `peq` only, and the port loading checks for `peq14` only.
 | `make bench-release50` | the testbench, model and scan, settling and four-state benches of release 5.0, kept unchanged in `tests/release50/`, run on the 12-bit configuration after a check that they equal their 5.0 commit |
 | `make place` | synthesis, floorplan, power grid, scan and placement of the current RTL, for trials and CI |
 | `make final` | the whole flow from synthesis to the routed ECO, GDS, final timing and the layout picture |
-| `make base`, `make base-netlist` | lays the design's released layout out again (`build/base` for `peq` 5.0, `build/base14` for `peq14` 6.0) and checks its final DEF against the released MD5, the start of the next metal-only change; writes that base's netlist for a change that also changes the RTL |
+| `make base`, `make base-netlist` | lays the design's released layout out again (`build/base` for `peq` 7.0, `build/base14` for `peq14` 6.0; a chip that carries `peq` 5.0 takes `make base` of commit c250a04) and checks its final DEF against the released MD5, the start of the next metal-only change; writes that base's netlist for a change that also changes the RTL |
 | `make views` | LEF, Liberty at slow and fast, netlist, SPEF, SDC and the pin order |
 | `make views-commit` | copies the committed views into `views/` after a layout change |
-| `make check-views` | reads every view back as an integrator would: the abstract beside `peq`'s, antenna figures by port group, the netlist against the final layout, the Liberty models' clock-to-output and every input's setup and hold against flat timing |
-| `make check-pin-loads`, `make check-pin-loads-fault` | for `peq14`, holds every pin of both committed Liberty models to the specification's port loading table; the same check run on release 5.0's models, which it must fail |
-| `make report-port-cells`, `make report-port-cells-fault`, `make report-port-timing` | each port's cell on the final layout with its distance from the pin, and the report run on a copy with one cell moved into the core and a second load on an input; the worst setup and hold of each port group |
+| `make check-views`, `make check-views-fault` | reads every view back as an integrator would: the abstract beside release 5.0's, which `peq`'s must equal but for the antenna figures, antenna figures by port group, the netlist against the final layout, the Liberty models' clock-to-output and every input's setup and hold against flat timing; the read-back of `peq` against a copy of 5.0's abstract with one pin moved by a track, which it must fail |
+| `make check-pin-loads`, `make check-pin-loads-fault` | holds every pin of both committed Liberty models to the design's table in the specification's port loading section; the same check run on release 5.0's models, read from commit c250a04, which it must fail |
+| `make report-port-cells`, `make report-port-cells-fault`, `make report-port-timing` | each port's cell on the final layout with its distance from the pin, and the report run on a copy with one cell moved into the core and a second load on an input; the worst setup and hold of each port group, on the final layout or at `PORT_TIMING_STAGE` with placement estimates |
 | `make report-paths`, `make report-classes`, `make report-exceptions`, `make report-regions` | the worst paths, the worst path of each class at placement, global route and the final layout with its cells, wire and clock share, the exceptions by mode, and the cell area by region |
 | `make report-added`, `make report-wire`, `make report-power-split`, `make report-decap` | the cells that layout added by class, unit and root net, the routed wire by class and unit with the engines' joins to the memories, the workload power by group and unit, and the decoupling capacitance |
-| `make check-pins`, `make check-pins-floorplan`, `make check-pins-fault` | for `peq`, compares the abstract's size, every pin rectangle and the obstructions with release 4.0's and lists the antenna figures beside 4.0's; the same on the floorplan's abstract without the obstructions; the check run on 4.0 abstracts with two pins swapped and one pin moved by a track. For `peq14`, holds the abstract to the specification's pin table (edge, layer, order), and fails it on two swapped pins and a pin moved to another edge |
-| `make report-power-flow` | the flow's own workload power of the final layout at `POWER_PERIOD` (default the `clk` period), from every net's activity in the workload run on the final netlist; a flow figure, 5.2 mW under sign-off's on 5.0 because the layout tool counts less register clock-pin power |
+| `make check-pins`, `make check-pins-floorplan`, `make check-pins-fault` | for `peq`, compares the abstract's size, every pin rectangle and the obstructions with release 5.0's and lists the antenna figures beside 5.0's; the same on the floorplan's abstract without the obstructions; the check run on 5.0 abstracts with two pins swapped and one pin moved by a track. For `peq14`, holds the abstract to the specification's pin table (edge, layer, order), and fails it on two swapped pins and a pin moved to another edge |
+| `make report-power-flow`, `make report-power-timer` | the workload power of the final layout at `POWER_PERIOD` (default the `clk` period), from every net's activity in the workload run on the final netlist: the layout tool's figure, about 5 mW under sign-off's because it counts less register clock-pin power, and the same activity and wires in OpenROAD's timer, the tool of sign-off's power check, within 0.07 mW of sign-off's at 6.51 ns |
 | `make report-congestion`, `make report-corridor` | the global-route overflow by floorplan region and layer, with a map; the pass-through corridor's tracks by layer on the power grid before placement |
 | `make activity`, `make report-read-power` | the SRAM reads and read register clock pulses of the manual and workload bench tests, and the price of the read register gates on the final layout |
 | `make report-spares`, `make report-spares-fault` | the spare cells of the final layout and their list, and the report run on a layout with planted faults |
