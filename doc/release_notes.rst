@@ -17,11 +17,13 @@ under the release bars. Both runs of each release built the same final DEF.
      - Sign-off runs
    * - 7.0
      - ``peq``: 295c163; ``peq14``: 3460de3, unchanged
-     - the commit after 295c163 that holds these notes
+     - 07e001f
      - ``peq``: run 32 (``--record``), SIGNOFF PASS with 31 checks passed
        and every project check passing, and run 34 (``--release``) of the
-       release commit; ``peq14``: run 33 (``--release``) of the release
-       commit, on release 6.0's final DEF and GDS
+       release commit 07e001f, SIGNOFF PASS with 32 checks passed, every
+       recorded figure matched and every project check passing;
+       ``peq14``: run 33 (``--release``) of 07e001f, the same verdict, on
+       release 6.0's final DEF and GDS
    * - 6.0
      - ``peq14``: 3460de3; ``peq``: e479c8c, unchanged
      - cc8ab20

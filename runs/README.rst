@@ -928,6 +928,24 @@ timing (record "Release 1.1 area and power recovery"). Records of the runs are t
      - 0 markers (862 rules)
      - 502,612
      - release-7.0
+   * - Sign-off 33, peq14, clean checkout of 07e001f, ``--release``
+     - whole sign-off and project checks, SIGNOFF PASS, 32 passed, record 19 of 19
+     - +0.383
+     - 0
+     - +0.055
+     - 0
+     - 0 markers (862 rules)
+     - 521,468
+     - release-7.0
+   * - Sign-off 34, peq, clean checkout of 07e001f, ``--release``
+     - whole sign-off and project checks, SIGNOFF PASS, 32 passed, record 19 of 19
+     - +0.384
+     - 0
+     - +0.056
+     - 0
+     - 0 markers (862 rules)
+     - 502,612
+     - release-7.0
 
 In runs 12 to 16 global routing left about 500 gcell edges over its
 adjusted capacity, all with free tracks, and none over the real one. Each

@@ -170,3 +170,10 @@ Runs
   in 40 minutes, with the same final DEF and GDS as run 31 and the same figures. It wrote the
   ``peq`` rows of ``runs/signoff.csv``. ``make base`` and ``make DESIGN=peq14 base`` on a
   clean checkout of 295c163 rebuilt 0fe38aa9 and 26148d4a.
+- Sign-off runs 33 and 34, the clean-checkout ``make DESIGN=peq14 signoff
+  SIGNOFF_ARGS=--release`` and ``make signoff SIGNOFF_ARGS=--release`` of the release commit
+  07e001f, side by side: SIGNOFF PASS with 32 checks passed, record 19 of 19 and every
+  project check passing, in 31 and 30 minutes. ``peq14`` rebuilt release 6.0's final DEF
+  26148d4a and GDS d783188a byte for byte, and ``peq`` release 7.0's 0fe38aa9 and 3203f72e.
+- ``make ci`` from fresh clones with an empty HOME printed ``ci: 15 passed, 0 failed`` on
+  295c163 (12.8 minutes, beside run 32) and on 07e001f (11.6 minutes, on its own).

@@ -31,9 +31,12 @@ Its design files are those of commit 295c163, whose clean-checkout `make
 signoff SIGNOFF_ARGS=--record` (sign-off run 32) gave SIGNOFF PASS with
 31 checks passed and every project check passing. Its final DEF has the MD5
 0fe38aa929fe67ca698dca3cc6658bdb, which `make base` rebuilds for the next
-metal-only change. The release commit is the commit after 295c163 that holds
-these notes; sign-off runs 33 (`peq14`) and 34 (`peq`) are its clean-checkout
-`make signoff SIGNOFF_ARGS=--release`.
+metal-only change. The release commit is 07e001f, whose clean-checkout `make
+signoff SIGNOFF_ARGS=--release` (sign-off run 34) gave SIGNOFF PASS with 32
+checks passed, every recorded figure matched and every project check passing,
+with the final DEF and GDS rebuilt byte for byte; `make DESIGN=peq14 signoff
+SIGNOFF_ARGS=--release` of the same commit (sign-off run 33) gave the same
+verdict on release 6.0's final DEF 26148d4a and GDS d783188a.
 
 Release 5.0, the 614.4 MS/s grade, is design commit e479c8c with release
 commit c250a04 (sign-off runs 22 and 23). Its final DEF has the MD5
