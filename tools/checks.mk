@@ -34,9 +34,11 @@ SCAN_TABLE := $(CHECKS_OUT)/scan/$(basename $(notdir $(SCAN_NETLIST))).args
 EQUIVALENCE_LAYOUT ?= $(BUILD)/3_2_global.odb
 
 # Benches of each design share one body and have a top of their own
-SCAN_TOP := $(DESIGN)_scan_tb
+# peq_eco, the metal-only change of peq, runs peq's benches.
+BENCH_DESIGN := $(if $(filter peq_eco,$(DESIGN)),peq,$(DESIGN))
+SCAN_TOP := $(BENCH_DESIGN)_scan_tb
 SCAN_BENCH := tests/scan/peq_scan_bench.sv tests/scan/$(SCAN_TOP).sv
-XCHECK_TOP := $(DESIGN)_xcheck_tb
+XCHECK_TOP := $(BENCH_DESIGN)_xcheck_tb
 XCHECK_BENCH := tests/xcheck/peq_xcheck_bench.sv tests/xcheck/$(XCHECK_TOP).sv
 
 # The four-state run reads the design's files from XCHECK_RTL, which may hold a changed copy
