@@ -298,8 +298,8 @@ ignore writes. An access to an unmapped address is refused.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5045_02TT
-     - [31:16] 0x5045, [15:8] version 2, [7:0] TAPS
+     - 0x5045_03TT
+     - [31:16] 0x5045, [15:8] version 3, [7:0] TAPS
    * - 0x004
      - ``CTRL``
      - RW
@@ -318,7 +318,7 @@ ignore writes. An access to an unmapped address is refused.
      - [0] CAPTURING, [1] SWAP_PENDING, [2] SEARCHING, [3] UPDATING,
        [4] LOAD_PENDING, [5] READ_PAIR (0 is A), [6] READ_READY,
        [8] TRIG_DROPPED (W1C), [9] SEARCH_DONE (W1C), [10] UPDATE_DONE (W1C),
-       [11] CLIPPED (W1C), [23:16] CAPTURE_COUNT
+       [11] CLIPPED (W1C), [12] FB_HIGH (W1C), [23:16] CAPTURE_COUNT
    * - 0x010
      - ``DELAY``
      - RW
@@ -417,6 +417,37 @@ when edge n - 1 is at or before edge r + 2 of the read (APB transfers).
 Software tells a block with CLIPPED from one without by the version field
 of ``ID``: version 2 (release 2.2 on) has it, and version 1 (releases 1.0 to
 2.1) reads bit 11 of ``STATUS`` as 0 and ignores writes to it.
+
+FB_HIGH is set when a capture writes a feedback word in which at least one
+of the four 12-bit samples has its two top bits different, that is, a sample
+of 1,024 or more or of -1,025 or less. Such a sample lies within 6 dB of the
+feedback ADC's full scale. Samples of 1,023 and -1,024 do not set it. Only the
+256 words that a capture writes count: feedback input in any other cycle,
+with no capture running, never sets the bit. The bit stays set until software
+writes 1 to bit 12 of ``STATUS``, and a core reset clears it. ``presetn``
+alone leaves it. The W1C rule above holds for it.
+
+A trigger that executes in cycle E writes word k in cycle E + 1 + k, and
+FB_HIGH is set by that word on the edge that ends that cycle, edge
+E + 2 + k, the edge on which the memory takes the word. The last word, k =
+255, sets it on edge E + 257. A ``STATUS`` read returns FB_HIGH = 1 when the
+setting edge is at or before edge r + 2 of the read, and the bit as it was
+before that word when the setting edge is at or after edge r + 3. A write of
+1 to bit 12 whose execute cycle ends on the setting edge (edge r + 3 = edge
+E + 2 + k) leaves the bit set, and one whose execute cycle ends later clears
+it, whether or not a capture runs.
+
+Software reads FB_HIGH after each capture, before it lets an update use the
+capture. When the bit is set, the feedback ADC ran within 6 dB of full scale
+during the capture, and an update computed from those samples can steer the
+coefficients wrongly. Software then discards that update (it does not issue
+LOAD, or it restores ``COEF[k]``), steps the feedback attenuator, writes 1 to
+bit 12 and triggers a new capture.
+
+``peq_top`` has FB_HIGH from version 3 (release 7.1 on). Versions 1 and 2
+read bit 12 of ``STATUS`` as 0 and ignore writes to it. ``peq14_top`` reads
+version 0x14 and has no FB_HIGH, so software of both tops tests the top and
+version together rather than ordering features by the version number.
 
 Tap count
 ~~~~~~~~~
@@ -650,8 +681,11 @@ differences in the table. Everything that is counted in cycles is unchanged.
      - 48 bits, sample p in ``[12p+11:12p]``, -2,048 to 2,047
      - 56 bits, sample p in ``[14p+13:14p]``, -8,192 to 8,191
    * - ``ID`` reset value
-     - 0x5045_02TT, version 2
+     - 0x5045_03TT, version 3
      - 0x5045_14TT, version 0x14
+   * - ``STATUS[12]``
+     - FB_HIGH (W1C)
+     - reserved, reads 0 and ignores writes
    * - ``CTRL.GAIN``
      - ``[5:4]``, 0 to 2; bit 6 is reserved, reads 0 and is ignored; a
        write with GAIN 3 is refused
