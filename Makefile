@@ -1,22 +1,30 @@
 # Hanoi-PEQ build
 
 # Design
-# peq is release 5.0 with 12-bit feedback, peq14 the derivative with 14-bit feedback. Both
+# peq is release 7.0 with 12-bit feedback, peq14 the derivative with 14-bit feedback. Both
 # share the constraints and every stage script that does not depend on the arrangement of the
-# memories, and a design's folder under flow/ holds its own settings and scripts.
+# memories, and a design's folder under flow/ holds its own settings and scripts. peq_eco is
+# release 7.1, the metal-only change of peq's layout, whose sources are peq's with the patches
+# of eco/ applied in the build folder.
 DESIGN ?= peq
 ifeq ($(DESIGN),peq)
 DESIGN_JSON := design.json
 TOP := peq_top
 BUILD ?= build/flow
+FLOW := flow/peq
 else ifeq ($(DESIGN),peq14)
 DESIGN_JSON := design_peq14.json
 TOP := peq14_top
 BUILD ?= build/flow14
+FLOW := flow/peq14
+else ifeq ($(DESIGN),peq_eco)
+DESIGN_JSON := design_peq_eco.json
+TOP := peq_top
+BUILD ?= build/flow_eco
+FLOW := flow/peq
 else
-$(error DESIGN is $(DESIGN), not peq or peq14)
+$(error DESIGN is $(DESIGN), not peq, peq14 or peq_eco)
 endif
-FLOW := flow/$(DESIGN)
 
 # Read the file list and the memory masters of the design description
 design_field = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' $(DESIGN_JSON) $(1))
@@ -177,6 +185,37 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/route | $(BUILD)/5_1_grt.odb
 
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 
+# Start of the next metal-only change
+# A metal-only change starts from the design's released final layout, laid out again in a
+# folder of its own, and that layout must equal the released final DEF byte for byte: release
+# 7.0's for peq and release 6.0's for peq14. Until the RTL moves on, the base is laid out from
+# the RTL. A change that also changes the RTL first commits the netlist of the base (make
+# base-netlist) and names it in BASE_NETLIST. Release 7.1 leaves rtl/ as it is, so its base,
+# release 7.0, is still laid out from the RTL. A metal-only change of a chip that carries
+# release 5.0 of peq starts from a clean checkout of release 5.0's commit c250a04, whose make
+# base rebuilds 5.0's final DEF 8669934d.
+ifeq ($(DESIGN),peq14)
+BASE_DESIGN := peq14
+BASE := build/base14
+BASE_DEF_MD5 := 26148d4ab36f9f563356c1e63784f00f
+BASE_RELEASE := release 6.0 of peq14
+else
+BASE_DESIGN := peq
+BASE := build/base
+BASE_DEF_MD5 := 0fe38aa929fe67ca698dca3cc6658bdb
+BASE_RELEASE := release 7.0
+endif
+BASE_NETLIST ?=
+
+# The target is phony, so that no rule of the base's own build names its final DEF twice.
+base: FORCE
+	@$(MAKE) --no-print-directory DESIGN=$(BASE_DESIGN) BUILD=$(BASE) $(if $(BASE_NETLIST),SYNTH_NETLIST=$(BASE_NETLIST)) $(BASE)/6_final.odb
+	@md5=$$(md5sum < $(BASE)/6_final.def | cut -d ' ' -f 1); \
+	if [ "$$md5" != "$(BASE_DEF_MD5)" ]; then echo "base: FAIL, $(BASE)/6_final.def has MD5 $$md5, not $(BASE_DEF_MD5)"; exit 1; fi; \
+	echo "base: $(BASE)/6_final.def has MD5 $$md5, the final DEF of $(BASE_RELEASE)"
+
+ifneq ($(DESIGN),peq_eco)
+
 # Routed ECO on the last violations
 $(STAMPS)/eco: $(STAMPS)/route FORCE
 	$(call stamp,$< $(call stage_script,eco) flow/lib/parasitics.tcl flow/lib/hold.tcl $(SETTINGS) $(SDC))
@@ -187,37 +226,77 @@ $(BUILD)/6_final.odb $(BUILD)/6_final.def &: $(STAMPS)/eco | $(BUILD)/5_2_route.
 
 # Spare cells and the list of those in use
 # No metal-only change has been made on this layout, so the list names no used spare.
+COMMITTED_VIEWS_DIR := views
 SPARE_MANIFEST := $(BUILD)/reports/spares_inserted.tsv
 SPARE_ECO_LIST := views/$(TOP)_eco.tsv
 
-# Start of the next metal-only change
-# A metal-only change starts from the design's released final layout, laid out again in a
-# folder of its own, and that layout must equal the released final DEF byte for byte: release
-# 7.0's for peq and release 6.0's for peq14. Until the RTL moves on, the base is laid out from
-# the RTL. A change that also changes the RTL first commits the netlist of the base (make
-# base-netlist) and names it in BASE_NETLIST. A metal-only change of a chip that carries
-# release 5.0 of peq starts from a clean checkout of release 5.0's commit c250a04, whose make
-# base rebuilds 5.0's final DEF 8669934d.
-ifeq ($(DESIGN),peq)
-BASE := build/base
-BASE_DEF_MD5 := 0fe38aa929fe67ca698dca3cc6658bdb
-BASE_RELEASE := release 7.0
 else
-BASE := build/base14
-BASE_DEF_MD5 := 26148d4ab36f9f563356c1e63784f00f
-BASE_RELEASE := release 6.0 of peq14
+
+# Patched sources of release 7.1
+# The RTL patch and the model and bench patch are applied in turn to a copy of rtl/, model/ and
+# tb/, and each must apply exactly, without offset or fuzz. The copy is made again when the
+# content of a source or a patch changes.
+ECO_SRC := build/eco_src
+ECO_PATCHES := eco/rtl.patch eco/bench.patch
+ECO_SOURCES := $(sort $(wildcard rtl/*.sv rtl/*.svh model/*.sv tb/*.sv tb/cells/*.v))
+
+.PHONY: eco-source
+
+eco-source: $(ECO_SRC)/applied
+
+$(STAMPS)/eco-source: FORCE
+	$(call stamp,$(ECO_SOURCES) $(ECO_PATCHES))
+
+$(ECO_SRC)/applied: $(STAMPS)/eco-source
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	@cp -r rtl model tb $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	  test -s $$patch || { echo "eco-source: FAIL, no patch $$patch"; exit 1; }; \
+	  out=$$(patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch 2>&1) \
+	    || { echo "$$out"; echo "eco-source: FAIL, $$patch does not apply"; exit 1; }; \
+	  if echo "$$out" | grep -qi 'offset\|fuzz'; then echo "$$out"; echo "eco-source: FAIL, $$patch applies only with an offset"; exit 1; fi; \
+	  echo "eco-source: applied $$patch"; \
+	done
+	@touch $@
+
+$(filter $(ECO_SRC)/%,$(RTL) $(call json_field,$(DESIGN_JSON),bench files)): $(ECO_SRC)/applied ;
+
+$(STAMPS)/synth: $(ECO_SRC)/applied
+
+# Metal-only change on release 7.0's layout
+# The change reconnects spare cells of the base by hand, routes only the nets whose pins it
+# changed and splices them into the base DEF. The final database is read back from that DEF.
+$(STAMPS)/eco: base FORCE
+	$(call stamp,$(BASE)/6_final.def flow/peq/metal_eco.tcl flow/peq/metal_eco_final.tcl flow/lib/eco.tcl $(SETTINGS))
+
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/views/$(TOP)_eco.tsv &: $(STAMPS)/eco
+	$(call run,6_1_metal_eco,env ECO_START=$(BASE)/6_final.def $(RUN_LAYOUT) flow/peq/metal_eco.tcl)
+	@grep -h '^ECO:' $(LOGS)/6_1_metal_eco.log
+	$(call run,6_2_metal_eco_final,env ECO_START=$(BASE)/6_final.def $(RUN_LAYOUT) flow/peq/metal_eco_final.tcl)
+	@grep -h '^ECO:' $(LOGS)/6_2_metal_eco_final.log
+
+# Check the changed layout against release 7.1's
+# The change is deterministic, so its final DEF must equal the released one byte for byte.
+ECO_DEF_MD5 := 0f71ce4b358b58f38a83d64b9dcca180
+
+.PHONY: check-eco-def
+
+check-eco-def: $(BUILD)/6_final.def
+	@md5=$$(md5sum < $< | cut -d ' ' -f 1); \
+	if [ "$$md5" != "$(ECO_DEF_MD5)" ]; then echo "check-eco-def: FAIL, $< has MD5 $$md5, not $(ECO_DEF_MD5)"; exit 1; fi; \
+	echo "check-eco-def: $< has MD5 $$md5, the final DEF of release 7.1"
+
+# Spare cells and the list of those in use
+# The change writes its list of used spares, which is a view of its own and is committed with
+# the others. The spares themselves were placed in the base.
+COMMITTED_VIEWS_DIR := views/peq_eco
+SPARE_MANIFEST := $(BASE)/reports/spares_inserted.tsv
+SPARE_ECO_LIST := $(COMMITTED_VIEWS_DIR)/$(TOP)_eco.tsv
+
 endif
-BASE_NETLIST ?=
 
-base: $(BASE)/6_final.def
-
-$(BASE)/6_final.def: FORCE
-	@$(MAKE) --no-print-directory DESIGN=$(DESIGN) BUILD=$(BASE) $(if $(BASE_NETLIST),SYNTH_NETLIST=$(BASE_NETLIST)) $(BASE)/6_final.odb
-	@md5=$$(md5sum < $@ | cut -d ' ' -f 1); \
-	if [ "$$md5" != "$(BASE_DEF_MD5)" ]; then echo "base: FAIL, $@ has MD5 $$md5, not $(BASE_DEF_MD5)"; exit 1; fi; \
-	echo "base: $@ has MD5 $$md5, the final DEF of $(BASE_RELEASE)"
-
-base-netlist: $(BASE)/6_final.def
+base-netlist: base
 	@mkdir -p base
 	@{ echo "// Netlist of the base layout. Generated by make base-netlist from the output of synthesis. Do not edit."; \
 	  sed '1{/generated-by/d}' $(BASE)/1_synth/$(TOP).v; } > base/$(TOP).v
@@ -255,10 +334,10 @@ VIEWS := $(BUILD)/views
 # Release 5.0's pin order keeps its name, and peq14's is named by its top. The netlist, the
 # GDS and the parasitics of both designs are built here and never committed, as the
 # specification's deliverables say; the release runs rebuild the GDS byte for byte.
-ifeq ($(DESIGN),peq)
-PIN_ORDER_VIEW := $(VIEWS)/pin_order.cfg
-else
+ifeq ($(DESIGN),peq14)
 PIN_ORDER_VIEW := $(VIEWS)/$(TOP)_pin_order.cfg
+else
+PIN_ORDER_VIEW := $(VIEWS)/pin_order.cfg
 endif
 
 VIEW_FILES := $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc \
@@ -312,13 +391,16 @@ report-spares: $(VIEWS)/$(TOP)_spares.txt
 # Copy the integrator's views into views/ for a commit
 # The copy is a step of its own, so that a rebuild never overwrites the committed views
 # before sign-off compares the two.
+# peq_eco's views, its list of used spares among them, go to a folder of their own, so that
+# peq keeps release 7.0's views and its empty list.
 COMMITTED_VIEWS := $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib \
-	$(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc $(PIN_ORDER_VIEW) $(VIEWS)/$(TOP)_spares.txt
+	$(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc $(PIN_ORDER_VIEW) $(VIEWS)/$(TOP)_spares.txt \
+	$(if $(filter peq_eco,$(DESIGN)),$(VIEWS)/$(TOP)_eco.tsv)
 
 views-commit: $(COMMITTED_VIEWS)
-	@mkdir -p views
-	@cp $^ views/
-	@echo "views-commit: copied $(words $^) views to views/"
+	@mkdir -p $(COMMITTED_VIEWS_DIR)
+	@cp $^ $(COMMITTED_VIEWS_DIR)/
+	@echo "views-commit: copied $(words $^) views to $(COMMITTED_VIEWS_DIR)/"
 
 # Read the hand-off views back as the integrator will
 # The abstract is listed beside release 5.0's, which the chip already places, read from release
@@ -611,19 +693,34 @@ $(BUILD)/6_final.png: $(STAMPS)/picture-final | $(BUILD)/6_final.def
 
 # Sign-off of the final layout and the project's own checks
 # Every stage runs again where its inputs changed, so that a clean checkout builds the whole
-# flow first. All checks run, and the target fails if any of them failed.
-signoff: synth final views
+# flow first. All checks run, and the target fails if any of them failed. peq's sign-off also
+# signs off peq_eco, the metal-only change of its layout, after it.
+.PHONY: signoff-level
+
+ifeq ($(DESIGN),peq)
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory DESIGN=peq signoff-level || status=1; \
+	$(MAKE) --no-print-directory DESIGN=peq_eco signoff-level || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: FAIL in peq or peq_eco"; exit 1; fi; \
+	echo "signoff: peq and peq_eco passed every check"
+else
+signoff: signoff-level
+endif
+
+signoff-level: synth final views
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_STAGE=6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-clocks || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
-	$(if $(filter peq,$(DESIGN)),$(MAKE) --no-print-directory check-views-fault || status=1;) \
+	$(if $(filter-out peq14,$(DESIGN)),$(MAKE) --no-print-directory check-views-fault || status=1;) \
 	$(MAKE) --no-print-directory check-pins || status=1; \
 	$(MAKE) --no-print-directory report-spares || status=1; \
 	for target in $(PORT_CHECKS); do $(MAKE) --no-print-directory $$target || status=1; done; \
 	$(MAKE) --no-print-directory netlist-checks SCAN_NETLIST=$(CHECKS_OUT)/netlists/6_final.v \
 	  EQUIVALENCE_LAYOUT=$(BUILD)/6_final.odb || status=1; \
+	$(if $(filter peq_eco,$(DESIGN)),$(MAKE) --no-print-directory check-eco-def || status=1;) \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL"; exit 1; fi; \
 	echo "signoff: every check passed"
 
@@ -638,7 +735,8 @@ FORCE:
 CI_OUT := build/ci/$(DESIGN)
 CI_STEPS := peq:ci-bench peq14:ci-bench peq:bench-release50 peq:bench-settle peq14:bench-settle \
 	peq:bench-settle-fault peq:ci-flow peq14:ci-flow peq:equivalence peq14:equivalence peq:equivalence-release50 \
-	peq:ci-early peq14:ci-early peq:check-pin-loads-fault peq14:check-pin-loads-fault
+	peq:ci-early peq14:ci-early peq:check-pin-loads-fault peq14:check-pin-loads-fault \
+	peq_eco:eco-source peq_eco:ci-bench peq_eco:ci-early
 
 .PHONY: ci ci-bench ci-early
 
@@ -653,9 +751,11 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-ci-bench:
+ci-bench: $(if $(filter peq_eco,$(DESIGN)),eco-source)
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/bench
 
+# The metal-only change is not laid out in CI, so peq_eco's early run reads a trial placement
+# of the patched sources' netlist by peq's own stages, with its scan chains stitched.
 ci-early: $(BUILD)/3_3_detail.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_3_detail.def --out $(CI_OUT)/early
 

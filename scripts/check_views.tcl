@@ -581,19 +581,44 @@ foreach {lef macro} [list $views/$design.lef $design $released_lef peq_top] {
 # Hold peq's abstract to release 5.0's
 # A later layout of peq is a drop-in for 5.0, so its abstract must equal 5.0's line for line
 # but for the antenna figures, which come from the pin cells and wires, and the first line
-# that names the generator.
+# that names the generator. The PIN statements are compared in the order of their names,
+# since a layout read back from DEF, as a metal-only change is, lists its supply pins first.
 proc abstract_lines {path} {
     set file [open $path]
-    set lines {}
+    set head {}
+    set tail {}
+    set pins {}
+    set pin ""
     foreach line [split [read $file] \n] {
         set line [string trimright $line]
         if {[string match "#*" [string trim $line]] || [string match ANTENNA* [string trim $line]]} {
             continue
         }
-        lappend lines $line
+        if {$pin eq "" && [regexp {^  PIN (\S+)$} $line -> name]} {
+            set pin $name
+            set block {}
+        }
+        if {$pin ne ""} {
+            lappend block $line
+            if {$line eq "  END $pin"} {
+                lappend pins [list $pin $block]
+                set pin ""
+            }
+        } elseif {[llength $pins] == 0} {
+            lappend head $line
+        } else {
+            lappend tail $line
+        }
     }
     close $file
-    return $lines
+    if {$pin ne ""} {
+        fail "abstract $path: PIN $pin has no END"
+    }
+    set lines $head
+    foreach entry [lsort -index 0 $pins] {
+        lappend lines {*}[lindex $entry 1]
+    }
+    return [concat $lines $tail]
 }
 if {$design eq "peq_top"} {
     set built [abstract_lines $views/$design.lef]

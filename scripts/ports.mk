@@ -7,10 +7,11 @@ PORT_CHECKS := check-pin-loads check-pin-loads-fault report-port-cells report-po
 
 # Hold every pin of the committed Liberty models to the specification's table
 # The committed models are the ones the chip receives, so the check reads them and not the build's.
-PORT_TABLE := --spec doc/spec.rst --section 'Port cells of $(DESIGN)'
+# peq_eco, the metal-only change of peq, keeps peq's pin cells.
+PORT_TABLE := --spec doc/spec.rst --section 'Port cells of $(if $(filter peq_eco,$(DESIGN)),peq,$(DESIGN))'
 
 check-pin-loads:
-	python3 scripts/check_pin_loads.py views/$(TOP)_slow.lib views/$(TOP)_fast.lib $(PORT_TABLE)
+	python3 scripts/check_pin_loads.py $(COMMITTED_VIEWS_DIR)/$(TOP)_slow.lib $(COMMITTED_VIEWS_DIR)/$(TOP)_fast.lib $(PORT_TABLE)
 
 # Run the load check on the models of release 5.0, whose input buffers stand near the logic
 # The models are read from release 5.0's commit, c250a04, as test inputs.
