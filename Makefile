@@ -287,6 +287,14 @@ check-eco-def: $(BUILD)/6_final.def
 	if [ "$$md5" != "$(ECO_DEF_MD5)" ]; then echo "check-eco-def: FAIL, $< has MD5 $$md5, not $(ECO_DEF_MD5)"; exit 1; fi; \
 	echo "check-eco-def: $< has MD5 $$md5, the final DEF of release 7.1"
 
+# Worst setup and hold through every used spare, in each mode at both corners
+.PHONY: report-eco-paths
+
+report-eco-paths: $(BUILD)/6_final.odb
+	$(call run,report_eco_paths,env REPORT_STAGE=6_final.odb SPARE_ECO_LIST=$(BUILD)/views/$(TOP)_eco.tsv \
+	  $(RUN_LAYOUT) scripts/report_eco_paths.tcl)
+	@grep -h '^report_eco_paths: ' $(LOGS)/report_eco_paths.log
+
 # Spare cells and the list of those in use
 # The change writes its list of used spares, which is a view of its own and is committed with
 # the others. The spares themselves were placed in the base.
