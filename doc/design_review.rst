@@ -19,7 +19,9 @@ to R74 cover that release's first pass and the findings of the 5.0 reading
 that it closes. Rows R75 to R79 cover the port loading of ``peq14``, its
 clock roots and its hand-off views. Rows R80 to R83 come from the review of
 the plan of release 7.0, ``peq`` laid out again under the port loading rule;
-R83 was a minor note of that review.
+R83 was a minor note of that review. Rows R84 to R91 come from the review of
+the plan of release 7.1, a feedback headroom flag made in metal on ``peq``
+7.0; R88 to R91 were its minor notes.
 
 .. list-table::
    :header-rows: 1
@@ -985,6 +987,97 @@ R83 was a minor note of that review.
        goal.
      - ``make report-power-timer`` on flow run 68; sign-off's power goal in
        run 32
+
+   * - R84
+     - A flag flop clocked from the nearest leaf usually sits behind a clock
+       gate, and then loses set and clear edges.
+     - The feedback word register (48 flops) is clocked through the capture
+       port gate, enabled by ``capturing_next``. In the cycle that writes
+       word 255 that enable is 0, so a capture whose only high sample is in
+       word 255 would leave FB_HIGH at 0, and a clear with no capture
+       running would get no edge. 231 of the 281 register-file flops sit
+       behind 9 group gates with the same hazard.
+     - high
+     - The flag's CLK joins ``clknet_leaf_182_clk``, a leaf that no clock
+       gate drives, which goes from 7 to 8 loads. The RTL patch clocks the
+       flag by plain ``clk``.
+     - ``+test=fbhigh`` (word 255 alone, a clear with no capture running),
+       which fails the planted fault ``fb_high_capturing_next``; sign-off's
+       ``equiv`` and ``clocks`` and ``make check-clocks`` on ``peq_eco`` in
+       sign-off run 36
+   * - R85
+     - The core reset's nearest leaf already holds 8 loads, the kit's fanout
+       limit.
+     - The place stage splits the core reset loads into leaves of 8, and a
+       ninth load fails the fanout check. No buffer can be added in metal.
+     - high
+     - The flag's RESET_B joins ``core_reset_tree_north_4_206_net``, which
+       goes from 7 to 8 loads. Recovery +3.646 ns at slow and removal
+       +0.939 ns at fast on the flow's extraction (flow run 70).
+     - sign-off's ``electrical`` (fanout) and ``slack`` on ``peq_eco`` in
+       sign-off run 36; ``+test=fbhigh`` and ``+test=resets``
+   * - R86
+     - Two sign-off levels with one top share the committed views and the
+       list of used spares.
+     - ``views/peq_top_eco.tsv``, ``views/peq_top_spares.txt`` and the views
+       follow the top. Once 7.1 commits its used list and views, ``peq``
+       (still 7.0) would fail ``report-spares`` and ``rebuilt``.
+     - high
+     - ``peq`` keeps 7.0's views and its empty used list in ``views/``, and
+       ``peq_eco`` writes and commits its own in ``views/peq_eco/``, the
+       used list among its ``[[rebuilt]]`` views. ``make signoff`` signs off
+       both levels.
+     - ``make signoff`` of the design commit (sign-off run 36) and of the
+       release commit (run 37), ``report-spares`` and ``rebuilt`` passing
+       for both levels
+   * - R87
+     - The new function's model and bench would be written with the RTL,
+       outside the lock.
+     - With RTL, model and bench in one patch, a threshold written as -1024
+       in all three passes the bench, mutants and ``equiv``.
+     - high
+     - The RTL patch (``eco/rtl.patch``) and the model and bench patch
+       (``eco/bench.patch``) were written apart, the second from the
+       interface alone. The bench patch was fixed before the patched RTL
+       was read to plant scratch faults. Its boundary tests fail the planted
+       faults ``fb_high_at_1023`` and ``fb_high_at_minus_1024``.
+     - ``+test=fbhigh``; sign-off's ``faults`` on ``peq_eco`` (13 faults) in
+       sign-off run 36
+   * - R88
+     - The change also moves existing pins.
+     - Besides the spares' pins, the chain link into
+       ``response_rdata[4]``, the read-data gate inputs of bits 8 and 12, and
+       the clock, reset and scan-enable nets that gain a pin change.
+     - low
+     - ``make DESIGN=peq_eco eco`` writes them into
+       ``reports/metal_eco.txt``: 3 moved pins and 17 nets extended by a
+       branch. The record "Release 7.1" lists them.
+     - flow run 70
+   * - R89
+     - The release 5.0 benches hold ``rtl/``, which would break if the RTL
+       took the new function.
+     - They expect version 2 and no bit 12.
+     - low
+     - ``rtl/`` stays 7.0's (locked); only the copy in ``build/eco_src``
+       carries the patches.
+     - ``make bench-release50`` and ``make equivalence-release50`` in CI
+   * - R90
+     - The version field does not order features across the two tops.
+     - ``peq14_top`` reads 0x14 without FB_HIGH, ``peq_top`` 3 with it.
+     - low
+     - The interface says that software tests the top and the version
+       together. The 14-bit configuration of the patched RTL synthesizes to
+       the same netlist as the unpatched one.
+     - ``+test=fbhigh`` reads ID 0x5045_03TT; the peq14 bench on ``rtl/``
+   * - R91
+     - ``[frozen]`` must hold every layer that the change does not name.
+     - A list of the altered layers alone lets a change on another layer
+       pass.
+     - low
+     - ``signoff/peq_eco.toml`` holds Via4, Metal5, TopVia1, TopMetal1,
+       TopVia2 and TopMetal2 unchanged, besides the base layers, placement,
+       pins, pin order, outline, ports and clock tree.
+     - sign-off's ``frozen`` on ``peq_eco`` in sign-off run 36
 
 Minor note. Register bit x(3,0), the newest sample of a word, feeds four
 operand copies (x(0,1), x(1,2), x(2,3) and x(3,4)) and not two, as the plan

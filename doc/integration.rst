@@ -447,7 +447,7 @@ full scan with 9 chains. Each chain is in one clock domain, enters on
      - 413 flops each
    * - 4
      - ``clk``
-     - 412 flops
+     - 412 flops in release 7.0, 413 in release 7.1
    * - 8
      - ``pclk``
      - 78 flops
@@ -726,6 +726,71 @@ final DEF (MD5 8669934d3d16e489df7ca9de6a1a64cf). Name it as ``start`` under ``[
 ``views/peq_top_spares.txt``, and list the used ones in
 ``views/peq_top_eco.tsv``. The specification's section Metal-only changes
 gives the method.
+
+Release 7.1 in metal
+--------------------
+
+Release 7.1 is release 7.0 with ``STATUS`` bit 12, FB_HIGH, and ``ID``
+version 3 (0x5045_0308), made in metal on 7.0's layout from 15 of its spare
+cells (Hanoi-PEQ specification, Metal-only changes). A chip that carries 7.0
+takes 7.1 by a new set of the metal masks of ``peq_top`` alone. Nothing in
+its floorplan, power grid or pin wiring changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Change from 7.0
+   * - Masks
+     - Metal1, Metal2, Metal3 and Metal4 and Via1, Via2 and Via3 of the
+       block; every cell, fill cell, SRAM, supply strap and pin, and every
+       layer from Via4 up, equal 7.0's (sign-off's ``frozen`` check)
+   * - Abstract
+     - equal to 7.0's and 5.0's but for the antenna figures
+       (``views/peq_eco/peq_top.lef``)
+   * - Liberty models
+     - ``views/peq_eco/peq_top_slow.lib`` and ``..._fast.lib``; the arcs of
+       ``scan_in[5]`` move by up to 0.029 ns at slow and 0.009 ns at fast,
+       every other figure by under 1 ps, so rerun your timing on them
+   * - SDC
+     - ``views/peq_eco/peq_top_func.sdc`` and ``..._shift.sdc``, the same
+       constraints with another reference register of equal clock arrival
+   * - Scan
+     - chain 4 gains the FB_HIGH flop and is 413 flops long, so every
+       ``clk`` chain now has 413; regenerate the test patterns
+   * - GDS and netlist
+     - ``make DESIGN=peq_eco final views`` builds them into ``build/flow_eco``
+   * - Software
+     - read FB_HIGH as the Hanoi-PEQ interface gives it, when ``ID`` reads
+       version 3
+   * - Power
+     - 46.08 mW on the workload (7.0: 46.07 mW), the same grid and IR drop
+
+The pins, their loads and the clock insertion of 7.0 are unchanged (``make
+DESIGN=peq_eco check-pins``, ``check-pin-loads`` and ``check-clocks``), so the
+port timing and port loading sections above hold for 7.1 as they stand.
+
+The views of 7.1 are in ``views/peq_eco/``, beside 7.0's in ``views/``. A
+12-bit chip that takes 7.1 uses ``views/peq_eco/``; one that stays at 7.0
+uses ``views/``. ``views/peq_eco/peq_top_eco.tsv`` lists every pin of the 15
+used spares with its net, and ``views/peq_eco/peq_top_spares.txt`` the 654
+spares that remain.
+
+Spares for the next change. Of the 47 groups, groups 27, 31, 32, 33, 34, 35
+and 44 gave cells to 7.1. Each keeps at least one spare flop and seven of
+its nine gates, but group 44, beside the register file, which keeps one of
+its two flops and five gates (a22oi, buf_4, inv, nor2 and xnor2). Every
+register still lies within 88.6 um of a spare flop and 88.8 um of a gate
+group, inside the reach of 95 um (``make DESIGN=peq_eco report-spares``). The
+four ``xnor2`` cells beside the feedback memories are used, so a further
+change there has the ``xnor2`` of groups 29 and 30, about 150 um to the west,
+or builds the function from the NAND and NOR gates that remain. The flag's
+clock leaf ``clknet_leaf_182_clk`` and its reset net
+``core_reset_tree_north_4_206_net`` now hold 8 loads, the fanout limit, so a
+later register near the register file needs another leaf or a spare buffer
+on the branch above. A metal-only change of a chip that carries 7.1 starts
+from the 7.1 final DEF, MD5 0f71ce4b358b58f38a83d64b9dcca180, which ``make
+DESIGN=peq_eco eco`` rebuilds on ``make base``.
 
 Derivative peq14
 ----------------

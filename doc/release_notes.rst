@@ -15,6 +15,16 @@ under the release bars. Both runs of each release built the same final DEF.
      - Design commit
      - Release commit
      - Sign-off runs
+   * - 7.1
+     - ``peq_eco``: aa8eaf7, on ``peq`` 7.0 (295c163); ``peq14``: 3460de3,
+       unchanged
+     - the commit that adds this row
+     - ``peq`` and ``peq_eco``: run 36 (``--record``) of aa8eaf7, SIGNOFF
+       PASS for both levels with every project check passing, and run 37
+       (``--release``) of the release commit, SIGNOFF PASS for both with
+       every recorded figure matched; ``peq14``: run 38 (``--release``) of
+       the release commit, the same verdict, on release 6.0's final DEF and
+       GDS
    * - 7.0
      - ``peq``: 295c163; ``peq14``: 3460de3, unchanged
      - 07e001f
@@ -86,6 +96,83 @@ under the release bars. Both runs of each release built the same final DEF.
      - run 5 (``--record``), SIGNOFF PASS with 30 checks passed, and
        run 6 (``--release``), SIGNOFF PASS with 31 checks passed and every
        recorded figure matched
+
+Release 7.1
+-----------
+
+Release 7.1 adds ``STATUS.FB_HIGH`` (bit 12, W1C) and ``ID`` version 3 to
+``peq`` 7.0 as a metal-only change, and holds ``peq14`` of release 6.0
+unchanged. FB_HIGH tells software that a capture wrote a feedback sample
+within 6 dB of the ADC's full scale, so that it can discard the block LMS
+update computed from that capture and step the feedback attenuator
+(Hanoi-PEQ interface, Registers). A chip that carries 7.0 takes 7.1 by new
+masks Metal1 to Metal4 and Via1 to Via3 of ``peq_top``, new Liberty models,
+SDC and test patterns, and nothing else (Hanoi-PEQ integration, Release 7.1
+in metal).
+
+Tell the layouts apart by their views and database:
+
+- The final DEF of release 7.1 has the MD5 0f71ce4b358b58f38a83d64b9dcca180
+  and its merged GDS 0f4127d7dc77c8f6ee8401d159dec769. ``make DESIGN=peq_eco eco`` makes it
+  on the base that ``make base`` rebuilds, 7.0's DEF
+  0fe38aa929fe67ca698dca3cc6658bdb, and ``make DESIGN=peq_eco
+  check-eco-def`` holds it to its MD5.
+- Its views are in ``views/peq_eco/``; 7.0's stay in ``views/``.
+- Its list of used spares, ``views/peq_eco/peq_top_eco.tsv``, names 15
+  spares; ``views/peq_eco/peq_top_spares.txt`` lists the 654 left.
+- ``ID`` reads 0x5045_0308.
+
+What changed:
+
+- ``rtl/``, ``model/``, ``tb/`` and the benches are unchanged, and the lock
+  holds ``rtl/``. The RTL change is ``eco/rtl.patch``; the model and bench
+  change, written apart from it from the interface, is ``eco/bench.patch``
+  with the run ``+test=fbhigh``. ``make DESIGN=peq_eco eco-source`` applies
+  both to a copy in ``build/eco_src``.
+- ``flow/peq/metal_eco.tcl`` and ``metal_eco_final.tcl`` make the change on
+  the rebuilt 7.0 layout and write ``reports/metal_eco.txt``, which lists
+  each used spare with its group, role and wire, the moved pins and the
+  layers that differ. ``make DESIGN=peq_eco report-eco-paths`` times every
+  path through the used spares in each mode at both corners.
+- ``peq_eco`` is a sign-off level of its own (``signoff/peq_eco.toml``), with
+  ``peq``'s limits, a ``[frozen]`` table on the rebuilt 7.0 DEF, goals of no
+  cell added, removed, resized or moved, and 13 planted faults of the new
+  logic. ``make signoff`` signs off ``peq`` and then ``peq_eco``, each with
+  every project check. CI applies the patches and runs ``peq_eco``'s lock,
+  design, bench, mutants and coverage and its early run.
+- ``check-views`` compares an abstract's PIN statements in the order of
+  their names, since a layout read back from DEF lists the supply pins first.
+
+Release 7.1 against 7.0 (record "Release 7.1"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 7.1 (run 36)
+     - 7.0 (run 32)
+   * - Setup at slow, ``func`` and ``shift``
+     - +0.384, +0.447 ns
+     - +0.384, +0.746 ns
+   * - Hold at fast
+     - +0.056 ns
+     - +0.056 ns
+   * - Power on the workload
+     - 46.08 mW
+     - 46.07 mW
+   * - Cell area, placed cells
+     - 502,612 um2, 32,548
+     - 502,612 um2, 32,548
+   * - Spares left, and the farthest register from a spare flop and a gate
+       group
+     - 654; 88.6 and 88.8 um
+     - 669; 88.6 and 89.2 um
+   * - ``clk`` chains
+     - 8 of 413 flops
+     - 7 of 413 and one of 412
+   * - Masks changed
+     - Metal1 to Metal4, Via1 to Via3
+     - all
 
 Release 7.0
 -----------
@@ -973,3 +1060,45 @@ What was not run or is estimated
   proved equal to the synthesized one by sign-off and to the RTL by the
   project's own check, with a checked certificate.
 - Three mutants survive that no legal stimulus reaches (record "Bench, coverage and mutants").
+
+RTL changes since the freeze
+----------------------------
+
+The RTL was frozen at commit 7041305. A later change needs a reason from a
+report, a review or a failing test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Change
+     - Reason
+   * - 2.0
+     - 8948eb8
+     - ``TAPS`` from 7 to 8
+     - the trial synthesis at seven taps counted 29,330 cells against the planned 32,000 (record "Trial size")
+   * - 2.2
+     - d7c6534
+     - ``STATUS.CLIPPED`` (bit 11, W1C) and ``ID`` version 2
+     - design review row R22, with the clip run of the bench and 13 planted faults that fail it
+   * - 3.0
+     - addbfa7
+     - clock gates on the SRAM read registers, opened by a read flag
+     - design review row R36: the monitor's read counts of the workload and the Liberty price, 0.50 mW against a power margin of 0.32 mW; power 43.43 to 42.61 mW between flow runs 45 and 46
+   * - 6.0
+     - 4440401
+     - feedback width as a parameter, ``peq14_top`` beside ``peq_top`` on one body, one FB wrapper file for each memory
+     - the derivative ``peq14`` with 14-bit feedback (design review R61 to R65); the 12-bit configuration synthesizes to release 5.0's netlist byte for byte
+   * - 7.1
+     - aa8eaf7 (``eco/rtl.patch``)
+     - ``STATUS.FB_HIGH`` (bit 12, W1C) and ``ID`` version 3, as a patch applied to a copy; ``rtl/`` stays 7.0's
+     - the chip's software must know when the feedback ADC runs within 6 dB of full scale (design review rows R84 to R87), with the run ``+test=fbhigh`` and 13 planted faults that fail it
+
+
+The ``peq14`` RTL is frozen at commit 4440401, with its outline fixed at 272
+rows of 3,242 sites (die 1576.32 x 1050.84 um). Releases 4.0, 5.0 and 7.0
+change no RTL, and release 7.1 changes a copy only, by a patch in ``eco/``. The outline of ``peq`` is fixed at 261 rows of 3,112 sites (die
+1513.92 x 1009.26 um) on the 3.0 RTL, and from 5.0 the
+channel between the memory rows is held at 4.0's 350.4 um; releases 1.0 to
+3.0 had 266 rows of 3,171 sites, fixed at commit 2b3e5d7.

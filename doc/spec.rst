@@ -1317,10 +1317,11 @@ region and these distances, and fails if a spare was removed or resized, if
 an input is not held as the table gives, if an output other than a tie
 cell's drives anything, or if a register lies more than 95 um from its
 nearest spare flop or gate group. A spare that a metal-only change used is
-judged instead against the list of used spares, ``views/peq_top_eco.tsv``,
-and fails if any of its pins is connected otherwise. No change has been made
-on the layout of release 7.0, so that list names no spare and every spare
-must be unused. ``make report-spares-fault`` plants a resized, a removed, a
+judged instead against the list of used spares, and fails if any of its
+pins is connected otherwise. ``peq``'s list, ``views/peq_top_eco.tsv``, names
+no spare, so every spare of release 7.0 must be unused. ``peq_eco``'s,
+``views/peq_eco/peq_top_eco.tsv``, names the 15 spares of release 7.1, and
+the distances are then judged on the spares that remain. ``make report-spares-fault`` plants a resized, a removed, a
 wrongly driven, a wrongly listed and an unlisted spare in a copy of the
 final layout, taking a spare into use first where the list names none, and
 passes only if the report fails on each. The report writes
@@ -1361,34 +1362,101 @@ holds rectangle for rectangle (see Pins). Release 4.0's design commit
 (9baa3e6) still rebuilds its final DEF, MD5 777453f8bc70278e4f668c10af468067,
 from its own checkout, which was checked for release 5.0.
 
-The next metal-only change starts from the final layout of release 5.0,
-whose DEF has the MD5 8669934d3d16e489df7ca9de6a1a64cf.
+Release 7.0 lays 5.0's netlist out again with a cell at every pin (see Port
+loading), with every mask new but the outline, pins and obstructions of the
+5.0 abstract.
 
-- ``make base`` lays the base out again in ``build/base`` and fails unless
-  its final DEF has the MD5 of release 5.0. The layout stages are
-  deterministic at a fixed thread count, so the check is exact.
-- The base is laid out from the RTL until the RTL moves on. A change that
-  also changes the RTL first writes the base's netlist into
-  ``base/peq_top.v`` with ``make base-netlist`` and names it in
-  ``BASE_NETLIST``, so that the base no longer depends on the synthesis tool's
-  version or on the history of the RTL. Release 2.2 kept the 2.1 netlist
-  that way.
-- The change's own script finds the nets to tap by query in the base, wires
-  the spares by hand and lists every pin of every used spare in
-  ``views/peq_top_eco.tsv``, which ``make report-spares`` then holds. It holds
-  every untouched net as special wiring, branches each tapped net from one of
-  its own segments, routes only the nets whose pins changed, on Metal2 to
-  Metal4, and splices them into the base DEF. ``flow/lib/eco.tcl`` has the
-  procedures for these steps. The change script of 2.2 is
-  ``flow/peq/metal_eco.tcl`` in its design commit.
-- Sign-off's ``[frozen]`` check, with the rebuilt base as its start, keeps
-  the base layers, pins, pin order and outline and the layers from Via4 up.
-- A register that the change adds connects CLK to the nearest leaf of the
-  ``clk`` tree with room under the fanout limit of 8, or to a spare buffer
-  on that leaf's branch, RESET_B to the nearest leaf of the core reset tree,
-  and SCE and SCD to a nearby ``scan_en`` net and chain link.
+Release 7.1 is a metal-only change of the release 7.0 layout, whose final
+DEF has the MD5 0fe38aa929fe67ca698dca3cc6658bdb. It adds ``STATUS`` bit 12
+(FB_HIGH) and version 3 in ``ID``, as the Hanoi-PEQ interface gives them,
+from 15 spare cells, and changes the masks Metal1 to Metal4 and Via1 to Via3
+(runs record "Release 7.1"). It is built as follows.
 
-The spares left are those of ``views/peq_top_spares.txt``.
+- ``rtl/``, ``model/`` and ``tb/`` stay 7.0's, so ``make base`` lays the
+  base out again in ``build/base`` from the RTL and fails unless its final
+  DEF has the 7.0 MD5. The layout stages are deterministic at a fixed thread
+  count, so the check is exact. The release 5.0 benches keep running on
+  ``rtl/``.
+- The RTL change is ``eco/rtl.patch``, and the model and bench change, written
+  apart from the interface, is ``eco/bench.patch``. ``make DESIGN=peq_eco
+  eco-source`` applies both, in that order, to a copy in ``build/eco_src``
+  and fails on a patch that applies only with an offset or fuzz.
+  ``design_peq_eco.json`` names the patched copy, with a ninth bench run,
+  ``+test=fbhigh``.
+- ``flow/peq/metal_eco.tcl`` makes the change on the base (``make
+  DESIGN=peq_eco eco``, into ``build/flow_eco``). It finds the nets to tap by
+  what they compute, from the kit's cell functions, wires the spares by hand
+  and lists every pin of every used spare in
+  ``build/flow_eco/views/peq_top_eco.tsv``. It holds every untouched net as
+  special wiring, branches each tapped net from one of its own segments on
+  Metal2 or Metal3, routes only the nets whose pins changed, on Metal2 and
+  Metal3, and splices them into the base DEF. ``flow/peq/metal_eco_final.tcl``
+  reads the result back, checks that every changed net is wired, the
+  placement legal and the antennas clean, compares the DEF with the start
+  outside the changed nets, and writes ``reports/metal_eco.txt``, which lists
+  each used spare with its group, role and wire, every existing pin that
+  changed net, every net extended by a branch or routed again, and the layers
+  that differ. ``flow/lib/eco.tcl`` has the procedures for these steps.
+- Nets that lose a pin (14 spare tie nets and three nets of the read path)
+  are routed again whole, so their old wiring on Metal4 goes. That is why
+  Metal4 and Via3 differ although every new wire lies on Metal1 to Metal3.
+  An attempt to keep that wiring and cut only the stub to the lost pin
+  (flow run 71) left pins that the held wiring shut in and pieces too small
+  for the minimum-area rule, and was not kept.
+- The change is the sign-off level ``peq_eco`` (``signoff/peq_eco.toml``,
+  top ``peq_top``), with the limits of ``peq`` unchanged. Its ``[frozen]``
+  table starts from the rebuilt 7.0 DEF and keeps the base layers,
+  placement, pins, pin order, outline, ports and clock tree, with the flag
+  flop as the clock tree's one new sink, and holds Via4 and every layer
+  above it unchanged. Its goals allow no cell added, removed, resized or
+  moved. Its synthesis netlist is that of the patched sources, so ``equiv``
+  and ``rtl`` compare the changed layout with the new function, and 13
+  planted faults of the new logic must fail ``+test=fbhigh``.
+- ``peq`` stays the sign-off level of the base, with 7.0's views and an
+  empty list of used spares in ``views/``. ``peq_eco`` commits its own views
+  and its list of used spares in ``views/peq_eco/``. ``make signoff`` signs off
+  both levels, each with every project check.
+
+The function maps onto the spares as in the table. ``fb_word`` is the
+capture unit's feedback word register, and ``capturing`` the OR of its two
+write selects, the cycle in which the word is written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spares (group)
+   * - Top two bits of each lane equal
+     - ``xnor2`` in groups 31, 32, 33 and 34, beside the feedback memories
+   * - Lanes 0 or 1, and 2 or 3, high
+     - ``nand2`` (32), ``nand2`` (33)
+   * - Set, inverted: ``capturing`` and a lane high
+     - ``o21ai`` (34)
+   * - Clear, inverted: the ``STATUS`` write strobe and write data bit 12
+     - ``nand2`` (44)
+   * - Hold and next state: set, or flag and not clear
+     - ``o21ai`` and ``a21oi`` (44)
+   * - FB_HIGH register
+     - ``sdfrbpq_1`` (44)
+   * - Flag under the ``STATUS`` decode, and read value of bit 12
+     - ``mux2`` (44), ``mux2`` (35)
+   * - Read value of bit 8 for an ``ID`` read
+     - ``o21ai`` and ``inv`` (27)
+
+The flag register's CLK joins ``clknet_leaf_182_clk``, a leaf of ``clk``
+that no clock gate drives, which goes from 7 to 8 loads, so a word that the
+capture writes in its last cycle and a clear with no capture running both
+get an edge. Its RESET_B joins ``core_reset_tree_north_4_206_net``, a core
+reset net that goes from 7 to 8 loads. Its SCE joins the scan enable net of
+the chain, and it stands in the chain ahead of
+``u_apb_bridge.u_core.response_rdata[4]``, so full scan holds. No net goes
+over the fanout limit of 8.
+
+The next metal-only change of a chip that carries 7.1 starts from the
+changed layout, ``build/flow_eco/6_final.def``, whose MD5 the release notes
+give, with the spares of ``views/peq_eco/peq_top_spares.txt``. One that
+carries 7.0 starts from ``make base``, with the spares of
+``views/peq_top_spares.txt``.
 
 Pins
 ~~~~
@@ -1546,10 +1614,12 @@ Each fails when it cannot run.
        group's flops; a used spare is connected otherwise than the list of
        used spares gives; a register lies more than 95 um from the nearest
        spare flop or gate group
-   * - Base of the next metal-only change (``make base``, outside
-       ``make signoff``)
+   * - Base of the metal-only change (``make base``, which ``make signoff``
+       runs before ``peq_eco``)
      - the base layout, laid out again in a folder of its own, differs from
-       the 5.0 final DEF
+       the 7.0 final DEF
+   * - Patches of the metal-only change (``make DESIGN=peq_eco eco-source``)
+     - a patch of ``eco/`` is missing or applies only with an offset or fuzz
 
 The block is flat, so no timing across a hierarchy is needed.
 

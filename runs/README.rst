@@ -946,6 +946,42 @@ timing (record "Release 1.1 area and power recovery"). Records of the runs are t
      - 0 markers (862 rules)
      - 502,612
      - release-7.0
+   * - 70, peq_eco, release 7.1 in metal on the rebuilt 7.0 layout
+     - metal-only change, 49 nets routed on Metal2 and Metal3
+     - +0.311 (flow)
+     - 0
+     - +0.057 (flow)
+     - only the changed nets routed
+     - 0 router violations
+     - 502,612
+     - release-7.1
+   * - 71, as 70 keeping the old wiring of nets that lose a pin (trial)
+     - metal-only change, stopped in routing three times
+     - not timed
+     - not timed
+     - not timed
+     - only the changed nets routed
+     - 18, then 8 pins without access; then 3 minimum-area faults
+     - 502,612
+     - release-7.1
+   * - Sign-off 35, peq_eco, working tree of aa8eaf7
+     - whole sign-off and project checks, SIGNOFF FAIL, 30 passed; rebuilt and record failed (views and record rows not yet committed), check-views failed on the order of the PIN statements
+     - +0.384
+     - 0
+     - +0.056
+     - 0
+     - 0 markers (862 rules)
+     - 502,612
+     - release-7.1
+   * - Sign-off 36, peq and peq_eco, clean checkout of aa8eaf7, ``--record``
+     - whole sign-off and project checks of both levels, SIGNOFF PASS, 31 (peq) and 32 (peq_eco) passed
+     - +0.384 (both)
+     - 0
+     - +0.056 (both)
+     - 0
+     - 0 markers (862 rules)
+     - 502,612
+     - release-7.1
 
 In runs 12 to 16 global routing left about 500 gcell edges over its
 adjusted capacity, all with free tracks, and none over the real one. Each
@@ -961,7 +997,8 @@ derivative ``peq14``: three arrangements of its memories to global routing
 on the trial netlist, then the chosen one to the final layout. Runs 64 and
 65 add the port loading of ``peq14``, and run 65 is its release layout. Runs 66 to 69 lay
 ``peq`` out again under the port loading rule for release 7.0, and run 68 is the layout of its
-design commit. ``peq_final.png`` is the final
+design commit. Run 70 is release 7.1, the metal-only change of run 68's layout, and run 71 a
+trial of it that was not kept. ``peq_final.png`` is the final
 layout of run 68, written by ``make final`` (``peq_final-5.0.png`` that of run 59, release
 5.0), and ``congestion-3.0.png``, ``congestion-4.0.png``, ``congestion-5.0.png`` and
 ``congestion-7.0.png`` are the global-route overflow maps of runs 49, 54, 59 and 68, written

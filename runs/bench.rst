@@ -185,3 +185,15 @@ such values out of loops of that form.
 
 ``make bench`` runs six of the runs and not ``clip``, which passed in the
 four-state simulator by hand (``make bench-four-state SIM_RUNS=clip:8``).
+
+Release 7.1
+-----------
+
+The sign-off level ``peq_eco`` runs the bench of ``eco/bench.patch`` on the patched sources,
+whose new run ``+test=fbhigh`` tests FB_HIGH and ``ID`` version 3 (record "Release 7.1").
+In sign-off run 36 the draw of the patched sources left the two survivors above and a third,
+mutant 96, which drops the reset of ``u_sequencer.load_request_previous``. The flop samples
+``load_request`` on every ``clk`` edge and ``load_request`` is 0 during a core reset, so the
+flop holds 0 when any reset of the interface's minimum length ends. No bench can reach it.
+The draw held no mutant in the new logic, so the 13 planted faults of the RTL patch, which
+``+test=fbhigh`` fails in sign-off's ``faults`` check, are its measure.

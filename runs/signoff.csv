@@ -33,3 +33,20 @@ peq14,setup_slack_ns,0.383239
 peq14,synth_cells,28727
 peq14,timed_endpoints,17503
 peq14,wire_length_um,2.34865e+06
+peq_eco,bench_fir_latency_cycles,5
+peq_eco,bench_fir_samples_per_cycle,4
+peq_eco,bench_lms_cycles_per_tap,256
+peq_eco,bench_passthrough_latency_cycles,2
+peq_eco,cell_area_um2,502612
+peq_eco,core_area_um2,1.47371e+06
+peq_eco,die_area_um2,1.52794e+06
+peq_eco,excepted_endpoints,1566
+peq_eco,exceptions,19
+peq_eco,hold_slack_ns,0.056114
+peq_eco,max_delays_ns,14.765
+peq_eco,period_ns,6.51
+peq_eco,power_mw,46.0839
+peq_eco,setup_slack_ns,0.383601
+peq_eco,synth_cells,27435
+peq_eco,timed_endpoints,16981
+peq_eco,wire_length_um,2.57057e+06
