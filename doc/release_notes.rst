@@ -18,13 +18,13 @@ under the release bars. Both runs of each release built the same final DEF.
    * - 7.1
      - ``peq_eco``: aa8eaf7, on ``peq`` 7.0 (295c163); ``peq14``: 3460de3,
        unchanged
-     - the commit that adds this row
+     - 77bfc5a
      - ``peq`` and ``peq_eco``: run 36 (``--record``) of aa8eaf7, SIGNOFF
        PASS for both levels with every project check passing, and run 37
-       (``--release``) of the release commit, SIGNOFF PASS for both with
-       every recorded figure matched; ``peq14``: run 38 (``--release``) of
-       the release commit, the same verdict, on release 6.0's final DEF and
-       GDS
+       (``--release``) of the release commit 77bfc5a, SIGNOFF PASS for both
+       (32 and 33 checks passed) with every recorded figure matched and
+       every project check passing; ``peq14``: run 38 (``--release``) of
+       77bfc5a, the same verdict, on release 6.0's final DEF and GDS
    * - 7.0
      - ``peq``: 295c163; ``peq14``: 3460de3, unchanged
      - 07e001f

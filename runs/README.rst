@@ -982,6 +982,24 @@ timing (record "Release 1.1 area and power recovery"). Records of the runs are t
      - 0 markers (862 rules)
      - 502,612
      - release-7.1
+   * - Sign-off 37, peq and peq_eco, clean checkout of 77bfc5a, ``--release``
+     - whole sign-off and project checks of both levels, SIGNOFF PASS, 32 (peq) and 33 (peq_eco) passed, record 19 of 19 each
+     - +0.384 (both)
+     - 0
+     - +0.056 (both)
+     - 0
+     - 0 markers (862 rules)
+     - 502,612
+     - release-7.1
+   * - Sign-off 38, peq14, clean checkout of 77bfc5a, ``--release``
+     - whole sign-off and project checks, SIGNOFF PASS, 32 passed, record 19 of 19
+     - +0.383
+     - 0
+     - +0.055
+     - 0
+     - 0 markers (862 rules)
+     - 521,467
+     - release-7.1
 
 In runs 12 to 16 global routing left about 500 gcell edges over its
 adjusted capacity, all with free tracks, and none over the real one. Each

@@ -250,6 +250,35 @@ times), made the change on the base and rebuilt its final DEF 0f71ce4b byte for 
 The merged GDS of 7.1 has the MD5 0f4127d7dc77c8f6ee8401d159dec769, and 7.0's is still
 3203f72e0afbc2b6e8014d6a2f69bdeb.
 
+Release runs
+------------
+Runs 37 and 38 are the release runs of release 7.1, the clean-checkout ``make signoff
+SIGNOFF_ARGS=--release`` and ``make DESIGN=peq14 signoff SIGNOFF_ARGS=--release`` of the
+release commit 77bfc5a, side by side on the machine, in 64 and 32 minutes. Each rebuilt its
+final DEF and GDS byte for byte: ``peq`` 0fe38aa9 and 3203f72e (release 7.0, in both
+``build/flow`` and ``build/base``), ``peq_eco`` 0f71ce4b and 0f4127d7 (release 7.1),
+``peq14`` 26148d4a and d783188a (release 6.0). Every project check passed:
+
+::
+
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS peq: 32 passed; not applicable: frozen, levels
+    signoff: every check passed
+    PASS  rebuilt      8 of 8 items passed
+    PASS  frozen       14 of 14 items passed
+    PASS  faults       13 of 13 items passed
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS peq_eco: 33 passed; not applicable: levels
+    check-eco-def: build/flow_eco/6_final.def has MD5 0f71ce4b358b58f38a83d64b9dcca180, the final DEF of release 7.1
+    signoff: peq and peq_eco passed every check
+
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS peq14: 32 passed; not applicable: frozen, levels
+    signoff: every check passed
+
+``make ci`` from a fresh clone of 77bfc5a with an empty HOME printed ``ci: 18 passed, 0
+failed`` in 18.2 minutes, beside the end of run 37.
+
 What failed on the way
 ----------------------
 

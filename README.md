@@ -21,7 +21,8 @@ Release 7.1 holds three sign-off levels:
 - `peq14`, release 6.0 of `peq14_top` for a chip with 14-bit feedback,
   unchanged, with its views in `views/peq14_top*`.
 
-All three are signed off. `make signoff` signs off `peq` and `peq_eco`, and
+All three are signed off, each with its final DEF and GDS rebuilt byte for
+byte by the release runs. `make signoff` signs off `peq` and `peq_eco`, and
 `make DESIGN=peq14 signoff` signs off `peq14`. The
 [interface](doc/interface.rst) gives what software sees, the
 [specification](doc/spec.rst) how the block is built, the
@@ -89,7 +90,7 @@ byte for byte. Its limits are its own.
 ## Status
 
 Closed: each of the three levels gives SIGNOFF PASS under the release bars
-from a clean checkout of the release commit, at every target of its
+from a clean checkout of the release commit 77bfc5a, at every target of its
 specification and its three locked goals, with every project check passing
 and `signoff/pending` empty (sign-off runs 37 and 38). Release 7.1
 is made on spare cells alone, with every base layer of 7.0 unchanged. The
