@@ -150,8 +150,10 @@ Both resets are released synchronously inside the block, so you may release
 them at any time. The 200 ns minimum is 8 ``pclk`` periods, and it covers the
 longest chain of synchronizers and handshake that a reset must clear, with one
 period of margin. Either reset can be asserted alone. A core reset alone
-completes any APB transfer in flight with ``pslverr``, and an APB reset alone
-leaves the core running.
+completes an APB transfer in flight with ``pslverr``, unless its acknowledge
+rose before ``rst_n`` fell, when it can also complete normally (Hanoi-PEQ
+interface, Resets). An APB reset alone leaves the core running. ``pclk`` may
+stop while no transfer is in flight.
 
 The Liberty models carry the clock insertion delay of each tree as its
 clock-tree path arcs. The figures below are the rising edge at the smallest
@@ -974,7 +976,7 @@ Software written for ``peq_top`` must change in four places on
 - ``MEM_HIGH`` after a ``FB_MEM`` read holds bits 55:32 of the word in
   ``[23:0]``.
 - ``ID`` reads 0x5045_14TT, version 0x14, where ``peq_top`` reads
-  0x5045_02TT.
+  0x5045_03TT.
 - The same loop gain needs ``CTRL.STEP`` two larger, because the feedback
   samples are four times larger.
 

@@ -156,7 +156,9 @@ every clock. ``tx_out_data`` carries the filter output in every cycle, valid
 or not, and is zero while the filter holds only zeros after a core reset.
 
 The coefficient set changes between two output words and never inside one:
-all four phases of a word use one set.
+all four phases of a word use one set. An active-bank load in cycle L applies
+from the output word on edge L + 5, the word that the port register took on
+edge L.
 
 Capture
 -------
@@ -169,10 +171,12 @@ memories comes from the same clock.
 
 A trigger that executes in cycle E writes word 0 in cycle E+1, and word 0 is
 the word that the input port registers hold in that cycle. The capture runs
-for 256 cycles and then ends. When a
-capture ends, the pairs swap at once if the read pair is not in use, and
-otherwise in the cycle after its user releases it. The read pair is in use
-while an engine reads it or while ``CTRL.HOLD`` is set.
+for 256 cycles and then ends. A capture that writes its last word in cycle X
+swaps at the end of X if the read pair is not in use in X, and the new read
+pair is in place in cycle X + 1. Otherwise it swaps in the cycle after the
+read pair's user releases it. The read pair is in use while an engine reads it
+or while ``CTRL.HOLD`` is set, so a ``CTRL`` write that sets HOLD and executes
+in X - 1 keeps the capture waiting, and one that executes in X does not.
 
 Each pair has a ready flag. A core reset clears both. A swap sets the flag of
 the pair that becomes the read pair and clears the other. After an engine's
@@ -192,7 +196,8 @@ The one sum that can exceed that range is R[0] = +2^21 (every feedback sample
 at -2048 against negative transmit samples), and it saturates to 2,097,151.
 
 The peak lag is the L with the largest R. Among equal values the smallest L
-wins. A search issues its reads in exactly 2,048 consecutive cycles and writes
+wins. A SEARCH that executes in cycle E makes its first read in cycle E + 1.
+A search issues its reads in exactly 2,048 consecutive cycles and writes
 the peak lag into ``DELAY`` and its R into ``PEAK`` exactly 16 cycles after
 its last read, so ``SEARCH_DONE_TIME - SEARCH_START_TIME`` is 2,063.
 
@@ -200,7 +205,8 @@ Coefficient update
 ------------------
 
 An update uses ``DELAY`` (D), ``CTRL.GAIN`` (G) and ``CTRL.STEP`` (S) as they
-are when it starts. For each sample n of the read pair, the error is
+are in the cycle before its first read. For each sample n of the read pair,
+the error is
 
     e[n] = (t[n-D] << G) - f[n]
 
@@ -214,11 +220,13 @@ then becomes
 and the filter coefficient is c[k] = sat8((w[k] + 128) >>> 8), rounded half
 up to 6 fraction bits. sat16 and sat8 clamp to the signed range.
 
-An update reads for exactly 256 x TAPS cycles, 256 for each tap in turn. The
+An UPDATE that executes in cycle E makes its first read in cycle E + 1. An
+update reads for exactly 256 x TAPS cycles, 256 for each tap in turn. The
 new coefficients reach the shadow bank, and the active bank takes them all in
 one clock exactly 32 cycles after the update's last read, unless a capture
 runs then. In that case the active bank loads in the cycle after the capture
-ends. ``UPDATE_DONE_TIME`` is the cycle of that load.
+ends. ``UPDATE_DONE_TIME`` is the cycle of that load. Between an update's last
+read and its load, ``COEF[k]`` can read the old or the new w[k].
 
 ``CMD.LOAD`` takes the current w[k] through the same rounding into the shadow
 bank, and the active bank loads in the cycle after the command executes, or
@@ -237,14 +245,16 @@ place. A sequencer then orders all captures and updates:
    complete capture, the pairs swap and update k+1 starts reading. Otherwise
    update k+1 starts in the cycle after that capture ends and swaps.
 3. When the active bank loads the result of update k in cycle L, the next
-   capture into the fill pair writes its first word in cycle L + SETTLE
-   (L + 1 for a SETTLE of 0 or 1).
+   capture into the fill pair writes its first word in cycle L + SETTLE, with
+   SETTLE as it is in cycle L (L + 1 for a SETTLE of 0 or 1).
 
 So one update ends every 256 x TAPS cycles. Update k+1 trains on data that was
 captured while the filter used the result of update k-1. The sequencer's own
 captures are never dropped. The first capture writes its first word two
 cycles after the ``CTRL`` write that sets CONT executes. Clearing ``CTRL.CONT`` lets the running update
 finish and load, and starts nothing new. Captures already running finish.
+A clear of CONT that executes in cycle E still lets a capture or update that
+begins in cycle E + 1 start.
 
 Times at each clock
 -------------------
@@ -310,7 +320,8 @@ ignore writes. An access to an unmapped address is refused.
      - ``CMD``
      - WO
      -
-     - [0] TRIGGER, [1] SEARCH, [2] UPDATE, [3] LOAD; exactly one bit set
+     - [0] TRIGGER, [1] SEARCH, [2] UPDATE, [3] LOAD; exactly one of bits
+       3:0 set
    * - 0x00C
      - ``STATUS``
      - RO, W1C
@@ -344,7 +355,8 @@ ignore writes. An access to an unmapped address is refused.
      - ``CYCLE``
      - RO
      - 0
-     - Free-running cycle count since the core reset ended
+     - Free-running cycle count, 0 in the cycle that begins on the second
+       ``clk`` edge after ``rst_n`` rises
    * - 0x024
      - ``SEARCH_START_TIME``
      - RO
@@ -390,9 +402,12 @@ ignore writes. An access to an unmapped address is refused.
 
 ``STATUS`` bits: CAPTURING is set while a capture writes. SWAP_PENDING is set
 from the end of a capture until its swap. SEARCHING is set from the search
-command until ``DELAY`` is written. UPDATING is set from the update command
-until the active bank loads. LOAD_PENDING is set while an active-bank load
-waits for a capture to end. A write that clears a W1C bit acts on the edge
+command until ``DELAY`` is written. UPDATING is set from an update's first
+read through the cycle of its load, also in continuous mode. LOAD_PENDING is
+set from the cycle after a load falls due during a capture through the cycle
+in which the bank loads. SEARCH_DONE is set on the edge that writes
+``DELAY``, and UPDATE_DONE on the edge on which the active bank loads. A write
+to ``STATUS`` is never refused. A write that clears a W1C bit acts on the edge
 that ends its execute cycle (edge r + 3 under APB transfers). If the hardware
 sets the bit on that same edge, the bit stays set. A set on an earlier edge is
 cleared.
@@ -440,9 +455,11 @@ it, whether or not a capture runs.
 Software reads FB_HIGH after each capture, before it lets an update use the
 capture. When the bit is set, the feedback ADC ran within 6 dB of full scale
 during the capture, and an update computed from those samples can steer the
-coefficients wrongly. Software then discards that update (it does not issue
-LOAD, or it restores ``COEF[k]``), steps the feedback attenuator, writes 1 to
-bit 12 and triggers a new capture.
+coefficients wrongly. Software then skips the update on that capture, steps
+the feedback attenuator, writes 1 to bit 12 and triggers a new capture. In
+continuous mode, where the update starts at the swap, it clears CONT, waits
+for UPDATING to clear, writes back the ``COEF[k]`` that it saved and issues
+LOAD.
 
 ``peq_top`` has FB_HIGH from version 3 (release 7.1 on). Versions 1 and 2
 read bit 12 of ``STATUS`` as 0 and ignore writes to it. ``peq14_top`` reads
@@ -498,8 +515,9 @@ coefficients, as at any TAPS.
 Commands
 --------
 
-A write to ``CMD`` with one bit set executes that command in the core. A write
-with no bit or several bits set is refused.
+A write to ``CMD`` with one of bits 3:0 set executes that command in the core.
+A write with none or several of bits 3:0 set is refused. Reserved bits 31:4
+are ignored (0x101 executes TRIGGER).
 
 .. list-table::
    :header-rows: 1
@@ -509,11 +527,12 @@ with no bit or several bits set is refused.
      - Otherwise
    * - TRIGGER
      - not in continuous mode, and no capture runs or waits for its swap
-     - Refused in continuous mode. While a capture runs or waits, the trigger
-       completes without error, is dropped and sets TRIG_DROPPED. Between an
-       update's last read and the load of its result, and while a load waits
-       for a capture, the trigger is held and its capture starts in the cycle
-       after the load. A second trigger while one is held is dropped.
+     - Refused in continuous mode. While a capture runs or waits, also while
+       a load waits for it, the trigger completes without error, is dropped
+       and sets TRIG_DROPPED. Otherwise, from the cycle after an update's last
+       read until the load of its result, the trigger is held, and its capture
+       writes word 0 two cycles after the load. A second trigger while one is
+       held is dropped.
    * - SEARCH
      - not in continuous mode, the read pair is ready, no capture runs or
        waits, and no search or update is busy
@@ -544,7 +563,9 @@ outcome is fixed:
      - a search until it writes ``DELAY``, an update, or CONT set
      - Refused, no effect
    * - Read of ``TX_MEM`` or ``FB_MEM``
-     - a search or an update reading, or a read pair that is not ready
+     - a search or an update reading, an update that continuous mode starts
+       in the decision cycle (edge r + 3 to r + 4, APB transfers), or a read
+       pair that is not ready
      - Refused, reads 0
    * - Write to ``CTRL`` that changes CONT from 0 to 1
      - HOLD set (before or in the same write), a capture running or waiting,
@@ -557,9 +578,10 @@ outcome is fixed:
      - always
      - Refused, no effect
    * - Trigger
-     - an update's result between its last read and its load, or a load
-       waiting for a capture
-     - The load goes first, the capture starts in the next cycle
+     - an update's result between the cycle after its last read and its
+       load, with no capture running or waiting
+     - The load goes first, and the capture writes word 0 two cycles after
+       it
    * - Active-bank load
      - a running capture
      - The load waits for the capture to end
@@ -580,9 +602,9 @@ APB transfers
 The bridge carries each transfer into the core and back, and the core
 executes transfers one at a time in the order the master issues them. The
 bridge starts a transfer on the first ``pclk`` edge at which it samples
-``psel`` high while it is idle, called the start edge below. This is normally
-the edge that ends the setup phase, but the bridge needs no setup phase and
-starts in the access phase as well. It is idle again from the second ``pclk``
+``psel`` high while it is idle, called the start edge below (around a reset,
+see Resets). This is normally the edge that ends the setup phase, but the
+bridge needs no setup phase and starts in the access phase as well. It is idle again from the second ``pclk``
 edge after the previous transfer completes, so a setup phase that follows a
 completion with no idle cycle starts one edge later, in its access phase.
 
@@ -612,10 +634,11 @@ in the execute cycle whether it refuses the transfer.
    * - third ``pclk`` edge after edge r + 4
      - ``pready`` rises
 
-A read of ``TX_MEM`` or ``FB_MEM`` is answered by the capture unit, which
-decides in the cycle from edge r + 3 to r + 4 whether the read pair is free
-and reads the memory on edge r + 5. Its acknowledge rises on edge r + 8, or on
-edge r + 6 when the read is refused.
+A read of ``TX_MEM[n]`` or ``FB_MEM[n]`` is answered by the capture unit,
+which decides in the cycle from edge r + 3 to r + 4, the decision cycle,
+whether the read pair is free. It reads word n of the read pair as it stands
+from edge r + 4, from the memory on edge r + 5. Its acknowledge rises on edge
+r + 8, or on edge r + 6 when the read is refused.
 
 At 153.6 MHz and 40 MHz, edge r + 3 falls 19.5 to 26.0 ns after the start
 edge (20.8 to 27.8 ns at 144 MHz). A write therefore takes effect between
@@ -646,7 +669,9 @@ Resets
      - filter pipeline and valid bits, pass-through valid bits, the active and
        shadow banks (to c[0] = 64) and w (to w[0] = 0x4000), capture, pair
        flags, engines, sequencer, every register
-     - the bridge; a transfer in flight completes with ``pslverr``
+     - the bridge; a transfer in flight completes with ``pslverr`` and reads
+       0, unless its acknowledge rose before ``rst_n`` fell, when it can also
+       complete normally
    * - ``presetn`` alone
      - the bridge
      - the core; a write in flight may or may not take effect, and has no
@@ -656,13 +681,18 @@ Each reset is asserted asynchronously inside the block and released on the
 second edge of its own clock after the port rises. In test mode the reset
 ports reach the flops directly. Data words at the first two ``clk`` edges
 after ``rst_n`` rises are dropped, and the word at the third edge enters the
-filter and the pass-through. Each must be held low for at least 200 ns (8 ``pclk`` periods). While
-the core is in reset, as the bridge sees it, every transfer completes with
-``pslverr``. ``pready`` stays low while ``presetn`` is low and for two ``pclk`` edges
-after it rises. A transfer that starts during ``presetn``, or in the first
-``pclk`` cycle after it, waits with ``pready`` low until the bridge is ready,
-then completes normally. A transfer cut by a core reset completes with
-``pslverr`` and reads 0.
+filter and the pass-through. Each must be held low for at least 200 ns (8
+``pclk`` periods).
+
+While the core is in reset, as the bridge sees it, every transfer completes
+with ``pslverr`` on the edge after its start edge, and the bridge is idle
+again from the next edge. On the first ``pclk`` edge at which the bridge sees
+the core out of reset it can still wait, and a transfer sampled on that edge
+then starts on the next one. ``pready`` stays low while ``presetn`` is low and
+for two ``pclk`` edges after it rises. A transfer whose ``psel`` the bridge
+samples while ``presetn`` is low, or on one of the first four ``pclk`` edges
+after it rises, waits with ``pready`` low, starts on the fifth edge and then
+completes normally.
 
 Derivative peq14
 ----------------

@@ -103,8 +103,8 @@ Release 7.1
 Release 7.1 adds ``STATUS.FB_HIGH`` (bit 12, W1C) and ``ID`` version 3 to
 ``peq`` 7.0 as a metal-only change, and holds ``peq14`` of release 6.0
 unchanged. FB_HIGH tells software that a capture wrote a feedback sample
-within 6 dB of the ADC's full scale, so that it can discard the block LMS
-update computed from that capture and step the feedback attenuator
+within 6 dB of the ADC's full scale, so that it can skip the block LMS
+update on that capture and step the feedback attenuator
 (Hanoi-PEQ interface, Registers). A chip that carries 7.0 takes 7.1 by new
 masks Metal1 to Metal4 and Via1 to Via3 of ``peq_top``, new Liberty models,
 SDC and test patterns, and nothing else (Hanoi-PEQ integration, Release 7.1

@@ -1913,7 +1913,7 @@ sample t stays 10 bits (-512 to 511) and the feedback sample f is 14 bits
      - bits 47:32
      - bits 55:32
    * - ``ID``
-     - 0x5045_02TT
+     - 0x5045_02TT in release 7.0, 0x5045_03TT in release 7.1
      - 0x5045_14TT
 
 The gradient of 1,024 products of at most 8,388,096 stays within
