@@ -77,9 +77,10 @@ the plan of release 7.1, a feedback headroom flag made in metal on ``peq``
      - Manual mode. A capture triggered at update cycle 1,900 runs to 2,155
        while the active bank changes at about 2,048.
      - medium
-     - A load waits for a running capture to end, and a capture triggered
-       while a load is pending starts after it. Continuous mode starts each
-       capture a settling time after the load.
+     - A load waits for a running capture to end. A trigger between an
+       update's last read and its load is held and its capture starts after
+       the load, and a trigger while a capture runs is dropped. Continuous
+       mode starts each capture a settling time after the load.
      - bench run sweep, which triggers in every cycle near an update's end
        and checks that each capture saw one coefficient set
    * - R5

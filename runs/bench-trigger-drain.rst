@@ -16,10 +16,11 @@ first read instead of 1,823 (256 x 7 - 1 + 32).
     UPDATE_DONE_TIME - UPDATE_START_TIME: expected 1823, observed 2050
 
 No capture mixed two coefficient sets, so the review's rule held, but the
-load lost its fixed distance from the last read. The interface now states
-that a trigger between an update's last read and its load is held, and that
-its capture starts in the cycle after the load. ``peq_capture`` holds such a
-trigger in ``trigger_request`` while ``draining`` is set.
+load lost its fixed distance from the last read. The interface was then
+changed so that such a trigger is held until the load; the Hanoi-PEQ
+interface, section Commands, gives the rule and its cycles as they stand.
+``peq_capture`` holds such a trigger in ``trigger_request`` while
+``draining`` is set.
 
 .. list-table::
    :header-rows: 1
