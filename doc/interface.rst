@@ -225,8 +225,10 @@ update reads for exactly 256 x TAPS cycles, 256 for each tap in turn. The
 new coefficients reach the shadow bank, and the active bank takes them all in
 one clock exactly 32 cycles after the update's last read, unless a capture
 runs then. In that case the active bank loads in the cycle after the capture
-ends. ``UPDATE_DONE_TIME`` is the cycle of that load. Between an update's last
-read and its load, ``COEF[k]`` can read the old or the new w[k].
+ends. ``UPDATE_DONE_TIME`` is the cycle of that load. An update whose first
+read is in cycle F writes w[k] at the end of cycle F + 256 (k + 1) + 7, eight
+cycles after the last read of tap k, and ``COEF[k]`` reads the new w[k] from
+the next cycle.
 
 ``CMD.LOAD`` takes the current w[k] through the same rounding into the shadow
 bank, and the active bank loads in the cycle after the command executes, or
@@ -604,9 +606,10 @@ executes transfers one at a time in the order the master issues them. The
 bridge starts a transfer on the first ``pclk`` edge at which it samples
 ``psel`` high while it is idle, called the start edge below (around a reset,
 see Resets). This is normally the edge that ends the setup phase, but the
-bridge needs no setup phase and starts in the access phase as well. It is idle again from the second ``pclk``
-edge after the previous transfer completes, so a setup phase that follows a
-completion with no idle cycle starts one edge later, in its access phase.
+bridge needs no setup phase and starts in the access phase as well. In normal
+operation it is idle again from the second ``pclk`` edge after the previous
+transfer completes, so a setup phase that follows a completion with no idle
+cycle starts one edge later, in its access phase (around a reset, see Resets).
 
 The request crosses into ``clk`` through a two-stage synchronizer. Every
 ``clk`` event of a transfer then lies a fixed number of edges after edge r,
@@ -686,9 +689,9 @@ filter and the pass-through. Each must be held low for at least 200 ns (8
 
 While the core is in reset, as the bridge sees it, every transfer completes
 with ``pslverr`` on the edge after its start edge, and the bridge is idle
-again from the next edge. On the first ``pclk`` edge at which the bridge sees
-the core out of reset it can still wait, and a transfer sampled on that edge
-then starts on the next one. ``pready`` stays low while ``presetn`` is low and
+again from the edge after each completion. On the first ``pclk`` edge at
+which the bridge sees the core out of reset it can still wait, and a transfer
+sampled on that edge then starts on the next one. ``pready`` stays low while ``presetn`` is low and
 for two ``pclk`` edges after it rises. A transfer whose ``psel`` the bridge
 samples while ``presetn`` is low, or on one of the first four ``pclk`` edges
 after it rises, waits with ``pready`` low, starts on the fifth edge and then

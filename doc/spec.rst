@@ -543,13 +543,13 @@ t[n-D] and the product needs t[n-D-k], so for tap k the engine holds a window
 of k + 4 transmit samples, which is at most ceil((TAPS+3)/4) + 1 transmit
 words around the read address.
 
-The active bank loads exactly 32 cycles after the last read. Those cycles hold
-the last tap's read, error and multiply-accumulate pipeline (about 5 cycles)
-and the step, rounding and saturation of each coefficient in turn (one a
-cycle, at most 10), with the rest as margin. The gradient registers are
-double-buffered, so the next update can start reading in the cycle after the
-last read while this drain runs. In continuous mode one update then ends
-every 256 x TAPS cycles.
+The active bank loads exactly 32 cycles after the last read. Each
+coefficient takes its step, rounding and saturation eight cycles after the
+last read of its own tap, so the 32 cycles after the last read hold the last
+tap's read, error, multiply-accumulate pipeline and step (8 cycles), with the
+rest as margin. The gradient registers are double-buffered, so the next
+update can start reading in the cycle after the last read while this drain
+runs. In continuous mode one update then ends every 256 x TAPS cycles.
 
 Loop delay and step size
 ~~~~~~~~~~~~~~~~~~~~~~~~
